@@ -1,0 +1,166 @@
+// Root clock select, the divide-by-2 and divide-by-4 clocks and the domain resets.
+// The divider is a 2-bit down counter, so clk_mem (bit 0) and clk_ing (bit 1) rise
+// together on the 00 to 11 step. rst_mem_n and rst_ing_n act and release only at that
+// common edge, so a domain reset never splits a transfer between clocks.
+module clock_reset (
+  input  logic       clk_line,
+  input  logic       scan_clk,
+  input  logic       test_mode,
+  input  logic       rst_line_n,
+  input  logic       rst_mem_n,
+  input  logic       rst_ing_n,
+  output logic       clk_root,
+  output logic       clk_mem,
+  output logic       clk_ing,
+  output logic       clk_ing_o,
+  output logic       line_rst_n,
+  output logic       mem_rst_n,
+  output logic       ing_rst_n,
+  output logic       mem_down,
+  output logic       ing_down,
+  output logic [1:0] line_phase,
+  output logic       mem_phase_a
+);
+
+  logic line_sync_n;
+  logic div_run;
+  logic test_sync;
+  logic div_hold;
+  logic [1:0] div_q;
+  logic [1:0] div_next;
+  logic common_edge;
+  logic mem_req_n;
+  logic ing_req_n;
+  logic mem_up;
+  logic ing_up;
+
+  // root select
+  clock_root_mux u_root_mux (
+    .clk_line  (clk_line),
+    .scan_clk  (scan_clk),
+    .test_mode (test_mode),
+    .clk_root  (clk_root)
+  );
+
+  // block reset
+  sync_2ff u_line_sync (
+    .clk     (clk_root),
+    .clear_n (rst_line_n),
+    .d       (1'b1),
+    .q       (line_sync_n)
+  );
+
+  reset_mux u_line_rst_mux (
+    .synced_n  (line_sync_n),
+    .pin_n     (rst_line_n),
+    .test_mode (test_mode),
+    .rst_n     (line_rst_n)
+  );
+
+  // Divider hold. A synchronous copy of the reset and of test_mode holds the counter,
+  // so a reset never cuts a divided clock's high phase short.
+  sync_2ff_plain u_div_run_sync (
+    .clk (clk_root),
+    .d   (rst_line_n),
+    .q   (div_run)
+  );
+
+  sync_2ff_plain u_test_sync (
+    .clk (clk_root),
+    .d   (test_mode),
+    .q   (test_sync)
+  );
+
+  assign div_hold = ~div_run | test_sync;
+
+  // divider
+  always_comb begin
+    if (div_hold) begin
+      div_next = {div_q[1] & div_q[0], 1'b0};
+    end else begin
+      div_next = div_q - 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk_root) begin
+    div_q <= div_next;
+  end
+
+  assign common_edge = (div_q == 2'b00) & ~div_hold;
+
+  // Line-domain phase: 0 in the clk_line cycle after a common edge, 3 before the next.
+  // It is kept apart from the divider so that no data logic loads the clock nets.
+  always_ff @(posedge clk_root) begin
+    line_phase <= ~div_next;
+  end
+
+  // scan bypass of the divided clocks
+  clock_mux u_mem_mux (
+    .clk0    (div_q[0]),
+    .clk1    (clk_root),
+    .select  (test_mode),
+    .clk_out (clk_mem)
+  );
+
+  clock_mux u_ing_mux (
+    .clk0    (div_q[1]),
+    .clk1    (clk_root),
+    .select  (test_mode),
+    .clk_out (clk_ing)
+  );
+
+  assign clk_ing_o = clk_ing;
+
+  // domain reset requests
+  sync_2ff u_mem_sync (
+    .clk     (clk_root),
+    .clear_n (line_rst_n),
+    .d       (rst_mem_n),
+    .q       (mem_req_n)
+  );
+
+  sync_2ff u_ing_sync (
+    .clk     (clk_root),
+    .clear_n (line_rst_n),
+    .d       (rst_ing_n),
+    .q       (ing_req_n)
+  );
+
+  // domain resets change only at a common edge
+  always_ff @(posedge clk_root or negedge line_rst_n) begin
+    if (!line_rst_n) begin
+      mem_up <= 1'b0;
+      ing_up <= 1'b0;
+    end else if (common_edge) begin
+      mem_up <= mem_req_n;
+      ing_up <= ing_req_n;
+    end
+  end
+
+  reset_mux u_mem_rst_mux (
+    .synced_n  (mem_up),
+    .pin_n     (rst_mem_n),
+    .test_mode (test_mode),
+    .rst_n     (mem_rst_n)
+  );
+
+  reset_mux u_ing_rst_mux (
+    .synced_n  (ing_up),
+    .pin_n     (rst_ing_n),
+    .test_mode (test_mode),
+    .rst_n     (ing_rst_n)
+  );
+
+  assign mem_down = ~mem_up;
+  assign ing_down = ~ing_up;
+
+  // clk_mem phase: 1 in the first clk_mem cycle of each clk_ing cycle
+  always_ff @(posedge clk_mem or negedge mem_rst_n) begin
+    if (!mem_rst_n) begin
+      mem_phase_a <= 1'b1;
+    end else begin
+      mem_phase_a <= ~mem_phase_a;
+    end
+  end
+
+endmodule

@@ -1,0 +1,38 @@
+// One 512x32 data bank: port 0 writes, port 1 reads. Read data appears after the
+// falling edge of the read cycle and must be captured at the next rising edge.
+module sram_bank (
+  input  logic        clk,
+  input  logic        scan_en,
+  input  logic        wr_en,
+  input  logic [8:0]  wr_addr,
+  input  logic [31:0] wr_data,
+  input  logic        rd_en,
+  input  logic [8:0]  rd_addr,
+  output logic [31:0] rd_data
+);
+
+  logic gated_clk;
+  logic [31:0] port0_unused;
+
+  clock_gate u_gate (
+    .clk       (clk),
+    .enable    (wr_en | rd_en),
+    .scan_en   (scan_en),
+    .gated_clk (gated_clk)
+  );
+
+  sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
+    .clk0   (gated_clk),
+    .csb0   (~wr_en),
+    .web0   (1'b0),
+    .wmask0 (4'b1111),
+    .addr0  (wr_addr),
+    .din0   (wr_data),
+    .dout0  (port0_unused),
+    .clk1   (gated_clk),
+    .csb1   (~rd_en),
+    .addr1  (rd_addr),
+    .dout1  (rd_data)
+  );
+
+endmodule

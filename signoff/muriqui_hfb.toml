@@ -1,0 +1,32 @@
+# Sign-off configuration of muriqui_hfb; the limits file is the specification's part
+include = "signoff/muriqui_hfb.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/synth/muriqui_hfb.v"
+odb = "build/final/muriqui_hfb.odb"
+gds = "build/final/muriqui_hfb.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["tb/models/sram_2kbyte.sv"]
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+model = ["tb/models/sram_1kbyte.sv"]
+
+# Scan chains and their ports are added after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and lockup latches are inserted after placement"
