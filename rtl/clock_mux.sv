@@ -1,4 +1,4 @@
-// Static clock select; select changes only while both inputs are stopped or in test mode entry
+// Clock select; its select changes only while both inputs are low
 module clock_mux (
   input  logic clk0,
   input  logic clk1,

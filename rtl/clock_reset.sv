@@ -1,7 +1,7 @@
 // Root clock select, the divide-by-2 and divide-by-4 clocks and the domain resets.
 // The divider is a 2-bit down counter, so clk_mem (bit 0) and clk_ing (bit 1) rise
-// together on the 00 to 11 step. rst_mem_n and rst_ing_n act and release only at that
-// common edge, so a domain reset never splits a transfer between clocks.
+// together on the 00 to 11 step. rst_mem_n and rst_ing_n act and release only in the
+// clk_line cycle after that common edge, so a domain reset never splits a transfer between clocks.
 module clock_reset (
   input  logic       clk_line,
   input  logic       scan_clk,
@@ -28,7 +28,8 @@ module clock_reset (
   logic div_hold;
   logic [1:0] div_q;
   logic [1:0] div_next;
-  logic common_edge;
+  logic bypass_select;
+  logic scan_root;
   logic mem_req_n;
   logic ing_req_n;
   logic mem_up;
@@ -39,7 +40,8 @@ module clock_reset (
     .clk_line  (clk_line),
     .scan_clk  (scan_clk),
     .test_mode (test_mode),
-    .clk_root  (clk_root)
+    .clk_root  (clk_root),
+    .scan_root (scan_root)
   );
 
   // block reset
@@ -86,26 +88,32 @@ module clock_reset (
     div_q <= div_next;
   end
 
-  assign common_edge = (div_q == 2'b00) & ~div_hold;
-
   // Line-domain phase: 0 in the clk_line cycle after a common edge, 3 before the next.
   // It is kept apart from the divider so that no data logic loads the clock nets.
   always_ff @(posedge clk_root) begin
     line_phase <= ~div_next;
   end
 
+  // Bypass select. It follows test_mode only at a falling edge of the root clock, and on
+  // entry only once the divider rests at 00. The bypass takes the gated scan clock rather
+  // than the root, so the first clk_line pulse after scan exit cannot pass. Both inputs of
+  // each bypass mux are then low when it switches, and the divided clocks get no cut pulse.
+  always_ff @(negedge clk_root) begin
+    bypass_select <= test_mode & (bypass_select | (test_sync & (div_q == 2'b00)));
+  end
+
   // scan bypass of the divided clocks
   clock_mux u_mem_mux (
     .clk0    (div_q[0]),
-    .clk1    (clk_root),
-    .select  (test_mode),
+    .clk1    (scan_root),
+    .select  (bypass_select),
     .clk_out (clk_mem)
   );
 
   clock_mux u_ing_mux (
     .clk0    (div_q[1]),
-    .clk1    (clk_root),
-    .select  (test_mode),
+    .clk1    (scan_root),
+    .select  (bypass_select),
     .clk_out (clk_ing)
   );
 
@@ -126,12 +134,13 @@ module clock_reset (
     .q       (ing_req_n)
   );
 
-  // domain resets change only at a common edge
+  // Domain resets change one clk_line cycle after a common edge, at a clk_mem falling edge,
+  // so that no divided-clock register sees them change on its own rising edge.
   always_ff @(posedge clk_root or negedge line_rst_n) begin
     if (!line_rst_n) begin
       mem_up <= 1'b0;
       ing_up <= 1'b0;
-    end else if (common_edge) begin
+    end else if (line_phase == 2'd0) begin
       mem_up <= mem_req_n;
       ing_up <= ing_req_n;
     end

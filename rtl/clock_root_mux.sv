@@ -2,11 +2,13 @@
 // clock gate only after the other side has stopped, so test_mode may change at any
 // phase. The scan side is cleared directly by test_mode low, because scan_clk may be
 // stopped in functional mode; scan_clk must be low or running when test_mode falls.
+// scan_root is the gated scan clock alone, which the divided trees take in test mode.
 module clock_root_mux (
   input  logic clk_line,
   input  logic scan_clk,
   input  logic test_mode,
-  output logic clk_root
+  output logic clk_root,
+  output logic scan_root
 );
 
   logic line_meta;
@@ -14,7 +16,6 @@ module clock_root_mux (
   logic scan_meta;
   logic scan_on;
   logic line_gated;
-  logic scan_gated;
 
   // line side
   always_ff @(posedge clk_line) begin
@@ -42,12 +43,12 @@ module clock_root_mux (
   sky130_fd_sc_hd__dlclkp_4 u_scan_gate (
     .CLK  (scan_clk),
     .GATE (scan_on),
-    .GCLK (scan_gated)
+    .GCLK (scan_root)
   );
 
   sky130_fd_sc_hd__or2_4 u_root_or (
     .A (line_gated),
-    .B (scan_gated),
+    .B (scan_root),
     .X (clk_root)
   );
 

@@ -1,7 +1,7 @@
 package hfb_pkg;
 
-  // Sizing
-  localparam int STREAMS = 64;
+  // Sizing; STREAMS is set by the first synthesis to come nearest the planned cell count
+  localparam int STREAMS = 32;
   localparam int STREAM_BITS = 7;
   localparam int CELLS = 128;
   localparam int CELL_BITS = 7;

@@ -144,6 +144,7 @@ module muriqui_hfb (
     .scan_en    (scan_en),
     .ts_time    (ts_time),
     .ts_load    (ts_load),
+    .line_phase (line_phase),
     .time_ns    (time_ns),
     .time_valid (time_valid)
   );

@@ -1,0 +1,178 @@
+===========================
+Muriqui-HFB design review
+===========================
+
+Before design work started, the plan was given to reviewers who had not written it, with
+nothing but the requirements beside it, and they tried to break it. They walked concrete
+cases through it one step at a time and reported only faults they could demonstrate,
+each with the case that fails. The plan was corrected afterwards. R1 to R12 come from
+that review. R13 to R17 come from a second review of the plan, which worked five more
+cases. Each row gives the fix, or the reason for making none, and the bench run
+(``+test=NAME``) or flow run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 33 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - high
+     - Sharing the descriptor entries out per stream gives each stream four at 64
+       streams. A stream of 1,500-byte frames that waits 25 us then drops about one
+       frame in three, with 80 cells still free.
+     - A descriptor lives at its frame's first cell. A stream's frames are linked in a
+       next-frame table of 128 entries of 7 bits, with head and tail pointers per
+       stream.
+     - ``+test=drops``, in which a single stream keeps more than eight frames queued and
+       none is dropped
+   * - R2
+     - high
+     - A 2,048-byte frame released 1 us after its header passes the header check, is
+       queued about 6.6 us later and leaves some 450 cycles late without being counted.
+     - A second late check runs at queueing and compares the release with the time plus
+       QUEUE_LEAD_NS. A frame that fails is dropped as DROP_QLATE and its cells are
+       freed.
+     - ``+test=drops`` for releases that pass during reception, ``+test=latency`` for a
+       release just after queueing, sent within 18 cycles
+   * - R3
+     - high
+     - A guard band sized for the longest frame (about 6.7 us) keeps a 5 us window of
+       64-byte frames shut and idles the line before every close. Read responses ignored
+       the gates.
+     - Each head is checked with its own length plus the pick-to-start lead. Responses
+       take the same check in CTRL.resp_class, and no frame is picked while one is
+       ready.
+     - ``+test=gates``, where every frame of a short window of small frames must be
+       sent, and OVERRUN read as 0 at the end of every run
+   * - R4
+     - medium
+     - Because every frame spends a beat on its header, ingress payload tops out at 2.48
+       Gb/s with 2,048-byte frames and 1.875 Gb/s with 60-byte ones, so a long-run
+       egress average stays below 2.5 Gb/s.
+     - The bench measures egress_gbps only while due frames are queued and eg_ready
+       stays high. The specification gives the ingress ceiling.
+     - ``+test=workload``, which queues a backlog of due frames and prints FIGURE
+       egress_gbps
+   * - R5
+     - medium
+     - With an up counter as divider, clk_ing rises when clk_mem falls. The two divided
+       clocks then share no rising edge, and paths from clk_mem to clk_ing are left with
+       12.8 ns.
+     - A down counter held at 00 in reset and test mode, so both clocks rise on the step
+       from 00 to 11. The generated clocks in the constraints match it.
+     - ``+test=alignment`` after reset and after scan exit
+   * - R6
+     - high
+     - rst_ing_n asserted about 1 ns ahead of a clk_mem edge clears hand-off registers
+       that the buffer manager samples at different times. A cell leaves the free list
+       without being linked and is lost, and neither STA nor the crossing check can see
+       it.
+     - rst_mem_n and rst_ing_n are synchronized on clk_line and act only at the next
+       common edge, together with the neighbours' quiesce actions. Only rst_line_n is
+       asynchronous.
+     - ``+test=resets``, which resets in every cycle of a transfer between clocks and
+       checks after each that free and used cells add up to 128
+   * - R7
+     - high
+     - Until the first ts_load after rst_line_n the time is close to 0, and the 40-bit
+       compare, which wraps, shows about half of the heads as due together. A head held
+       back for more than 2\ :sup:`39` ns appears not due.
+     - time_valid is cleared by rst_line_n and set by ts_load, and frames are dropped
+       while it is 0. The due flag is sticky, heads due for 2\ :sup:`38` ns are dropped
+       as stale, and releases 2\ :sup:`38` ns or more ahead are dropped.
+     - ``+test=drops``, with frames before the first ts_load and a forward ts_load jump
+       that makes heads stale
+   * - R8
+     - high
+     - Without a limit per stream, eight 2,048-byte frames of one stream whose gate is
+       closed use up all 128 cells, and the frames of every other stream are dropped.
+     - Each stream's cell count is checked against CELL_LIMIT at every allocation.
+     - ``+test=drops``, in which one class stays closed and its stream fills up while
+       the other streams go on flowing
+   * - R9
+     - medium
+     - Writing new entries into the list that is running can close a class part way
+       through its window, so a frame already picked is sent into a closed gate.
+     - Admin and operating lists. A commit copies the admin list at a switch instant at
+       a cycle start.
+     - ``+test=gates``, which rewrites and commits the list under traffic and checks
+       that nothing is sent while its gate is closed
+   * - R10
+     - medium
+     - If test_mode falls during a high phase of clk_line the root clock glitches, and
+       the two divider bits may come out of their hold on different edges, so clk_ing_o
+       has a high phase of only 12.8 ns.
+     - A glitch-free root mux, and the divider hold released by a two-flop copy of
+       test_mode on clk_line.
+     - ``+test=alignment``, which leaves test mode at several phases relative to
+       clk_line and scan_clk
+   * - R11
+     - high
+     - A divider placed at the die centre sends bank 0's clock 3.1 mm, of which 1.8 mm
+       runs back toward the edge, and it arrives after about 4.3 ns at ss against a 4.0
+       ns limit. Holding the skew then drags clk_line beyond 3.5 ns.
+     - The root mux and divider are next to the clk_line pin at the south middle, and
+       the descriptor macros sit directly above the north bank row. Insertion was
+       estimated for every group of clock pins before the floorplan was frozen
+       (specification, section Sizes and margins).
+     - the insertion and skew script after the clock tree, at both corners
+   * - R12
+     - none
+     - The cell limit lies far above the estimate, and nothing in the limits bounds
+       clock latency or skew.
+     - No change. The cell limit is twice the estimate, because the synthesis settings
+       alone can move the count by half, and STREAMS is chosen to land nearest 38,000.
+       The latency and skew figures of the sign-off command omit SRAM clock pins and
+       clk_ing_o, so our own script measures insertion and skew.
+     - the cell count recorded for every synthesis in runs/, and our insertion and skew
+       script, which make signoff runs
+   * - R13
+     - high
+     - The guard band covered the frame's words and the fixed pick-to-start lead only. A
+       MAC that holds eg_ready low for its preamble, FCS and gap pushes the end of a
+       frame past its gate's close.
+     - need_ns adds two stall allowances of STALL_CYCLES = 8, one for the frame ahead
+       and one for this frame. The MAC may stall at most 8 cycles per frame, and longer
+       stalls show in OVERRUN.
+     - ``+test=gates``, with eg_ready stalls of up to 8 cycles per frame near each close
+       and OVERRUN read as 0
+   * - R14
+     - high
+     - A frame passes its gate check, then a commit replaces the list at once and closes
+       the frame's class while it is being sent.
+     - The switch instant lies at least 8,192 ns after the commit, which is more than
+       the 7,280 ns a 2,048-byte frame can hold the line, and it counts as a close for
+       every class from the commit on.
+     - ``+test=gates``, with commits written just after picks of 2,048-byte frames
+   * - R15
+     - high
+     - An asynchronous reset of the divider while clk_ing is high ends the high phase
+       early, so clk_ing_o gives the modem a runt pulse.
+     - The divider has no reset. Two-flop copies of the reset and of test_mode hold it,
+       and the hold steps through the normal counter states, so no high phase is cut
+       short.
+     - ``+test=alignment`` and ``+test=resets``, with rst_line_n asserted at each
+       divider phase and the clk_ing_o pulse widths checked
+   * - R16
+     - high
+     - Reads fill the response queue while resp_class is closed. If ingress waited for
+       queue space, the write that opens the class or changes CTRL could never arrive,
+       and the block would hang.
+     - ing_ready is never held for responses. With all four entries taken, a further
+       read gets no response and increments RESP_DROP. A response whose class is closed
+       does not hold frames back.
+     - ``+test=responses``
+   * - R17
+     - medium
+     - A commit changes the cycle time and its switch falls on a boundary of the old
+       cycle. Counting the new cycles from the old base, or letting the old list run to
+       its next boundary, cuts or stretches the first new cycle.
+     - S is taken from the admin base and cycle only. The new list begins with entry 0
+       at S and counts its cycles from S in the new cycle time, and the old cycle ends
+       at S.
+     - ``+test=gates``, with a commit that changes the cycle time and lands on an old
+       cycle start

@@ -1,0 +1,178 @@
+================================
+Muriqui-HFB chip integration
+================================
+
+Muriqui-HFB is one flat hard block, ``muriqui_hfb``, in sky130hd with ten SRAM macros.
+The chip has one instance, placed between the UE modem interface (west) and the
+2.5GBASE-T MAC (east), with clocks, resets, time load and scan on the south edge.
+
+Views
+=====
+
+``make handoff`` builds the views from the routed database and writes them to
+``build/handoff/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 34
+
+   * - View
+     - File
+     - Use
+   * - layout
+     - muriqui_hfb.gds
+     - chip assembly, DRC and LVS
+   * - abstract
+     - muriqui_hfb.lef
+     - chip floorplan and routing
+   * - timing model
+     - muriqui_hfb_ss_100C_1v60.lib, muriqui_hfb_tt_025C_1v80.lib,
+       muriqui_hfb_ff_n40C_1v95.lib
+     - chip STA at each corner
+   * - netlist
+     - muriqui_hfb.v
+     - chip netlist, scan patterns, gate-level simulation
+   * - parasitics
+     - muriqui_hfb.spef
+     - flat chip STA with the block's own wiring
+   * - constraints
+     - muriqui_hfb_func.sdc, muriqui_hfb_shift.sdc
+     - the block's clocks, port budgets and case values in each mode
+
+The netlist is the one in the GDS, with its scan chains and clock tree. Use it, not the
+RTL, for anything that concerns scan, because the RTL ties scan_out to 0.
+
+Clocks
+======
+
+clk_line (78.125 MHz, 12.8 ns) comes from the chip clock generator to the middle of the
+south edge. Every clock inside the block is derived from it. clk_mem is clk_line divided
+by 2 and clk_ing is clk_line divided by 4, and both rise together on every fourth
+clk_line edge. The block's insertion delay is counted in its own budgets, so the chip
+delivers clk_line to the pin and balances nothing against the block's internal trees.
+
+clk_ing_o on the west edge is clk_ing driven out at 19.53125 MHz with a 50% duty cycle.
+The modem interface launches ing_data, ing_be, ing_sop, ing_eop and ing_valid on its
+rising edge and samples ing_ready on its rising edge. The west budgets below are
+referenced to clk_ing_o at the block pin, so the chip's wire from that pin to the modem
+and the modem's wires back must fit inside the external delays. clk_ing_o is held low
+while rst_line_n is asserted, restarts with a full pulse, and carries scan_clk in test
+mode. The modem interface must tolerate that in test mode.
+
+Resets
+======
+
+Each reset pin is active low and asynchronous, and each is synchronized inside. Every
+pulse must last at least 16 clk_line cycles (204.8 ns), and clk_line must run during it.
+The usual power-up order is:
+
+#. Start clk_line, and hold rst_line_n low for at least 16 cycles. rst_mem_n and
+   rst_ing_n may be released with it or held longer.
+#. Release rst_line_n. ing_ready rises within 8 clk_line cycles once all three resets
+   are high.
+#. Load the time with ts_load, at the fourth clk_line edge after the release or later.
+   Until the first load every data frame is dropped and counted as DROP_NOTIME.
+#. Send the configuration on stream 255: budgets, CELL_LIMIT, CTRL, the admin gate list
+   and COMMIT. Configuration packets are taken before the time is loaded, but the
+   commit's switch instant is computed from the time, so we commit after the load.
+
+rst_mem_n alone clears the buffer, the scheduler, the gate list and the counters. Every
+stored frame is lost, and a frame being sent finishes with an abort word (kind 3 on
+eg_ctl). rst_ing_n alone clears ingress and every budget. The time stays valid across
+both. A rst_line_n needs a new time load afterwards. The effects at each port are given
+in the interface specification, section Resets at the ports.
+
+Test mode and scan
+==================
+
+test_mode is static in each mode. In mode ``shift`` (test_mode = 1, scan_en = 1) a
+glitch-free mux selects scan_clk (25 MHz) for all three internal trees, the dividers and
+reset synchronizers are bypassed, and scan_en opens every clock gate. The reset pins act
+directly on their domains in test mode, so the test controller holds them high during
+shift.
+
+The test controller must hold scan_clk low while test_mode changes. After leaving test
+mode the divided clocks restart aligned without any reset, but every register holds
+shifted data, so rst_line_n must be applied before functional use.
+
+There are eight chains, scan_in[i] to scan_out[i], balanced by placement. Lockup latches
+sit where a chain passes between clock trees. The clock and reset logic (about two dozen
+flops) is not on any chain, since its root-select flops enable the scan clock itself.
+Chain lengths and order come from the netlist.
+
+Port budgets
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 20 23 23
+
+   * - Ports
+     - Reference
+     - Input delay
+     - Output delay
+   * - ing_data, ing_be, ing_sop, ing_eop, ing_valid
+     - clk_ing_o at its pin
+     - 24 ns
+     -
+   * - ing_ready
+     - clk_ing_o at its pin
+     -
+     - 23 ns
+   * - eg_ready
+     - clk_line
+     - 6.4 ns
+     -
+   * - eg_data, eg_ctl, eg_valid
+     - clk_line
+     -
+     - 5.9 ns
+   * - ts_time, ts_load
+     - clk_line
+     - 5.1 ns
+     -
+
+Minimum input and output delays are 0 ns. The constraints drive every input with
+sky130_fd_sc_hd__buf_4 and load every output with 20 fF. The setup uncertainty is 0.4 ns
+on clk_line and 1.5 ns on clk_ing, and the hold uncertainty is 50 ps. The block meets
+these budgets at ss_100C_1v60 for setup and at both the slow and fast corners for hold.
+The reset pins are asynchronous, test_mode is a case value, and the scan ports are timed
+on scan_clk in mode ``shift`` only.
+
+Power
+=====
+
+The block has one supply and one ground net, VDD and VSS. Inside, the grid uses met1
+rails along the rows, met4 straps north to south and met5 straps west to east across the
+whole block, SRAMs included. The met5 straps run to the west and east edges, and the LEF
+shows them there as the block's power pins. The chip connects its own met5 straps to
+them at the block edge, from both sides where it can. Signals inside the block use met1
+to met4 only.
+
+The static IR drop limit of 3% of 1.60 V (48 mV per rail) applies to the block alone,
+measured from its met5 pins, with 4 mW taken for each SRAM. The chip's own drop up to
+the block edge comes on top. Our estimate of total power is about 55 mW, of which 40 mW
+is the ten SRAMs.
+
+Keep-out
+========
+
+The north-east corner, about 1,080 x 720 um, is left for the chip's process monitor. The
+block places no cell, macro or signal wire there. Only the block's met4 and met5 grid
+straps may cross it, so the monitor and its wiring use met1 to met3 inside it.
+
+Known limitations
+=================
+
+* The SRAM macros come with a typical timing view only (tt, 25 C, 1.8 V). At the slow
+  and fast corners their pins are timed with that view, so every figure that involves an
+  SRAM pin is an estimate. That covers read and write setup and hold, the read capture
+  paths, insertion and skew at SRAM clock pins, and SRAM power.
+* The release bound of 18 clk_line cycles holds only without contention.
+* The gate list relies on the MAC holding eg_ready low for at most 8 cycles per frame.
+  Longer stalls are counted in OVERRUN.
+* A ts_load that moves the time by 1,024 ns or more leaves the gate list's position
+  undefined until the list is committed again.
+* One header beat per frame limits the sustained ingress payload rate to 2.48 Gb/s at
+  2,048-byte frames and 1.875 Gb/s at 60-byte frames, below the 2.5 Gb/s of egress.
+* The clock and reset logic is not scanned.

@@ -1,0 +1,2456 @@
+`timescale 1ns/1ps
+
+// Self-checking testbench of muriqui_hfb; +test names the run
+module muriqui_hfb_tb;
+
+  import hfb_model::*;
+
+  logic         clk_line;
+  logic         rst_line_n;
+  logic         rst_mem_n;
+  logic         rst_ing_n;
+  logic [63:0]  ts_time;
+  logic         ts_load;
+  logic         scan_clk;
+  logic         scan_en;
+  logic [7:0]   scan_in;
+  logic [7:0]   scan_out;
+  logic         test_mode;
+  logic [127:0] ing_data;
+  logic [15:0]  ing_be;
+  logic         ing_sop;
+  logic         ing_eop;
+  logic         ing_valid;
+  logic         ing_ready;
+  logic         clk_ing_o;
+  logic [31:0]  eg_data;
+  logic [3:0]   eg_ctl;
+  logic         eg_valid;
+  logic         eg_ready;
+
+  muriqui_hfb dut (
+    .clk_line   (clk_line),
+    .rst_line_n (rst_line_n),
+    .rst_mem_n  (rst_mem_n),
+    .rst_ing_n  (rst_ing_n),
+    .ts_time    (ts_time),
+    .ts_load    (ts_load),
+    .scan_clk   (scan_clk),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out),
+    .test_mode  (test_mode),
+    .ing_data   (ing_data),
+    .ing_be     (ing_be),
+    .ing_sop    (ing_sop),
+    .ing_eop    (ing_eop),
+    .ing_valid  (ing_valid),
+    .ing_ready  (ing_ready),
+    .clk_ing_o  (clk_ing_o),
+    .eg_data    (eg_data),
+    .eg_ctl     (eg_ctl),
+    .eg_valid   (eg_valid),
+    .eg_ready   (eg_ready)
+  );
+
+  localparam real SCAN_HALF_NS = 20.0;
+  localparam real CLOCK_TOLERANCE_NS = 0.002;
+  localparam int SELECT_WINDOW = 80;
+  localparam int REALIGN_CYCLES = 400;
+  localparam int READS_IN_FLIGHT = 3;
+  localparam int LATENCY_LIMIT = 18;
+
+  // Run settings
+  real period_ns = 12.8;
+  string test_name = "";
+  int seed = 1;
+  logic [63:0] random_state = 64'h9E37_79B9_7F4A_7C15;
+
+  // Results
+  int error_count = 0;
+  hfb_ref model;
+
+  // xorshift, so that runs repeat whatever the simulator does with $urandom
+  function automatic logic [31:0] random32();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state[31:0] ^ random_state[63:32];
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random32() % 32'(high - low + 1));
+  endfunction
+
+  function automatic logic [127:0] random128();
+    return {random32(), random32(), random32(), random32()};
+  endfunction
+
+  function automatic void fail(string text);
+    error_count++;
+    $display("ERROR at %0.1f ns (cycle %0d): %s", $realtime, cycle, text);
+  endfunction
+
+  function automatic void drain_model_errors();
+    while (model != null && model.errors.size() > 0) begin
+      fail(model.errors.pop_front());
+    end
+  endfunction
+
+  bit finished = 0;
+
+  task automatic finish_bench();
+    if (finished) begin
+      return;
+    end
+    finished = 1;
+    drain_model_errors();
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+      $finish;
+      return;
+    end
+    $display("BENCH FAIL: %0d errors in test %s", error_count, test_name);
+    $fatal(1, "testbench failed");
+  endtask
+
+  // Clocks
+
+  initial begin
+    clk_line = 1'b0;
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+      if (period_ns < 1.0) begin
+        $display("BENCH FAIL: bad +period_ns");
+        $fatal(1, "bad period");
+      end
+    end
+    forever begin
+      #(period_ns / 2.0);
+      clk_line = ~clk_line;
+    end
+  end
+
+  initial begin
+    scan_clk = 1'b0;
+    forever begin
+      #(SCAN_HALF_NS);
+      scan_clk = ~scan_clk;
+    end
+  end
+
+  // Line cycles and the DUT's time as the time sequence gives it
+  longint cycle = 0;
+  logic [63:0] now = 0;
+  bit now_valid = 0;
+  int now_step = 0;
+  logic [63:0] time_ring[256];
+  bit time_ring_valid[256];
+  bit calm_ring[256];
+  bit level_ring[256];
+
+  // Outputs as they stand before each rising edge
+  logic sampled_eg_valid = 0;
+  logic [31:0] sampled_eg_data = 0;
+  logic [3:0] sampled_eg_ctl = 0;
+  logic sampled_ing_ready = 0;
+
+  // Check enables; nothing is judged before reset has acted
+  bit egress_check_on = 0;
+  bit ready_check_on = 0;
+  bit clock_check_on = 0;
+  bit selection_check_on = 1;
+  bit parity_check_on = 0;
+  longint egress_relax_until = 0;
+  longint ready_low_from = 0;
+  longint ready_free_after = 0;
+  longint mem_abort_deadline = -1;
+  longint quiet_from = 0;
+
+  always @(negedge clk_line) begin
+    sampled_eg_valid = eg_valid;
+    sampled_eg_data = eg_data;
+    sampled_eg_ctl = eg_ctl;
+    sampled_ing_ready = ing_ready;
+    level_ring[cycle & 255] = (clk_ing_o === 1'b1);
+    level_checks();
+  end
+
+  always @(posedge clk_line) begin
+    egress_edge();
+    cycle++;
+    if (!rst_line_n) begin
+      now_valid = 0;
+    end else if (ts_load) begin
+      now = ts_time;
+      now_valid = 1;
+      now_step = 0;
+    end else if (now_valid) begin
+      now = now + ((now_step == 4) ? 64'd12 : 64'd13);
+      now_step = (now_step + 1) % 5;
+    end
+    if (model != null) begin
+      model.time_valid = now_valid;
+    end
+    time_ring[cycle & 255] = now;
+    time_ring_valid[cycle & 255] = now_valid;
+    calm_ring[cycle & 255] = rst_line_n && rst_mem_n && rst_ing_n && !ts_load && !test_mode;
+    if ((cycle & 63) == 0 && model != null) begin
+      model.prune(cycle);
+    end
+    drain_model_errors();
+    if (error_count >= 30 && !finished) begin
+      finish_bench();
+    end
+  end
+
+  function automatic logic [63:0] time_of(longint at);
+    return time_ring[at & 255];
+  endfunction
+
+  function automatic bit calm_since(longint from);
+    if (cycle - from > 250) begin
+      return 0;
+    end
+    for (longint c = from; c <= cycle; c++) begin
+      if (!calm_ring[c & 255] || !time_ring_valid[c & 255]) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  // Position of a cycle in the clk_ing_o cycle, 0 right after its rising edge
+  function automatic int ing_phase(longint at);
+    bit level;
+    bit previous;
+    level = level_ring[at & 255];
+    previous = level_ring[(at - 1) & 255];
+    if (level && !previous) begin
+      return 0;
+    end
+    if (level) begin
+      return 1;
+    end
+    if (previous) begin
+      return 2;
+    end
+    return 3;
+  endfunction
+
+  // Levels at each falling edge: the west port is shut exactly while a domain behind it is in reset
+  function automatic void level_checks();
+    bit in_reset;
+    in_reset = !rst_line_n || !rst_mem_n || !rst_ing_n;
+    if (ready_check_on && !test_mode) begin
+      if ($isunknown(ing_ready)) begin
+        fail("ing_ready is unknown");
+      end else if (in_reset && cycle >= ready_low_from && ing_ready) begin
+        fail("ing_ready is high while a domain behind the west port is in reset");
+      end else if (!in_reset && cycle > ready_free_after && !ing_ready) begin
+        fail("ing_ready is low while ingress and the memory domain are out of reset");
+      end
+    end
+    if (egress_check_on && !test_mode) begin
+      if ($isunknown(eg_valid)) begin
+        fail("eg_valid is unknown");
+      end else if (!rst_line_n && eg_valid) begin
+        fail("eg_valid is high while egress is in reset");
+      end
+    end
+  endfunction
+
+  // clk_ing_o: rises on clk_line rising edges, high and low for two periods each, never a runt
+
+  real ing_rise_at = 0.0;
+  real ing_fall_at = 0.0;
+  bit ing_seen_rise = 0;
+  bit ing_seen_fall = 0;
+  bit ing_pulse_from_scan = 0;
+  bit ing_hold_seen = 0;
+  real scan_exit_at = -1.0;
+  int ing_rises = 0;
+
+  function automatic bit on_grid(real t, real first, real step);
+    real offset;
+    offset = t - first;
+    offset = offset - step * $floor(offset / step + 0.5);
+    return offset < CLOCK_TOLERANCE_NS && offset > -CLOCK_TOLERANCE_NS;
+  endfunction
+
+  function automatic bit near(real a, real b);
+    return a - b < CLOCK_TOLERANCE_NS && b - a < CLOCK_TOLERANCE_NS;
+  endfunction
+
+  real line_reset_at = 0.0;
+
+  always @(negedge rst_line_n or test_mode) begin
+    ing_hold_seen = 1;
+    if (!rst_line_n) begin
+      line_reset_at = $realtime;
+    end
+  end
+
+  always @(clk_ing_o) begin
+    real t;
+    bit exiting;
+    t = $realtime;
+    exiting = scan_exit_at >= 0.0 && t - scan_exit_at < 400.0;
+    if (clock_check_on && test_mode) begin
+      if (clk_ing_o === 1'b1) begin
+        ing_rise_at = t;
+        ing_seen_rise = 1;
+        ing_pulse_from_scan = 1;
+      end else begin
+        ing_fall_at = t;
+        ing_seen_fall = 1;
+      end
+    end else if (clock_check_on) begin
+      if (clk_ing_o === 1'b1) begin
+        ing_rises++;
+        if (exiting && on_grid(t, SCAN_HALF_NS, 2.0 * SCAN_HALF_NS) && !on_grid(t, period_ns / 2.0, period_ns)) begin
+          ing_pulse_from_scan = 1;
+        end else begin
+          ing_pulse_from_scan = 0;
+          if (!on_grid(t, period_ns / 2.0, period_ns)) begin
+            fail($sformatf("clk_ing_o rose at %0.3f ns, off a clk_line rising edge", t));
+          end
+          if (!rst_line_n && t - line_reset_at > 4.0 * period_ns + CLOCK_TOLERANCE_NS) begin
+            fail("clk_ing_o rose more than 4 line cycles after rst_line_n fell");
+          end
+        end
+        if (ing_seen_fall) begin
+          if (exiting) begin
+            if (t - ing_fall_at < SCAN_HALF_NS - CLOCK_TOLERANCE_NS) begin
+              fail($sformatf("clk_ing_o low for only %0.3f ns after scan exit", t - ing_fall_at));
+            end
+          end else if (ing_hold_seen) begin
+            if (t - ing_fall_at < 2.0 * period_ns - CLOCK_TOLERANCE_NS) begin
+              fail($sformatf("clk_ing_o low for only %0.3f ns around a reset", t - ing_fall_at));
+            end
+          end else if (!near(t - ing_fall_at, 2.0 * period_ns)) begin
+            fail($sformatf("clk_ing_o low for %0.3f ns, not two clk_line periods", t - ing_fall_at));
+          end
+        end
+        ing_rise_at = t;
+        ing_seen_rise = 1;
+        ing_hold_seen = 0;
+      end else if (clk_ing_o === 1'b0) begin
+        if (ing_seen_rise) begin
+          if (ing_pulse_from_scan) begin
+            if (!near(t - ing_rise_at, SCAN_HALF_NS)) begin
+              fail($sformatf("clk_ing_o scan pulse cut to %0.3f ns at scan exit", t - ing_rise_at));
+            end
+          end else if (!near(t - ing_rise_at, 2.0 * period_ns)) begin
+            fail($sformatf("clk_ing_o high for %0.3f ns, not two clk_line periods", t - ing_rise_at));
+          end
+        end
+        ing_fall_at = t;
+        ing_seen_fall = 1;
+      end else begin
+        fail("clk_ing_o is unknown");
+      end
+    end else begin
+      ing_seen_rise = 0;
+      ing_seen_fall = 0;
+    end
+  end
+
+  // West driver: beats go out a little after clk_ing_o rises; ing_ready is taken as it stood before the edge
+
+  frame_t send_q[$];
+  frame_t drive_frame = null;
+  int drive_beat = 0;
+  bit beat_out = 0;
+  bit drive_on = 0;
+  bit pacing = 1;
+  int reads_out = 0;
+  response_t resp_q[$];
+  logic [31:0] captured_data = 0;
+  bit captured = 0;
+  int captured_address = -1;
+  logic [31:0] eg_resp_data_seen = 0;
+
+  always @(posedge clk_ing_o) begin
+    if (drive_on && !test_mode) begin
+      if (beat_out && sampled_ing_ready) begin
+        beat_accepted();
+        beat_out = 0;
+      end
+      #1;
+      if (!beat_out) begin
+        choose_beat();
+      end
+    end
+  end
+
+  function automatic void drive_idle();
+    ing_valid = 1'b0;
+    ing_data = random128();
+    ing_be = 16'(random32());
+    ing_sop = random32() % 2 == 0;
+    ing_eop = random32() % 2 == 0;
+  endfunction
+
+  function automatic bit frame_fits(frame_t f);
+    int best_total;
+    int worst_total;
+    int best_stream;
+    int worst_stream;
+    model.occupancy(f.stream, cycle, now, best_total, worst_total, best_stream, worst_stream);
+    return worst_total + f.cells() <= CELLS - 4 && worst_stream + f.cells() <= int'(model.cell_limit);
+  endfunction
+
+  function automatic void choose_beat();
+    frame_t f;
+    command_t command;
+    int payload;
+    int bytes;
+    drive_idle();
+    if (drive_frame == null) begin
+      if (send_q.size() == 0) begin
+        return;
+      end
+      f = send_q[0];
+      if (f.gap_before > 0) begin
+        f.gap_before--;
+        return;
+      end
+      if (f.flow && !f.config_packet && !frame_fits(f)) begin
+        return;
+      end
+      drive_frame = send_q.pop_front();
+      drive_beat = drive_frame.stray ? 1 : 0;
+    end
+    f = drive_frame;
+    if (drive_beat == 0) begin
+      if (!f.config_packet) begin
+        if (f.ts_from_header) begin
+          f.ts = now + 64'(f.release_delta) - 64'(model.budget[f.stream]);
+        end else if (f.release_delta == 0) begin
+          f.ts = f.release_time - 64'(model.budget[f.stream]);
+        end
+      end
+      ing_data = random128();
+      ing_data[63:0] = f.ts;
+      ing_data[71:64] = 8'(f.stream);
+      ing_data[74:72] = 3'(f.tclass);
+      ing_sop = 1'b1;
+      ing_eop = f.header_only;
+      ing_valid = 1'b1;
+      beat_out = 1;
+      return;
+    end
+    if (f.gap_percent > 0 && random_range(0, 99) < f.gap_percent) begin
+      return;
+    end
+    payload = drive_beat - 1;
+    ing_sop = 1'b0;
+    if (f.config_packet) begin
+      command = f.commands[payload];
+      if (pacing && command.op == 2 && !command.expect_drop && reads_out >= READS_IN_FLIGHT) begin
+        return;
+      end
+      ing_data = random128();
+      ing_data[15:0] = 16'(command.addr);
+      ing_data[17:16] = 2'(command.op);
+      ing_data[63:32] = command.wdata;
+      ing_be = 16'hFFFF;
+      ing_eop = drive_beat == f.payload_beats() && !f.no_eop;
+    end else begin
+      bytes = f.length - 16 * payload;
+      if (bytes > 16) begin
+        bytes = 16;
+      end
+      for (int k = 0; k < 16; k++) begin
+        if (k >= bytes) begin
+          continue;
+        end
+        ing_data[8 * k +: 8] = payload_byte(f.id, 16 * payload + k);
+      end
+      ing_be = 16'((17'd1 << bytes) - 1);
+      ing_eop = drive_beat == f.payload_beats() && !f.no_eop;
+    end
+    ing_valid = 1'b1;
+    beat_out = 1;
+  endfunction
+
+  function automatic void beat_accepted();
+    frame_t f;
+    f = drive_frame;
+    if (drive_beat == 0) begin
+      header_accepted(f);
+    end else if (f.config_packet) begin
+      command_accepted(f.commands[drive_beat - 1]);
+    end
+    f.beats_accepted++;
+    if (drive_beat == f.payload_beats()) begin
+      last_accepted(f);
+      drive_frame = null;
+      return;
+    end
+    drive_beat++;
+  endfunction
+
+  function automatic void header_accepted(frame_t f);
+    reason_t reason;
+    f.header_cycle = cycle;
+    f.header_time = now;
+    if (f.config_packet) begin
+      f.state = F_SENDING;
+      return;
+    end
+    reason = model.classify_header(f, now - 64'd100, now + 64'd400);
+    if (reason == R_NONE && (f.length < MIN_FRAME || f.length > MAX_FRAME || f.header_only || f.no_eop)) begin
+      reason = R_LENGTH;
+    end
+    if (reason == R_NONE) begin
+      reason = model.allocation_reason(f, cycle, now);
+      if (reason == R_AMBIGUOUS) begin
+        fail($sformatf("test plan: cells for %s may or may not be free", f.name()));
+      end
+    end
+    f.reason = reason;
+    f.state = F_SENDING;
+    if (reason inside {R_NOTIME, R_UNKNOWN, R_LATE, R_FAR}) begin
+      model.count(reason);
+    end
+  endfunction
+
+  function automatic void last_accepted(frame_t f);
+    f.last_cycle = cycle;
+    f.last_time = now;
+    if (f.config_packet || f.stray) begin
+      f.state = F_SENT;
+      return;
+    end
+    if (f.state != F_SENDING) begin
+      return;
+    end
+    if (f.reason == R_NONE) begin
+      f.reason = model.classify_queue(f, now - 64'd60, now + 64'd400);
+    end
+    if (f.reason == R_NONE) begin
+      f.state = f.state == F_SENDING && f.exact_cells ? F_HELD : F_PENDING;
+      model.count_in();
+    end else begin
+      f.state = F_DROPPED;
+      if (f.reason inside {R_LENGTH, R_NOCELL, R_LIMIT, R_QLATE, R_AMBIGUOUS}) begin
+        model.count(f.reason);
+      end
+    end
+  endfunction
+
+  function automatic void command_accepted(command_t command);
+    response_t response;
+    logic [31:0] data;
+    logic [31:0] mask;
+    if (command.op == 1) begin
+      model.write(command.addr, command.wdata, now - 64'd100, now + 64'd800);
+    end else if (command.op == 2) begin
+      model.read(command.addr, now, model.free_cells(cycle, now), data, mask);
+      if (command.fixed_expect) begin
+        data = command.expect_data;
+        mask = command.expect_mask;
+      end
+      if (command.expect_drop) begin
+        model.counter[A_RESP_DROP - A_FRAMES_IN] += 1;
+        return;
+      end
+      response = new();
+      response.addr = command.addr;
+      response.data = data;
+      response.mask = mask;
+      response.lost = 0;
+      resp_q.push_back(response);
+      reads_out++;
+    end
+  endfunction
+
+  // East monitor: words are judged at each rising edge from the levels sampled half a cycle before
+
+  localparam int EG_IDLE = 0;
+  localparam int EG_DATA = 1;
+  localparam int EG_RESPONSE = 2;
+  localparam int EG_SKIP = 3;
+
+  int eg_mode = EG_IDLE;
+  frame_t eg_frame = null;
+  response_t eg_resp = null;
+  int eg_word = 0;
+  int eg_words = 0;
+  int eg_class = 0;
+  longint eg_first_cycle = 0;
+  logic [63:0] eg_first_time = 0;
+  bit eg_reported = 0;
+  bit eg_offer_waiting = 0;
+  logic [31:0] eg_offer_data = 0;
+  logic [3:0] eg_offer_ctl = 0;
+  int ready_mode = 0;
+  int stall_left = STALL_CYCLES;
+  int latency_max = -1;
+  int latency_count = 0;
+  int parity_seen = -1;
+  bit throughput_on = 0;
+  longint throughput_first = -1;
+  longint throughput_last = -1;
+  longint throughput_words = 0;
+  longint throughput_previous = -1;
+  int gap_count = 0;
+  int gap_cycles = 0;
+  int gap_longest = 0;
+  longint words_seen = 0;
+  int responses_seen = 0;
+  frame_t last_done = null;
+  int frames_seen = 0;
+  int selection_compares = 0;
+
+  function automatic void egress_edge();
+    bit relaxed;
+    if (!egress_check_on || test_mode) begin
+      eg_offer_waiting = 0;
+      return;
+    end
+    relaxed = cycle < egress_relax_until;
+    if (mem_abort_deadline >= 0 && cycle > mem_abort_deadline) begin
+      if (eg_mode != EG_IDLE) begin
+        fail("a frame in progress on egress did not end after rst_mem_n");
+        eg_mode = EG_IDLE;
+      end
+      mem_abort_deadline = -1;
+    end
+    if (eg_offer_waiting && !relaxed) begin
+      if (sampled_eg_valid !== 1'b1 || sampled_eg_data !== eg_offer_data || sampled_eg_ctl !== eg_offer_ctl) begin
+        fail("an egress word changed or was withdrawn before eg_ready took it");
+      end
+    end
+    if (eg_mode != EG_IDLE && sampled_eg_valid !== 1'b1 && !relaxed && !eg_reported) begin
+      fail("eg_valid fell inside a frame");
+      eg_reported = 1;
+    end
+    eg_offer_waiting = sampled_eg_valid === 1'b1 && !eg_ready;
+    eg_offer_data = sampled_eg_data;
+    eg_offer_ctl = sampled_eg_ctl;
+    if (sampled_eg_valid === 1'b1 && eg_ready) begin
+      if ($isunknown(sampled_eg_data) || $isunknown(sampled_eg_ctl)) begin
+        fail("egress word or control is unknown");
+      end
+      word_transfer(sampled_eg_data, sampled_eg_ctl);
+    end
+  endfunction
+
+  function automatic void word_transfer(logic [31:0] data, logic [3:0] ctl);
+    int kind;
+    kind = int'(ctl[3:2]);
+    words_seen++;
+    if (throughput_on) begin
+      if (throughput_first < 0) begin
+        throughput_first = cycle;
+      end else if (cycle > throughput_previous + 1) begin
+        $display("note: %0d idle cycles in the drain window after %s", cycle - throughput_previous - 1,
+                 last_done == null ? "a response" : last_done.name());
+        gap_count++;
+        gap_cycles += int'(cycle - throughput_previous - 1);
+        if (cycle - throughput_previous - 1 > gap_longest) begin
+          gap_longest = int'(cycle - throughput_previous - 1);
+        end
+      end
+      throughput_previous = cycle;
+      throughput_last = cycle;
+      throughput_words++;
+    end
+    if (kind == 1) begin
+      if (eg_mode != EG_IDLE) begin
+        fail("egress word of kind 1 inside a frame");
+      end
+      start_frame(data, ctl);
+      return;
+    end
+    if (eg_mode == EG_IDLE) begin
+      fail($sformatf("egress word of kind %0d outside a frame", kind));
+      return;
+    end
+    eg_word++;
+    if (kind == 3) begin
+      abort_frame(data, ctl);
+      return;
+    end
+    check_word(data, ctl);
+    if (kind == 2) begin
+      end_frame();
+    end
+  endfunction
+
+  function automatic logic [31:0] expected_word(int index);
+    logic [31:0] word;
+    int base;
+    word = 0;
+    if (eg_mode == EG_RESPONSE) begin
+      if (index == 0) begin
+        word = {16'hFF00, 16'(eg_resp.addr)};
+      end else if (index == 1) begin
+        word = eg_resp.data;
+      end
+      return word;
+    end
+    base = 4 * index;
+    for (int k = 0; k < 4; k++) begin
+      if (base + k < eg_frame.length) begin
+        word[8 * k +: 8] = payload_byte(eg_frame.id, base + k);
+      end
+    end
+    return word;
+  endfunction
+
+  function automatic void check_word(logic [31:0] data, logic [3:0] ctl);
+    int kind;
+    int empty;
+    int want_kind;
+    int want_empty;
+    logic [31:0] mask;
+    if (eg_mode == EG_SKIP) begin
+      if (ctl[3:2] == 2'd2) begin
+        eg_mode = EG_IDLE;
+      end
+      return;
+    end
+    kind = int'(ctl[3:2]);
+    empty = int'(ctl[1:0]);
+    want_kind = (eg_word == 0) ? 1 : (eg_word == eg_words - 1) ? 2 : 0;
+    want_empty = (want_kind == 2) ? 4 * eg_words - (eg_mode == EG_RESPONSE ? 64 : eg_frame.length) : 0;
+    mask = (eg_mode == EG_RESPONSE && eg_word == 1) ? eg_resp.mask : 32'hFFFF_FFFF;
+    if (eg_mode == EG_RESPONSE && eg_word == 1) begin
+      eg_resp_data_seen = data;
+    end
+    if (eg_reported) begin
+      return;
+    end
+    if (kind != want_kind || empty != want_empty) begin
+      fail($sformatf("%s word %0d: eg_ctl kind %0d empty %0d, expected kind %0d empty %0d", egress_name(), eg_word,
+                     kind, empty, want_kind, want_empty));
+      eg_reported = 1;
+    end else if ((data & mask) !== (expected_word(eg_word) & mask)) begin
+      fail($sformatf("%s word %0d: eg_data %h, expected %h", egress_name(), eg_word, data,
+                     expected_word(eg_word) & mask));
+      eg_reported = 1;
+    end
+  endfunction
+
+  function automatic string egress_name();
+    if (eg_mode == EG_RESPONSE) begin
+      return $sformatf("response to a read of %h", eg_resp.addr);
+    end
+    if (eg_mode == EG_DATA) begin
+      return eg_frame.name();
+    end
+    return "unknown frame";
+  endfunction
+
+  function automatic void start_frame(logic [31:0] data, logic [3:0] ctl);
+    int id;
+    eg_word = 0;
+    eg_reported = 0;
+    eg_first_cycle = cycle;
+    eg_first_time = now;
+    if (data[31:16] == 16'hFF00) begin
+      while (resp_q.size() > 0 && resp_q[0].lost && resp_q[0].addr != int'(data[15:0])) begin
+        void'(resp_q.pop_front());
+      end
+      if (resp_q.size() == 0) begin
+        fail($sformatf("response to a read of %h that was not asked for, or out of order", data[15:0]));
+        eg_mode = EG_SKIP;
+        return;
+      end
+      eg_resp = resp_q.pop_front();
+      eg_mode = EG_RESPONSE;
+      eg_words = RESP_WORDS;
+      eg_class = int'(model.resp_class);
+      responses_seen++;
+      if (eg_resp.addr != int'(data[15:0])) begin
+        fail($sformatf("response to a read of %h came where the read of %h was due", data[15:0], eg_resp.addr));
+      end
+      if (eg_resp.lost && cycle > eg_resp.lost_cycle) begin
+        fail($sformatf("response to a read of %h came after a reset that discarded it", eg_resp.addr));
+      end
+      if (now_valid && !model.gates.open_at(eg_class, now)) begin
+        fail($sformatf("response to a read of %h started while its class %0d was closed", eg_resp.addr, eg_class));
+      end
+      check_word(data, ctl);
+      return;
+    end
+    id = int'(data[23:0]);
+    if (data[31:24] != 8'h5A || !model.by_id.exists(id) || model.by_id[id].config_packet) begin
+      fail($sformatf("egress frame starts with %h, neither a response nor a frame of this test", data));
+      eg_mode = EG_SKIP;
+      return;
+    end
+    eg_frame = model.by_id[id];
+    eg_mode = EG_DATA;
+    eg_words = words_of(eg_frame.length);
+    eg_class = eg_frame.tclass;
+    frame_started(eg_frame);
+    check_word(data, ctl);
+  endfunction
+
+  function automatic void frame_started(frame_t f);
+    case (f.state)
+      F_PENDING, F_HELD, F_MAYBE: begin
+      end
+      F_LOST: begin
+        if (cycle > f.lost_cycle) begin
+          fail($sformatf("%s left after a reset that discarded it", f.name()));
+        end
+      end
+      F_SENDING: begin
+        fail($sformatf("%s left before its last beat was received", f.name()));
+      end
+      F_DROPPED: begin
+        fail($sformatf("%s was sent, but should have been dropped as %s", f.name(), reason_name(f.reason)));
+      end
+      default: begin
+        fail($sformatf("%s was sent twice", f.name()));
+      end
+    endcase
+    if (!now_valid) begin
+      fail($sformatf("%s left while time was not valid", f.name()));
+    end else if (before40(now, f.release_time) && !due_before_jump(f)) begin
+      fail($sformatf("%s left %0d ns before its release time", f.name(), longint'(f.release_time[39:0] - now[39:0])));
+    end
+    if (now_valid && !model.gates.open_at(f.tclass, now)) begin
+      fail($sformatf("%s started while its class was closed", f.name()));
+    end
+    model.check_stream_order(f);
+    if (selection_check_on) begin
+      check_selection(f);
+    end
+    if (f.uncontended) begin
+      record_latency(f);
+    end
+    f.first_word_cycle = cycle;
+    f.first_word_time = now;
+    frames_seen++;
+    model.last_started[f.stream] = f;
+    model.count_out();
+  endfunction
+
+  // Backward time loads: a due flag already set stays set
+  logic [63:0] jump_from[$];
+  longint jump_cycle[$];
+
+  function automatic bit due_before_jump(frame_t f);
+    foreach (jump_from[i]) begin
+      if (jump_cycle[i] > f.last_cycle && !before40(jump_from[i], f.release_time)) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  task automatic move_time(longint delta);
+    @(posedge clk_line);
+    #1;
+    jump_from.push_back(now);
+    jump_cycle.push_back(cycle);
+    ts_time = now + 64'd13 + 64'(delta);
+    ts_load = 1'b1;
+    @(posedge clk_line);
+    #1;
+    ts_load = 1'b0;
+    ts_time = {random32(), random32()};
+  endtask
+
+  // Earliest release among eligible heads, ties to the lower stream
+  function automatic void check_selection(frame_t x);
+    longint from;
+    bit eligible;
+    from = cycle - SELECT_WINDOW - 16;
+    if (!calm_since(from)) begin
+      return;
+    end
+
+    // After a time load that is not the normal step, the gate list may hold or cap every
+    // class while it re-aligns (specification, gate control), so no order is expected there
+    foreach (jump_cycle[i]) begin
+      if (cycle - jump_cycle[i] < REALIGN_CYCLES) begin
+        return;
+      end
+    end
+    foreach (model.active[i]) begin
+      frame_t y = model.active[i];
+      longint since;
+      if (y == x || y.config_packet || y.stream == x.stream || y.first_word_cycle >= 0) begin
+        continue;
+      end
+      if (y.state != F_PENDING && y.state != F_HELD) begin
+        continue;
+      end
+      if (!(before40(y.release_time, x.release_time)
+            || (y.release_time[39:0] == x.release_time[39:0] && y.stream < x.stream))) begin
+        continue;
+      end
+      selection_compares++;
+      since = model.head_since(y, cycle);
+      if (since < 0 || since > from) begin
+        continue;
+      end
+      if (before40(time_of(from), y.release_time)) begin
+        continue;
+      end
+      eligible = 1;
+      for (longint c = from; c <= cycle; c += 8) begin
+        if (!model.gates.pass(y.tclass, y.length, time_of(c), 1)) begin
+          eligible = 0;
+        end
+      end
+      if (eligible) begin
+        fail($sformatf("%s was picked while %s, due earlier, waited at the head of its stream (releases %0d and %0d ns ago, class %0d closes in %0d ns)",
+                       x.name(), y.name(), longint'(now - x.release_time), longint'(now - y.release_time), y.tclass,
+                       longint'(model.gates.next_close(y.tclass, now) - now)));
+      end
+    end
+  endfunction
+
+  // Release latency: from the first cycle whose time reaches the release time to the first word
+  function automatic void record_latency(frame_t f);
+    longint reached;
+    int latency;
+    int phase;
+    reached = cycle;
+    while (cycle - reached < 250 && time_ring_valid[(reached - 1) & 255] && calm_ring[(reached - 1) & 255]
+           && !before40(time_of(reached - 1), f.release_time)) begin
+      reached--;
+    end
+    latency = int'(cycle - reached);
+    latency_count++;
+    if (latency > latency_max) begin
+      latency_max = latency;
+    end
+    if (latency > LATENCY_LIMIT) begin
+      fail($sformatf("%s: release latency %0d cycles, over %0d", f.name(), latency, LATENCY_LIMIT));
+    end
+    if (parity_check_on) begin
+      phase = ing_phase(cycle) % 2;
+      if (parity_seen < 0) begin
+        parity_seen = phase;
+      end else if (phase != parity_seen) begin
+        fail($sformatf("%s: first word in clk_ing_o phase %0d; clk_mem no longer rises with clk_ing", f.name(),
+                       ing_phase(cycle)));
+      end
+    end
+  endfunction
+
+  function automatic void end_frame();
+    logic [63:0] close;
+    if (eg_mode == EG_SKIP) begin
+      eg_mode = EG_IDLE;
+      return;
+    end
+    if (eg_word != eg_words - 1 && !eg_reported) begin
+      fail($sformatf("%s ended after %0d words, not %0d", egress_name(), eg_word + 1, eg_words));
+    end
+    if (now_valid && calm_since(eg_first_cycle)) begin
+      close = model.gates.next_close(eg_class, eg_first_time);
+      if (close <= now) begin
+        fail($sformatf("%s was still being sent when its gate closed or the gate list switched", egress_name()));
+      end
+    end
+    if (eg_mode == EG_DATA) begin
+      eg_frame.state = F_SENT;
+      eg_frame.done_cycle = cycle;
+      last_done = eg_frame;
+    end else begin
+      last_done = null;
+      reads_out--;
+      if (eg_resp.addr == captured_address) begin
+        captured_data = eg_resp_data_seen;
+        captured = 1;
+      end
+    end
+    stall_left = STALL_CYCLES;
+    eg_mode = EG_IDLE;
+  endfunction
+
+  function automatic void abort_frame(logic [31:0] data, logic [3:0] ctl);
+    if (data != 0 || ctl[1:0] != 0) begin
+      fail($sformatf("abort word carries eg_data %h, empty %0d; both should be 0", data, ctl[1:0]));
+    end
+    if (eg_mode == EG_DATA) begin
+      if (eg_frame.state != F_LOST && eg_frame.state != F_MAYBE) begin
+        fail($sformatf("%s ended with the abort code without a reset", eg_frame.name()));
+      end
+      eg_frame.state = F_ABORTED;
+    end else if (eg_mode == EG_RESPONSE) begin
+      if (!eg_resp.lost) begin
+        fail("response ended with the abort code without a reset");
+      end
+    end
+    stall_left = STALL_CYCLES;
+    eg_mode = EG_IDLE;
+    mem_abort_deadline = -1;
+  endfunction
+
+  // eg_ready: high, or low for at most STALL_CYCLES per frame
+  always @(posedge clk_line) begin
+    #(0.9);
+    if (ready_mode == 1 && stall_left > 0 && random_range(0, 99) < 15) begin
+      eg_ready = 1'b0;
+      stall_left--;
+    end else if (ready_mode == 2) begin
+      eg_ready = 1'b0;
+    end else begin
+      eg_ready = 1'b1;
+    end
+  end
+
+  // Frames and commands
+
+  function automatic frame_t new_frame(int stream, int tclass, int length);
+    frame_t f;
+    f = new();
+    f.stream = stream;
+    f.tclass = tclass;
+    f.length = length;
+    return f;
+  endfunction
+
+  function automatic void queue_frame(frame_t f);
+    void'(model.add_frame(f));
+    send_q.push_back(f);
+  endfunction
+
+  // Release time as an offset from the header, taken when the header goes out
+  function automatic frame_t send_after(int stream, int tclass, int length, longint delta);
+    frame_t f;
+    f = new_frame(stream, tclass, length);
+    f.ts_from_header = 1;
+    f.release_delta = delta;
+    queue_frame(f);
+    return f;
+  endfunction
+
+  function automatic frame_t send_at(int stream, int tclass, int length, logic [63:0] release_value);
+    frame_t f;
+    f = new_frame(stream, tclass, length);
+    f.release_time = release_value;
+    queue_frame(f);
+    return f;
+  endfunction
+
+  function automatic frame_t send_ts(int stream, int tclass, int length, logic [63:0] ts_value);
+    frame_t f;
+    f = new_frame(stream, tclass, length);
+    f.ts = ts_value;
+    f.release_delta = 1;
+    queue_frame(f);
+    return f;
+  endfunction
+
+  // Time from the header to the last beat at one beat per clk_ing cycle
+  function automatic longint reception_ns(int length);
+    return longint'((length + 15) / 16 + 1) * 52;
+  endfunction
+
+  function automatic command_t write_command(int addr, logic [31:0] data);
+    command_t command;
+    command = new(addr, 1, data);
+    return command;
+  endfunction
+
+  function automatic command_t plain_command(int addr, int op, logic [31:0] data);
+    command_t command;
+    command = new(addr, op, data);
+    return command;
+  endfunction
+
+  function automatic command_t read_command(int addr);
+    command_t command;
+    command = new(addr, 2, random32());
+    return command;
+  endfunction
+
+  function automatic frame_t config_frame(command_t commands[$], bit urgent = 0);
+    frame_t f;
+    f = new_frame(CONFIG_STREAM, random_range(0, 7), 0);
+    f.config_packet = 1;
+    f.ts = {random32(), random32()};
+    f.release_delta = 1;
+    f.commands = commands;
+    void'(model.add_frame(f));
+    if (urgent) begin
+      send_q.push_front(f);
+    end else begin
+      send_q.push_back(f);
+    end
+    return f;
+  endfunction
+
+  task automatic write_reg(int addr, logic [31:0] data);
+    command_t commands[$];
+    commands.push_back(write_command(addr, data));
+    void'(config_frame(commands));
+  endtask
+
+  task automatic read_reg(int addr);
+    command_t commands[$];
+    commands.push_back(read_command(addr));
+    void'(config_frame(commands));
+  endtask
+
+  function automatic frame_t read_regs(int addrs[$]);
+    command_t commands[$];
+    foreach (addrs[i]) begin
+      commands.push_back(read_command(addrs[i]));
+    end
+    return config_frame(commands);
+  endfunction
+
+  // Value of one register as the DUT gives it
+  task automatic capture_reg(int addr, output logic [31:0] value);
+    command_t commands[$];
+    command_t command;
+    command = read_command(addr);
+    command.fixed_expect = 1;
+    command.expect_mask = 0;
+    commands.push_back(command);
+    captured = 0;
+    captured_address = addr;
+    void'(config_frame(commands));
+    wait_for_capture();
+    value = captured_data;
+    captured_address = -1;
+  endtask
+
+  task automatic wait_for_capture();
+    longint limit;
+    limit = cycle + 4000;
+    while (!captured && cycle < limit) begin
+      @(posedge clk_line);
+    end
+    if (!captured) begin
+      fail("no response to a read");
+      finish_bench();
+    end
+  endtask
+
+  // Waiting
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk_line);
+  endtask
+
+  task automatic wait_time(logic [63:0] t);
+    longint limit;
+    limit = cycle + 100000;
+    while (($signed(now - t) < 0 || !now_valid) && cycle < limit) begin
+      @(posedge clk_line);
+    end
+  endtask
+
+  task automatic wait_sent();
+    longint limit;
+    limit = cycle + 200000;
+    while ((send_q.size() > 0 || drive_frame != null || beat_out) && cycle < limit) begin
+      @(posedge clk_line);
+    end
+    if (cycle >= limit) begin
+      fail("the west port did not take every frame");
+      finish_bench();
+    end
+  endtask
+
+  function automatic bit quiet();
+    if (send_q.size() > 0 || drive_frame != null || beat_out || reads_out > 0 || eg_mode != EG_IDLE) begin
+      return 0;
+    end
+    foreach (model.active[i]) begin
+      frame_t f = model.active[i];
+      if (f.state == F_SENDING || f.state == F_PENDING) begin
+        return 0;
+      end
+      if (f.state == F_MAYBE && cycle < f.lost_cycle) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  task automatic wait_quiet(int limit_cycles = 60000);
+    longint limit;
+    limit = cycle + limit_cycles;
+    while (!quiet() && cycle < limit) begin
+      @(posedge clk_line);
+    end
+    if (!quiet()) begin
+      report_waiting();
+      fail("the DUT did not send every frame it should have");
+      finish_bench();
+    end
+    foreach (model.active[i]) begin
+      if (model.active[i].state == F_MAYBE) begin
+        model.active[i].state = F_LOST;
+        model.active[i].lost_cycle = cycle;
+      end
+    end
+    wait_cycles(40);
+  endtask
+
+  function automatic void report_waiting();
+    int shown;
+    shown = 0;
+    $display("waiting: %0d frames to send, %0d reads without response, egress mode %0d", send_q.size(), reads_out,
+             eg_mode);
+    foreach (model.active[i]) begin
+      frame_t f = model.active[i];
+      if ((f.state == F_PENDING || f.state == F_SENDING) && shown < 8) begin
+        $display("  %s state %s release %h now %h", f.name(), f.state.name(), f.release_time, now);
+        shown++;
+      end
+    end
+  endfunction
+
+  // Resets
+
+  task automatic load_time(logic [63:0] value);
+    @(posedge clk_line);
+    #1;
+    ts_time = value;
+    ts_load = 1'b1;
+    @(posedge clk_line);
+    #1;
+    ts_load = 1'b0;
+    ts_time = {random32(), random32()};
+  endtask
+
+  function automatic void mark_lost(longint deadline, bit keep_queued, longint queued_before);
+    foreach (model.active[i]) begin
+      frame_t f = model.active[i];
+      if (f.config_packet) begin
+        continue;
+      end
+      if (keep_queued) begin
+        if (f.state inside {F_PENDING, F_HELD} && f.last_cycle < queued_before) begin
+          continue;
+        end
+        if (f.state inside {F_PENDING, F_HELD, F_DROPPED} && f.last_cycle >= queued_before) begin
+          f.state = F_MAYBE;
+          f.lost_cycle = cycle + 3000;
+          model.stream_unknown_until[f.stream] = cycle + 6000;
+          continue;
+        end
+        if (f.state == F_SENDING && f.payload_beats() + 1 - f.beats_accepted <= 3) begin
+          f.state = F_MAYBE;
+          f.lost_cycle = cycle + 3000;
+          model.stream_unknown_until[f.stream] = cycle + 6000;
+        end else if (f.state == F_SENDING) begin
+          f.state = F_LOST;
+          f.lost_cycle = deadline;
+        end
+        continue;
+      end
+      if (f.state inside {F_PENDING, F_HELD, F_MAYBE, F_SENDING}) begin
+        f.state = F_LOST;
+        f.lost_cycle = deadline;
+        model.stream_unknown_until[f.stream] = cycle + 6000;
+      end
+    end
+  endfunction
+
+  function automatic void lose_responses(longint deadline);
+    foreach (resp_q[i]) begin
+      resp_q[i].lost = 1;
+      resp_q[i].lost_cycle = deadline;
+    end
+    reads_out = 0;
+  endfunction
+
+  function automatic void reset_asserted(int which);
+    frame_t f;
+    int remaining;
+    if (which & 1) begin
+      model.reset_line();
+      mark_lost(cycle + 1, 0, 0);
+      lose_responses(cycle + 1);
+      eg_mode = EG_IDLE;
+      egress_relax_until = 64'h7FFF_FFFF;
+      ready_low_from = cycle;
+      return;
+    end
+    if (which & 2) begin
+      model.reset_mem();
+      mark_lost(cycle + 12, 0, 0);
+      lose_responses(cycle + 12);
+      if (eg_mode != EG_IDLE) begin
+        mem_abort_deadline = cycle + 16;
+      end
+      ready_low_from = cycle + 9;
+    end
+    if (which & 4) begin
+      f = drive_frame;
+      if (f != null && !f.config_packet && f.state == F_SENDING && f.reason == R_NONE) begin
+        remaining = f.payload_beats() + 1 - f.beats_accepted;
+        if (f.beats_accepted >= 4 && remaining >= 4) begin
+          model.count(R_RESET);
+        end else begin
+          model.counter_known[2 + int'(R_RESET)] = 0;
+        end
+      end
+      foreach (model.active[i]) begin
+        if (!model.active[i].config_packet && model.active[i].last_cycle >= cycle - 24) begin
+          model.counter_known[0] = 0;
+          model.counter_known[1] = 0;
+          model.counter_known[2 + int'(R_RESET)] = 0;
+        end
+      end
+      model.reset_ing();
+      mark_lost(cycle + 12, 1, cycle - 24);
+      ready_low_from = cycle + 9;
+    end
+  endfunction
+
+  function automatic void reset_released(int which);
+    ready_free_after = cycle + ((which & 1) ? 24 : 9);
+    if (which & 1) begin
+      egress_relax_until = cycle + 8;
+      ing_hold_seen = 1;
+    end
+  endfunction
+
+  // One reset pulse, asserted phase clk_line cycles after clk_ing_o rises, plus offset
+  task automatic pulse_reset(int which, int phase, int length, real offset);
+    longint limit;
+    @(posedge clk_ing_o);
+    repeat (phase) @(posedge clk_line);
+    #(offset);
+    reset_asserted(which);
+    if (which & 1) begin
+      rst_line_n = 1'b0;
+    end
+    if (which & 2) begin
+      rst_mem_n = 1'b0;
+    end
+    if (which & 4) begin
+      rst_ing_n = 1'b0;
+    end
+    #(period_ns * length);
+    rst_line_n = 1'b1;
+    rst_mem_n = 1'b1;
+    rst_ing_n = 1'b1;
+    reset_released(which);
+    limit = cycle + 24;
+    while (!ing_ready && cycle < limit) begin
+      @(posedge clk_line);
+    end
+    if (!ing_ready) begin
+      fail($sformatf("ing_ready did not return within 24 cycles after reset %0d", which));
+    end
+  endtask
+
+  // Start of every run: all resets for the minimum length from whatever state the DUT powers up in
+  task automatic startup(bit load, logic [63:0] start_time);
+    logic [31:0] value;
+
+    // Resets stay released long enough for every domain reset to rise, so that their fall is an edge
+    // in simulation too: clk_mem and clk_ing stop under rst_line_n and can't apply a reset by themselves.
+    rst_line_n = 1'b1;
+    rst_mem_n = 1'b1;
+    rst_ing_n = 1'b1;
+    repeat (random_range(20, 23)) @(posedge clk_line);
+    #(0.5 + 0.25 * random_range(0, 12));
+    rst_line_n = 1'b0;
+    rst_mem_n = 1'b0;
+    rst_ing_n = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = 8'd0;
+    ts_load = 1'b0;
+    ts_time = 0;
+    eg_ready = 1'b1;
+    drive_idle();
+    repeat (2) @(posedge clk_line);
+    egress_check_on = 1;
+    ready_low_from = 0;
+    repeat (14) @(posedge clk_line);
+    #(1.0 + 0.25 * random_range(0, 12));
+    rst_line_n = 1'b1;
+    rst_mem_n = 1'b1;
+    rst_ing_n = 1'b1;
+    ready_free_after = cycle + 24;
+    egress_relax_until = cycle + 8;
+    ing_hold_seen = 1;
+    clock_check_on = 1;
+    ready_check_on = 1;
+    drive_on = 1;
+    capture_reg(A_STREAMS, value);
+    if (value < 32 || value > 96) begin
+      fail($sformatf("STREAMS reads %0d, outside 32 to 96", value));
+      value = 64;
+    end
+    model.streams = int'(value);
+    if (load) begin
+      wait_cycles(4);
+      load_time(start_time);
+      wait_cycles(2);
+    end
+  endtask
+
+  function automatic logic [63:0] random_start();
+    return {16'h0000, 8'(random32()), random32(), 8'h00};
+  endfunction
+
+  task automatic set_budgets(int streams_used[$], logic [31:0] value);
+    command_t commands[$];
+    foreach (streams_used[i]) begin
+      commands.push_back(write_command(A_BUDGET + streams_used[i], value));
+    end
+    void'(config_frame(commands));
+  endtask
+
+  // Counters, free cells and overrun as the model has them, read once nothing is on its way
+  task automatic check_counters();
+    int addrs[$];
+    wait_quiet();
+    for (int a = A_FRAMES_IN; a <= A_OVERRUN; a++) begin
+      addrs.push_back(a);
+    end
+    addrs.push_back(A_STATUS);
+    void'(read_regs(addrs));
+    wait_quiet();
+  endtask
+
+  task automatic write_gate_list(gate_list list, bit commit, bit urgent = 0);
+    command_t commands[$];
+    commands.push_back(write_command(A_ADMIN_BASE_LO, list.base[31:0]));
+    commands.push_back(write_command(A_ADMIN_BASE_HI, list.base[63:32]));
+    commands.push_back(write_command(A_ADMIN_CYCLE, list.cycle));
+    commands.push_back(write_command(A_ADMIN_LENGTH, 32'(list.length)));
+    for (int i = 0; i < list.length; i++) begin
+      commands.push_back(write_command(A_ADMIN_GATES + 2 * i, 32'(list.gates[i])));
+      commands.push_back(write_command(A_ADMIN_GATES + 2 * i + 1, list.interval[i]));
+    end
+    if (commit) begin
+      commands.push_back(write_command(A_COMMIT, random32()));
+    end
+    void'(config_frame(commands, urgent));
+  endtask
+
+  function automatic gate_list new_list(logic [63:0] base, logic [31:0] cycle_ns, int length);
+    gate_list list;
+    list = new();
+    list.base = base;
+    list.cycle = cycle_ns;
+    list.length = length;
+    return list;
+  endfunction
+
+  // Switch instant of the last commit, as the model placed it
+  function automatic logic [63:0] last_switch();
+    return model.gates.starts[$];
+  endfunction
+
+  function automatic void release_held(int stream);
+    foreach (model.active[i]) begin
+      if (model.active[i].stream == stream && model.active[i].state == F_HELD) begin
+        model.active[i].state = F_PENDING;
+      end
+    end
+  endfunction
+
+  function automatic void expect_window(frame_t f, logic [63:0] from, logic [63:0] to, string what);
+    if (f.first_word_cycle < 0) begin
+      fail($sformatf("%s has not left (%s)", f.name(), what));
+    end else if (f.first_word_time < from || f.first_word_time >= to) begin
+      fail($sformatf("%s left at %0d ns into the window [%0d, %0d) (%s)", f.name(),
+                     longint'(f.first_word_time - from), 0, longint'(to - from), what));
+    end
+  endfunction
+
+  function automatic void expect_dropped(frame_t f, reason_t reason);
+    if (f.state != F_DROPPED || f.reason != reason) begin
+      fail($sformatf("test plan: %s is %s, expected to be dropped as %s", f.name(), f.state.name(), reason_name(reason)));
+    end
+  endfunction
+
+  function automatic int random_length();
+    int pick;
+    pick = random_range(0, 99);
+    if (pick < 35) begin
+      return random_range(MIN_FRAME, 128);
+    end
+    if (pick < 80) begin
+      return random_range(129, 700);
+    end
+    return random_range(701, MAX_FRAME);
+  endfunction
+
+  //
+  // Tests
+  //
+
+  // Due backlog across streams drained at line rate
+  task automatic test_workload();
+    int streams_used[$];
+    int total_cells;
+    longint total_beats;
+    logic [63:0] drain_at;
+    frame_t backlog[$];
+    frame_t f;
+    int stream;
+    int length;
+    real gbps;
+    startup(1, random_start());
+    streams_used = '{0, 7, 9, 14, 18, 23, 27, model.streams - 1};
+    set_budgets(streams_used, 32'd30000);
+    write_reg(A_CELL_LIMIT, 32'd40);
+    wait_quiet();
+
+    // Backlog of about 120 cells, due together
+    total_cells = 0;
+    total_beats = 0;
+    while (total_cells < 112) begin
+      length = random_length();
+      if (total_cells + cells_of(length) > 120) begin
+        length = MIN_FRAME + random_range(0, 60);
+      end
+      total_cells += cells_of(length);
+      total_beats += (length + 15) / 16 + 1;
+      f = new_frame(streams_used[backlog.size() % streams_used.size()], random_range(0, 7), length);
+      backlog.push_back(f);
+    end
+    drain_at = now + 64'(total_beats * 52 + 8000);
+    foreach (backlog[i]) begin
+      f = backlog[i];
+      if (i < streams_used.size()) begin
+        f.release_time = drain_at;
+      end else begin
+        f.release_time = drain_at + 64'(random_range(0, 3000));
+      end
+      queue_frame(f);
+    end
+    wait_time(drain_at - 64'd200);
+    throughput_on = 1;
+    foreach (backlog[i]) begin
+      while (backlog[i].state != F_SENT && cycle < drain_at + 20000) begin
+        @(posedge clk_line);
+      end
+    end
+    throughput_on = 0;
+    wait_quiet();
+    if (throughput_words == 0) begin
+      fail("no words in the drain window");
+    end else begin
+      gbps = real'(throughput_words) * 32.0 / (real'(throughput_last - throughput_first + 1) * period_ns);
+      $display("FIGURE egress_gbps %0.3f", gbps);
+      $display("drain window: %0d words of %0d frames in %0d cycles, %0d idle cycles in %0d gaps, longest %0d",
+               throughput_words, backlog.size(), throughput_last - throughput_first + 1, gap_cycles, gap_count,
+               gap_longest);
+    end
+
+    // Steady traffic behind it
+    for (int i = 0; i < 60; i++) begin
+      stream = streams_used[random_range(0, streams_used.size() - 1)];
+      f = send_after(stream, random_range(0, 7), random_length(), 32000 + random_range(0, 4000));
+      f.flow = 1;
+    end
+    check_counters();
+  endtask
+
+  // Uncontended release latency, including frames released just after they are queued
+  task automatic test_latency();
+    int streams_used[$];
+    int lengths[$];
+    frame_t f;
+    int length;
+    startup(1, random_start());
+    streams_used = '{0, 9, 22, 13, 30, model.streams - 1};
+    set_budgets(streams_used, 32'd3000);
+    wait_quiet();
+    parity_check_on = 1;
+    lengths = '{60, 64, 65, 200, 700, 1500, 2048};
+    for (int i = 0; i < 16; i++) begin
+      length = (i < lengths.size()) ? lengths[i] : random_length();
+      f = send_after(streams_used[i % streams_used.size()], i % 8, length,
+                     reception_ns(length) + 2000 + 13 * i + random_range(0, 64));
+      f.uncontended = 1;
+      wait_quiet();
+      wait_cycles(random_range(5, 40));
+    end
+    for (int i = 0; i < 6; i++) begin
+      length = lengths[random_range(0, lengths.size() - 1)];
+      f = send_after(streams_used[i % streams_used.size()], 7 - i, length,
+                     reception_ns(length) + 700 + 100 * i + random_range(0, 13));
+      f.uncontended = 1;
+      wait_quiet();
+      wait_cycles(random_range(5, 40));
+    end
+    check_counters();
+    if (latency_count == 0) begin
+      fail("no latency measured");
+    end
+    $display("FIGURE release_latency_cycles %0d", latency_max);
+  endtask
+
+  // Register reads and writes, reset values, read-only and unmapped addresses, commits
+  task automatic test_config();
+    int addrs[$];
+    command_t commands[$];
+    gate_list list;
+    logic [63:0] switch_at;
+    int limits[$];
+    startup(0, 0);
+
+    // Reset values
+    addrs = '{A_ID, A_STREAMS, A_CTRL, A_CELL_LIMIT, A_STATUS, A_ADMIN_BASE_LO, A_ADMIN_BASE_HI, A_ADMIN_CYCLE,
+              A_ADMIN_LENGTH, A_COMMIT, A_OPER_BASE_LO, A_OPER_BASE_HI, A_OPER_CYCLE, A_OPER_LENGTH};
+    for (int a = A_FRAMES_IN; a <= A_OVERRUN; a++) begin
+      addrs.push_back(a);
+    end
+    for (int i = 0; i < 64; i++) begin
+      addrs.push_back(A_ADMIN_GATES + i);
+      addrs.push_back(A_OPER_GATES + i);
+    end
+    for (int s = 0; s < model.streams; s++) begin
+      addrs.push_back(A_BUDGET + s);
+    end
+    addrs = {addrs, '{16'h0005, 16'h000F, 16'h001E, 16'h001F, 16'h0025, 16'h0027, 16'h002C, 16'h0030, 16'h00FF,
+                      16'h0140, 16'h01FF, 16'h0240, 16'h0300, 16'h0FFF, A_BUDGET + model.streams, 16'h10FF,
+                      16'h2000, 16'h8000, 16'hFFFF}};
+    void'(read_regs(addrs));
+    wait_quiet();
+
+    // Writes read back at once, in the same packet
+    commands.delete();
+    commands.push_back(write_command(A_CTRL, random32()));
+    commands.push_back(read_command(A_CTRL));
+    commands.push_back(write_command(A_CELL_LIMIT, random32()));
+    commands.push_back(read_command(A_CELL_LIMIT));
+    commands.push_back(write_command(A_CTRL, 32'd5));
+    commands.push_back(read_command(A_CTRL));
+    commands.push_back(write_command(A_CELL_LIMIT, 32'(random_range(1, 255))));
+    commands.push_back(read_command(A_CELL_LIMIT));
+    commands.push_back(read_command(A_BUDGET + 3));
+    commands.push_back(write_command(A_BUDGET + 3, random32()));
+    commands.push_back(read_command(A_BUDGET + 3));
+    commands.push_back(plain_command(A_CTRL, 0, 32'd2));
+    commands.push_back(plain_command(A_CTRL, 3, 32'd1));
+    commands.push_back(read_command(A_CTRL));
+    void'(config_frame(commands));
+
+    // Every budget and every admin entry
+    commands.delete();
+    for (int s = 0; s < model.streams; s++) begin
+      commands.push_back(write_command(A_BUDGET + s, random32()));
+    end
+    commands.push_back(write_command(A_ADMIN_BASE_LO, random32()));
+    commands.push_back(write_command(A_ADMIN_BASE_HI, random32()));
+    commands.push_back(write_command(A_ADMIN_CYCLE, random32()));
+    commands.push_back(write_command(A_ADMIN_LENGTH, random32()));
+    for (int i = 0; i < 32; i++) begin
+      commands.push_back(write_command(A_ADMIN_GATES + 2 * i, random32()));
+      commands.push_back(write_command(A_ADMIN_GATES + 2 * i + 1, random32()));
+    end
+    void'(config_frame(commands));
+    addrs = '{A_CTRL, A_CELL_LIMIT, A_ADMIN_BASE_LO, A_ADMIN_BASE_HI, A_ADMIN_CYCLE, A_ADMIN_LENGTH, A_COMMIT};
+    for (int i = 0; i < 64; i++) begin
+      addrs.push_back(A_ADMIN_GATES + i);
+    end
+    for (int s = 0; s < model.streams; s++) begin
+      addrs.push_back(A_BUDGET + s);
+    end
+    void'(read_regs(addrs));
+
+    // Read-only and unmapped addresses ignore writes
+    commands.delete();
+    addrs = '{A_ID, A_STREAMS, A_STATUS, A_FRAMES_IN, A_DROP_BASE + 4, A_OVERRUN, A_OPER_BASE_LO, A_OPER_CYCLE,
+              A_OPER_LENGTH, A_OPER_GATES + 10, A_OPER_GATES + 11, 16'h0005, 16'h0030, A_BUDGET + model.streams,
+              16'h2000};
+    foreach (addrs[i]) begin
+      commands.push_back(write_command(addrs[i], random32()));
+    end
+    foreach (addrs[i]) begin
+      commands.push_back(read_command(addrs[i]));
+    end
+    void'(config_frame(commands));
+    wait_quiet();
+
+    // Time becomes valid
+    load_time(random_start());
+    read_reg(A_STATUS);
+    wait_quiet();
+
+    // Commit a list that keeps the response class open; pending reads right behind the commit
+    list = new_list(now + 64'd30000, 32'd20000, 4);
+    list.gates[0] = 8'h2F;
+    list.interval[0] = 32'd4000;
+    list.gates[1] = 8'hF4;
+    list.interval[1] = 32'd6000;
+    list.gates[2] = 8'h39;
+    list.interval[2] = 32'd2500;
+    list.gates[3] = 8'hE1;
+    list.interval[3] = 32'd1024;
+    for (int i = 4; i < 32; i++) begin
+      list.gates[i] = 8'(random32()) | 8'h20;
+      list.interval[i] = random32();
+    end
+    commands.delete();
+    commands.push_back(write_command(A_ADMIN_BASE_LO, list.base[31:0]));
+    commands.push_back(write_command(A_ADMIN_BASE_HI, list.base[63:32]));
+    commands.push_back(write_command(A_ADMIN_CYCLE, list.cycle));
+    commands.push_back(write_command(A_ADMIN_LENGTH, 32'(list.length)));
+    for (int i = 0; i < 32; i++) begin
+      commands.push_back(write_command(A_ADMIN_GATES + 2 * i, 32'(list.gates[i])));
+      commands.push_back(write_command(A_ADMIN_GATES + 2 * i + 1, list.interval[i]));
+    end
+    commands.push_back(write_command(A_COMMIT, 32'd0));
+    commands.push_back(read_command(A_COMMIT));
+    commands.push_back(read_command(A_STATUS));
+    commands.push_back(read_command(A_OPER_CYCLE));
+    void'(config_frame(commands));
+    wait_sent();
+    switch_at = last_switch();
+    wait_time(switch_at + 64'd3000);
+    addrs = '{A_COMMIT, A_STATUS, A_OPER_BASE_LO, A_OPER_BASE_HI, A_OPER_CYCLE, A_OPER_LENGTH};
+    for (int i = 0; i < 64; i++) begin
+      addrs.push_back(A_OPER_GATES + i);
+    end
+    void'(read_regs(addrs));
+
+    // The running list never changes in place
+    commands.delete();
+    commands.push_back(write_command(A_ADMIN_GATES, 32'h11));
+    commands.push_back(write_command(A_ADMIN_GATES + 1, 32'd7777));
+    commands.push_back(write_command(A_ADMIN_CYCLE, 32'd99999));
+    commands.push_back(read_command(A_OPER_GATES));
+    commands.push_back(read_command(A_OPER_GATES + 1));
+    commands.push_back(read_command(A_OPER_CYCLE));
+    commands.push_back(read_command(A_ADMIN_GATES));
+    void'(config_frame(commands));
+    wait_quiet();
+
+    // Counters after a little traffic
+    commands.delete();
+    commands.push_back(write_command(A_CELL_LIMIT, 32'd32));
+    for (int s = 0; s < 4; s++) begin
+      commands.push_back(write_command(A_BUDGET + s, 32'd2000));
+    end
+    commands.push_back(write_command(A_BUDGET + model.streams - 1, 32'd2000));
+    void'(config_frame(commands));
+    void'(send_after(1, 5, 100, reception_ns(100) + 3000));
+    void'(send_after(2, 5, 300, reception_ns(300) + 3000));
+    void'(send_after(model.streams - 1, 5, 64, reception_ns(64) + 3000));
+    void'(send_after(model.streams, 5, 100, 5000));
+    void'(send_after(3, 5, 40, 5000));
+    void'(send_after(3, 5, 100, -3000));
+    check_counters();
+    addrs = '{A_ID, A_CTRL, A_CELL_LIMIT, A_BUDGET, A_BUDGET + 1, A_BUDGET + model.streams - 1};
+    void'(read_regs(addrs));
+    wait_quiet();
+  endtask
+
+  // Every drop reason and its counter
+  task automatic test_drops();
+    int streams_used[$];
+    frame_t f;
+    frame_t held[$];
+    frame_t stale[$];
+    frame_t far_ok;
+    frame_t limited[$];
+    frame_t late_one;
+    command_t commands[$];
+    logic [63:0] hold_until;
+    logic [63:0] jump;
+    gate_list list;
+    logic [63:0] switch_at;
+    startup(0, 0);
+    streams_used = '{1, 2, 3, 4, 5, 20, 21, 22, 23, 24, 26, 27, 28, 29, 30};
+    set_budgets(streams_used, 32'd5000);
+
+    // No time yet
+    void'(send_after(1, 0, 100, 20000));
+    void'(send_after(2, 1, 200, 20000));
+    void'(send_after(model.streams + 1, 0, 100, 20000));
+    wait_quiet();
+    load_time({16'h0001, 8'(random32()), random32(), 8'h00});
+
+    // Header checks
+    void'(send_ts(1, 0, 100, now - 64'd20000));
+    void'(send_ts(1, 0, 30, now - 64'd20000));
+    void'(send_ts(2, 0, 100, 64'hFFFF_FFFF_FFFF_FC18));
+    void'(send_after(2, 0, 100, (64'd3 << 62)));
+    void'(send_after(3, 0, 100, FAR_NS + 1000000));
+    void'(send_after(model.streams, 0, 100, 20000));
+    void'(send_after(200, 0, 100, 20000));
+    void'(send_after(254, 0, 100, -20000));
+
+    // Length checks; the sop inside a frame ends it
+    void'(send_after(4, 0, 59, 30000));
+    void'(send_after(4, 0, 2049, 30000));
+    void'(send_after(4, 0, 2100, 30000));
+    f = send_after(4, 0, 100, 30000);
+    f.header_only = 1;
+    f = send_after(4, 0, 48, 30000);
+    f.no_eop = 1;
+    void'(send_after(3, 0, 60, 30000));
+    void'(send_after(3, 0, 2048, 30000));
+    f = send_after(5, 0, 200, 30000);
+    f.no_eop = 1;
+    void'(send_after(5, 0, 200, 30000));
+
+    // Beats outside a frame, and a configuration packet that a new header ends
+    f = new_frame(5, 0, 40);
+    f.stray = 1;
+    queue_frame(f);
+    commands.delete();
+    commands.push_back(write_command(A_CTRL, 32'd3));
+    commands.push_back(read_command(A_CTRL));
+    f = config_frame(commands);
+    f.no_eop = 1;
+    void'(send_after(5, 0, 100, 30000));
+    f = new_frame(5, 0, 20);
+    f.stray = 1;
+    queue_frame(f);
+    write_reg(A_CTRL, 32'd7);
+
+    // Release passes during reception, and release just after queueing
+    void'(send_after(5, 0, 2048, 2000));
+    void'(send_after(5, 0, 1500, reception_ns(1500) - 300));
+    f = send_after(1, 2, 1000, reception_ns(1000) + 900);
+    f = send_after(2, 3, 64, reception_ns(64) + 1200);
+    wait_quiet();
+    check_counters();
+
+    // No free cell: eight 2,048-byte frames fill all 128 cells
+    write_reg(A_CELL_LIMIT, 32'd40);
+    wait_quiet();
+    hold_until = now + 64'd80000;
+    for (int i = 0; i < 8; i++) begin
+      f = send_at(20 + i / 2, 0, MAX_FRAME, hold_until);
+      f.exact_cells = 1;
+      held.push_back(f);
+    end
+    f = send_after(24, 0, 100, 90000);
+    f = send_after(20, 0, 100, 90000);
+    f = read_regs('{A_STATUS});
+    f.gap_before = 30;
+    wait_sent();
+    foreach (held[i]) begin
+      if (held[i].state == F_HELD) begin
+        held[i].state = F_PENDING;
+      end
+    end
+    wait_quiet();
+    write_reg(A_CELL_LIMIT, 32'd32);
+    check_counters();
+
+    // Stale heads after a time jump; a frame just inside the far limit leaves after it
+    far_ok = send_after(27, 0, 100, FAR_NS - 64'd10000000);
+    far_ok.exact_cells = 1;
+    for (int i = 0; i < 3; i++) begin
+      f = send_after(26, 0, 100 + 50 * i, 40000);
+      stale.push_back(f);
+    end
+    wait_sent();
+    wait_cycles(200);
+    jump = now + FAR_NS + 64'd1000000;
+    load_time(jump);
+    foreach (stale[i]) begin
+      if (stale[i].state != F_PENDING) begin
+        fail($sformatf("test plan: %s was not waiting at the time jump", stale[i].name()));
+      end
+      stale[i].state = F_DROPPED;
+      stale[i].reason = R_STALE;
+      stale[i].last_cycle = cycle;
+      model.count(R_STALE);
+    end
+    far_ok.state = F_PENDING;
+    model.stream_unknown_until[26] = cycle + 2000;
+    wait_quiet();
+    check_counters();
+
+    // Cell limit: class 5 closed, its stream fills while other streams flow
+    write_reg(A_CELL_LIMIT, 32'd8);
+    list = new_list(now - 64'd123456, 32'd10000, 1);
+    list.gates[0] = 8'hDF;
+    list.interval[0] = 32'd10000;
+    write_gate_list(list, 1);
+    wait_sent();
+    switch_at = last_switch();
+    wait_time(switch_at + 64'd1000);
+    for (int i = 0; i < 4; i++) begin
+      f = send_after(30, 5, 300, 3000);
+      f.exact_cells = 1;
+      limited.push_back(f);
+      f = send_after(28 + i % 2, 0, 200, 3000);
+      f.flow = 1;
+      f = send_after(28 + i % 2, 1, 150, 4000);
+      f.flow = 1;
+    end
+    wait_quiet();
+    expect_dropped(limited[2], R_LIMIT);
+    expect_dropped(limited[3], R_LIMIT);
+    check_counters();
+
+    // A limit lowered below the stream's count frees nothing
+    write_reg(A_CELL_LIMIT, 32'd4);
+    late_one = send_after(30, 0, 64, 3000);
+    late_one.exact_cells = 1;
+    void'(send_after(29, 0, 64, 3000));
+    wait_quiet();
+    expect_dropped(late_one, R_LIMIT);
+    list.gates[0] = 8'hFF;
+    list.base = now + 64'd10500;
+    write_gate_list(list, 1);
+    wait_sent();
+    release_held(30);
+    wait_quiet();
+    late_one = send_after(30, 5, 300, 3000);
+    wait_quiet();
+    if (late_one.state != F_SENT) begin
+      fail($sformatf("%s was not sent once its stream was below the lowered limit", late_one.name()));
+    end
+    write_reg(A_CELL_LIMIT, 32'd32);
+    check_counters();
+  endtask
+
+  // Gate windows, the length-aware guard band, a commit under traffic, MAC stalls
+  task automatic test_gates();
+    int streams_used[$];
+    gate_list first;
+    gate_list second;
+    logic [63:0] start_one;
+    logic [63:0] cycle_one;
+    logic [63:0] cycle_two;
+    logic [63:0] switch_two;
+    logic [63:0] target;
+    frame_t short_window[$];
+    frame_t deep[$];
+    frame_t long_wait;
+    frame_t short_two;
+    frame_t held_back;
+    frame_t short_before;
+    frame_t opened;
+    frame_t f;
+    gate_list third;
+    logic [63:0] built;
+    startup(1, (64'd1 << 40) - 64'd120000 + 64'(random_range(0, 5000)));
+    streams_used = '{10, 11, 12, 13, 14, 15, 16, 17, 19};
+    set_budgets(streams_used, 32'd4000);
+    ready_mode = 1;
+
+    // First list: cycle 40 us
+    first = new_list(now + 64'd20000, 32'd40000, 5);
+    first.gates = '{8'h83, 8'h85, 8'h89, 8'h85, 8'hC1, 8'hFF, 8'hFF, 8'hFF, 8'hFF, 8'hFF, 8'hFF, 8'hFF, 8'hFF,
+                    8'hFF, 8'hFF, 8'hFF, 8'hFF, 8'hFF, 8'hFF, 8'hFF, 8'hFF, 8'hFF, 8'hFF, 8'hFF, 8'hFF, 8'hFF,
+                    8'hFF, 8'hFF, 8'hFF, 8'hFF, 8'hFF, 8'hFF};
+    first.interval[0] = 32'd5000;
+    first.interval[1] = 32'd3000;
+    first.interval[2] = 32'd10000;
+    first.interval[3] = 32'd9000;
+    first.interval[4] = 32'd8000;
+    write_gate_list(first, 1);
+    wait_sent();
+    start_one = last_switch();
+    wait_time(start_one + 64'd1000);
+    cycle_one = start_one + 64'd40000;
+    cycle_two = cycle_one + 64'd40000;
+
+    // Background on class 0
+    fork
+      begin
+        for (int i = 0; i < 30; i++) begin
+          f = send_after(14, 0, random_range(60, 300), 3000 + random_range(0, 2000));
+          f.flow = 1;
+          f.gap_before = random_range(10, 40);
+        end
+      end
+    join_none
+
+    // R3: a short window of short frames that must all leave
+    for (int i = 0; i < 12; i++) begin
+      short_window.push_back(send_at(10, 1, 64, cycle_one - 64'd3000));
+    end
+
+    // A long frame waits for a window it fits; a short one of its class goes first
+    long_wait = send_at(11, 2, MAX_FRAME, cycle_one + 64'd5100);
+    short_two = send_at(12, 2, 64, cycle_one + 64'd5500);
+
+    // Two class 3 frames that just fit before a close, with stalls
+    for (int i = 0; i < 2; i++) begin
+      void'(send_at(13, 3, 1280, cycle_one + 64'd7000));
+    end
+
+    // R1: one stream holds twelve frames
+    for (int i = 0; i < 12; i++) begin
+      deep.push_back(send_at(19, 6, 64 + i, cycle_one + 64'd20000));
+    end
+
+    // Second list and its commit inside the first list's class 3 window of cycle two
+    target = cycle_two + 64'd14000;
+    second = new_list(target - 64'd30000 * 64'd250, 32'd30000, 3);
+    second.gates[0] = 8'h91;
+    second.interval[0] = 32'd8000;
+    second.gates[1] = 8'h89;
+    second.interval[1] = 32'd10000;
+    second.gates[2] = 8'hE7;
+    second.interval[2] = 32'd12000;
+    opened = send_at(17, 4, 200, cycle_two + 64'd1000);
+    held_back = send_at(15, 3, MAX_FRAME, cycle_two + 64'd9500);
+    short_before = send_at(16, 3, 64, cycle_two + 64'd10000);
+    wait_time(cycle_two + 64'd2500);
+    write_gate_list(second, 1, 1);
+    while (model.gates.starts.size() < 2) begin
+      @(posedge clk_line);
+    end
+    switch_two = last_switch();
+    if (switch_two != target) begin
+      fail($sformatf("test plan: switch instant %0d ns from its target", longint'(switch_two - target)));
+    end
+    wait_time(switch_two + 64'd20000);
+    wait_quiet(80000);
+
+    foreach (short_window[i]) begin
+      expect_window(short_window[i], cycle_one, cycle_one + 64'd5000, "short window of class 1");
+    end
+    expect_window(short_two, cycle_one + 64'd5000, cycle_one + 64'd8000, "short frame of class 2");
+    expect_window(long_wait, cycle_one + 64'd18000, cycle_one + 64'd27000, "long frame of class 2");
+    foreach (deep[i]) begin
+      expect_window(deep[i], cycle_one + 64'd27000, cycle_one + 64'd40000, "twelve frames of one stream");
+    end
+    expect_window(opened, switch_two, switch_two + 64'd900, "class opened at the switch instant");
+    expect_window(short_before, cycle_two + 64'd10000, switch_two, "short frame ahead of the switch");
+    expect_window(held_back, switch_two + 64'd8000, switch_two + 64'd18000, "long frame held back from the switch");
+
+    void'(read_regs('{A_STATUS, A_COMMIT, A_OPER_BASE_LO, A_OPER_BASE_HI, A_OPER_CYCLE, A_OPER_LENGTH, A_OPER_GATES,
+                A_OPER_GATES + 1, A_OPER_GATES + 2, A_OPER_GATES + 3, A_OPER_GATES + 4, A_OPER_GATES + 5}));
+    wait_quiet();
+
+    // A second commit restarts a pending one; admin writes while pending are taken at the switch
+    built = now;
+    third = new_list(built + 64'd12000, 32'd25000, 2);
+    third.gates[0] = 8'hFF;
+    third.interval[0] = 32'd15000;
+    third.gates[1] = 8'h8F;
+    third.interval[1] = 32'd5000;
+    write_gate_list(third, 1);
+    for (int i = 0; i < 10; i++) begin
+      f = send_after(14, i % 8, random_range(60, 400), 2000 + random_range(0, 30000));
+      f.flow = 1;
+    end
+    wait_time(built + 64'd5000);
+    write_reg(A_ADMIN_GATES + 2, 32'h9F);
+    write_reg(A_COMMIT, 32'd0);
+    wait_time(built + 64'd20000);
+    void'(read_regs('{A_STATUS, A_COMMIT, A_OPER_CYCLE, A_OPER_GATES + 2}));
+    write_reg(A_ADMIN_GATES + 1, 32'd16000);
+    wait_time(built + 64'd12000 + 64'd25000 + 64'd1000);
+    void'(read_regs('{A_STATUS, A_COMMIT, A_OPER_BASE_LO, A_OPER_BASE_HI, A_OPER_CYCLE, A_OPER_LENGTH, A_OPER_GATES,
+                A_OPER_GATES + 1, A_OPER_GATES + 2, A_OPER_GATES + 3}));
+    ready_mode = 0;
+    check_counters();
+  endtask
+
+  // Responses held by a closed class: the queue fills, later reads are counted and dropped
+  task automatic test_responses();
+    gate_list list;
+    logic [63:0] switch_at;
+    logic [63:0] release_at;
+    command_t commands[$];
+    command_t command;
+    frame_t background[$];
+    int held_reads[$];
+    int seen_before;
+    startup(1, random_start());
+    set_budgets('{3, 4}, 32'd2000);
+    write_reg(A_CTRL, 32'd6);
+    read_reg(A_CTRL);
+    wait_quiet();
+
+    list = new_list(now + 64'd20000, 32'd40000, 2);
+    list.gates[0] = 8'hBF;
+    list.interval[0] = 32'd30000;
+    list.gates[1] = 8'hFF;
+    list.interval[1] = 32'd10000;
+    write_gate_list(list, 1);
+    wait_sent();
+    switch_at = last_switch();
+    wait_time(switch_at + 64'd1000);
+
+    // Seven reads: four wait, three are dropped
+    pacing = 0;
+    commands.delete();
+    held_reads = '{A_CTRL, A_CELL_LIMIT, A_BUDGET + 3, A_ADMIN_GATES + 3, A_ID, A_ADMIN_GATES, A_OPER_CYCLE};
+    foreach (held_reads[i]) begin
+      command = read_command(held_reads[i]);
+      command.expect_drop = i >= RESP_DEPTH;
+      commands.push_back(command);
+    end
+    void'(config_frame(commands));
+    for (int i = 0; i < 5; i++) begin
+      background.push_back(send_after(3 + i % 2, 0, 300, 2500));
+    end
+    seen_before = responses_seen;
+    wait_sent();
+    wait_cycles(400);
+
+    // A commit opens the class; one more read before the switch is dropped too
+    list.gates[0] = 8'hFF;
+    list.base = now + 64'd10000;
+    commands.delete();
+    commands.push_back(write_command(A_ADMIN_GATES, 32'hFF));
+    commands.push_back(write_command(A_ADMIN_BASE_LO, list.base[31:0]));
+    commands.push_back(write_command(A_ADMIN_BASE_HI, list.base[63:32]));
+    commands.push_back(write_command(A_COMMIT, 32'd1));
+    command = read_command(A_STREAMS);
+    command.expect_drop = 1;
+    commands.push_back(command);
+    void'(config_frame(commands));
+    wait_sent();
+    release_at = last_switch();
+    while (responses_seen == seen_before && $signed(now - release_at) < 20000) begin
+      @(posedge clk_line);
+    end
+    if (responses_seen == seen_before) begin
+      fail("the held responses did not leave after the commit opened their class");
+    end else if (now < release_at || now > release_at + 64'd900) begin
+      fail($sformatf("the held responses left %0d ns from the switch instant", longint'(now - release_at)));
+    end
+    wait_quiet();
+    foreach (background[i]) begin
+      if (background[i].first_word_cycle < 0 || background[i].first_word_time >= release_at) begin
+        fail($sformatf("%s waited behind responses of a closed class", background[i].name()));
+      end
+    end
+    pacing = 1;
+    check_counters();
+  endtask
+
+  // Each reset alone and together, at each phase of the divided clocks, in mid-traffic
+  task automatic test_resets();
+    int which_list[$];
+    int phase_list[$];
+    int length_list[$];
+    real offset_list[$];
+    int order[$];
+    int streams_used[$];
+    frame_t first;
+    frame_t second;
+    frame_t stored[$];
+    frame_t f;
+    int which;
+    int pick;
+    longint limit;
+    startup(1, random_start());
+    streams_used = '{5, 6, 7, 8, 9};
+    set_budgets(streams_used, 32'd2000);
+    wait_quiet();
+    which_list = '{4, 4, 4, 4, 2, 2, 2, 2, 1, 1, 1, 1, 7, 7};
+    phase_list = '{0, 1, 2, 3, 0, 1, 2, 3, 0, 1, 2, 3, 0, 2};
+    length_list = '{16, 16, 17, 19, 16, 16, 17, 19, 16, 16, 17, 19, 16, 18};
+    offset_list = '{1.0, 0.5, 2.0, 1.5, 1.0, 0.5, 2.0, 1.5, 0.3, 1.0, 2.0, 4.0, 1.0, 3.0};
+    for (int i = 0; i < which_list.size(); i++) begin
+      order.push_back(i);
+    end
+    for (int i = order.size() - 1; i > 0; i--) begin
+      pick = random_range(0, i);
+      which = order[i];
+      order[i] = order[pick];
+      order[pick] = which;
+    end
+
+    foreach (order[k]) begin
+      int event_index;
+      event_index = order[k];
+      which = which_list[event_index];
+
+      // Stored frames, one on its way out, one on its way in
+      stored.delete();
+      for (int i = 0; i < 3; i++) begin
+        stored.push_back(send_after(7, 0, 100, 20000));
+      end
+      first = send_after(5, 0, 1500, reception_ns(1500) + 1000);
+      second = send_after(6, 0, 1500, reception_ns(1500) + 1000);
+      limit = cycle + 4000;
+      while ((first.first_word_cycle < 0 || second.beats_accepted < 30) && cycle < limit) begin
+        @(posedge clk_line);
+      end
+      if (cycle >= limit) begin
+        fail("test plan: the frames around the reset did not get going");
+      end
+      read_reg(A_CTRL);
+      pulse_reset(which, phase_list[event_index], length_list[event_index],
+                  offset_list[event_index] + 0.25 * random_range(0, 3));
+      if (which == 2 && first.state != F_ABORTED) begin
+        fail($sformatf("rst_mem_n during %s: the frame did not end with the abort code", first.name()));
+      end
+      if (which == 4) begin
+        foreach (stored[i]) begin
+          if (stored[i].state == F_LOST) begin
+            fail($sformatf("test plan: %s was lost to rst_ing_n", stored[i].name()));
+          end
+        end
+      end
+
+      // Recover: time, budgets, traffic, then every cell must be free again
+      if (which & 1) begin
+        wait_cycles(8);
+        load_time(random_start());
+      end
+      if (which & 5) begin
+        set_budgets(streams_used, 32'd2000);
+      end
+      for (int i = 0; i < 3; i++) begin
+        f = send_after(8 + i % 2, 0, random_range(60, 400), 3000);
+      end
+      wait_quiet();
+      check_counters();
+    end
+  endtask
+
+  // clk_ing_o after resets and scan exits; clk_mem is judged from the phase at which isolated frames leave
+  task automatic test_alignment();
+    int streams_used[$];
+    frame_t f;
+    real exit_offsets[$];
+    bit exit_on_line[$];
+    startup(1, random_start());
+    streams_used = '{1, 2};
+    set_budgets(streams_used, 32'd2000);
+    wait_quiet();
+    parity_check_on = 1;
+    isolated_frame(1);
+
+    // Line reset at each phase, including 0.3 ns after clk_ing_o rises
+    for (int phase = 0; phase < 4; phase++) begin
+      pulse_reset(1, phase, 16 + phase, phase == 0 ? 0.3 : 1.0 + 0.5 * phase);
+      wait_cycles(8);
+      load_time(random_start());
+      set_budgets(streams_used, 32'd2000);
+      wait_quiet();
+      isolated_frame(1 + phase % 2);
+    end
+    pulse_reset(1, 0, 16, 0.3);
+    wait_cycles(8);
+    load_time(random_start());
+    set_budgets(streams_used, 32'd2000);
+    wait_quiet();
+
+    // Scan exits at several phases of scan_clk and clk_line
+    exit_on_line = '{0, 0, 1, 1, 1, 0, 0};
+    exit_offsets = '{5.0, 25.0, 0.3, period_ns - 0.3, 0.05, 19.7, 39.9};
+    foreach (exit_offsets[i]) begin
+      scan_cycle(exit_on_line[i], exit_offsets[i]);
+      set_budgets(streams_used, 32'd2000);
+      wait_quiet();
+      isolated_frame(1 + i % 2);
+    end
+    check_counters();
+  endtask
+
+  task automatic isolated_frame(int stream);
+    frame_t f;
+    f = send_after(stream, 0, 200, reception_ns(200) + 1500);
+    f.uncontended = 1;
+    wait_quiet();
+  endtask
+
+  // Enter scan, shift, capture, leave at an offset from a scan_clk or clk_line rising edge, then reset
+  task automatic scan_cycle(bit on_line, real exit_offset);
+    wait_quiet();
+    drive_on = 0;
+    ready_check_on = 0;
+    egress_check_on = 0;
+    @(posedge scan_clk);
+    #3;
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    repeat (20) begin
+      @(negedge scan_clk);
+      scan_in = 8'(random32());
+    end
+    @(negedge scan_clk);
+    scan_en = 1'b0;
+    repeat (4) @(posedge scan_clk);
+    if (on_line) begin
+      @(posedge clk_line);
+    end else begin
+      @(posedge scan_clk);
+    end
+    #(exit_offset);
+    scan_exit_at = $realtime;
+    ing_hold_seen = 1;
+    test_mode = 1'b0;
+    wait_cycles(40);
+    if (ing_rises == 0) begin
+      fail("clk_ing_o never ran");
+    end
+
+    // Scan left the state undefined: all resets, then everything starts again
+    rst_line_n = 1'b0;
+    rst_mem_n = 1'b0;
+    rst_ing_n = 1'b0;
+    reset_asserted(7);
+    drive_frame = null;
+    beat_out = 0;
+    drive_idle();
+    ready_check_on = 1;
+    egress_check_on = 1;
+    wait_cycles(16);
+    #(1.0);
+    rst_line_n = 1'b1;
+    rst_mem_n = 1'b1;
+    rst_ing_n = 1'b1;
+    reset_released(7);
+    drive_on = 1;
+    wait_cycles(8);
+    load_time(random_start());
+  endtask
+
+  // Random traffic under a random gate list with stalls, gaps, reads and a second commit
+  task automatic test_traffic();
+    int streams_used[$];
+    gate_list list;
+    frame_t f;
+    int stream;
+    int length;
+    int pick;
+    logic [63:0] start;
+    start = random_start();
+    if (seed % 2 == 0) begin
+      start = (64'd1 << 40) - 64'd150000;
+    end
+    startup(1, start);
+    for (int i = 0; i < 8; i++) begin
+      streams_used.push_back(random_range(0, model.streams - 1));
+    end
+    foreach (streams_used[i]) begin
+      write_reg(A_BUDGET + streams_used[i], 32'(random_range(1000, 20000)));
+    end
+    ready_mode = 1;
+    list = random_list(now + 64'd20000);
+    write_gate_list(list, 1);
+
+    for (int i = 0; i < 140; i++) begin
+      pick = random_range(0, 99);
+      stream = streams_used[random_range(0, streams_used.size() - 1)];
+      length = random_length();
+      if (pick < 4) begin
+        f = send_after(stream, random_range(0, 7), length, -random_range(2000, 50000));
+      end else if (pick < 7) begin
+        f = send_after(random_range(model.streams, 254), random_range(0, 7), length, 20000);
+      end else if (pick < 10) begin
+        f = send_after(stream, random_range(0, 7), random_range(0, 1) ? random_range(1, 59) : random_range(2049, 2300),
+                       20000);
+      end else if (pick < 14) begin
+        void'(read_regs('{A_ID, A_CTRL, A_BUDGET + stream}));
+        continue;
+      end else if (pick < 16) begin
+        write_reg(A_BUDGET + stream, 32'(random_range(1000, 20000)));
+        continue;
+      end else begin
+        f = send_after(stream, random_range(0, 7), length, reception_ns(length) + 2000 + random_range(0, 30000));
+      end
+      f.flow = 1;
+      f.gap_percent = random_range(0, 1) * 10;
+      if (i == 70) begin
+        wait_sent();
+        list = random_list(now + 64'd20000);
+        write_gate_list(list, 1);
+      end
+      if (i == 35) begin
+        wait_sent();
+        move_time(600);
+      end
+      if (i == 105) begin
+        wait_sent();
+        move_time(-700);
+      end
+    end
+    wait_sent();
+    ready_mode = 0;
+    wait_quiet(120000);
+    check_counters();
+  endtask
+
+  // Random list in which every class and the response class 7 get a window that fits the longest frame
+  // Entry 0 opens every class for 9 us. Later entries may be cut at the cycle end or never run, but every
+  // entry that runs lasts at least 1,024 ns, since only then is the time to the next close exact.
+  function automatic gate_list random_list(logic [63:0] base);
+    gate_list list;
+    int total;
+    int cut;
+    list = new_list(base, 32'd0, random_range(3, 32));
+    list.gates[0] = 8'hFF;
+    list.interval[0] = 32'd9000;
+    total = 9000;
+    for (int i = 1; i < 32; i++) begin
+      list.gates[i] = 8'(random32()) | 8'h80;
+      list.interval[i] = 32'(random_range(1024, 4000));
+    end
+    cut = random_range(1, list.length);
+    for (int i = 1; i < cut; i++) begin
+      total += int'(list.interval[i]);
+    end
+    if (cut == list.length) begin
+      list.cycle = 32'(total + random_range(0, 3000));
+    end else begin
+      list.cycle = 32'(total + random_range(1024, int'(list.interval[cut])));
+    end
+    return list;
+  endfunction
+
+  // Watchdog
+  initial begin
+    #(2_000_000.0);
+    fail("watchdog: the run took too long");
+    finish_bench();
+  end
+
+  initial begin
+    model = new();
+    foreach (time_ring[i]) begin
+      time_ring[i] = 0;
+      time_ring_valid[i] = 0;
+      calm_ring[i] = 0;
+      level_ring[i] = 0;
+    end
+    rst_line_n = 1'b1;
+    rst_mem_n = 1'b1;
+    rst_ing_n = 1'b1;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = 8'd0;
+    ts_load = 1'b0;
+    ts_time = 0;
+    eg_ready = 1'b1;
+    ing_valid = 1'b0;
+    ing_data = 0;
+    ing_be = 0;
+    ing_sop = 0;
+    ing_eop = 0;
+    void'($value$plusargs("seed=%d", seed));
+    random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'hD1B5_4A32_D192_ED03);
+    void'(random32());
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "";
+    end
+    $display("test %s, seed %0d, clk_line period %0.3f ns", test_name, seed, period_ns);
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "config": test_config();
+      "drops": test_drops();
+      "gates": test_gates();
+      "responses": test_responses();
+      "resets": test_resets();
+      "alignment": test_alignment();
+      "traffic": test_traffic();
+      default: begin
+        $display("BENCH FAIL: unknown test '%s'", test_name);
+        $fatal(1, "unknown test");
+      end
+    endcase
+    drain_model_errors();
+    $display("%0d cycles, %0d words out in %0d frames and %0d responses, %0d earlier releases looked at",
+             cycle, words_seen, frames_seen, responses_seen, selection_compares);
+    finish_bench();
+  end
+
+endmodule
