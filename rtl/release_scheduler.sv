@@ -143,12 +143,21 @@ module release_scheduler
       .gated_clk (head_clk[s])
     );
 
-    always_ff @(posedge head_clk[s]) begin
-      stored_release <= head_load_release;
-      stored_class <= head_load_class;
-      stored_length <= head_load_length;
-      stored_cell <= head_load_cell;
-      stored_need <= load_need;
+    // Head data is reset too, so that no unknown value reaches the search after power-up
+    always_ff @(posedge head_clk[s] or negedge rst_n) begin
+      if (!rst_n) begin
+        stored_release <= '0;
+        stored_class <= '0;
+        stored_length <= '0;
+        stored_cell <= '0;
+        stored_need <= '0;
+      end else begin
+        stored_release <= head_load_release;
+        stored_class <= head_load_class;
+        stored_length <= head_load_length;
+        stored_cell <= head_load_cell;
+        stored_need <= load_need;
+      end
     end
 
     assign head_release[s] = stored_release;
@@ -311,10 +320,7 @@ module release_scheduler
       end
     end
     for (int i = 0; i < STREAMS; i++) begin
-      winner_level[0][i].live = eligible[i];
-      winner_level[0][i].first_cell = head_cell[i];
-      winner_level[0][i].length = head_length[i];
-      winner_level[0][i].traffic_class = head_class[i];
+      winner_level[0][i] = {eligible[i], head_cell[i], head_length[i], head_class[i]};
     end
     for (int level = 0; level < INDEX_BITS; level++) begin
       for (int i = 0; i < (INDEX_SPAN >> (level + 1)); i++) begin
