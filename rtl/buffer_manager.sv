@@ -79,6 +79,7 @@ module buffer_manager
   logic [7:0] count_value;
 
   // frame being received
+  logic ing_down_sample;
   logic beat_take;
   logic abort_take;
   logic reset_drop;
@@ -264,11 +265,21 @@ module buffer_manager
     end
   end
 
+  // Ingress reset state, sampled first because the path from clk_line has one line period.
+  // Ingress is already in reset when it rises, so no beat arrives in the cycle this costs.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ing_down_sample <= 1'b1;
+    end else begin
+      ing_down_sample <= ing_down;
+    end
+  end
+
   // ingress beats
 
-  assign beat_take = mem_phase_a & beat_valid & ~beat_abort & ~ing_down;
-  assign abort_take = mem_phase_a & beat_abort & ~ing_down;
-  assign reset_drop = mem_phase_a & ing_down & rx_open;
+  assign beat_take = mem_phase_a & beat_valid & ~beat_abort & ~ing_down_sample;
+  assign abort_take = mem_phase_a & beat_abort & ~ing_down_sample;
+  assign reset_drop = mem_phase_a & ing_down_sample & rx_open;
 
   assign frame_beat = beat_take & (beat_first | (rx_open & ~rx_failed));
   assign beat_index = beat_first ? 7'd0 : rx_beat;
