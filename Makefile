@@ -1,0 +1,164 @@
+BUILD ?= build
+THREADS ?= 4
+PDK_ROOT ?= /opt/pdk
+export BUILD THREADS PDK_ROOT
+
+YOSYS ?= yosys
+OPENROAD ?= openroad
+
+# RTL in the order that design.json gives, else the package first
+RTL_FILES ?= $(shell if [ -f design.json ]; then \
+  python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'; \
+  else echo rtl/hfb_pkg.sv $$(ls rtl/*.sv | grep -v hfb_pkg); fi)
+export RTL_FILES
+
+SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAMS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+KIT_VIEWS = $(foreach m,$(SRAMS),$(BUILD)/kit/$(m)_TT_1p8V_25C.lib $(BUILD)/kit/$(m).lef)
+
+CONFIG = flow/config.tcl
+SDC = constraints/func.sdc constraints/shift.sdc constraints/common.sdc
+LOGS = $(BUILD)/logs
+STAMPS = $(BUILD)/stamps
+SIGNOFF_CONFIG = signoff/muriqui_hfb.toml
+
+RUN_OPENROAD = $(OPENROAD) -no_init -no_splash -exit
+STAGES = synth floorplan scan macros pins pdn place cts route finish views eco
+FINAL = $(BUILD)/final/muriqui_hfb
+VIEW_LIBS = $(BUILD)/views/muriqui_hfb_ss_100C_1v60.lib $(BUILD)/views/muriqui_hfb_ff_n40C_1v95.lib \
+  $(BUILD)/views/muriqui_hfb_tt_025C_1v80.lib
+
+.PHONY: all $(STAGES) check check_floorplan own_checks signoff ci clean FORCE
+all: views
+
+synth: $(BUILD)/synth/muriqui_hfb.v
+floorplan: $(BUILD)/floorplan.odb
+scan: $(BUILD)/scan.odb
+macros: $(BUILD)/macros.odb
+pins: $(BUILD)/pins.odb
+pdn: $(BUILD)/pdn.odb
+place: $(BUILD)/place.odb
+cts: $(BUILD)/cts.odb
+route: $(BUILD)/route.odb
+finish: $(FINAL).gds
+views: $(VIEW_LIBS)
+eco: $(BUILD)/eco/muriqui_hfb.gds
+check: check_floorplan
+
+$(LOGS):
+	mkdir -p $@
+
+# A stage runs again when the content of its inputs changes, not their dates. Each stage
+# depends on a stamp of the checksums of its sources ($(2)) and of the stages before it
+# ($(3)); the stamp is rewritten only when a checksum changes.
+define stamp
+$(STAMPS)/$(1).md5: FORCE | $(3) $(LOGS)
+	@mkdir -p $$(@D)
+	@md5sum $(2) $(3) > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; fi
+endef
+
+# run-time SRAM views
+$(BUILD)/kit/%_TT_1p8V_25C.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
+	mkdir -p $(@D)
+	sed '/^ *max_transition *: *0\.04 *; *$$/d' $< > $@
+
+$(BUILD)/kit/%.lef: $(SRAM_DIR)/lef/%.lef
+	mkdir -p $(@D)
+	sed 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' $< > $@
+
+$(eval $(call stamp,synth,$(RTL_FILES) flow/synth.tcl $(CONFIG),$(KIT_VIEWS)))
+$(BUILD)/synth/muriqui_hfb.v: $(STAMPS)/synth.md5
+	$(YOSYS) -q -l $(LOGS)/synth.log -c flow/synth.tcl
+	grep -A3 "Chip area" $(BUILD)/reports/synth_stat.txt
+
+$(eval $(call stamp,floorplan,flow/floorplan.tcl $(CONFIG),$(BUILD)/synth/muriqui_hfb.v))
+$(BUILD)/floorplan.odb: $(STAMPS)/floorplan.md5
+	$(RUN_OPENROAD) -log $(LOGS)/floorplan.log flow/floorplan.tcl
+
+$(eval $(call stamp,scan,flow/scan.tcl $(CONFIG),$(BUILD)/floorplan.odb))
+$(BUILD)/scan.odb: $(STAMPS)/scan.md5
+	SCAN_STEP=replace $(RUN_OPENROAD) -log $(LOGS)/scan.log flow/scan.tcl
+
+$(eval $(call stamp,macros,flow/macros.tcl $(CONFIG),$(BUILD)/scan.odb))
+$(BUILD)/macros.odb: $(STAMPS)/macros.md5
+	$(RUN_OPENROAD) -log $(LOGS)/macros.log flow/macros.tcl
+
+$(eval $(call stamp,pins,flow/pins.tcl $(CONFIG),$(BUILD)/macros.odb))
+$(BUILD)/pins.odb: $(STAMPS)/pins.md5
+	$(RUN_OPENROAD) -log $(LOGS)/pins.log flow/pins.tcl
+
+$(eval $(call stamp,pdn,flow/pdn.tcl $(CONFIG),$(BUILD)/pins.odb))
+$(BUILD)/pdn.odb: $(STAMPS)/pdn.md5
+	$(RUN_OPENROAD) -log $(LOGS)/pdn.log flow/pdn.tcl
+
+# Global placement, scan stitching by location, repair and legalization, timing and the placement checks
+$(eval $(call stamp,place,flow/place.tcl flow/scan.tcl $(CONFIG) $(SDC),$(BUILD)/pdn.odb))
+$(BUILD)/place.odb: $(STAMPS)/place.md5
+	$(RUN_OPENROAD) -log $(LOGS)/place.log flow/place.tcl
+
+# Tree, balance and repair at the slow corner, then hold repair at the fast corner
+$(eval $(call stamp,cts_tree,flow/cts.tcl $(CONFIG) $(SDC),$(BUILD)/place.odb))
+$(BUILD)/cts_tree.odb: $(STAMPS)/cts_tree.md5
+	CTS_STEP=tree $(RUN_OPENROAD) -log $(LOGS)/cts_tree.log flow/cts.tcl
+
+$(eval $(call stamp,cts,flow/cts.tcl $(CONFIG) $(SDC),$(BUILD)/cts_tree.odb))
+$(BUILD)/cts.odb: $(STAMPS)/cts.md5
+	CTS_STEP=hold $(RUN_OPENROAD) -log $(LOGS)/cts_hold.log flow/cts.tcl
+
+# Global route with antenna repair, then detailed route on met1 to met4
+$(eval $(call stamp,route,flow/route.tcl $(CONFIG) $(SDC),$(BUILD)/cts.odb))
+$(BUILD)/route.odb: $(STAMPS)/route.md5
+	$(RUN_OPENROAD) -log $(LOGS)/route.log flow/route.tcl
+
+# Fill, final database, DEF, GDS and the layout picture
+$(eval $(call stamp,finish,flow/finish.tcl flow/layout.py $(CONFIG),$(BUILD)/route.odb $(KIT_VIEWS)))
+$(FINAL).gds: $(STAMPS)/finish.md5
+	$(RUN_OPENROAD) -log $(LOGS)/finish.log flow/finish.tcl
+
+# Hand-off views, one corner a session; the typical one also writes the netlist, LEF and SDCs
+$(eval $(call stamp,views,flow/views.tcl $(CONFIG) $(SDC),$(FINAL).gds))
+$(BUILD)/views/muriqui_hfb_ss_100C_1v60.lib: $(STAMPS)/views.md5
+	VIEW_CORNER=slow $(RUN_OPENROAD) -log $(LOGS)/views_slow.log flow/views.tcl
+$(BUILD)/views/muriqui_hfb_ff_n40C_1v95.lib: $(STAMPS)/views.md5
+	VIEW_CORNER=fast $(RUN_OPENROAD) -log $(LOGS)/views_fast.log flow/views.tcl
+$(BUILD)/views/muriqui_hfb_tt_025C_1v80.lib: $(STAMPS)/views.md5
+	VIEW_CORNER=typical $(RUN_OPENROAD) -log $(LOGS)/views_typical.log flow/views.tcl
+
+# Scripted ECO on the final database: setup and hold at the slow corner, hold at the fast one
+$(eval $(call stamp,eco,flow/eco.tcl flow/finish.tcl $(CONFIG) $(SDC),$(VIEW_LIBS)))
+$(BUILD)/eco/muriqui_hfb.gds: $(STAMPS)/eco.md5
+	ECO_CORNER=slow $(RUN_OPENROAD) -log $(LOGS)/eco_slow.log flow/eco.tcl
+	ECO_CORNER=fast ECO_INPUT=$(BUILD)/eco.odb $(RUN_OPENROAD) -log $(LOGS)/eco_fast.log flow/eco.tcl
+	FINISH_INPUT=$(BUILD)/eco.odb FINISH_DIR=$(BUILD)/eco $(RUN_OPENROAD) -log $(LOGS)/eco_finish.log flow/finish.tcl
+
+check_floorplan: $(BUILD)/place.odb scripts/check_floorplan.tcl | $(LOGS)
+	$(RUN_OPENROAD) -log $(LOGS)/check_floorplan.log scripts/check_floorplan.tcl
+
+# The project's own checks on the final layout and netlist
+own_checks: $(VIEW_LIBS)
+	bash scripts/ci.sh \
+	  "alignment=bash scripts/run_alignment.sh $(BUILD)/views/muriqui_hfb.v" \
+	  "xcheck=bash scripts/run_xcheck.sh $(BUILD)/views/muriqui_hfb.v" \
+	  "scan_shift=bash scripts/run_scan_shift.sh $(BUILD)/views/muriqui_hfb.v" \
+	  "clock_skew=bash scripts/run_clock_skew.sh" \
+	  "floorplan=$(MAKE) --no-print-directory check_floorplan"
+
+# Whole sign-off from a clean checkout: every stage to GDS and views, the command, our checks
+signoff: $(VIEW_LIBS)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) ; status=$$? ; \
+	  $(MAKE) --no-print-directory own_checks ; own=$$? ; \
+	  [ $$status -eq 0 ] && [ $$own -eq 0 ]
+
+# The README's test command
+ci:
+	bash scripts/ci.sh \
+	  "function=signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff_function" \
+	  "rtl_checks=bash scripts/run_alignment.sh && bash scripts/run_xcheck.sh" \
+	  "place=$(MAKE) --no-print-directory place" \
+	  "early=signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.odb -j $(THREADS)" \
+	  "floorplan=$(MAKE) --no-print-directory check_floorplan"
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/kit $(BUILD)/logs $(BUILD)/reports $(BUILD)/stamps $(BUILD)/*.odb \
+	  $(BUILD)/final $(BUILD)/views $(BUILD)/eco $(BUILD)/route.guide

@@ -1,0 +1,374 @@
+# Clock tree, divided-clock balance and post-tree repair
+source flow/config.tcl
+set_thread_count $threads
+
+# Two sessions. With both corners loaded, a divided clock takes the slow corner's
+# latency up to its divider at the fast corner too, and hold repair would chase misses
+# that the fast corner alone doesn't have. The tree and its repair run at the slow
+# corner (CTS_STEP=tree), then hold repair at the fast corner (CTS_STEP=hold).
+set step $::env(CTS_STEP)
+read_liberty [dict get [dict create tree $slow_lib hold $fast_lib] $step]
+foreach sram_lib $sram_libs {
+  read_liberty $sram_lib
+}
+if {$step eq "tree"} {
+  read_db $build/place.odb
+} else {
+  read_db $build/cts_tree.odb
+  set ::clock_tree_built 1
+}
+read_sdc constraints/func.sdc
+set_wire_rc -signal -layer met2
+set_wire_rc -clock -layer met3
+set_dont_use $dont_use
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set block [ord::get_db_block]
+set hold_margin 0.10
+
+# The kit cells that the RTL instantiates are dont_touch, which stops the tree builder
+# from reconnecting their clock pins (ODB-0370) and repair from buffering the nets into
+# them (RSZ-3006). They are released for this stage and held again at its end, and a
+# change of their cell is reported.
+set held_cells [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    dict set held_cells [$inst getName] [[$inst getMaster] getName]
+    $inst setDoNotTouch 0
+  }
+}
+proc hold_kept_cells {held_cells} {
+  set block [ord::get_db_block]
+  dict for {name master} $held_cells {
+    set inst [$block findInst $name]
+    $inst setDoNotTouch 1
+    if {[[$inst getMaster] getName] ne $master} {
+      puts "Kept cell $name changed from $master to [[$inst getMaster] getName]"
+    }
+  }
+}
+
+# Divider registers, found from the divided clocks' bypass muxes
+set divided_clocks {clk_mem clk_ing}
+set divider_registers {}
+set bypass_muxes {}
+foreach clock_name $divided_clocks {
+  set mux_output [get_property [get_clocks $clock_name] sources]
+  set mux [get_cells -of_objects $mux_output]
+  lappend bypass_muxes [get_full_name $mux]
+  set divided_net [get_nets -of_objects [get_pins [get_full_name $mux]/A0]]
+  foreach driver [get_pins -of_objects $divided_net -filter "direction==output"] {
+    lappend divider_registers [get_cells -of_objects $driver]
+  }
+}
+
+# Clock sinks by domain: register clock pins, SRAM clock pins and the driver of the
+# forwarded clock port. Divider registers and the root select registers ahead of the
+# root mux are left out, since no data register shares their part of the tree.
+set root_select_pattern u_clock_reset/u_root_mux/*
+set excluded {}
+foreach register $divider_registers {
+  lappend excluded [get_full_name [get_pins -of_objects $register -filter "is_clock==1"]]
+}
+foreach pin [get_pins -quiet -of_objects [get_cells -quiet $root_select_pattern] -filter "is_clock==1"] {
+  lappend excluded [get_full_name $pin]
+}
+
+proc clock_sinks {excluded} {
+  set sinks [dict create]
+  set pins [all_registers -clock_pins]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend pins {*}[get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "is_clock==1"]
+    }
+  }
+  foreach pin $pins {
+    if {[get_full_name $pin] in $excluded} {
+      continue
+    }
+    foreach clock [get_property $pin clocks] {
+      dict lappend sinks [get_name $clock] $pin
+    }
+  }
+  set port_net [[[ord::get_db_block] findBTerm clk_ing_o] getNet]
+  foreach driver [get_pins -of_objects [get_nets [$port_net getName]] -filter "direction==output"] {
+    dict lappend sinks clk_ing $driver
+  }
+  return $sinks
+}
+
+# Early arrivals: the late ones also carry the clock gates' enable paths
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_min_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+proc report_insertion {sinks stage} {
+  puts "Clock insertion and skew after $stage:"
+  set all_arrivals {}
+  dict for {clock pins} $sinks {
+    set arrivals [lmap pin $pins {get_property $pin arrival_min_rise}]
+    lappend all_arrivals {*}$arrivals
+    puts [format "  %-10s %6d sinks  insertion %.3f  mean %.3f  skew %.3f" $clock [llength $pins] \
+      [tcl::mathfunc::max {*}$arrivals] [mean_arrival $pins] \
+      [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
+  }
+  puts [format "  all clocks                                   skew %.3f" \
+    [expr {[tcl::mathfunc::max {*}$all_arrivals] - [tcl::mathfunc::min {*}$all_arrivals]}]]
+}
+
+# hold repair at the fast corner
+if {$step eq "hold"} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  unset_timing_derate
+  report_insertion [clock_sinks $excluded] "the tree, fast corner"
+  read_sdc constraints/func.sdc
+  set_propagated_clock [all_clocks]
+
+  repair_timing -hold -hold_margin $hold_margin -verbose
+  detailed_placement
+  check_placement -verbose
+  estimate_parasitics -placement
+
+  report_worst_slack -min
+  hold_kept_cells $held_cells
+  write_db $build/cts.odb
+  exit
+}
+
+estimate_parasitics -placement
+set divider_clock_pin [get_pins -of_objects [lindex $divider_registers 0] -filter "is_clock==1"]
+set root_net [sta::sta_to_db_net [get_nets -of_objects $divider_clock_pin]]
+
+# Each divider register drives its bypass mux alone at its strongest drive, since its
+# clock-to-output starts both divided trees. Its logic loads go behind a buffer.
+foreach register $divider_registers {
+  set output [get_pins -of_objects $register -filter "direction==output"]
+  set logic_loads {}
+  foreach load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction==input"] {
+    if {[get_full_name [get_cells -of_objects $load]] ni $bypass_muxes} {
+      lappend logic_loads $load
+    }
+  }
+  set name [get_name $register]
+  if {[llength $logic_loads] > 0} {
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -load_pins $logic_loads \
+      -buffer_name divider_load_$name -net_name divider_load_net_$name
+  }
+  set master [get_property [get_cells -of_objects $output] ref_name]
+  set strongest [regsub {_[0-9]+$} $master _4]
+  if {[get_lib_cells -quiet */$strongest] ne ""} {
+    replace_cell [get_cells -of_objects $output] $strongest
+  }
+}
+
+# The forwarded clock port gets a buffer of its own beside the clk_ing mux, so that the
+# mux drives its tree and not the wire to the west edge
+set clock_cells {}
+set port_net [sta::sta_to_db_net [get_nets -of_objects [get_property [get_clocks clk_ing] sources]]]
+set port [$block findBTerm clk_ing_o]
+if {[$port getNet] eq $port_net} {
+  set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] clock_port_buffer]
+  set port_buffer_net [odb::dbNet_create $block clock_port_net]
+  $port disconnect
+  $port connect $port_buffer_net
+  [$port_buffer findITerm A] connect $port_net
+  [$port_buffer findITerm X] connect $port_buffer_net
+  $port_buffer setLocation {*}[[sta::sta_to_db_inst [get_cells -of_objects [get_property [get_clocks clk_ing] sources]]] getLocation]
+  lappend clock_cells $port_buffer
+}
+
+# The root gate, the bypass muxes and the buffers above stand beside the divider
+# registers, so that no wire of the clock root runs across the die
+set divider_location [[sta::sta_to_db_inst [lindex $divider_registers 0]] getLocation]
+set root_gate [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $divider_clock_pin] -filter "direction==output"]]
+lappend clock_cells [sta::sta_to_db_inst $root_gate]
+foreach mux $bypass_muxes {
+  lappend clock_cells [sta::sta_to_db_inst [get_cells $mux]]
+}
+foreach inst [$block getInsts] {
+  if {[string match divider_load_* [$inst getName]]} {
+    lappend clock_cells $inst
+  }
+}
+foreach inst $clock_cells {
+  set distance [expr {abs([lindex [$inst getLocation] 0] - [lindex $divider_location 0]) + abs([lindex [$inst getLocation] 1] - [lindex $divider_location 1])}]
+  puts [format "Clock root cell %s moved %.0f um to the divider registers" [$inst getName] [ord::dbu_to_microns $distance]]
+  $inst setLocation {*}$divider_location
+  $inst setPlacementStatus PLACED
+}
+detailed_placement
+
+# The tree builder moves a clock driver to the middle of its sinks, which would take
+# these cells back across the die: they are locked for the tree.
+foreach inst $clock_cells {
+  $inst setPlacementStatus LOCKED
+}
+
+# The forwarded clock is a second clock on clk_ing's net, which stops the tree builder
+# (CTS-0114). It comes back when the SDC is read again after the tree.
+delete_generated_clock [get_clocks clk_ing_o]
+
+# Clock tree. The builder's own insertion delay balance strings dozens of buffers ahead
+# of a lone sink such as the forwarded clock's buffer, so it is left off and the delay
+# balance below evens out the leaves instead. Larger leaf clusters save a tree level.
+set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+repair_clock_inverters
+clock_tree_synthesis \
+  -root_buf sky130_fd_sc_hd__clkbuf_16 \
+  -buf_list $clock_buffers \
+  -sink_clustering_enable \
+  -sink_clustering_size 40 \
+  -sink_clustering_max_diameter 150 \
+  -repair_clock_nets \
+  -apply_ndr none \
+  -no_insertion_delay
+set_propagated_clock [all_clocks]
+
+# The tree builder buffers the clk_line port net for the root select's two registers
+# and clock gate beside the pin. Those buffers sit ahead of every tree: take them out.
+set port_buffers {}
+set nets [list [[$block findBTerm clk_line] getNet]]
+while {[llength $nets] > 0} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    # dummy loads of the tree builder drive nothing
+    set output_net [[$inst findITerm X] getNet]
+    if {$output_net ne "NULL"} {
+      lappend port_buffers [$inst getName]
+      lappend nets $output_net
+    }
+  }
+}
+if {[llength $port_buffers] > 0} {
+  remove_buffers {*}$port_buffers
+}
+
+# Divider registers back on the root net. The tree builder balances them with every
+# clk_line register, which would start both divided trees a whole root tree late.
+# Their few paths into clk_line registers get hold buffers instead.
+foreach register $divider_registers {
+  set iterm [sta::sta_to_db_pin [get_pins -of_objects $register -filter "is_clock==1"]]
+  $iterm disconnect
+  $iterm connect $root_net
+  puts "Divider register [get_full_name $register] clocked from [$root_net getName]"
+}
+foreach inst $clock_cells {
+  $inst setPlacementStatus PLACED
+}
+estimate_parasitics -placement
+
+# The SDC's early derates would shorten every arrival, so the balance measures without
+# them. Reading the SDC again after the balance restores them.
+unset_timing_derate
+report_insertion [clock_sinks $excluded] "the tree"
+
+# Delay balance. Each net that drives sinks gets delay cells ahead of them, until its
+# sinks arrive with the divided clocks' mean, which starts one divider clock-to-output
+# and bypass mux later than the root tree. clk_line leaves stop at the clk_line limit
+# less a margin where that comes first. The tree builder ignores set_clock_latency, so
+# the delay goes in after the tree.
+set delay_cells {
+  sky130_fd_sc_hd__clkdlybuf4s50_2 0.95
+  sky130_fd_sc_hd__clkdlybuf4s25_2 0.55
+  sky130_fd_sc_hd__clkdlybuf4s18_2 0.40
+  sky130_fd_sc_hd__clkbuf_2 0.20
+}
+set balance_tolerance 0.10
+set balance_passes 4
+set line_insertion_limit 3.3
+set inserted 0
+
+# Targets come from the tree as built, so that delay added to early divided leaves
+# doesn't raise them pass by pass
+set sinks [clock_sinks $excluded]
+set divided_pins {}
+foreach clock_name $divided_clocks {
+  lappend divided_pins {*}[dict get $sinks $clock_name]
+}
+set divided_target [mean_arrival $divided_pins]
+set line_target [expr {min($divided_target, $line_insertion_limit)}]
+
+for {set pass 1} {$pass <= $balance_passes} {incr pass} {
+  set sinks [clock_sinks $excluded]
+
+  set leaf_nets [dict create]
+  set leaf_targets [dict create]
+  dict for {clock pins} $sinks {
+    foreach pin $pins {
+      if {[get_property $pin direction] ne "output"} {
+        set net [get_full_name [get_nets -of_objects $pin]]
+        dict lappend leaf_nets $net $pin
+        dict set leaf_targets $net [expr {$clock in $divided_clocks ? $divided_target : $line_target}]
+      }
+    }
+  }
+
+  set changed 0
+  dict for {net pins} $leaf_nets {
+    set shortfall [expr {[dict get $leaf_targets $net] - [mean_arrival $pins]}]
+    if {$shortfall < $balance_tolerance} {
+      continue
+    }
+    set chosen ""
+    foreach {cell delay} $delay_cells {
+      if {$delay <= $shortfall + 0.05} {
+        set chosen $cell
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      continue
+    }
+    set x 0
+    set y 0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+      incr x $pin_x
+      incr y $pin_y
+    }
+    set count [llength $pins]
+    set location [list [ord::dbu_to_microns [expr {$x / $count}]] [ord::dbu_to_microns [expr {$y / $count}]]]
+    insert_buffer -buffer_cell $chosen -load_pins $pins -location $location \
+      -buffer_name clock_delay_$inserted -net_name clock_delay_net_$inserted
+    incr inserted
+    incr changed
+  }
+  puts [format "Balance pass %d: targets %.3f ns (divided) and %.3f ns (clk_line), %d delay cells added" \
+    $pass $divided_target $line_target $changed]
+  if {$changed == 0} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+report_insertion [clock_sinks $excluded] "the balance"
+
+# Port budgets follow the tree, so the SDC is read again with the built tree
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Repair at the slow corner. Hold matters here too: the divider registers sit ahead of
+# the whole root tree, and their paths into clk_line registers are widest at this corner.
+repair_design
+repair_timing -setup -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+hold_kept_cells $held_cells
+write_db $build/cts_tree.odb

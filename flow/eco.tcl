@@ -1,0 +1,132 @@
+# Timing ECO on the final database with incremental routing
+source flow/config.tcl
+set_thread_count $threads
+
+# One corner a session, for the reason given in cts.tcl: ECO_CORNER=slow repairs setup
+# and hold, ECO_CORNER=fast repairs hold. Each round reads the last database written.
+set corner $::env(ECO_CORNER)
+set corner_name [dict get [dict create slow ss_100C_1v60 fast ff_n40C_1v95] $corner]
+set source_db $build/final/$design.odb
+if {[info exists ::env(ECO_INPUT)]} {
+  set source_db $::env(ECO_INPUT)
+}
+set eco_db $build/eco.odb
+
+read_liberty [dict get [dict create slow $slow_lib fast $fast_lib] $corner]
+foreach sram_lib $sram_libs {
+  read_liberty $sram_lib
+}
+read_db $source_db
+
+# Parasitics from sign-off's extraction where it ran, else from the hand-off views
+set spef $build/signoff/parasitics/$corner_name.spef
+if {![file exists $spef]} {
+  set spef $build/views/${design}_$corner_name.spef
+}
+read_spef $spef
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+set_wire_rc -signal -layer met2
+set_wire_rc -clock -layer met3
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# The kit cells that the RTL instantiates are dont_touch, which stops repair from
+# buffering the nets into them (RSZ-3006): released here, held again at the end
+set held_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend held_cells $inst
+    $inst setDoNotTouch 0
+  }
+}
+
+report_worst_slack -max
+report_worst_slack -min
+
+# Snapshot, so that only new, resized or moved cells have their nets rerouted
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+set hold_margin 0.05
+if {$corner eq "slow"} {
+  repair_design
+  repair_timing -setup -repair_tns 100 -verbose
+}
+repair_timing -hold -hold_margin $hold_margin -verbose
+report_worst_slack -max
+report_worst_slack -min
+
+foreach inst $held_cells {
+  $inst setDoNotTouch 1
+}
+
+# Only new and resized cells move in legalization
+set unchanged {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend unchanged $inst
+  }
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+foreach inst $unchanged {
+  $inst setPlacementStatus PLACED
+}
+
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  odb::dbWire_destroy [$net getWire]
+}
+puts "ECO: [dict size $touched] nets rerouted"
+
+global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
+if {[dict size $touched] == 0} {
+  puts "ECO: nothing to repair at the $corner corner"
+  write_db $eco_db
+  exit
+}
+
+set route_arguments [list \
+  -output_drc $build/reports/route_drc_eco.rpt \
+  -verbose 1]
+detailed_route {*}$route_arguments
+
+# Rerouted long nets can break the antenna rule again
+set diode sky130_fd_sc_hd__diode_2
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < 3} {
+  repair_antennas $diode -iterations 1 -ratio_margin 30
+  detailed_route {*}$route_arguments
+  incr antenna_rounds
+}
+
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+global_connect
+check_placement -verbose
+if {![design_is_routed]} {
+  error "Design has unrouted nets after the ECO"
+}
+write_db $eco_db
