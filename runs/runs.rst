@@ -1,0 +1,112 @@
+====
+Runs
+====
+
+One row per run that decided something. Slack is at ss_100C_1v60 with 5% OCV and the
+specified uncertainty; before the clock tree it is with ideal clocks. Cell counts are
+from the synthesized netlist, area from the placed database (cells without fill and taps,
+macros apart).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - synth-64
+     - STREAMS 64
+     - synthesis
+     - not timed
+     -
+     -
+     -
+     -
+     - 111,265 cells, 3.51 mm2 with macros
+     - :doc:`synth-size`
+   * - synth-32-delay
+     - STREAMS 32
+     - synthesis
+     - not timed
+     -
+     -
+     -
+     -
+     - 78,464 cells, 3.28 mm2 with macros
+     - :doc:`synth-size`
+   * - synth-32-area
+     - STREAMS 32
+     - synthesis
+     - not timed
+     -
+     -
+     -
+     -
+     - 55,558 cells, 3.25 mm2 with macros
+     - :doc:`synth-size`
+   * - place-32-area
+     - STREAMS 32
+     - placement
+     - -7.335 (clk_mem)
+     - not kept
+     - not run
+     - GPL 0.10
+     - not run
+     - 56,331 cells
+     - :doc:`synth-size`
+   * - place-1
+     - STREAMS 32
+     - placement
+     - -1.042 (clk_mem)
+     - -102.35
+     - +0.26
+     - GPL 0.0989
+     - not run
+     - cells 755,508 um2, macros 2,657,733 um2
+     - :doc:`place-ing-down`
+   * - place-2
+     - STREAMS 32
+     - placement
+     - -1.755 (clk_mem)
+     - -343.35
+     - +0.26
+     - GPL 0.0994
+     - not run
+     - cells 755,391 um2, macros 2,657,733 um2
+     - :doc:`place-ing-down`
+   * - cts-dry
+     - STREAMS 64 trial
+     - clock tree
+     - 0.00
+     -
+     - +0.09 (ff)
+     -
+     -
+     - 71,576 cells
+     - :doc:`cts-insertion`
+   * - bench-1
+     - first integration
+     - RTL bench
+     - egress 2.437 Gb/s
+     -
+     -
+     -
+     -
+     -
+     - :doc:`bench-throughput`
+   * - bench-2
+     - three-row egress
+     - RTL bench
+     - egress 2.500 Gb/s, latency 11 cycles
+     -
+     -
+     -
+     -
+     -
+     - :doc:`bench-throughput`
