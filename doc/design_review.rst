@@ -7,8 +7,11 @@ nothing but the requirements beside it, and they tried to break it. They walked 
 cases through it one step at a time and reported only faults they could demonstrate,
 each with the case that fails. The plan was corrected afterwards. R1 to R12 come from
 that review. R13 to R17 come from a second review of the plan, which worked five more
-cases. Each row gives the fix, or the reason for making none, and the bench run
-(``+test=NAME``) or flow run that covers it.
+cases. Every finding but R12 led to a fix. Each row gives the fix,
+or the reason for making none, and what covers it: a testbench run (``+test=NAME``), one
+of our scripts (``scripts/run_alignment.sh`` simulates clock alignment after reset and
+scan exit, ``scripts/clock_skew.tcl`` measures insertion and skew at both corners after
+the clock tree), or a run recorded in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -27,8 +30,8 @@ cases. Each row gives the fix, or the reason for making none, and the bench run
      - A descriptor lives at its frame's first cell. A stream's frames are linked in a
        next-frame table of 128 entries of 7 bits, with head and tail pointers per
        stream.
-     - ``+test=drops``, in which a single stream keeps more than eight frames queued and
-       none is dropped
+     - ``+test=gates``, in which one stream keeps twelve frames queued and all of them
+       leave in their window
    * - R2
      - high
      - A 2,048-byte frame released 1 us after its header passes the header check, is
@@ -36,8 +39,8 @@ cases. Each row gives the fix, or the reason for making none, and the bench run
      - A second late check runs at queueing and compares the release with the time plus
        QUEUE_LEAD_NS. A frame that fails is dropped as DROP_QLATE and its cells are
        freed.
-     - ``+test=drops`` for releases that pass during reception, ``+test=latency`` for a
-       release just after queueing, sent within 18 cycles
+     - ``+test=drops`` for releases that pass during reception, ``+test=latency`` for
+       releases just after queueing, each sent within 18 cycles
    * - R3
      - high
      - A guard band sized for the longest frame (about 6.7 us) keeps a 5 us window of
@@ -46,8 +49,9 @@ cases. Each row gives the fix, or the reason for making none, and the bench run
      - Each head is checked with its own length plus the pick-to-start lead. Responses
        take the same check in CTRL.resp_class, and no frame is picked while one is
        ready.
-     - ``+test=gates``, where every frame of a short window of small frames must be
-       sent, and OVERRUN read as 0 at the end of every run
+     - ``+test=gates``, where twelve 64-byte frames must all leave in a 5 us window, and
+       OVERRUN compared with the model at the end of every run, zero unless the MAC
+       stalls beyond its allowance
    * - R4
      - medium
      - Because every frame spends a beat on its header, ingress payload tops out at 2.48
@@ -64,26 +68,30 @@ cases. Each row gives the fix, or the reason for making none, and the bench run
        12.8 ns.
      - A down counter held at 00 in reset and test mode, so both clocks rise on the step
        from 00 to 11. The generated clocks in the constraints match it.
-     - ``+test=alignment`` after reset and after scan exit
+     - ``scripts/run_alignment.sh`` on the RTL and the netlist, and ``+test=alignment``,
+       after reset and after scan exit
    * - R6
      - high
      - rst_ing_n asserted about 1 ns ahead of a clk_mem edge clears hand-off registers
        that the buffer manager samples at different times. A cell leaves the free list
        without being linked and is lost, and neither STA nor the crossing check can see
        it.
-     - rst_mem_n and rst_ing_n are synchronized on clk_line and act only at the next
-       common edge, together with the neighbours' quiesce actions. Only rst_line_n is
-       asynchronous.
-     - ``+test=resets``, which resets in every cycle of a transfer between clocks and
-       checks after each that free and used cells add up to 128
+     - rst_mem_n and rst_ing_n are synchronized on clk_line and act only one clk_line
+       cycle after a common edge of the clocks, together with the neighbours' quiesce
+       actions. Only rst_line_n is asynchronous.
+     - ``+test=resets``, which resets each domain at each phase of the divided clocks
+       in mid-traffic and checks after each that every counter matches and all 128
+       cells are free again
    * - R7
      - high
      - Until the first ts_load after rst_line_n the time is close to 0, and the 40-bit
        compare, which wraps, shows about half of the heads as due together. A head held
        back for more than 2\ :sup:`39` ns appears not due.
      - time_valid is cleared by rst_line_n and set by ts_load, and frames are dropped
-       while it is 0. The due flag is sticky, heads due for 2\ :sup:`38` ns are dropped
-       as stale, and releases 2\ :sup:`38` ns or more ahead are dropped.
+       while it is 0. Releases 2\ :sup:`38` ns or more ahead are dropped at the header.
+       A head due for 2\ :sup:`38` ns is dropped as stale, by the scheduler's winner
+       check or, behind a closed gate, by a scan that flags it within 2\ :sup:`24` ns
+       more, so no head lives to 2\ :sup:`39` ns.
      - ``+test=drops``, with frames before the first ts_load and a forward ts_load jump
        that makes heads stale
    * - R8
@@ -100,7 +108,7 @@ cases. Each row gives the fix, or the reason for making none, and the bench run
      - Admin and operating lists. A commit copies the admin list at a switch instant at
        a cycle start.
      - ``+test=gates``, which rewrites and commits the list under traffic and checks
-       that nothing is sent while its gate is closed
+       that nothing is still being sent when its gate closes or the list switches
    * - R10
      - medium
      - If test_mode falls during a high phase of clk_line the root clock glitches, and
@@ -108,8 +116,8 @@ cases. Each row gives the fix, or the reason for making none, and the bench run
        has a high phase of only 12.8 ns.
      - A glitch-free root mux, and the divider hold released by a two-flop copy of
        test_mode on clk_line.
-     - ``+test=alignment``, which leaves test mode at several phases relative to
-       clk_line and scan_clk
+     - ``+test=alignment``, which leaves test mode at seven phases relative to clk_line
+       and scan_clk, and ``scripts/run_alignment.sh``
    * - R11
      - high
      - A divider placed at the die centre sends bank 0's clock 3.1 mm, of which 1.8 mm
@@ -119,7 +127,8 @@ cases. Each row gives the fix, or the reason for making none, and the bench run
        the descriptor macros sit directly above the north bank row. Insertion was
        estimated for every group of clock pins before the floorplan was frozen
        (specification, section Sizes and margins).
-     - the insertion and skew script after the clock tree, at both corners
+     - ``scripts/clock_skew.tcl`` at both corners. The dry run cts-dry found the divided
+       clocks at about 5.7 ns, so this is still open.
    * - R12
      - none
      - The cell limit lies far above the estimate, and nothing in the limits bounds
@@ -128,51 +137,58 @@ cases. Each row gives the fix, or the reason for making none, and the bench run
        alone can move the count by half, and STREAMS is chosen to land nearest 38,000.
        The latency and skew figures of the sign-off command omit SRAM clock pins and
        clk_ing_o, so our own script measures insertion and skew.
-     - the cell count recorded for every synthesis in runs/, and our insertion and skew
-       script, which make signoff runs
+     - runs synth-64, synth-32-delay, synth-32-area and place-32-area, which set
+       STREAMS, and ``scripts/clock_skew.tcl``, which make signoff runs
    * - R13
      - high
      - The guard band covered the frame's words and the fixed pick-to-start lead only. A
        MAC that holds eg_ready low for its preamble, FCS and gap pushes the end of a
        frame past its gate's close.
-     - need_ns adds two stall allowances of STALL_CYCLES = 8, one for the frame ahead
-       and one for this frame. The MAC may stall at most 8 cycles per frame, and longer
-       stalls show in OVERRUN.
-     - ``+test=gates``, with eg_ready stalls of up to 8 cycles per frame near each close
-       and OVERRUN read as 0
+     - Fixed. need_ns adds two stall allowances of STALL_CYCLES = 8, one for the frame
+       ahead and one for this frame. The MAC may stall at most 8 cycles per frame, and
+       longer stalls show in OVERRUN.
+     - ``+test=gates`` and ``+test=traffic``, with eg_ready stalls of up to 8 cycles per
+       frame, frames that just fit before a close, and OVERRUN compared with the model
    * - R14
      - high
      - A frame passes its gate check, then a commit replaces the list at once and closes
        the frame's class while it is being sent.
-     - The switch instant lies at least 8,192 ns after the commit, which is more than
-       the 7,280 ns a 2,048-byte frame can hold the line, and it counts as a close for
-       every class from the commit on.
-     - ``+test=gates``, with commits written just after picks of 2,048-byte frames
+     - Fixed. The switch instant lies at least 8,192 ns after the commit, which is more
+       than the 7,280 ns a 2,048-byte frame can hold the line, and it counts as a close
+       for every class from the commit on.
+     - ``+test=gates``, with a commit under traffic, a 2,048-byte frame that falls due
+       4.5 us before the switch and must wait until after it, and a 64-byte frame that
+       must leave before it
    * - R15
      - high
      - An asynchronous reset of the divider while clk_ing is high ends the high phase
        early, so clk_ing_o gives the modem a runt pulse.
-     - The divider has no reset. Two-flop copies of the reset and of test_mode hold it,
-       and the hold steps through the normal counter states, so no high phase is cut
-       short.
+     - Fixed. The divider has no reset. Two-flop copies of the reset and of test_mode
+       hold it, and the hold steps through the normal counter states, so no high phase
+       is cut short. The bypass muxes switch only while both inputs are low, so scan
+       entry and exit cut no pulse either.
      - ``+test=alignment`` and ``+test=resets``, with rst_line_n asserted at each
-       divider phase and the clk_ing_o pulse widths checked
+       divider phase, scan exits at seven phases, and every clk_ing_o pulse width
+       checked
    * - R16
      - high
      - Reads fill the response queue while resp_class is closed. If ingress waited for
        queue space, the write that opens the class or changes CTRL could never arrive,
        and the block would hang.
-     - ing_ready is never held for responses. With all four entries taken, a further
-       read gets no response and increments RESP_DROP. A response whose class is closed
-       does not hold frames back.
-     - ``+test=responses``
+     - Fixed. ing_ready is never held for responses. With all four entries taken, a
+       further read gets no response and increments RESP_DROP. A response whose class is
+       closed does not hold frames back.
+     - ``+test=responses``, in which seven reads meet a closed class, four wait, three
+       are counted in RESP_DROP, frames keep flowing, and a commit then opens the
+       class
    * - R17
      - medium
      - A commit changes the cycle time and its switch falls on a boundary of the old
        cycle. Counting the new cycles from the old base, or letting the old list run to
        its next boundary, cuts or stretches the first new cycle.
-     - S is taken from the admin base and cycle only. The new list begins with entry 0
-       at S and counts its cycles from S in the new cycle time, and the old cycle ends
-       at S.
-     - ``+test=gates``, with a commit that changes the cycle time and lands on an old
-       cycle start
+     - Fixed. S is taken from the admin base and cycle only. The new list begins with
+       entry 0 at S and counts its cycles from S in the new cycle time, and the old
+       cycle ends at S.
+     - ``+test=gates``, with a commit that changes the cycle time from 40 us to 30 us,
+       whose switch instant and following windows are checked. That switch falls inside
+       an old cycle. A switch exactly on an old cycle start is not run.

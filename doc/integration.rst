@@ -2,15 +2,17 @@
 Muriqui-HFB chip integration
 ================================
 
-Muriqui-HFB is one flat hard block, ``muriqui_hfb``, in sky130hd with ten SRAM macros.
-The chip has one instance, placed between the UE modem interface (west) and the
-2.5GBASE-T MAC (east), with clocks, resets, time load and scan on the south edge.
+Muriqui-HFB is one flat hard block, ``muriqui_hfb``, in sky130hd with ten SRAM macros,
+built with 32 streams. It measures 3,552.12 x 2,365.96 um. The chip has one instance,
+placed between the UE modem interface (west) and the 2.5GBASE-T MAC (east), with
+clocks, resets, time load and scan on the south edge.
 
 Views
 =====
 
-``make handoff`` builds the views from the routed database and writes them to
-``build/handoff/``.
+``make views`` (also the default target) builds the layout from the routed database
+and the views from the final layout. The layout goes to ``build/final/`` and every view
+to ``build/views/``.
 
 .. list-table::
    :header-rows: 1
@@ -33,11 +35,15 @@ Views
      - muriqui_hfb.v
      - chip netlist, scan patterns, gate-level simulation
    * - parasitics
-     - muriqui_hfb.spef
+     - muriqui_hfb_ss_100C_1v60.spef, muriqui_hfb_tt_025C_1v80.spef,
+       muriqui_hfb_ff_n40C_1v95.spef
      - flat chip STA with the block's own wiring
    * - constraints
-     - muriqui_hfb_func.sdc, muriqui_hfb_shift.sdc
+     - func.sdc, shift.sdc
      - the block's clocks, port budgets and case values in each mode
+
+``make eco`` applies the scripted ECO to the final database and writes its layout to
+``build/eco/``.
 
 The netlist is the one in the GDS, with its scan chains and clock tree. Use it, not the
 RTL, for anything that concerns scan, because the RTL ties scan_out to 0.
@@ -68,7 +74,7 @@ The usual power-up order is:
 
 #. Start clk_line, and hold rst_line_n low for at least 16 cycles. rst_mem_n and
    rst_ing_n may be released with it or held longer.
-#. Release rst_line_n. ing_ready rises within 8 clk_line cycles once all three resets
+#. Release rst_line_n. ing_ready rises within 10 clk_line cycles once all three resets
    are high.
 #. Load the time with ts_load, at the fourth clk_line edge after the release or later.
    Until the first load every data frame is dropped and counted as DROP_NOTIME.
@@ -77,10 +83,11 @@ The usual power-up order is:
    commit's switch instant is computed from the time, so we commit after the load.
 
 rst_mem_n alone clears the buffer, the scheduler, the gate list and the counters. Every
-stored frame is lost, and a frame being sent finishes with an abort word (kind 3 on
-eg_ctl). rst_ing_n alone clears ingress and every budget. The time stays valid across
-both. A rst_line_n needs a new time load afterwards. The effects at each port are given
-in the interface specification, section Resets at the ports.
+stored frame and queued read response is lost, and a frame or response being sent
+finishes with an abort word (kind 3 on eg_ctl). rst_ing_n alone clears ingress and every
+budget. The time stays valid across both. A rst_line_n needs a new time load afterwards.
+The effects at each port are given in the interface specification, section Resets at the
+ports.
 
 Test mode and scan
 ==================
@@ -91,9 +98,10 @@ reset synchronizers are bypassed, and scan_en opens every clock gate. The reset 
 directly on their domains in test mode, so the test controller holds them high during
 shift.
 
-The test controller must hold scan_clk low while test_mode changes. After leaving test
-mode the divided clocks restart aligned without any reset, but every register holds
-shifted data, so rst_line_n must be applied before functional use.
+scan_clk must be low or running while test_mode changes. clk_ing_o gives no cut pulse at
+scan entry or exit, whatever the phase of scan_clk. After leaving test mode the divided
+clocks restart aligned without any reset, but every register holds shifted data, so
+rst_line_n must be applied before functional use.
 
 There are eight chains, scan_in[i] to scan_out[i], balanced by placement. Lockup latches
 sit where a chain passes between clock trees. The clock and reset logic (about two dozen
@@ -136,18 +144,19 @@ Minimum input and output delays are 0 ns. The constraints drive every input with
 sky130_fd_sc_hd__buf_4 and load every output with 20 fF. The setup uncertainty is 0.4 ns
 on clk_line and 1.5 ns on clk_ing, and the hold uncertainty is 50 ps. The block meets
 these budgets at ss_100C_1v60 for setup and at both the slow and fast corners for hold.
-The reset pins are asynchronous, test_mode is a case value, and the scan ports are timed
-on scan_clk in mode ``shift`` only.
+The reset pins are asynchronous, and the constraints hold each reset path inside the
+block to 6.4 ns. test_mode is a case value, and the scan ports are timed on scan_clk in
+mode ``shift`` only.
 
 Power
 =====
 
-The block has one supply and one ground net, VDD and VSS. Inside, the grid uses met1
+The block has one supply and one ground net, VPWR and VGND. Inside, the grid uses met1
 rails along the rows, met4 straps north to south and met5 straps west to east across the
-whole block, SRAMs included. The met5 straps run to the west and east edges, and the LEF
-shows them there as the block's power pins. The chip connects its own met5 straps to
-them at the block edge, from both sides where it can. Signals inside the block use met1
-to met4 only.
+whole block, SRAMs included. The met5 straps are 1.6 um wide at a pitch of 27.2 um. The
+met5 straps run to the west and east edges, and the LEF shows them there as the block's
+power pins. The chip connects its own met5 straps to them at the block edge, from both
+sides where it can. Signals inside the block use met1 to met4 only.
 
 The static IR drop limit of 3% of 1.60 V (48 mV per rail) applies to the block alone,
 measured from its met5 pins, with 4 mW taken for each SRAM. The chip's own drop up to
@@ -157,8 +166,9 @@ is the ten SRAMs.
 Keep-out
 ========
 
-The north-east corner, about 1,080 x 720 um, is left for the chip's process monitor. The
-block places no cell, macro or signal wire there. Only the block's met4 and met5 grid
+The north-east corner from (2,428.80, 1,615.68) to the corner of the block, 1,123.3 x
+750.3 um, is left for the chip's process monitor. The block places no cell, macro or
+signal wire there. Only the block's met4 and met5 grid
 straps may cross it, so the monitor and its wiring use met1 to met3 inside it.
 
 Known limitations
@@ -171,8 +181,10 @@ Known limitations
 * The release bound of 18 clk_line cycles holds only without contention.
 * The gate list relies on the MAC holding eg_ready low for at most 8 cycles per frame.
   Longer stalls are counted in OVERRUN.
-* A ts_load that moves the time by 1,024 ns or more leaves the gate list's position
-  undefined until the list is committed again.
+* A ts_load that moves the time by anything other than the normal step while a gate list
+  runs re-aligns the list. For up to about 4 us no frame or response starts.
+* The block has about 78,000 cells at 32 streams, the smallest count accepted, against
+  the customer's estimate of about 38,000.
 * One header beat per frame limits the sustained ingress payload rate to 2.48 Gb/s at
   2,048-byte frames and 1.875 Gb/s at 60-byte frames, below the 2.5 Gb/s of egress.
 * The clock and reset logic is not scanned.

@@ -197,6 +197,9 @@ Frame rules
 
 * ing_ready is 1 whenever ingress and the clk_mem domain are out of reset. Ingress never
   holds it low for any other reason, so one beat per clk_ing cycle is always taken.
+  ing_ready is a register, so it falls at the first rising edge of clk_ing_o after the
+  clk_mem domain enters reset. The beat transferred on that edge is discarded without a
+  count.
 * If ing_sop arrives before the open frame's ing_eop, the open frame is counted as
   DROP_LENGTH and a new frame begins with this beat. An open configuration packet simply
   ends, without a count.
@@ -256,11 +259,13 @@ in this table that applies to it. Steps 1 to 5 are decided at the header.
 A frame that fails step 7 or 8 is counted at its last beat, so a length failure found
 later still takes precedence. The cells of every dropped frame are freed.
 
-In steps 4 and 5, now is time_ns as ingress samples it at most four clk_ing cycles
-(204.8 ns) after the header beat is transferred. In step 9, now is time_ns at most four
-clk_ing cycles after the last beat is transferred. A release that lies within those
-windows of a limit may fall either way, so a test that needs one outcome keeps its
-releases at least 256 ns away from the limit.
+In steps 2, 4 and 5, time_valid and now are sampled once per header. now is the time as
+it stood in the third line cycle after the clk_ing_o edge that transfers the header,
+counting the cycle that this edge starts as the first. (Ingress samples its copy of the
+time one clk_ing_o cycle after that edge, and the copy changes at the end of line phases
+0 and 2.) In step 9, now is the time in the ninth line cycle after the edge that
+transfers the last beat. A test that does not follow the time cycle by cycle keeps its
+releases at least 256 ns from a limit.
 
 A stream holds a cell from its allocation until the cell's last row has been read for
 egress, so the count includes queued frames, the frame being received and the frame
@@ -273,18 +278,26 @@ Without a reset, every data frame that ingress takes ends in exactly one of FRAM
 DROP_NOTIME, DROP_UNKNOWN, DROP_LATE, DROP_FAR, DROP_LENGTH, DROP_LIMIT, DROP_NOCELL and
 DROP_QLATE. Every queued frame ends in exactly one of FRAMES_OUT and DROP_STALE, or is
 still waiting. A frame of stream s leaves only after every earlier queued frame of s has
-left or been dropped as stale.
+left or been dropped as stale. Two events of one counter in the same clk_mem cycle add
+2.
 
 Release
 =======
 
-A queued frame waits until it is due, which is when time_ns - release >= 0 as a signed
-40-bit value, and until its class passes the gate check (section Gate control list).
-Only the oldest queued frame of each stream competes. Among the competing frames the one
-with the earliest release time is sent next, and a tie goes to the lower stream number.
-When nothing else is being sent or due, the first word of a frame appears on eg_data at
-most 18 line cycles after the cycle in which time_ns first reaches its release time. A
-frame that has been due for 2\ :sup:`38` ns without being sent is dropped as DROP_STALE.
+A queued frame waits until it is due, which is when time - release is 0 or more and below
+2\ :sup:`38` as a 40-bit value, and until its class passes the gate check (section Gate
+control list). Only the oldest queued frame of each stream competes. Among the competing
+frames the one with the earliest release time is sent next, and a tie goes to the lower
+stream number. When nothing else is being sent or due, the first word of a frame appears
+on eg_data at most 18 line cycles after the cycle in which the time first reaches its
+release time. The block starts at most one frame or stale drop every three clk_mem
+cycles.
+
+A frame that has been due for 2\ :sup:`38` ns without being sent is dropped as
+DROP_STALE. If its class is closed, the drop may come up to 2\ :sup:`24` ns (about 16.8
+ms) later than that, never earlier. A competing frame whose release lies 2\ :sup:`38` ns
+or more ahead of the time, which only a time load can cause, is dropped as DROP_STALE
+too.
 
 Configuration packets
 =====================
@@ -411,7 +424,7 @@ register except BUDGET, OVERRUN and STATUS[0], and rst_ing_n clears BUDGET only.
      - DROP_STALE
      - RO
      - 0
-     - heads dropped after being due for 2\ :sup:`38` ns
+     - frames dropped as stale (section Release)
    * - 0x001B
      - DROP_RESET
      - RO
@@ -426,7 +439,8 @@ register except BUDGET, OVERRUN and STATUS[0], and rst_ing_n clears BUDGET only.
      - OVERRUN
      - RO
      - 0
-     - frames and responses whose gate closed while they were sent (rst_line_n only)
+     - frames and responses with a word sent while their gate was closed (rst_line_n
+       only)
    * - 0x0020
      - ADMIN_BASE_LO
      - RW
@@ -441,12 +455,12 @@ register except BUDGET, OVERRUN and STATUS[0], and rst_ing_n clears BUDGET only.
      - ADMIN_CYCLE
      - RW
      - 0
-     - admin cycle time in ns, at least 1 when committed
+     - admin cycle time in ns
    * - 0x0023
      - ADMIN_LENGTH
      - RW
      - 1
-     - [5:0] entries in use, 1 to 32 when committed
+     - [5:0] entries in use
    * - 0x0024
      - COMMIT
      - W, R
@@ -502,8 +516,9 @@ STATUS[15:8] reads 128 with every cell free. A write that lowers CELL_LIMIT belo
 stream's count frees nothing. That stream's allocations fail until its count is below
 the limit again. The operating registers change only at a commit's switch instant. At
 that instant OPER_BASE takes the admin base, and the running list's cycles start at the
-switch instant. Committing ADMIN_CYCLE = 0 or an ADMIN_LENGTH outside 1 to 32 is not
-allowed.
+switch instant. A committed cycle time of 0 acts as 2\ :sup:`32` ns, and a length of 0
+acts as 1 and one above 32 as 32. ADMIN_LENGTH and OPER_LENGTH read back the value
+written.
 
 Gate control list
 =================
@@ -516,18 +531,26 @@ or later never runs. A class is open while the running entry's gate bit for it i
 Before the first commit takes effect every class is open all the time.
 
 A commit sets the switch instant S to the first admin base + N x admin cycle (N >= 0)
-that is at least 8,192 ns after the commit. At S the admin list, as it is at S, becomes
-the operating list, starts at entry 0 and begins its first cycle at S. From the commit
-until S no frame or response starts that would still be sending at S.
+that is at least 8,192 ns after the commit. S is computed from ADMIN_BASE and
+ADMIN_CYCLE as they are in the clk_mem cycle after the commit (later if a re-alignment
+is in progress), and it is known about 1.7 us after the commit. At S the admin list, as
+it is at S, becomes the operating list, starts at entry 0 and begins its first cycle at
+S. From the commit until S no frame or response starts that would still be sending at S.
+A second commit before S restarts the commit.
 
 A frame or response is started only if its class is open and it can finish before the
 class next closes. The time it is allowed is 13 x (ceil(length/4) + 48) ns, so a
 2,048-byte frame needs 7,280 ns and a response 832 ns. The estimate of the time to the
 next close is exact when every interval is at least 1,024 ns. With shorter intervals a
-frame may wait longer than it needs to, but it never starts too late. OVERRUN counts a
-frame or response whose class closes after its first word and before its last word has
-been transferred. It stays 0 as long as the MAC keeps within its stall allowance and the
-time is not moved by more than 1,024 ns.
+frame may wait longer than it needs to, but it never starts too late. For about 25
+clk_mem cycles (0.64 us) after a switch instant the block takes the end of the running
+entry as the next close, so a frame that fits its window but not that entry waits until
+the block has looked further ahead.
+
+OVERRUN counts a frame or response once if any of its words, the abort word included, is
+transferred while its class is closed. Egress judges this from class_open as it samples
+it in line phases 0 and 2. OVERRUN stays 0 as long as the MAC keeps within its stall
+allowance and no ts_load moves the time while a frame or response is being sent.
 
 Egress
 ======
@@ -601,15 +624,21 @@ frames back.
 Time load
 =========
 
-If ts_load is 1 at a rising edge of clk_line, time_ns equals ts_time in the next cycle.
+If ts_load is 1 at a rising edge of clk_line, the time equals ts_time in the next cycle.
 It then advances by 13, 13, 13, 13 and 12 ns over each five cycles, counted from the
 load. After a load of T the time reads T, T+13, T+26, T+39, T+52, T+64, T+77 and so on.
 time_valid becomes 1 at the first load and returns to 0 only with rst_line_n. The time
-wraps at 2\ :sup:`64`.
+wraps at 2\ :sup:`64`. All rules of this specification use this time, counted per line
+cycle. Inside, the clk_mem and clk_ing logic reads a copy that lags it by one or two
+line cycles, and the sample points given above allow for that.
 
-A load may move the time by any amount. The gate list follows a change smaller than
-1,024 ns exactly. After a larger change the position of the running gate list is not
-defined, and the list must be committed again.
+A load may move the time by any amount. While a gate list runs, a load that moves the
+time by anything other than the normal step starts a re-alignment. The block computes
+the cycle start again from OPER_BASE and OPER_CYCLE, counting cycles both ways from the
+base, and steps the list forward to the new time. This takes about 70 clk_mem cycles
+typically and at most about 160 (about 4 us). Meanwhile class_open keeps its value and
+every class counts as closing now, so no frame or response starts. The testbench does
+not check the order of picks for 400 line cycles after such a load.
 
 Resets at the ports
 ===================
@@ -627,27 +656,36 @@ Resets at the ports
      - ts_load is taken at every clk_line edge from the fourth after the pin rises.
        clk_ing_o restarts with a full pulse. time_valid is 0 until the first load.
    * - rst_mem_n
-     - ing_ready falls within 8 line cycles after the pin falls. A frame or
-       configuration packet being received ends without a count, and its remaining beats
-       are discarded up to its ing_eop. A frame being sent ends with an abort word.
-     - ing_ready rises within 8 line cycles after the pin rises.
+     - ing_ready falls within 10 line cycles after the pin falls, and the beat
+       transferred on that edge is discarded. A frame or configuration packet being
+       received ends without a count, and its remaining beats are discarded as beats
+       outside a frame. A frame or response being sent ends with an abort word. A
+       response that egress has taken but not started, and every queued response, are
+       discarded.
+     - ing_ready rises within 10 line cycles after the pin rises.
    * - rst_ing_n
-     - ing_ready falls within 8 line cycles after the pin falls. A frame being received
-       is dropped and counted once in DROP_RESET. A configuration packet in progress
-       ends, and the commands already processed stay in effect. Remaining beats of
-       either are discarded as beats outside a frame.
-     - ing_ready rises within 8 line cycles after the pin rises. Every budget is 0.
+     - ing_ready falls within 10 line cycles after the pin falls. A frame being received
+       is dropped and counted once, in DROP_RESET, or under DROP_NOCELL or DROP_LIMIT if
+       a cell allocation had already failed. A configuration packet in progress ends,
+       and the commands already processed stay in effect. Remaining beats of either are
+       discarded as beats outside a frame.
+     - ing_ready rises within 10 line cycles after the pin rises. Every budget is 0.
 
 ing_ready rises only when all three resets are released, and only just after a rising
-edge of clk_ing_o. The first beat can then be taken at the next rising edge. Each reset
-pin must be held low for at least 16 line cycles, with clk_line running. In test mode
-the reset pins act directly on their domains.
+edge of clk_ing_o. The first beat can then be taken at the next rising edge. The domain
+resets act at the end of the first line cycle after a common rising edge of clk_ing_o and
+clk_line, so the figure of 10 line cycles covers two synchronizer cycles (three when the
+pin changes close to a clk_line edge), up to four cycles to that point and the clk_ing_o
+cycle that ing_ready waits for. Each reset pin must be held low for at least 16 line
+cycles, with clk_line running. In test mode the reset pins act directly on their
+domains.
 
-An abort word is sent only if the frame's first word has already been presented. It
-follows the last word that was presented, and it waits for eg_ready like any other word.
-A frame of which no word was presented is discarded without a word. DROP_RESET is
-counted only if the buffer manager had taken at least one payload beat of the frame. A
-frame that was already dropped at its header is not counted again.
+An abort word is sent only if the frame's or response's first word has already been
+presented. It follows the last word that was presented, and it waits for eg_ready like
+any other word. Its eg_data and empty are 0. A frame of which no word was presented is
+discarded without a word. DROP_RESET is counted only if the buffer manager had taken at
+least one payload beat of the frame. A frame that was already dropped at its header is
+not counted again.
 
 Requests that meet
 ==================
@@ -658,11 +696,12 @@ Requests that meet
 
    * - Case
      - Outcome
-   * - A cell is freed and another allocated in the same clk_mem cycle
-     - The allocation sees the free list and the stream's count as they were at the
-       start of the cycle. With no other free cell it fails as DROP_NOCELL, and the
-       freed cell is free from the next cycle. When both concern one stream, its count
-       changes by the net amount.
+   * - A cell is freed shortly before an allocation
+     - The allocation takes a candidate cell chosen one clk_mem cycle earlier, so a cell
+       freed in the last one or two clk_mem cycles is not yet seen. With no other free
+       cell the allocation fails as DROP_NOCELL, although STATUS may already count the
+       freed cell. STATUS[15:8] is exact in every cycle, and so is the stream's count
+       that the allocation compares with CELL_LIMIT.
    * - A budget is written while a frame of its stream is checked
      - Ingress order decides. A header ahead of the write's command beat uses the old
        budget and a header behind it uses the new one. A frame already checked keeps its
@@ -671,11 +710,19 @@ Requests that meet
      - The new list runs from S. Its entry 0 starts at S and the old list's next cycle
        never starts. A COMMIT write that arrives at an old cycle start changes nothing
        until S, except that S now counts as a close.
-   * - ts_load while heads are compared for due
-     - All heads of one compare see the same time, the old one or the loaded one. A due
-       flag already set stays set after a backward jump. After a forward jump the next
-       compare sets due flags, and heads that are then 2\ :sup:`38` ns past their
-       release are dropped as DROP_STALE.
+   * - ts_load while frames wait to be sent
+     - The block compares only its best gate-passing head with the time. After a
+       backward load, a frame not yet picked waits until the time reaches its release
+       again. After a forward load, frames 2\ :sup:`38` ns or more past their release
+       are dropped as DROP_STALE (section Release). A load that is not the normal step
+       also re-aligns a running gate list, and nothing starts for up to about 4 us
+       (section Time load).
+   * - A frame header meets the first ts_load
+     - It depends on the clk_line edge that takes the load, counted from the header's
+       transfer edge. Up to the second edge the header is checked against the loaded
+       time. At the third it is checked with time_valid = 1 against the time counted
+       since the reset. At the fourth the order is free between that outcome and
+       DROP_NOTIME, and from the fifth on it is DROP_NOTIME.
    * - A stream is picked while its head is being refilled
      - This cannot happen. After a pick or a stale drop the stream has no head until the
        next descriptor is loaded, and that head is checked for due and gate like any
@@ -693,10 +740,21 @@ Requests that meet
    * - Admin writes while a commit is pending
      - They are taken into the copy at S. S does not move, and the operating registers
        keep their old values until S. A new COMMIT write restarts the commit and
-       computes S again.
+       computes S again. A write to ADMIN_BASE or ADMIN_CYCLE that is processed while a
+       re-alignment delays the computation of S does move S.
    * - A response is ready in the same cycle as a due frame
      - The response is sent first and the frame waits for the next slot.
    * - A counter is read in the cycle it increments
      - The order is free. The read returns the value before or after the increment.
+   * - A read follows a frame in ingress order
+     - A drop decided at the header (steps 2 to 5) or for length is counted before the
+       read is processed. FRAMES_IN, FRAMES_OUT and the drops of steps 7 to 9, which the
+       buffer manager and the scheduler count, may come after a read that follows close
+       behind the frame.
+   * - rst_ing_n meets a frame that already failed a cell allocation
+     - The frame is counted once, under DROP_NOCELL or DROP_LIMIT and not DROP_RESET.
+   * - rst_mem_n while a response is in egress
+     - A response being sent ends with the abort word. A response that egress has
+       latched but not started is discarded without a word.
    * - A write and a read of one address in one packet
      - The read returns the value written, since commands take effect in order.

@@ -19,12 +19,13 @@ IEEE 802.1Qbv gate check. Egress reads the picked frame row by row and sends one
 word per clk_line cycle, which is 2.5 Gb/s. Configuration arrives in-band on stream 255,
 and read results leave on egress as short response frames.
 
-We build the block flat as ``muriqui_hfb`` in sky130hd, with ten SRAM macros and about
-38,000 standard cells. It is signed off at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
-in the modes ``func`` and ``shift``. STREAMS sets the size. We plan 64 streams, and any
-value from 32 to 96 is accepted. The first synthesis fixes STREAMS at the value whose
-cell count comes nearest 38,000, and nothing is added to or removed from the design to
-reach a size.
+We build the block flat as ``muriqui_hfb`` in sky130hd, with ten SRAM macros. It is
+signed off at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 in the modes ``func`` and
+``shift``. STREAMS sets the size, and any value from 32 to 96 is accepted. The plan
+was 64 streams and about 38,000 cells. The first synthesis counted far more, so
+STREAMS is 32, the accepted value that comes nearest 38,000, and the block has about
+78,000 cells (section Sizes and margins). Nothing is added to or removed from the
+design to reach a size.
 
 Ports, registers and every rule seen from outside are given in the interface
 specification.
@@ -76,7 +77,7 @@ so clk_mem rises as phases 0 and 2 begin. mem_phase_a (clk_mem) marks the earlie
 two clk_mem cycles inside a clk_ing cycle with a 1.
 
 Every path between clk_line, clk_mem and clk_ing is timed as an ordinary synchronous
-path, and none carries an exception. Four rules hold in every unit. With them STA allows
+path, and none carries an exception. Three rules hold in every unit. With them STA allows
 one clk_line period from clk_line to clk_mem and back, and 25.6 ns between clk_mem and
 clk_ing.
 
@@ -85,12 +86,20 @@ clk_ing.
   each event is taken exactly once.
 * clk_line logic takes an event from clk_mem only on the edge that ends a cycle with
   line_phase[0] = 0, the first clk_line cycle within a clk_mem cycle.
-* A clk_line register read by clk_mem logic is updated only on that same edge, so it
-  holds still for a whole clk_mem cycle. Requests toward clk_mem are toggles (slot_req,
-  row_done, resp_taken), one request per change.
-* time_ns, time_valid, mem_down and ing_down are levels that the other domains read
-  directly. time_ns moves every clk_line cycle, which is safe because the path is
-  synchronous and timed.
+* A clk_line register that divided-clock logic reads changes only on that same edge,
+  the end of line phase 0 or 2, which is a falling edge of clk_mem. It then holds still
+  for a whole clk_mem cycle, and no divided-clock register samples it on the edge that
+  updates it.
+
+The third rule covers the requests toward clk_mem, which are toggles (slot_req,
+row_done, resp_taken) with one request per change. It also covers mem_down and ing_down,
+which change only at the end of line phase 0, and time_ns, the copy of the time that the
+divided domains read, which changes at the end of line phases 0 and 2. A side benefit is
+that zero-delay simulation behaves as the silicon does, because there a divided clock
+rises a few deltas after the clk_line edge that made it. time_valid is the one
+exception. It changes at the clk_line edge that takes the first ts_load, which may be a
+divided clock's edge, and a header that meets that edge may be judged with either value
+(interface specification, section Requests that meet).
 
 No unit sends an event from clk_mem to clk_ing.
 
@@ -100,23 +109,28 @@ Root select and test mode
 The root clock clk_root comes from a glitch-free mux of clk_line and scan_clk. Each side
 has its own kit clock gate, and a side enables its gate only after a two-flop copy of
 the other side's enable shows that the other clock has stopped. test_mode may therefore
-change at any phase of clk_line. scan_clk must be low or running when test_mode falls,
+change at any phase of clk_line. scan_clk must be low or running when test_mode changes,
 because the scan side is cleared directly by test_mode.
 
 In test mode the root selects scan_clk, and a bypass mux after each divider bit feeds
-clk_root straight into the clk_mem and clk_ing trees. All three trees then carry
-scan_clk. The generated clocks clk_mem and clk_ing are defined on these bypass muxes,
-and clk_ing_o on its output port. Mode ``func`` has test_mode = 0 and scan_en = 0, and
-mode ``shift`` has test_mode = 1 and scan_en = 1. test_mode is a static case value in
-both.
+the gated scan clock scan_root (the output of the root mux's scan-side clock gate) into
+the clk_mem and clk_ing trees. All three trees then carry scan_clk. The generated clocks
+clk_mem and clk_ing are defined on these bypass muxes, and clk_ing_o on its output port.
+Mode ``func`` has test_mode = 0 and scan_en = 0, and mode ``shift`` has test_mode = 1
+and scan_en = 1. test_mode is a static case value in both.
 
 The divider has no reset. It is held at 00 while a two-flop copy of rst_line_n is low or
 a two-flop copy of test_mode is high. The hold steps the counter down through its normal
 states (11 to 10 to 00, or 01 to 00), so entering the hold never cuts a high phase
 short. Leaving the hold starts with the step from 00 to 11, so the first rising edges of
-clk_mem and clk_ing after reset or after scan exit fall on one clk_line edge. Entering
-test mode may cut one divided pulse short when the bypass muxes switch, which does no
-harm because the shift overwrites every register.
+clk_mem and clk_ing after reset or after scan exit fall on one clk_line edge.
+
+The select of the bypass muxes is a register on the falling edge of the root clock that
+follows test_mode. On entry it switches only once the divider rests at 00. On exit the
+bypass input is scan_root, which the root mux has already stopped, so the first clk_line
+pulse after scan cannot pass. Each bypass mux therefore switches while both of its
+inputs are low, and no cut pulse reaches clk_mem, clk_ing or clk_ing_o at scan entry or
+exit, whatever the phase of scan_clk.
 
 Resets
 ------
@@ -125,16 +139,21 @@ There is one active-low reset pin per functional domain. Inside, every register 
 asynchronous reset from its domain's reset net (line_rst_n, mem_rst_n or ing_rst_n).
 
 rst_line_n is the block reset. It clears every domain at once, asynchronously.
-line_rst_n is released through a two-flop synchronizer on clk_line, and the other two
-nets follow at a later common edge once their own pins are high. rst_mem_n and rst_ing_n
-are sampled by their own two-flop synchronizers on clk_line, and the domain reset then
-changes only at the next common edge. A domain reset that is asserted or released at an
-arbitrary instant could split a transfer between clocks, for example by clearing a
-hand-off register in one domain while the other domain has already taken half of it.
-Acting only at the common edge avoids that.
+line_rst_n is released through a two-flop synchronizer on clk_line. rst_mem_n and
+rst_ing_n are sampled by their own two-flop synchronizers on clk_line, and the domain
+reset nets mem_rst_n and ing_rst_n then change only at the end of the next line phase 0,
+one clk_line cycle after a common edge, which is a falling edge of clk_mem. After
+rst_line_n they are released in the same way once their own pins are high. A domain
+reset that is asserted or released at an arbitrary instant could split a transfer
+between clocks, for example by clearing a hand-off register in one domain while the
+other domain has already taken half of it. Acting only at that point avoids it, and no
+divided-clock register sees its reset change on its own rising edge.
 
-mem_down and ing_down are clk_line levels that are 1 while the domain is in reset. The
-neighbouring units use them to quiesce, as listed below.
+mem_down and ing_down are clk_line levels that are 1 while the domain is in reset. They
+change together with the domain reset nets, and the neighbouring units use them to
+quiesce, as listed below. The buffer manager samples ing_down in clk_mem before using it,
+because its beat logic is too deep for one clk_line period. It acts one clk_mem cycle
+later, which costs nothing because ingress is already in reset and sends no beat.
 
 .. list-table::
    :header-rows: 1
@@ -151,13 +170,14 @@ neighbouring units use them to quiesce, as listed below.
      - buffer_manager, release_scheduler, gate_control, config_regs. All stored frames
        are lost and the counters in config_regs are cleared.
      - Ingress lowers ing_ready and discards the frame it is receiving, uncounted
-       because the counters are in reset. Egress ends a frame in progress with an abort
-       word (eg_ctl kind 3), discards its buffered rows and returns its handshake
-       toggles to 0.
+       because the counters are in reset. Egress ends a frame or response in progress
+       with an abort word (eg_ctl kind 3), discards its buffered rows and any response
+       it has not started, and returns its handshake toggles to 0.
    * - rst_ing_n
      - ingress and its budget table (every budget returns to 0)
      - The buffer manager discards the frame it is receiving, returns its cells to the
-       free list and counts one DROP_RESET. ing_ready is low.
+       free list and counts it once, as DROP_RESET or as the reason it had already
+       failed (DROP_NOCELL or DROP_LIMIT). ing_ready is low.
 
 While a unit is in reset, its ports take no transfer. ing_ready is held at 0 during an
 ingress reset and while mem_down is 1, eg_valid is held at 0 during an egress reset, and
@@ -166,12 +186,13 @@ pin, through a mux in clock_reset. clk_line must run during every reset.
 
 The minimum length of each reset pulse is 16 clk_line cycles (204.8 ns). A domain reset
 takes effect after the synchronizer's two flops (three cycles when the pin changes close
-to an edge) and at most four more cycles to reach a common edge, so a pulse of 16 cycles
-is seen low at three or more common edges. The domain is then held for at least 12
-clk_line cycles (three clk_ing cycles), which gives each neighbour several of its own
-cycles with mem_down or ing_down high to finish its quiesce action. For rst_line_n the
-same figure also covers the divider hold, which needs two synchronizer cycles and at
-most two counter steps before the divided clocks are low. The rest is margin.
+to an edge) and at most four more cycles to reach the end of a line phase 0, so a pulse
+of 16 cycles is seen low at three or more of those points. The domain is then held for
+at least 12 clk_line cycles (three clk_ing cycles), which gives each neighbour several
+of its own cycles with mem_down or ing_down high to finish its quiesce action. For
+rst_line_n the same figure also covers the divider hold, which needs two synchronizer
+cycles and at most two counter steps before the divided clocks are low. The rest is
+margin.
 
 Units and data path
 ===================
@@ -193,12 +214,13 @@ SRAMs are each reached through a wrapper module.
    * - time_base
      - clk_line
      - The 64-bit 5GS time in ns. It advances 13, 13, 13, 13 and 12 ns over each five
-       cycles (12.8 ns on average), loads ts_time on ts_load, and keeps time_valid.
+       cycles (12.8 ns on average), loads ts_time on ts_load, and keeps time_valid and
+       time_ns, the copy that the divided domains read.
    * - ingress
      - clk_ing
-     - Header parse, the budget table (STREAMS x 32 bits), the 64-bit release sum and
-       the header checks, configuration command decode, and the hand-off of payload
-       beats to the buffer manager.
+     - Port registers, header parse, the budget table (STREAMS x 32 bits), the 64-bit
+       release sum and the header checks, configuration command decode, and the
+       hand-off of payload beats to the buffer manager.
    * - buffer_manager
      - clk_mem
      - The free list and the cell links for 128 cells, in flops. The count of cells per
@@ -207,19 +229,21 @@ SRAMs are each reached through a wrapper module.
        registers.
    * - release_scheduler
      - clk_mem
-     - A head per stream with its release time, first cell, length and class and its
-       valid and due flags, the due and stale checks, the gate check, the two-stage
-       earliest-due search and the grant of egress slots.
+     - A head per stream with its release time, first cell, length, class and gate
+       need, a valid flag and a gate-pass register per head, the two-stage search for
+       the earliest release, the winner's due and stale check, the stale scan and the
+       grant of egress slots.
    * - gate_control
      - clk_mem
      - Admin and operating gate control lists of 32 entries, base times, cycle times,
-       the commit, class_open and close_ns.
+       the walker that finds each class's next close, the divider for the commit and
+       re-alignment, class_open and close_ns.
    * - config_regs
      - clk_mem
      - Register decode, control and status registers, counters and the response queue.
    * - egress
      - clk_line
-     - A two-row buffer, the 32-bit serializer, response insertion, slot requests and
+     - A three-row buffer, the 32-bit serializer, response insertion, slot requests and
        the gate overrun counter.
 
 The payload of a frame goes from ingress to the banks through port 0 of each SRAM, and
@@ -257,6 +281,16 @@ Every frame is counted under one reason only, the first that failed. The buffer 
 records a cell failure and counts it at the frame's last beat, so a frame that ingress
 later aborts for its length is counted as DROP_LENGTH instead. A dropped frame's cells
 are freed. A queued frame counts FRAMES_IN.
+
+Ingress samples time_ns and time_valid for steps 2 and 4 one clk_ing cycle after the
+header's transfer edge. The buffer manager registers time_ns for the queue check at the
+clk_mem edge that ends the cycle in which it takes the last beat. The interface
+specification gives both points in line cycles. Ingress reports a header drop one
+clk_ing cycle after its check and a length drop at once, so a frame cut short by the
+next header is counted before that header's own drop, and the two events never fall in
+one cycle. A counter takes one event from
+each of ingress, the buffer manager and the scheduler in a clk_mem cycle, so two drops
+of one reason in the same cycle add 2.
 
 The late check is repeated at queueing because a long frame arrives slowly. A 2,048-byte
 frame takes 129 beats of 51.2 ns, about 6.6 us, so a frame that passed the header check
@@ -299,34 +333,61 @@ head is loaded per clk_mem cycle.
 Scheduler
 =========
 
-Once per clk_mem cycle each head is checked for three conditions:
+Each head sits in flops with its release time, class, length, first cell and need_ns,
+which is computed when the head is loaded. The head registers, data included, are reset,
+so no unknown value reaches the search in four-state simulation.
 
-* Due. The due flag is set when time - release >= 0 as a 40-bit signed value, and it
-  stays set until the head changes, so a wrap of the 40-bit difference can never clear
-  it.
-* Stale. A due head for which time - release >= 2\ :sup:`38` ns is dropped and counted
-  as DROP_STALE, its cells are freed and the next frame becomes the head. This catches a
-  head that waited behind a closed gate for a very long time, or a forward jump of the
-  time at ts_load.
-* Gate. The head passes when class_open[c] is 1 and close_ns[c] > need_ns, with need_ns
-  = 13 x (ceil(length/4) + LEAD_CYCLES + 2 x STALL_CYCLES).
+Once per clk_mem cycle every head's gate check is registered in a gate-pass flag. A head
+passes when class_open[c] is 1 and close_ns[c] > need_ns, with need_ns = 13 x
+(ceil(length/4) + LEAD_CYCLES + 2 x STALL_CYCLES).
 
 need_ns is the longest time the frame can hold the line once it is picked, counted in
 clk_line cycles and rounded up to 13 ns per cycle. ceil(length/4) is the number of
 words. LEAD_CYCLES = 32 bounds the time from the pick to the first word. The pick may
-come while up to 16 words of the previous frame are still to be sent, and the read and
-transfer take about ten cycles more. STALL_CYCLES = 8 is the longest time the MAC may
-hold eg_ready low per frame (six cycles cover its preamble, FCS and inter-frame gap at
-2.5 Gb/s), and it is counted twice, for the frame ahead and for this frame. A 2,048-byte
-frame needs 13 x (512 + 48) = 7,280 ns and a response needs 13 x (16 + 48) = 832 ns.
-Because the check uses the frame's own length, a window of short frames is not shut by a
-guard band sized for the longest frame.
+come while up to 16 words of the previous frame are still to be sent, and a sweep of
+egress over frame lengths measured at most 15 cycles from a pick to the first word of an
+idle line. STALL_CYCLES = 8 is the longest time the MAC may hold eg_ready low per frame
+(six cycles cover its preamble, FCS and inter-frame gap at 2.5 Gb/s), and it is counted
+twice, for the frame ahead and for this frame. A 2,048-byte frame needs 13 x (512 + 48)
+= 7,280 ns and a response needs 13 x (16 + 48) = 832 ns. Because the check uses the
+frame's own length, a window of short frames is not shut by a guard band sized for the
+longest frame.
 
-The eligible heads (valid, due and passing the gate) go through a two-stage search. The
-first stage finds the earliest release in each of eight groups of streams (eight streams
-each at 64), and the second picks among the eight group winners. Releases are compared
-wrap-safe (a is earlier than b when a - b < 0 as a 40-bit signed value), and a tie goes
-to the lower stream number.
+The search runs over the heads that are valid and pass their gate. The first stage finds
+the earliest release in each group of eight streams (four groups at 32 streams), and the
+second picks among the group winners. Releases are compared wrap-safe (a is earlier than
+b when a - b < 0 as a 40-bit signed value), and a tie goes to the lower stream number.
+Only the winner is compared with the time, through d = time - release as a 40-bit value:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - d[39:38]
+     - Winner
+   * - 00
+     - due, picked if egress has asked for a slot
+   * - 11
+     - not yet due
+   * - 01
+     - due for 2\ :sup:`38` ns or more, dropped as DROP_STALE
+   * - 10
+     - release 2\ :sup:`38` ns or more ahead of the time, which only a large time load
+       can cause, also dropped as DROP_STALE
+
+If the earliest gate-passing head is not due, no later one is, so one compare on the
+winner takes the place of a due flag per head. The pipeline has five stages: time
+sample, gate-pass register, group search, final search, and winner check with pick. A
+pick or drop clears the stream's head at once. A group winner whose head is no longer
+eligible cancels the final result of that cycle, so a frame is never picked twice, and
+at most one pick or drop happens every three clk_mem cycles.
+
+A head that is stale but sits behind a closed gate never becomes the winner. A scan
+visits one head per clk_mem cycle in turn and compares release bits 39:24 with the time.
+It flags such a head up to 2\ :sup:`24` ns (about 16.8 ms) after it turns stale, never
+before. A flagged head enters the search whatever its gate, wins as the oldest and is
+dropped. A stale drop frees the frame's cells, and the stream's next frame becomes its
+head.
 
 A pick happens only when egress has asked for a slot. Egress toggles slot_req when it is
 idle with no request outstanding, or when the frame it is sending has 16 words or fewer
@@ -337,9 +398,8 @@ ends, so frames leave back to back. Each request gets exactly one grant:
 * the best eligible head, signalled as pick_valid with pick_drop = 0.
 
 It waits until one of them is available. Stale drops are signalled as pick_valid with
-pick_drop = 1 and do not count as grants. A pick clears the stream's head at once and
-cancels any first-stage winner of the same stream, so a frame can never be picked twice.
-A picked frame is sent whole, and FRAMES_OUT counts it.
+pick_drop = 1 and do not count as grants. A picked frame is sent whole, and FRAMES_OUT
+counts it.
 
 A read response is checked against the gates like a frame, in the class that CTRL holds,
 with need_ns = 832. While a response is ready no frame is picked, so a response can
@@ -356,42 +416,62 @@ interval, and is cut at the end of the cycle. If the intervals add up to less th
 the last entry (i = L - 1) is extended to the end of the cycle. An entry whose offset is
 T or more never runs. For example, with T = 10,000 ns and intervals 4,000, 5,000 and
 3,000 ns, entry 2 runs only from 9,000 to 10,000 ns. With intervals 2,000 and 3,000 ns,
-entry 1 runs from 2,000 ns to the end of the cycle.
+entry 1 runs from 2,000 ns to the end of the cycle. A cycle time of 0 acts as
+2\ :sup:`32` ns. A length of 0 acts as 1 and one above 32 as 32, while the register
+keeps the value written.
 
-class_open is the gate state of the running entry. close_ns[c] (14 bits, saturating at
-CLOSE_MAX = 16,383 ns) is 0 when class c is closed. Otherwise it counts the ns to
-whichever comes first, the next entry that closes c or the switch instant of a pending
-commit. The value is exact as long as no interval of the operating list is shorter than
-1,024 ns. Shorter intervals can make it smaller than the truth, never larger. Saturation
-is harmless because the largest need_ns is 7,280 ns. After reset no list runs, every
-class is open and close_ns is CLOSE_MAX for every class.
+The running position follows the time one list segment at a time, and class_open is the
+gate state of the running segment. close_ns[c] (14 bits, saturating at CLOSE_MAX =
+16,383 ns) is 0 when class c is closed. Otherwise it counts the ns to whichever comes
+first, the next segment that closes c or the switch instant of a pending commit. A
+walker finds the closes. It starts at the running segment and steps ahead one list
+entry per clk_mem cycle until it is about 20 us (20,480 ns) ahead or has found a close
+for every class, and then starts again. close_ns is exact when every running segment
+outlasts one walk, which holds for intervals of at least 1,024 ns. With shorter
+intervals it can be smaller than the truth, never larger. For about 25 cycles after a
+switch or a re-alignment no walk has finished yet, and close_ns of an open class is the
+time to the end of the running segment. Saturation is harmless because the largest
+need_ns is 7,280 ns. After reset no list runs, every class is open and close_ns is
+CLOSE_MAX for every class.
 
 Configuration writes only the admin list (base, cycle, length and 32 entries). A write
 to COMMIT copies the admin list into the operating list at the switch instant S, which
 is the first admin_base + N x admin_cycle (N >= 0) that lies at least COMMIT_ADVANCE_NS
-= 8,192 ns after the commit. From S on, the new list runs from entry 0 with its first
-cycle beginning at S, and the old cycle ends there. From the commit until S every class
-treats S as a close, so close_ns is capped at S - now. While S is still being computed
-(a sequential remainder of up to 64 clk_mem cycles, 1.6 us) the cap is the commit time +
-8,192 ns - now.
+= 8,192 ns after the commit. A shift-subtract divider finds S in about 65 clk_mem cycles
+(1.7 us). S is computed from ADMIN_BASE and ADMIN_CYCLE as they are when the computation
+starts, and everything in the admin list is copied at S, so admin writes after that
+start reach the copy but do not move S. A second commit before S restarts the commit.
+From S on, the new list runs from entry 0 with its first cycle beginning at S, and the
+old cycle ends there. From the commit until S every class treats S as a close, so
+close_ns is capped at S - now, and at commit time + 8,192 ns - now until S is known.
 
 8,192 ns is more than 7,280 ns, the longest time a frame can hold the line after it
 passes its gate check. A frame that passed the check just before the commit therefore
-ends before S. A frame that is checked after the commit sees the cap. S is computed from
-the admin base and cycle as they are at the commit. Admin registers may be written at
-any time, and the copy takes their values at S, but a later write does not move S. A
-second commit before S restarts the commit, and S is computed again.
+ends before S, and a frame that is checked after the commit sees the cap.
 
-If a class closes while one of its frames or responses is between its first and last
-word, egress adds one to OVERRUN. The testbench expects zero in every run.
+The time normally advances 25 or 26 ns per clk_mem cycle. A ts_load that moves it by
+anything else while a list runs starts a re-alignment. The divider computes the cycle
+start again from OPER_BASE and OPER_CYCLE, counting cycles both ways from the base, and
+the running segment then steps forward to the time. This takes about 70 clk_mem cycles
+typically and at most about 160 (about 4 us). Meanwhile class_open holds its value and
+close_ns is 0, so nothing is picked. The testbench skips its check of pick order for 400
+clk_line cycles after such a load.
+
+Egress checks every word it transfers, the abort word included, against class_open as it
+samples it in line phases 0 and 2. A frame or response that has a word transferred while
+its class is closed adds one to OVERRUN. The testbench compares OVERRUN with its model at
+the end of every run, and it is zero unless a run stalls the MAC beyond its allowance on
+purpose.
 
 Release path
 ============
 
-A frame's first word must appear on eg_data no more than 18 clk_line cycles after
-time_ns first reaches its release time, provided no other frame is being sent or due.
-The planned stages are below. This figure is planned, and the bench measures it in its
-latency run (FIGURE release_latency_cycles).
+A frame's first word must appear on eg_data no more than 18 clk_line cycles after the
+time first reaches its release time, provided no other frame is being sent or due. The
+gate-pass register and the two searches run every cycle on the stored heads, so for a
+head that is already loaded the winner waits in the final search register and only the
+time sample and the winner check lie on the path. The stages below count the worst case,
+in which the time reaches the release in line phase 1 or 3.
 
 .. list-table::
    :header-rows: 1
@@ -400,44 +480,96 @@ latency run (FIGURE release_latency_cycles).
    * - Stage
      - clk_line cycles
      - Total
-   * - time_ns sampled by the scheduler at the next clk_mem edge (at most two cycles)
+   * - time_ns copied at the end of the next line phase 0 or 2 and sampled by the
+       scheduler at the following clk_mem edge
+     - 3
+     - 3
+   * - winner check and pick register
      - 2
+     - 5
+   * - buffer manager issues the first row read in the pick cycle, and bank port 1 takes
+       the address at the next clk_mem edge
      - 2
-   * - due compare of every head into its due flag
+     - 7
+   * - data after the falling edge, captured beside the bank at the next rising edge
      - 2
-     - 4
-   * - gate mask and first-stage group search
-     - 2
-     - 6
-   * - final search and pick register
-     - 2
-     - 8
-   * - bank read on port 1 at the first cell (address at the next clk_mem edge, data
-       after the falling edge, capture beside the bank at the following rising edge)
-     - 4
-     - 12
-   * - 256-bit row transfer to the egress buffer at the east edge
+     - 9
+   * - 256-bit row into the egress buffer at the east edge, at the end of line phase 0
+       or 2
      - 1
-     - 13
+     - 10
    * - first word in the output register
      - 1
-     - 14
+     - 11
 
-This leaves four cycles spare within the bound of 18. The stages are fixed by the bound,
-so the long wires from the western banks to egress must be handled by placement and
-buffering and not by adding stages.
+The testbench measured 11 cycles in its latency run (FIGURE release_latency_cycles, run
+bench-2), which leaves seven cycles within the bound of 18. A frame queued just before
+its release also passes through the head load, the gate-pass register and both searches,
+about four clk_mem cycles, and QUEUE_LEAD_NS covers that. The long wires from the
+western banks to egress must be handled by placement and buffering and not by adding
+stages.
+
+Egress
+======
+
+Egress holds three rows, and the buffer manager starts with three row credits. A credit
+takes about eight clk_line cycles to come back, and a frame's last row can hold a single
+word. With two rows, such a frame left up to seven idle cycles before the next one (run
+bench-1, 2.437 Gb/s). Any two consecutive rows hold at least nine words, so with three
+rows the next row always arrives in time, and the workload run measures 2.500 Gb/s
+(bench-2). The slot request threshold stays at 16 words.
 
 Sizes and margins
 =================
 
+Cell count and STREAMS
+----------------------
+
+The plan expected about 38,000 cells at 64 streams. The first synthesis counted almost
+three times that, because most of the logic scales with STREAMS (the scheduler's head
+registers and search, the budget table and the stream queue registers). STREAMS may lie
+between 32 and 96, and 32 is the value nearest 38,000, so STREAMS is 32.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 30 14 24
+
+   * - Run
+     - STREAMS
+     - ABC script
+     - Cells
+     - Setup at placement
+   * - synth-64
+     - 64
+     - the flow's, delay-oriented
+     - 111,265
+     - not placed
+   * - synth-32-delay
+     - 32
+     - the flow's, delay-oriented
+     - 78,464
+     - met by the flow after the fixes of place-2
+   * - synth-32-area
+     - 32
+     - Yosys default, area-recovering
+     - 55,558
+     - clk_mem missed by 7.3 ns (place-32-area)
+
+The area-recovering script gives fewer cells for about the same area, but it leaves
+high-fanout nets of the search as chains of small buffers, and its netlist missed
+clk_mem setup by 7.3 ns at placement. The flow therefore keeps the delay-oriented script.
+Its run of the current RTL counts 78,369 cells. The figures come from runs synth-64,
+synth-32-delay, synth-32-area and place-32-area, recorded in runs/. Nothing was added or
+removed to change the count.
+
 Outline
 -------
 
-Starting utilization is the cell area of the scan-inserted synthesis netlist plus the
-macro area, divided by the core area without the keep-out. It is 45% and fixed at RTL
-freeze. The keep-out in the north-east corner is about a tenth of the outline, so
-
-  outline area = (cell area + macro area) / (0.45 x 0.9)
+Starting utilization is the cell area of the synthesized netlist, with every flop
+counted as its scan version, plus the macro area, divided by the core area without the
+keep-out. The target is 45%, fixed at RTL freeze. The floorplan stage searches for the
+3:2 outline that meets it, with the keep-out a tenth of the outline, and then snaps the
+core to the rows and sites.
 
 .. list-table::
    :header-rows: 1
@@ -460,19 +592,21 @@ freeze. The keep-out in the north-east corner is about a tenth of the outline, s
      -
      - 2.658
 
-The planned cell area is about 0.5 mm2, which gives 3.158 / 0.405 = 7.80 mm2. A
-landscape 3:2 outline of that area is 3,420 x 2,280 um, and the keep-out is about 1,080
-x 720 um (0.78 mm2, 10%). The cell area of the first synthesis is to be filled from run
-synth, and the outline is then fixed with the formula above.
+The floorplan counts about 0.73 mm2 of cells and 2,657,733 um2 of macros. The outline
+is 3,552.12 x 2,365.96 um (aspect 1.501), with the core 5.06 um inside the west and east
+edges, 10.88 um above the south edge and 5 um below the north edge. The keep-out runs
+from (2,428.80, 1,615.68) to the north-east corner, 1,123.3 x 750.3 um or 10.0% of the
+outline. The starting utilization is 45.2%. Placement then adds port and repair buffers,
+and run place-2 reports 755,391 um2 of cells, 45.6% of the same area.
 
 Pins
 ----
 
 The west edge carries 149 signal pins (ing_data, ing_be, ing_sop, ing_eop, ing_valid,
-ing_ready and clk_ing_o), the east edge 38 (eg_data, eg_ctl, eg_valid, eg_ready) on the
-1,560 um below the keep-out, and the south edge 88 (clk_line, the three resets, ts_time,
-ts_load, scan_clk, scan_en, scan_in, scan_out, test_mode). Each fits its edge many times
-over, so pin placement is driven by the units behind the pins and not by pitch.
+ing_ready and clk_ing_o), the east edge 38 (eg_data, eg_ctl, eg_valid, eg_ready), and
+the south edge 88 (clk_line, the three resets, ts_time, ts_load, scan_clk, scan_en,
+scan_in, scan_out, test_mode). Each fits its edge many times over, so pin placement is
+driven by the units behind the pins and not by pitch.
 
 Clock insertion estimate
 ------------------------
@@ -485,7 +619,8 @@ divider register and bypass mux for divided clocks, one regional buffer and one 
 buffer, and the clock gate of the group. The last repeater of a trunk is counted in the
 wire figure. A bank's own clock gate drives both of its clock pins, which sit at
 opposite corners of the macro about 1 mm apart by wire, so the farther pin is used. The
-positions are those of the floorplan below.
+positions and sink counts are those of the planned 3,420 x 2,280 um floorplan at 64
+streams, before the first synthesis.
 
 .. list-table::
    :header-rows: 1
@@ -580,32 +715,35 @@ register, bypass mux and the macro's own clock gate).
      - 2.74
      - 4.0
 
-The sink counts are our count from the unit contents and will be replaced by those of
-the first synthesis. The divided flops far from the root set the pace, and nearer pins
-are delayed to match them. We balance every divided sink (flops and SRAM clock pins)
-into 3.3 to 3.8 ns and every clk_line sink into 3.2 to 3.5 ns. Skew then stays below 0.6
-ns inside every domain and also across any pair of a clk_line and a divided register.
-The clk_ing and north clk_mem groups have only about 0.2 ns of spare, so ingress and the
-scheduler are kept compact and close to the vertical channel. These are estimates. The
-measured insertion and skew at both corners are to be filled from the insertion and skew
-run after the clock tree.
+The divided flops far from the root set the pace, and nearer pins are delayed to match
+them. We planned to balance every divided sink (flops and SRAM clock pins) into 3.3 to
+3.8 ns and every clk_line sink into 3.2 to 3.5 ns, which keeps skew below 0.6 ns inside
+every domain and across any pair of a clk_line and a divided register.
+
+The estimate proved optimistic. A dry run of the clock tree on an early full-size
+placement (run cts-dry) found the divided clocks arriving at about 5.7 ns at ss. About
+2.1 ns pass before a divided tree starts (port to root OR, divider register and bypass
+mux), where the model allowed 1.6 ns, and the tree below needs more levels than the
+model's two. The measured insertion and skew at both corners come from our insertion
+and skew script after the clock tree.
 
 IR drop
 -------
 
 The static limit is 3% of 1.60 V, 48 mV on each rail. We take 4 mW for each of the ten
 SRAMs, 40 mW in all. Cell power is estimated at about 15 mW, made up of about 10 mW for
-the clock network (about 16,000 flops, most of the clk_mem ones behind clock gates) and
-about 5 mW for logic, of which the due compare and search toggle every clk_mem cycle.
+the clock network (about 14,100 flops at 32 streams, most of the clk_mem ones behind
+clock gates) and about 5 mW for logic, of which the gate checks and the search toggle
+every clk_mem cycle.
 The total of about 55 mW is about 34 mA per rail.
 
 The chip feeds the grid at the west and east ends of the met5 straps. A uniformly loaded
-strap fed at both ends drops I x R / 8 at its middle. Assuming 1.6 um met5 straps about
-27 um apart, each of the 84 power straps is about 61 ohm across the 3.42 mm die and
-carries about 0.4 mA, so the drop along met5 is about 3 mV. The met4 straps and the vias
-down to met1 add to that, and each SRAM draws 2.5 mA through the met5 straps above it.
-The figure from the static IR analysis is to be filled from run signoff. The chip's own
-drop up to the block edge is outside this budget.
+strap fed at both ends drops I x R / 8 at its middle. The met5 straps are 1.6 um wide at
+a pitch of 27.2 um, so each of the about 87 power straps is about 63 ohm across the 3.55
+mm die and carries about 0.4 mA, and the drop along met5 is about 3 mV. The met4 straps
+and the vias down to met1 add to that, and each SRAM draws 2.5 mA through the met5
+straps above it. The static IR analysis of the sign-off run gives the measured figure.
+The chip's own drop up to the block edge is outside this budget.
 
 Crossing budgets
 ----------------
@@ -631,8 +769,8 @@ Crossing budgets
    * - time_ns to the scheduler's time register, gate_control and buffer_manager
      - clk_line to clk_mem
      - 12.8 ns
-     - About 2 mm from the south middle. The due compares run from the sampled copy.
-   * - time_ns to ingress
+     - About 2 mm from the south middle. The winner check runs from the sampled copy.
+   * - time_ns and time_valid to ingress
      - clk_line to clk_ing
      - 12.8 ns
      - About 3 mm to the north-west.
@@ -651,7 +789,7 @@ Crossing budgets
    * - mem_down, ing_down
      - clk_line to both
      - 12.8 ns
-     - Levels from clock_reset.
+     - Levels from clock_reset. The buffer manager registers ing_down first.
 
 Each allowance is reduced by the setup uncertainty of the capture clock (0.4, 0.8 or 1.5
 ns) and by up to 0.6 ns of skew. The SRAM figures come from a typical-only timing view
@@ -701,75 +839,83 @@ Floorplan
 
 .. code-block:: text
 
-                                                     x=2,340        x=3,420
-    y=2,280 +-------------------------------------------+--------------+
-            |  ingress     scheduler, gate_control,     |   keep-out   |
-     west   |              config_regs                  |              |
-     pins   |             +--------+   +--------+       |              |
-            |             | desc 0 |   | desc 1 |       +--------------+ y=1,560
-            |  +-------+ +-------+  |  +-------+ +-------+               |
-            |  | bank 4| | bank 5|  |  | bank 6| | bank 7|               |
-            |  +-------+ +-------+  |  +-------+ +-------+      egress   | east
-            |   capture registers, buffer_manager, row bus  ---->        | pins
-            |  +-------+ +-------+  |  +-------+ +-------+               |
-            |  | bank 0| | bank 1|  |  | bank 2| | bank 3|               |
-            |  +-------+ +-------+  |  +-------+ +-------+               |
-        y=0 +-----------------------+------------------------------------+
-            x=0        root, divider, clock_reset, time_base, south pins
+                                                         x=2,428.8        x=3,552.1
+    y=2,366 +------------------------------------------------+---------------+
+            |                                                |               |
+            |                  +--------+--------+           |   keep-out    |
+     west   |                  | desc 0 | desc 1 |           |               |
+     pins   |                  +--------+--------+           |               |
+            |                                                +---------------+ y=1,615.7
+            |   +-------+ +-------+    +-------+ +-------+                   |
+            |   |bank 4 | |bank 5 |    |bank 6 | |bank 7 |                   |
+            |   +-------+ +-------+    +-------+ +-------+                   |
+            |        central channel, 749.6 um high                   east   |
+            |   +-------+ +-------+    +-------+ +-------+            pins   |
+            |   |bank 0 | |bank 1 |    |bank 2 | |bank 3 |                   |
+        y=0 +---+-------+-+-------+----+-------+-+-------+-------------------+
+            x=0            clock_reset, clk_line and the south pins
 
-The sketch is not to scale. The planned positions, in um from the south-west corner of
-the core, are:
-
-* The south row (R0) holds banks 0 to 3 from y = 20 to 437, at x = 204, 907, 1,830 and
-  2,533. The north row (MX) holds banks 4 to 7 from y = 700 to 1,117 at the same x.
-* A channel of about 260 um between the rows, from y = 437 to 700, and a gap of about
-  240 um between banks 1 and 2 (and 5 and 6) at the middle of the die.
-* The descriptor macros (R0) from y = 1,137 to 1,535, at x = 1,090 and 1,850, so both
-  end west of the keep-out.
-* The keep-out from x = 2,340 to 3,420 and y = 1,560 to 2,280.
-
-In R0 a bank's read pins (port 1) are on its north side and its write pins on its south
-side, so both rows face their read pins into the channel and their write pins outward.
-Macro pins are on met4 on the horizontal macro edges. In the channel we place the buffer
-manager, a set of capture registers at every bank's read pins, and the 256-bit row bus
-that runs east to egress. The middle gap joins the channel to the south edge and to the
-north area. It carries the clock trunks, time_ns and the pick and head-load signals, and
-it is where the root sits.
+The sketch is not to scale. The macro script finds the macros by master and places
+them from the die size, so the positions follow the outline. In um from the die's
+south-west corner, they are:
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 30 50
+   :widths: 28 12 34 26
 
-   * - Unit
-     - Place
-     - Reason
-   * - clock_reset
-     - south middle, in the gap
-     - next to the clk_line pin, so that no divided clock has to run back from the
-       centre
-   * - time_base
-     - south middle
-     - ts_time and ts_load enter there, and time_ns fans out north and west from the
-       middle
-   * - buffer_manager
-     - the channel
-     - between the read pins of both rows and next to the capture registers
-   * - egress
-     - south-east corner, below the keep-out
-     - the east pins and the end of the row bus
-   * - release_scheduler, gate_control, config_regs
-     - above the north row, near the centre, around the descriptor macros
-     - the heads are loaded from the descriptors, picks go down the gap, and close_ns
-       and class_open stay short
-   * - ingress
-     - north-west, just above the west end of the north row
-     - by the west pins, and kept low and compact for its clock insertion
+   * - Macros
+     - Orientation
+     - x of the lower-left corners
+     - y
+   * - banks 0 to 3 (south row)
+     - R0
+     - 279.22, 1,022.58, 1,846.44, 2,589.80
+     - 12.06 to 428.60
+   * - banks 4 to 7 (north row)
+     - MX
+     - the same
+     - 1,178.16 to 1,594.70
+   * - descriptor macros
+     - R0
+     - 1,265.92 and 1,806.42
+     - 1,659.50 to 2,057.00
 
-West pins are on the west edge at the height of ingress, east pins on the east edge
-below the keep-out, and the south pins around the middle of the south edge. No cell,
-macro or signal wire is placed in the keep-out, but the met4 and met5 grid straps may
-pass over it. Macros keep a halo, the channels between macros get soft placement
-blockages, and rows beside a macro keep their tap cells.
+The two bank columns of each half are 60 um apart, and a middle channel of 140 um
+between banks 1 and 2 (and 5 and 6) lies on the die's centre line. The south row sits on
+the core's lower edge, and the north row's top is just below the keep-out, which leaves
+a central channel of 749.6 um between the rows. The descriptor macros stand side by side,
+60 um apart about the centre line, one bank spacing above the north row. They end at x =
+2,286.2, west of the keep-out, and about 300 um below the north edge. Every macro's top
+edge lies 0.8 um above a multiple of 6.9 um, because other offsets overflowed global
+routing at the macro pins.
+
+In R0 a bank's read pins (port 1) are on its north side and its write pins on its south
+side, so both rows face their read pins into the central channel and their write pins
+outward. Macro pins are on met4 on the horizontal macro edges. The central channel is
+meant for the buffer manager, the capture registers at every bank's read pins and the
+256-bit row bus that runs east to egress. The middle channel joins the central channel to
+the south edge and to the north area. It carries the clock trunks, time_ns and the pick
+and head-load signals, and the clock root sits at its south end.
+
+Pins are on met2 along the south edge and on met3 along the west and east edges.
+clk_line is at the centre of the south edge, ts_load and ts_time run west of it and the
+resets, test_mode and scan ports east of it, all within the middle channel. The west
+pins are centred between the north row's top and the north edge (about y = 1,980), and
+the east pins are centred on the south row's top (about y = 429), well below the
+keep-out.
+
+Only the clock and reset cells are set by a script. They go into a block 60 um wide
+beside clk_line at the south end of the middle channel, so that no divided tree starts
+far from its pin. Global placement places every other unit from its connections, which
+the pins and macros steer: egress toward the east pins and the row bus, ingress toward
+the west pins, the buffer manager into the central channel, and the scheduler,
+gate_control and config_regs toward the descriptor macros and the middle channel.
+
+No cell, macro or signal wire is placed in the keep-out. It holds a placement blockage
+and routing obstructions on met1 to met4, and the rows end at its west edge, but the
+met4 and met5 grid straps may pass over it. The rows are cut 10 um around each macro and
+keep their tap cells beside it, and the channels between neighbouring macros and the gap
+between the north row and the descriptor macros get soft placement blockages.
 
 Clock tree
 ==========
@@ -777,9 +923,9 @@ Clock tree
 The clk_line pin sits at the middle of the south edge. The root mux, the divider and the
 bypass muxes sit beside the pin, and three trunks leave the root. The clk_line trunk
 runs east to egress and serves time_base and clock_reset locally. The clk_mem trunk runs
-north through the middle gap to the channel, the banks, the descriptor macros and the
-units above them. The clk_ing trunk runs north-west to ingress and to the clk_ing_o pin
-on the west edge.
+north through the middle channel to the central channel, the banks, the descriptor
+macros and the units above them. The clk_ing trunk runs north-west to ingress and to the
+clk_ing_o pin on the west edge.
 
 The divided trees start one divider clock-to-output and one mux later than the clk_line
 tree, so the clk_line tree is delayed to land in its window (section Sizes and margins).
