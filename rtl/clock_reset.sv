@@ -1,7 +1,7 @@
 // Root clock select, the divide-by-2 and divide-by-4 clocks and the domain resets.
 // The divider is a 2-bit down counter, so clk_mem (bit 0) and clk_ing (bit 1) rise
-// together on the 00 to 11 step. rst_mem_n and rst_ing_n act and release only in the
-// clk_line cycle after that common edge, so a domain reset never splits a transfer between clocks.
+// together on the 00 to 11 step. rst_mem_n and rst_ing_n act and release only at
+// clk_mem falling edges chosen so that a domain reset never splits a transfer between clocks.
 module clock_reset (
   input  logic       clk_line,
   input  logic       scan_clk,
@@ -32,6 +32,7 @@ module clock_reset (
   logic scan_root;
   logic mem_req_n;
   logic ing_req_n;
+  logic mem_open;
   logic mem_up;
   logic ing_up;
 
@@ -134,14 +135,26 @@ module clock_reset (
     .q       (ing_req_n)
   );
 
-  // Domain resets change one clk_line cycle after a common edge, at a clk_mem falling edge,
-  // so that no divided-clock register sees them change on its own rising edge.
+  // Domain resets change in the clk_line cycle after a clk_mem falling edge, so that no
+  // divided-clock register sees them change on its own rising edge. The memory domain is
+  // first marked down for one clk_ing cycle, so that ingress closes ing_ready before the
+  // logic behind it is reset; it comes up and opens together. The ingress domain changes
+  // at the end of line phase 2, after the clk_mem edge that takes its last hand-off, so no
+  // transfer from clk_ing to clk_mem is cut while under way.
   always_ff @(posedge clk_root or negedge line_rst_n) begin
     if (!line_rst_n) begin
+      mem_open <= 1'b0;
       mem_up <= 1'b0;
-      ing_up <= 1'b0;
     end else if (line_phase == 2'd0) begin
-      mem_up <= mem_req_n;
+      mem_open <= mem_req_n;
+      mem_up <= mem_req_n | mem_open;
+    end
+  end
+
+  always_ff @(posedge clk_root or negedge line_rst_n) begin
+    if (!line_rst_n) begin
+      ing_up <= 1'b0;
+    end else if (line_phase == 2'd2) begin
       ing_up <= ing_req_n;
     end
   end
@@ -160,7 +173,7 @@ module clock_reset (
     .rst_n     (ing_rst_n)
   );
 
-  assign mem_down = ~mem_up;
+  assign mem_down = ~mem_open;
   assign ing_down = ~ing_up;
 
   // clk_mem phase: 1 in the first clk_mem cycle of each clk_ing cycle
