@@ -192,3 +192,86 @@ the clock tree), or a run recorded in runs/.
      - ``+test=gates``, with a commit that changes the cycle time from 40 us to 30 us,
        whose switch instant and following windows are checked. That switch falls inside
        an old cycle. A switch exactly on an old cycle start is not run.
+
+Review of the changes after the plan
+====================================
+
+The RTL changed the plan in six places: the three-row egress buffer, the scheduler's
+winner-only due check and stale scan, gate-list re-alignment after a time load, the
+timing of the divided-domain resets, the scan bypass on the gated scan clock, and
+STREAMS 32. A reviewer who had no part in the design was given the requirements and the
+specification and worked cases through these changes. C1 and C2 were fixed in the RTL.
+The others stay open and are listed with the project's open items.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 33 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - high
+     - rst_ing_n took effect at the end of line phase 0, half-way through a hand-off
+       from clk_ing to clk_mem. The cleared ingress registers then had about 8 ns to
+       settle through the buffer manager's beat logic before the capturing clk_mem edge.
+       Static timing does not follow clear arcs, and zero-delay simulation sees a clean
+       value.
+     - Fixed. The ingress domain changes at the end of line phase 2, after the clk_mem
+       edge that takes its last hand-off.
+     - ``+test=resets`` (resets at each phase, free plus used cells equal 128)
+   * - C2
+     - medium
+     - The memory domain went into reset while ing_ready, a clk_ing register, was still
+       1, so the west port accepted a beat with the logic behind it in reset.
+     - Fixed. The memory domain is marked down one clk_ing cycle before its reset
+       asserts, so ingress has closed ing_ready by then.
+     - ``+test=resets``
+   * - C3
+     - high
+     - A commit made before the first ts_load computes its switch instant in the
+       pre-load time. The first load then puts the switch about 1.7e18 ns in the past,
+       and the operating list steps through old segments one per clk_mem cycle, which
+       would take days.
+     - Open. The intended fix restarts a pending commit on a time load that is not the
+       normal step, and re-aligns at the switch when it lies a cycle or more in the
+       past. Until then, commit only after the first ts_load.
+     - not covered yet
+   * - C4
+     - medium
+     - Any time correction, even of a few ns, starts a re-alignment that holds every
+       class for 1.8 to 4 us, so a frame released just after it misses the 18-cycle
+       release bound by a wide margin.
+     - Open. The intended fix shifts the running segment by the correction when it is
+       small and keeps the full re-alignment for large moves.
+     - not covered yet
+   * - C5
+     - low
+     - With very short entries (for example 32 entries of 40 ns) the re-alignment takes
+       about 270 clk_mem cycles, more than the stated bound, and a ts_load during the
+       switch-instant division has no stated outcome.
+     - Open. The bound holds for cycle times of about 2.1 us or more at 32 entries.
+     - not covered yet
+   * - C6
+     - low
+     - A head stale behind a closed gate is dropped up to about 1 us after the stated
+       2^24 ns, from the scan's revisit time and the pipeline.
+     - Open, documentation only. The bound is 2^24 ns plus one scan round of 32 clk_mem
+       cycles plus about 200 ns.
+     - not covered yet
+   * - C7
+     - low
+     - A head flagged as stale skips its gate check. If a time load moves time back
+       before its drop, it can be picked and sent with its class closed.
+     - Open. A flagged winner should only ever be dropped, and its flag cleared when it
+       is no longer stale.
+     - not covered yet
+   * - C8
+     - low
+     - During a re-alignment class_open holds its old value, so a frame whose gate
+       closed because of a forward time load is not counted in OVERRUN.
+     - Open. The specification states that egress judges the held gate state during a
+       re-alignment.
+     - not covered yet
