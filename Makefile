@@ -18,6 +18,8 @@ KIT_VIEWS = $(foreach m,$(SRAMS),$(BUILD)/kit/$(m)_TT_1p8V_25C.lib $(BUILD)/kit/
 
 CONFIG = flow/config.tcl
 SDC = constraints/func.sdc constraints/shift.sdc constraints/common.sdc
+# The stages up to routing read the functional constraints only
+FUNC_SDC = constraints/func.sdc constraints/common.sdc
 LOGS = $(BUILD)/logs
 STAMPS = $(BUILD)/stamps
 SIGNOFF_CONFIG = signoff/muriqui_hfb.toml
@@ -93,21 +95,21 @@ $(BUILD)/pdn.odb: $(STAMPS)/pdn.md5
 	$(RUN_OPENROAD) -log $(LOGS)/pdn.log flow/pdn.tcl
 
 # Global placement, scan stitching by location, repair and legalization, timing and the placement checks
-$(eval $(call stamp,place,flow/place.tcl flow/scan.tcl $(CONFIG) $(SDC),$(BUILD)/pdn.odb))
+$(eval $(call stamp,place,flow/place.tcl flow/scan.tcl $(CONFIG) $(FUNC_SDC),$(BUILD)/pdn.odb))
 $(BUILD)/place.odb: $(STAMPS)/place.md5
 	$(RUN_OPENROAD) -log $(LOGS)/place.log flow/place.tcl
 
 # Tree, balance and repair at the slow corner, then hold repair at the fast corner
-$(eval $(call stamp,cts_tree,flow/cts.tcl $(CONFIG) $(SDC),$(BUILD)/place.odb))
+$(eval $(call stamp,cts_tree,flow/cts.tcl $(CONFIG) $(FUNC_SDC),$(BUILD)/place.odb))
 $(BUILD)/cts_tree.odb: $(STAMPS)/cts_tree.md5
 	CTS_STEP=tree $(RUN_OPENROAD) -log $(LOGS)/cts_tree.log flow/cts.tcl
 
-$(eval $(call stamp,cts,flow/cts.tcl $(CONFIG) $(SDC),$(BUILD)/cts_tree.odb))
+$(eval $(call stamp,cts,flow/cts.tcl $(CONFIG) $(FUNC_SDC),$(BUILD)/cts_tree.odb))
 $(BUILD)/cts.odb: $(STAMPS)/cts.md5
 	CTS_STEP=hold $(RUN_OPENROAD) -log $(LOGS)/cts_hold.log flow/cts.tcl
 
 # Global route with antenna repair, then detailed route on met1 to met4
-$(eval $(call stamp,route,flow/route.tcl $(CONFIG) $(SDC),$(BUILD)/cts.odb))
+$(eval $(call stamp,route,flow/route.tcl $(CONFIG) $(FUNC_SDC),$(BUILD)/cts.odb))
 $(BUILD)/route.odb: $(STAMPS)/route.md5
 	$(RUN_OPENROAD) -log $(LOGS)/route.log flow/route.tcl
 
@@ -126,7 +128,7 @@ $(BUILD)/views/muriqui_hfb_tt_025C_1v80.lib: $(STAMPS)/views.md5
 	VIEW_CORNER=typical $(RUN_OPENROAD) -log $(LOGS)/views_typical.log flow/views.tcl
 
 # Scripted ECO on the final database: setup and hold at the slow corner, hold at the fast one
-$(eval $(call stamp,eco,flow/eco.tcl flow/finish.tcl $(CONFIG) $(SDC),$(VIEW_LIBS)))
+$(eval $(call stamp,eco,flow/eco.tcl flow/finish.tcl $(CONFIG) $(FUNC_SDC),$(VIEW_LIBS)))
 $(BUILD)/eco/muriqui_hfb.gds: $(STAMPS)/eco.md5
 	ECO_CORNER=slow $(RUN_OPENROAD) -log $(LOGS)/eco_slow.log flow/eco.tcl
 	ECO_CORNER=fast ECO_INPUT=$(BUILD)/eco.odb $(RUN_OPENROAD) -log $(LOGS)/eco_fast.log flow/eco.tcl

@@ -20,12 +20,11 @@ set_case_analysis 1 [get_ports scan_en]
 # clk_line would clock every register beside scan_clk.
 set_disable_timing -from CLK -to GCLK [get_cells u_clock_reset/u_root_mux/u_line_gate]
 
-# The root mux hands over through two-flop synchronizers between clk_line and
-# scan_clk. These crossings keep a bound of one clk_line period and no hold check.
+# The root mux hands over through a two-flop synchronizer from clk_line to scan_clk,
+# which keeps a bound of one clk_line period and no hold check. The way back is held
+# off by test_mode in this mode, so it has no path.
 set_max_delay -ignore_clock_latency 12.8 -from [get_clocks clk_line] -to [get_clocks scan_clk]
-set_max_delay -ignore_clock_latency 12.8 -from [get_clocks scan_clk] -to [get_clocks clk_line]
 set_false_path -hold -from [get_clocks clk_line] -to [get_clocks scan_clk]
-set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks clk_line]
 
 # The tester holds the resets released through the whole shift. In test mode they
 # reach the flops straight from the pins, so a reset would clear the chains.

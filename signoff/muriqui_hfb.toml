@@ -24,6 +24,14 @@ model = ["tb/models/sram_2kbyte.sv"]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 model = ["tb/models/sram_1kbyte.sv"]
 
+# Shift mode: the tester drives and strobes every port on scan_clk, with a quarter period
+# each side; the specification gives budgets for the functional mode only
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
 # Scan chains and their ports are added after synthesis
 [[inserted]]
 hold = { scan_en = 0 }
