@@ -35,6 +35,11 @@ set_case_analysis 0 [get_ports scan_en]
 # every register beside clk_line.
 set_disable_timing -from CLK -to GCLK [get_cells u_clock_reset/u_root_mux/u_scan_gate]
 
+# test_mode low clears bypass_select at the first falling root edge, so the bypass muxes
+# pass the dividers. Without this the divided clocks would take their late latency
+# through bypass_select, a whole root tree and a register later than the dividers.
+set_disable_timing -from S -to X [get_cells {u_clock_reset/u_mem_mux/u_cell u_clock_reset/u_ing_mux/u_cell}]
+
 # The root mux hands over through two-flop synchronizers between clk_line and
 # scan_clk. These crossings keep a bound of one clk_line period and no hold check.
 set_max_delay -ignore_clock_latency 12.8 -from [get_clocks clk_line] -to [get_clocks scan_clk]

@@ -19,11 +19,20 @@ if {$step eq "tree"} {
 }
 read_sdc constraints/func.sdc
 set_wire_rc -signal -layer met2
-set_wire_rc -clock -layer met3
+
+# Clock wires run on met3 across and met4 along. The tech LEF gives them about 0.09 fF/um,
+# but routed and extracted nets of this kit come out at about 0.21 fF/um (max rules) and
+# 0.18 fF/um (min rules), which slows a long clock wire by half as much again.
+if {$step eq "tree"} {
+  set_wire_rc -clock -h_resistance 2.5e-4 -h_capacitance 2.1e-4 -v_resistance 1.9e-4 -v_capacitance 2.1e-4
+} else {
+  set_wire_rc -clock -h_resistance 1.4e-4 -h_capacitance 1.75e-4 -v_resistance 0.9e-4 -v_capacitance 1.78e-4
+}
 set_dont_use $dont_use
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set block [ord::get_db_block]
 set hold_margin 0.10
+set row_height_dbu [expr {round($row_height * [$block getDbUnitsPerMicron])}]
 
 # The kit cells that the RTL instantiates are dont_touch, which stops the tree builder
 # from reconnecting their clock pins (ODB-0370) and repair from buffering the nets into
@@ -70,6 +79,11 @@ foreach register $divider_registers {
   lappend excluded [get_full_name [get_pins -of_objects $register -filter "is_clock==1"]]
 }
 foreach pin [get_pins -quiet -of_objects [get_cells -quiet $root_select_pattern] -filter "is_clock==1"] {
+  lappend excluded [get_full_name $pin]
+}
+
+# The bypass select runs on the falling root edge, so its rising arrival is half a period late
+foreach pin [get_pins -quiet -of_objects [get_cells -quiet u_clock_reset/bypass_select*] -filter "is_clock==1"] {
   lappend excluded [get_full_name $pin]
 }
 
@@ -153,7 +167,7 @@ foreach register $divider_registers {
       lappend logic_loads $load
     }
   }
-  set name [get_name $register]
+  set name [regsub -all {[^A-Za-z0-9]+} [get_name $register] _]
   if {[llength $logic_loads] > 0} {
     insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -load_pins $logic_loads \
       -buffer_name divider_load_$name -net_name divider_load_net_$name
@@ -165,8 +179,13 @@ foreach register $divider_registers {
   }
 }
 
-# The forwarded clock port gets a buffer of its own beside the clk_ing mux, so that the
-# mux drives its tree and not the wire to the west edge
+# The bypass muxes start both divided trees: strongest drive
+foreach mux $bypass_muxes {
+  replace_cell [get_cells $mux] sky130_fd_sc_hd__mux2_8
+}
+
+# The forwarded clock port gets a buffer of its own at the west edge, which the clk_ing
+# trunk reaches like any other sink
 set clock_cells {}
 set port_net [sta::sta_to_db_net [get_nets -of_objects [get_property [get_clocks clk_ing] sources]]]
 set port [$block findBTerm clk_ing_o]
@@ -177,8 +196,10 @@ if {[$port getNet] eq $port_net} {
   $port connect $port_buffer_net
   [$port_buffer findITerm A] connect $port_net
   [$port_buffer findITerm X] connect $port_buffer_net
-  $port_buffer setLocation {*}[[sta::sta_to_db_inst [get_cells -of_objects [get_property [get_clocks clk_ing] sources]]] getLocation]
-  lappend clock_cells $port_buffer
+  set port_box [[lindex [$port getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  $port_buffer setLocation [expr {max([$port_box xMax], [$core xMin])}] [expr {[$port_box yMin] - 4 * $row_height_dbu}]
+  $port_buffer setPlacementStatus PLACED
 }
 
 # The root gate, the bypass muxes and the buffers above stand beside the divider
@@ -212,17 +233,238 @@ foreach inst $clock_cells {
 # (CTS-0114). It comes back when the SDC is read again after the tree.
 delete_generated_clock [get_clocks clk_ing_o]
 
-# Clock tree. The builder's own insertion delay balance strings dozens of buffers ahead
-# of a lone sink such as the forwarded clock's buffer, so it is left off and the delay
-# balance below evens out the leaves instead. Larger leaf clusters save a tree level.
-set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+# Own trunks for the divided clocks. The tree builder centres its H-tree on the sinks, so
+# from a root at the south edge every path would run to the middle of the die and then
+# out to a corner. Each divided clock gets a spine north from its mux instead, with ribs
+# east and west at every spine stage, so that a region is reached over about its
+# Manhattan distance from the root. On these long wires clkinv_16 is faster per mm than
+# any buffer of the kit. Sinks are grouped in square regions, and each region gets a tap
+# at its centroid on the nearest trunk stage. A tap after an odd number of inverters is an
+# inverter too, so that every region gets the clock in its true sense.
+set dbu [$block getDbUnitsPerMicron]
+set trunk_step [expr {round(800 * $dbu)}]
+set region_size [expr {round(400 * $dbu)}]
+set trunk_inverter sky130_fd_sc_hd__clkinv_16
+set tap_buffer sky130_fd_sc_hd__clkbuf_16
+
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+# A trunk cell that would land on a macro goes to the nearest point beside it
+proc clear_of_macros {x y} {
+  set margin [expr {round(($::macro_halo + 2 * $::row_height) * $::dbu)}]
+  foreach box $::macro_boxes {
+    lassign $box x0 y0 x1 y1
+    set x0 [expr {$x0 - $margin}]
+    set y0 [expr {$y0 - $margin}]
+    set x1 [expr {$x1 + $margin}]
+    set y1 [expr {$y1 + $margin}]
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      set best {}
+      foreach point [list [list $x0 $y] [list $x1 $y] [list $x $y0] [list $x $y1]] {
+        set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance {*}$point]
+        }
+      }
+      lassign $best distance x y
+    }
+  }
+  set core [$::block getCoreArea]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - round(10 * $::dbu))}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - round(10 * $::dbu))}]
+  return [list $x $y]
+}
+
+proc trunk_cell {master name input_net location} {
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+  set output_net [odb::dbNet_create $::block ${name}_net]
+  $output_net setSigType CLOCK
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $input_net
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $output_net
+    }
+  }
+  $inst setLocation {*}[clear_of_macros {*}$location]
+  $inst setPlacementStatus PLACED
+  return $output_net
+}
+
+# Stages are keyed {spine stage, side, rib stage}, and each knows its output net and the
+# number of inverters up to it. A spine stage drives the next one and a head inverter for
+# each rib beside it, so that no stage drives more than one trunk step of wire.
+proc trunk_stage {stages key name location} {
+  upvar $stages known
+  lassign $key spine side rib
+  if {$rib > 0} {
+    set parent [list $spine $side [expr {$rib - 1}]]
+  } elseif {$side != 0} {
+    set parent [list $spine 0 0]
+  } else {
+    set parent [list [expr {$spine - 1}] 0 0]
+  }
+  lassign [dict get $known $parent] input depth
+  set side_name [dict get {-1 west 0 spine 1 east} $side]
+  set net [trunk_cell $::trunk_inverter ${name}_trunk_${spine}_${side_name}_$rib $input $location]
+  dict set known $key [list $net [expr {$depth + 1}]]
+}
+
+proc build_trunk {root_net name kept} {
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [[$iterm getInst] getLocation] root_x root_y
+    }
+  }
+  set step $::trunk_step
+
+  set regions [dict create]
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] getName] ni $kept} {
+      lassign [$iterm getAvgXY] found x y
+      dict lappend regions [list [expr {$x / $::region_size}] [expr {$y / $::region_size}]] [list $iterm $x $y]
+    }
+  }
+
+  set stages [dict create]
+  dict set stages {-1 0 0} [list $root_net 0]
+  trunk_stage stages {0 0 0} $name [list $root_x $root_y]
+  set taps {}
+  dict for {region members} $regions {
+    set x 0
+    set y 0
+    foreach member $members {
+      incr x [lindex $member 1]
+      incr y [lindex $member 2]
+    }
+    set x [expr {$x / [llength $members]}]
+    set y [expr {$y / [llength $members]}]
+    set spine [expr {max(0, round(double($y - $root_y) / $step))}]
+    set side [expr {$x < $root_x ? -1 : 1}]
+    set rib [expr {round(abs(double($x - $root_x)) / $step)}]
+    set spine_y [expr {$root_y + $spine * $step}]
+
+    for {set k 1} {$k <= $spine} {incr k} {
+      if {![dict exists $stages [list $k 0 0]]} {
+        trunk_stage stages [list $k 0 0] $name [list $root_x [expr {$root_y + $k * $step}]]
+      }
+    }
+    for {set j 0} {$j <= $rib} {incr j} {
+      if {![dict exists $stages [list $spine $side $j]]} {
+        set offset [expr {$j == 0 ? round(20 * $::dbu) : $j * $step}]
+        trunk_stage stages [list $spine $side $j] $name [list [expr {$root_x + $side * $offset}] $spine_y]
+      }
+    }
+
+    lassign [dict get $stages [list $spine $side $rib]] input depth
+    set master [expr {$depth % 2 ? $::trunk_inverter : $::tap_buffer}]
+    set tap_net [trunk_cell $master ${name}_tap_[join $region _] $input [list $x $y]]
+    foreach member $members {
+      set iterm [lindex $member 0]
+      $iterm disconnect
+      $iterm connect $tap_net
+    }
+    lappend taps [$tap_net getName]
+  }
+  puts "Trunk of $name: [expr {[dict size $stages] - 1}] stages, [llength $taps] taps"
+  return $taps
+}
+
+# Inverters that synthesis left in the clock paths get one copy per sink ahead of the
+# trunks, which are built of inverters themselves
 repair_clock_inverters
+
+# Buffers that placement repair put on the divided clock nets go, since the trunks
+# replace them
+set divided_nets {}
+foreach clock_name $divided_clocks {
+  lappend divided_nets [sta::sta_to_db_net [get_nets -of_objects [get_property [get_clocks $clock_name] sources]]]
+}
+set repair_buffers {}
+set nets $divided_nets
+while {[llength $nets] > 0} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match sky130_fd_sc_hd__*buf_* [[$inst getMaster] getName]]
+        && [$inst getName] ne "clock_port_buffer"} {
+      lappend repair_buffers [$inst getName]
+      lappend nets [[$inst findITerm X] getNet]
+    }
+  }
+}
+if {[llength $repair_buffers] > 0} {
+  puts "Placement buffers removed from the divided clock nets: [llength $repair_buffers]"
+  remove_buffers {*}$repair_buffers
+}
+set divided_nets {}
+foreach clock_name $divided_clocks {
+  lappend divided_nets [sta::sta_to_db_net [get_nets -of_objects [get_property [get_clocks $clock_name] sources]]]
+}
+
+# A clock gate whose registers spread over much of the die stands beside its mux and gets
+# a trunk of its own, which is shorter than a tree from the middle of its registers.
+set gate_spread [expr {round(1500 * $dbu)}]
+set tree_nets [list [$root_net getName]]
+set spread_gates [dict create]
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {![string match *dlclkp* [[$inst getMaster] getName]] || [string match $root_select_pattern [plain_name $inst]]} {
+    continue
+  }
+  set gated_net [[$inst findITerm GCLK] getNet]
+  set clock_net [[$inst findITerm CLK] getNet]
+  if {$gated_net eq "NULL"} {
+    continue
+  }
+  set box [$gated_net getTermBBox]
+  if {$clock_net in $divided_nets && [$box dx] + [$box dy] > $gate_spread} {
+    dict lappend spread_gates $clock_net $inst
+  } else {
+    lappend gated_nets [$gated_net getName]
+  }
+}
+
+foreach clock_name $divided_clocks source_net $divided_nets {
+  set kept {}
+  set root_location {}
+  foreach iterm [$source_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set root_location [[$iterm getInst] getLocation]
+    }
+  }
+  if {[dict exists $spread_gates $source_net]} {
+    foreach gate [dict get $spread_gates $source_net] {
+      lappend kept [$gate getName]
+      $gate setLocation {*}$root_location
+      $gate setPlacementStatus PLACED
+      set gate_name [regsub -all {[^A-Za-z0-9]+} [plain_name $gate] _]
+      lappend tree_nets {*}[build_trunk [[$gate findITerm GCLK] getNet] $gate_name {}]
+    }
+  }
+  lappend tree_nets {*}[build_trunk $source_net $clock_name $kept]
+}
+lappend tree_nets {*}$gated_nets
+detailed_placement
+
+# Trees below the taps, the gates and the clk_line root. The builder's own insertion
+# delay balance strings dozens of buffers ahead of a lone sink such as the forwarded
+# clock's buffer, so it is left off and the delay balance below evens out the leaves.
+set clock_buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 clock_tree_synthesis \
+  -clk_nets [join $tree_nets] \
   -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -buf_list $clock_buffers \
   -sink_clustering_enable \
-  -sink_clustering_size 40 \
-  -sink_clustering_max_diameter 150 \
+  -sink_clustering_size 30 \
+  -sink_clustering_max_diameter 100 \
   -repair_clock_nets \
   -apply_ndr none \
   -no_insertion_delay

@@ -102,12 +102,15 @@ if {![regexp {rise -> rise\s+min\s+max\s+\S+\s+(\S+)\s+source latency} $latency_
 
 # Late rising arrival of each functional clock at a pin. The pin's arrival property also
 # holds unclocked arrivals (scan_clk through the root mux), so the clock tags are read.
+# A falling-edge register (the bypass select) counts from the falling edge of its clock,
+# half a period in, since every clock here has an even duty cycle.
 proc clock_arrivals {pin} {
   sta::with_output_to_variable text [list sta::report_arrival $pin]
   set arrivals {}
   foreach line [split $text "\n"] {
-    if {[regexp {^\((clk_line|clk_mem|clk_ing) \^\) r [^:]+:([-0-9.]+)} $line -> clock late]} {
-      dict set arrivals $clock [expr {$late - $::port_arrival}]
+    if {[regexp {^\((clk_line|clk_mem|clk_ing) ([\^v])\) r [^:]+:(-?[0-9.]+)} $line -> clock edge late]} {
+      set edge_time [expr {$edge eq "v" ? [get_property [get_clocks $clock] period] / 2.0 : 0.0}]
+      dict set arrivals $clock [expr {$late - $edge_time - $::port_arrival}]
     }
   }
   return $arrivals
@@ -123,9 +126,14 @@ proc is_clock_pin {pin} {
 
 # Sinks: register clock pins, SRAM clock pins and clock gate CLK pins
 set sinks {}
+# The root select registers and the divider registers stand ahead of the trees that they
+# start, and no data register shares their part of the tree, so they are no sinks.
 foreach clock {clk_line clk_mem clk_ing} {
   foreach pin [all_registers -clock $clock -clock_pins] {
-    lappend sinks [list $pin leaf]
+    if {![string match u_clock_reset/u_root_mux/* [get_full_name $pin]]
+        && ![string match u_clock_reset/div_q* [get_full_name $pin]]} {
+      lappend sinks [list $pin leaf]
+    }
   }
 }
 foreach inst [get_cells *] {
@@ -260,8 +268,10 @@ puts [format "%-22s %6d %9.3f %7.1f %7s %7s  %s%s" "clk_ing_o port" 1 $port_inse
 puts [format "%-22s %6s %9s %7s %7s %7.1f  %s" pairs count "" "" skew $skew_limit "worst pair"]
 foreach {from to} {clk_line clk_mem clk_mem clk_line clk_line clk_ing clk_ing clk_line} {
   lassign [pair_skew $from $to] pairs worst worst_pair
+  # No unit sends data from clk_ing to clk_line, so a direction may have no pairs
   if {$pairs == 0} {
-    fail "no register pairs found from $from to $to"
+    puts [format "%-22s %6d" "$from -> $to" 0]
+    continue
   }
   set verdict ""
   if {$worst > $skew_limit} {

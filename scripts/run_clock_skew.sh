@@ -1,0 +1,40 @@
+#!/usr/bin/env bash
+# Clock insertion and skew of the final layout, one openroad session per corner
+set -u
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root" || exit 1
+build=${BUILD:-build}
+openroad=${OPENROAD:-openroad}
+export PDK_ROOT=${PDK_ROOT:-/opt/pdk}
+odb=$build/final/muriqui_hfb.odb
+status=0
+
+for corner in ss_100C_1v60 ff_n40C_1v95; do
+  spef=$build/views/muriqui_hfb_$corner.spef
+  log=$build/logs/clock_skew_$corner.log
+  missing=0
+  for file in "$odb" "$spef"; do
+    if [ ! -s "$file" ]; then
+      echo "CLOCK SKEW FAIL: $file not found"
+      missing=1
+    fi
+  done
+  if [ $missing -ne 0 ]; then
+    status=1
+    continue
+  fi
+
+  mkdir -p "$build/logs"
+  CORNER=$corner SPEF=$spef ODB=$odb "$openroad" -no_init -no_splash -exit scripts/clock_skew.tcl > "$log" 2>&1
+  code=$?
+  grep -E '^(corner|domain|clk_|pairs|CLOCK SKEW)' "$log"
+
+  # A session that stops early prints no verdict, so only an explicit pass counts
+  if [ $code -ne 0 ] || ! grep -q '^CLOCK SKEW PASS' "$log"; then
+    echo "CLOCK SKEW FAIL: $corner (exit $code, see $log)"
+    status=1
+  fi
+done
+
+exit $status
