@@ -43,8 +43,11 @@ set_disable_timing -from S -to X [get_cells {u_clock_reset/u_mem_mux/u_cell u_cl
 # The root mux hands over through two-flop synchronizers between clk_line and
 # scan_clk. These crossings keep a bound of one clk_line period and no hold check.
 set_max_delay -ignore_clock_latency 12.8 -from [get_clocks clk_line] -to [get_clocks scan_clk]
+# the same bound on the way back from scan_clk
 set_max_delay -ignore_clock_latency 12.8 -from [get_clocks scan_clk] -to [get_clocks clk_line]
+# no hold check into the scan-side synchronizer
 set_false_path -hold -from [get_clocks clk_line] -to [get_clocks scan_clk]
+# no hold check into the line-side synchronizer
 set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks clk_line]
 
 source $constraints_dir/common.sdc
@@ -80,7 +83,9 @@ set_input_delay {*}$line_arrival -min 0.0 $time_inputs
 # synchronizers of one reset see it in the same cycle, and has no hold check.
 set reset_inputs [get_ports {rst_line_n rst_mem_n rst_ing_n}]
 set_input_delay -clock clk_line 0.0 $reset_inputs
+# half a clk_line period into the reset synchronizers
 set_max_delay -ignore_clock_latency 6.4 -from $reset_inputs
+# an asynchronous reset has no hold check
 set_false_path -hold -from $reset_inputs
 
 # Scan ports have the shift mode's budgets. In this mode scan_in reaches only scan
@@ -88,7 +93,9 @@ set_false_path -hold -from $reset_inputs
 # place of a check against the functional clocks, and no hold check.
 set_input_delay -clock scan_clk -max 10.0 [get_ports {scan_in[*]}]
 set_input_delay -clock scan_clk -min 0.0 [get_ports {scan_in[*]}]
+# one scan_clk period in place of the functional clocks
 set_max_delay 40.0 -from [get_ports {scan_in[*]}]
+# scan_en holds these pins off, so no hold check
 set_false_path -hold -from [get_ports {scan_in[*]}]
 
 # scan_out shows the last flop of each chain, which nothing reads in this mode

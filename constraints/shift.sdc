@@ -20,10 +20,15 @@ set_case_analysis 1 [get_ports scan_en]
 # clk_line would clock every register beside scan_clk.
 set_disable_timing -from CLK -to GCLK [get_cells u_clock_reset/u_root_mux/u_line_gate]
 
+# bypass_select is set before shifting starts, so the bypass muxes pass the gated scan
+# clock. Without this the divided trees would take their latency through that register.
+set_disable_timing -from S -to X [get_cells {u_clock_reset/u_mem_mux/u_cell u_clock_reset/u_ing_mux/u_cell}]
+
 # The root mux hands over through a two-flop synchronizer from clk_line to scan_clk,
 # which keeps a bound of one clk_line period and no hold check. The way back is held
 # off by test_mode in this mode, so it has no path.
 set_max_delay -ignore_clock_latency 12.8 -from [get_clocks clk_line] -to [get_clocks scan_clk]
+# no hold check into the scan-side synchronizer
 set_false_path -hold -from [get_clocks clk_line] -to [get_clocks scan_clk]
 
 # The tester holds the resets released through the whole shift. In test mode they
