@@ -447,6 +447,8 @@ package hfb_model;
     logic [7:0] cell_limit;
     logic [31:0] counter[16];
     bit counter_known[16];
+    logic [31:0] overrun;
+    bit overrun_known;
     bit time_valid;
     gate_list admin;
     gate_model gates;
@@ -471,6 +473,8 @@ package hfb_model;
       end
       reset_mem();
       time_valid = 0;
+      overrun = 0;
+      overrun_known = 1;
     endfunction
 
     function void error(string text);
@@ -499,6 +503,8 @@ package hfb_model;
       reset_mem();
       reset_ing();
       time_valid = 0;
+      overrun = 0;
+      overrun_known = 1;
     endfunction
 
     function void count(reason_t r);
@@ -785,7 +791,10 @@ package hfb_model;
           mask = 0;
         end
       end else if (addr == A_OVERRUN) begin
-        data = 0;
+        data = overrun;
+        if (!overrun_known) begin
+          mask = 0;
+        end
       end else if (addr == A_ADMIN_BASE_LO) begin
         data = admin.base[31:0];
       end else if (addr == A_ADMIN_BASE_HI) begin

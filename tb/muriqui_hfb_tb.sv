@@ -238,18 +238,23 @@ module muriqui_hfb_tb;
   endfunction
 
   // Levels at each falling edge: the west port is shut exactly while a domain behind it is in reset
+  bit ready_before = 0;
+
   function automatic void level_checks();
     bit in_reset;
     in_reset = !rst_line_n || !rst_mem_n || !rst_ing_n;
     if (ready_check_on && !test_mode) begin
       if ($isunknown(ing_ready)) begin
         fail("ing_ready is unknown");
+      end else if (in_reset && ing_ready && !ready_before) begin
+        fail("ing_ready rose while a reset pin was low");
       end else if (in_reset && cycle >= ready_low_from && ing_ready) begin
         fail("ing_ready is high while a domain behind the west port is in reset");
       end else if (!in_reset && cycle > ready_free_after && !ing_ready) begin
         fail("ing_ready is low while ingress and the memory domain are out of reset");
       end
     end
+    ready_before = ing_ready === 1'b1;
     if (egress_check_on && !test_mode) begin
       if ($isunknown(eg_valid)) begin
         fail("eg_valid is unknown");
@@ -603,6 +608,8 @@ module muriqui_hfb_tb;
   frame_t last_done = null;
   int frames_seen = 0;
   int selection_compares = 0;
+  bit long_stall = 0;
+  int overruns_expected = 0;
 
   function automatic void egress_edge();
     bit relaxed;
@@ -947,7 +954,9 @@ module muriqui_hfb_tb;
     if (eg_word != eg_words - 1 && !eg_reported) begin
       fail($sformatf("%s ended after %0d words, not %0d", egress_name(), eg_word + 1, eg_words));
     end
-    if (now_valid && calm_since(eg_first_cycle)) begin
+    if (long_stall && now_valid) begin
+      count_overrun();
+    end else if (now_valid && calm_since(eg_first_cycle)) begin
       close = model.gates.next_close(eg_class, eg_first_time);
       if (close <= now) begin
         fail($sformatf("%s was still being sent when its gate closed or the gate list switched", egress_name()));
@@ -967,6 +976,18 @@ module muriqui_hfb_tb;
     end
     stall_left = STALL_CYCLES;
     eg_mode = EG_IDLE;
+  endfunction
+
+  // A close within 300 ns of either end of the frame is left open, since class_open lags the time
+  function automatic void count_overrun();
+    logic [63:0] close;
+    close = model.gates.next_close(eg_class, eg_first_time);
+    if (close > eg_first_time + 64'd300 && close + 64'd300 < now) begin
+      model.overrun += 1;
+      overruns_expected++;
+    end else if (close <= now + 64'd300) begin
+      model.overrun_known = 0;
+    end
   endfunction
 
   function automatic void abort_frame(logic [31:0] data, logic [3:0] ctl);
@@ -1539,6 +1560,9 @@ module muriqui_hfb_tb;
     end else begin
       gbps = real'(throughput_words) * 32.0 / (real'(throughput_last - throughput_first + 1) * period_ns);
       $display("FIGURE egress_gbps %0.3f", gbps);
+      if (gbps < 2.49) begin
+        fail($sformatf("egress ran at %0.3f Gb/s in the drain window, below 2.5", gbps));
+      end
       $display("drain window: %0d words of %0d frames in %0d cycles, %0d idle cycles in %0d gaps, longest %0d",
                throughput_words, backlog.size(), throughput_last - throughput_first + 1, gap_cycles, gap_count,
                gap_longest);
@@ -1548,6 +1572,29 @@ module muriqui_hfb_tb;
     for (int i = 0; i < 60; i++) begin
       stream = streams_used[random_range(0, streams_used.size() - 1)];
       f = send_after(stream, random_range(0, 7), random_length(), 32000 + random_range(0, 4000));
+      f.flow = 1;
+    end
+    check_counters();
+    refill_during_queueing(streams_used);
+  endtask
+
+  // Descriptor refills after picks meet frames being queued
+  task automatic refill_during_queueing(int streams_used[$]);
+    logic [63:0] drain_at;
+    longint total_beats;
+    frame_t f;
+    int length;
+    total_beats = 0;
+    for (int i = 0; i < 48; i++) begin
+      total_beats += (MIN_FRAME + 4 * (i % 12) + 15) / 16 + 1;
+    end
+    drain_at = now + 64'(total_beats * 52 + 2500);
+    for (int i = 0; i < 48; i++) begin
+      f = send_at(streams_used[i % 6], random_range(0, 7), MIN_FRAME + 4 * (i % 12), drain_at);
+    end
+    for (int i = 0; i < 60; i++) begin
+      length = random_range(MIN_FRAME, 100);
+      f = send_after(streams_used[6 + i % 2], random_range(0, 7), length, reception_ns(length) + 20000);
       f.flow = 1;
     end
     check_counters();
@@ -1725,6 +1772,12 @@ module muriqui_hfb_tb;
     void'(config_frame(commands));
     wait_quiet();
 
+    // Second commit just before a pending switch instant
+    resume_commit();
+
+    // Commit during a re-alignment
+    commit_after_load();
+
     // Counters after a little traffic
     commands.delete();
     commands.push_back(write_command(A_CELL_LIMIT, 32'd32));
@@ -1743,6 +1796,102 @@ module muriqui_hfb_tb;
     addrs = '{A_ID, A_CTRL, A_CELL_LIMIT, A_BUDGET, A_BUDGET + 1, A_BUDGET + model.streams - 1};
     void'(read_regs(addrs));
     wait_quiet();
+  endtask
+
+  // Restart about 1 us before the first switch instant
+  task automatic resume_commit();
+    gate_list list;
+    logic [63:0] first_switch;
+    logic [63:0] second_switch;
+    int addrs[$];
+    list = new_list(now + 64'd16000, 32'd21000, 2);
+    list.gates[0] = 8'hFF;
+    list.interval[0] = 32'd10000;
+    list.gates[1] = 8'hEF;
+    list.interval[1] = 32'd11000;
+    write_gate_list(list, 1);
+    wait_sent();
+    first_switch = last_switch();
+    wait_time(first_switch - 64'd1000);
+    write_reg(A_COMMIT, 32'd1);
+    wait_sent();
+    second_switch = last_switch();
+    if (second_switch != first_switch + 64'd21000) begin
+      fail($sformatf("test plan: the second commit switches %0d ns after the first instant",
+                     longint'(second_switch - first_switch)));
+    end
+    addrs = '{A_STATUS, A_COMMIT, A_OPER_BASE_LO, A_OPER_CYCLE, A_OPER_LENGTH, A_OPER_GATES + 2};
+    wait_time(first_switch + 64'd2000);
+    void'(read_regs(addrs));
+    wait_time(second_switch + 64'd2000);
+    void'(read_regs(addrs));
+    wait_quiet();
+  endtask
+
+  // The commit waits behind the re-alignment after a 600 ns load, and a second load moves the
+  // time 10 us past the commit. S is still admin base + N x cycle, 30 us after the commit.
+  task automatic commit_after_load();
+    gate_list list;
+    command_t commands[$];
+    int addrs[$];
+    logic [63:0] switch_at;
+    list = new_list(0, 32'd23000, 1);
+    list.gates[0] = 8'hFF;
+    list.interval[0] = 32'd23000;
+    write_gate_list(list, 0);
+    wait_quiet();
+    move_time(600);
+    list.base = now + 64'd30000 - 64'd23000 * 64'd100;
+    commands.push_back(write_command(A_ADMIN_BASE_LO, list.base[31:0]));
+    commands.push_back(write_command(A_ADMIN_BASE_HI, list.base[63:32]));
+    commands.push_back(write_command(A_COMMIT, 32'd2));
+    void'(config_frame(commands, 1));
+    wait_sent();
+    wait_cycles(24);
+    move_time(10000);
+    switch_at = last_switch();
+    if (switch_at != list.base + 64'd23000 * 64'd100) begin
+      fail($sformatf("test plan: the commit after the load switches at %0d ns from its target",
+                     longint'(switch_at - list.base - 64'd23000 * 64'd100)));
+    end
+    addrs = '{A_STATUS, A_COMMIT, A_OPER_BASE_LO, A_OPER_CYCLE, A_OPER_LENGTH, A_OPER_GATES + 1};
+    wait_time(switch_at - 64'd8000);
+    void'(read_regs(addrs));
+    wait_time(switch_at + 64'd2000);
+    void'(read_regs(addrs));
+    wait_quiet();
+  endtask
+
+  // Stale drops down deep queues while frames are queued to empty streams
+  task automatic stale_cascade();
+    frame_t stale[$];
+    frame_t f;
+    int length;
+    for (int i = 0; i < 40; i++) begin
+      f = send_after(20 + i % 4, 0, MIN_FRAME + 8 * (i % 9), 60000);
+      stale.push_back(f);
+    end
+    wait_sent();
+    wait_cycles(200);
+    load_time(now + FAR_NS + 64'd2000000);
+    foreach (stale[i]) begin
+      if (stale[i].state != F_PENDING) begin
+        fail($sformatf("test plan: %s was not waiting at the time jump", stale[i].name()));
+      end
+      stale[i].state = F_DROPPED;
+      stale[i].reason = R_STALE;
+      stale[i].last_cycle = cycle;
+      model.count(R_STALE);
+    end
+    for (int s = 20; s < 24; s++) begin
+      model.stream_unknown_until[s] = cycle + 4000;
+    end
+    for (int i = 0; i < 40; i++) begin
+      length = random_range(MIN_FRAME, 90);
+      f = send_after(1 + i % 5, i % 8, length, reception_ns(length) + 1500);
+    end
+    wait_quiet();
+    check_counters();
   endtask
 
   // Every drop reason and its counter
@@ -1864,6 +2013,7 @@ module muriqui_hfb_tb;
     model.stream_unknown_until[26] = cycle + 2000;
     wait_quiet();
     check_counters();
+    stale_cascade();
 
     // Cell limit: class 5 closed, its stream fills while other streams flow
     write_reg(A_CELL_LIMIT, 32'd8);
@@ -1969,12 +2119,12 @@ module muriqui_hfb_tb;
     end
 
     // A long frame waits for a window it fits; a short one of its class goes first
-    long_wait = send_at(11, 2, MAX_FRAME, cycle_one + 64'd5100);
+    long_wait = send_at(13, 2, MAX_FRAME, cycle_one + 64'd5100);
     short_two = send_at(12, 2, 64, cycle_one + 64'd5500);
 
     // Two class 3 frames that just fit before a close, with stalls
     for (int i = 0; i < 2; i++) begin
-      void'(send_at(13, 3, 1280, cycle_one + 64'd7000));
+      void'(send_at(11, 3, 1280, cycle_one + 64'd7000));
     end
 
     // R1: one stream holds twelve frames
@@ -2044,6 +2194,66 @@ module muriqui_hfb_tb;
     void'(read_regs('{A_STATUS, A_COMMIT, A_OPER_BASE_LO, A_OPER_BASE_HI, A_OPER_CYCLE, A_OPER_LENGTH, A_OPER_GATES,
                 A_OPER_GATES + 1, A_OPER_GATES + 2, A_OPER_GATES + 3}));
     ready_mode = 0;
+    check_counters();
+    stall_past_close();
+    jump_past_switch();
+  endtask
+
+  // A load 100 ms ahead passes a pending switch instant. The new list counts its cycles from S,
+  // so once it has re-aligned, class 3 must open again in every entry 0.
+  task automatic jump_past_switch();
+    gate_list list;
+    logic [63:0] window;
+    frame_t f;
+    list = new_list(now + 64'd20000, 32'd20000, 2);
+    list.gates[0] = 8'hFF;
+    list.interval[0] = 32'd10000;
+    list.gates[1] = 8'hF7;
+    list.interval[1] = 32'd10000;
+    write_gate_list(list, 1);
+    wait_sent();
+    wait_cycles(200);
+    move_time(64'd100000000 + 64'(random_range(0, 19999)));
+    window = list.base + ((now + 64'd40000 - list.base) / 64'd20000) * 64'd20000;
+    f = send_at(18, 3, 600, window + 64'd1000);
+    wait_time(window + 64'd10000);
+    expect_window(f, window + 64'd1000, window + 64'd2000, "class 3 window after the load");
+    void'(read_regs('{A_STATUS, A_COMMIT, A_OPER_BASE_LO, A_OPER_CYCLE, A_OPER_GATES + 2}));
+    check_counters();
+  endtask
+
+  // MAC stall far beyond its allowance across a gate close
+  task automatic stall_past_close();
+    gate_list list;
+    logic [63:0] cycle_start;
+    frame_t f;
+    longint limit;
+    list = new_list(now + 64'd12000, 32'd20000, 2);
+    list.gates[0] = 8'hFF;
+    list.interval[0] = 32'd12000;
+    list.gates[1] = 8'hFB;
+    list.interval[1] = 32'd8000;
+    write_gate_list(list, 1);
+    wait_sent();
+    cycle_start = last_switch() + 64'd20000;
+    f = send_at(18, 2, 1000, cycle_start + 64'd2000);
+    limit = cycle + 6000;
+    while (f.first_word_cycle < 0 && cycle < limit) begin
+      @(posedge clk_line);
+    end
+    if (f.first_word_cycle < 0) begin
+      fail($sformatf("%s did not leave in its window", f.name()));
+      return;
+    end
+    long_stall = 1;
+    ready_mode = 2;
+    wait_time(cycle_start + 64'd13500);
+    ready_mode = 0;
+    wait_quiet();
+    long_stall = 0;
+    if (overruns_expected != 1) begin
+      fail($sformatf("test plan: %0d overruns expected from the long stall, not 1", overruns_expected));
+    end
     check_counters();
   endtask
 
@@ -2201,6 +2411,82 @@ module muriqui_hfb_tb;
       end
       wait_quiet();
       check_counters();
+    end
+
+    reset_between_frames(streams_used);
+    overlapping_reset();
+    load_time(random_start());
+    set_budgets(streams_used, 32'd2000);
+    for (int i = 0; i < 3; i++) begin
+      f = send_after(8 + i % 2, 0, random_range(60, 400), 3000);
+    end
+    check_counters();
+  endtask
+
+  // rst_line_n around the pick behind a 41-word frame
+  task automatic reset_between_frames(int streams_used[$]);
+    frame_t first;
+    frame_t second;
+    logic [63:0] due;
+    longint limit;
+    for (int word = 24; word < 32; word++) begin
+      due = now + 64'(reception_ns(164) + reception_ns(200) + 2000);
+      first = send_at(5, 0, 164, due);
+      second = send_at(6, 0, 200, due + 64'd26);
+      limit = cycle + 4000;
+      while (!(eg_mode == EG_DATA && eg_frame == first && eg_word >= word) && cycle < limit) begin
+        @(posedge clk_line);
+      end
+      if (cycle >= limit) begin
+        fail("test plan: the frame ahead of the reset did not leave");
+      end
+      #(0.5 + 0.25 * random_range(0, 20));
+      reset_asserted(1);
+      rst_line_n = 1'b0;
+      wait_cycles(16);
+      #(1.0);
+      rst_line_n = 1'b1;
+      reset_released(1);
+      wait_cycles(8);
+      load_time(random_start());
+      set_budgets(streams_used, 32'd2000);
+      void'(send_after(7, 0, random_range(60, 400), 3000));
+      check_counters();
+    end
+  endtask
+
+  // rst_mem_n falls from 8 cycles before to 5 cycles after rst_line_n rises. ing_ready must not
+  // rise before rst_mem_n does.
+  task automatic overlapping_reset();
+    for (int offset = -8; offset <= 5; offset++) begin
+      wait_quiet();
+      @(posedge clk_ing_o);
+      repeat (random_range(0, 3)) @(posedge clk_line);
+      #(1.0);
+      reset_asserted(1);
+      rst_line_n = 1'b0;
+      wait_cycles(16 + (offset < 0 ? offset : 0));
+      #(0.5);
+      if (offset < 0) begin
+        rst_mem_n = 1'b0;
+        wait_cycles(-offset);
+        rst_line_n = 1'b1;
+        reset_released(1);
+      end else begin
+        rst_line_n = 1'b1;
+        reset_released(1);
+        wait_cycles(offset);
+        #(0.25 * random_range(0, 4));
+        rst_mem_n = 1'b0;
+        reset_asserted(2);
+      end
+      wait_cycles(20);
+      rst_mem_n = 1'b1;
+      reset_released(2);
+      wait_cycles(24);
+      if (!ing_ready) begin
+        fail("ing_ready did not return within 24 cycles after rst_mem_n rose");
+      end
     end
   endtask
 
