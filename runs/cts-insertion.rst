@@ -37,3 +37,44 @@ cross-domain skew is about 2 ns.
 
 The dry run also showed the domain reset nets buffered as chains of fifteen buf_16 cells,
 which breaks the recovery checks, and scan_en left unbuffered with about 10,800 loads.
+
+Run full-3 builds each divided clock from a clkinv_16 trunk with taps in 400 um regions,
+upsizes the bypass muxes, estimates clock wires with extracted capacitance (0.21 fF/um at
+the maximum rules against the LEF's 0.09), and disables the bypass select arc in the
+constraints, through which static timing had traced the divided clocks' late latency a
+whole root tree and a register too late (about 2.3 ns). Figures at ss from the tree stage,
+with estimated parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - Insertion max (ns)
+     - Mean (ns)
+     - Skew (ns)
+   * - clk_line
+     - 1,147
+     - 3.67
+     - 3.59
+     - 0.42
+   * - clk_mem
+     - 11,321
+     - 6.29
+     - 5.60
+     - 1.11
+   * - clk_ing
+     - 1,710
+     - 6.80
+     - 6.21
+     - 4.49
+
+The domain reset nets and scan_en now get balanced buffer trees at placement (7,932 reset
+loads under 340 buffers, 14,304 scan_en loads under 852), which raised the worst reset
+recovery slack from +1.25 to +6.88 ns. The latest clk_mem path spends 1.9 ns before any
+tree (port, root OR gate, divider register, bypass mux), 1.74 ns in the trunk and its tap,
+and 2.57 ns below the tap and the unit clock gate. At ss every buffer level costs 0.35 to
+0.6 ns and repeated clock wire about 0.45 ns/mm, and the far clk_mem sinks lie 2.3 mm from
+the root, so we do not see a tree on this die that reaches 4.0 ns. Three attempts missed
+it: the stock tree with tuned settings (7.1 ns with extracted wire capacitance), the trunk
+(6.3 ns) and the trunk with fewer levels below the taps (no gain).

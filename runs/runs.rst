@@ -90,6 +90,26 @@ macros apart).
      -
      - 71,576 cells
      - :doc:`cts-insertion`
+   * - full-2
+     - 3a328aa
+     - global route (failed)
+     - 0.00 placed; +0.02 after the tree
+     - 0.00
+     - +0.07 ss, +0.09 ff
+     - 26,021 (GRT-0116)
+     - not reached
+     - 78,472 cells, 727,241 um2 at floorplan
+     - :doc:`route-congestion`
+   * - full-3
+     - 56d2478
+     - global route (stopped)
+     - 0.00 placed; +0.01 after the tree
+     - 0.00
+     - +0.10 ss, +0.04 ff
+     - stopped at extra iteration 38 of 50
+     - not reached
+     - clock insertion 3.67 / 6.29 / 6.80 ns
+     - :doc:`cts-insertion`, :doc:`route-congestion`
    * - bench-1
      - first integration
      - RTL bench

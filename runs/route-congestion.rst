@@ -1,0 +1,42 @@
+==================================
+Routing: congestion at the north row
+==================================
+
+Run full-2 took the 78,472-cell netlist through placement (WNS 0.00 ns at ss with ideal
+clocks) and the clock tree (setup +0.02 ns, hold +0.07 ns at ss and +0.09 ns at ff, the
+flow's estimates), then stopped in global routing after 50 extra iterations:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   met1            760655        330222           43.41%            14 /  3 / 6843
+   met2            803427        361004           44.93%             4 / 24 / 9559
+   met3            858743        303188           35.31%            15 /  3 / 5866
+   met4            544858        143798           26.39%             2 / 11 / 3753
+   Total          2967683       1138212           38.35%            35 / 41 / 26021
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+Usage is 38% over the die, so the overflow is local. Summing the congestion report's
+overflow in 250 um squares (x to the right, north at the top) puts almost all of it in
+four squares at x = 1,000 to 1,500 um and y = 750 to 1,500 um:
+
+.. code-block:: text
+
+   y 1250-1500      0   0   0 123 5537 5583 119   3  84
+   y 1000-1250      0 153 427 598 2805 2831  71   5   6
+   y  750-1000      0 325 745 348  341   21   0   1  58
+
+That is the north bank row (its banks span y = 1,178 to 1,595) and the channel just south
+of it, around banks 4 and 5 and the 60 um gap between them. 6,983 of the 25,152 overflow
+units are on gcells of zero capacity, over the banks themselves. The scheduler, gate
+control and descriptor macros sit north of the north row, as the plan places them, and
+the buffer manager sits in the central channel, so every head load, pick and gate-list
+signal has to cross the north row through the gaps between banks. The placement picture
+(doc/placement.png) shows the logic split that way.
+
+We did not fix it in this run. The fix is in the floorplan: open a crossing through the
+north row wide enough for the scheduler's interface (the bank 5 to 6 channel is 140 um, the
+others 60 um), or keep the scheduler and gate control south of the north row with the
+descriptor macros and give the buffer manager the channel's east part. Run full-4 repeats
+the route with a lower placement density (0.40 against 0.55) and lets global routing end
+with overflow, to see how far detailed routing gets.
