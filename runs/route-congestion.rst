@@ -37,6 +37,16 @@ signal has to cross the north row through the gaps between banks. The placement 
 We did not fix it in this run. The fix is in the floorplan: open a crossing through the
 north row wide enough for the scheduler's interface (the bank 5 to 6 channel is 140 um, the
 others 60 um), or keep the scheduler and gate control south of the north row with the
-descriptor macros and give the buffer manager the channel's east part. Run full-4 repeats
-the route with a lower placement density (0.40 against 0.55) and lets global routing end
-with overflow, to see how far detailed routing gets.
+descriptor macros and give the buffer manager the channel's east part. Run full-4 repeats the route on full-3's flow with a lower placement density (0.40
+against 0.55) and lets global routing end with overflow. Spreading the cells cut the
+overflow to less than half, which confirms that it is local, but did not remove it:
+
+.. code-block:: text
+
+   met1            761044        344324           45.24%            12 /  1 / 2416
+   met2            803427        372068           46.31%             1 / 11 / 4522
+   met3            858743        329029           38.32%            17 /  1 / 2330
+   met4            544858        143144           26.27%             2 /  5 / 1327
+   Total          2968072       1188565           40.05%            32 / 18 / 10595
+
+Its detailed routing did not finish in this session.

@@ -110,6 +110,16 @@ macros apart).
      - not reached
      - clock insertion 3.67 / 6.29 / 6.80 ns
      - :doc:`cts-insertion`, :doc:`route-congestion`
+   * - full-4
+     - 56d2478, density 0.40
+     - detailed route (not finished)
+     - 0.00 placed
+     - 0.00
+     - not kept
+     - 10,595 (allowed)
+     - not reached
+     - clock insertion 3.88 / 6.63 / 7.27 ns
+     - :doc:`route-congestion`
    * - bench-1
      - first integration
      - RTL bench

@@ -72,8 +72,8 @@ no extra script.
   re-alignment).
 - `time_valid` changes on any clk_line edge, so in zero-delay simulation a header that meets
   the first ts_load is judged against the earlier time; silicon judges it as not valid.
-- CI takes about 45 minutes, more than the 20 minutes aimed at, because placement with
-  repair takes about 25 minutes at this size.
+- CI took 22 minutes on a clean clone with an empty HOME (8 threads), slightly over the
+  20 minutes aimed at, most of it in placement and the mutant runs.
 
 
 ## Building
