@@ -156,7 +156,7 @@ proc stitch_scan_chains {} {
         $latch setPlacementStatus PLACED
         [$latch findITerm D] connect $net
         [$latch findITerm GATE_N] connect [[$previous_flop findITerm CLK] getNet]
-        set net [odb::dbNet_create $block "scan_lockup_${chain}_$lockups"]
+        set net [odb::dbNet_create $block "scan_lockup_${chain}_${lockups}_q"]
         [$latch findITerm Q] connect $net
         incr lockups
       }

@@ -29,7 +29,7 @@ RTL changes in gate control and the scheduler.
 | Flow to placement | met at ss_100C_1v60 with ideal clocks (WNS 0.00 ns) |
 | Clock tree | built; timing met after the tree, insertion and skew targets missed |
 | Routing, GDS, views, whole sign-off run | open: global routing of full-2 ran out of its overflow iterations in this session (runs/) |
-| Clock alignment and four-state simulations | pass on the RTL; not yet run on a routed netlist |
+| Clock alignment and four-state simulations | pass on the RTL; on the placed netlist four-state passes and alignment fails 3 of 20 scan exits (signoff/pending) |
 | Scan shift simulation | written and shown to fail on a broken chain; not yet run on the flow's netlist |
 
 The figures below come from the runs named in each row, and runs/runs.rst gives the commit of each run. Open items
@@ -55,7 +55,7 @@ with their figures stand in `signoff/pending`.
 | Line and branch coverage | 90% | passes | sign-off coverage | yes |
 | Mutants | 26 of 30 and 14 of 20 | passes, 2 survivors listed | sign-off mutants | yes |
 | Cross-domain skew at both corners (acceptance) | within target | see clock rows | | no |
-| Clock alignment after reset and scan exit (acceptance) | same clk_line edge | 20 phase combinations, no cut pulse | `scripts/run_alignment.sh` on the RTL | yes on RTL |
+| Clock alignment after reset and scan exit (acceptance) | same clk_line edge | RTL: 20 phase combinations pass; placed netlist: 3 scan exits pass one extra full scan_clk pulse | `scripts/run_alignment.sh` on the RTL and on full-2's placed netlist | no on the netlist |
 
 SRAM timing rests on the kit's typical view alone, so every figure that involves an SRAM
 path is an estimate. The block is flat, so sign-off's own timing is flat timing and needs
@@ -70,6 +70,12 @@ no extra script.
   small time correction, the re-alignment bound with very short entries, the stale-drop
   bound, a stale head bypassing its gate after a backward time load, overruns during a
   re-alignment).
+- The bypass select and the root mux's scan side sample test_mode without a synchronizer,
+  so a test_mode fall within about 1 ns of a scan_clk edge can pass one more scan_clk
+  pulse, or leave a flop metastable. The fix is a synchronized copy of test_mode for each.
+- The scan stitching gave each lockup latch's output net the latch's own name, which a
+  Verilog reader rejects. The flow now names the net with a `_q` suffix; the placed netlist
+  of full-2 was checked with the nets renamed by hand.
 - `time_valid` changes on any clk_line edge, so in zero-delay simulation a header that meets
   the first ts_load is judged against the earlier time; silicon judges it as not valid.
 - CI took 22 minutes on a clean clone with an empty HOME (8 threads), slightly over the
