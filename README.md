@@ -30,7 +30,7 @@ RTL changes in gate control and the scheduler.
 | Clock tree | built; timing met after the tree, insertion and skew targets missed |
 | Routing, GDS, views, whole sign-off run | open: global routing of full-2 ran out of its overflow iterations in this session (runs/) |
 | Clock alignment and four-state simulations | pass on the RTL; on the placed netlist four-state passes and alignment fails 3 of 20 scan exits (signoff/pending) |
-| Scan shift simulation | written and shown to fail on a broken chain; not yet run on the flow's netlist |
+| Scan shift simulation | passes on the placed netlist: 8 chains, 14,119 scan flops, every bit as shifted in |
 
 The figures below come from the runs named in each row, and runs/runs.rst gives the commit of each run. Open items
 with their figures stand in `signoff/pending`.
@@ -49,7 +49,7 @@ with their figures stand in `signoff/pending`.
 | Outline and starting utilization | landscape 3:2 at 45% | 3,552.12 x 2,365.96 um (1.501), 45.2% | full-2 floorplan | yes |
 | North-east keep-out | about a tenth, no cells, macros or signal routing | 10.0%, empty, blocked on met1 to met4 | floorplan check on full-2 | yes |
 | Signal and grid layers | met1 to met4; grid met4 and met5 | as specified | floorplan check | yes |
-| Scan | 8 chains, clock gates on every bank and unit | 8 chains of 1,764 to 1,765 flops, 2 lockup latches; sdlclkp on every unit and SRAM | full-2 place | chains not yet flushed in simulation |
+| Scan | 8 chains, clock gates on every bank and unit | 8 chains of 1,764 to 1,765 flops, 2 lockup latches; sdlclkp on every unit and SRAM; every chain flushed | full-2 place, `scripts/run_scan_shift.sh` on its netlist | yes, on the placed netlist |
 | Static IR drop | 3% per rail with 4 mW per SRAM | not measured | | open |
 | Cell count | about 38,000 planned | 78,472 at STREAMS 32 (111,265 at 64) | synth-size | above the estimate, below the ceiling |
 | Line and branch coverage | 90% | passes | sign-off coverage | yes |
