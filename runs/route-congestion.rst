@@ -50,3 +50,15 @@ overflow to less than half, which confirms that it is local, but did not remove 
    Total          2968072       1188565           40.05%            32 / 18 / 10595
 
 Its detailed routing did not finish in this session.
+
+Run full-5 kept the placement density at 0.55 and widened the gaps between the banks of
+each row from 60 to 200 um, to give the crossing more tracks. Global routing ended with
+more overflow, not less:
+
+.. code-block:: text
+
+   Total          2968485       1195069           40.26%            78 / 77 / 30025
+
+So the width of the gaps is not the cause on its own. Its congestion map was not read in
+this session. The next attempt keeps the scheduler and gate control on the same side of
+the north row as the buffer manager, and lowers the density as full-4 did.

@@ -120,6 +120,16 @@ macros apart).
      - not reached
      - clock insertion 3.88 / 6.63 / 7.27 ns
      - :doc:`route-congestion`
+   * - full-5
+     - cf3baff, 200 um bank gaps
+     - global route (failed)
+     - not kept
+     -
+     -
+     - 30,025 (GRT-0116)
+     - not reached
+     -
+     - :doc:`route-congestion`
    * - bench-1
      - first integration
      - RTL bench
