@@ -25,7 +25,7 @@ STAMPS = $(BUILD)/stamps
 SIGNOFF_CONFIG = signoff/muriqui_hfb.toml
 
 RUN_OPENROAD = $(OPENROAD) -no_init -no_splash -exit
-STAGES = synth floorplan scan macros pins pdn place cts route finish views eco
+STAGES = synth floorplan scan macros pins pdn place cts route eco finish views
 FINAL = $(BUILD)/final/muriqui_hfb
 VIEW_LIBS = $(BUILD)/views/muriqui_hfb_ss_100C_1v60.lib $(BUILD)/views/muriqui_hfb_ff_n40C_1v95.lib \
   $(BUILD)/views/muriqui_hfb_tt_025C_1v80.lib
@@ -44,7 +44,7 @@ cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
 finish: $(FINAL).gds
 views: $(VIEW_LIBS)
-eco: $(BUILD)/eco/muriqui_hfb.gds
+eco: $(BUILD)/eco_fast.odb
 check: check_floorplan
 
 $(LOGS):
@@ -113,8 +113,15 @@ $(eval $(call stamp,route,flow/route.tcl $(CONFIG) $(FUNC_SDC),$(BUILD)/cts.odb)
 $(BUILD)/route.odb: $(STAMPS)/route.md5
 	$(RUN_OPENROAD) -log $(LOGS)/route.log flow/route.tcl
 
+# Scripted ECO on the routed database: setup and hold at the slow corner, then hold at the
+# fast one, each on its own extraction
+$(eval $(call stamp,eco,flow/eco.tcl $(CONFIG) $(FUNC_SDC),$(BUILD)/route.odb))
+$(BUILD)/eco_fast.odb: $(STAMPS)/eco.md5
+	ECO_CORNER=slow $(RUN_OPENROAD) -log $(LOGS)/eco_slow.log flow/eco.tcl
+	ECO_CORNER=fast ECO_INPUT=$(BUILD)/eco_slow.odb $(RUN_OPENROAD) -log $(LOGS)/eco_fast.log flow/eco.tcl
+
 # Fill, final database, DEF, GDS and the layout picture
-$(eval $(call stamp,finish,flow/finish.tcl flow/layout.py $(CONFIG),$(BUILD)/route.odb $(KIT_VIEWS)))
+$(eval $(call stamp,finish,flow/finish.tcl flow/layout.py $(CONFIG),$(BUILD)/eco_fast.odb $(KIT_VIEWS)))
 $(FINAL).gds: $(STAMPS)/finish.md5
 	$(RUN_OPENROAD) -log $(LOGS)/finish.log flow/finish.tcl
 
@@ -126,13 +133,6 @@ $(BUILD)/views/muriqui_hfb_ff_n40C_1v95.lib: $(STAMPS)/views.md5
 	VIEW_CORNER=fast $(RUN_OPENROAD) -log $(LOGS)/views_fast.log flow/views.tcl
 $(BUILD)/views/muriqui_hfb_tt_025C_1v80.lib: $(STAMPS)/views.md5
 	VIEW_CORNER=typical $(RUN_OPENROAD) -log $(LOGS)/views_typical.log flow/views.tcl
-
-# Scripted ECO on the final database: setup and hold at the slow corner, hold at the fast one
-$(eval $(call stamp,eco,flow/eco.tcl flow/finish.tcl $(CONFIG) $(FUNC_SDC),$(VIEW_LIBS)))
-$(BUILD)/eco/muriqui_hfb.gds: $(STAMPS)/eco.md5
-	ECO_CORNER=slow $(RUN_OPENROAD) -log $(LOGS)/eco_slow.log flow/eco.tcl
-	ECO_CORNER=fast ECO_INPUT=$(BUILD)/eco.odb $(RUN_OPENROAD) -log $(LOGS)/eco_fast.log flow/eco.tcl
-	FINISH_INPUT=$(BUILD)/eco.odb FINISH_DIR=$(BUILD)/eco $(RUN_OPENROAD) -log $(LOGS)/eco_finish.log flow/finish.tcl
 
 check_floorplan: $(BUILD)/place.odb scripts/check_floorplan.tcl | $(LOGS)
 	$(RUN_OPENROAD) -log $(LOGS)/check_floorplan.log scripts/check_floorplan.tcl
@@ -163,4 +163,4 @@ ci:
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/kit $(BUILD)/logs $(BUILD)/reports $(BUILD)/stamps $(BUILD)/*.odb \
-	  $(BUILD)/final $(BUILD)/views $(BUILD)/eco $(BUILD)/route.guide
+	  $(BUILD)/final $(BUILD)/views $(BUILD)/route.guide

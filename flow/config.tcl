@@ -87,9 +87,14 @@ set met5_pitch 27.2
 set signal_layers met1-met4
 set clock_layers met3-met4
 set keepout_layers {met1 met2 met3 met4}
+set route_iterations 24
 
 # place
-set place_density 0.55
+# Cells fill about 18% of the free core. At a target density of 0.55 the placer packed the
+# buffer manager's link table and muxes under bank 5's read pins, where global routing
+# overflowed (26,021); 0.40 halved that. 0.35 spreads the logic to about half the free
+# area, and routability-driven placement inflates cells where its estimate sees congestion.
+set place_density 0.35
 set clock_reset_block_width 60.0
 
 # scan

@@ -1,4 +1,4 @@
-# Timing ECO on the final database with incremental routing
+# Timing ECO on the routed database with incremental routing, ahead of fill and GDS
 source flow/config.tcl
 set_thread_count $threads
 
@@ -6,11 +6,15 @@ set_thread_count $threads
 # and hold, ECO_CORNER=fast repairs hold. Each round reads the last database written.
 set corner $::env(ECO_CORNER)
 set corner_name [dict get [dict create slow ss_100C_1v60 fast ff_n40C_1v95] $corner]
-set source_db $build/final/$design.odb
+set source_db $build/route.odb
 if {[info exists ::env(ECO_INPUT)]} {
   set source_db $::env(ECO_INPUT)
 }
-set eco_db $build/eco.odb
+set eco_db $build/eco_$corner.odb
+set rcx_dir $pdk/libs.tech/openlane
+set corner_rules [dict create \
+  slow $rcx_dir/rules.openrcx.sky130A.max.calibre \
+  fast $rcx_dir/rules.openrcx.sky130A.min.calibre]
 
 read_liberty [dict get [dict create slow $slow_lib fast $fast_lib] $corner]
 foreach sram_lib $sram_libs {
@@ -18,12 +22,9 @@ foreach sram_lib $sram_libs {
 }
 read_db $source_db
 
-# Parasitics from sign-off's extraction where it ran, else from the hand-off views
-set spef $build/signoff/parasitics/$corner_name.spef
-if {![file exists $spef]} {
-  set spef $build/views/${design}_$corner_name.spef
-}
-read_spef $spef
+# Parasitics extracted from the routing with the corner's rules, as the hand-off views are
+define_process_corner -ext_model_index 0 $corner_name
+extract_parasitics -ext_model_file [dict get $corner_rules $corner]
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
@@ -52,7 +53,6 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-remove_fillers
 global_route -start_incremental
 
 set hold_margin 0.05
@@ -110,6 +110,7 @@ if {[dict size $touched] == 0} {
 }
 
 set route_arguments [list \
+  -droute_end_iter $route_iterations \
   -output_drc $build/reports/route_drc_eco.rpt \
   -verbose 1]
 detailed_route {*}$route_arguments
@@ -123,7 +124,6 @@ while {[check_antennas] && $antenna_rounds < 3} {
   incr antenna_rounds
 }
 
-filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect
 check_placement -verbose
 if {![design_is_routed]} {

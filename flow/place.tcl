@@ -21,7 +21,7 @@ set_wire_rc -clock -layer met3
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-global_placement -density $place_density
+global_placement -density $place_density -routability_driven
 
 # The clock root, divider and reset synchronizers go beside clk_line in the middle
 # channel, so that no divided tree starts far from its pin. Global placement would pull

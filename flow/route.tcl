@@ -35,14 +35,16 @@ set_global_routing_layer_adjustment met4 0.10
 
 # global route
 pin_access
-global_route -congestion_iterations 50 -congestion_report_file $build/reports/congestion.rpt -verbose
+# A first pass may end with overflow: detailed routing then runs on it, and the overflow
+# and any routing violation stand in the reports and in sign-off.
+global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $build/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 
 # repair on global-route parasitics
 repair_design
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/congestion_repair_design.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_repair_design.rpt
 estimate_parasitics -global_routing
 
 set hold_margin 0.05
@@ -50,7 +52,7 @@ repair_timing -setup -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/congestion_repair_timing.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_repair_timing.rpt
 estimate_parasitics -global_routing
 
 # antennas
@@ -69,7 +71,9 @@ foreach inst $held_cells {
 write_db $build/grt.odb
 
 # detailed route
+# Iterations are bounded, so that a route that does not converge still ends
 set route_arguments [list \
+  -droute_end_iter $route_iterations \
   -output_drc $build/reports/route_drc.rpt \
   -output_maze $build/reports/route_maze.log \
   -verbose 1]
