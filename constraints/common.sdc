@@ -3,6 +3,11 @@
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
+# The SRAMs' Liberty allows 0.04 ns at their inputs, which no cell can drive. Every pin,
+# clock pins included, is held to the cells' own 1.5 ns, and sign-off holds the SRAM
+# inputs to this limit too.
+set_max_transition 1.5 [current_design]
+
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay

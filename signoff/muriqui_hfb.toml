@@ -16,13 +16,21 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# The layout is made with run-time copies of the SRAM LEFs that give every input a gate
+# area, so that antenna repair and the antenna check see the macros' pins
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["tb/models/sram_2kbyte.sv"]
+lef = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 model = ["tb/models/sram_1kbyte.sv"]
+lef = "build/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+
+[[timing.macro_pin]]
+name = ["u_buffer_manager/u_bank*/u_macro/*", "u_buffer_manager/u_desc_*/u_macro/*"]
+reason = "the SRAM Liberty limits input transition to 0.04 ns, its table's last point, which no cell of the kit drives; the pins are held to the constraints' 1.5 ns"
 
 # Shift mode: the tester drives and strobes every port on scan_clk, with a quarter period
 # each side; the specification gives budgets for the functional mode only
