@@ -144,6 +144,7 @@ own_checks: $(VIEW_LIBS)
 	  "xcheck=bash scripts/run_xcheck.sh $(BUILD)/views/muriqui_hfb.v" \
 	  "scan_shift=bash scripts/run_scan_shift.sh $(BUILD)/views/muriqui_hfb.v" \
 	  "clock_skew=bash scripts/run_clock_skew.sh" \
+	  "clock_slew=bash scripts/run_clock_slew.sh" \
 	  "floorplan=$(MAKE) --no-print-directory check_floorplan"
 
 # Whole sign-off from a clean checkout: every stage to GDS and views, the command, our checks

@@ -64,7 +64,8 @@ set macro_top_offset 0.8
 set macro_spacing 60.0
 set macro_halo 10.0
 set middle_channel 140.0
-set keepout_gap 20.0
+# Bank 7's write pins face the keep-out, and a 20 um strip overflowed at them
+set keepout_gap 60.0
 
 # pins
 set pin_layer_horizontal met3

@@ -125,6 +125,9 @@ foreach {west east} {0 1 2 3} {
   soft_blockage $x0 $south_y $x1 [expr {$south_y + $bank_height}]
   soft_blockage $x0 $north_y $x1 [expr {$north_y + $bank_height}]
 }
+# The north row's middle channel carries the crossing between the descriptors and the
+# central channel, and placed cells there pushed that crossing over the banks
+soft_blockage [expr {[lindex $column_x 1] + $bank_width}] $north_y [lindex $column_x 2] [expr {$north_y + $bank_height}]
 soft_blockage [expr {[lindex $descriptor_x 0] + $descriptor_width}] $descriptor_y \
   [lindex $descriptor_x 1] [expr {$descriptor_y + $descriptor_height}]
 soft_blockage [lindex $descriptor_x 0] [expr {$north_y + $bank_height}] \
