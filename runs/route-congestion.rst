@@ -62,3 +62,47 @@ more overflow, not less:
 So the width of the gaps is not the cause on its own. Its congestion map was not read in
 this session. The next attempt keeps the scheduler and gate control on the same side of
 the north row as the buffer manager, and lowers the density as full-4 did.
+
+Runs full-6 and full-7: spread placement and a clear middle channel
+====================================================================
+
+The placer had packed the logic to its target density of 0.55 although cells fill only
+18% of the free core (GPL-1004), and global placement ran without its routability mode.
+Run full-6 placed the same netlist at a density of 0.35 with routability-driven global
+placement and judged it by a global route of the placed database (20 extra iterations).
+The overflow fell from 26,021 to 7,038, and 6,871 of that was now on gcells of zero
+capacity:
+
+.. code-block:: text
+
+   met1            761662        366644           48.14%             4 /  1 / 1921
+   met2            803427        377853           47.03%             1 /  4 / 4274
+   met3            858743        339704           39.56%             3 /  1 / 96
+   met4            544858        122580           22.50%             0 /  3 / 747
+   Total          2968690       1206781           40.65%             8 /  9 / 7038
+
+The zero-capacity overflow lay over banks 5 and 6 (y = 1,125 to 1,500 um) and in the
+keep-out's south-west corner. Only 438 nets have pins on both sides of the north row,
+which the gaps and the outer sides carry with room to spare, so the crossing alone was
+not the cause. The nets over bank 6 were short ones between cells placed in the north
+row's 140 um middle channel and cells south of the bank (for example a nand2 at
+(1,827, 1,379) driving two gates at y = 1,115), and a buffer there drove 16 scheduler
+registers on both sides of bank 6. Cells in that channel had taken its tracks. At the
+keep-out, bank 7's 32 write-data pins face north into a 20 um strip below the keep-out,
+and their nets had been routed through the keep-out's corner.
+
+Run full-7 added a soft blockage over the north row's middle channel and widened the gap
+below the keep-out to 60 um, which moves the north row down and leaves a central channel
+of 708 um. Global routing of the placed database then ended clean:
+
+.. code-block:: text
+
+   met1            761855        324169           42.55%             0 /  0 /  0
+   met2            803711        324250           40.34%             0 /  0 /  0
+   met3            858848        315693           36.76%             0 /  0 /  0
+   met4            545175        124153           22.77%             0 /  0 /  0
+   Total          2969589       1088265           36.65%             0 /  0 /  0
+
+Setup slack at placement stayed positive with ideal clocks (clk_line +0.32 ns, clk_mem
++1.55 ns against +0.39 and +2.19 in full-6). The spread placement lengthens the clock
+trees, which the clock tree record covers.

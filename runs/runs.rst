@@ -130,6 +130,26 @@ macros apart).
      - not reached
      -
      - :doc:`route-congestion`
+   * - full-6
+     - bf274a4, density 0.35, routability-driven
+     - global route of the placed database
+     - +0.391 placed
+     - 0.00
+     - not run
+     - 7,038, of it 6,871 over macros
+     - not reached
+     - clock insertion 3.95 / 7.10 / 8.32 ns after the tree
+     - :doc:`route-congestion`
+   * - full-7
+     - bf274a4, middle-channel blockage, 60 um keep-out gap
+     - global route of the placed database
+     - +0.317 placed
+     - 0.00
+     - not run
+     - 0
+     - not reached
+     - central channel 708 um
+     - :doc:`route-congestion`
    * - bench-1
      - first integration
      - RTL bench
