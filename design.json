@@ -53,9 +53,9 @@
       "+test=resets +seed=7",
       "+test=alignment +seed=8",
       "+test=traffic +seed=9",
-      "+test=traffic +seed=10",
-      "+test=resets +seed=11",
-      "+test=gates +seed=12"
+      "+test=commit_before_time +seed=13",
+      "+test=stale_back +seed=14",
+      "+test=small_correction +seed=15"
     ]
   },
   "spec": "doc/spec.rst",

@@ -199,9 +199,10 @@ Review of the changes after the plan
 The RTL changed the plan in six places: the three-row egress buffer, the scheduler's
 winner-only due check and stale scan, gate-list re-alignment after a time load, the
 timing of the divided-domain resets, the scan bypass on the gated scan clock, and
-STREAMS 32. A reviewer who had no part in the design was given the requirements and the
-specification and worked cases through these changes. C1 and C2 were fixed in the RTL.
-The others stay open and are listed with the project's open items.
+STREAMS 32. A review of these changes worked cases through them from the requirements and
+the specification alone. C1, C2, C3, C4 and C7 were fixed in the RTL, and each fix has a
+bench run of its own that fails on the RTL before the fix. The others stay open and are
+listed with the project's open items.
 
 .. list-table::
    :header-rows: 1
@@ -235,18 +236,19 @@ The others stay open and are listed with the project's open items.
        pre-load time. The first load then puts the switch about 1.7e18 ns in the past,
        and the operating list steps through old segments one per clk_mem cycle, which
        would take days.
-     - Open. The intended fix restarts a pending commit on a time load that is not the
-       normal step, and re-aligns at the switch when it lies a cycle or more in the
-       past. Until then, commit only after the first ts_load.
-     - not covered yet
+     - Fixed. Every time jump restarts a pending commit as a COMMIT write would, so S
+       is found in the loaded time. A switch can then lie at most one time step behind
+       the time, and no separate re-alignment at the switch is needed.
+     - ``+test=commit_before_time``
    * - C4
      - medium
      - Any time correction, even of a few ns, starts a re-alignment that holds every
        class for 1.8 to 4 us, so a frame released just after it misses the 18-cycle
        release bound by a wide margin.
-     - Open. The intended fix shifts the running segment by the correction when it is
-       small and keeps the full re-alignment for large moves.
-     - not covered yet
+     - Fixed. A step of 0 to 127 ns between two clk_mem samples of the time is a small
+       correction, which the running position follows as a normal step. Larger moves,
+       and backward corrections beyond 25 ns, still re-align.
+     - ``+test=small_correction``
    * - C5
      - low
      - With very short entries (for example 32 entries of 40 ns) the re-alignment takes
@@ -265,9 +267,9 @@ The others stay open and are listed with the project's open items.
      - low
      - A head flagged as stale skips its gate check. If a time load moves time back
        before its drop, it can be picked and sent with its class closed.
-     - Open. A flagged winner should only ever be dropped, and its flag cleared when it
-       is no longer stale.
-     - not covered yet
+     - Fixed. A flagged winner is never picked. It is dropped when the exact check finds
+       it stale, and otherwise its flag is cleared and it waits for its gate again.
+     - ``+test=stale_back``
    * - C8
      - low
      - During a re-alignment class_open holds its old value, so a frame whose gate

@@ -714,9 +714,9 @@ Requests that meet
      - The block compares only its best gate-passing head with the time. After a
        backward load, a frame not yet picked waits until the time reaches its release
        again. After a forward load, frames 2\ :sup:`38` ns or more past their release
-       are dropped as DROP_STALE (section Release). A load that is not the normal step
-       also re-aligns a running gate list, and nothing starts for up to about 4 us
-       (section Time load).
+       are dropped as DROP_STALE (section Release). A correction of a few ns changes
+       nothing else. A time jump also re-aligns a running gate list, so that nothing
+       starts for up to about 4 us, and restarts a pending commit (section Time load).
    * - A frame header meets the first ts_load
      - It depends on the clk_line edge that takes the load, counted from the header's
        transfer edge. Up to the second edge the header is checked against the loaded

@@ -112,6 +112,15 @@ the other side's enable shows that the other clock has stopped. test_mode may th
 change at any phase of clk_line. scan_clk must be low or running when test_mode changes,
 because the scan side is cleared directly by test_mode.
 
+The enable of the scan-side gate is its register ANDed with test_mode, so the gate's
+latch sees test_mode fall without waiting for the register's clear. A scan_clk pulse
+that is high when test_mode falls is completed at full length. A scan_clk rising edge
+that arrives at the gate after test_mode has fallen there is stopped before clk_root,
+clk_mem, clk_ing and clk_ing_o, and one that arrives before it passes as one last full
+scan pulse. The margin at the pins is therefore the difference between the delays of
+test_mode and scan_clk to that gate. In unit-delay simulation of the netlist a scan_clk
+rising edge 0.3 ns after test_mode falls at the pins is stopped.
+
 In test mode the root selects scan_clk, and a bypass mux after each divider bit feeds
 the gated scan clock scan_root (the output of the root mux's scan-side clock gate) into
 the clk_mem and clk_ing trees. All three trees then carry scan_clk. The generated clocks
@@ -126,11 +135,13 @@ short. Leaving the hold starts with the step from 00 to 11, so the first rising 
 clk_mem and clk_ing after reset or after scan exit fall on one clk_line edge.
 
 The select of the bypass muxes is a register on the falling edge of the root clock that
-follows test_mode. On entry it switches only once the divider rests at 00. On exit the
-bypass input is scan_root, which the root mux has already stopped, so the first clk_line
-pulse after scan cannot pass. Each bypass mux therefore switches while both of its
-inputs are low, and no cut pulse reaches clk_mem, clk_ing or clk_ing_o at scan entry or
-exit, whatever the phase of scan_clk.
+follows the two-flop copy of test_mode. It never samples test_mode itself, which may
+fall just before a scan_clk falling edge. On entry it switches only once the divider
+rests at 00. On exit it switches at the falling edge of the root clock after the copy
+has fallen. By then the root mux has stopped scan_root, and the divider is still at 00
+and leaves it at the next rising edge. Each bypass mux therefore switches while both of
+its inputs are low, and no cut pulse reaches clk_mem, clk_ing or clk_ing_o at scan entry
+or exit, whatever the phase of scan_clk.
 
 Resets
 ------
@@ -385,9 +396,14 @@ at most one pick or drop happens every three clk_mem cycles.
 A head that is stale but sits behind a closed gate never becomes the winner. A scan
 visits one head per clk_mem cycle in turn and compares release bits 39:24 with the time.
 It flags such a head up to 2\ :sup:`24` ns (about 16.8 ms) after it turns stale, never
-before. A flagged head enters the search whatever its gate, wins as the oldest and is
-dropped. A stale drop frees the frame's cells, and the stream's next frame becomes its
-head.
+before. A flagged head enters the search whatever its gate and wins as the oldest. A
+flagged winner is never picked. If the winner check finds it stale (d[39:38] is 01 or
+10) it is dropped. Otherwise, which only happens when a time load has moved the time
+back since it was flagged, its flag is cleared and no pick or drop is made for it in
+that cycle. The head then waits for its gate like any other and can be flagged again by
+a later scan. So a frame never starts through a closed gate because it was once
+flagged, and DROP_STALE counts only heads that are stale at their drop. A stale drop
+frees the frame's cells, and the stream's next frame becomes its head.
 
 A pick happens only when egress has asked for a slot. Egress toggles slot_req when it is
 idle with no request outstanding, or when the frame it is sending has 16 words or fewer
@@ -449,13 +465,33 @@ close_ns is capped at S - now, and at commit time + 8,192 ns - now until S is kn
 passes its gate check. A frame that passed the check just before the commit therefore
 ends before S, and a frame that is checked after the commit sees the cap.
 
-The time normally advances 25 or 26 ns per clk_mem cycle. A ts_load that moves it by
-anything else while a list runs starts a re-alignment. The divider computes the cycle
+The time normally advances 25 or 26 ns per clk_mem cycle. A ts_load that makes the step
+between two clk_mem samples of the time 0 to 127 ns long is a small correction. The list
+stays anchored to absolute time, so the running position follows a small correction as
+it follows a normal step, and nothing is held. A correction of +5 ns, for example, makes
+the running segment and every close_ns 5 ns shorter. Corrections from -25 to +101 ns are
+always small, and those of -27 ns or less or of +103 ns or more are always time jumps. A
+correction of -26 ns is small only in a 26 ns step, and one of +102 ns only in a 25 ns
+step.
+
+A time jump while a list runs starts a re-alignment. The divider computes the cycle
 start again from OPER_BASE and OPER_CYCLE, counting cycles both ways from the base, and
 the running segment then steps forward to the time. This takes about 70 clk_mem cycles
 typically and at most about 160 (about 4 us). Meanwhile class_open holds its value and
 close_ns is 0, so nothing is picked. The testbench skips its check of pick order for 400
 clk_line cycles after such a load.
+
+A time jump also restarts a pending commit, in the clk_mem cycle that first sees the
+loaded time, just as a write to COMMIT in that cycle would. This holds whether the jump
+goes back or forward and whether or not it passes an S already found. S is found again
+as the first admin_base + N x admin_cycle (N >= 0) that lies at least 8,192 ns after the
+loaded time, and STATUS[2] (commit pending) stays 1 until the switch. A commit written
+before the first ts_load therefore switches at an S of the loaded time, never of the
+time before it. For example, with admin_base 0 and admin_cycle 40,000 ns, a first load
+of 40,000 x k + 11,808 ns switches 28,192 ns after the load. A small correction never
+restarts a commit, since S stays valid in absolute time. It can carry the time past S
+by up to 126 ns, and the new list then starts at S and steps forward to the time as
+usual.
 
 Egress checks every word it transfers, the abort word included, against class_open as it
 samples it in line phases 0 and 2. A frame or response that has a word transferred while
@@ -849,7 +885,7 @@ Floorplan
             |   +-------+ +-------+    +-------+ +-------+                   |
             |   |bank 4 | |bank 5 |    |bank 6 | |bank 7 |                   |
             |   +-------+ +-------+    +-------+ +-------+                   |
-            |        central channel, 749.6 um high                   east   |
+            |        central channel, 708.2 um high                   east   |
             |   +-------+ +-------+    +-------+ +-------+            pins   |
             |   |bank 0 | |bank 1 |    |bank 2 | |bank 3 |                   |
         y=0 +---+-------+-+-------+----+-------+-+-------+-------------------+
@@ -874,18 +910,18 @@ south-west corner, they are:
    * - banks 4 to 7 (north row)
      - MX
      - the same
-     - 1,178.16 to 1,594.70
+     - 1,136.76 to 1,553.30
    * - descriptor macros
      - R0
      - 1,265.92 and 1,806.42
-     - 1,659.50 to 2,057.00
+     - 1,618.10 to 2,015.60
 
 The two bank columns of each half are 60 um apart, and a middle channel of 140 um
 between banks 1 and 2 (and 5 and 6) lies on the die's centre line. The south row sits on
-the core's lower edge, and the north row's top is just below the keep-out, which leaves
-a central channel of 749.6 um between the rows. The descriptor macros stand side by side,
+the core's lower edge, and the north row's top lies 60 um below the keep-out, which
+leaves room at bank 7's write pins and a central channel of 708.2 um between the rows. The descriptor macros stand side by side,
 60 um apart about the centre line, one bank spacing above the north row. They end at x =
-2,286.2, west of the keep-out, and about 300 um below the north edge. Every macro's top
+2,286.2, west of the keep-out, and about 345 um below the north edge. Every macro's top
 edge lies 0.8 um above a multiple of 6.9 um, because other offsets overflowed global
 routing at the macro pins.
 
@@ -914,8 +950,11 @@ gate_control and config_regs toward the descriptor macros and the middle channel
 No cell, macro or signal wire is placed in the keep-out. It holds a placement blockage
 and routing obstructions on met1 to met4, and the rows end at its west edge, but the
 met4 and met5 grid straps may pass over it. The rows are cut 10 um around each macro and
-keep their tap cells beside it, and the channels between neighbouring macros and the gap
-between the north row and the descriptor macros get soft placement blockages.
+keep their tap cells beside it. The channels between neighbouring macros, the north row's
+middle channel and the gap between the north row and the descriptor macros get soft
+placement blockages. Cells in the north row's middle channel took the tracks that the
+crossing to the descriptors needs, and global routing then went over banks 5 and 6
+(runs full-6 and full-7).
 
 Clock tree
 ==========

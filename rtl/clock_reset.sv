@@ -95,12 +95,13 @@ module clock_reset (
     line_phase <= ~div_next;
   end
 
-  // Bypass select. It follows test_mode only at a falling edge of the root clock, and on
-  // entry only once the divider rests at 00. The bypass takes the gated scan clock rather
-  // than the root, so the first clk_line pulse after scan exit cannot pass. Both inputs of
-  // each bypass mux are then low when it switches, and the divided clocks get no cut pulse.
+  // Bypass select. It follows the synchronized test_mode at a falling edge of the root
+  // clock, and on entry only once the divider rests at 00. It never samples test_mode
+  // itself, which may fall just before a scan_clk falling edge. On exit it switches after
+  // the root mux has stopped scan_root and before the divider leaves 00, so both inputs of
+  // each bypass mux are low when it switches and the divided clocks get no cut pulse.
   always_ff @(negedge clk_root) begin
-    bypass_select <= test_mode & (bypass_select | (test_sync & (div_q == 2'b00)));
+    bypass_select <= test_sync & (bypass_select | (div_q == 2'b00));
   end
 
   // scan bypass of the divided clocks

@@ -15,6 +15,7 @@ module clock_root_mux (
   logic line_on;
   logic scan_meta;
   logic scan_on;
+  logic scan_enable;
   logic line_gated;
 
   // line side
@@ -40,9 +41,14 @@ module clock_root_mux (
     .GCLK (line_gated)
   );
 
+  // The scan gate also takes test_mode itself, so that its latch closes as soon as
+  // test_mode falls. The clear of scan_on comes one clear-to-output delay later, and a
+  // scan_clk edge inside that delay would pass one more pulse into the divided clocks.
+  assign scan_enable = scan_on & test_mode;
+
   sky130_fd_sc_hd__dlclkp_4 u_scan_gate (
     .CLK  (scan_clk),
-    .GATE (scan_on),
+    .GATE (scan_enable),
     .GCLK (scan_root)
   );
 

@@ -29,6 +29,7 @@ module gate_control
   localparam int WALK_STEPS = 48;
   localparam int AGE_LIMIT = 255;
   localparam int BEHIND_LIMIT = 255;
+  localparam int SMALL_STEP_NS = 128;
 
   localparam logic [9:0] ADDR_ADMIN_BASE_LOW = 10'h020;
   localparam logic [9:0] ADDR_ADMIN_BASE_HIGH = 10'h021;
@@ -80,6 +81,8 @@ module gate_control
   logic write_cycle;
   logic write_length;
   logic commit_write;
+  logic commit_restart;
+  logic commit_begin;
   logic [GCL_ENTRIES-1:0] write_gates;
   logic [GCL_ENTRIES-1:0] write_interval;
   logic base_low_clk;
@@ -194,9 +197,11 @@ module gate_control
     end
   end
 
-  // Time advances 25 or 26 ns per clk_mem cycle. Anything else is a load.
+  // Time advances 25 or 26 ns per clk_mem cycle. A step of 0 to 127 ns is a small correction,
+  // which the running position follows like a normal step, since the list is anchored to
+  // absolute time. Any other step, a backward one included, is a jump.
   assign time_step = time_now - time_prev;
-  assign time_jump = (time_step != 64'd25) & (time_step != 64'd26);
+  assign time_jump = time_step >= 64'(SMALL_STEP_NS);
   assign time_low = time_now[REL_BITS-1:0];
 
   // Write decode
@@ -389,7 +394,12 @@ module gate_control
   // which bounds every close in the meantime.
   assign switch_remaining = switch_time - time_now;
   assign switch_reached = switch_remaining[63] | (switch_remaining == '0);
-  assign switch_now = commit_pending & commit_ready & switch_reached & ~commit_write;
+  // A time jump restarts a pending commit, even one whose S the jump has passed, because S
+  // may have been found in the time before the jump. So no switch ever starts a list more
+  // than one step behind the time.
+  assign commit_restart = commit_pending & time_jump & ~commit_write;
+  assign commit_begin = commit_write | commit_restart;
+  assign switch_now = commit_pending & commit_ready & switch_reached & ~commit_begin;
 
   always_comb begin
     if (switch_reached) begin
@@ -405,14 +415,14 @@ module gate_control
   assign commit_at_base = commit_offset[64] | (commit_offset[63:0] == '0);
 
   assign divider_idle = ~divider_busy & ~divider_finish;
-  assign start_commit = divider_idle & commit_request & ~commit_write;
-  assign start_resync = divider_idle & ~commit_request & resync_request & ~switch_now & ~commit_write;
-  assign finish_commit = divider_finish & divider_for_commit & ~commit_write;
+  assign start_commit = divider_idle & commit_request & ~commit_begin;
+  assign start_resync = divider_idle & ~commit_request & resync_request & ~switch_now & ~commit_begin;
+  assign finish_commit = divider_finish & divider_for_commit & ~commit_begin;
   assign finish_resync = divider_finish & ~divider_for_commit & ~switch_now;
-  assign divider_abort = (commit_write & divider_for_commit) | (switch_now & ~divider_for_commit);
+  assign divider_abort = (commit_begin & divider_for_commit) | (switch_now & ~divider_for_commit);
 
   always_comb begin
-    if (commit_write) begin
+    if (commit_begin) begin
       switch_next = time_now + 64'(COMMIT_ADVANCE_NS);
     end else if (start_commit) begin
       switch_next = admin_base;
@@ -421,7 +431,7 @@ module gate_control
     end
   end
 
-  assign switch_load = commit_write
+  assign switch_load = commit_begin
                        | (start_commit & commit_at_base)
                        | (finish_commit & (remainder != '0));
 
@@ -445,7 +455,7 @@ module gate_control
       commit_pending <= 1'b0;
       commit_request <= 1'b0;
       commit_ready <= 1'b0;
-    end else if (commit_write) begin
+    end else if (commit_begin) begin
       commit_pending <= 1'b1;
       commit_request <= 1'b1;
       commit_ready <= 1'b0;
@@ -460,11 +470,11 @@ module gate_control
     end
   end
 
-  // Time jumps. A step other than 25 or 26 ns re-aligns the running list: the cycle start is
-  // recomputed from OPER_BASE and OPER_CYCLE (periodic in both directions) and the running
-  // segment steps forward from there, within about 140 cycles for a 32-entry list. Meanwhile
-  // class_open holds and close_ns is 0. A segment that lags time for BEHIND_LIMIT cycles is
-  // re-aligned the same way.
+  // Time jumps. A jump re-aligns the running list: the cycle start is recomputed from
+  // OPER_BASE and OPER_CYCLE (periodic in both directions) and the running segment steps
+  // forward from there, within about 140 cycles for a 32-entry list. Meanwhile class_open
+  // holds and close_ns is 0. A segment that lags time for BEHIND_LIMIT cycles is re-aligned
+  // the same way.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       resync_request <= 1'b0;

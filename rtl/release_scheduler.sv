@@ -52,6 +52,7 @@ module release_scheduler
 
   typedef struct packed {
     logic                 live;
+    logic                 flagged;
     logic [CELL_BITS-1:0] first_cell;
     logic [LEN_BITS-1:0]  length;
     logic [2:0]           traffic_class;
@@ -75,6 +76,7 @@ module release_scheduler
   logic [STREAMS-1:0] head_pass;
   logic [STREAMS-1:0] eligible;
   logic [STREAMS-1:0] clear;
+  logic [STREAMS-1:0] unflag;
 
   logic [INDEX_BITS-1:0] scan_stream;
   logic [SCAN_BITS-1:0] scan_level [INDEX_BITS+1][INDEX_SPAN];
@@ -101,6 +103,7 @@ module release_scheduler
   pick_data_t winner_level [INDEX_BITS+1][INDEX_SPAN];
   pick_data_t winner_data;
   logic winner_live;
+  logic winner_flagged;
   logic [REL_BITS-1:0] winner_age;
   logic winner_due;
   logic winner_stale;
@@ -175,6 +178,8 @@ module release_scheduler
         head_stale[s] <= 1'b0;
       end else if (clear[s]) begin
         head_valid[s] <= 1'b0;
+      end else if (unflag[s]) begin
+        head_stale[s] <= 1'b0;
       end else if (scan_stream == INDEX_BITS'(s)) begin
         head_stale[s] <= head_stale[s] | scan_stale;
       end
@@ -320,7 +325,7 @@ module release_scheduler
       end
     end
     for (int i = 0; i < STREAMS; i++) begin
-      winner_level[0][i] = {eligible[i], head_cell[i], head_length[i], head_class[i]};
+      winner_level[0][i] = {eligible[i], head_stale[i], head_cell[i], head_length[i], head_class[i]};
     end
     for (int level = 0; level < INDEX_BITS; level++) begin
       for (int i = 0; i < (INDEX_SPAN >> (level + 1)); i++) begin
@@ -332,7 +337,10 @@ module release_scheduler
 
   // Winner check against time: due below 2^38 ns, stale at 2^38 ns or more. Time minus
   // release with top bits 10 also counts as stale, which clears heads after a large time load.
+  // A flagged head skipped its gate check, so it is never picked. When a time load has made
+  // it no longer stale, its flag is cleared and it waits for its gate again.
   assign winner_live = winner_found & winner_data.live;
+  assign winner_flagged = winner_data.flagged;
   assign winner_age = time_now - winner_release;
   assign winner_due = ~winner_age[REL_BITS-1] & ~winner_age[REL_BITS-2];
   assign winner_stale = winner_age[REL_BITS-1] ^ winner_age[REL_BITS-2];
@@ -340,11 +348,12 @@ module release_scheduler
   // Slot handshake. A request is outstanding while slot_req and slot_ack differ.
   assign slot_pending = slot_req ^ slot_ack;
   assign give_response = slot_pending & resp_ready;
-  assign take_winner = winner_live & (winner_stale | (winner_due & slot_pending & ~resp_ready));
+  assign take_winner = winner_live & (winner_stale | (winner_due & ~winner_flagged & slot_pending & ~resp_ready));
 
   always_comb begin
     for (int s = 0; s < STREAMS; s++) begin
       clear[s] = take_winner & (winner_stream == STREAM_BITS'(s));
+      unflag[s] = winner_live & winner_flagged & ~winner_stale & (winner_stream == STREAM_BITS'(s));
     end
   end
 

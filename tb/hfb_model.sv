@@ -224,6 +224,43 @@ package hfb_model;
       commit_high = t_high;
     endfunction
 
+    // Commit while the time is not valid; its switch instant is found at the first time load
+    function void commit_untimed(gate_list admin);
+      if (starts.size() > 0 && starts[$] == NEVER) begin
+        void'(lists.pop_back());
+        void'(starts.pop_back());
+      end
+      lists.push_back(admin.copy());
+      starts.push_back(NEVER);
+      commit_low = NEVER;
+      commit_high = NEVER;
+    endfunction
+
+    // A time jump restarts a pending commit from the loaded time, back or forward, and also when
+    // it passes an S already found. Returns 0 when the load lies too close to a choice of S.
+    function bit jumped(gate_list admin, logic [63:0] previous, logic [63:0] t_low, logic [63:0] t_high);
+      int last;
+      int running_list;
+      if (starts.size() == 0) begin
+        return 1;
+      end
+
+      // A list that runs keeps running, re-aligned, when the time moves back before its S
+      running_list = active(previous);
+      if (running_list >= 0 && starts[running_list] > t_low) begin
+        starts[running_list] = t_low;
+      end
+      last = starts.size() - 1;
+      if (starts[last] != NEVER && starts[last] <= previous) begin
+        return 1;
+      end
+      lists[last] = admin.copy();
+      starts[last] = switch_instant(admin, t_low);
+      commit_low = t_low;
+      commit_high = t_high;
+      return switch_instant(admin, t_low) == switch_instant(admin, t_high);
+    endfunction
+
     function int active(logic [63:0] t);
       int found;
       found = -1;
@@ -734,6 +771,8 @@ package hfb_model;
         resp_class = data[2:0];
       end else if (addr == A_CELL_LIMIT) begin
         cell_limit = data[7:0];
+      end else if (addr == A_COMMIT && !time_valid) begin
+        gates.commit_untimed(admin);
       end else if (addr == A_COMMIT) begin
         if (gate_model::switch_instant(admin, t_low) != gate_model::switch_instant(admin, t_high)) begin
           error("test plan: the commit lies too close to a choice of switch instant");
@@ -741,6 +780,16 @@ package hfb_model;
         gates.commit(admin, t_low, t_high);
       end else if (addr >= A_BUDGET && addr < A_BUDGET + streams) begin
         budget[addr - A_BUDGET] = data;
+      end
+    endfunction
+
+    // Time load other than the normal step; a small correction leaves a pending commit alone
+    function void time_loaded(logic [63:0] previous, logic [63:0] t_low, logic [63:0] t_high, bit small_correction);
+      if (small_correction) begin
+        return;
+      end
+      if (!gates.jumped(admin, previous, t_low, t_high)) begin
+        error("test plan: a time load lies too close to a choice of switch instant");
       end
     endfunction
 

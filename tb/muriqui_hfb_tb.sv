@@ -181,6 +181,9 @@ module muriqui_hfb_tb;
     if (!rst_line_n) begin
       now_valid = 0;
     end else if (ts_load) begin
+      if (model != null) begin
+        time_load_seen();
+      end
       now = ts_time;
       now_valid = 1;
       now_step = 0;
@@ -202,6 +205,19 @@ module muriqui_hfb_tb;
       finish_bench();
     end
   end
+
+  // Corrections from -25 to +101 ns are small, -27 ns or less and +103 ns or more are time jumps
+  function automatic void time_load_seen();
+    longint correction;
+    correction = longint'(ts_time - now - ((now_step == 4) ? 64'd12 : 64'd13));
+    if (now_valid && correction == 0) begin
+      return;
+    end
+    if (now_valid && (correction == -26 || correction == 102)) begin
+      fail("test plan: a correction of -26 or +102 ns is small in only one of the two steps");
+    end
+    model.time_loaded(now, ts_time, ts_time + 64'd400, now_valid && correction >= -25 && correction <= 101);
+  endfunction
 
   function automatic logic [63:0] time_of(longint at);
     return time_ring[at & 255];
@@ -2682,6 +2698,303 @@ module muriqui_hfb_tb;
     return list;
   endfunction
 
+  // Gate lists committed before the first time load, with the admin base at 0, in the loaded past
+  // and ahead of it, then pending commits restarted by a jump back and by a jump past S
+  task automatic test_commit_before_time();
+    startup(0, 0);
+    for (int round = 0; round < 6; round++) begin
+      if (round > 0 && round < 4) begin
+        pulse_reset(1, random_range(0, 3), 16, 1.0 + 0.25 * random_range(0, 4));
+        wait_cycles(8);
+      end
+      commit_around_load(round);
+    end
+  endtask
+
+  task automatic commit_around_load(int round);
+    gate_list list;
+    logic [63:0] loaded;
+    logic [63:0] found;
+    logic [63:0] cycle_start;
+    int closed;
+    frame_t early;
+    frame_t late;
+    frame_t first_entry;
+    frame_t open_entry;
+    frame_t closed_entry;
+    int addrs[$];
+    closed = round < 4 ? 2 : round - 1;
+    list = new_list(0, 32'd40000, 2);
+    list.gates[0] = 8'hFF;
+    list.interval[0] = 32'd20000;
+    list.gates[1] = ~(8'd1 << closed);
+    list.interval[1] = 32'd20000;
+
+    // The loaded time lies 11,808 ns past a multiple of the cycle, so S is far from a choice
+    if (round < 4) begin
+      loaded = (random_start() / 64'd40000) * 64'd40000 + 64'd11808;
+      case (round)
+        0: cycle_start = loaded + 64'd28192;
+        1: begin
+          list.base = loaded - 64'd7 * 64'd40000 - 64'd13000;
+          cycle_start = loaded + 64'd27000;
+        end
+        2: begin
+          list.base = loaded + 64'd30000;
+          cycle_start = list.base;
+        end
+        default: begin
+          list.base = loaded + 64'd5000;
+          cycle_start = list.base + 64'd40000;
+        end
+      endcase
+      write_gate_list(list, 1);
+      void'(read_regs('{A_STATUS, A_COMMIT, A_OPER_CYCLE}));
+      wait_sent();
+      wait_cycles(250);
+      load_time(loaded);
+    end else begin
+      list.base = now + 64'd10500 - 64'd100 * 64'd40000;
+      write_gate_list(list, 1);
+      wait_sent();
+      found = last_switch();
+      wait_cycles(320);
+      if (round == 4) begin
+        move_time(-60000);
+        loaded = now;
+        cycle_start = found - 64'd40000;
+      end else begin
+        loaded = list.base + ((now + 64'd100000 - list.base) / 64'd40000) * 64'd40000 + 64'd11808;
+        load_time(loaded);
+        cycle_start = loaded + 64'd28192;
+      end
+    end
+    if (last_switch() != cycle_start) begin
+      fail($sformatf("test plan: round %0d switches %0d ns after the load, not %0d", round,
+                     longint'(last_switch() - loaded), longint'(cycle_start - loaded)));
+    end
+    addrs = '{A_STATUS, A_COMMIT, A_OPER_BASE_LO, A_OPER_BASE_HI, A_OPER_CYCLE, A_OPER_LENGTH, A_OPER_GATES + 2};
+    void'(read_regs(addrs));
+    wait_responses(2000, $sformatf("the load of round %0d", round));
+
+    // Ahead of the cycle start the class follows the model; from it the list runs from entry 0
+    early = send_at(4, closed, 100, loaded + 64'd12000);
+    late = send_at(5, closed, 100, cycle_start - 64'd10000);
+    first_entry = send_at(6, 0, 100, cycle_start + 64'd3000);
+    open_entry = send_at(7, closed, 200, cycle_start + 64'd6000);
+    closed_entry = send_at(8, closed, 200, cycle_start + 64'd25000);
+    wait_sent();
+    wait_time(cycle_start + 64'd2000);
+    void'(read_regs(addrs));
+    wait_time(cycle_start + 64'd42000);
+    wait_quiet();
+    expect_ahead(early, cycle_start, round);
+    expect_ahead(late, cycle_start, round);
+    expect_window(first_entry, cycle_start + 64'd3000, cycle_start + 64'd4000, "class 0 in entry 0");
+    expect_window(open_entry, cycle_start + 64'd6000, cycle_start + 64'd7000, "open class in entry 0");
+    expect_window(closed_entry, cycle_start + 64'd40000, cycle_start + 64'd41000, "class held through entry 1");
+    check_counters();
+  endtask
+
+  function automatic void expect_ahead(frame_t f, logic [63:0] cycle_start, int round);
+    string what;
+    what = $sformatf("ahead of the first cycle start, round %0d", round);
+    if (model.gates.open_at(f.tclass, f.release_time)) begin
+      expect_window(f, f.release_time, f.release_time + 64'd1000, what);
+    end else begin
+      expect_window(f, cycle_start, cycle_start + 64'd2000, what);
+    end
+  endfunction
+
+  // Responses of class 7 pass the gate check while a list is pending, so they may wait only behind each other
+  task automatic wait_responses(int limit_cycles, string what);
+    longint limit;
+    limit = cycle + limit_cycles;
+    while ((reads_out > 0 || send_q.size() > 0 || drive_frame != null) && cycle < limit) begin
+      @(posedge clk_line);
+    end
+    if (reads_out > 0 || send_q.size() > 0 || drive_frame != null) begin
+      fail($sformatf("%0d read responses still held %0d cycles after %s", reads_out, limit_cycles, what));
+      finish_bench();
+    end
+  endtask
+
+  // Stale heads behind a closed gate: dropped once flagged, or sent in the open gate after a load back
+  task automatic test_stale_back();
+    int back_after[$];
+    int mixed;
+    int rounds_mixed;
+    startup(1, random_start());
+    back_after = '{-1, 90, 40, 150, 70};
+    rounds_mixed = 0;
+    foreach (back_after[i]) begin
+      stale_round(back_after[i], mixed);
+      rounds_mixed += mixed;
+    end
+    if (rounds_mixed == 0) begin
+      fail("test plan: no load back fell between the first and the last stale drop");
+    end
+    check_counters();
+  endtask
+
+  // mixed is 1 when the load back left some heads dropped and some waiting
+  task automatic stale_round(int back_after, output int mixed);
+    gate_list list;
+    frame_t heads[$];
+    logic [63:0] unjumped;
+    logic [63:0] latest;
+    logic [63:0] switch_at;
+    longint jumped;
+    int sent;
+    int dropped;
+    mixed = 0;
+
+    // Class 2 closed throughout
+    list = new_list(now + 64'd12000, 32'd50000, 1);
+    list.gates[0] = 8'hFB;
+    list.interval[0] = 32'd50000;
+    write_gate_list(list, 1);
+    wait_sent();
+    wait_time(last_switch() + 64'd1000);
+
+    // One due head of class 2 on each of 24 streams
+    for (int s = 0; s < 24; s++) begin
+      heads.push_back(send_after(s, 2, random_range(MIN_FRAME, 120), 9000));
+    end
+    wait_sent();
+    latest = heads[0].release_time;
+    foreach (heads[i]) begin
+      if (heads[i].state != F_PENDING) begin
+        fail($sformatf("test plan: %s is not queued", heads[i].name()));
+      end
+      if (before40(latest, heads[i].release_time)) begin
+        latest = heads[i].release_time;
+      end
+    end
+    wait_time(latest + 64'd500);
+
+    // Stale by 2^26 ns more than the limit, so the scan flags every head on its first visit
+    unjumped = now;
+    jumped = cycle;
+    load_time(now + FAR_NS + (64'd1 << 26));
+    if (back_after < 0) begin
+      wait_cycles(3000);
+      foreach (heads[i]) begin
+        heads[i].state = F_DROPPED;
+        heads[i].reason = R_STALE;
+        model.count(R_STALE);
+      end
+      list.gates[0] = 8'hFF;
+      list.base = now + 64'd12000;
+      write_gate_list(list, 1);
+      wait_sent();
+      wait_time(last_switch() + 64'd4000);
+      return;
+    end
+
+    // Back to the time without the jump; a head not yet dropped is an ordinary head again
+    while (cycle < jumped + back_after) begin
+      @(posedge clk_line);
+    end
+    load_time(unjumped + 64'(13 * (cycle - jumped + 1)));
+    foreach (heads[i]) begin
+      heads[i].state = F_MAYBE;
+      heads[i].lost_cycle = cycle;
+      model.stream_unknown_until[heads[i].stream] = cycle + 10000;
+    end
+    wait_cycles(400);
+
+    // Open class 2; what was not dropped leaves right after the switch
+    list.gates[0] = 8'hFF;
+    list.base = now + 64'd12000;
+    write_gate_list(list, 1);
+    wait_sent();
+    switch_at = last_switch();
+    wait_time(switch_at + 64'd16000);
+    sent = 0;
+    dropped = 0;
+    foreach (heads[i]) begin
+      if (heads[i].first_word_cycle >= 0) begin
+        sent++;
+        expect_window(heads[i], switch_at, switch_at + 64'd16000, "head kept by the load back");
+      end else begin
+        dropped++;
+        heads[i].state = F_DROPPED;
+        heads[i].reason = R_STALE;
+        model.count(R_STALE);
+      end
+    end
+    $display("note: load back %0d cycles after the jump: %0d heads dropped as stale, %0d sent", back_after, dropped,
+             sent);
+    mixed = sent > 0 && dropped > 0;
+  endtask
+
+  // Corrections of a few ns under a running list; each frame falls due just after one
+  task automatic test_small_correction();
+    gate_list list;
+    logic [63:0] switch_at;
+    logic [63:0] window;
+    logic [63:0] release_at;
+    int corrections[$];
+    frame_t f;
+    startup(1, random_start());
+    list = new_list(now + 64'd20000, 32'd40000, 2);
+    list.gates[0] = 8'hFF;
+    list.interval[0] = 32'd30000;
+    list.gates[1] = 8'hF9;
+    list.interval[1] = 32'd10000;
+    write_gate_list(list, 1);
+    wait_sent();
+    switch_at = last_switch();
+    wait_time(switch_at + 64'd1000);
+    corrections = '{3, -3, 5, -4, 8, -8, 2, -6, -24, 100};
+    foreach (corrections[i]) begin
+      window = switch_at + ((now - switch_at) / 64'd40000 + 64'd1) * 64'd40000;
+      release_at = window + 64'd4000 + 64'(random_range(0, 12000));
+      f = send_at(1 + i % 3, 1 + i % 2, random_range(MIN_FRAME, 700), release_at);
+      f.uncontended = 1;
+      wait_sent();
+      wait_time(release_at - 64'd150 - 64'(random_range(0, 200)));
+      move_time(corrections[i]);
+      wait_quiet();
+    end
+    if (latency_count != corrections.size()) begin
+      fail($sformatf("%0d latencies measured, not %0d", latency_count, corrections.size()));
+    end
+    $display("largest release latency across the corrections: %0d cycles", latency_max);
+    check_counters();
+    correction_while_pending();
+  endtask
+
+  // A small correction about 4 us after a commit leaves S where it was; a restart would move it a cycle on
+  task automatic correction_while_pending();
+    gate_list list;
+    logic [63:0] switch_at;
+    frame_t f;
+    int addrs[$];
+    list = new_list(now + 64'd10500 - 64'd40000 * 64'd50, 32'd40000, 2);
+    list.gates[0] = 8'hFF;
+    list.interval[0] = 32'd20000;
+    list.gates[1] = 8'hF7;
+    list.interval[1] = 32'd20000;
+    write_gate_list(list, 1);
+    wait_sent();
+    switch_at = last_switch();
+    wait_cycles(300);
+    move_time(-5);
+    if (last_switch() != switch_at) begin
+      fail("test plan: the model moved S at a small correction");
+    end
+    f = send_at(3, 3, 200, switch_at + 64'd25000);
+    addrs = '{A_STATUS, A_COMMIT, A_OPER_BASE_LO, A_OPER_CYCLE, A_OPER_GATES + 2};
+    wait_time(switch_at + 64'd2000);
+    void'(read_regs(addrs));
+    wait_time(switch_at + 64'd42000);
+    wait_quiet();
+    expect_window(f, switch_at + 64'd40000, switch_at + 64'd41000, "class 3 closed in entry 1 of the new list");
+    check_counters();
+  endtask
+
   // Watchdog
   initial begin
     #(2_000_000.0);
@@ -2728,6 +3041,9 @@ module muriqui_hfb_tb;
       "resets": test_resets();
       "alignment": test_alignment();
       "traffic": test_traffic();
+      "commit_before_time": test_commit_before_time();
+      "stale_back": test_stale_back();
+      "small_correction": test_small_correction();
       default: begin
         $display("BENCH FAIL: unknown test '%s'", test_name);
         $fatal(1, "unknown test");
