@@ -185,10 +185,16 @@ foreach mux $bypass_muxes {
 }
 
 # The forwarded clock port gets a buffer of its own at the west edge, which the clk_ing
-# trunk reaches like any other sink
+# trunk reaches like any other sink. Placement's output buffer serves, upsized.
 set clock_cells {}
 set port_net [sta::sta_to_db_net [get_nets -of_objects [get_property [get_clocks clk_ing] sources]]]
 set port [$block findBTerm clk_ing_o]
+set port_buffer ""
+foreach iterm [[$port getNet] getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set port_buffer [$iterm getInst]
+  }
+}
 if {[$port getNet] eq $port_net} {
   set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] clock_port_buffer]
   set port_buffer_net [odb::dbNet_create $block clock_port_net]
@@ -196,11 +202,15 @@ if {[$port getNet] eq $port_net} {
   $port connect $port_buffer_net
   [$port_buffer findITerm A] connect $port_net
   [$port_buffer findITerm X] connect $port_buffer_net
-  set port_box [[lindex [$port getBPins] 0] getBBox]
-  set core [$block getCoreArea]
-  $port_buffer setLocation [expr {max([$port_box xMax], [$core xMin])}] [expr {[$port_box yMin] - 4 * $row_height_dbu}]
-  $port_buffer setPlacementStatus PLACED
+} elseif {$port_buffer ne "" && [[$port_buffer findITerm A] getNet] eq $port_net} {
+  $port_buffer swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+} else {
+  error "clk_ing_o is not driven from clk_ing's net or through one buffer"
 }
+set port_box [[lindex [$port getBPins] 0] getBBox]
+set core [$block getCoreArea]
+$port_buffer setLocation [expr {max([$port_box xMax], [$core xMin])}] [expr {[$port_box yMin] - 4 * $row_height_dbu}]
+$port_buffer setPlacementStatus PLACED
 
 # The root gate, the bypass muxes and the buffers above stand beside the divider
 # registers, so that no wire of the clock root runs across the die
@@ -394,7 +404,7 @@ while {[llength $nets] > 0} {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[$iterm isInputSignal] && [string match sky130_fd_sc_hd__*buf_* [[$inst getMaster] getName]]
-        && [$inst getName] ne "clock_port_buffer"} {
+        && [$inst getName] ne [$port_buffer getName]} {
       lappend repair_buffers [$inst getName]
       lappend nets [[$inst findITerm X] getNet]
     }
@@ -515,9 +525,10 @@ report_insertion [clock_sinks $excluded] "the tree"
 
 # Delay balance. Each net that drives sinks gets delay cells ahead of them, until its
 # sinks arrive with the divided clocks' mean, which starts one divider clock-to-output
-# and bypass mux later than the root tree. clk_line leaves stop at the clk_line limit
-# less a margin where that comes first. The tree builder ignores set_clock_latency, so
-# the delay goes in after the tree.
+# and bypass mux later than the root tree. clk_line leaves go to the same mean: held
+# to 3.3 ns in run full-6, they left 2.6 ns of skew to the clk_mem registers and about
+# 7,000 hold buffers on the paths between them. The tree builder ignores
+# set_clock_latency, so the delay goes in after the tree.
 set delay_cells {
   sky130_fd_sc_hd__clkdlybuf4s50_2 0.95
   sky130_fd_sc_hd__clkdlybuf4s25_2 0.55
@@ -526,7 +537,6 @@ set delay_cells {
 }
 set balance_tolerance 0.10
 set balance_passes 4
-set line_insertion_limit 3.3
 set inserted 0
 
 # Targets come from the tree as built, so that delay added to early divided leaves
@@ -537,7 +547,7 @@ foreach clock_name $divided_clocks {
   lappend divided_pins {*}[dict get $sinks $clock_name]
 }
 set divided_target [mean_arrival $divided_pins]
-set line_target [expr {min($divided_target, $line_insertion_limit)}]
+set line_target $divided_target
 
 for {set pass 1} {$pass <= $balance_passes} {incr pass} {
   set sinks [clock_sinks $excluded]
@@ -592,6 +602,51 @@ for {set pass 1} {$pass <= $balance_passes} {incr pass} {
   detailed_placement
   estimate_parasitics -placement
 }
+
+# The west inputs are timed from clk_ing_o at its pin. Left at the trunk's tap, the pin
+# led the ingress registers that take its data by about 3 ns, and hold repair put some
+# 3,200 buffers on the inputs at the west edge (run full-6). Delay cells after the port
+# buffer bring the pin 0.8 ns past the latest of those registers: with the pin at the
+# latest register, the 5% derates on 7 ns of clock path still left about 0.5 ns of hold
+# on every input (run full-8). The inputs have 27 ns of setup to spare.
+set port_inputs [get_ports {ing_data* ing_be* ing_sop ing_eop ing_valid}]
+set port_registers {}
+foreach endpoint [get_fanout -from $port_inputs -endpoints_only -flat] {
+  foreach pin [get_pins -quiet -of_objects [get_cells -of_objects $endpoint] -filter "is_clock==1"] {
+    lappend port_registers $pin
+  }
+}
+if {[llength $port_registers] == 0} {
+  error "no registers take the west inputs"
+}
+set port_margin 0.8
+set port_target [expr {[tcl::mathfunc::max {*}[lmap pin $port_registers {get_property $pin arrival_min_rise}]] + $port_margin}]
+set port_delays 0
+while {$port_delays < 16} {
+  set port_net [[$block findBTerm clk_ing_o] getNet]
+  set port_driver [get_pins -of_objects [get_nets [$port_net getName]] -filter "direction==output"]
+  set shortfall [expr {$port_target - [get_property $port_driver arrival_min_rise]}]
+  set chosen ""
+  foreach {cell delay} $delay_cells {
+    if {$delay <= $shortfall + 0.05} {
+      set chosen $cell
+      break
+    }
+  }
+  if {$shortfall < $balance_tolerance || $chosen eq ""} {
+    break
+  }
+  lassign [[sta::sta_to_db_inst [get_cells -of_objects $port_driver]] getLocation] x y
+  insert_buffer -buffer_cell $chosen -net [get_nets [$port_net getName]] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name clock_port_delay_$port_delays -net_name clock_port_delay_net_$port_delays
+  incr port_delays
+  estimate_parasitics -placement
+}
+puts [format "Forwarded clock: %d delay cells, pin at %.3f ns for registers up to %.3f ns" \
+  $port_delays [get_property $port_driver arrival_min_rise] [expr {$port_target - $port_margin}]]
+detailed_placement
+estimate_parasitics -placement
 report_insertion [clock_sinks $excluded] "the balance"
 
 # Port budgets follow the tree, so the SDC is read again with the built tree

@@ -83,9 +83,9 @@ set column_x [list \
   $east_x \
   [snap_x [expr {$east_x + $bank_width + $macro_spacing}] 1]]
 
-# South row at the first aligned height on the core's lower edge (no row fits below
-# it inside the halo), read ports on its north edge facing the channel
-set south_y [aligned_bottom $core_y0 $bank_height 1]
+# South row at the first aligned height a strip above the core's lower edge, for the
+# write pins, read ports on its north edge facing the channel
+set south_y [aligned_bottom [expr {$core_y0 + $south_gap}] $bank_height 1]
 # North row mirrored, read ports down to the channel, top just below the keep-out
 set north_y [aligned_bottom [expr {$keepout_y0 - $keepout_gap - $bank_height}] $bank_height -1]
 

@@ -208,7 +208,7 @@ foreach inst $srams {
   set top [microns [$box yMax]]
   if {[regexp {u_bank([0-9]+)/} $name -> index]} {
     if {$index < 4} {
-      judge [expr {$orient eq "R0" && $bottom - $south_bottom < $macro_top_pitch}] \
+      judge [expr {$orient eq "R0" && $bottom - $south_bottom < $south_gap + $macro_top_pitch}] \
         "bank $index in the south row, R0, read port north ($orient, $bottom um)"
     } else {
       judge [expr {$orient eq "MX" && $top <= [microns [$keepout yMin]]}] \
