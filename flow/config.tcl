@@ -67,7 +67,7 @@ set middle_channel 140.0
 # Bank 7's write pins face the keep-out, and a 20 um strip overflowed at them
 set keepout_gap 60.0
 # The south row's write pins face the die edge. With the row on the core's edge they had
-# a 12 um strip, and bank 1's write data overflowed global routing there (run full-8).
+# a 12 um strip, and bank 1's write data overflowed global routing there (run full-9).
 set south_gap 30.0
 
 # pins

@@ -526,8 +526,8 @@ report_insertion [clock_sinks $excluded] "the tree"
 # Delay balance. Each net that drives sinks gets delay cells ahead of them, until its
 # sinks arrive with the divided clocks' mean, which starts one divider clock-to-output
 # and bypass mux later than the root tree. clk_line leaves go to the same mean: held
-# to 3.3 ns in run full-6, they left 2.6 ns of skew to the clk_mem registers and about
-# 7,000 hold buffers on the paths between them. The tree builder ignores
+# to 3.3 ns in run full-8, they left 2.6 ns of skew to the clk_mem registers and about
+# 7,000 hold buffers on the paths between them (run full-8). The tree builder ignores
 # set_clock_latency, so the delay goes in after the tree.
 set delay_cells {
   sky130_fd_sc_hd__clkdlybuf4s50_2 0.95
@@ -605,10 +605,10 @@ for {set pass 1} {$pass <= $balance_passes} {incr pass} {
 
 # The west inputs are timed from clk_ing_o at its pin. Left at the trunk's tap, the pin
 # led the ingress registers that take its data by about 3 ns, and hold repair put some
-# 3,200 buffers on the inputs at the west edge (run full-6). Delay cells after the port
+# 3,200 buffers on the inputs at the west edge (run full-8). Delay cells after the port
 # buffer bring the pin 0.8 ns past the latest of those registers: with the pin at the
 # latest register, the 5% derates on 7 ns of clock path still left about 0.5 ns of hold
-# on every input (run full-8). The inputs have 27 ns of setup to spare.
+# on every input (run full-9). The inputs have 27 ns of setup to spare.
 set port_inputs [get_ports {ing_data* ing_be* ing_sop ing_eop ing_valid}]
 set port_registers {}
 foreach endpoint [get_fanout -from $port_inputs -endpoints_only -flat] {
