@@ -3,7 +3,7 @@ Muriqui-HFB chip integration
 ================================
 
 Muriqui-HFB is one flat hard block, ``muriqui_hfb``, in sky130hd with ten SRAM macros,
-built with 32 streams. It measures 3,552.12 x 2,365.96 um. The chip has one instance,
+built with 32 streams. It measures 3,552.58 x 2,365.96 um. The chip has one instance,
 placed between the UE modem interface (west) and the 2.5GBASE-T MAC (east), with
 clocks, resets, time load and scan on the south edge.
 
@@ -11,8 +11,8 @@ Views
 =====
 
 ``make views`` (also the default target) builds the layout from the routed database
-and the views from the final layout. The layout goes to ``build/final/`` and every view
-to ``build/views/``.
+after its ECO, and the views from the final layout. The layout goes to ``build/final/``
+and every view to ``build/views/``.
 
 .. list-table::
    :header-rows: 1
@@ -166,7 +166,7 @@ is the ten SRAMs.
 Keep-out
 ========
 
-The north-east corner from (2,428.80, 1,615.68) to the corner of the block, 1,123.3 x
+The north-east corner from (2,428.80, 1,615.68) to the corner of the block, 1,123.8 x
 750.3 um, is left for the chip's process monitor. The block places no cell, macro or
 signal wire there. Only the block's met4 and met5 grid
 straps may cross it, so the monitor and its wiring use met1 to met3 inside it.

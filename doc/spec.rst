@@ -594,7 +594,7 @@ between 32 and 96, and 32 is the value nearest 38,000, so STREAMS is 32.
 The area-recovering script gives fewer cells for about the same area, but it leaves
 high-fanout nets of the search as chains of small buffers, and its netlist missed
 clk_mem setup by 7.3 ns at placement. The flow therefore keeps the delay-oriented script.
-Its run of the current RTL counts 78,369 cells. The figures come from runs synth-64,
+Its run of the frozen RTL counts 78,488 cells. The figures come from runs synth-64,
 synth-32-delay, synth-32-area and place-32-area, recorded in runs/. Nothing was added or
 removed to change the count.
 
@@ -628,12 +628,14 @@ core to the rows and sites.
      -
      - 2.658
 
-The floorplan counts about 0.73 mm2 of cells and 2,657,733 um2 of macros. The outline
-is 3,552.12 x 2,365.96 um (aspect 1.501), with the core 5.06 um inside the west and east
-edges, 10.88 um above the south edge and 5 um below the north edge. The keep-out runs
-from (2,428.80, 1,615.68) to the north-east corner, 1,123.3 x 750.3 um or 10.0% of the
-outline. The starting utilization is 45.2%. Placement then adds port and repair buffers,
-and run place-2 reports 755,391 um2 of cells, 45.6% of the same area.
+The RTL is frozen at commit b8bd2a4, which fixed the scan-exit race and review findings
+C3, C4 and C7. Its floorplan in run full-10 counts 727,644 um2 of cells and 2,657,733 um2
+of macros. The outline is 3,552.58 x 2,365.96 um (aspect 1.502, 8.405 mm2), with the
+core 5.06 um inside the west and east edges, 10.88 um above the south edge and 5 um
+below the north edge. The keep-out runs from (2,428.80, 1,615.68) to the north-east
+corner, 1,123.8 x 750.3 um or 10.0% of the outline. The starting utilization is 45.2%.
+From the freeze on, an RTL change needs a reason from a report, a review or a failing
+test, named in its commit.
 
 Pins
 ----
@@ -846,9 +848,9 @@ Port budgets
    * - ing_data, ing_be, ing_sop, ing_eop, ing_valid
      - clk_ing_o at its pin
      - input 24 ns
-     - 27.2 ns less 1.5 ns uncertainty. The ingress flops are clocked 0.3 to 0.8 ns
-       after clk_ing_o leaves its pin, so these inputs need hold delay, which costs
-       nothing in setup.
+     - 27.2 ns less 1.5 ns uncertainty. Delay cells after the port buffer make
+       clk_ing_o leave its pin 0.8 ns after the latest ingress flop that takes these
+       inputs, so they need little hold delay, and setup still has about 26 ns.
    * - ing_ready
      - clk_ing_o at its pin
      - output 23 ns
@@ -885,7 +887,7 @@ Floorplan
             |   +-------+ +-------+    +-------+ +-------+                   |
             |   |bank 4 | |bank 5 |    |bank 6 | |bank 7 |                   |
             |   +-------+ +-------+    +-------+ +-------+                   |
-            |        central channel, 708.2 um high                   east   |
+            |        central channel, 673.7 um high                   east   |
             |   +-------+ +-------+    +-------+ +-------+            pins   |
             |   |bank 0 | |bank 1 |    |bank 2 | |bank 3 |                   |
         y=0 +---+-------+-+-------+----+-------+-+-------+-------------------+
@@ -905,21 +907,22 @@ south-west corner, they are:
      - y
    * - banks 0 to 3 (south row)
      - R0
-     - 279.22, 1,022.58, 1,846.44, 2,589.80
-     - 12.06 to 428.60
+     - 279.68, 1,023.04, 1,846.44, 2,589.80
+     - 46.56 to 463.10
    * - banks 4 to 7 (north row)
      - MX
      - the same
      - 1,136.76 to 1,553.30
    * - descriptor macros
      - R0
-     - 1,265.92 and 1,806.42
+     - 1,266.38 and 1,806.42
      - 1,618.10 to 2,015.60
 
 The two bank columns of each half are 60 um apart, and a middle channel of 140 um
-between banks 1 and 2 (and 5 and 6) lies on the die's centre line. The south row sits on
-the core's lower edge, and the north row's top lies 60 um below the keep-out, which
-leaves room at bank 7's write pins and a central channel of 708.2 um between the rows. The descriptor macros stand side by side,
+between banks 1 and 2 (and 5 and 6) lies on the die's centre line. The south row stands
+35.7 um above the core's lower edge, and the north row's top lies 60 um below the
+keep-out. Both gaps give the write pins that face them room for their wires, and they
+leave a central channel of 673.7 um between the rows. The descriptor macros stand side by side,
 60 um apart about the centre line, one bank spacing above the north row. They end at x =
 2,286.2, west of the keep-out, and about 345 um below the north edge. Every macro's top
 edge lies 0.8 um above a multiple of 6.9 um, because other offsets overflowed global
@@ -967,7 +970,10 @@ macros and the units above them. The clk_ing trunk runs north-west to ingress an
 clk_ing_o pin on the west edge.
 
 The divided trees start one divider clock-to-output and one mux later than the clk_line
-tree, so the clk_line tree is delayed to land in its window (section Sizes and margins).
+tree, so delay cells bring the clk_line leaves to the divided clocks' mean arrival at ss.
+That balance holds at ss only. From ss to ff cell delays shrink by about 2.7 times and
+the long divided trunks by about 2, so at ff the divided clocks arrive later than
+clk_line and hold repair covers the difference.
 Every unit has at least one clock gate on a register group with a real enable, and every
 SRAM wrapper gates its macro's two clock pins. All of them are sky130_fd_sc_hd__sdlclkp
 with SCE tied to scan_en. The insertion and skew of every group, SRAM pins and clk_ing_o

@@ -78,3 +78,33 @@ and 2.57 ns below the tap and the unit clock gate. At ss every buffer level cost
 the root, so we do not see a tree on this die that reaches 4.0 ns. Three attempts missed
 it: the stock tree with tuned settings (7.1 ns with extracted wire capacitance), the trunk
 (6.3 ns) and the trunk with fewer levels below the taps (no gain).
+
+The spread placement of runs full-6 to full-9 (density 0.35) puts the sinks farther
+apart, and the trees got longer. Figures at ss from the tree stage, with estimated
+parasitics, after the delay balance:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - clk_line max / mean (ns)
+     - clk_mem max / mean / skew (ns)
+     - clk_ing max / mean (ns)
+     - Hold buffers (ss + ff)
+   * - full-8, clk_line held to 3.3 ns
+     - 3.54 / 3.42
+     - 6.95 / 5.98 / 1.28
+     - 8.42 / 7.67
+     - 10,228
+   * - full-9, clk_line to the divided mean, clk_ing_o balanced
+     - 5.56 / 5.43
+     - 6.96 / 5.77 / 1.56
+     - 7.36 / 5.85
+     - 9,454
+
+In full-8 the clk_ing figure is that of the forwarded clock's pin driver, and its
+registers reached 6.1 ns. Balancing clk_line to the divided clocks gives up the 3.5 ns
+clk_line limit, which full-8 missed by 0.04 ns anyway, for skew between the domains
+that exchange data. At ss the hold endpoints fell from 8,845 to 1,285. At ff the divided
+trees, whose delay is mostly long wire, arrive later than the cell-heavy clk_line
+leaves, and the fast-corner repair rose from 4,731 to 6,105 buffers.

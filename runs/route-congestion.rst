@@ -106,3 +106,49 @@ of 708 um. Global routing of the placed database then ended clean:
 Setup slack at placement stayed positive with ideal clocks (clk_line +0.32 ns, clk_mem
 +1.55 ns against +0.39 and +2.19 in full-6). The spread placement lengthens the clock
 trees, which the clock tree record covers.
+
+Runs full-8 and full-9: congestion from hold repair
+===================================================
+
+Run full-8 (commit 0daa5db) took full-7's floorplan through the clock tree and into
+routing. Global routing after the tree and its repairs ended with 14,857 overflow,
+12,525 of it in the 125 um squares at the west pins (x below 125 um, y = 1,750 to
+2,125 um). Hold repair had inserted 10,228 buffers at the two corners, and 3,209 of them
+(buf_1) stood at the west edge on the ing_* inputs, about 22 in series on each:
+
+.. code-block:: text
+
+   0.000    0.000   clock clk_ing_o (rise edge)
+   2.395    2.395   clock network delay (propagated)
+   0.000    2.395 v input external delay
+   0.184    2.610 v hold7390/X (sky130_fd_sc_hd__buf_1)
+   ...
+   5.441    ^ u_ingress/port_data[5]$_DFF_P_/CLK
+
+The west inputs are timed from clk_ing_o at its pin, which left the tree about 3 ns
+before the ingress registers that take them. The rest of the hold buffers lay over the
+central channel, on the paths between clk_line registers, held to 3.3 ns of insertion,
+and divided-clock registers at about 6 ns. We stopped full-8 in global routing after
+antenna repair, which had added 10,632 diodes.
+
+Run full-9 repeated full-8's tree with two changes (section Clock tree in the
+specification): the clk_line leaves are balanced to the divided clocks' mean, and delay
+cells after the port buffer bring clk_ing_o to the latest of those ingress registers.
+Hold repair then found 1,285 endpoints at ss (8,845 before) and inserted 9,454 buffers
+at both corners, of which 831 at the west edge. Global routing of the repaired tree,
+without its own repair, ended with 2,477 overflow:
+
+.. code-block:: text
+
+   met1            760967        356298           46.82%             7 /  1 / 310
+   met2            803711        374906           46.65%             1 / 21 / 669
+   met3            858848        339648           39.55%             7 /  1 / 589
+   met4            545175        146259           26.83%             2 /  7 / 909
+   Total          2968701       1217111           41.00%            17 / 30 / 2477
+
+Of what the report locates, 547 units remained at the west pins and 376 on the gcells
+over bank 1 at its write pins. The south row's write pins faced the die edge across a
+strip of 12 um, and bank 1's din0 nets, driven from the central channel above the bank,
+had to run round it. The next run (full-10) lifts the south row by 30 um and sets the
+forwarded clock 0.8 ns after the latest ingress register, since the 5% derates on about
+7 ns of clock path still asked for about 0.5 ns of hold delay on each west input.

@@ -150,6 +150,26 @@ macros apart).
      - not reached
      - central channel 708 um
      - :doc:`route-congestion`
+   * - full-8
+     - 0daa5db
+     - global route after the tree (stopped)
+     - +0.317 placed; +0.23 after the tree
+     - 0.00
+     - +0.07 ss, +0.10 ff; 10,228 hold buffers
+     - 14,857 (allowed)
+     - not reached
+     - clock insertion 3.54 / 6.95 / 8.42 ns
+     - :doc:`route-congestion`, :doc:`cts-insertion`
+   * - full-9
+     - 0daa5db, clk_line and clk_ing_o balanced (cts.tcl)
+     - global route of the tree (judged)
+     - +0.04 after the tree
+     - 0.00
+     - -0.04 ss, +0.09 ff; 9,454 hold buffers
+     - 2,477
+     - not reached
+     - clock insertion 5.56 / 6.96 / 7.36 ns
+     - :doc:`route-congestion`, :doc:`cts-insertion`
    * - bench-1
      - first integration
      - RTL bench
