@@ -102,8 +102,9 @@ parasitics, after the delay balance:
      - 7.36 / 5.85
      - 9,454
 
-In full-8 the clk_ing figure is that of the forwarded clock's pin driver, and its
-registers reached 6.1 ns. Balancing clk_line to the divided clocks gives up the 3.5 ns
+In full-8 a reading of the tree database put every clk_ing register between 4.0 and
+6.1 ns. The flow's 8.42 ns is the latest of all the sinks that its report counts, and
+we did not trace which one it is. Balancing clk_line to the divided clocks gives up the 3.5 ns
 clk_line limit, which full-8 missed by 0.04 ns anyway, for skew between the domains
 that exchange data. At ss the hold endpoints fell from 8,845 to 1,285. At ff the divided
 trees, whose delay is mostly long wire, arrive later than the cell-heavy clk_line
