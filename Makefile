@@ -28,7 +28,7 @@ RUN_OPENROAD = $(OPENROAD) -no_init -no_splash -exit
 STAGES = synth floorplan scan macros pins pdn place cts route eco finish views
 FINAL = $(BUILD)/final/muriqui_hfb
 VIEW_LIBS = $(BUILD)/views/muriqui_hfb_ss_100C_1v60.lib $(BUILD)/views/muriqui_hfb_ff_n40C_1v95.lib \
-  $(BUILD)/views/muriqui_hfb_tt_025C_1v80.lib
+  $(BUILD)/views/muriqui_hfb_tt_025C_1v80.lib $(BUILD)/views/func.sdc $(BUILD)/views/shift.sdc
 
 .PHONY: all $(STAGES) check check_floorplan own_checks signoff ci clean FORCE
 all: views
@@ -125,7 +125,8 @@ $(eval $(call stamp,finish,flow/finish.tcl flow/layout.py $(CONFIG),$(BUILD)/eco
 $(FINAL).gds: $(STAMPS)/finish.md5
 	$(RUN_OPENROAD) -log $(LOGS)/finish.log flow/finish.tcl
 
-# Hand-off views, one corner a session; the typical one also writes the netlist, LEF and SDCs
+# Hand-off views, one corner a session; the typical one also writes the netlist and LEF,
+# and each mode's SDC comes from a session of its own
 $(eval $(call stamp,views,flow/views.tcl $(CONFIG) $(SDC),$(FINAL).gds))
 $(BUILD)/views/muriqui_hfb_ss_100C_1v60.lib: $(STAMPS)/views.md5
 	VIEW_CORNER=slow $(RUN_OPENROAD) -log $(LOGS)/views_slow.log flow/views.tcl
@@ -133,6 +134,8 @@ $(BUILD)/views/muriqui_hfb_ff_n40C_1v95.lib: $(STAMPS)/views.md5
 	VIEW_CORNER=fast $(RUN_OPENROAD) -log $(LOGS)/views_fast.log flow/views.tcl
 $(BUILD)/views/muriqui_hfb_tt_025C_1v80.lib: $(STAMPS)/views.md5
 	VIEW_CORNER=typical $(RUN_OPENROAD) -log $(LOGS)/views_typical.log flow/views.tcl
+$(BUILD)/views/%.sdc: $(BUILD)/views/muriqui_hfb_tt_025C_1v80.lib
+	VIEW_CORNER=typical VIEW_MODE=$* $(RUN_OPENROAD) -log $(LOGS)/views_$*.log flow/views.tcl
 
 check_floorplan: $(BUILD)/place.odb scripts/check_floorplan.tcl | $(LOGS)
 	$(RUN_OPENROAD) -log $(LOGS)/check_floorplan.log scripts/check_floorplan.tcl

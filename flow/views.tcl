@@ -30,6 +30,18 @@ foreach sram_lib $sram_libs {
 }
 read_db $source_db
 
+# Constraints for hand-off, one mode a session on the typical parasitics. Read once and
+# with their drivers, since the constraint helpers refuse a second reading of a port.
+if {[info exists ::env(VIEW_MODE)]} {
+  set mode $::env(VIEW_MODE)
+  read_spef $views_dir/${design}_$corner_name.spef
+  set ::clock_tree_built 1
+  read_sdc constraints/$mode.sdc
+  set_propagated_clock [all_clocks]
+  write_sdc -no_timestamp $views_dir/$mode.sdc
+  exit
+}
+
 # parasitics
 define_process_corner -ext_model_index 0 $corner_name
 extract_parasitics -ext_model_file [dict get $corner_rules $corner]
@@ -50,7 +62,7 @@ report_worst_slack -max
 report_worst_slack -min
 write_timing_model -library_name ${design}_$corner_name -cell_name $design $views_dir/${design}_$corner_name.lib
 
-# Netlist, abstract and constraints once, from the typical session
+# Netlist and abstract once, from the typical session
 if {$corner eq "typical"} {
   set physical_only {}
   foreach master [[ord::get_db] getLibs] {
@@ -62,11 +74,4 @@ if {$corner eq "typical"} {
   }
   write_verilog -remove_cells $physical_only $views_dir/$design.v
   write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
-
-  foreach mode {func shift} {
-    set_mode $mode
-    read_sdc constraints/$mode.sdc
-    set_propagated_clock [all_clocks]
-    write_sdc -no_timestamp $views_dir/$mode.sdc
-  }
 }
