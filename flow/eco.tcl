@@ -22,11 +22,15 @@ foreach sram_lib $sram_libs {
 }
 read_db $source_db
 
-# Parasitics extracted from the routing with the corner's rules, as the hand-off views are
+# Parasitics extracted from the routing with the corner's rules, as the hand-off views
+# are. They are read again after the constraints, since a load that the SDC sets after
+# the parasitics is timed wrongly until then.
 define_process_corner -ext_model_index 0 $corner_name
 extract_parasitics -ext_model_file [dict get $corner_rules $corner]
+write_spef $build/eco_$corner.spef
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
+read_spef $build/eco_$corner.spef
 set_propagated_clock [all_clocks]
 set_wire_rc -signal -layer met2
 set_wire_rc -clock -layer met3

@@ -46,7 +46,6 @@ if {[info exists ::env(VIEW_MODE)]} {
 define_process_corner -ext_model_index 0 $corner_name
 extract_parasitics -ext_model_file [dict get $corner_rules $corner]
 write_spef $views_dir/${design}_$corner_name.spef
-read_spef $views_dir/${design}_$corner_name.spef
 
 # write_timing_model counts a port's driving cell into every arc, so the model is
 # written with the SDC's drivers left out.
@@ -56,6 +55,7 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 rename set_driving_cell ""
 rename sdc_set_driving_cell set_driving_cell
+read_spef $views_dir/${design}_$corner_name.spef
 set_propagated_clock [all_clocks]
 
 report_worst_slack -max
