@@ -72,12 +72,26 @@ foreach inst $held_cells {
   $inst setDoNotTouch 1
 }
 
-# Only new and resized cells move in legalization
+# Cells that abut the keep-out break met1 spacing to its routing obstruction (30 markers
+# after detailed routing of run full-10). A placement blockage two sites wide along the
+# keep-out's west edge moves them, and only they, new and resized cells move.
+set dbu [$block getDbUnitsPerMicron]
+set keepout ""
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {![$blockage isSoft] && ($keepout eq "" || [$box getDX] * [$box getDY] > [$keepout getDX] * [$keepout getDY])} {
+    set keepout $box
+  }
+}
+set strip_x0 [expr {[$keepout xMin] - round(2 * 0.46 * $dbu)}]
+odb::dbBlockage_create $block $strip_x0 [$keepout yMin] [$keepout xMin] [$keepout yMax]
 set unchanged {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  set box [$inst getBBox]
+  set in_strip [expr {[$box xMax] > $strip_x0 && [$box xMin] < [$keepout xMin] && [$box yMax] > [$keepout yMin]}]
   if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
+      && [$inst getPlacementStatus] eq "PLACED" && !$in_strip} {
     $inst setPlacementStatus LOCKED
     lappend unchanged $inst
   }
