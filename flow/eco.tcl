@@ -133,10 +133,11 @@ set route_arguments [list \
   -verbose 1]
 detailed_route {*}$route_arguments
 
-# Rerouted long nets can break the antenna rule again
+# Rerouted long nets can break the antenna rule again. One round here: each round reruns
+# detailed routing over the whole block, about 20 minutes in run full-10.
 set diode sky130_fd_sc_hd__diode_2
 set antenna_rounds 0
-while {[check_antennas] && $antenna_rounds < 3} {
+while {[check_antennas] && $antenna_rounds < 1} {
   repair_antennas $diode -iterations 1 -ratio_margin 30
   detailed_route {*}$route_arguments
   incr antenna_rounds
