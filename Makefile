@@ -120,8 +120,16 @@ $(BUILD)/eco_fast.odb: $(STAMPS)/eco.md5
 	ECO_CORNER=slow $(RUN_OPENROAD) -log $(LOGS)/eco_slow.log flow/eco.tcl
 	ECO_CORNER=fast ECO_INPUT=$(BUILD)/eco_slow.odb $(RUN_OPENROAD) -log $(LOGS)/eco_fast.log flow/eco.tcl
 
-# Fill, final database, DEF, GDS and the layout picture
-$(eval $(call stamp,finish,flow/finish.tcl flow/layout.py $(CONFIG),$(BUILD)/eco_fast.odb $(KIT_VIEWS)))
+# Fill, final database, DEF, GDS and the layout picture. ECO=0 takes them from the routed
+# database without the ECO, as run full-10 did.
+ECO ?= 1
+ifeq ($(ECO),1)
+FINISH_SOURCE = $(BUILD)/eco_fast.odb
+else
+FINISH_SOURCE = $(BUILD)/route.odb
+endif
+export FINISH_INPUT = $(FINISH_SOURCE)
+$(eval $(call stamp,finish,flow/finish.tcl flow/layout.py $(CONFIG),$(FINISH_SOURCE) $(KIT_VIEWS)))
 $(FINAL).gds: $(STAMPS)/finish.md5
 	$(RUN_OPENROAD) -log $(LOGS)/finish.log flow/finish.tcl
 

@@ -92,10 +92,9 @@ GNU make, and the sky130A kit with sky130_fd_sc_hd and sky130_sram_macros under
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: sign-off's lock, design, bench, coverage and mutants checks, the clock alignment and four-state simulations on the RTL, the flow through placement, `signoff run --early` on the placed database, and the floorplan check. |
-| `make place`, `make cts`, `make route`, `make finish` | The flow up to that stage; each stage saves a database under `build/`. |
-| `make views` | Hand-off views in `build/views/`: netlist, LEF, Liberty and SPEF per corner, SDC per mode; the GDS is `build/final/muriqui_hfb.gds`. |
-| `make signoff` | Everything to GDS and views, then `signoff run signoff/muriqui_hfb.toml` and the project's own checks (clock alignment, four-state, scan shift, clock insertion and skew, floorplan). |
-| `make eco` | The scripted ECO on the final database. |
+| `make place`, `make cts`, `make route`, `make eco`, `make finish` | The flow up to that stage; each stage saves a database under `build/`. The ECO repairs setup and hold on the routed database at ss and then hold at ff, each on its own extraction, and moves the cells that abut the keep-out. `make finish` adds fill and writes `build/final/muriqui_hfb.gds`. |
+| `make views` | Hand-off views in `build/views/`: netlist, LEF, Liberty and SPEF per corner, SDC per mode. |
+| `make signoff` | Everything to GDS and views, then `signoff run signoff/muriqui_hfb.toml` and the project's own checks (clock alignment, four-state, scan shift, clock insertion and skew, clock-tree slew, floorplan). |
 
 A stage runs again when the content of its inputs changes. `THREADS` sets the thread
 count (default 4), and results repeat exactly only at a fixed count. Point `build` at a
