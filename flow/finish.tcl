@@ -24,7 +24,9 @@ check_placement -verbose
 write_db $final_dir/$design.odb
 write_def $final_dir/$design.def
 
-# GDS from the DEF with the kit's layer map, cell and SRAM layouts merged
+# GDS from the DEF with the kit's layer map, cell and SRAM layouts merged. Every path is
+# absolute: KLayout takes a relative LEF path from the DEF's folder, and without the SRAM
+# LEF it placed the mirrored banks a macro height too low (run full-10).
 set gds_files [list $cell_dir/gds/sky130_fd_sc_hd.gds]
 foreach master $sram_masters {
   lappend gds_files $sram_dir/gds/$master.gds
@@ -32,9 +34,9 @@ foreach master $sram_masters {
 set layout_script [file join [file dirname [info script]] layout.py]
 exec klayout -zz \
   -rd design=$design \
-  -rd def_file=$final_dir/$design.def \
-  -rd lef_files=[join [concat $tech_lef $cell_lef $sram_lefs] ,] \
-  -rd gds_files=[join $gds_files ,] \
+  -rd def_file=[file normalize $final_dir/$design.def] \
+  -rd lef_files=[join [lmap file [concat $tech_lef $cell_lef $sram_lefs] {file normalize $file}] ,] \
+  -rd gds_files=[join [lmap file $gds_files {file normalize $file}] ,] \
   -rd layer_map=$pdk/libs.tech/klayout/tech/sky130A.map \
   -rd layer_properties=$pdk/libs.tech/klayout/tech/sky130A.lyp \
   -rd gds_file=$final_dir/$design.gds \

@@ -1,10 +1,18 @@
 # KLayout script: GDS from the final DEF, then a picture of it (klayout -zz -rd ... -r)
+import os
 import sys
 
 import pya
 
 
 def stream(design, def_file, lef_files, gds_files, layer_map, gds_file):
+    # A LEF that KLayout can't find costs only a warning, and a mirrored macro then lands
+    # a macro height away from its place
+    for name in [def_file, layer_map] + lef_files + gds_files:
+        if not os.path.isfile(name):
+            print(f"[ERROR] {name} not found")
+            sys.exit(1)
+
     options = pya.LoadLayoutOptions()
     lefdef = options.lefdef_config
     lefdef.map_file = layer_map
