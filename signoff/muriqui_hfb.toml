@@ -52,3 +52,38 @@ reason = "scan flops, chains and lockup latches are inserted after placement"
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "scan lockup latches between clock trees, transparent while the launching clock is low"
+
+# Crossings of functional mode
+[[crossing]]
+scheme = "reset"
+from = ["rst_line_n"]
+to = ["u_clock_reset.u_line_sync.meta", "u_clock_reset.u_line_sync.q", "u_clock_reset.u_div_run_sync.meta"]
+modes = ["func"]
+reason = "the block reset asserts at once and is released through two clk_line flops, and a plain copy of it holds the divider"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_mem_n"]
+to = ["u_clock_reset.u_mem_sync.meta"]
+modes = ["func"]
+reason = "the memory domain's reset request is taken through two clk_line flops and acts only at the end of line phase 0"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ing_n"]
+to = ["u_clock_reset.u_ing_sync.meta"]
+modes = ["func"]
+reason = "the ingress domain's reset request is taken through two clk_line flops and acts only at the end of line phase 2"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_reset.u_root_mux.line_on", "u_clock_reset.u_root_mux.scan_on"]
+modes = ["func"]
+reason = "each side of the glitch-free root mux takes the other side's enable through two flops of its own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["u_buffer_manager.*", "u_ingress.*", "u_release_scheduler.*", "u_gate_control.*", "u_time_base.*", "u_egress.*", "u_config_regs.*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "scan_out carries the last flop of each chain, which the tester reads only in shift mode, where every chain runs on scan_clk"
