@@ -1,4 +1,5 @@
 # Scan shift mode
+source /opt/signoff/sdc.tcl
 set constraints_dir [file dirname [file normalize [info script]]]
 
 # In test mode the root mux selects scan_clk and the bypass muxes pass it to the
@@ -40,7 +41,8 @@ source $constraints_dir/common.sdc
 # The tester drives and strobes every port on scan_clk, with a quarter period each side
 set scan_inputs [get_ports {scan_in[*] ing_data[*] ing_be[*] ing_sop ing_eop ing_valid eg_ready ts_time[*] ts_load}]
 set scan_outputs [all_outputs]
-set_input_delay -clock scan_clk -max 10.0 $scan_inputs
-set_input_delay -clock scan_clk -min 0.0 $scan_inputs
-set_output_delay -clock scan_clk -max 10.0 $scan_outputs
-set_output_delay -clock scan_clk -min 0.0 $scan_outputs
+set outside [at_mean_arrival scan_clk]
+set_input_delay {*}$outside -max 10.0 $scan_inputs
+set_input_delay {*}$outside -min 0.0 $scan_inputs
+set_output_delay {*}$outside -max 10.0 $scan_outputs
+set_output_delay {*}$outside -min 0.0 $scan_outputs
