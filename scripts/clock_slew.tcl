@@ -58,9 +58,13 @@ if {[catch {
 set clock_pins {}
 foreach net [get_nets *] {
   set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
-  set ports [get_ports -quiet -of_objects $net -filter "direction == input"]
+
+  # A net that a port drives is judged by its loads
+  if {[llength $drivers] == 0} {
+    set drivers [get_pins -quiet -of_objects $net]
+  }
   set is_clock 0
-  foreach driver [concat $drivers $ports] {
+  foreach driver $drivers {
     if {[sta::is_clock $driver]} {
       set is_clock 1
     }
