@@ -77,3 +77,56 @@ all-ones starts after a scan exit (an egress word of kind 0 outside a frame at 3
 while the other 23 gate-level runs pass. Scan shift fills every flop with random data,
 which the RTL bench cannot do because the RTL has no chains, so some register behind the
 egress that no reset reaches is the likely cause. It was not traced in this session.
+
+The second pass ended ``SIGNOFF FAIL``. Its lines for the checks that stay open, cut
+short:
+
+.. code-block:: text
+
+   OPEN  slack        34 of 42 items passed
+         fail setup/func/ss_100C_1v60: -14.143 ns, u_buffer_manager/walk_stream[1]$_DFFE_PN0P_/Q
+              to u_buffer_manager/cell_count[141]$_DFFE_PN0P_/D; 3944 of 29013 endpoints miss
+         fail hold/func/ss_100C_1v60: -0.90047 ns; 273 of 28937 endpoints miss
+         fail hold/func/ff_n40C_1v95: -0.49597 ns; 468 of 28937 endpoints miss
+         fail hold/shift/ss_100C_1v60: -8.3784 ns, ing_eop to u_ingress/port_eop$_DFF_PN0_/D
+   OPEN  electrical   6 of 19 items passed
+         fail slew/func/ss_100C_1v60: 45008 pins over; worst u_buffer_manager/u_bank0/u_macro/wmask0[0] 9.095 ns
+         fail capacitance/func/ss_100C_1v60: 4615 pins over; worst _084219_/X 836.4 fF (at most 184)
+   OPEN  clocks       4 of 13 items passed
+         fail port_skew/func/ss_100C_1v60/clk_ing: 2.4934 ns (at most 1.536)
+   OPEN  routing      5 of 6 items passed
+         fail rules/Metal_Spacing/met1: 15 ... at 2428.758 1786.530 um
+   PASS  ir  (0.02% drop on VPWR and VGND at 73.1 mW)
+   PASS  lvs, drc (SRAM insides not checked, density not checked)
+
+The cause of most of it is in the flow's wire model. Place, tree and route stages
+estimated signal wires with the technology LEF's capacitance, about 0.09 fF/um, and
+full-10's extraction at ss gives 0.21 fF/um over the 11,316 nets longer than 50 um
+(total 717 pF over 3,416 mm). Every repair before routing therefore saw half the load.
+The next run sets the layers' resistance and capacitance to the extraction before
+placement. Two smaller causes show in the same report: antenna repair put diodes on
+clock nets (an ingress register's clock pin reads 4.44 ns of slew behind them), and
+the root-select registers hang on the clock ports with no buffer.
+
+The project's own checks on the final netlist and layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``scripts/run_alignment.sh``
+     - pass: 2 resets and 18 scan exits, clk_mem and clk_ing rise on the same clk_line
+       edge each time, no runt pulse
+   * - ``scripts/run_xcheck.sh``
+     - pass: ing_ready, eg_valid, eg_ctl and clk_ing_o known after reset
+   * - ``scripts/run_scan_shift.sh``
+     - pass: 8 chains of 1,764 to 1,765 flops, 14,119 scan flops, every bit as shifted in
+   * - ``scripts/run_clock_skew.sh``
+     - fail: insertion 6.64 / 8.30 / 9.57 ns at ss and 2.38 / 3.05 / 3.80 ns at ff;
+       skew up to 4.04 ns within a domain and 3.33 ns across at ss
+   * - ``scripts/run_clock_slew.sh``
+     - could not run in make signoff (it stopped on the clock port nets); after the fix,
+       fail: 133 pins over 1.5 ns at ss and 132 at ff in each mode
+   * - floorplan check
+     - pass

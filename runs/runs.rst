@@ -170,6 +170,16 @@ macros apart).
      - not reached
      - clock insertion 5.56 / 6.96 / 7.36 ns
      - :doc:`route-congestion`, :doc:`cts-insertion`
+   * - full-10
+     - b8bd2a4 RTL, flow 66ac80c to c14bc3d
+     - GDS and whole sign-off (SIGNOFF FAIL), ECO not finished
+     - -14.14 (ss, extracted)
+     - 2.6e4 (3,944 endpoints)
+     - -0.90 ss, -0.50 ff (func); -8.38 (shift)
+     - 0 after the tree
+     - 120 router markers, 15 in sign-off; 2 antenna nets
+     - 78,488 cells; 951,290 um2 of cells in the final layout; 8.405 mm2 die
+     - :doc:`full-10`
    * - bench-1
      - first integration
      - RTL bench
