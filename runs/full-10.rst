@@ -31,7 +31,18 @@ ingress, where the chain runs between registers 2.9 ns apart on the clk_ing tree
 Routing
 =======
 
-Global routing after the tree ended without overflow (usage 40.2%). Repair on its
+Global routing after the tree ended without overflow:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   met1            761979        336025           44.10%             0 /  0 /  0
+   met2            803607        344840           42.91%             0 /  0 /  0
+   met3            859158        359369           41.83%             0 /  0 /  0
+   met4            545103        154014           28.25%             0 /  0 /  0
+   Total          2969847       1194248           40.21%             0 /  0 /  0
+
+Repair on its
 parasitics left setup at -0.07 ns (TNS -0.09 ns) and hold at +0.10 ns. Antenna repair at
 global route inserted 14,238 diodes in five rounds.
 
@@ -96,7 +107,9 @@ short:
          fail port_skew/func/ss_100C_1v60/clk_ing: 2.4934 ns (at most 1.536)
    OPEN  routing      5 of 6 items passed
          fail rules/Metal_Spacing/met1: 15 ... at 2428.758 1786.530 um
-   PASS  ir  (0.02% drop on VPWR and VGND at 73.1 mW)
+   PASS  ir  (0.02% drop on VPWR and VGND at 73.1 mW), from its VPWR log:
+         Worstcase IR drop: 4.13e-04 V
+         Percentage drop  : 0.02 %
    PASS  lvs, drc (SRAM insides not checked, density not checked)
 
 The cause of most of it is in the flow's wire model. Place, tree and route stages
