@@ -143,3 +143,7 @@ The project's own checks on the final netlist and layout:
        fail: 133 pins over 1.5 ns at ss and 132 at ff in each mode
    * - floorplan check
      - pass
+
+After the run, the crossing entries and constraints/shift.sdc were changed, and
+``signoff run --only crossings,sdc`` on the same layout passed both (crossings 7 of 7,
+sdc 21 of 21). The other checks were not run again.

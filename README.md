@@ -26,7 +26,9 @@ Of sign-off's checks, design, size, structure, equiv, bench, coverage, mutants, 
 constrained, exceptions and goals passed. rtl, macros, grid, power, ir, drc, lvs, corners
 and parasitics failed only because their pending rows, written before the run, had
 nothing left to cover, and those rows are gone now. crossings and sdc failed on the
-configuration and the shift constraints, which were changed after the run (below).
+configuration and the shift constraints, which were changed after the run; those two
+checks alone, run again on the same layout with the changes (`--only crossings,sdc`),
+pass 7 of 7 and 21 of 21.
 gatesim, routing, antenna, slack, clocks, electrical and record stay open in
 `signoff/pending`. make signoff's own checks ran the clock slew script with a fault (it
 stopped on the port-driven clock nets); the fixed script was run on the same layout.
