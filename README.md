@@ -52,7 +52,7 @@ figure.
 | Timing at ss after extraction | setup WNS -14.14 ns, 3,944 endpoints; hold -0.90 ns; see below |
 | GDS, LVS, static IR drop | GDS written; LVS passes; IR drop 0.02% per rail |
 | Own checks on the final netlist and layout | clock alignment, four-state and scan shift pass; clock insertion, skew and clock-tree slew miss at both corners |
-| CI (`make ci`) | passed on a clean clone with an empty HOME at 66ac80c: 5 passed, 0 failed, 21 min 44 s |
+| CI (`make ci`) | passed on a clean clone with an empty HOME at 04f6f67: 5 passed, 0 failed, 21 min 36 s (8 threads) |
 
 ## Targets and results
 
