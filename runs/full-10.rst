@@ -7,7 +7,10 @@ frozen RTL of b8bd2a4 and the flow of runs full-7 to full-9. The clone was advan
 later commits while the run went on. Each of those changed only stages that had not run
 yet (the ECO, fill and GDS, the views) or files that no stage reads, and make's stamps
 compare content, so the stages already built stayed valid. The run went from the routed
-database to GDS with ``ECO=0``, for the reason given below.
+database to GDS with ``ECO=0``, for the reason given below. The commits taken in were
+71c8323 and cd67dc4 (the view sessions), ce591c7 and 0291015 (the ECO), 45bad74 (``ECO=0``),
+08ab2e0 (GDS paths, lockup latches listed), 146d004 (crossing entries) and c14bc3d (the
+pending list).
 
 Placement and clock tree
 ========================
