@@ -2584,7 +2584,9 @@ module muriqui_hfb_tb;
       fail("clk_ing_o never ran");
     end
 
-    // Scan left the state undefined: all resets, then everything starts again
+    // Scan left the state undefined: all resets, then everything starts again. They fall 1 ns
+    // after the edge, so that the word sampled before them is passed over while checks are off.
+    #(1.0);
     rst_line_n = 1'b0;
     rst_mem_n = 1'b0;
     rst_ing_n = 1'b0;
