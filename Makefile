@@ -158,10 +158,16 @@ own_checks: $(VIEW_LIBS)
 	  "clock_slew=bash scripts/run_clock_slew.sh" \
 	  "floorplan=$(MAKE) --no-print-directory check_floorplan"
 
-# Whole sign-off from a clean checkout: every stage to GDS and views, the command, our checks
+# Whole sign-off from a clean checkout: every stage to GDS and views, then the command and
+# our checks side by side. RECORD=1 renews runs/signoff.csv.
+RECORD ?= 0
+SIGNOFF_RECORD = $(if $(filter 1,$(RECORD)),--record,)
 signoff: $(VIEW_LIBS)
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) ; status=$$? ; \
-	  $(MAKE) --no-print-directory own_checks ; own=$$? ; \
+	rm -f $(LOGS)/own_checks.status
+	( $(MAKE) --no-print-directory own_checks > $(LOGS)/own_checks.log 2>&1 ; \
+	  echo $$? > $(LOGS)/own_checks.status ) & \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RECORD) -j $(THREADS) ; status=$$? ; wait ; \
+	  cat $(LOGS)/own_checks.log ; own=$$(cat $(LOGS)/own_checks.status 2>/dev/null || echo 1) ; \
 	  [ $$status -eq 0 ] && [ $$own -eq 0 ]
 
 # The README's test command

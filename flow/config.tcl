@@ -53,6 +53,8 @@ set row_height 2.72
 set target_utilization 0.45
 set aspect_ratio 1.5
 set keepout_fraction 0.10
+# sites left free between the rows' ends and the keep-out
+set keepout_edge_sites 2
 set core_margin 5.0
 
 # Macro top edges sit 0.8 um above a multiple of 6.9 um: other offsets overflowed
@@ -114,3 +116,48 @@ set clock_roots {
   ing u_clock_reset/u_ing_mux/u_cell
 }
 set synchronizer_first_stage {*sync*/meta*}
+
+# Wire model, fitted to extraction. The technology LEF gives about 0.09 fF/um, while the
+# extraction of run full-10's routed layout gives 0.18 to 0.22 fF/um, so every repair before
+# routing saw half the load (run full-10 read -0.07 ns at global route and -14.14 ns at
+# sign-off). scripts/calibrate_rc.py fitted each net's extracted capacitance and resistance
+# to its routed length per layer (23,175 nets over 50 um, median error 6%) at the maximum
+# rules (slow corner) and the minimum rules (fast corner). Units: kohm/um and pF/um. The
+# cut resistances are those that sign-off's extraction sets, in kohm.
+set layer_rc [dict create \
+  slow {met1 {1.680e-3 1.832e-4} met2 {1.647e-3 1.893e-4} met3 {1.943e-4 2.182e-4} met4 {1.905e-4 2.037e-4}} \
+  fast {met1 {9.507e-4 1.551e-4} met2 {9.173e-4 1.483e-4} met3 {9.023e-5 1.801e-4} met4 {8.721e-5 1.702e-4}}]
+set via_rc {mcon 9.3e-3 via 4.5e-3 via2 3.41e-3 via3 3.41e-3 via4 0.38e-3}
+
+# Layer and via values for the global-route estimate, and for estimates from placement a
+# signal wire with met1 and met3 across and met2 and met4 along, weighted by the routed
+# lengths of run full-10 (met1 2,173 mm, met2 2,175, met3 2,232, met4 958); clock wires
+# run on met3 across and met4 along.
+proc set_wire_model {corner} {
+  global layer_rc via_rc
+  set rc [dict get $layer_rc $corner]
+  dict for {layer values} $rc {
+    set_layer_rc -layer $layer -resistance [lindex $values 0] -capacitance [lindex $values 1]
+  }
+  dict for {via ohms} $via_rc {
+    set_layer_rc -via $via -resistance $ohms
+  }
+  set weighted {}
+  set lengths [dict create met1 2173 met2 2175 met3 2232 met4 958]
+  foreach pair {{met1 met3} {met2 met4}} {
+    set total [expr {[dict get $lengths [lindex $pair 0]] + [dict get $lengths [lindex $pair 1]]}]
+    set r 0.0
+    set c 0.0
+    foreach layer $pair {
+      set share [expr {[dict get $lengths $layer] / double($total)}]
+      set r [expr {$r + $share * [lindex [dict get $rc $layer] 0]}]
+      set c [expr {$c + $share * [lindex [dict get $rc $layer] 1]}]
+    }
+    lappend weighted $r $c
+  }
+  lassign $weighted h_r h_c v_r v_c
+  set_wire_rc -signal -h_resistance $h_r -h_capacitance $h_c -v_resistance $v_r -v_capacitance $v_c
+  set_wire_rc -clock -h_resistance [lindex [dict get $rc met3] 0] -h_capacitance [lindex [dict get $rc met3] 1] \
+    -v_resistance [lindex [dict get $rc met4] 0] -v_capacitance [lindex [dict get $rc met4] 1]
+  puts [format "wire model (%s): signal %.3g/%.3g across, %.3g/%.3g along (kohm/um, pF/um)" $corner $h_r $h_c $v_r $v_c]
+}

@@ -18,16 +18,9 @@ if {$step eq "tree"} {
   set ::clock_tree_built 1
 }
 read_sdc constraints/func.sdc
-set_wire_rc -signal -layer met2
-
-# Clock wires run on met3 across and met4 along. The tech LEF gives them about 0.09 fF/um,
-# but routed and extracted nets of this kit come out at about 0.21 fF/um (max rules) and
-# 0.18 fF/um (min rules), which slows a long clock wire by half as much again.
-if {$step eq "tree"} {
-  set_wire_rc -clock -h_resistance 2.5e-4 -h_capacitance 2.1e-4 -v_resistance 1.9e-4 -v_capacitance 2.1e-4
-} else {
-  set_wire_rc -clock -h_resistance 1.4e-4 -h_capacitance 1.75e-4 -v_resistance 0.9e-4 -v_capacitance 1.78e-4
-}
+# Wire model of the step's corner (see config.tcl): the tree at the slow corner, hold at
+# the fast one
+set_wire_model [dict get [dict create tree slow hold fast] $step]
 set_dont_use $dont_use
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set block [ord::get_db_block]
@@ -54,6 +47,18 @@ proc hold_kept_cells {held_cells} {
       puts "Kept cell $name changed from $master to [[$inst getMaster] getName]"
     }
   }
+}
+
+proc pins_centroid {pins} {
+  set x 0
+  set y 0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+  }
+  set count [llength $pins]
+  return [list [ord::dbu_to_microns [expr {$x / $count}]] [ord::dbu_to_microns [expr {$y / $count}]]]
 }
 
 # Divider registers, found from the divided clocks' bypass muxes
@@ -504,6 +509,25 @@ if {[llength $port_buffers] > 0} {
   remove_buffers {*}$port_buffers
 }
 
+# The root select's registers still need a buffer of their own between the port and
+# their clock pins: sign-off's clock check failed on the port driving them directly (run
+# full-10). The clock gate beside them stays on the port net, ahead of every tree.
+foreach port {clk_line scan_clk} {
+  set port_net [[$block findBTerm $port] getNet]
+  set register_pins {}
+  foreach iterm [$port_net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && [regexp {__(s?e?df|s?dl)} [$master getName]] && ![string match *clkp* [$master getName]]} {
+      lappend register_pins [get_pins [plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]]
+    }
+  }
+  if {[llength $register_pins] > 0} {
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -load_pins $register_pins \
+      -location [pins_centroid $register_pins] -buffer_name ${port}_select_buffer -net_name ${port}_select_net
+    puts "$port: [llength $register_pins] root-select registers behind ${port}_select_buffer"
+  }
+}
+
 # Divider registers back on the root net. The tree builder balances them with every
 # clk_line register, which would start both divided trees a whole root tree late.
 # Their few paths into clk_line registers get hold buffers instead.
@@ -536,8 +560,59 @@ set delay_cells {
   sky130_fd_sc_hd__clkbuf_2 0.20
 }
 set balance_tolerance 0.10
+set leaf_buffer sky130_fd_sc_hd__clkbuf_16
+
 set balance_passes 4
 set inserted 0
+
+# Leaves with many sinks are split before the balance. The tree builder left a tap of
+# the clk_ing trunk driving 165 ingress registers in run full-10, and the clock-pin slew
+# limit at tt (150 ps) allows about 32 sinks on a clkbuf_16 leaf. Sinks are halved along
+# the longer side of their box until each group fits, and each group gets a clkbuf_16.
+set leaf_max_sinks 32
+proc split_sinks {pins} {
+  if {[llength $pins] <= $::leaf_max_sinks} {
+    return [list $pins]
+  }
+  set points {}
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    lappend points [list $pin $x $y]
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lmap point [lsort -integer -index $index $points] {lindex $point 0}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]]] [split_sinks [lrange $sorted $half end]]]
+}
+set split_count 0
+set split_nets 0
+dict for {clock pins} [clock_sinks $excluded] {
+  set by_net [dict create]
+  foreach pin $pins {
+    if {[get_property $pin direction] ne "output"} {
+      dict lappend by_net [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+  }
+  dict for {net net_pins} $by_net {
+    if {[llength $net_pins] <= $leaf_max_sinks} {
+      continue
+    }
+    incr split_nets
+    foreach group [split_sinks $net_pins] {
+      insert_buffer -buffer_cell $leaf_buffer -load_pins $group -location [pins_centroid $group] \
+        -buffer_name clock_split_$split_count -net_name clock_split_net_$split_count
+      incr split_count
+    }
+  }
+}
+puts "Leaves split: $split_nets nets over $leaf_max_sinks sinks, $split_count clkbuf_16 added"
+if {$split_count > 0} {
+  detailed_placement
+  estimate_parasitics -placement
+}
 
 # Targets come from the tree as built, so that delay added to early divided leaves
 # doesn't raise them pass by pass
@@ -580,16 +655,26 @@ for {set pass 1} {$pass <= $balance_passes} {incr pass} {
     if {$chosen eq ""} {
       continue
     }
-    set x 0
-    set y 0
-    foreach pin $pins {
-      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
-      incr x $pin_x
-      incr y $pin_y
+    # The delay goes ahead of the leaf's driver, so that a strong buffer still drives the
+    # sinks: a delay cell driving them left 130 ingress registers at 2.95 ns of slew at tt
+    # in run full-10, against 150 ps. A leaf driven by anything but a single-input
+    # buffer or inverter gets a clkbuf_16 for its sinks first.
+    set driver [get_pins -of_objects [get_nets $net] -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      continue
     }
-    set count [llength $pins]
-    set location [list [ord::dbu_to_microns [expr {$x / $count}]] [ord::dbu_to_microns [expr {$y / $count}]]]
-    insert_buffer -buffer_cell $chosen -load_pins $pins -location $location \
+    set driver_cell [get_cells -of_objects $driver]
+    set driver_inputs [get_pins -of_objects $driver_cell -filter "direction==input"]
+    if {[llength $driver_inputs] != 1
+        || ![string match -nocase {sky130_fd_sc_hd__clk*} [get_property $driver_cell ref_name]]} {
+      insert_buffer -buffer_cell $leaf_buffer -load_pins $pins -location [pins_centroid $pins] \
+        -buffer_name clock_leaf_$inserted -net_name clock_leaf_net_$inserted
+      set driver_cell [get_cells clock_leaf_$inserted]
+      set driver_inputs [get_pins -of_objects $driver_cell -filter "direction==input"]
+    }
+    lassign [[sta::sta_to_db_inst $driver_cell] getLocation] x y
+    insert_buffer -buffer_cell $chosen -load_pins $driver_inputs \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name clock_delay_$inserted -net_name clock_delay_net_$inserted
     incr inserted
     incr changed

@@ -32,8 +32,7 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 read_spef $build/eco_$corner.spef
 set_propagated_clock [all_clocks]
-set_wire_rc -signal -layer met2
-set_wire_rc -clock -layer met3
+set_wire_model $corner
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -60,11 +59,24 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 set hold_margin 0.05
-if {$corner eq "slow"} {
-  repair_design
-  repair_timing -setup -repair_tns 100 -verbose
+# A repair that stops with an error leaves the database as it stands: the stage goes on
+# to routing and GDS, and the misses stand in sign-off's slack. The message goes to the
+# stage's report.
+set eco_report [open $build/reports/eco_$corner.txt w]
+proc eco_step {report command} {
+  if {[catch {uplevel #0 $command} message]} {
+    puts "ECO: '$command' stopped: $message"
+    puts $report "stopped: $command: $message"
+  } else {
+    puts $report "done: $command"
+  }
 }
-repair_timing -hold -hold_margin $hold_margin -verbose
+if {$corner eq "slow"} {
+  eco_step $eco_report repair_design
+  eco_step $eco_report {repair_timing -setup -repair_tns 100 -verbose}
+}
+eco_step $eco_report [list repair_timing -hold -hold_margin $hold_margin -verbose]
+close $eco_report
 report_worst_slack -max
 report_worst_slack -min
 
@@ -133,10 +145,11 @@ set route_arguments [list \
   -verbose 1]
 detailed_route {*}$route_arguments
 
-# Rerouted long nets can break the antenna rule again. One round here: each round reruns
-# detailed routing over the whole block, about 20 minutes in run full-10.
+# Rerouted long nets can break the antenna rule again. One round, after the last ECO
+# session only: each round reruns detailed routing over the whole block, about 20 minutes
+# in run full-10.
 set diode sky130_fd_sc_hd__diode_2
-set antenna_rounds 0
+set antenna_rounds [expr {$corner eq "fast" ? 0 : 1}]
 while {[check_antennas] && $antenna_rounds < 1} {
   repair_antennas $diode -iterations 1 -ratio_margin 30
   detailed_route {*}$route_arguments

@@ -103,8 +103,9 @@ foreach layer_name $keepout_layers {
   odb::dbObstruction_create $block [[$db getTech] findLayer $layer_name] {*}$keepout_dbu
 }
 
-# Rows end at the keep-out's west edge. The row just below it ends there too, since its
-# upper rail would lie under the keep-out's met1 blockage.
+# Rows end two sites short of the keep-out's west edge: cells that abutted it broke met1
+# spacing to its routing obstruction (15 markers in run full-10). The row just below it
+# ends there too, since its upper rail would lie under the keep-out's met1 blockage.
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box yMax] < [lindex $keepout_dbu 1] || [$box xMax] <= [lindex $keepout_dbu 0]} {
@@ -114,7 +115,7 @@ foreach row [$block getRows] {
   set origin [$row getOrigin]
   set orient [$row getOrient]
   set row_site [$row getSite]
-  set kept_sites [expr {([lindex $keepout_dbu 0] - [lindex $origin 0]) / [$row_site getWidth]}]
+  set kept_sites [expr {([lindex $keepout_dbu 0] - [lindex $origin 0]) / [$row_site getWidth] - $keepout_edge_sites}]
   odb::dbRow_destroy $row
   odb::dbRow_create $block $name $row_site {*}$origin $orient HORIZONTAL $kept_sites [$row_site getWidth]
 }

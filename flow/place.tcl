@@ -16,8 +16,7 @@ read_sdc constraints/func.sdc
 set sdc_messages [sta::redirect_string_end]
 puts $sdc_messages
 
-set_wire_rc -signal -layer met2
-set_wire_rc -clock -layer met3
+set_wire_model slow
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

@@ -9,8 +9,7 @@ read_db $build/cts.odb
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
-set_wire_rc -signal -layer met2
-set_wire_rc -clock -layer met3
+set_wire_model slow
 set_dont_use $dont_use
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
@@ -79,9 +78,12 @@ set route_arguments [list \
   -verbose 1]
 detailed_route {*}$route_arguments
 
-# Long nets can break the antenna rule again once routed: diodes and another pass
+# Long nets can break the antenna rule again once routed: diodes and another pass. Each
+# pass reroutes the whole block (about 20 minutes in run full-10), and the third round of
+# full-10 left the same two nets as the second.
+set antenna_rounds_max 2
 set antenna_rounds 0
-while {[check_antennas] && $antenna_rounds < 3} {
+while {[check_antennas] && $antenna_rounds < $antenna_rounds_max} {
   repair_antennas $diode -iterations 1 -ratio_margin 30
   detailed_route {*}$route_arguments
   incr antenna_rounds
