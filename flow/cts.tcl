@@ -87,6 +87,13 @@ foreach pin [get_pins -quiet -of_objects [get_cells -quiet $root_select_pattern]
   lappend excluded [get_full_name $pin]
 }
 
+# The test_mode synchronizer feeds the bypass select across half a period. Balanced to
+# the divided clocks' mean, it missed that path by 1.75 ns at ss (run full-10), so it stays
+# at the root tree's arrival; its other loads are the divider registers on the root net.
+foreach pin [get_pins -quiet -of_objects [get_cells -quiet u_clock_reset/u_test_sync/*] -filter "is_clock==1"] {
+  lappend excluded [get_full_name $pin]
+}
+
 # The bypass select runs on the falling root edge, so its rising arrival is half a period late
 foreach pin [get_pins -quiet -of_objects [get_cells -quiet u_clock_reset/bypass_select*] -filter "is_clock==1"] {
   lappend excluded [get_full_name $pin]
@@ -658,14 +665,15 @@ for {set pass 1} {$pass <= $balance_passes} {incr pass} {
     # The delay goes ahead of the leaf's driver, so that a strong buffer still drives the
     # sinks: a delay cell driving them left 130 ingress registers at 2.95 ns of slew at tt
     # in run full-10, against 150 ps. A leaf driven by anything but a single-input
-    # buffer or inverter gets a clkbuf_16 for its sinks first.
+    # buffer or inverter, or whose net has other loads, gets a clkbuf_16 for its sinks first.
     set driver [get_pins -of_objects [get_nets $net] -filter "direction==output"]
     if {[llength $driver] != 1} {
       continue
     }
     set driver_cell [get_cells -of_objects $driver]
     set driver_inputs [get_pins -of_objects $driver_cell -filter "direction==input"]
-    if {[llength $driver_inputs] != 1
+    set net_loads [get_pins -of_objects [get_nets $net] -filter "direction==input"]
+    if {[llength $driver_inputs] != 1 || [llength $net_loads] != [llength $pins]
         || ![string match -nocase {sky130_fd_sc_hd__clk*} [get_property $driver_cell ref_name]]} {
       insert_buffer -buffer_cell $leaf_buffer -load_pins $pins -location [pins_centroid $pins] \
         -buffer_name clock_leaf_$inserted -net_name clock_leaf_net_$inserted
