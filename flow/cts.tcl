@@ -677,7 +677,9 @@ for {set pass 1} {$pass <= $balance_passes} {incr pass} {
         || ![string match -nocase {sky130_fd_sc_hd__clk*} [get_property $driver_cell ref_name]]} {
       insert_buffer -buffer_cell $leaf_buffer -load_pins $pins -location [pins_centroid $pins] \
         -buffer_name clock_leaf_$inserted -net_name clock_leaf_net_$inserted
-      set driver_cell [get_cells clock_leaf_$inserted]
+      # insert_buffer may number the name it is given: find the new cell from a sink
+      set new_driver [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction==output"]
+      set driver_cell [get_cells -of_objects $new_driver]
       set driver_inputs [get_pins -of_objects $driver_cell -filter "direction==input"]
     }
     lassign [[sta::sta_to_db_inst $driver_cell] getLocation] x y
