@@ -145,7 +145,7 @@ $(BUILD)/views/muriqui_hfb_tt_025C_1v80.lib: $(STAMPS)/views.md5
 $(BUILD)/views/%.sdc: $(BUILD)/views/muriqui_hfb_tt_025C_1v80.lib
 	VIEW_CORNER=typical VIEW_MODE=$* $(RUN_OPENROAD) -log $(LOGS)/views_$*.log flow/views.tcl
 
-check_floorplan: $(BUILD)/place.odb scripts/check_floorplan.tcl | $(LOGS)
+check_floorplan: $(BUILD)/scan.odb $(BUILD)/place.odb scripts/check_floorplan.tcl | $(LOGS)
 	$(RUN_OPENROAD) -log $(LOGS)/check_floorplan.log scripts/check_floorplan.tcl
 
 # The project's own checks on the final layout and netlist

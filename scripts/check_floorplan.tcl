@@ -103,10 +103,18 @@ foreach net [$block getNets] {
 }
 judge [expr {![llength $wired]}] "no signal wire in the keep-out [lrange $wired 0 4]"
 
-# utilization: cells (taps aside) and macros over the core less the keep-out
+# Starting utilization: the netlist with its scan flops, before placement's repair, with
+# cells (taps aside) and macros over the core less the keep-out
+set start_layout [expr {[info exists ::env(START_LAYOUT)] ? $::env(START_LAYOUT) : "$build/scan.odb"}]
+if {![file exists $start_layout]} {
+  error "no database of the scan stage at $start_layout"
+}
+set start_db [odb::dbDatabase_create]
+odb::read_db $start_db $start_layout
+set start_block [[$start_db getChip] getBlock]
 set cell_area 0.0
 set macro_area 0.0
-foreach inst [$block getInsts] {
+foreach inst [$start_block getInsts] {
   set master [$inst getMaster]
   set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
   if {[$master isBlock]} {
