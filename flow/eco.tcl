@@ -72,6 +72,42 @@ proc eco_step {report command} {
   }
 }
 if {$corner eq "slow"} {
+  # Constants: synthesis left one tie cell for each value, and the high one drives 42 SRAM
+  # pins across the die at over 6 ns of slew. Each load gets a tie cell of its own.
+  set tie_library [get_name [get_property [lindex [get_lib_cells sky130_fd_sc_hd__conb_1] 0] library]]
+  foreach tie_port {HI LO} {
+    eco_step $eco_report [list repair_tie_fanout -separation 5 $tie_library/sky130_fd_sc_hd__conb_1/$tie_port]
+  }
+
+  # Placement's port buffers left out scan_en, which the constraints hold constant, and
+  # the port drives its buffer tree's four top buffers across the die (3.6 ns of slew at
+  # the port). A buffer at the pin drives them instead.
+  set scan_enable_net [[$block findBTerm scan_en] getNet]
+  set scan_enable_pin [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
+  set pin_location [list [ord::dbu_to_microns [expr {([$scan_enable_pin xMin] + [$scan_enable_pin xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {[$scan_enable_pin yMax] + round(5 * [$block getDbUnitsPerMicron])}]]]
+  eco_step $eco_report [list insert_buffer -net [get_nets [$scan_enable_net getName]] \
+    -buffer_cell sky130_fd_sc_hd__buf_16 -location $pin_location \
+    -buffer_name scan_en_port_buffer -net_name scan_en_port_net]
+
+  # Repair leaves constant nets alone, so each long wire from the port buffer to a top
+  # buffer of the tree gets a buffer at its middle
+  set port_buffer [[lindex [[[$block findBTerm scan_en] getNet] getITerms] 0] getInst]
+  set port_buffer_net [[$port_buffer findITerm X] getNet]
+  lassign [$port_buffer getLocation] buffer_x buffer_y
+  set middle 0
+  foreach iterm [$port_buffer_net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found load_x load_y
+    set location [list [ord::dbu_to_microns [expr {($buffer_x + $load_x) / 2}]] [ord::dbu_to_microns [expr {($buffer_y + $load_y) / 2}]]]
+    eco_step $eco_report [list insert_buffer -load_pins [get_pins [plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]] \
+      -buffer_cell sky130_fd_sc_hd__buf_16 -location $location \
+      -buffer_name scan_en_middle_$middle -net_name scan_en_middle_net_$middle]
+    incr middle
+  }
+
   eco_step $eco_report repair_design
   eco_step $eco_report {repair_timing -setup -repair_tns 100 -verbose}
 }
