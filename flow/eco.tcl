@@ -49,11 +49,25 @@ foreach inst [[ord::get_db_block] getInsts] {
 report_worst_slack -max
 report_worst_slack -min
 
-# Snapshot, so that only new, resized or moved cells have their nets rerouted
+# Snapshot, so that only new, resized or moved cells and nets whose pins changed have
+# their wires rerouted
 set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  return [lsort $pins]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
 }
 
 global_route -start_incremental
@@ -153,7 +167,7 @@ foreach inst $unchanged {
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -161,6 +175,14 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
       dict set touched [$net getName] $net
     }
+  }
+}
+# A buffer that repair removes joins two routed nets into one, whose wire then has a
+# non-orthogonal step between their pieces (DRT-1010 on 223 nets in run full-11)
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL" && ![dict exists $touched [$net getName]]
+      && (![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] ne [net_pins $net])} {
+    dict set touched [$net getName] $net
   }
 }
 dict for {name net} $touched {
@@ -179,7 +201,38 @@ set route_arguments [list \
   -droute_end_iter $route_iterations \
   -output_drc $build/reports/route_drc_eco.rpt \
   -verbose 1]
-detailed_route {*}$route_arguments
+
+# Detailed routing after the incremental global route stopped on 223 nets that the ECO had
+# not touched, with DRT-1010 (a non-orthogonal wire) in run full-11. Their wires go, and
+# routing runs again; they keep their global routes.
+proc route_and_rewire {arguments} {
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$arguments} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set nets [dict create]
+    foreach line [split $output "\n"] {
+      if {[regexp {DRT-1010\].* on net (\S+)\s*$} $line -> name]} {
+        dict set nets $name 1
+      }
+    }
+    if {[dict size $nets] == 0} {
+      error $message
+    }
+    puts "ECO: detailed routing stopped on [dict size $nets] nets with non-orthogonal wires, which are routed again"
+    dict for {name value} $nets {
+      set net [[ord::get_db_block] findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  error "detailed routing of the ECO failed three times"
+}
+route_and_rewire $route_arguments
 
 # Rerouted long nets can break the antenna rule again. One round, after the last ECO
 # session only: each round reruns detailed routing over the whole block, about 20 minutes
@@ -188,7 +241,7 @@ set diode sky130_fd_sc_hd__diode_2
 set antenna_rounds [expr {$corner eq "fast" ? 0 : 1}]
 while {[check_antennas] && $antenna_rounds < 1} {
   repair_antennas $diode -iterations 1 -ratio_margin 30
-  detailed_route {*}$route_arguments
+  route_and_rewire $route_arguments
   incr antenna_rounds
 }
 

@@ -180,6 +180,16 @@ macros apart).
      - 120 router markers, 15 in sign-off; 2 antenna nets
      - 78,488 cells; 951,290 um2 of cells in the final layout; 8.405 mm2 die
      - :doc:`full-10`
+   * - full-11
+     - b8bd2a4 RTL, flow 23025ea to f863823
+     - GDS and whole sign-off (SIGNOFF FAIL, then a second pass), ECO stopped in routing
+     - -0.11 (ss, extracted)
+     - -0.43 (6 endpoints)
+     - -1.09 ss, -0.49 ff (func); -1.43 (shift)
+     - 0 after the tree
+     - 0 router markers, 1 npc.2 in sign-off; 6 antenna nets
+     - 78,488 cells; 1,052,620 um2 of cells in the final layout; 8.405 mm2 die
+     - :doc:`full-11`
    * - bench-1
      - first integration
      - RTL bench
