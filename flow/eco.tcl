@@ -204,7 +204,9 @@ set route_arguments [list \
 
 # Detailed routing after the incremental global route stopped on 223 nets that the ECO had
 # not touched, with DRT-1010 (a non-orthogonal wire) in run full-11. Their wires go, and
-# routing runs again; they keep their global routes.
+# routing runs again; they keep their global routes. On full-11's routed database this
+# did not converge: eleven attempts stopped on 200, 88, 42, 26, 13, 8, 6, 4, 1, 1 and then
+# 92 nets, the last ones during the first pass, so the stage still fails there.
 proc route_and_rewire {arguments} {
   for {set attempt 1} {$attempt <= 3} {incr attempt} {
     utl::teeStringBegin
