@@ -90,8 +90,11 @@ buffers. In the session that left setup at +0.33 ns and hold at +0.05 ns. Detail
 of the 751 touched nets then stopped with DRT-1010 (a non-orthogonal wire) on 223 nets
 that the ECO had not touched: reset and scan-enable tree nets, clock nets, and nets into
 SRAM data pins. Global routing without any edit followed by detailed routing does not show
-it, so one of the edits causes it. A rerun that takes the named nets' wires away and routes
-again stopped on 200, 88 and 42 further nets in three attempts. The ECO is open.
+it, so one of the edits causes it. On a copy of the routed database, taking the named nets'
+wires away and routing again stopped on 200, 88, 42, 26, 13, 8, 6, 4, 1, 1 and then 92
+nets in eleven attempts, the last batch during the router's first pass. Rerouting the
+nets of every cell within 5 um of a changed cell in its row as well left the first list as
+it was. The ECO is open.
 
 Sign-off
 ========

@@ -88,9 +88,10 @@ no extra script.
   sign-off. Global route estimated -0.28 ns of setup, and extraction read -0.11 ns.
 - The ECO's detailed routing stops with DRT-1010 on nets that the ECO did not touch,
   while a session that only runs global and detailed routing does not. Taking those nets'
-  wires away and routing again stopped on fewer nets each time (200, 88, 42). Until the
-  cause is found the ECO cannot finish, so its tie cells, hold buffers and slew repair
-  are not in the GDS.
+  wires away and routing again stopped on 200, 88, 42, 26, 13, 8, 6, 4, 1, 1 and then 92
+  nets in eleven attempts, and rerouting the changed cells' row neighbours too did not
+  change the first list. Until the cause is found the ECO cannot finish, so its tie cells,
+  hold buffers and slew repair are not in the GDS.
 - At ss the clock path ahead of the divided trees takes about 3 ns by itself (the port,
   the root clock gate and OR gate, the divider register and the bypass mux). A tree over
   this die then cannot meet 4.0 ns there, and balancing clk_line to the divided clocks
