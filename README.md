@@ -52,7 +52,7 @@ its figure.
 | Timing at ss after extraction, without the ECO | setup WNS -0.11 ns, 6 endpoints; hold -1.09 ns (func), -1.43 ns (shift) |
 | GDS, LVS, DRC, static IR drop | GDS written; LVS passes; one npc.2 marker; IR drop 0.023% per rail |
 | Own checks on the final netlist and layout | clock alignment, four-state, scan shift and floorplan pass; clock insertion and skew miss at both corners, clock-tree slew at ss |
-| CI (`make ci`) | passed on a clean clone with an empty HOME at 38b41ef: 5 passed, 0 failed, 23 min 40 s (8 threads) |
+| CI (`make ci`) | passed on a clean clone with an empty HOME at fb4d549: 5 passed, 0 failed, 23 min 59 s (8 threads); later commits change a comment of the ECO stage and documents |
 
 ## Targets and results
 
