@@ -94,7 +94,8 @@ it, so one of the edits causes it. On a copy of the routed database, taking the 
 wires away and routing again stopped on 200, 88, 42, 26, 13, 8, 6, 4, 1, 1 and then 92
 nets in eleven attempts, the last batch during the router's first pass. Rerouting the
 nets of every cell within 5 um of a changed cell in its row as well left the first list as
-it was. The ECO is open.
+it was, and a pin_access call ahead of the edits made the router crash in its pin access
+(signal 11). The ECO is open.
 
 Sign-off
 ========
@@ -169,6 +170,10 @@ electrical open on their pending rows, and record passing 17 of 17 against
 runs/signoff.csv. crossings failed once more, since the scan_out entry then also named
 units that end no chain, and an entry pattern that matches no crossing fails the check.
 With the entry of ae78749, which names the four units that end a chain,
-``signoff run --only crossings`` on the same layout passes 7 of 7. The other checks were
-not run again with that entry. So every failure of that layout now stands on the pending
-list, which is the state that ``SIGNOFF OPEN`` reports, but no whole pass has shown it.
+``signoff run --only crossings`` on the same layout passes 7 of 7. A third whole pass on
+the same layout, with the clone at 1bcf1ef, ended as follows:
+
+.. code-block:: text
+
+   SIGNOFF OPEN muriqui_hfb (not signed off): 24 passed; open: antenna, drc, slack,
+   clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults

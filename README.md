@@ -29,10 +29,9 @@ passed. Of its other failures, gatesim, routing and record had only stale pendin
 and crossings lacked one entry; the second pass ran on the same layout with those mended.
 The misses that stand are in `signoff/pending`: setup and hold (slack), slew and
 capacitance (electrical), ingress port skew and clock-pin slew at tt (clocks), 6 antenna
-nets and one npc.2 marker (drc). The second pass passed 23 checks with those five open,
-and failed crossings once more on an entry that named units ending no chain; with the
-entry fixed, `signoff run --only crossings` on the same layout passes. Of the project's
-own checks, clock insertion, skew and clock-tree slew miss.
+nets and one npc.2 marker (drc). A third whole pass on the same layout, at 1bcf1ef,
+ended SIGNOFF OPEN: 24 checks passed, and those five stand on their pending rows. Of the
+project's own checks, clock insertion, skew and clock-tree slew miss.
 
 Figures in this file come from run full-11 unless a row names another run. The run and
 the commits that its clone took in are recorded in runs/full-11.rst, and the figures of
