@@ -113,12 +113,14 @@ $(eval $(call stamp,route,flow/route.tcl $(CONFIG) $(FUNC_SDC),$(BUILD)/cts.odb)
 $(BUILD)/route.odb: $(STAMPS)/route.md5
 	$(RUN_OPENROAD) -log $(LOGS)/route.log flow/route.tcl
 
-# Scripted ECO on the routed database: setup and hold at the slow corner, then hold at the
-# fast one, each on its own extraction
-$(eval $(call stamp,eco,flow/eco.tcl $(CONFIG) $(FUNC_SDC),$(BUILD)/route.odb))
+# Scripted ECO on the routed database, each session on its own extraction: hold in mode
+# shift at the slow corner, then setup and hold in mode func at the slow corner, then hold
+# in mode func at the fast one
+$(eval $(call stamp,eco,flow/eco.tcl $(CONFIG) $(SDC),$(BUILD)/route.odb))
 $(BUILD)/eco_fast.odb: $(STAMPS)/eco.md5
-	ECO_CORNER=slow $(RUN_OPENROAD) -log $(LOGS)/eco_slow.log flow/eco.tcl
-	ECO_CORNER=fast ECO_INPUT=$(BUILD)/eco_slow.odb $(RUN_OPENROAD) -log $(LOGS)/eco_fast.log flow/eco.tcl
+	ECO_SESSION=shift $(RUN_OPENROAD) -log $(LOGS)/eco_shift.log flow/eco.tcl
+	ECO_SESSION=slow ECO_INPUT=$(BUILD)/eco_shift.odb $(RUN_OPENROAD) -log $(LOGS)/eco_slow.log flow/eco.tcl
+	ECO_SESSION=fast ECO_INPUT=$(BUILD)/eco_slow.odb $(RUN_OPENROAD) -log $(LOGS)/eco_fast.log flow/eco.tcl
 
 # Fill, final database, DEF, GDS and the layout picture. ECO=0 takes them from the routed
 # database without the ECO, as run full-10 did.

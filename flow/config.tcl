@@ -47,6 +47,11 @@ set dont_use {
 set synth_netlist $build/synth/$design.v
 set synth_clock_ps 12800
 
+# Cells that break npc.2 (nitride poly cut spacing) when they abut some others: conb_1
+# beside o21ai_0 or and3_1, and and2_0 beside o21ai_0 (the one marker of run full-11).
+# Every legalisation keeps a site free on each side of them.
+set padded_masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0 sky130_fd_sc_hd__and3_1}
+
 # floorplan
 set site unithd
 set row_height 2.72

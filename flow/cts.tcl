@@ -22,7 +22,7 @@ read_sdc constraints/func.sdc
 # the fast one
 set_wire_model [dict get [dict create tree slow hold fast] $step]
 set_dont_use $dont_use
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $padded_masters -left 1 -right 1
 set block [ord::get_db_block]
 set hold_margin 0.10
 set row_height_dbu [expr {round($row_height * [$block getDbUnitsPerMicron])}]

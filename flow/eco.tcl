@@ -2,15 +2,19 @@
 source flow/config.tcl
 set_thread_count $threads
 
-# One corner a session, for the reason given in cts.tcl: ECO_CORNER=slow repairs setup
-# and hold, ECO_CORNER=fast repairs hold. Each round reads the last database written.
-set corner $::env(ECO_CORNER)
+# One corner and one mode a session, for the reason given in cts.tcl. ECO_SESSION=shift
+# repairs hold in mode shift at the slow corner, slow repairs setup and hold in mode func
+# at the slow corner, fast repairs hold in mode func at the fast corner. Each session reads
+# the database that the one before wrote.
+set session $::env(ECO_SESSION)
+set corner [dict get [dict create shift slow slow slow fast fast] $session]
+set mode [expr {$session eq "shift" ? "shift" : "func"}]
 set corner_name [dict get [dict create slow ss_100C_1v60 fast ff_n40C_1v95] $corner]
 set source_db $build/route.odb
 if {[info exists ::env(ECO_INPUT)]} {
   set source_db $::env(ECO_INPUT)
 }
-set eco_db $build/eco_$corner.odb
+set eco_db $build/eco_$session.odb
 set rcx_dir $pdk/libs.tech/openlane
 set corner_rules [dict create \
   slow $rcx_dir/rules.openrcx.sky130A.max.calibre \
@@ -27,10 +31,10 @@ read_db $source_db
 # the parasitics is timed wrongly until then.
 define_process_corner -ext_model_index 0 $corner_name
 extract_parasitics -ext_model_file [dict get $corner_rules $corner]
-write_spef $build/eco_$corner.spef
+write_spef $build/eco_$session.spef
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-read_spef $build/eco_$corner.spef
+read_sdc constraints/$mode.sdc
+read_spef $build/eco_$session.spef
 set_propagated_clock [all_clocks]
 set_wire_model $corner
 set_dont_use $dont_use
@@ -76,7 +80,7 @@ set hold_margin 0.05
 # A repair that stops with an error leaves the database as it stands: the stage goes on
 # to routing and GDS, and the misses stand in sign-off's slack. The message goes to the
 # stage's report.
-set eco_report [open $build/reports/eco_$corner.txt w]
+set eco_report [open $build/reports/eco_$session.txt w]
 proc eco_step {report command} {
   if {[catch {uplevel #0 $command} message]} {
     puts "ECO: '$command' stopped: $message"
@@ -85,43 +89,9 @@ proc eco_step {report command} {
     puts $report "done: $command"
   }
 }
-if {$corner eq "slow"} {
-  # Constants: synthesis left one tie cell for each value, and the high one drives 42 SRAM
-  # pins across the die at over 6 ns of slew. Each load gets a tie cell of its own.
-  set tie_library [get_name [get_property [lindex [get_lib_cells sky130_fd_sc_hd__conb_1] 0] library]]
-  foreach tie_port {HI LO} {
-    eco_step $eco_report [list repair_tie_fanout -separation 5 $tie_library/sky130_fd_sc_hd__conb_1/$tie_port]
-  }
-
-  # Placement's port buffers left out scan_en, which the constraints hold constant, and
-  # the port drives its buffer tree's four top buffers across the die (3.6 ns of slew at
-  # the port). A buffer at the pin drives them instead.
-  set scan_enable_net [[$block findBTerm scan_en] getNet]
-  set scan_enable_pin [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
-  set pin_location [list [ord::dbu_to_microns [expr {([$scan_enable_pin xMin] + [$scan_enable_pin xMax]) / 2}]] \
-    [ord::dbu_to_microns [expr {[$scan_enable_pin yMax] + round(5 * [$block getDbUnitsPerMicron])}]]]
-  eco_step $eco_report [list insert_buffer -net [get_nets [$scan_enable_net getName]] \
-    -buffer_cell sky130_fd_sc_hd__buf_16 -location $pin_location \
-    -buffer_name scan_en_port_buffer -net_name scan_en_port_net]
-
-  # Repair leaves constant nets alone, so each long wire from the port buffer to a top
-  # buffer of the tree gets a buffer at its middle
-  set port_buffer [[lindex [[[$block findBTerm scan_en] getNet] getITerms] 0] getInst]
-  set port_buffer_net [[$port_buffer findITerm X] getNet]
-  lassign [$port_buffer getLocation] buffer_x buffer_y
-  set middle 0
-  foreach iterm [$port_buffer_net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    lassign [$iterm getAvgXY] found load_x load_y
-    set location [list [ord::dbu_to_microns [expr {($buffer_x + $load_x) / 2}]] [ord::dbu_to_microns [expr {($buffer_y + $load_y) / 2}]]]
-    eco_step $eco_report [list insert_buffer -load_pins [get_pins [plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]] \
-      -buffer_cell sky130_fd_sc_hd__buf_16 -location $location \
-      -buffer_name scan_en_middle_$middle -net_name scan_en_middle_net_$middle]
-    incr middle
-  }
-
+if {$session eq "slow"} {
+  # The tie cells and the scan_en port buffers are placement's (run full-11 had them
+  # from the ECO only, which did not finish routing)
   eco_step $eco_report repair_design
   eco_step $eco_report {repair_timing -setup -repair_tns 100 -verbose}
 }
@@ -158,7 +128,7 @@ foreach inst [$block getInsts] {
     lappend unchanged $inst
   }
 }
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $padded_masters -left 1 -right 1
 detailed_placement
 foreach inst $unchanged {
   $inst setPlacementStatus PLACED
@@ -192,7 +162,7 @@ puts "ECO: [dict size $touched] nets rerouted"
 
 global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
 if {[dict size $touched] == 0} {
-  puts "ECO: nothing to repair at the $corner corner"
+  puts "ECO: nothing to repair in session $session"
   write_db $eco_db
   exit
 }
@@ -203,47 +173,48 @@ set route_arguments [list \
   -verbose 1]
 
 # Detailed routing after the incremental global route stopped on 223 nets that the ECO had
-# not touched, with DRT-1010 (a non-orthogonal wire) in run full-11. Their wires go, and
-# routing runs again; they keep their global routes. On full-11's routed database this
-# did not converge: eleven attempts stopped on 200, 88, 42, 26, 13, 8, 6, 4, 1, 1 and then
-# 92 nets, the last ones during the first pass, so the stage still fails there.
-proc route_and_rewire {arguments} {
-  for {set attempt 1} {$attempt <= 3} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route {*}$arguments} message]
-    set output [utl::teeStringEnd]
-    if {!$failed} {
-      return
+# not touched, with DRT-1010 (a non-orthogonal wire) in run full-11. Each such net had a
+# path that ends on a point with a wire extension (POINT_EXT), which the router itself
+# wrote, and a second path joined to that end at a right angle: reading the wire back,
+# the router pairs the first path's start with the second path's end. All 180 nets named
+# in that log are among the 1,605 of full-11's routed database that hold such a point,
+# so before each detailed routing every wire with an extended point goes; the net keeps
+# its global route and is routed again. Rerouting only the named nets did not converge
+# (eleven attempts on full-11's database stopped on 200, 88, 42, 26, 13, 8, 6, 4, 1, 1
+# and 92 nets), since the router stops at the first worker that meets one.
+proc drop_extended_wires {} {
+  set decoder [odb::dbWireDecoder]
+  set dropped 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
     }
-    set nets [dict create]
-    foreach line [split $output "\n"] {
-      if {[regexp {DRT-1010\].* on net (\S+)\s*$} $line -> name]} {
-        dict set nets $name 1
-      }
-    }
-    if {[dict size $nets] == 0} {
-      error $message
-    }
-    puts "ECO: detailed routing stopped on [dict size $nets] nets with non-orthogonal wires, which are routed again"
-    dict for {name value} $nets {
-      set net [[ord::get_db_block] findNet $name]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    $decoder begin [$net getWire]
+    for {set op [$decoder next]} {$op != $odb::dbWireDecoder_END_DECODE} {set op [$decoder next]} {
+      if {$op == $odb::dbWireDecoder_POINT_EXT} {
         odb::dbWire_destroy [$net getWire]
+        incr dropped
+        break
       }
     }
   }
-  error "detailed routing of the ECO failed three times"
+  puts "ECO: $dropped wires with an extended point are routed again"
+  return $dropped
 }
-route_and_rewire $route_arguments
+proc route_eco {arguments} {
+  drop_extended_wires
+  detailed_route {*}$arguments
+}
+route_eco $route_arguments
 
 # Rerouted long nets can break the antenna rule again. One round, after the last ECO
 # session only: each round reruns detailed routing over the whole block, about 20 minutes
 # in run full-10.
 set diode sky130_fd_sc_hd__diode_2
-set antenna_rounds [expr {$corner eq "fast" ? 0 : 1}]
+set antenna_rounds [expr {$session eq "fast" ? 0 : 1}]
 while {[check_antennas] && $antenna_rounds < 1} {
   repair_antennas $diode -iterations 1 -ratio_margin 30
-  route_and_rewire $route_arguments
+  route_eco $route_arguments
   incr antenna_rounds
 }
 

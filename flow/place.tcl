@@ -19,7 +19,7 @@ puts $sdc_messages
 set_wire_model slow
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $padded_masters -left 1 -right 1
 global_placement -density $place_density -routability_driven
 
 # The clock root, divider and reset synchronizers go beside clk_line in the middle
@@ -130,6 +130,50 @@ foreach domain {line mem ing} {
   buffer_tree [[$mux findITerm X] getNet] ${domain}_reset_tree
 }
 buffer_tree [[$block findBTerm scan_en] getNet] scan_enable_tree
+
+# The scan_en port drives its tree's top buffers across the die (3.6 ns of slew at the
+# port in run full-11), and buffer_ports leaves it out, since the constraints hold it
+# constant: a buffer at the pin drives them, and each long wire from it to a top buffer
+# gets a buffer at its middle.
+set scan_enable_net [[$block findBTerm scan_en] getNet]
+set scan_enable_pin [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
+set port_buffer [odb::dbInst_create $block [$db findMaster $fanout_buffer] scan_en_port_buffer]
+set port_buffer_net [odb::dbNet_create $block scan_en_port_net]
+foreach iterm [$scan_enable_net getITerms] {
+  $iterm disconnect
+  $iterm connect $port_buffer_net
+}
+[$port_buffer findITerm A] connect $scan_enable_net
+[$port_buffer findITerm X] connect $port_buffer_net
+set buffer_x [expr {([$scan_enable_pin xMin] + [$scan_enable_pin xMax]) / 2}]
+set buffer_y [expr {[$scan_enable_pin yMax] + round(5 * $dbu)}]
+$port_buffer setLocation $buffer_x $buffer_y
+$port_buffer setPlacementStatus PLACED
+set middle 0
+foreach iterm [$port_buffer_net getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  lassign [$iterm getAvgXY] found load_x load_y
+  set middle_buffer [odb::dbInst_create $block [$db findMaster $fanout_buffer] scan_en_middle_$middle]
+  set middle_net [odb::dbNet_create $block scan_en_middle_net_$middle]
+  $iterm disconnect
+  $iterm connect $middle_net
+  [$middle_buffer findITerm A] connect $port_buffer_net
+  [$middle_buffer findITerm X] connect $middle_net
+  $middle_buffer setLocation [expr {($buffer_x + $load_x) / 2}] [expr {($buffer_y + $load_y) / 2}]
+  $middle_buffer setPlacementStatus PLACED
+  incr middle
+}
+puts "scan_en: a port buffer and $middle middle buffers"
+
+# Constants: synthesis leaves one tie cell for each value, and in run full-11 the high
+# one drove 42 SRAM pins across the die at 9.1 ns of slew. Each load gets a tie cell of
+# its own beside it.
+set tie_library [get_name [get_property [lindex [get_lib_cells sky130_fd_sc_hd__conb_1] 0] library]]
+foreach tie_port {HI LO} {
+  repair_tie_fanout -separation 5 $tie_library/sky130_fd_sc_hd__conb_1/$tie_port
+}
 
 # Port buffers and slew, capacitance and fanout repair, on the placement's wire estimates
 set_dont_use $dont_use

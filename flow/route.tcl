@@ -11,7 +11,7 @@ read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 set_wire_model slow
 set_dont_use $dont_use
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $padded_masters -left 1 -right 1
 
 # The kit cells that the RTL instantiates are dont_touch, which stops repair from
 # buffering the nets into them (RSZ-3006): released here, held again at the end
