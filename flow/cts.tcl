@@ -480,13 +480,17 @@ detailed_placement
 # delay balance strings dozens of buffers ahead of a lone sink such as the forwarded
 # clock's buffer, so it is left off and the delay balance below evens out the leaves.
 set clock_buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+# The clock-pin slew limit at tt is 150 ps. In run full-11, leaves of 30 to 32 sinks on a
+# clkbuf_16 read 152 to 162 ps there (about 900 of the 962 pins over): leaves keep to 24
+# sinks within 80 um, from the builder and from the split below.
+set leaf_max_sinks 24
 clock_tree_synthesis \
   -clk_nets [join $tree_nets] \
   -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -buf_list $clock_buffers \
   -sink_clustering_enable \
-  -sink_clustering_size 30 \
-  -sink_clustering_max_diameter 100 \
+  -sink_clustering_size $leaf_max_sinks \
+  -sink_clustering_max_diameter 80 \
   -repair_clock_nets \
   -apply_ndr none \
   -no_insertion_delay
@@ -573,10 +577,8 @@ set balance_passes 4
 set inserted 0
 
 # Leaves with many sinks are split before the balance. The tree builder left a tap of
-# the clk_ing trunk driving 165 ingress registers in run full-10, and the clock-pin slew
-# limit at tt (150 ps) allows about 32 sinks on a clkbuf_16 leaf. Sinks are halved along
+# the clk_ing trunk driving 165 ingress registers in run full-10. Sinks are halved along
 # the longer side of their box until each group fits, and each group gets a clkbuf_16.
-set leaf_max_sinks 32
 proc split_sinks {pins} {
   if {[llength $pins] <= $::leaf_max_sinks} {
     return [list $pins]
