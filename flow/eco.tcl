@@ -9,29 +9,19 @@ set_thread_count $threads
 set session $::env(ECO_SESSION)
 set corner [dict get [dict create shift slow slow slow fast fast] $session]
 set mode [expr {$session eq "shift" ? "shift" : "func"}]
-set corner_name [dict get [dict create slow ss_100C_1v60 fast ff_n40C_1v95] $corner]
 set source_db $build/route.odb
 if {[info exists ::env(ECO_INPUT)]} {
   set source_db $::env(ECO_INPUT)
 }
 set eco_db $build/eco_$session.odb
-set rcx_dir $pdk/libs.tech/openlane
-set corner_rules [dict create \
-  slow $rcx_dir/rules.openrcx.sky130A.max.calibre \
-  fast $rcx_dir/rules.openrcx.sky130A.min.calibre]
-
 read_liberty [dict get [dict create slow $slow_lib fast $fast_lib] $corner]
 foreach sram_lib $sram_libs {
   read_liberty $sram_lib
 }
 read_db $source_db
 
-# Parasitics extracted from the routing with the corner's rules, as the hand-off views
-# are. They are read again after the constraints, since a load that the SDC sets after
-# the parasitics is timed wrongly until then.
-define_process_corner -ext_model_index 0 $corner_name
-extract_parasitics -ext_model_file [dict get $corner_rules $corner]
-write_spef $build/eco_$session.spef
+# Parasitics from flow/extract.tcl, in a session of its own (see there), read after the
+# constraints, since a load that the SDC sets after the parasitics is timed wrongly
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 read_spef $build/eco_$session.spef
@@ -147,8 +137,8 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# A buffer that repair removes joins two routed nets into one, whose wire then has a
-# non-orthogonal step between their pieces (DRT-1010 on 223 nets in run full-11)
+# A net whose pins changed (a buffer that repair removes joins two nets into one) is
+# routed again too
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL" && ![dict exists $touched [$net getName]]
       && (![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] ne [net_pins $net])} {
@@ -160,7 +150,7 @@ dict for {name net} $touched {
 }
 puts "ECO: [dict size $touched] nets rerouted"
 
-global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
+global_route -end_incremental -congestion_report_file $build/reports/congestion_eco_$session.rpt
 if {[dict size $touched] == 0} {
   puts "ECO: nothing to repair in session $session"
   write_db $eco_db
@@ -169,43 +159,12 @@ if {[dict size $touched] == 0} {
 
 set route_arguments [list \
   -droute_end_iter $route_iterations \
-  -output_drc $build/reports/route_drc_eco.rpt \
+  -output_drc $build/reports/route_drc_eco_$session.rpt \
   -verbose 1]
 
-# Detailed routing after the incremental global route stopped on 223 nets that the ECO had
-# not touched, with DRT-1010 (a non-orthogonal wire) in run full-11. Each such net had a
-# path that ends on a point with a wire extension (POINT_EXT), which the router itself
-# wrote, and a second path joined to that end at a right angle: reading the wire back,
-# the router pairs the first path's start with the second path's end. All 180 nets named
-# in that log are among the 1,605 of full-11's routed database that hold such a point,
-# so before each detailed routing every wire with an extended point goes; the net keeps
-# its global route and is routed again. Rerouting only the named nets did not converge
-# (eleven attempts on full-11's database stopped on 200, 88, 42, 26, 13, 8, 6, 4, 1, 1
-# and 92 nets), since the router stops at the first worker that meets one.
-proc drop_extended_wires {} {
-  set decoder [odb::dbWireDecoder]
-  set dropped 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-      continue
-    }
-    $decoder begin [$net getWire]
-    for {set op [$decoder next]} {$op != $odb::dbWireDecoder_END_DECODE} {set op [$decoder next]} {
-      if {$op == $odb::dbWireDecoder_POINT_EXT} {
-        odb::dbWire_destroy [$net getWire]
-        incr dropped
-        break
-      }
-    }
-  }
-  puts "ECO: $dropped wires with an extended point are routed again"
-  return $dropped
-}
-proc route_eco {arguments} {
-  drop_extended_wires
-  detailed_route {*}$arguments
-}
-route_eco $route_arguments
+# Detailed routing reads every wire back. On full-11's database it stopped with DRT-1010
+# while the extraction ran in this session (see flow/extract.tcl).
+detailed_route {*}$route_arguments
 
 # Rerouted long nets can break the antenna rule again. One round, after the last ECO
 # session only: each round reruns detailed routing over the whole block, about 20 minutes
@@ -214,7 +173,7 @@ set diode sky130_fd_sc_hd__diode_2
 set antenna_rounds [expr {$session eq "fast" ? 0 : 1}]
 while {[check_antennas] && $antenna_rounds < 1} {
   repair_antennas $diode -iterations 1 -ratio_margin 30
-  route_eco $route_arguments
+  detailed_route {*}$route_arguments
   incr antenna_rounds
 }
 
