@@ -161,6 +161,7 @@ own_checks: $(VIEW_LIBS)
 	  "scan_shift=bash scripts/run_scan_shift.sh $(BUILD)/views/muriqui_hfb.v" \
 	  "clock_skew=bash scripts/run_clock_skew.sh" \
 	  "clock_slew=bash scripts/run_clock_slew.sh" \
+	  "shift_capture=bash scripts/run_shift_capture.sh" \
 	  "floorplan=$(MAKE) --no-print-directory check_floorplan"
 
 # Whole sign-off from a clean checkout: every stage to GDS and views, then the command and
@@ -182,6 +183,7 @@ ci:
 	  "rtl_checks=bash scripts/run_alignment.sh && bash scripts/run_xcheck.sh" \
 	  "place=$(MAKE) --no-print-directory place" \
 	  "early=signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.odb -j $(THREADS)" \
+	  "shift_capture=bash scripts/test_shift_capture.sh $(BUILD)/place.odb" \
 	  "floorplan=$(MAKE) --no-print-directory check_floorplan"
 
 clean:

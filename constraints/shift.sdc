@@ -16,6 +16,13 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# scan_en at 1 holds every scan flop's SCE at 1, so each loads SCD and no value at its D
+# pin is captured in this mode. The kit's Liberty gives the D checks no condition on SCE,
+# so STA would time them as if D were captured: they are false here, setup and hold.
+# scripts/shift_capture.tcl proves, on the layout, that every SCE is at 1 under these
+# constraints and that each scan flop's function loads SCD then.
+set_false_path -to [get_pins -of_objects [get_cells -filter "ref_name =~ sky130_fd_sc_hd__sdf*" *] -filter "lib_pin_name == D"]
+
 # test_mode high clears the root mux's line-side enable within two clk_line cycles, so
 # its line clock gate stays shut. STA cannot see that through the flops: without this
 # clk_line would clock every register beside scan_clk.

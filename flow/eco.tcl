@@ -151,7 +151,10 @@ dict for {name net} $touched {
 puts "ECO: [dict size $touched] nets rerouted"
 
 global_route -end_incremental -congestion_report_file $build/reports/congestion_eco_$session.rpt
-if {[dict size $touched] == 0} {
+# Repair destroys the wire of a net that it splits, so such nets count as unrouted here
+# and not as touched: the stage routes unless nothing changed and every net has its wire
+# (run full-11's shift session inserted 1,971 hold buffers with no net touched).
+if {[dict size $touched] == 0 && [design_is_routed]} {
   puts "ECO: nothing to repair in session $session"
   write_db $eco_db
   exit
