@@ -166,8 +166,42 @@ set route_arguments [list \
   -verbose 1]
 
 # Detailed routing reads every wire back. On full-11's database it stopped with DRT-1010
-# while the extraction ran in this session (see flow/extract.tcl).
-detailed_route {*}$route_arguments
+# while the extraction ran in this session (see flow/extract.tcl). Without that, its
+# third pass stopped with DRT-1231 (a pin without an access point) at a reset pin of a
+# net that the ECO had not touched. That net's wire goes, as every such net's does, and
+# routing runs again, at most three times.
+proc route_eco {arguments} {
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$arguments} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set nets [dict create]
+    foreach line [split $output "\n"] {
+      if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin_name]} {
+        set pin [get_pins -quiet [string map {\\ {}} $pin_name]]
+        if {$pin eq ""} {
+          error "DRT-1231 names $pin_name, which is not found"
+        }
+        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        dict set nets [$net getName] $net
+      }
+    }
+    if {[dict size $nets] == 0} {
+      error $message
+    }
+    puts "ECO: detailed routing stopped on [dict size $nets] pins without an access point; their nets are routed again: [dict keys $nets]"
+    dict for {name net} $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  error "detailed routing of the ECO stopped three times"
+}
+route_eco $route_arguments
 
 # Rerouted long nets can break the antenna rule again. One round, after the last ECO
 # session only: each round reruns detailed routing over the whole block, about 20 minutes
@@ -176,7 +210,7 @@ set diode sky130_fd_sc_hd__diode_2
 set antenna_rounds [expr {$session eq "fast" ? 0 : 1}]
 while {[check_antennas] && $antenna_rounds < 1} {
   repair_antennas $diode -iterations 1 -ratio_margin 30
-  detailed_route {*}$route_arguments
+  route_eco $route_arguments
   incr antenna_rounds
 }
 
