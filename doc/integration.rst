@@ -146,7 +146,8 @@ on clk_line and 1.5 ns on clk_ing, and the hold uncertainty is 50 ps. The block 
 these budgets at ss_100C_1v60 for setup and at both the slow and fast corners for hold.
 The reset pins are asynchronous, and the constraints hold each reset path inside the
 block to 6.4 ns. test_mode is a case value, and the scan ports are timed on scan_clk in
-mode ``shift`` only.
+mode ``shift`` only. In mode ``shift`` the paths into the scan flops' D pins are false,
+since scan_en holds every flop on its scan input.
 
 Power
 =====

@@ -995,6 +995,14 @@ are brought to a known state by the hold and reset sequence at scan exit. This c
 test coverage on about two dozen flops. In the RTL scan_out is tied to 0, and the chains
 exist only in the netlist.
 
+In mode ``shift`` scan_en holds the SCE pin of every scan flop at 1, so each flop loads
+SCD and its D pin captures nothing. The kit's Liberty gives the D setup and hold checks
+no condition on SCE, so the shift constraints declare paths to those D pins false, and
+only the scan paths (SCD, the lockup latches, scan_in and scan_out) are timed in that
+mode. ``scripts/shift_capture.tcl`` proves the exception on a layout: under the shift
+constraints every scan flop's SCE is at logic 1, and every scan flop master's next-state
+function loads SCD when SCE is 1.
+
 Power grid
 ==========
 
