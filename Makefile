@@ -116,14 +116,11 @@ $(BUILD)/route.odb: $(STAMPS)/route.md5
 # Scripted ECO on the routed database, each session on its own extraction: hold in mode
 # shift at the slow corner, then setup and hold in mode func at the slow corner, then hold
 # in mode func at the fast one
-$(eval $(call stamp,eco,flow/eco.tcl flow/extract.tcl $(CONFIG) $(SDC),$(BUILD)/route.odb))
+$(eval $(call stamp,eco,flow/eco.sh flow/eco.tcl flow/extract.tcl flow/eco_route.tcl $(CONFIG) $(SDC),$(BUILD)/route.odb))
 $(BUILD)/eco_fast.odb: $(STAMPS)/eco.md5
-	ECO_SESSION=shift $(RUN_OPENROAD) -log $(LOGS)/extract_shift.log flow/extract.tcl
-	ECO_SESSION=shift $(RUN_OPENROAD) -log $(LOGS)/eco_shift.log flow/eco.tcl
-	ECO_SESSION=slow ECO_INPUT=$(BUILD)/eco_shift.odb $(RUN_OPENROAD) -log $(LOGS)/extract_slow.log flow/extract.tcl
-	ECO_SESSION=slow ECO_INPUT=$(BUILD)/eco_shift.odb $(RUN_OPENROAD) -log $(LOGS)/eco_slow.log flow/eco.tcl
-	ECO_SESSION=fast ECO_INPUT=$(BUILD)/eco_slow.odb $(RUN_OPENROAD) -log $(LOGS)/extract_fast.log flow/extract.tcl
-	ECO_SESSION=fast ECO_INPUT=$(BUILD)/eco_slow.odb $(RUN_OPENROAD) -log $(LOGS)/eco_fast.log flow/eco.tcl
+	bash flow/eco.sh shift $(BUILD)/route.odb
+	bash flow/eco.sh slow $(BUILD)/eco_shift.odb
+	bash flow/eco.sh fast $(BUILD)/eco_slow.odb
 
 # Fill, final database, DEF, GDS and the layout picture. ECO=0 takes them from the routed
 # database without the ECO, as run full-10 did.

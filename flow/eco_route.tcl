@@ -1,0 +1,73 @@
+# Detailed routing of an ECO session's edits (flow/eco.tcl), and at the last session one
+# antenna round. The router runs on a database read fresh in each session. On full-11's
+# database a pass stopped with DRT-1231 (a pin without an access point) at a reset pin of
+# a net that the ECO had not touched. On full-12's, a second pass in the same session
+# after that stop kept the 1,113 markers of the stopped pass through 14 passes that
+# routed nothing. So a stop with DRT-1231 sends the named nets' wires away, writes the
+# database back and ends with exit code 3, and flow/eco.sh runs this script again.
+source flow/config.tcl
+set_thread_count $threads
+
+set session $::env(ECO_SESSION)
+set edit_db $build/eco_${session}_edit.odb
+set eco_db $build/eco_$session.odb
+# the antenna round is done once, and a pass after it needs none
+set antenna_done $build/eco_${session}_antenna.done
+read_libraries
+read_db $edit_db
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set route_arguments [list \
+  -droute_end_iter $route_iterations \
+  -output_drc $build/reports/route_drc_eco_$session.rpt \
+  -verbose 1]
+
+proc route_or_retry {arguments} {
+  global edit_db
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$arguments} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
+    return
+  }
+  set nets [dict create]
+  foreach line [split $output "\n"] {
+    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin_name]} {
+      set iterm [[ord::get_db_block] findITerm $pin_name]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "DRT-1231 names $pin_name, which is not found"
+      }
+      dict set nets [[$iterm getNet] getName] [$iterm getNet]
+    }
+  }
+  if {[dict size $nets] == 0} {
+    error $message
+  }
+  puts "ECO: detailed routing stopped on pins without an access point; the wires of [dict keys $nets] go, and routing runs again in a new session"
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  write_db $edit_db
+  exit 3
+}
+
+route_or_retry $route_arguments
+
+# Rerouted long nets can break the antenna rule again. One round, after the last ECO
+# session only: each round reruns detailed routing over the whole block, about 20 minutes
+# in run full-10.
+set diode sky130_fd_sc_hd__diode_2
+if {$session eq "fast" && ![file exists $antenna_done] && [check_antennas]} {
+  repair_antennas $diode -iterations 1 -ratio_margin 30
+  close [open $antenna_done w]
+  route_or_retry $route_arguments
+}
+
+global_connect
+check_placement -verbose
+if {![design_is_routed]} {
+  error "Design has unrouted nets after the ECO"
+}
+write_db $eco_db
