@@ -138,10 +138,10 @@ GNU make, and the sky130A kit with sky130_fd_sc_hd and sky130_sram_macros under
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off's lock, design, bench, coverage and mutants checks, the clock alignment and four-state simulations on the RTL, the flow through placement, `signoff run --early` on the placed database, and the floorplan check. |
-| `make place`, `make cts`, `make route`, `make eco`, `make finish` | The flow up to that stage; each stage saves a database under `build/`. The ECO repairs setup, hold, slew and the tie cells on the routed database at ss and then hold at ff, each on its own extraction. `make finish` adds fill and writes `build/final/muriqui_hfb.gds`. |
+| `make ci` | The test command: sign-off's lock, design, bench, coverage and mutants checks, the clock alignment and four-state simulations on the RTL, the flow through placement, `signoff run --early` on the placed database, the shift-capture proof on the placed database (it must pass, and fail on tests/cases/shift_scan_en_low.sdc), and the floorplan check. |
+| `make place`, `make cts`, `make route`, `make eco`, `make finish` | The flow up to that stage; each stage saves a database under `build/`. The ECO (`flow/eco.sh`) runs three sessions on the routed database: hold in mode shift at ss, setup, hold and slew in mode func at ss, and hold in mode func at ff, then one antenna round. Each session extracts its parasitics, repairs and routes in separate OpenROAD sessions. `make finish` adds fill and writes `build/final/muriqui_hfb.gds`. |
 | `make views` | Hand-off views in `build/views/`: netlist, LEF, Liberty and SPEF per corner, SDC per mode. |
-| `make signoff` | Everything to GDS and views, then `signoff run signoff/muriqui_hfb.toml` and, beside it, the project's own checks (clock alignment, four-state, scan shift, clock insertion and skew, clock-tree slew, floorplan). `RECORD=1` renews runs/signoff.csv; `ECO=0` takes fill and GDS from the routed database, as run full-11 did. |
+| `make signoff` | Everything to GDS and views, then `signoff run signoff/muriqui_hfb.toml` and, beside it, the project's own checks (clock alignment, four-state, scan shift, clock insertion and skew, clock-tree slew, shift capture, floorplan). `RECORD=1` renews runs/signoff.csv; `ECO=0` takes fill and GDS from the routed database, as run full-11 did. |
 
 A stage runs again when the content of its inputs changes. `THREADS` sets the thread
 count (default 4), and results repeat exactly only at a fixed count. Point `build` at a
