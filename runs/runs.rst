@@ -190,6 +190,16 @@ macros apart).
      - 0 router markers, 1 npc.2 in sign-off; 6 antenna nets
      - 78,488 cells; 1,052,620 um2 of cells in the final layout; 8.405 mm2 die
      - :doc:`full-11`
+   * - full-12
+     - b8bd2a4 RTL, flow e8854e2 to 4d06374
+     - GDS after the ECO and whole sign-off (SIGNOFF FAIL on one stale pending row, then a second pass)
+     - +0.33 (ss, extracted)
+     - 0
+     - met at ss in both modes; -0.060 tt and -0.032 ff (both modes)
+     - 0 after the tree
+     - 0 router markers, DRC clean in sign-off; 2 antenna nets
+     - 78,488 cells; 1,074,810 um2 of cells in the final layout; 8.405 mm2 die
+     - :doc:`full-12`
    * - bench-1
      - first integration
      - RTL bench

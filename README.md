@@ -7,7 +7,7 @@ IEEE 802.1Qbv gate is open, and sends it to the 2.5GBASE-T MAC on the east edge 
 32-bit word per 78.125 MHz clk_line cycle. It is one flat sky130hd block, `muriqui_hfb`,
 with ten SRAM macros and 32 streams.
 
-![Routed layout of run full-11: met1 to met4 and the outline, SRAMs in two rows, the north-east keep-out empty](doc/layout.png)
+![Routed layout of run full-12: met1 to met4 and the outline, SRAMs in two rows, the north-east keep-out empty](doc/layout.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the port and register behaviour
 [doc/interface.rst](doc/interface.rst), the plan review [doc/design_review.rst](doc/design_review.rst)
@@ -16,42 +16,44 @@ and the notes for chip integration [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit b8bd2a4. Run full-11 took
-it from a clean clone through placement, the clock trees and routing. Its ECO stopped
-in detailed routing, so the run went on from the routed database to fill, GDS, the
-views, a whole sign-off run in both modes and the project's own checks. The ECO stage
-is open, so `make signoff` as committed (with the ECO) does not yet reach GDS.
+The design is **not signed off**. The RTL is frozen at commit b8bd2a4. Run full-12 took
+it from a clean clone through placement, the clock trees, routing and the ECO to fill,
+GDS, the views, a whole sign-off run in both modes and the project's own checks:
+`make signoff` with its ECO reaches GDS. The clone started at e8854e2 and was advanced
+as the ECO was mended, so make was started three times, the last at b5417c8; no stage
+before the ECO ran twice (runs/full-12.rst). Sign-off's first pass ended SIGNOFF FAIL with 23
+checks passed, drc failing only on its pending row, which had nothing left to cover. The
+second pass on the same layout, with the pending list of 4d06374, ended SIGNOFF OPEN:
+25 checks passed, and antenna, slack, clocks and electrical are open on their pending
+rows.
 
-With the flow's wire model fitted to extraction, setup at ss after extraction came to
--0.11 ns on 6 endpoints, where full-10 read -14.14 ns on 3,944. Routing has no marker
-and global routing no overflow. Sign-off's first pass ended SIGNOFF FAIL with 20 checks
-passed. Of its other failures, gatesim, routing and record had only stale pending rows,
-and crossings lacked one entry; the second pass ran on the same layout with those mended.
-The misses that stand are in `signoff/pending`: setup and hold (slack), slew and
-capacitance (electrical), ingress port skew and clock-pin slew at tt (clocks), 6 antenna
-nets and one npc.2 marker (drc). A third whole pass on the same layout, at 1bcf1ef,
-ended SIGNOFF OPEN: 24 checks passed, and those five stand on their pending rows. Of the
-project's own checks, clock insertion, skew and clock-tree slew miss.
+Setup is met at every corner (+0.33 ns at ss after extraction), hold at ss in both
+modes, and DRC, LVS, routing, the clock-tree check and the ingress port skew pass. The
+misses that stand are in `signoff/pending`: hold at tt (-0.060 ns, 4 endpoints) and ff
+(-0.032 ns, 7 endpoints) on release-scheduler scan paths; 447 slew and 37 capacitance
+misses at ss, led by SRAM write-data pins behind buf_1 hold buffers that the ECO's ff
+session added after its slew repair at ss; 844 clock pins over 150 ps of slew at tt;
+and 2 antenna nets. Of the project's own checks, clock insertion, skew and clock-tree
+slew miss.
 
-Figures in this file come from run full-11 unless a row names another run. The run and
-the commits that its clone took in are recorded in runs/full-11.rst, and the figures of
-its first sign-off pass in runs/signoff.csv. Every miss stands in `signoff/pending` with
-its figure.
+Figures in this file come from run full-12 unless a row names another run. The run and
+the commits that its clone took in are recorded in runs/full-12.rst, and the figures of
+its first sign-off pass in runs/signoff.csv.
 
 | Item | State |
 |---|---|
 | Specification, interface, review table, integration notes | written; review findings C1 to C4 and C7 are fixed, each with a bench run; C5, C6 and C8 are open |
-| RTL (STREAMS 32), frozen at b8bd2a4 | 78,488 cells at synthesis; outline 3,552.58 x 2,365.96 um (8.405 mm2) at 45.2% starting utilization |
-| Bench (12 runs) and reference model | all runs pass on the RTL, and every gate-level run passes on the synthesized and final netlists from all four starts |
+| RTL (STREAMS 32), frozen at b8bd2a4 | 78,488 cells at synthesis (sign-off's count: 78,478); outline 3,552.58 x 2,365.96 um (8.405 mm2) at 45.2% starting utilization |
+| Bench (12 runs) and reference model | all runs pass on the RTL, and every gate-level run passes on the synthesized and final netlists |
 | Coverage and mutants | pass in CI; 2 mutant survivors listed below |
-| Placement | WNS at ss with ideal clocks -1.79 ns (clk_mem), on the fitted wire model; global route after the tree without overflow |
-| Clock trees | built; insertion 6.17 / 8.68 / 8.47 ns (clk_line / clk_mem / clk_ing) at ss against 3.5 and 4.0 ns, missed; 2.21 / 3.12 / 3.08 ns at ff, met |
-| Detailed routing | no marker by the router or by sign-off; 6 antenna nets |
-| ECO | open: its repair reached setup +0.33 ns and hold +0.05 ns at ss, but its detailed routing stopped with DRT-1010 on nets it had not touched |
-| Timing at ss after extraction, without the ECO | setup WNS -0.11 ns, 6 endpoints; hold -1.09 ns (func), -1.43 ns (shift) |
-| GDS, LVS, DRC, static IR drop | GDS written; LVS passes; one npc.2 marker; IR drop 0.023% per rail |
-| Own checks on the final netlist and layout | clock alignment, four-state, scan shift and floorplan pass; clock insertion and skew miss at both corners, clock-tree slew at ss |
-| CI (`make ci`) | passed on a clean clone with an empty HOME at fb4d549: 5 passed, 0 failed, 23 min 59 s (8 threads); later commits change a comment of the ECO stage and documents |
+| Placement | WNS at ss with ideal clocks -1.79 ns (clk_mem); each constant load has its own tie cell; scan_en buffered at its pin |
+| Clock trees | built; insertion 6.16 / 9.18 / 8.14 ns (clk_line / clk_mem / clk_ing) at ss against 3.5 and 4.0 ns, missed; 2.22 / 3.24 / 2.95 ns at ff, met |
+| Detailed routing | no marker by the router; DRC clean in sign-off; 2 antenna nets |
+| ECO | three sessions (hold in mode shift at ss; setup, hold and slew at ss; hold at ff) and one antenna round, each routed in sessions of its own; it routes to the end |
+| Timing after extraction | setup WNS +0.33 ns at ss; hold met at ss in both modes, -0.060 ns at tt and -0.032 ns at ff |
+| GDS, LVS, DRC, static IR drop | GDS written; LVS passes; DRC clean; IR drop 0.020% (VPWR) and 0.023% (VGND) |
+| Own checks on the final netlist and layout | clock alignment, four-state, scan shift, shift capture and floorplan pass; clock insertion and skew miss at both corners, clock-tree slew at ss |
+| CI (`make ci`) | passed on a clean clone of e100824 with an empty HOME: 6 passed, 0 failed, 21 min 59 s (8 threads); later commits change the ECO stage, the pending list, the record and documents |
 
 ## Targets and results
 
@@ -59,54 +61,57 @@ its figure.
 |---|---|---|---|---|
 | Egress throughput | 2.5 Gb/s | 2.500 Gb/s | bench `+test=workload` | yes |
 | Release time to first egress word, no contention | at most 18 clk_line cycles | 11 cycles | bench `+test=latency` | yes |
-| Setup at ss_100C_1v60, routed and extracted | slack not negative | WNS -0.11 ns, 6 of 28,998 endpoints | full-11 sign-off | no |
-| Hold at ss, tt and ff, routed and extracted | slack not negative | -1.09 / -0.83 / -0.49 ns (func); shift mode -1.43 ns at the west inputs | full-11 sign-off | no |
-| Slew and capacitance | Liberty and 1.5 ns | 1,222 slew and 139 capacitance misses at ss, led by SRAM pins on one tie cell each | full-11 sign-off | no |
-| Clock insertion delay | 3.5 ns clk_line, 4.0 ns through the dividers | 6.17 / 8.68 / 8.47 ns at ss, 2.21 / 3.12 / 3.08 ns at ff (clk_line / clk_mem / clk_ing) | full-11, `scripts/run_clock_skew.sh` | ff only |
-| Clock-tree slew | 1.5 ns at every clock-tree pin | one pin over at ss (1.97 ns) in each mode, none at ff | full-11, `scripts/run_clock_slew.sh` | no |
-| Power | for IR drop and the workload | 75.55 mW | full-11 sign-off | measured |
-| Skew within a domain and across exchanging domains | 0.6 ns | at ss 3.80 / 2.77 / 2.50 ns within clk_line / clk_mem / clk_ing, up to 2.66 ns across; at ff up to 1.39 and 0.98 ns | full-11, `scripts/run_clock_skew.sh` | no |
-| Outline and starting utilization | landscape 3:2 at 45% | 3,552.58 x 2,365.96 um (1.502), 45.2% | full-11 floorplan | yes |
+| Setup at ss_100C_1v60, routed and extracted | slack not negative | WNS +0.33 ns | full-12 sign-off | yes |
+| Hold at ss, tt and ff, routed and extracted | slack not negative | met at ss in both modes; -0.060 ns at tt (4 endpoints) and -0.032 ns at ff (7 endpoints) in both modes | full-12 sign-off | no |
+| Slew and capacitance | Liberty and 1.5 ns | 447 slew and 37 capacitance misses at ss, led by SRAM write-data pins behind the ECO's ff hold buffers | full-12 sign-off | no |
+| Clock insertion delay | 3.5 ns clk_line, 4.0 ns through the dividers | 6.16 / 9.18 / 8.14 ns at ss, 2.22 / 3.24 / 2.95 ns at ff (clk_line / clk_mem / clk_ing); clk_ing_o 7.87 and 2.85 ns | full-12, `scripts/run_clock_skew.sh` | ff only |
+| Clock-tree slew | 1.5 ns at every clock-tree pin | two pins over at ss (worst 3.04 ns) in each mode, none at ff | full-12, `scripts/run_clock_slew.sh` | no |
+| Clock-pin slew at tt | 150 ps (sign-off's clock check) | 844 of 14,144 pins over, worst 660 ps | full-12 sign-off | no |
+| Power | for IR drop and the workload | 76.41 mW | full-12 sign-off | measured |
+| Skew within a domain and across exchanging domains | 0.6 ns | at ss 3.76 / 3.13 / 1.94 ns within clk_line / clk_mem / clk_ing, up to 3.16 ns across; at ff 1.38 / 1.15 / 0.78 ns within, up to 1.09 ns across | full-12, `scripts/run_clock_skew.sh` | no |
+| Outline and starting utilization | landscape 3:2 at 45% | 3,552.58 x 2,365.96 um (1.502), 45.2% | floorplan check | yes |
 | North-east keep-out | about a tenth, no cells, macros or signal routing | 10.0%, empty, blocked on met1 to met4 | floorplan check | yes |
 | Signal and grid layers | met1 to met4; grid met4 and met5 | as specified | floorplan check, sign-off routing | yes |
-| Scan | 8 chains, clock gates on every bank and unit | 8 chains of 1,764 to 1,765 flops, every bit as shifted in | full-11, `scripts/run_scan_shift.sh` on the final netlist | yes |
-| Static IR drop | 3% per rail with 4 mW per SRAM | 0.020% on VPWR, 0.023% on VGND | full-11 sign-off | yes |
-| Cell count | about 38,000 planned | 78,488 at STREAMS 32 (111,265 at 64) | synth-size, full-11 | above the estimate, below the ceiling |
+| Scan | 8 chains, clock gates on every bank and unit | 8 chains, 14,119 scan flops, every bit as shifted in | full-12, `scripts/run_scan_shift.sh` on the final netlist | yes |
+| Static IR drop | 3% per rail with 4 mW per SRAM | 0.020% on VPWR, 0.023% on VGND | full-12 sign-off | yes |
+| Cell count | about 38,000 planned | 78,488 at STREAMS 32 (111,265 at 64) | synth-size, full-12 | above the estimate, below the ceiling |
 | Line and branch coverage | 90% | passes | sign-off coverage | yes |
 | Mutants | 26 of 30 and 14 of 20 | passes, 2 survivors listed | sign-off mutants | yes |
-| Cross-domain skew at both corners (first acceptance result) | within 0.6 ns | clk_line to clk_mem 2.66 ns (ss) and 0.98 ns (ff), clk_mem to clk_line 0.79 and 0.27 ns, clk_line to clk_ing 2.45 and 0.93 ns | `scripts/run_clock_skew.sh` on full-11 | no |
-| Clock alignment after reset and scan exit (second acceptance result) | same clk_line edge | every reset and scan exit aligned, no runt pulse | `scripts/run_alignment.sh` on full-11's final netlist | yes |
+| Cross-domain skew at both corners (first acceptance result) | within 0.6 ns | clk_line to clk_mem 3.16 ns (ss) and 1.09 ns (ff), clk_mem to clk_line 1.08 and 0.39 ns, clk_line to clk_ing 1.59 and 0.59 ns | `scripts/run_clock_skew.sh` on full-12 | no |
+| Clock alignment after reset and scan exit (second acceptance result) | same clk_line edge | every reset and scan exit aligned, no runt pulse | `scripts/run_alignment.sh` on full-12's final netlist | yes |
 
 SRAM timing rests on the kit's typical view alone, so every figure that involves an SRAM
 path is an estimate. The block is flat, so sign-off's own timing is flat timing and needs
 no extra script.
 
-### What full-11 showed
+Mode shift times the scan paths only. With scan_en at 1 every scan flop loads SCD, and
+the kit's Liberty gives the D checks no condition on SCE, so the shift constraints
+declare the paths into the scan flops' D pins false. `scripts/shift_capture.tcl` is the
+proof: on the final layout, SCE is at logic 1 under those constraints at all 14,119 scan
+flops, and each scan flop master's next-state function loads SCD when SCE is 1. It fails
+on tests/cases/shift_scan_en_low.sdc, where scan_en is held low.
 
-- Fitting the wire model to extraction closed most of the gap between the flow and
-  sign-off. Global route estimated -0.28 ns of setup, and extraction read -0.11 ns.
-- The ECO's detailed routing stops with DRT-1010 on nets that the ECO did not touch,
-  while a session that only runs global and detailed routing does not. Taking those nets'
-  wires away and routing again stopped on 200, 88, 42, 26, 13, 8, 6, 4, 1, 1 and then 92
-  nets in eleven attempts, and rerouting the changed cells' row neighbours too did not
-  change the first list. Until the cause is found the ECO cannot finish, so its tie cells,
-  hold buffers and slew repair are not in the GDS.
+### What full-12 showed
+
+- The ECO's DRT-1010 stops of full-11 came from extraction in the same session as the
+  routing: on full-11's routed database, routing after an incremental global route read
+  no marker, and the same with extract_parasitics earlier in the session stopped with
+  DRT-1010. Extraction now runs in a session of its own.
+- The router can stop with DRT-1231 (a pin without an access point) on a net that the
+  ECO did not touch, and a second pass in the same session then keeps the stopped pass's
+  markers. Routing again in a new session, after removing that net's wire, converged.
+- Repair splits a net by taking its wire away, so the ECO's count of touched nets missed
+  every net that repair had split; the stage now routes whenever a net has no wire.
+- The ff session's hold buffers are buf_1 cells in front of large loads. Slew repair at
+  ss ran before them, so they give the worst slew and capacitance misses at ss.
+- The padding on and2_0 and and3_1 removed the npc.2 marker. Leaves of 24 sinks reduced
+  the clock pins over 150 ps at tt only from 962 to 844; the worst (660 ps) sits on the
+  ingress tree, not on a leaf of the builder's.
 - At ss the clock path ahead of the divided trees takes about 3 ns by itself (the port,
-  the root clock gate and OR gate, the divider register and the bypass mux). A tree over
-  this die then cannot meet 4.0 ns there, and balancing clk_line to the divided clocks
-  puts it at 6.2 ns. At ff all insertion delays are within their limits.
-- Excluding the test_mode synchronizer from the balance removed its half-cycle setup
-  miss, but it makes clk_line's own skew 3.80 ns, since that register now clocks at the
-  root tree's arrival.
-- The delay cells ahead of the leaf buffers and the split leaves took the clock-pin
-  slew misses at tt from 6,734 to 962 pins, and the clock-tree slew misses at ss from
-  133 pins to one.
-- Synthesis leaves one tie cell for each value, and the high one drives 42 SRAM pins
-  (9.1 ns of slew at ss).
-- The gate-level alignment failure of full-10 came from the bench. Its scan exit asserted
-  the resets and enabled the egress check on the clk_line edge at which the check judged
-  the word sampled before it, while the block still held shifted state. The resets now
-  fall 1 ns after the edge, as in the bench's other reset tasks.
+  the root clock gate and OR gate, the divider register and the bypass mux), so a tree
+  over this die cannot meet 4.0 ns there. The gated trunk of release-scheduler stream
+  12's head gate gives clk_mem's latest sink (9.18 ns) and the worst clock-tree slew
+  (3.04 ns).
 
 ### Known weaknesses
 
@@ -128,6 +133,12 @@ no extra script.
   fitted again.
 - The bench's scan exits all start between frames. A scan entry while a frame is being
   sent would have shown full-10's bench fault on the RTL too, and no run does that yet.
+- RSZ-0032's count of hold buffers is not the number of cells added: full-11's shift
+  session on a copy reported 1 and added 1,971. Hold-buffer counts in the run records
+  are the repair's own figures.
+- Hold repair at global route stopped at -2.69 ns on an ingress scan path in full-12,
+  where a session of its own on the saved database read +0.17 ns; the cause is not
+  traced.
 
 ## Building
 
