@@ -216,7 +216,12 @@ Next steps
 ==========
 
 - A slew and capacitance repair at ss after the ff hold session, or hold buffers that
-  can drive the SRAM write-data nets, for the electrical misses.
+  can drive the SRAM write-data nets, for the electrical misses. A trial on a copy of
+  full-12's ECO database, with a fourth session that ran repair_design at ss after the
+  ff session (33 cells resized, 10 buffers; not committed), read 266 slew and 10
+  capacitance misses at ss in its own sign-off run, the worst at antenna diode pins
+  (3.67 ns), but 6 antenna nets and hold -0.053 ns at ff on 11 endpoints, since no
+  antenna round and no hold check at ff followed it.
 - Hold at tt, which no ECO session repairs, and the last 0.01 ns of the ff session.
 - The clock root: at ss the path ahead of the divided trees takes about 3 ns, so the
   4.0 ns insertion limit needs a different root; the gated trunks of the scheduler's
