@@ -129,10 +129,8 @@ for {set round 1} {$round <= 3} {incr round} {
     break
   }
   foreach pin $ends {
-    set name [get_full_name $pin]
-    set net [get_nets -of_objects $pin]
     incr added
-    insert_buffer -buffer_cell $hold_buffer -net $net -load_pins [list $pin] \
+    insert_buffer -buffer_cell $hold_buffer -load_pins [list $pin] \
       -buffer_name eco_hold_${session}_$added -net_name eco_hold_net_${session}_$added
   }
   puts $eco_report "hold round $round: [llength $ends] endpoints under $hold_target ns got a $hold_buffer"
