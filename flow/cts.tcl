@@ -576,31 +576,11 @@ set leaf_buffer sky130_fd_sc_hd__clkbuf_16
 set balance_passes 4
 set inserted 0
 
-# Leaves with many sinks or a wide spread are split before the balance. The tree builder
-# left a tap of the clk_ing trunk driving 165 ingress registers in run full-10. In run
-# full-12, 844 register clock pins read over the 150 ps limit at tt, nearly all on
-# clkbuf_16 leaves of 8 to 16 sinks spread over 300 to 600 um (a clock gate's registers
-# that placement spread): 0.15 to 0.31 pF of wire. Sinks are halved along the longer side
-# of their box until each group has at most leaf_max_sinks within leaf_max_span_um (width
-# plus height), and each group gets a clkbuf_16.
-set leaf_max_span_um 200
-proc pins_span {pins} {
-  set xs {}
-  set ys {}
-  foreach pin $pins {
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-    lappend xs $x
-    lappend ys $y
-  }
-  return [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
-}
-proc leaf_fits {pins {driver {}}} {
-  set all [concat $pins $driver]
-  expr {[llength $pins] <= $::leaf_max_sinks && ([llength $all] < 2 || [pins_span $all] <= $::leaf_max_span_um)}
-}
+# Leaves with many sinks are split before the balance. The tree builder left a tap of
+# the clk_ing trunk driving 165 ingress registers in run full-10. Sinks are halved along
+# the longer side of their box until each group fits, and each group gets a clkbuf_16.
 proc split_sinks {pins} {
-  if {[leaf_fits $pins]} {
+  if {[llength $pins] <= $::leaf_max_sinks} {
     return [list $pins]
   }
   set points {}
@@ -626,10 +606,7 @@ dict for {clock pins} [clock_sinks $excluded] {
     }
   }
   dict for {net net_pins} $by_net {
-    # the driver counts into the net's span: a group of registers far from its driver
-    # gets a buffer of its own too (12 ingress registers read 0.31 ns at tt without it)
-    set drivers [get_pins -of_objects [get_nets $net] -filter "direction==output"]
-    if {[leaf_fits $net_pins $drivers]} {
+    if {[llength $net_pins] <= $leaf_max_sinks} {
       continue
     }
     incr split_nets
@@ -640,7 +617,7 @@ dict for {clock pins} [clock_sinks $excluded] {
     }
   }
 }
-puts "Leaves split: $split_nets nets over $leaf_max_sinks sinks or $leaf_max_span_um um, $split_count clkbuf_16 added"
+puts "Leaves split: $split_nets nets over $leaf_max_sinks sinks, $split_count clkbuf_16 added"
 if {$split_count > 0} {
   detailed_placement
   estimate_parasitics -placement
