@@ -117,7 +117,7 @@ $(BUILD)/route.odb: $(STAMPS)/route.md5
 # shift at ss, then slew, capacitance, setup and hold in mode func at ss, hold at ff, hold
 # at tt, and a last slew and capacitance repair at ss with the antenna round
 # (flow/config.tcl, eco_corners)
-$(eval $(call stamp,eco,flow/eco.sh flow/eco.tcl flow/extract.tcl flow/eco_route.tcl $(CONFIG) $(SDC),$(BUILD)/route.odb))
+$(eval $(call stamp,eco,flow/eco.sh flow/eco.tcl flow/extract.tcl flow/eco_route.tcl flow/eco_config.tcl $(CONFIG) $(SDC),$(BUILD)/route.odb))
 $(BUILD)/eco_final.odb: $(STAMPS)/eco.md5
 	bash flow/eco.sh shift $(BUILD)/route.odb
 	bash flow/eco.sh slow $(BUILD)/eco_shift.odb

@@ -12,7 +12,6 @@ set tech_lef $cell_dir/techlef/sky130_fd_sc_hd__nom.tlef
 set cell_lef $cell_dir/lef/sky130_fd_sc_hd.lef
 set slow_lib $cell_dir/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 set fast_lib $cell_dir/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
-set typical_lib $cell_dir/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 set sram_masters {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
 
 # The SRAMs have only a typical view. The flow reads run-time copies of it and of their
@@ -133,18 +132,6 @@ set synchronizer_first_stage {*sync*/meta*}
 set layer_rc [dict create \
   slow {met1 {1.680e-3 1.832e-4} met2 {1.647e-3 1.893e-4} met3 {1.943e-4 2.182e-4} met4 {1.905e-4 2.037e-4}} \
   fast {met1 {9.507e-4 1.551e-4} met2 {9.173e-4 1.483e-4} met3 {9.023e-5 1.801e-4} met4 {8.721e-5 1.702e-4}}]
-# The typical corner (the ECO's hold session at tt) takes the mean of the two fits: it was
-# not fitted itself. It serves only the estimate of new wires in that session.
-set typical_rc {}
-foreach layer {met1 met2 met3 met4} {
-  set values {}
-  foreach i {0 1} {
-    lappend values [expr {([lindex [dict get $layer_rc slow $layer] $i] + [lindex [dict get $layer_rc fast $layer] $i]) / 2.0}]
-  }
-  lappend typical_rc $layer $values
-}
-dict set layer_rc typical $typical_rc
-unset typical_rc values
 set via_rc {mcon 9.3e-3 via 4.5e-3 via2 3.41e-3 via3 3.41e-3 via4 0.38e-3}
 
 # Layer and via values for the global-route estimate, and for estimates from placement a
@@ -179,17 +166,3 @@ proc set_wire_model {corner} {
     -v_resistance [lindex [dict get $rc met4] 0] -v_capacitance [lindex [dict get $rc met4] 1]
   puts [format "wire model (%s): signal %.3g/%.3g across, %.3g/%.3g along (kohm/um, pF/um)" $corner $h_r $h_c $v_r $v_c]
 }
-
-# ECO sessions in order (Makefile), each with its corner and mode: hold in mode shift at
-# ss; setup, hold and slew at ss; hold at ff; hold at tt; a last slew and capacitance
-# repair at ss, since the hold buffers of the ff and tt sessions can drive long nets, and
-# the antenna round after it.
-set eco_corners [dict create shift slow slow slow fast fast typical typical final slow]
-# Nets longer than this get repeaters in the ECO's slew repair: run full-12's worst slew
-# (3.67 ns at ss) was an 840 um net that the router had taken along met2, which the
-# estimate, weighted towards met4, did not see. On a copy of full-12's database, 400 um
-# found 3,437 long wires and left setup at -0.82 ns after 5,073 buffers; 1,000 um found
-# 414, and setup stayed met (+0.40 ns by the session's own estimate).
-set eco_max_wire_um 1000
-set eco_slew_margin 20
-set eco_cap_margin 20

@@ -1,5 +1,6 @@
 # Timing ECO on the routed database with incremental routing, ahead of fill and GDS
 source flow/config.tcl
+source flow/eco_config.tcl
 set_thread_count $threads
 
 # One corner and one mode a session, for the reason given in cts.tcl. The sessions and

@@ -6,6 +6,7 @@
 # routed nothing. So a stop with DRT-1231 sends the named nets' wires away, writes the
 # database back and ends with exit code 3, and flow/eco.sh runs this script again.
 source flow/config.tcl
+source flow/eco_config.tcl
 set_thread_count $threads
 
 set session $::env(ECO_SESSION)
