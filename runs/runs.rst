@@ -200,6 +200,26 @@ macros apart).
      - 0 router markers, DRC clean in sign-off; 2 antenna nets
      - 78,488 cells; 1,074,810 um2 of cells in the final layout; 8.405 mm2 die
      - :doc:`full-12`
+   * - full-13
+     - b8bd2a4 RTL, flow f012269 (one uninterrupted make signoff from a clean clone)
+     - GDS after the ECO and whole sign-off (SIGNOFF OPEN, 24 passed); the same layout as full-12
+     - +0.33 (ss, extracted)
+     - 0
+     - met at ss in both modes; -0.060 tt and -0.032 ff (both modes)
+     - 0 after the tree
+     - 0 router markers, DRC clean in sign-off; 2 antenna nets
+     - 78,488 cells; the final DEF byte-identical to full-12's
+     - :doc:`full-13`
+   * - full-14
+     - b8bd2a4 RTL, flow b82f835 (clean clone)
+     - stopped at detailed routing (DRT-0352, congested guides)
+     - -0.30 (global-route estimate)
+     -
+     -
+     - 2,035 on met3 and met4 after the tree
+     - not routed
+     - 78,488 cells; 1,107 more clkbuf_16 at the leaves
+     - :doc:`full-14`
    * - bench-1
      - first integration
      - RTL bench

@@ -7,7 +7,7 @@ IEEE 802.1Qbv gate is open, and sends it to the 2.5GBASE-T MAC on the east edge 
 32-bit word per 78.125 MHz clk_line cycle. It is one flat sky130hd block, `muriqui_hfb`,
 with ten SRAM macros and 32 streams.
 
-![Routed layout of run full-12: met1 to met4 and the outline, SRAMs in two rows, the north-east keep-out empty](doc/layout.png)
+![Routed layout of runs full-12 and full-13 (the same layout): met1 to met4 and the outline, SRAMs in two rows, the north-east keep-out empty](doc/layout.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the port and register behaviour
 [doc/interface.rst](doc/interface.rst), the plan review [doc/design_review.rst](doc/design_review.rst)
@@ -16,16 +16,17 @@ and the notes for chip integration [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit b8bd2a4. Run full-12 took
-it from a clean clone through placement, the clock trees, routing and the ECO to fill,
-GDS, the views, a whole sign-off run in both modes and the project's own checks:
-`make signoff` with its ECO reaches GDS. The clone started at e8854e2 and was advanced
-as the ECO was mended, so make was started three times, the last at b5417c8; no stage
-before the ECO ran twice (runs/full-12.rst). Sign-off's first pass ended SIGNOFF FAIL with 23
-checks passed, drc failing only on its pending row, which had nothing left to cover. The
-second pass on the same layout, with the pending list of 4d06374, ended SIGNOFF OPEN:
-25 checks passed, and antenna, slack, clocks and electrical are open on their pending
-rows.
+The design is **not signed off**. The RTL is frozen at commit b8bd2a4. Run full-13 was
+one uninterrupted `make signoff THREADS=8 RECORD=1` in a clean clone of f012269 with an
+empty build folder: it went through placement, the clock trees, routing, the ECO, fill,
+GDS, the views, a whole sign-off run in both modes at every corner and the project's own
+checks, without a restart (3 h 11 min). It reproduced run full-12 figure for figure, with
+a byte-identical final DEF (runs/full-13.rst). Sign-off ended SIGNOFF OPEN: 24 checks
+passed, and antenna, slack, clocks and electrical are open, each only on its row in
+`signoff/pending`. Of the project's own checks, clock insertion and skew (the first
+acceptance result) and clock-tree slew fail and are listed there too; clock alignment
+(the second acceptance result), four-state, scan shift, shift capture and the floorplan
+check pass. make exits non-zero on those two failures.
 
 Setup is met at every corner (+0.33 ns at ss after extraction), hold at ss in both
 modes, and DRC, LVS, routing, the clock-tree check and the ingress port skew pass. The
@@ -33,12 +34,19 @@ misses that stand are in `signoff/pending`: hold at tt (-0.060 ns, 4 endpoints) 
 (-0.032 ns, 7 endpoints) on release-scheduler scan paths; 447 slew and 37 capacitance
 misses at ss, led by SRAM write-data pins behind buf_1 hold buffers that the ECO's ff
 session added after its slew repair at ss; 844 clock pins over 150 ps of slew at tt;
-and 2 antenna nets. Of the project's own checks, clock insertion, skew and clock-tree
-slew miss.
+and 2 antenna nets.
 
-Figures in this file come from run full-12 unless a row names another run. The run and
-the commits that its clone took in are recorded in runs/full-12.rst, and the figures of
-its first sign-off pass in runs/signoff.csv.
+The flow at the head of the branch differs from f012269 in the ECO only: five sessions
+(hold in mode shift at ss; slew, setup and hold at ss; hold at ff; hold at tt; a last
+slew and capacitance repair at ss, with the antenna round after it). Run full-14, a clean
+clone of b82f835 with the ECO and a clock-leaf split by span, stopped at detailed
+routing (DRT-0352, congested guides on met3 and met4), and the split was reverted
+(runs/full-14.rst). Run full-15 runs `make signoff` at the head's ECO on a copy of
+full-13's build, where make keeps every stage before the ECO since their inputs are
+unchanged.
+
+Figures in this file come from run full-13 (the same as full-12's) unless a row names
+another run. The figures of its sign-off pass are in runs/signoff.csv.
 
 | Item | State |
 |---|---|
@@ -49,11 +57,11 @@ its first sign-off pass in runs/signoff.csv.
 | Placement | WNS at ss with ideal clocks -1.79 ns (clk_mem); each constant load has its own tie cell; scan_en buffered at its pin |
 | Clock trees | built; insertion 6.16 / 9.18 / 8.14 ns (clk_line / clk_mem / clk_ing) at ss against 3.5 and 4.0 ns, missed; 2.22 / 3.24 / 2.95 ns at ff, met |
 | Detailed routing | no marker by the router; DRC clean in sign-off; 2 antenna nets |
-| ECO | three sessions (hold in mode shift at ss; setup, hold and slew at ss; hold at ff) and one antenna round, each routed in sessions of its own; it routes to the end |
+| ECO | at f012269 (full-13): three sessions (hold in mode shift at ss; setup, hold and slew at ss; hold at ff) and one antenna round, each routed in sessions of its own; it routes to the end. At the head: five sessions, the last two new (hold at tt, slew at ss), run as full-15 |
 | Timing after extraction | setup WNS +0.33 ns at ss; hold met at ss in both modes, -0.060 ns at tt and -0.032 ns at ff |
 | GDS, LVS, DRC, static IR drop | GDS written; LVS passes; DRC clean; IR drop 0.020% (VPWR) and 0.023% (VGND) |
 | Own checks on the final netlist and layout | clock alignment, four-state, scan shift, shift capture and floorplan pass; clock insertion and skew miss at both corners, clock-tree slew at ss |
-| CI (`make ci`) | passed on a clean clone of 6ff5ea9 with an empty HOME: 6 passed, 0 failed, 19 min 27 s (8 threads); later commits change only documents |
+| CI (`make ci`) | passed on a clean clone of 6ff5ea9 with an empty HOME: 6 passed, 0 failed, 19 min 27 s (8 threads); the run on the head's flow is in runs/full-15.rst |
 
 ## Targets and results
 
@@ -61,24 +69,24 @@ its first sign-off pass in runs/signoff.csv.
 |---|---|---|---|---|
 | Egress throughput | 2.5 Gb/s | 2.500 Gb/s | bench `+test=workload` | yes |
 | Release time to first egress word, no contention | at most 18 clk_line cycles | 11 cycles | bench `+test=latency` | yes |
-| Setup at ss_100C_1v60, routed and extracted | slack not negative | WNS +0.33 ns | full-12 sign-off | yes |
-| Hold at ss, tt and ff, routed and extracted | slack not negative | met at ss in both modes; -0.060 ns at tt (4 endpoints) and -0.032 ns at ff (7 endpoints) in both modes | full-12 sign-off | no |
-| Slew and capacitance | Liberty and 1.5 ns | 447 slew and 37 capacitance misses at ss, led by SRAM write-data pins behind the ECO's ff hold buffers | full-12 sign-off | no |
-| Clock insertion delay | 3.5 ns clk_line, 4.0 ns through the dividers | 6.16 / 9.18 / 8.14 ns at ss, 2.22 / 3.24 / 2.95 ns at ff (clk_line / clk_mem / clk_ing); clk_ing_o 7.87 and 2.85 ns | full-12, `scripts/run_clock_skew.sh` | ff only |
-| Clock-tree slew | 1.5 ns at every clock-tree pin | two pins over at ss (worst 3.04 ns) in each mode, none at ff | full-12, `scripts/run_clock_slew.sh` | no |
-| Clock-pin slew at tt | 150 ps (sign-off's clock check) | 844 of 14,144 pins over, worst 660 ps | full-12 sign-off | no |
-| Power | for IR drop and the workload | 76.41 mW | full-12 sign-off | measured |
-| Skew within a domain and across exchanging domains | 0.6 ns | at ss 3.76 / 3.13 / 1.94 ns within clk_line / clk_mem / clk_ing, up to 3.16 ns across; at ff 1.38 / 1.15 / 0.78 ns within, up to 1.09 ns across | full-12, `scripts/run_clock_skew.sh` | no |
+| Setup at ss_100C_1v60, routed and extracted | slack not negative | WNS +0.33 ns | full-13 sign-off | yes |
+| Hold at ss, tt and ff, routed and extracted | slack not negative | met at ss in both modes; -0.060 ns at tt (4 endpoints) and -0.032 ns at ff (7 endpoints) in both modes | full-13 sign-off | no |
+| Slew and capacitance | Liberty and 1.5 ns | 447 slew and 37 capacitance misses at ss, led by SRAM write-data pins behind the ECO's ff hold buffers | full-13 sign-off | no |
+| Clock insertion delay | 3.5 ns clk_line, 4.0 ns through the dividers | 6.16 / 9.18 / 8.14 ns at ss, 2.22 / 3.24 / 2.95 ns at ff (clk_line / clk_mem / clk_ing); clk_ing_o 7.87 and 2.85 ns | full-13, `scripts/run_clock_skew.sh` | ff only |
+| Clock-tree slew | 1.5 ns at every clock-tree pin | two pins over at ss (worst 3.04 ns) in each mode, none at ff | full-13, `scripts/run_clock_slew.sh` | no |
+| Clock-pin slew at tt | 150 ps (sign-off's clock check) | 844 of 14,144 pins over, worst 660 ps | full-13 sign-off | no |
+| Power | for IR drop and the workload | 76.41 mW | full-13 sign-off | measured |
+| Skew within a domain and across exchanging domains | 0.6 ns | at ss 3.76 / 3.13 / 1.94 ns within clk_line / clk_mem / clk_ing, up to 3.16 ns across; at ff 1.38 / 1.15 / 0.78 ns within, up to 1.09 ns across | full-13, `scripts/run_clock_skew.sh` | no |
 | Outline and starting utilization | landscape 3:2 at 45% | 3,552.58 x 2,365.96 um (1.502), 45.2% | floorplan check | yes |
 | North-east keep-out | about a tenth, no cells, macros or signal routing | 10.0%, empty, blocked on met1 to met4 | floorplan check | yes |
 | Signal and grid layers | met1 to met4; grid met4 and met5 | as specified | floorplan check, sign-off routing | yes |
-| Scan | 8 chains, clock gates on every bank and unit | 8 chains, 14,119 scan flops, every bit as shifted in | full-12, `scripts/run_scan_shift.sh` on the final netlist | yes |
-| Static IR drop | 3% per rail with 4 mW per SRAM | 0.020% on VPWR, 0.023% on VGND | full-12 sign-off | yes |
-| Cell count | about 38,000 planned | 78,488 at STREAMS 32 (111,265 at 64) | synth-size, full-12 | above the estimate, below the ceiling |
+| Scan | 8 chains, clock gates on every bank and unit | 8 chains, 14,119 scan flops, every bit as shifted in | full-13, `scripts/run_scan_shift.sh` on the final netlist | yes |
+| Static IR drop | 3% per rail with 4 mW per SRAM | 0.020% on VPWR, 0.023% on VGND | full-13 sign-off | yes |
+| Cell count | about 38,000 planned | 78,488 at STREAMS 32 (111,265 at 64) | synth-size, full-13 | above the estimate, below the ceiling |
 | Line and branch coverage | 90% | passes | sign-off coverage | yes |
 | Mutants | 26 of 30 and 14 of 20 | passes, 2 survivors listed | sign-off mutants | yes |
-| Cross-domain skew at both corners (first acceptance result) | within 0.6 ns | clk_line to clk_mem 3.16 ns (ss) and 1.09 ns (ff), clk_mem to clk_line 1.08 and 0.39 ns, clk_line to clk_ing 1.59 and 0.59 ns | `scripts/run_clock_skew.sh` on full-12 | no |
-| Clock alignment after reset and scan exit (second acceptance result) | same clk_line edge | every reset and scan exit aligned, no runt pulse | `scripts/run_alignment.sh` on full-12's final netlist | yes |
+| Cross-domain skew at both corners (first acceptance result) | within 0.6 ns | clk_line to clk_mem 3.16 ns (ss) and 1.09 ns (ff), clk_mem to clk_line 1.08 and 0.39 ns, clk_line to clk_ing 1.59 and 0.59 ns | `scripts/run_clock_skew.sh` on full-13 | no |
+| Clock alignment after reset and scan exit (second acceptance result) | same clk_line edge | every reset and scan exit aligned, no runt pulse | `scripts/run_alignment.sh` on full-13's final netlist | yes |
 
 SRAM timing rests on the kit's typical view alone, so every figure that involves an SRAM
 path is an estimate. The block is flat, so sign-off's own timing is flat timing and needs
@@ -150,7 +158,7 @@ GNU make, and the sky130A kit with sky130_fd_sc_hd and sky130_sram_macros under
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: sign-off's lock, design, bench, coverage and mutants checks, the clock alignment and four-state simulations on the RTL, the flow through placement, `signoff run --early` on the placed database, the shift-capture proof on the placed database (it must pass, and fail on tests/cases/shift_scan_en_low.sdc), and the floorplan check. |
-| `make place`, `make cts`, `make route`, `make eco`, `make finish` | The flow up to that stage; each stage saves a database under `build/`. The ECO (`flow/eco.sh`) runs three sessions on the routed database: hold in mode shift at ss, setup, hold and slew in mode func at ss, and hold in mode func at ff, then one antenna round. Each session extracts its parasitics, repairs and routes in separate OpenROAD sessions. `make finish` adds fill and writes `build/final/muriqui_hfb.gds`. |
+| `make place`, `make cts`, `make route`, `make eco`, `make finish` | The flow up to that stage; each stage saves a database under `build/`. The ECO (`flow/eco.sh`, settings in `flow/eco_config.tcl`) runs five sessions on the routed database: hold in mode shift at ss; slew, capacitance, setup and hold in mode func at ss; hold at ff; hold at tt; and a last slew and capacitance repair at ss, followed by one antenna round. Each session extracts its parasitics, repairs and routes in separate OpenROAD sessions, and puts a buf_1 ahead of each endpoint that hold repair leaves under half its margin. `make finish` adds fill and writes `build/final/muriqui_hfb.gds`. |
 | `make views` | Hand-off views in `build/views/`: netlist, LEF, Liberty and SPEF per corner, SDC per mode. |
 | `make signoff` | Everything to GDS and views, then `signoff run signoff/muriqui_hfb.toml` and, beside it, the project's own checks (clock alignment, four-state, scan shift, clock insertion and skew, clock-tree slew, shift capture, floorplan). `RECORD=1` renews runs/signoff.csv; `ECO=0` takes fill and GDS from the routed database, as run full-11 did. |
 
