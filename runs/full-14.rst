@@ -63,8 +63,20 @@ pin edges (y = 462 um and 2,015 um), and detailed routing refused the guides
 Reading
 =======
 
-The span split does what it was for at the leaves, but its 1,107 extra leaf nets run
-on met3 and met4, which clock nets share with the signals at the SRAMs' pin edges.
-Before it can come back it needs room there: clock nets allowed onto met2 at the
-leaves, a larger span (fewer buffers), or the split restricted to the leaves that
-miss.
+The span split does what it was for at the leaves, but its 1,107 extra leaf nets were
+held to met3 and met4 (the clock layers), which they share with the signals at the
+SRAMs' pin edges. A global route of full-14's clock-tree database with the clock layers
+widened to met2-met4, and nothing else changed (same layer adjustments, 50 congestion
+iterations; a session of the project's own outside the flow), ended without overflow:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   met1            762078        353530           46.39%             0 /  0 /  0
+   met2            803607        369244           45.95%             0 /  0 /  0
+   met3            859158        366162           42.62%             0 /  0 /  0
+   met4            545103        150944           27.69%             0 /  0 /  0
+   Total          2969946       1239880           41.75%             0 /  0 /  0
+
+So the split can come back together with clock routing on met2 to met4. That has not
+been through detailed routing, extraction or sign-off.
