@@ -44,7 +44,7 @@ cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
 finish: $(FINAL).gds
 views: $(VIEW_LIBS)
-eco: $(BUILD)/eco_final.odb
+eco: $(BUILD)/eco_fast.odb
 check: check_floorplan
 
 $(LOGS):
@@ -114,22 +114,19 @@ $(BUILD)/route.odb: $(STAMPS)/route.md5
 	$(RUN_OPENROAD) -log $(LOGS)/route.log flow/route.tcl
 
 # Scripted ECO on the routed database, each session on its own extraction: hold in mode
-# shift at ss, then slew, capacitance, setup and hold in mode func at ss, hold at ff, hold
-# at tt, and a last slew and capacitance repair at ss with the antenna round
-# (flow/config.tcl, eco_corners)
-$(eval $(call stamp,eco,flow/eco.sh flow/eco.tcl flow/extract.tcl flow/eco_route.tcl flow/eco_config.tcl $(CONFIG) $(SDC),$(BUILD)/route.odb))
-$(BUILD)/eco_final.odb: $(STAMPS)/eco.md5
+# shift at the slow corner, then setup and hold in mode func at the slow corner, then hold
+# in mode func at the fast one
+$(eval $(call stamp,eco,flow/eco.sh flow/eco.tcl flow/extract.tcl flow/eco_route.tcl $(CONFIG) $(SDC),$(BUILD)/route.odb))
+$(BUILD)/eco_fast.odb: $(STAMPS)/eco.md5
 	bash flow/eco.sh shift $(BUILD)/route.odb
 	bash flow/eco.sh slow $(BUILD)/eco_shift.odb
 	bash flow/eco.sh fast $(BUILD)/eco_slow.odb
-	bash flow/eco.sh typical $(BUILD)/eco_fast.odb
-	bash flow/eco.sh final $(BUILD)/eco_typical.odb
 
 # Fill, final database, DEF, GDS and the layout picture. ECO=0 takes them from the routed
 # database without the ECO, as run full-10 did.
 ECO ?= 1
 ifeq ($(ECO),1)
-FINISH_SOURCE = $(BUILD)/eco_final.odb
+FINISH_SOURCE = $(BUILD)/eco_fast.odb
 else
 FINISH_SOURCE = $(BUILD)/route.odb
 endif

@@ -1,22 +1,20 @@
 # Timing ECO on the routed database with incremental routing, ahead of fill and GDS
 source flow/config.tcl
-source flow/eco_config.tcl
 set_thread_count $threads
 
-# One corner and one mode a session, for the reason given in cts.tcl. The sessions and
-# their corners are in config.tcl (eco_corners): shift repairs hold in mode shift at ss,
-# slow repairs slew, capacitance, setup and hold in mode func at ss, fast and typical
-# repair hold in mode func at ff and tt, and final repairs slew and capacitance at ss
-# again. Each session reads the database that the one before wrote.
+# One corner and one mode a session, for the reason given in cts.tcl. ECO_SESSION=shift
+# repairs hold in mode shift at the slow corner, slow repairs setup and hold in mode func
+# at the slow corner, fast repairs hold in mode func at the fast corner. Each session reads
+# the database that the one before wrote.
 set session $::env(ECO_SESSION)
-set corner [dict get $eco_corners $session]
+set corner [dict get [dict create shift slow slow slow fast fast] $session]
 set mode [expr {$session eq "shift" ? "shift" : "func"}]
 set source_db $build/route.odb
 if {[info exists ::env(ECO_INPUT)]} {
   set source_db $::env(ECO_INPUT)
 }
 set eco_db $build/eco_$session.odb
-read_liberty [dict get [dict create slow $slow_lib fast $fast_lib typical $typical_lib] $corner]
+read_liberty [dict get [dict create slow $slow_lib fast $fast_lib] $corner]
 foreach sram_lib $sram_libs {
   read_liberty $sram_lib
 }
@@ -81,61 +79,13 @@ proc eco_step {report command} {
     puts $report "done: $command"
   }
 }
-# repair_design sizes and buffers on the estimate of config.tcl, which the router can
-# miss on a long net: the margins and the wire length limit are there for that.
-set design_repair [list repair_design -max_wire_length $eco_max_wire_um \
-  -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin]
-if {$session in {slow final}} {
+if {$session eq "slow"} {
   # The tie cells and the scan_en port buffers are placement's (run full-11 had them
   # from the ECO only, which did not finish routing)
-  eco_step $eco_report $design_repair
-  puts $eco_report "after design repair (estimated on new wires): [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance violations"
-}
-if {$session eq "slow"} {
+  eco_step $eco_report repair_design
   eco_step $eco_report {repair_timing -setup -repair_tns 100 -verbose}
 }
 eco_step $eco_report [list repair_timing -hold -hold_margin $hold_margin -verbose]
-
-# repair_timing -hold can stop with endpoints short of the margin (RSZ-0064: the ff
-# session of run full-12 left hold at -0.01 ns). Each endpoint still under half the margin
-# gets a buffer ahead of its pin, up to three rounds, where the path has setup slack to
-# give at this corner.
-set hold_buffer sky130_fd_sc_hd__buf_1
-set hold_target [expr {$hold_margin / 2.0}]
-set added 0
-for {set round 1} {$round <= 3} {incr round} {
-  # names first: a path end is gone once another query runs
-  set names {}
-  foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 \
-                      -endpoint_path_count 1 -slack_max $hold_target] {
-    lappend names [get_full_name [$path_end pin]]
-  }
-  set ends {}
-  foreach name $names {
-    # registers' and macros' input pins only, not output ports
-    if {[string first / $name] < 0} {
-      continue
-    }
-    set pin [get_pins $name]
-    if {[get_property $pin direction] ne "input"} {
-      continue
-    }
-    set setup [get_property $pin slack_max]
-    if {$setup ne "INF" && $setup < 1.0} {
-      continue
-    }
-    lappend ends $pin
-  }
-  if {[llength $ends] == 0} {
-    break
-  }
-  foreach pin $ends {
-    incr added
-    insert_buffer -buffer_cell $hold_buffer -load_pins [list $pin] \
-      -buffer_name eco_hold_${session}_$added -net_name eco_hold_net_${session}_$added
-  }
-  puts $eco_report "hold round $round: [llength $ends] endpoints under $hold_target ns got a $hold_buffer"
-}
 close $eco_report
 report_worst_slack -max
 report_worst_slack -min

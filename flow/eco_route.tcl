@@ -6,7 +6,6 @@
 # routed nothing. So a stop with DRT-1231 sends the named nets' wires away, writes the
 # database back and ends with exit code 3, and flow/eco.sh runs this script again.
 source flow/config.tcl
-source flow/eco_config.tcl
 set_thread_count $threads
 
 set session $::env(ECO_SESSION)
@@ -60,7 +59,7 @@ route_or_retry $route_arguments
 # session only: each round reruns detailed routing over the whole block, about 20 minutes
 # in run full-10.
 set diode sky130_fd_sc_hd__diode_2
-if {$session eq [lindex [dict keys $eco_corners] end] && ![file exists $antenna_done] && [check_antennas]} {
+if {$session eq "fast" && ![file exists $antenna_done] && [check_antennas]} {
   repair_antennas $diode -iterations 1 -ratio_margin 30
   close [open $antenna_done w]
   route_or_retry $route_arguments

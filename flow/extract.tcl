@@ -5,17 +5,15 @@
 # on full-11's routed database, or read 1.57 million shorts once those wires were
 # dropped. The same database, routed without extraction in its session, read none.
 source flow/config.tcl
-source flow/eco_config.tcl
 set_thread_count $threads
 
 set session $::env(ECO_SESSION)
-set corner [dict get $eco_corners $session]
-set corner_name [dict get [dict create slow ss_100C_1v60 fast ff_n40C_1v95 typical tt_025C_1v80] $corner]
+set corner [dict get [dict create shift slow slow slow fast fast] $session]
+set corner_name [dict get [dict create slow ss_100C_1v60 fast ff_n40C_1v95] $corner]
 set rcx_dir $pdk/libs.tech/openlane
 set corner_rules [dict create \
   slow $rcx_dir/rules.openrcx.sky130A.max.calibre \
-  fast $rcx_dir/rules.openrcx.sky130A.min.calibre \
-  typical $rcx_dir/rules.openrcx.sky130A.nom.calibre]
+  fast $rcx_dir/rules.openrcx.sky130A.min.calibre]
 set source_db $build/route.odb
 if {[info exists ::env(ECO_INPUT)]} {
   set source_db $::env(ECO_INPUT)
