@@ -220,6 +220,16 @@ macros apart).
      - not routed
      - 78,488 cells; 1,107 more clkbuf_16 at the leaves
      - :doc:`full-14`
+   * - full-15
+     - b8bd2a4 RTL, flow a39332d (five-session ECO) on full-13's routed database
+     - ECO, stopped in the second session's detailed routing
+     - +0.41 (slow session's estimate)
+     -
+     - +0.03 ss shift, +0.05 ss func (sessions' estimates)
+     - 0 after the tree (full-13's)
+     - 7,351 markers after eight passes when stopped
+     - 4,560 nets rerouted by the slow session
+     - :doc:`full-15`
    * - bench-1
      - first integration
      - RTL bench

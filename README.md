@@ -36,14 +36,16 @@ misses at ss, led by SRAM write-data pins behind buf_1 hold buffers that the ECO
 session added after its slew repair at ss; 844 clock pins over 150 ps of slew at tt;
 and 2 antenna nets.
 
-The flow at the head of the branch differs from f012269 in the ECO only: five sessions
-(hold in mode shift at ss; slew, setup and hold at ss; hold at ff; hold at tt; a last
-slew and capacitance repair at ss, with the antenna round after it). Run full-14, a clean
-clone of b82f835 with the ECO and a clock-leaf split by span, stopped at detailed
-routing (DRT-0352, congested guides on met3 and met4), and the split was reverted
-(runs/full-14.rst). Run full-15 runs `make signoff` at the head's ECO on a copy of
-full-13's build, where make keeps every stage before the ECO since their inputs are
-unchanged.
+The flow files at the head of the branch (build scripts, constraints, Makefile) are those
+of f012269, so full-13 is the head's run. Two runs tried changes after it. Run full-14, a
+clean clone of b82f835, split clock leaves wider than 200 um and stopped at detailed
+routing (DRT-0352: global routing overflowed on met3 and met4, the clock layers); its
+clock-tree database routed globally without overflow once the clock layers were widened
+to met2-met4 (runs/full-14.rst). Run full-15 ran a five-session ECO (hold at tt and a last
+slew repair at ss added, buffers for the endpoints that hold repair leaves) on a copy of
+full-13's build; its slow session's wire limit rerouted 4,560 nets and routing converged
+slowly, so it was stopped before GDS (runs/full-15.rst). Both changes were taken back out
+of the head and stay in the history.
 
 Figures in this file come from run full-13 (the same as full-12's) unless a row names
 another run. The figures of its sign-off pass are in runs/signoff.csv.
@@ -57,11 +59,11 @@ another run. The figures of its sign-off pass are in runs/signoff.csv.
 | Placement | WNS at ss with ideal clocks -1.79 ns (clk_mem); each constant load has its own tie cell; scan_en buffered at its pin |
 | Clock trees | built; insertion 6.16 / 9.18 / 8.14 ns (clk_line / clk_mem / clk_ing) at ss against 3.5 and 4.0 ns, missed; 2.22 / 3.24 / 2.95 ns at ff, met |
 | Detailed routing | no marker by the router; DRC clean in sign-off; 2 antenna nets |
-| ECO | at f012269 (full-13): three sessions (hold in mode shift at ss; setup, hold and slew at ss; hold at ff) and one antenna round, each routed in sessions of its own; it routes to the end. At the head: five sessions, the last two new (hold at tt, slew at ss), run as full-15 |
+| ECO | three sessions (hold in mode shift at ss; setup, hold and slew at ss; hold at ff) and one antenna round, each routed in sessions of its own; it routes to the end. A five-session ECO (full-15) was stopped in its second session's routing and is not in the head |
 | Timing after extraction | setup WNS +0.33 ns at ss; hold met at ss in both modes, -0.060 ns at tt and -0.032 ns at ff |
 | GDS, LVS, DRC, static IR drop | GDS written; LVS passes; DRC clean; IR drop 0.020% (VPWR) and 0.023% (VGND) |
 | Own checks on the final netlist and layout | clock alignment, four-state, scan shift, shift capture and floorplan pass; clock insertion and skew miss at both corners, clock-tree slew at ss |
-| CI (`make ci`) | passed on a clean clone of 7e10e97 (the head's flow; later commits change only documents) with an empty HOME: 6 passed, 0 failed, 19 min 35 s (8 threads) |
+| CI (`make ci`) | passed on a clean clone of 7e10e97 with an empty HOME: 6 passed, 0 failed, 19 min 35 s (8 threads). Every stage that CI runs (through placement) has the same inputs there as at the head, whose flow files are f012269's; the head itself has not been through CI |
 
 ## Targets and results
 
@@ -98,6 +100,27 @@ declare the paths into the scan flops' D pins false. `scripts/shift_capture.tcl`
 proof: on the final layout, SCE is at logic 1 under those constraints at all 14,119 scan
 flops, and each scan flop master's next-state function loads SCD when SCE is 1. It fails
 on tests/cases/shift_scan_en_low.sdc, where scan_en is held low.
+
+### What full-13 to full-15 showed
+
+- The flow repeats exactly at a fixed thread count: full-13, one uninterrupted start from
+  a clean clone, gave full-12's slacks, routing markers and ECO logs, and a
+  byte-identical final DEF.
+- The clock pins over 150 ps at tt sit on leaves whose registers placement spread over
+  300 to 600 um behind one clock gate (0.15 to 0.31 pF of wire), not on leaves with too
+  many sinks. Splitting leaves by span cut the estimate from 594 to 12 pins, but its
+  1,107 extra leaf nets overflowed met3 and met4 at the SRAMs' pin edges (full-14);
+  with met2 open to clock nets the same tree routed globally without overflow.
+- The worst clock-tree slew (3.04 ns at ss) is a trunk rib with 0.61 pF on 775 um: the
+  rib's row lies at the height of an SRAM row, and the clock layers go round it.
+- Of full-12's 266 slew misses that remained after a trial slew repair at ss, 173 were
+  antenna diodes on a few long nets; the worst, 840 um with 22 diodes, ran along met2,
+  which the flow's wire model (weighted towards met4 for vertical wire) does not see.
+  repair_design with 20% margins found 1,385 slew violations there instead of 62.
+- Buffers ahead of the endpoints that hold repair leaves short (RSZ-0064) closed the
+  last few tens of picoseconds in each session tried (full-15's shift session: -0.21 to
+  +0.03 ns), while a 1,000 um wire limit in the slow session made the ECO's routing
+  restart from nearly the whole die (full-15).
 
 ### What full-12 showed
 
@@ -144,6 +167,9 @@ on tests/cases/shift_scan_en_low.sdc, where scan_en is held low.
 - RSZ-0032's count of hold buffers is not the number of cells added: full-11's shift
   session on a copy reported 1 and added 1,971. Hold-buffer counts in the run records
   are the repair's own figures.
+- The hold fixes for tt and the slew repair after the ff session (full-15's ECO) have
+  not run to the end: the head keeps full-13's ECO, whose misses stand in
+  signoff/pending.
 - Hold repair at global route stopped at -2.69 ns on an ingress scan path in full-12,
   where a session of its own on the saved database read +0.17 ns; the cause is not
   traced.
@@ -158,7 +184,7 @@ GNU make, and the sky130A kit with sky130_fd_sc_hd and sky130_sram_macros under
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: sign-off's lock, design, bench, coverage and mutants checks, the clock alignment and four-state simulations on the RTL, the flow through placement, `signoff run --early` on the placed database, the shift-capture proof on the placed database (it must pass, and fail on tests/cases/shift_scan_en_low.sdc), and the floorplan check. |
-| `make place`, `make cts`, `make route`, `make eco`, `make finish` | The flow up to that stage; each stage saves a database under `build/`. The ECO (`flow/eco.sh`, settings in `flow/eco_config.tcl`) runs five sessions on the routed database: hold in mode shift at ss; slew, capacitance, setup and hold in mode func at ss; hold at ff; hold at tt; and a last slew and capacitance repair at ss, followed by one antenna round. Each session extracts its parasitics, repairs and routes in separate OpenROAD sessions, and puts a buf_1 ahead of each endpoint that hold repair leaves under half its margin. `make finish` adds fill and writes `build/final/muriqui_hfb.gds`. |
+| `make place`, `make cts`, `make route`, `make eco`, `make finish` | The flow up to that stage; each stage saves a database under `build/`. The ECO (`flow/eco.sh`) runs three sessions on the routed database: hold in mode shift at ss, setup, hold and slew in mode func at ss, and hold in mode func at ff, then one antenna round. Each session extracts its parasitics, repairs and routes in separate OpenROAD sessions. `make finish` adds fill and writes `build/final/muriqui_hfb.gds`. |
 | `make views` | Hand-off views in `build/views/`: netlist, LEF, Liberty and SPEF per corner, SDC per mode. |
 | `make signoff` | Everything to GDS and views, then `signoff run signoff/muriqui_hfb.toml` and, beside it, the project's own checks (clock alignment, four-state, scan shift, clock insertion and skew, clock-tree slew, shift capture, floorplan). `RECORD=1` renews runs/signoff.csv; `ECO=0` takes fill and GDS from the routed database, as run full-11 did. |
 
