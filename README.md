@@ -63,7 +63,7 @@ another run. The figures of its sign-off pass are in runs/signoff.csv.
 | Timing after extraction | setup WNS +0.33 ns at ss; hold met at ss in both modes, -0.060 ns at tt and -0.032 ns at ff |
 | GDS, LVS, DRC, static IR drop | GDS written; LVS passes; DRC clean; IR drop 0.020% (VPWR) and 0.023% (VGND) |
 | Own checks on the final netlist and layout | clock alignment, four-state, scan shift, shift capture and floorplan pass; clock insertion and skew miss at both corners, clock-tree slew at ss |
-| CI (`make ci`) | passed on a clean clone of 7e10e97 with an empty HOME: 6 passed, 0 failed, 19 min 35 s (8 threads). Every stage that CI runs (through placement) has the same inputs there as at the head, whose flow files are f012269's; the head itself has not been through CI |
+| CI (`make ci`) | passed on a clean clone of 14d8673 with an empty HOME: 6 passed, 0 failed, 19 min 55 s (8 threads); later commits change only documents |
 
 ## Targets and results
 
