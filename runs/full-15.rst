@@ -54,9 +54,13 @@ Reading
   same code took the ff session from -0.01 to +0.04 ns, and a tt session took hold at tt
   from -0.06 to +0.05 ns, each by the session's own extraction (not routed to the end,
   not signed off).
-- The wire limit and the margins make the slow session rip up about seven times as many
-  nets, and detailed routing then starts from a nearly whole-die pass and converges
-  slowly. A copy of full-12's ECO database had shown that a 400 um limit found 3,437
-  long wires and cost 0.82 ns of setup; 1,000 um found 414. The next trial keeps the
-  margins and the tt and last sessions, and leaves the wire limit out, or keeps it to
-  the nets that miss at sign-off.
+- The slow session's repair ripped up about seven times as many nets as full-12's, and
+  detailed routing then started from a nearly whole-die pass and converged slowly. The
+  wire limit is not the main cause: the same slow session without it, on full-15's
+  shift database (a trial outside the flow), still found 1,514 slew and 115 capacitance
+  violations, resized 1,399 cells, added 135 buffers (548 with the limit) and rerouted
+  4,163 nets. The 20% margins' resizing moves cells and so touches their nets. A copy of
+  full-12's ECO database had shown that a 400 um limit found 3,437 long wires and cost
+  0.82 ns of setup, and that 1,000 um found 414.
+- The next trial keeps the tt and last sessions and the leftover buffers, and gives the
+  slew repair a margin only where sign-off misses, so that fewer cells move.

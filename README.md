@@ -119,8 +119,9 @@ on tests/cases/shift_scan_en_low.sdc, where scan_en is held low.
   repair_design with 20% margins found 1,385 slew violations there instead of 62.
 - Buffers ahead of the endpoints that hold repair leaves short (RSZ-0064) closed the
   last few tens of picoseconds in each session tried (full-15's shift session: -0.21 to
-  +0.03 ns), while a 1,000 um wire limit in the slow session made the ECO's routing
-  restart from nearly the whole die (full-15).
+  +0.03 ns). Slew repair with 20% margins resized about 1,400 cells in the slow session,
+  which touched over 4,000 nets and made the ECO's routing restart from nearly the whole
+  die (full-15), with or without a wire limit.
 
 ### What full-12 showed
 
