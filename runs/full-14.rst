@@ -78,5 +78,16 @@ iterations; a session of the project's own outside the flow), ended without over
    met4            545103        150944           27.69%             0 /  0 /  0
    Total          2969946       1239880           41.75%             0 /  0 /  0
 
-So the split can come back together with clock routing on met2 to met4. That has not
-been through detailed routing, extraction or sign-off.
+The whole routing stage of f012269, with only the clock layers changed to met2-met4,
+then ran on the same database (6 threads): repair left setup at -0.36 ns by the
+global-route estimate, and detailed routing reached no marker in nine passes:
+
+.. code-block:: text
+
+   iteration        0       1       2      3    4   5   6   7   8
+   violations   81,694  32,193  28,097  3,434  238   4   3   3   0
+
+Its first antenna round found 392 nets (full-12: 385) and was being routed again
+(34,990 and 8,460 markers in its first two passes) when the session landed. So the
+split can come back together with clock routing on met2 to met4; that layout has not
+been through the ECO, extraction or sign-off.

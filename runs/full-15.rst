@@ -56,11 +56,13 @@ Reading
   not signed off).
 - The slow session's repair ripped up about seven times as many nets as full-12's, and
   detailed routing then started from a nearly whole-die pass and converged slowly. The
-  wire limit is not the main cause: the same slow session without it, on full-15's
-  shift database (a trial outside the flow), still found 1,514 slew and 115 capacitance
-  violations, resized 1,399 cells, added 135 buffers (548 with the limit) and rerouted
-  4,163 nets. The 20% margins' resizing moves cells and so touches their nets. A copy of
-  full-12's ECO database had shown that a 400 um limit found 3,437 long wires and cost
-  0.82 ns of setup, and that 1,000 um found 414.
-- The next trial keeps the tt and last sessions and the leftover buffers, and gives the
-  slew repair a margin only where sign-off misses, so that fewer cells move.
+  same slow session without the wire limit, on full-15's shift database (a trial
+  outside the flow, 6 threads), found the same 1,514 slew and 115 capacitance
+  violations, resized 1,399 cells, added 135 buffers (548 with the limit), rerouted
+  4,163 nets, and routed them to the end: 37,238 / 9,430 / 7,737 / 1,668 / 756 / 368 /
+  120 / 103 / 69 / 9 / 0. So most of the rerouted nets come from the margins' resizing,
+  and the wire limit's long-wire buffers made the routing hard. A copy of full-12's ECO
+  database had shown that a 400 um limit found 3,437 long wires and cost 0.82 ns of
+  setup, and that 1,000 um found 414.
+- The next trial keeps the tt and last sessions, the margins and the leftover buffers,
+  and leaves the wire limit out; the long met2 nets then need a repair of their own.

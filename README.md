@@ -110,7 +110,9 @@ on tests/cases/shift_scan_en_low.sdc, where scan_en is held low.
   300 to 600 um behind one clock gate (0.15 to 0.31 pF of wire), not on leaves with too
   many sinks. Splitting leaves by span cut the estimate from 594 to 12 pins, but its
   1,107 extra leaf nets overflowed met3 and met4 at the SRAMs' pin edges (full-14);
-  with met2 open to clock nets the same tree routed globally without overflow.
+  with met2 open to clock nets the same tree routed globally without overflow, and
+  detailed routing reached no marker in nine passes (a trial outside the flow, not
+  signed off).
 - The worst clock-tree slew (3.04 ns at ss) is a trunk rib with 0.61 pF on 775 um: the
   rib's row lies at the height of an SRAM row, and the clock layers go round it.
 - Of full-12's 266 slew misses that remained after a trial slew repair at ss, 173 were
@@ -119,9 +121,10 @@ on tests/cases/shift_scan_en_low.sdc, where scan_en is held low.
   repair_design with 20% margins found 1,385 slew violations there instead of 62.
 - Buffers ahead of the endpoints that hold repair leaves short (RSZ-0064) closed the
   last few tens of picoseconds in each session tried (full-15's shift session: -0.21 to
-  +0.03 ns). Slew repair with 20% margins resized about 1,400 cells in the slow session,
-  which touched over 4,000 nets and made the ECO's routing restart from nearly the whole
-  die (full-15), with or without a wire limit.
+  +0.03 ns). Slew repair with 20% margins resized about 1,400 cells in the slow session
+  and touched over 4,000 nets. With a 1,000 um wire limit as well, its routing went from
+  86,009 to 7,351 markers in eight passes and was stopped (full-15); without the limit
+  it routed from 37,238 markers to none in eleven (a trial outside the flow).
 
 ### What full-12 showed
 
