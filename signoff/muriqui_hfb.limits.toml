@@ -81,3 +81,9 @@ min = 2.5
 [[goal]]
 figure = "bench_release_latency_cycles"
 max = 18
+
+# Outline fixed at RTL freeze: 3,552.58 x 2,365.96 um, landscape 3:2 at 45% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 8400000
+max = 8410000
