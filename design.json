@@ -5,7 +5,7 @@
     "rtl/sync_2ff_plain.sv",
     "rtl/sync_2ff.sv",
     "rtl/clock_gate.sv",
-    "rtl/clock_mux.sv",
+    "rtl/clock_gate_div.sv",
     "rtl/clock_root_mux.sv",
     "rtl/reset_mux.sv",
     "rtl/sram_bank.sv",

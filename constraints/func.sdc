@@ -5,16 +5,39 @@ set constraints_dir [file dirname [file normalize [info script]]]
 # clocks
 create_clock -name clk_line -period 12.8 [get_ports clk_line]
 
-# The divided clocks start on the scan bypass mux after each divider register, since a
-# generated clock on the register's own output stops the clock tree builder. Both
-# rise on the clk_line edge where the down counter steps from 00 to 11.
-create_generated_clock -name clk_mem -source [get_ports clk_line] -divide_by 2 \
-  [get_pins u_clock_reset/u_mem_mux/u_cell/X]
-create_generated_clock -name clk_ing -source [get_ports clk_line] -divide_by 4 \
-  [get_pins u_clock_reset/u_ing_mux/u_cell/X]
+# Divided clocks. Every clock gate of a divided domain passes only the root edges that its
+# domain's dividing enable lets through, so each gate's output carries that domain's clock.
+# The gates are found by name, which the flow's clones keep, and this file is read again
+# after cloning. clk_mem and clk_ing are high for one clk_line high phase.
+set divided_gates {
+  clk_mem {u_buffer_manager/* u_release_scheduler/* u_gate_control/* u_config_regs/* u_clock_reset/u_mem_gate/*}
+  clk_ing {u_ingress/* u_clock_reset/u_ing_gate/* u_clock_reset/u_ing_o_gate/*}
+}
+set divided_edges {clk_mem {1 2 5} clk_ing {1 2 9}}
 
-create_generated_clock -name clk_ing_o -source [get_pins u_clock_reset/u_ing_mux/u_cell/X] \
-  -divide_by 1 [get_ports clk_ing_o]
+# Cells of one kit cell type whose names match any of the patterns
+proc cells_matching {lib_cells patterns} {
+  set found {}
+  foreach cell [get_cells -filter "ref_name =~ $lib_cells" *] {
+    set name [get_full_name $cell]
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        lappend found $cell
+        break
+      }
+    }
+  }
+  return $found
+}
+
+foreach {clock patterns} $divided_gates {
+  set gates [cells_matching sky130_fd_sc_hd__sdlclkp* $patterns]
+  create_generated_clock -name $clock -source [get_ports clk_line] -edges [dict get $divided_edges $clock] \
+    [get_pins -of_objects $gates -filter "lib_pin_name == GCLK"]
+}
+
+create_generated_clock -name clk_ing_o -source [get_pins u_clock_reset/u_ing_o_gate/u_cell/GCLK] \
+  -master_clock clk_ing -divide_by 1 [get_ports clk_ing_o]
 
 # scan_clk clocks only the scan side of the root mux in this mode
 create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
@@ -25,7 +48,7 @@ set_clock_uncertainty -setup 1.5 [get_clocks {clk_ing clk_ing_o}]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # Test controls are static in functional mode: the root mux selects clk_line, the
-# bypass muxes select the dividers, and clock gates and scan flops take their
+# dividing enables follow the counter, and clock gates and scan flops take their
 # functional inputs.
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
@@ -35,10 +58,21 @@ set_case_analysis 0 [get_ports scan_en]
 # every register beside clk_line.
 set_disable_timing -from CLK -to GCLK [get_cells u_clock_reset/u_root_mux/u_scan_gate]
 
-# test_mode low clears bypass_select at the first falling root edge, so the bypass muxes
-# pass the dividers. Without this the divided clocks would take their late latency
-# through bypass_select, a whole root tree and a register later than the dividers.
-set_disable_timing -from S -to X [get_cells {u_clock_reset/u_mem_mux/u_cell u_clock_reset/u_ing_mux/u_cell}]
+# A divided gate's enable is its unit's enable ANDed, in a kit and2 cell, with the dividing
+# enable, which is low ahead of every clk_line edge but the domain's own. The unit's enable
+# is therefore sampled only at the domain's next edge, one whole divided period after a
+# launch in that domain, and the and2 keeps its output low in between. clk_ing launches
+# into clk_mem gates come at common edges, so they get clk_mem's period as well. The
+# testbench asserts that each dividing enable is high exactly ahead of its clock's edges.
+set mem_and_cells [cells_matching sky130_fd_sc_hd__and2* {u_buffer_manager/*/u_and u_release_scheduler/*/u_and u_gate_control/*/u_and u_config_regs/*/u_and}]
+set mem_enables [get_pins -of_objects $mem_and_cells -filter "lib_pin_name == A"]
+set ing_enables [get_pins -of_objects [cells_matching sky130_fd_sc_hd__and2* {u_ingress/*/u_and}] -filter "lib_pin_name == A"]
+# one clk_mem period into clk_mem gates
+set_multicycle_path -setup 2 -from [get_clocks {clk_mem clk_ing}] -through $mem_enables
+set_multicycle_path -hold 1 -from [get_clocks {clk_mem clk_ing}] -through $mem_enables
+# one clk_ing period into clk_ing gates
+set_multicycle_path -setup 4 -from [get_clocks clk_ing] -through $ing_enables
+set_multicycle_path -hold 3 -from [get_clocks clk_ing] -through $ing_enables
 
 # The root mux hands over through two-flop synchronizers between clk_line and
 # scan_clk. These crossings keep a bound of one clk_line period and no hold check.

@@ -2,8 +2,8 @@
 source /opt/signoff/sdc.tcl
 set constraints_dir [file dirname [file normalize [info script]]]
 
-# In test mode the root mux selects scan_clk and the bypass muxes pass it to the
-# divided trees, so every register runs on scan_clk.
+# In test mode the root mux selects scan_clk and test_mode holds every dividing enable
+# high, so every register runs on scan_clk.
 create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
 
 # clk_line clocks only the line side of the root mux in this mode
@@ -27,10 +27,6 @@ set_false_path -to [get_pins -of_objects [get_cells -filter "ref_name =~ sky130_
 # its line clock gate stays shut. STA cannot see that through the flops: without this
 # clk_line would clock every register beside scan_clk.
 set_disable_timing -from CLK -to GCLK [get_cells u_clock_reset/u_root_mux/u_line_gate]
-
-# bypass_select is set before shifting starts, so the bypass muxes pass the gated scan
-# clock. Without this the divided trees would take their latency through that register.
-set_disable_timing -from S -to X [get_cells {u_clock_reset/u_mem_mux/u_cell u_clock_reset/u_ing_mux/u_cell}]
 
 # The root mux hands over through a two-flop synchronizer from clk_line to scan_clk,
 # which keeps a bound of one clk_line period and no hold check. The way back is held

@@ -128,7 +128,7 @@ the clock tree), or a run recorded in runs/.
        estimated for every group of clock pins before the floorplan was frozen
        (specification, section Sizes and margins).
      - ``scripts/clock_skew.tcl`` at both corners. The dry run cts-dry found the divided
-       clocks at about 5.7 ns, so this is still open.
+       clocks at about 5.7 ns and run full-13 at 9.18 ns, so this is still open (K1).
    * - R12
      - none
      - The cell limit lies far above the estimate, and nothing in the limits bounds
@@ -254,14 +254,19 @@ listed with the project's open items.
      - With very short entries (for example 32 entries of 40 ns) the re-alignment takes
        about 270 clk_mem cycles, more than the stated bound, and a ts_load during the
        switch-instant division has no stated outcome.
-     - Open. The bound holds for cycle times of about 2.1 us or more at 32 entries.
+     - Open. The specification, section Gate control, states the bound as a formula
+       of the list's length and cycle time, and the lists it leaves out: at 32 entries
+       a list averaging under about 87 ns per entry may never re-align, and one at 51.2
+       ns or less cannot be followed at all. A ts_load during a commit's division
+       restarts the commit, and a re-alignment then waits about 70 cycles for it.
      - not covered yet
    * - C6
      - low
      - A head stale behind a closed gate is dropped up to about 1 us after the stated
        2^24 ns, from the scan's revisit time and the pipeline.
-     - Open, documentation only. The bound is 2^24 ns plus one scan round of 32 clk_mem
-       cycles plus about 200 ns.
+     - Open, documentation only. The specification, section Scheduler, states the
+       bound: 2\ :sup:`24` ns plus one scan round of STREAMS clk_mem cycles (819.2 ns
+       at 32 streams) plus about 200 ns after the head turns stale.
      - not covered yet
    * - C7
      - low
@@ -274,6 +279,176 @@ listed with the project's open items.
      - low
      - During a re-alignment class_open holds its old value, so a frame whose gate
        closed because of a forward time load is not counted in OVERRUN.
-     - Open. The specification states that egress judges the held gate state during a
-       re-alignment.
+     - Open. The specification, section Gate control, states that egress judges the
+       held gate state until the re-alignment has caught up, so such a frame is not
+       counted, and that no frame starts meanwhile.
      - not covered yet
+
+Review of the clock revision
+============================
+
+Run full-13 missed the clock targets by far (K1 below), and the clock structure was
+revised: the divided clocks are now made by clock gates on the root clock, placed at the
+leaves under one trunk (specification, sections Clocks, Root select and test mode, and
+Clock tree). The revision went through the same kind of review, from the requirements
+and the revised plan alone, with each case checked against the kit's Liberty tables and
+the SRAM LEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 33 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - D1
+     - high
+     - Dividing gates with the counter held at 00 in reset, the step before the common
+       edge, keep both enables high. clk_mem, clk_ing and clk_ing_o then pulse on every
+       clk_line edge through a block reset, and the modem gets 78 MHz. Closing the gates
+       in test mode instead leaves no divided pulse in scan capture, because SCE
+       follows scan_en alone.
+     - The hold keeps the counter at 00 and turns both dividing enables off. Test mode
+       forces both enables high, for shift and for capture.
+     - ``scripts/run_alignment.sh``: no divided pulse after the third clk_line edge of
+       a reset, the first pulses on one edge after reset and scan exit, and every
+       scan_clk pulse on all three domains in shift and in capture
+   * - D2
+     - medium
+     - About 20 gate clones on one 400 um tap load a clkbuf_16 with about 0.27 pF. It
+       takes about 0.6 ns at ss with 0.42 ns of slew, beyond its line in the budget and
+       far beyond 150 ps at tt.
+     - A region buffer between each tap and its clones, driving a few clones within
+       about 100 um, with 0.43 ns in the budget.
+     - ``scripts/run_clock_skew.sh`` and ``scripts/run_clock_slew.sh`` at ss and ff,
+       and sign-off's clocks check at tt
+   * - D3
+     - medium
+     - Dividing gates at the root put a second gate on every divided path, 3.65 ns
+       against 3.15 ns for clk_line at ss. The 0.5 ns offset shrinks to about 0.15 ns
+       at ff, so no balance holds the cross-domain skew at both corners, and a matching
+       gate on clk_line breaks 3.5 ns.
+     - None at the root. The phase enters the enable of each cloned gate at the leaves,
+       and one trunk serves all three domains.
+     - ``scripts/run_clock_skew.sh``, cross-domain pairs at ss and ff on the final
+       layout
+   * - D4
+     - medium
+     - The generated clocks on the bypass muxes match nothing once the muxes are gone.
+       A gate clone without a definition leaves its registers on clk_line, which gives
+       the SRAM read 6.4 ns instead of 19.2 ns, and -divide_by 2 would put the falling
+       edge at 12.8 ns instead of 6.4 ns.
+     - Generated clocks with -edges {1 2 5} and {1 2 9} on the output of every gate of
+       each domain, found by name and read again after cloning. The multicycle on unit
+       enables has its reason in the constraints and in the specification, section
+       Clock tree.
+     - sign-off's sdc, constrained and exceptions checks, CI's check for constraints
+       that match nothing, and ``scripts/run_alignment.sh``, which checks at every
+       clk_line edge that each dividing enable was high exactly when its clock rose
+   * - D5
+     - low
+     - An SRAM clock pin behind a gate alone arrives about 0.3 ns before the register
+       clusters behind a gate and a leaf buffer at ss (0.13 ns at ff), half the skew
+       limit.
+     - Each SRAM clock pin's gate copy gets the same leaf stage with a matched load.
+     - ``scripts/run_clock_skew.sh``, which counts SRAM clock pins in their domain
+   * - D6
+     - medium
+     - With ingress in the north-west corner, its clock pins lie about 4.1 mm from the
+       clk_line pin at the south middle, about 3.8 ns at ss with the region level. That
+       is over 3.5 ns for any clk_line register that must match them and leaves 0.2 ns
+       under 4.0 ns.
+     - Register groups and pins are placed so that no clock pin lies more than about
+       3.4 mm from clk_line. The west pins and ingress move to the west end of the
+       central channel, about 2.9 mm away.
+     - ``scripts/run_clock_skew.sh`` at ss
+   * - D7
+     - low
+     - The plan put every SRAM signal pin on a horizontal edge, but each bank has clk0,
+       csb0, web0 and addr0[2:8] on met3 on its west edge and csb1 and addr1[2:6] on
+       its east edge.
+     - The plan and the specification (section Floorplan) are corrected. The gaps
+       between bank columns carry these wires and the clk0 gate copies.
+     - the floorplan check, and global routing overflow at the bank edges in the run
+       table
+
+Findings from the first whole run
+=================================
+
+Run full-13, the first whole run from a clean checkout, met setup at ss but left the
+findings below. K1 led to the clock revision above. The others are open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 33 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - K1
+     - high
+     - Insertion at ss was 6.16, 9.18 and 8.14 ns on clk_line, clk_mem and clk_ing and
+       7.87 ns at clk_ing_o, against 3.5 and 4.0 ns. Skew reached 3.76 ns within a
+       domain and 3.16 ns between exchanging domains, and 844 clock pins were over 150
+       ps at tt. The divider register and bypass mux cost about 1.5 ns before any tree,
+       each unit gate drove three or four levels, and trunks ran round SRAM rows (775
+       um of rib with 0.61 pF and 3.04 ns of slew).
+     - The clock revision (D1 to D7), with the budget per group of clock pins in the
+       specification, section Clock tree.
+     - ``scripts/run_clock_skew.sh``, ``scripts/run_clock_slew.sh`` and sign-off's
+       clocks check, not yet run on the revised design
+   * - K2
+     - medium
+     - The SRAM model is characterized up to 0.04 ns of input transition, and its
+       tables are flat, so every setup and access figure at a slower input is
+       extrapolated. The constraints allow 1.5 ns, 37 times that, and full-13 had 447
+       slew misses at ss, the worst 6.0 ns at bank 4's din0[14] behind a buf_1 hold
+       buffer.
+     - Every SRAM input pin is held to 0.5 ns at ss, as derived in the specification,
+       section Sizes and margins, and no buf_1 drives one beyond a short stub.
+     - not covered yet. The constraints still hold SRAM inputs to 1.5 ns
+   * - K3
+     - medium
+     - Two mutants survive every bench run: stored_length of a scheduler stream and
+       next_valid of the buffer manager without their reset. No run tells a register
+       that is reset from one that merely starts at 0 or keeps its old value.
+     - A four-state run that starts every register unknown and goes through resets,
+       frames and a memory-domain reset in mid-traffic. For stored_length, which is
+       read only while its head is valid, a run that exposes the mutant or a written
+       reason that it is equivalent.
+     - ``tests/xstart/run_xstart.sh`` for next_valid, which fails with its reset
+       removed. stored_length: not covered yet
+   * - K4
+     - medium
+     - Every scan entry in the bench starts between frames. With the clock revision as
+       first written, test_mode forced the dividing enables high at once while the root
+       still carried clk_line, so clk_mem, clk_ing and clk_ing_o pulsed at clk_line's
+       rate for up to two cycles, a test_mode edge near a root edge could cut a pulse,
+       and no run entered test mode during a transfer.
+     - The forcing now starts with the synchronized copy of test_mode and ends with
+       test_mode itself. A bench run enters test mode three times while a frame leaves
+       on egress, at several phases of clk_line, shifts, leaves test mode, applies
+       rst_line_n and checks egress, the clock shape and normal traffic afterwards.
+     - ``+test=alignment``, which runs the mid-frame scan entry ahead of the alignment
+       test, since sign-off takes twelve bench runs
+   * - K5
+     - low
+     - C5, C6 and C8 are open, and the specification gave no bound for them. With the
+       walker supplying one segment every two clk_mem cycles, C5 is worse than its row
+       said: a list of 32 entries of 40 ns is never followed at all.
+     - The bound of each is stated in the specification (sections Scheduler and Gate
+       control), and the rows C5, C6 and C8 point to it.
+     - not covered yet
+   * - K6
+     - medium
+     - The alignment result rests on zero-delay simulation of the RTL and unit-delay
+       simulation of the netlist. With the dividing gates at the leaves, clk_mem and
+       clk_ing come from different gate clones, so whether they rise on one clk_line
+       edge depends on the real delays of the tree.
+     - Run the alignment simulation on the final netlist with SDF at ss and ff, and
+       judge the edges within the skew limit.
+     - not covered yet. ``scripts/run_alignment.sh`` takes no SDF

@@ -52,18 +52,28 @@ Clocks
 ======
 
 clk_line (78.125 MHz, 12.8 ns) comes from the chip clock generator to the middle of the
-south edge. Every clock inside the block is derived from it. clk_mem is clk_line divided
-by 2 and clk_ing is clk_line divided by 4, and both rise together on every fourth
-clk_line edge. The block's insertion delay is counted in its own budgets, so the chip
-delivers clk_line to the pin and balances nothing against the block's internal trees.
+south edge. Every clock inside the block is derived from it. clk_mem passes every second
+clk_line pulse and clk_ing every fourth, through clock gates, so both rise together on
+every fourth clk_line edge and each is high for one clk_line high phase. The block's
+insertion delay is counted in its own budgets, so the chip delivers clk_line to the pin
+and balances nothing against the block's internal trees. The divided clocks' high time
+is clk_line's, so a clk_line with a duty cycle far from 50% changes it.
 
-clk_ing_o on the west edge is clk_ing driven out at 19.53125 MHz with a 50% duty cycle.
-The modem interface launches ing_data, ing_be, ing_sop, ing_eop and ing_valid on its
-rising edge and samples ing_ready on its rising edge. The west budgets below are
-referenced to clk_ing_o at the block pin, so the chip's wire from that pin to the modem
-and the modem's wires back must fit inside the external delays. clk_ing_o is held low
-while rst_line_n is asserted, restarts with a full pulse, and carries scan_clk in test
-mode. The modem interface must tolerate that in test mode.
+clk_ing_o on the west edge is clk_ing driven out at 19.53125 MHz. It is high for 6.4 ns
+and low for 44.8 ns in every 51.2 ns cycle, a duty cycle of 12.5%, so it is a pulse
+rather than a square wave. The modem interface launches ing_data, ing_be, ing_sop,
+ing_eop and ing_valid on its rising edge and samples ing_ready on its rising edge, and
+must use no other edge. The west budgets below are referenced to that rising edge at the
+block pin, so the chip's wire from that pin to the modem and the modem's wires back must
+fit inside the external delays, and the wire must keep a 6.4 ns pulse clean.
+
+clk_ing_o stops low while rst_line_n is asserted. Its last pulse comes no later than the
+second clk_line edge after rst_line_n falls and is never cut short, and the first pulse
+after the release comes on the third clk_line edge after rst_line_n rises (the fourth
+when it rises close to an edge), at full width. In test mode clk_ing_o carries scan_clk,
+with 20 ns high phases. At scan entry it can give one more 6.4 ns pulse at the clk_line
+rate before the root select hands over, never a short one. The modem interface must
+tolerate that in test mode.
 
 Resets
 ======
@@ -93,13 +103,15 @@ Test mode and scan
 ==================
 
 test_mode is static in each mode. In mode ``shift`` (test_mode = 1, scan_en = 1) a
-glitch-free mux selects scan_clk (25 MHz) for all three internal trees, the dividers and
-reset synchronizers are bypassed, and scan_en opens every clock gate. The reset pins act
-directly on their domains in test mode, so the test controller holds them high during
-shift.
+glitch-free mux selects scan_clk (25 MHz) as the root clock, test_mode opens the
+dividing clock gates of every domain, the reset synchronizers are bypassed, and scan_en
+opens every clock gate. The reset pins act directly on their domains in test mode, so
+the test controller holds them high during shift.
 
-scan_clk must be low or running while test_mode changes. clk_ing_o gives no cut pulse at
-scan entry or exit, whatever the phase of scan_clk. After leaving test mode the divided
+scan_clk must be low or running while test_mode changes, and scan_en must be low
+whenever test_mode is low. clk_ing_o gives no cut pulse at scan entry or exit, whatever the
+phase of scan_clk, but may give one more full pulse at the clk_line rate at entry
+(section Clocks). After leaving test mode the divided
 clocks restart aligned without any reset, but every register holds shifted data, so
 rst_line_n must be applied before functional use.
 

@@ -156,9 +156,11 @@ Ports
 
 A transfer takes place on a rising edge of the port's clock at which both valid and
 ready are 1. While valid is 1 and ready is 0, the sender holds its data and control.
-clk_ing_o is clk_ing, a quarter of clk_line with a 50% duty cycle, and it rises together
-with the internal clk_mem. It is low while rst_line_n holds the block in reset, and it
-carries scan_clk in test mode.
+clk_ing_o is clk_ing, a quarter of clk_line. It is high for one clk_line high phase
+(6.4 ns) in every 51.2 ns, so the modem launches and captures on its rising edge only, and
+it rises together with the internal clk_mem. It stops low within three clk_line cycles of
+rst_line_n falling and stays low until the reset is released, and it carries scan_clk in
+test mode.
 
 Ingress
 =======
@@ -636,7 +638,8 @@ A load may move the time by any amount. While a gate list runs, a load that move
 time by anything other than the normal step starts a re-alignment. The block computes
 the cycle start again from OPER_BASE and OPER_CYCLE, counting cycles both ways from the
 base, and steps the list forward to the new time. This takes about 70 clk_mem cycles
-typically and at most about 160 (about 4 us). Meanwhile class_open keeps its value and
+typically, and its bound with short entries is given in the specification, section Gate
+control. Meanwhile class_open keeps its value and
 every class counts as closing now, so no frame or response starts. The testbench does
 not check the order of picks for 400 line cycles after such a load.
 

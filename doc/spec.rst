@@ -38,38 +38,59 @@ Clocks
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 30 12 44
+   :widths: 12 26 10 10 42
 
    * - Clock
      - Source
      - Period
+     - High
      - Drives
    * - clk_line
      - port at the middle of the south edge
      - 12.8 ns
-     - time_base, egress, the divider and the domain reset logic
+     - 6.4 ns
+     - time_base, egress, the dividing counter and the domain reset logic
    * - clk_mem
-     - clk_line divided by 2
+     - clock gates on the root clock, every second clk_line pulse
      - 25.6 ns
+     - 6.4 ns
      - buffer_manager, release_scheduler, gate_control, config_regs and the ten SRAMs
    * - clk_ing
-     - clk_line divided by 4
+     - clock gates on the root clock, every fourth clk_line pulse
      - 51.2 ns
+     - 6.4 ns
      - ingress
    * - clk_ing_o
-     - clk_ing, driven out on the west edge
+     - a clock gate of clk_ing, driven out on the west edge
      - 51.2 ns
+     - 6.4 ns
      - the modem interface, and the reference of every west port
    * - scan_clk
      - port on the south edge
      - 40 ns
+     - 20 ns
      - every register in mode ``shift``
 
-The divider in clock_reset counts down on clk_line through 11, 10, 01 and 00. Bit 0 is
-clk_mem and bit 1 is clk_ing. Both bits go high on the step from 00 to 11, so the two
-divided clocks rise together on every fourth clk_line edge. We call that edge the common
-edge. A down counter is used because an up counter raises bit 1 while bit 0 falls, and
-then clk_ing would rise on a falling edge of clk_mem.
+clk_mem and clk_ing are not made by divider registers. They are the root clock passed by
+kit clock gates (sky130_fd_sc_hd__sdlclkp_4) whose enables come from a 2-bit down counter
+in clock_reset. The counter steps through 11, 10, 01 and 00 on the root clock. The
+dividing enable mem_divide is high in states 10 and 00, and ing_divide in state 00. A
+gate latches its enable while the root clock is low and passes the next high phase, so a
+gate whose dividing enable is high in a state passes the root pulse that starts as the
+counter leaves that state. Both divided clocks therefore rise on the step from 00 to 11,
+every fourth clk_line edge, and we call that edge the common edge. clk_mem rises again
+two edges later, as the counter leaves 10. Each pulse is one high phase of the root clock,
+so clk_mem is high for 6.4 ns and low for 19.2 ns, and clk_ing and clk_ing_o are high for
+6.4 ns and low for 44.8 ns.
+
+Every clock gate of a divided domain divides. clock_gate_div ANDs the unit's own enable
+with its domain's dividing enable in a kit and2 cell and feeds the result to an
+sdlclkp_4 on the root clock, so a unit gate passes only its domain's edges. The domains'
+ungated registers are clocked by two plain gates in clock_reset (u_mem_gate and
+u_ing_gate) whose enables are the dividing enables alone, and a third (u_ing_o_gate)
+drives clk_ing_o. The names clk_mem and clk_ing therefore stand for the outputs of all
+the gates of a domain, and the constraints define each as a generated clock on every one
+of them (section Clock tree). No divider register or bypass mux is left.
 
 Two phase registers tell each unit where it stands within the divided cycles. line_phase
 (clk_line) reads 0 in the clk_line cycle right after a common edge and then 1, 2 and 3,
@@ -77,28 +98,31 @@ so clk_mem rises as phases 0 and 2 begin. mem_phase_a (clk_mem) marks the earlie
 two clk_mem cycles inside a clk_ing cycle with a 1.
 
 Every path between clk_line, clk_mem and clk_ing is timed as an ordinary synchronous
-path, and none carries an exception. Three rules hold in every unit. With them STA allows
-one clk_line period from clk_line to clk_mem and back, and 25.6 ns between clk_mem and
-clk_ing.
+path. With the three rules below STA allows one clk_line period from clk_line to clk_mem
+and back, and 25.6 ns between clk_mem and clk_ing. The only exception among them is the
+multicycle on unit enables into divided clock gates, which section Clock tree explains.
 
 * clk_mem logic takes a beat or pulse from clk_ing only on the clk_mem edge that ends a
   cycle with mem_phase_a = 1. Since clk_ing registers change once per clk_ing cycle,
   each event is taken exactly once.
 * clk_line logic takes an event from clk_mem only on the edge that ends a cycle with
   line_phase[0] = 0, the first clk_line cycle within a clk_mem cycle.
-* A clk_line register that divided-clock logic reads changes only on that same edge,
-  the end of line phase 0 or 2, which is a falling edge of clk_mem. It then holds still
-  for a whole clk_mem cycle, and no divided-clock register samples it on the edge that
-  updates it.
+* A clk_line register that divided-clock logic reads changes only on the clk_line edge
+  that ends line phase 0 or 2. That edge lies halfway between two rising edges of
+  clk_mem, and no divided clock rises on it. The register then holds still for a whole
+  clk_mem cycle, and no divided-clock register samples it on the edge that updates it.
 
-The third rule covers the requests toward clk_mem, which are toggles (slot_req,
-row_done, resp_taken) with one request per change. It also covers mem_down and ing_down,
-which change only at the end of line phase 0, and time_ns, the copy of the time that the
-divided domains read, which changes at the end of line phases 0 and 2. A side benefit is
+Before the clock revision the edge of the third rule was also clk_mem's falling edge.
+clk_mem now falls 6.4 ns earlier, halfway through line phase 0 or 2, and the rule is
+stated in clk_line edges because nothing may rely on that falling edge. The rule covers
+the requests toward clk_mem, which are toggles (slot_req, row_done, resp_taken) with one
+request per change, and time_ns, the copy of the time that the divided domains read,
+which changes at the end of line phases 0 and 2. mem_down changes only at the end of line
+phase 0 and ing_down only at the end of line phase 2 (section Resets). A side benefit is
 that zero-delay simulation behaves as the silicon does, because there a divided clock
-rises a few deltas after the clk_line edge that made it. time_valid is the one
-exception. It changes at the clk_line edge that takes the first ts_load, which may be a
-divided clock's edge, and a header that meets that edge may be judged with either value
+rises a few deltas after the clk_line edge that made it. time_valid is the one exception.
+It changes at the clk_line edge that takes the first ts_load, which may be a divided
+clock's edge, and a header that meets that edge may be judged with either value
 (interface specification, section Requests that meet).
 
 No unit sends an event from clk_mem to clk_ing.
@@ -121,27 +145,35 @@ scan pulse. The margin at the pins is therefore the difference between the delay
 test_mode and scan_clk to that gate. In unit-delay simulation of the netlist a scan_clk
 rising edge 0.3 ns after test_mode falls at the pins is stopped.
 
-In test mode the root selects scan_clk, and a bypass mux after each divider bit feeds
-the gated scan clock scan_root (the output of the root mux's scan-side clock gate) into
-the clk_mem and clk_ing trees. All three trees then carry scan_clk. The generated clocks
-clk_mem and clk_ing are defined on these bypass muxes, and clk_ing_o on its output port.
-Mode ``func`` has test_mode = 0 and scan_en = 0, and mode ``shift`` has test_mode = 1
-and scan_en = 1. test_mode is a static case value in both.
+In test mode the root selects scan_clk, and test_mode forces both dividing enables high,
+so every gate of every domain takes scan_clk as its root clock and passes the pulses that
+its own enable allows. In shift scan_en opens every gate through its SCE pin. In capture
+(scan_en = 0) a gate passes scan_clk when its unit's enable is high, so every domain
+captures on each capture pulse. Mode ``func`` has test_mode = 0 and scan_en = 0, and
+mode ``shift`` has test_mode = 1 and scan_en = 1. test_mode is a static case value in
+both. scan_en must be low whenever test_mode is low, because SCE opens a gate whatever
+its dividing enable says, and clk_mem and clk_ing would then follow clk_line.
 
-The divider has no reset. It is held at 00 while a two-flop copy of rst_line_n is low or
-a two-flop copy of test_mode is high. The hold steps the counter down through its normal
-states (11 to 10 to 00, or 01 to 00), so entering the hold never cuts a high phase
-short. Leaving the hold starts with the step from 00 to 11, so the first rising edges of
-clk_mem and clk_ing after reset or after scan exit fall on one clk_line edge.
+The counter has no reset. It is held at 00 while a two-flop copy of rst_line_n on the root
+clock is low or a two-flop copy of test_mode is high, and the hold also turns both
+dividing enables off. The hold changes at a root edge, while every gate's latch is
+closed, so a gate that latched its enable before completes its pulse at full length and
+no later pulse passes. After rst_line_n falls the divided clocks and clk_ing_o
+therefore give their last pulse on the second clk_line edge at the latest, and stay low.
+When the hold ends the counter still reads 00, so the next edge is a common edge and the
+first pulses of clk_mem and clk_ing come together on it, the third clk_line edge after
+rst_line_n rises (the fourth when it rises close to an edge). This is the timing that
+the divider registers had, so the domain resets keep their release points.
 
-The select of the bypass muxes is a register on the falling edge of the root clock that
-follows the two-flop copy of test_mode. It never samples test_mode itself, which may
-fall just before a scan_clk falling edge. On entry it switches only once the divider
-rests at 00. On exit it switches at the falling edge of the root clock after the copy
-has fallen. By then the root mux has stopped scan_root, and the divider is still at 00
-and leaves it at the next rising edge. Each bypass mux therefore switches while both of
-its inputs are low, and no cut pulse reaches clk_mem, clk_ing or clk_ing_o at scan entry
-or exit, whatever the phase of scan_clk.
+At scan exit the forcing ends with test_mode itself, while the root select holds the
+root clock stopped, and the hold keeps both enables off until the copy of test_mode has
+fallen. The first pulses then come together on one edge. At scan entry the forcing
+starts with the synchronized copy of test_mode, so no enable changes near a running root
+edge. The root select hands the root over to scan_clk about when that copy rises, so
+clk_mem, clk_ing and clk_ing_o can give one more pulse at the clk_line rate, at full
+width, before scan_clk takes over. Shift overwrites every register afterwards, so
+nothing inside depends on it, but the modem sees it on clk_ing_o (integration notes,
+section Test mode and scan).
 
 Resets
 ------
@@ -151,20 +183,23 @@ asynchronous reset from its domain's reset net (line_rst_n, mem_rst_n or ing_rst
 
 rst_line_n is the block reset. It clears every domain at once, asynchronously.
 line_rst_n is released through a two-flop synchronizer on clk_line. rst_mem_n and
-rst_ing_n are sampled by their own two-flop synchronizers on clk_line, and the domain
-reset nets mem_rst_n and ing_rst_n then change only at the end of the next line phase 0,
-one clk_line cycle after a common edge, which is a falling edge of clk_mem. After
-rst_line_n they are released in the same way once their own pins are high. A domain
-reset that is asserted or released at an arbitrary instant could split a transfer
-between clocks, for example by clearing a hand-off register in one domain while the
-other domain has already taken half of it. Acting only at that point avoids it, and no
-divided-clock register sees its reset change on its own rising edge.
+rst_ing_n are sampled by their own two-flop synchronizers on clk_line. The domain reset
+net mem_rst_n then changes only at the end of a line phase 0, and ing_rst_n only at the
+end of a line phase 2, after the clk_mem edge that takes ingress's last hand-off. No
+divided clock rises on either edge. After rst_line_n they are released in the same way
+once their own pins are high. A domain reset that is asserted or released at an
+arbitrary instant could split a transfer between clocks, for example by clearing a
+hand-off register in one domain while the other domain has already taken half of it.
+Acting only at that point avoids it, and no divided-clock register sees its reset change
+on its own rising edge.
 
 mem_down and ing_down are clk_line levels that are 1 while the domain is in reset. They
-change together with the domain reset nets, and the neighbouring units use them to
-quiesce, as listed below. The buffer manager samples ing_down in clk_mem before using it,
-because its beat logic is too deep for one clk_line period. It acts one clk_mem cycle
-later, which costs nothing because ingress is already in reset and sends no beat.
+change together with the domain reset nets, except that mem_down rises one clk_ing cycle
+before mem_rst_n asserts, so that ingress has closed ing_ready by then. The neighbouring
+units use them to quiesce, as listed below. The buffer manager samples ing_down in
+clk_mem before using it, because its beat logic is too deep for one clk_line period. It
+acts one clk_mem cycle later, which costs nothing because ingress is already in reset
+and sends no beat.
 
 .. list-table::
    :header-rows: 1
@@ -175,8 +210,9 @@ later, which costs nothing because ingress is already in reset and sends no beat
      - Effect on the domains that stay up
    * - rst_line_n
      - every register of the block
-     - clk_mem and clk_ing (and clk_ing_o) stop low until the release. time_valid stays
-       0 after the release until the next ts_load.
+     - clk_mem and clk_ing (and clk_ing_o) give a last full pulse by the third clk_line
+       edge and stay low until the release. time_valid stays 0 after the release until
+       the next ts_load.
    * - rst_mem_n
      - buffer_manager, release_scheduler, gate_control, config_regs. All stored frames
        are lost and the counters in config_regs are cleared.
@@ -197,13 +233,12 @@ pin, through a mux in clock_reset. clk_line must run during every reset.
 
 The minimum length of each reset pulse is 16 clk_line cycles (204.8 ns). A domain reset
 takes effect after the synchronizer's two flops (three cycles when the pin changes close
-to an edge) and at most four more cycles to reach the end of a line phase 0, so a pulse
-of 16 cycles is seen low at three or more of those points. The domain is then held for
-at least 12 clk_line cycles (three clk_ing cycles), which gives each neighbour several
-of its own cycles with mem_down or ing_down high to finish its quiesce action. For
-rst_line_n the same figure also covers the divider hold, which needs two synchronizer
-cycles and at most two counter steps before the divided clocks are low. The rest is
-margin.
+to an edge) and at most four more cycles to reach the end of a line phase 0 or 2, so a
+pulse of 16 cycles is seen low at three or more of those points. The domain is then held
+for at least 12 clk_line cycles (three clk_ing cycles), which gives each neighbour
+several of its own cycles with mem_down or ing_down high to finish its quiesce action.
+For rst_line_n the same figure also covers the counter hold, which stops the divided
+clocks by the third clk_line edge. The rest is margin.
 
 Units and data path
 ===================
@@ -220,8 +255,9 @@ SRAMs are each reached through a wrapper module.
      - Job
    * - clock_reset
      - clk_line
-     - Root select, divider, bypass muxes, reset synchronizers and domain reset timing,
-       line_phase and mem_phase_a, clk_ing_o.
+     - Root select, the dividing counter and its enables, the clock gates of the divided
+       domains' ungated registers and of clk_ing_o, reset synchronizers and domain reset
+       timing, line_phase and mem_phase_a.
    * - time_base
      - clk_line
      - The 64-bit 5GS time in ns. It advances 13, 13, 13, 13 and 12 ns over each five
@@ -396,12 +432,16 @@ at most one pick or drop happens every three clk_mem cycles.
 A head that is stale but sits behind a closed gate never becomes the winner. A scan
 visits one head per clk_mem cycle in turn and compares release bits 39:24 with the time.
 It flags such a head up to 2\ :sup:`24` ns (about 16.8 ms) after it turns stale, never
-before. A flagged head enters the search whatever its gate and wins as the oldest. A
-flagged winner is never picked. If the winner check finds it stale (d[39:38] is 01 or
-10) it is dropped. Otherwise, which only happens when a time load has moved the time
-back since it was flagged, its flag is cleared and no pick or drop is made for it in
-that cycle. The head then waits for its gate like any other and can be flagged again by
-a later scan. So a frame never starts through a closed gate because it was once
+before. The scan comes back to a head once every STREAMS clk_mem cycles (819.2 ns at 32
+streams), and a flagged head then needs about 200 ns through the search and the winner
+check. A stale head behind a closed gate is therefore dropped at most 2\ :sup:`24` ns +
+819.2 ns + about 200 ns after it turns stale, which is about 1 us more than the scan's
+own granularity. A flagged head enters the search whatever its gate and wins as the
+oldest. A flagged winner is never picked. If the winner check finds it stale (d[39:38]
+is 01 or 10) it is dropped. Otherwise, which only happens when a time load has moved the
+time back since it was flagged, its flag is cleared and no pick or drop is made for it
+in that cycle. The head then waits for its gate like any other and can be flagged again
+by a later scan. So a frame never starts through a closed gate because it was once
 flagged, and DROP_STALE counts only heads that are stale at their drop. A stale drop
 frees the frame's cells, and the stream's next frame becomes its head.
 
@@ -475,11 +515,47 @@ correction of -26 ns is small only in a 26 ns step, and one of +102 ns only in a
 step.
 
 A time jump while a list runs starts a re-alignment. The divider computes the cycle
-start again from OPER_BASE and OPER_CYCLE, counting cycles both ways from the base, and
-the running segment then steps forward to the time. This takes about 70 clk_mem cycles
-typically and at most about 160 (about 4 us). Meanwhile class_open holds its value and
-close_ns is 0, so nothing is picked. The testbench skips its check of pick order for 400
-clk_line cycles after such a load.
+start again from OPER_BASE and OPER_CYCLE, counting cycles both ways from the base, in
+about 70 clk_mem cycles including the detection of the jump. The running position then
+starts at that cycle start and steps forward to the time. It installs one segment every
+two clk_mem cycles, because the walker must supply each segment before it is installed,
+while the time advances 51.2 ns. Meanwhile class_open holds its value and close_ns is 0,
+so nothing is picked. The testbench skips its check of pick order for 400 clk_line
+cycles after such a load.
+
+The position starts at most one cycle time T plus the division (about 1,800 ns) behind
+the time. For a list of L entries, zero-length ones included, a re-alignment therefore
+ends within 70 + 2L(T + 1,800 ns) / (T - L x 51.2 ns) clk_mem cycles. When a commit is
+pending at the jump, the re-alignment first waits for the commit's own division, about
+70 cycles more. A segment that lags the time for BEHIND_LIMIT = 255 clk_mem cycles
+starts a new re-alignment, so the catch-up must end within 255 cycles, or the list
+re-aligns again and again and never runs. This holds from any start point only while
+2L(T + 1,800 ns) / (T - L x 51.2 ns) is below 255.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Operating list
+     - Re-alignment, at most
+     - With a commit pending
+   * - 8 entries, T = 40 us
+     - 87 cycles (2.2 us)
+     - 157 cycles (4.0 us)
+   * - 32 entries of 1,024 ns or more
+     - 141 cycles (3.6 us)
+     - 211 cycles (5.4 us)
+   * - 32 entries of 200 ns (T = 6.4 us)
+     - 180 cycles (4.6 us)
+     - 250 cycles (6.4 us)
+   * - 32 entries of 100 ns (T = 3.2 us)
+     - 275 cycles (7.0 us)
+     - 345 cycles (8.8 us)
+
+With 32 entries a list is sure to re-align only if T is at least about 2.8 us, an
+average interval of about 87 ns. A list whose segments average 51.2 ns or less cannot be
+followed even without a time jump, because the running position falls behind by every
+segment. Lists below these bounds are not supported (design review, C5).
 
 A time jump also restarts a pending commit, in the clk_mem cycle that first sees the
 loaded time, just as a write to COMMIT in that cycle would. This holds whether the jump
@@ -498,6 +574,12 @@ samples it in line phases 0 and 2. A frame or response that has a word transferr
 its class is closed adds one to OVERRUN. The testbench compares OVERRUN with its model at
 the end of every run, and it is zero unless a run stalls the MAC beyond its allowance on
 purpose.
+
+During a re-alignment, until the running position has caught up with the time, class_open
+keeps the value it had before the jump, and egress judges every word against that held
+state. A frame that was being sent when a forward load moved the time into its class's
+closed window is therefore not counted in OVERRUN. No frame or response starts during the
+re-alignment, so the held state never counts one that the new time would allow.
 
 Release path
 ============
@@ -649,121 +731,42 @@ driven by the units behind the pins and not by pitch.
 Clock insertion estimate
 ------------------------
 
-We estimated insertion delay for each group of clock pins before freezing the floorplan.
-The model is plain. Buffered clock wire costs about 0.35 ns per mm at ss, taken as the
-Manhattan distance from the root at the south middle to the group's farthest pin. Every
-cell level on the way costs about 0.4 ns, counting the root clock gate and OR, the
-divider register and bypass mux for divided clocks, one regional buffer and one leaf
-buffer, and the clock gate of the group. The last repeater of a trunk is counted in the
-wire figure. A bank's own clock gate drives both of its clock pins, which sit at
-opposite corners of the macro about 1 mm apart by wire, so the farther pin is used. The
-positions and sink counts are those of the planned 3,420 x 2,280 um floorplan at 64
-streams, before the first synthesis.
+Before the floorplan was frozen we estimated insertion for each group of clock pins with
+the first clock plan, in which a divider register and a bypass mux followed the root
+select and each domain had a trunk of its own. That model (0.35 ns per mm of wire and
+0.4 ns per cell level) gave 2.3 to 3.8 ns. A dry run of the clock tree (cts-dry) found
+the divided clocks at about 5.7 ns, and the first whole run (full-13) measured 6.16,
+9.18 and 8.14 ns at ss on clk_line, clk_mem and clk_ing against 3.5 and 4.0 ns. The
+clock structure was then revised, and section Clock tree gives the budget of the new
+one per group of clock pins, taken from the kit's Liberty tables.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 36 12 14 10 14 14
+SRAM input transition
+---------------------
 
-   * - Clock pin group
-     - Sinks (about)
-     - Farthest pin (mm)
-     - Levels
-     - Estimate (ns)
-     - Limit (ns)
-   * - clk_line flops in egress and time_base
-     - 900
-     - 2.31
-     - 5
-     - 2.81
-     - 3.5
-   * - clk_mem flops in the channel (buffer_manager)
-     - 4,000
-     - 2.21
-     - 7
-     - 3.57
-     - 4.0
-   * - clk_mem flops north of the banks (scheduler, gate_control, config_regs)
-     - 8,500
-     - 2.81
-     - 7
-     - 3.78
-     - 4.0
-   * - clk_ing flops in ingress
-     - 2,600
-     - 2.91
-     - 7
-     - 3.82
-     - 4.0
-   * - clk_ing_o at the west edge
-     - 1
-     - 3.01
-     - 5
-     - 3.05
-     - 4.0
+The SRAM macros have one timing view (tt, 1.8 V, 25 C), and every table in it is indexed
+at input transitions of 0.00125, 0.005 and 0.04 ns. The address and write-mask buses
+carry a max_transition of 0.04 ns, and the other pins take the library default of 0.5
+ns. The tables are flat in transition: setup is 0.103 ns and hold -0.056 ns at every
+point, and read data follows the falling clock edge after 0.383 to 0.529 ns by load
+alone. STA extrapolates beyond 0.04 ns, so at any slower input it reports the same
+figures. No kit cell drives an SRAM input net in 0.04 ns (a buf_4 with 20 fF gives 0.11
+ns at ss), so the characterized range cannot be the limit either.
 
-The ten macros are in the same model with five levels (root gate and OR, divider
-register, bypass mux and the macro's own clock gate).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 28 24 24 24
-
-   * - Macro
-     - Farthest clock pin (mm)
-     - Estimate (ns)
-     - Limit (ns)
-   * - bank 0
-     - 1.57
-     - 2.55
-     - 4.0
-   * - bank 1
-     - 0.86
-     - 2.30
-     - 4.0
-   * - bank 2
-     - 1.21
-     - 2.42
-     - 4.0
-   * - bank 3
-     - 1.91
-     - 2.67
-     - 4.0
-   * - bank 4
-     - 2.58
-     - 2.90
-     - 4.0
-   * - bank 5
-     - 1.88
-     - 2.66
-     - 4.0
-   * - bank 6
-     - 1.47
-     - 2.52
-     - 4.0
-   * - bank 7
-     - 2.18
-     - 2.76
-     - 4.0
-   * - descriptor macro 0
-     - 1.73
-     - 2.60
-     - 4.0
-   * - descriptor macro 1
-     - 2.12
-     - 2.74
-     - 4.0
-
-The divided flops far from the root set the pace, and nearer pins are delayed to match
-them. We planned to balance every divided sink (flops and SRAM clock pins) into 3.3 to
-3.8 ns and every clk_line sink into 3.2 to 3.5 ns, which keeps skew below 0.6 ns inside
-every domain and across any pair of a clk_line and a divided register.
-
-The estimate proved optimistic. A dry run of the clock tree on an early full-size
-placement (run cts-dry) found the divided clocks arriving at about 5.7 ns at ss. About
-2.1 ns pass before a divided tree starts (port to root OR, divider register and bypass
-mux), where the model allowed 1.6 ns, and the tree below needs more levels than the
-model's two. The measured insertion and skew at both corners come from our insertion
-and skew script after the clock tree.
+The kit's own flops show what the flat tables hide. The D setup of sdfxtp_1 at ss grows
+by about 0.3 ns (rising data) and 0.4 ns (falling data) for every ns of data transition.
+An SRAM input at the block's 1.5 ns limit is 37 times past the model's last point, and
+one at 6.0 ns, the worst of run full-13 (din0[14] of bank 4 behind a buf_1 hold buffer
+with 246 fF), is 150 times past it, with about 2.3 ns of setup hidden by the flop's
+measure. We therefore hold every SRAM input pin to 0.5 ns at ss. That is the SRAM
+library's own default limit, 12.5 times past the last point, and it keeps the hidden
+part near 0.2 ns, inside the SRAMs' doubled derate and far inside the 25.6 ns of their
+input paths. The constraints must carry it as one figure on the SRAM input pins, which
+ss then binds. Until they do, they hold SRAM inputs to the block's 1.5 ns (design
+review, K2). A driver meets the limit at ss up to about 0.11 pF for a buf_4 (the pin and
+about 480 um of wire), 0.064 pF for a buf_2 (about 260 um) and 0.026 pF for a buf_1
+(about 90 um), so no buf_1 may drive an SRAM input over more than a short stub, hold
+buffers included. The SRAM clock pins, each on its own leaf, see about 0.06 ns at ss
+(section Clock tree).
 
 IR drop
 -------
@@ -796,7 +799,7 @@ Crossing budgets
      - Main delay
    * - SRAM port 1 output to its capture register
      - clk_mem fall to rise
-     - 12.8 ns
+     - 19.2 ns
      - Macro output after the falling edge (0.38 to 0.53 ns in the typical view) and
        under 0.2 mm of wire, since the capture registers sit at the read pins.
    * - capture register to the egress row buffer (256 bits)
@@ -831,8 +834,9 @@ Crossing budgets
 
 Each allowance is reduced by the setup uncertainty of the capture clock (0.4, 0.8 or 1.5
 ns) and by up to 0.6 ns of skew. The SRAM figures come from a typical-only timing view
-and are estimates. Even a threefold slower read at ss leaves more than 9 ns on the
-capture path.
+and are estimates. Even a threefold slower read at ss leaves more than 15 ns on the
+capture path. The descriptor macros' read data reaches the buffer manager's head-load
+registers in the same 19.2 ns.
 
 Port budgets
 ------------
@@ -881,14 +885,14 @@ Floorplan
     y=2,366 +------------------------------------------------+---------------+
             |                                                |               |
             |                  +--------+--------+           |   keep-out    |
-     west   |                  | desc 0 | desc 1 |           |               |
-     pins   |                  +--------+--------+           |               |
+            |                  | desc 0 | desc 1 |           |               |
+            |                  +--------+--------+           |               |
             |                                                +---------------+ y=1,615.7
             |   +-------+ +-------+    +-------+ +-------+                   |
             |   |bank 4 | |bank 5 |    |bank 6 | |bank 7 |                   |
             |   +-------+ +-------+    +-------+ +-------+                   |
-            |        central channel, 673.7 um high                   east   |
-            |   +-------+ +-------+    +-------+ +-------+            pins   |
+     west   |        central channel, 673.7 um high                   east   |
+     pins   |   +-------+ +-------+    +-------+ +-------+            pins   |
             |   |bank 0 | |bank 1 |    |bank 2 | |bank 3 |                   |
         y=0 +---+-------+-+-------+----+-------+-+-------+-------------------+
             x=0            clock_reset, clk_line and the south pins
@@ -930,22 +934,26 @@ routing at the macro pins.
 
 In R0 a bank's read pins (port 1) are on its north side and its write pins on its south
 side, so both rows face their read pins into the central channel and their write pins
-outward. Macro pins are on met4 on the horizontal macro edges. The central channel is
+outward. Most macro pins are on met4 on the horizontal macro edges, but each bank has
+clk0, csb0, web0 and addr0[2:8] on met3 on its west edge and csb1 and addr1[2:6] on its
+east edge, so the gaps between bank columns carry their wires and the clock gate copies
+of clk0. The central channel is
 meant for the buffer manager, the capture registers at every bank's read pins and the
 256-bit row bus that runs east to egress. The middle channel joins the central channel to
-the south edge and to the north area. It carries the clock trunks, time_ns and the pick
+the south edge and to the north area. It carries the clock trunk, time_ns and the pick
 and head-load signals, and the clock root sits at its south end.
 
 Pins are on met2 along the south edge and on met3 along the west and east edges.
 clk_line is at the centre of the south edge, ts_load and ts_time run west of it and the
 resets, test_mode and scan ports east of it, all within the middle channel. The west
-pins are centred between the north row's top and the north edge (about y = 1,980), and
-the east pins are centred on the south row's top (about y = 429), well below the
-keep-out.
+pins are centred on the central channel (about y = 800), with clk_ing_o at their south
+end, so that ingress and its clock pins lie within about 2.9 mm of clk_line (section
+Clock tree). The east pins are centred on the south row's top (about y = 429), well
+below the keep-out.
 
 Only the clock and reset cells are set by a script. They go into a block 60 um wide
-beside clk_line at the south end of the middle channel, so that no divided tree starts
-far from its pin. Global placement places every other unit from its connections, which
+beside clk_line at the south end of the middle channel, so that the clock trunk starts
+at its pin. Global placement places every other unit from its connections, which
 the pins and macros steer: egress toward the east pins and the row bus, ingress toward
 the west pins, the buffer manager into the central channel, and the scheduler,
 gate_control and config_regs toward the descriptor macros and the middle channel.
@@ -962,38 +970,241 @@ crossing to the descriptors needs, and global routing then went over banks 5 and
 Clock tree
 ==========
 
-The clk_line pin sits at the middle of the south edge. The root mux, the divider and the
-bypass muxes sit beside the pin, and three trunks leave the root. The clk_line trunk
-runs east to egress and serves time_base and clock_reset locally. The clk_mem trunk runs
-north through the middle channel to the central channel, the banks, the descriptor
-macros and the units above them. The clk_ing trunk runs north-west to ingress and to the
-clk_ing_o pin on the west edge.
+Structure
+---------
 
-The divided trees start one divider clock-to-output and one mux later than the clk_line
-tree, so delay cells bring the clk_line leaves to the divided clocks' mean arrival at ss.
-That balance holds at ss only. From ss to ff cell delays shrink by about 2.7 times and
-the long divided trunks by about 2, so at ff the divided clocks arrive later than
-clk_line and hold repair covers the difference.
-Every unit has at least one clock gate on a register group with a real enable, and every
-SRAM wrapper gates its macro's two clock pins. All of them are sky130_fd_sc_hd__sdlclkp
-with SCE tied to scan_en. The insertion and skew of every group, SRAM pins and clk_ing_o
-included, are measured by our own script after the clock tree at both corners, because
-the latency and skew figures of the sign-off command leave out SRAM clock pins and
-clk_ing_o.
+One trunk carries the root clock to the whole block. It starts at the root select beside
+the clk_line pin at the middle of the south edge, runs in the channels between and
+beside the SRAM rows and along the die edges, and never runs at an SRAM row's height,
+where the clock layers would have to go round the macros. Its nets use a non-default
+rule of double width and spacing on met3 and met4, and the nets below it may use met2 to
+met4. The trunk has taps in regions of about 400 um. At each tap a region buffer drives
+a few clock gates within about 100 um.
+
+The divided clocks are made at the leaves. The flow clones every unit and bank gate,
+found by query, into one gate per placed cluster of its registers (about 16 to 24 clock
+pins within about 80 um), and each clone drives its cluster through one leaf buffer.
+u_mem_gate and u_ing_gate, which clock the domains' ungated registers, are cloned in
+the same way, and clk_line registers hang from the same regions through their own gates
+or leaf buffers. Each SRAM clock pin gets its own gate copy beside it, followed by the
+same leaf stage with a load matched to a register cluster's. u_ing_o_gate has a copy at
+the west edge, ahead of the clk_ing_o port buffer. Since each clone takes its domain's
+dividing enable, all three domains share the whole trunk, and the skew between
+domains is only the spread of the last levels, which tracks across corners. Dividing
+gates at the root would need a trunk per domain and a second gate level on the divided
+paths, which costs about 0.5 ns at ss and cannot meet both 3.5 ns on clk_line and 0.6
+ns between domains (design review, D3).
+
+The constraints create clk_mem and clk_ing as generated clocks from clk_line, with
+-edges {1 2 5} and {1 2 9}, on the output pin of every gate of the domain, found by
+name so that the clones are included, and they are read again after cloning. A gate
+without its definition would leave its registers on clk_line, and -divide_by would
+put the falling edge at 12.8 ns instead of 6.4 ns. clk_ing_o is a generated clock on its
+port.
+
+Insertion budget
+----------------
+
+Each stage is taken from the kit's Liberty tables (ss_100C_1v60 and ff_n40C_1v95) on
+the rising edge, at the load given and the input slew of the stage before it. The port
+is driven by a buf_4, as in the constraints, which gives 0.09 ns at ss and 0.04 ns at
+ff. A region buffer is assumed to see the slew of a clkbuf_16 trunk stage loaded with
+0.18 pF (0.29 ns at ss, 0.15 ns at ff). Wire is counted at about 0.22 fF per um. The
+wire inside a region or a cluster adds under 10 ps and is left out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 30 15 15
+
+   * - Stage
+     - Cells
+     - Load
+     - ss (ns)
+     - ff (ns)
+   * - root select
+     - dlclkp_4, then or2_4
+     - 5 fF, then 15 fF (the first trunk stage)
+     - 0.54
+     - 0.17
+   * - trunk
+     - repeaters every 400 to 800 um
+     - its own wire
+     - 0.45 per mm
+     - 0.18 per mm
+   * - region buffer
+     - clkbuf_16
+     - 0.11 pF (five gates within 100 um)
+     - 0.43
+     - 0.17
+   * - gate
+     - sdlclkp_4
+     - 12 fF (its leaf buffer)
+     - 0.37
+     - 0.11
+   * - leaf buffer
+     - clkbuf_16
+     - 0.11 pF (24 clock pins within 80 um)
+     - 0.34
+     - 0.14
+   * - port buffer of clk_ing_o
+     - clkbuf_16
+     - 30 fF (the port's 20 fF and its wire)
+     - 0.25
+     - 0.09
+
+The trunk's 0.45 ns per mm at ss is the plan's figure. The tables support it for a trunk
+of clkinv_16 pairs every 400 to 800 um (0.47 to 0.37 ns per mm), while clkbuf_16
+repeaters every 800 um cost 0.64 ns per mm. For ff we scale it by the ratio of the
+clkbuf_16 stage delay at the two corners: driving 0.18 pF, with each corner's own output
+slew at its input, the stage takes 0.50 ns at ss and 0.20 ns at ff, so the wire costs
+0.45 / 2.5 = 0.18 ns per mm. The fitted wire resistance times capacitance of the flow
+shrinks 2.6 times from ss to ff, so the figure does not understate ff.
+
+A group's farthest pin is taken by Manhattan distance from the clk_line pin at
+(1,776, 0) um. The register groups are placed so that no clock pin lies more than about
+3.4 mm from it (design review, D6), which is why ingress sits at the west end of the
+central channel.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 10 10 10 10
+
+   * - Clock pins
+     - Farthest pin
+     - Distance (mm)
+     - ss (ns)
+     - ff (ns)
+     - Limit (ns)
+   * - clk_line registers
+     - egress at the east pins
+     - 2.6
+     - 2.85
+     - 1.06
+     - 3.5
+   * - clk_mem registers
+     - scheduler, gate_control and config_regs north of the banks
+     - 3.4
+     - 3.21
+     - 1.20
+     - 4.0
+   * - clk_ing registers
+     - ingress, west end of the central channel
+     - 2.9
+     - 2.99
+     - 1.11
+     - 4.0
+   * - SRAM clock pins
+     - clk0 of bank 4, on its west edge at (280, 1,512) um
+     - 3.0
+     - 3.03
+     - 1.13
+     - 4.0
+   * - clk_ing_o
+     - its pin at the west edge, about (0, 700) um
+     - 2.5
+     - 2.72
+     - 0.99
+     - 4.0
+
+The register and SRAM rows count root select, trunk, region buffer, gate and leaf
+buffer. clk_ing_o counts root select, trunk, region buffer, gate and port buffer, before
+the delay cells that put it 0.8 ns after the latest ingress register (section Port
+budgets). With those it arrives at about 3.8 ns at ss, so its delay cells must shrink if
+ingress ends up later than 3.2 ns. An SRAM pin's leaf buffer drives only about 16 fF
+and would take 0.23 ns instead of 0.34 ns, which is what the matched load makes up. An
+SRAM pin behind a gate with no leaf buffer would arrive about 0.3 ns before the register
+clusters at ss (design review, D5).
+
+Skew and balance
+----------------
+
+Without balance the pins near the root would arrive up to 1.5 ns before the farthest
+ones at ss. Every register clock pin and SRAM clock pin is therefore balanced into 2.8
+to 3.3 ns at ss with delay cells at its leaf, which keeps skew under 0.6 ns within every
+domain and between any two registers that exchange data, and clk_line under 3.5 ns. The
+dividing counter and line_phase are ordinary clk_line sinks in that window. The delay
+that the balance adds near the root is made of kit buffers and delay cells, whose delay
+shrinks 2.5 to 2.9 times from ss to ff in the tables, while the trunk it stands in for
+shrinks 2.5 times. On the largest difference, about 1.5 ns at ss, that leaves under 0.1
+ns at ff, where the window lands at about 1.0 to 1.25 ns.
+
+Slew
+----
+
+Clock pins are held to 150 ps at tt. A clkbuf_16 leaf with 0.11 pF gives 0.13 ns at tt
+(0.20 ns at ss), and run full-11 read 152 to 162 ps with 30 to 32 sinks on one leaf,
+hence the limit of 24 pins within 80 um. A clkbuf_8 leaf reaches 150 ps at tt at about
+0.08 pF, which is a cluster of about 12 pins. The region buffer gives 0.13 ns at the
+gates' clock pins at tt. A tap buffer that drove about 20 gate clones directly (0.27 pF)
+would take 0.60 ns at ss and give 0.28 ns of slew at tt (design review, D2). An SRAM
+clock pin on its own leaf sees 0.06 ns at ss and 0.04 ns at tt, close to the range of
+the SRAM model (section Sizes and margins). Every clock-tree pin, trunk included, is
+held to 1.5 ns at ss by the constraints.
+
+Duty cycle and falling edges
+----------------------------
+
+A divided clock is high for one high phase of the root clock, so its high time is
+clk_line's at the pin, changed by the difference between the tree's rise and fall
+delays (the or2_4 of the root falls 0.26 ns slower than it rises at ss, and each
+clkbuf_16 rises about 0.04 ns slower than it falls). The narrowest pulse any sink needs
+is the SRAM's 0.98 ns, far below 6.4 ns, and sign-off checks pulse width.
+
+No register uses a falling clock edge. The only negedge events in the RTL are
+asynchronous resets and test_mode clearing the scan side of the root select. The SRAMs
+use the falling edge inside: a write lands at it, and read data appears after it. The
+read paths from port 1 of every bank to the capture registers beside it, and from the
+descriptor macros to the buffer manager's head-load registers, therefore start at
+clk_mem's falling edge, 6.4 ns after its rise, and end at the next rising edge, 19.2 ns
+later (section Crossing budgets). If the chip's clk_line is high for longer than half
+its period, that time shrinks by the same amount.
+
+Enable paths into divided gates
+-------------------------------
+
+A divided gate's latch closes at every rising edge of the root clock, so STA gives the
+path from a unit enable through the and2's A pin one clk_line period by default. The
+dividing enable on the B pin is low ahead of every root edge but the domain's own, and
+the and2's output stays low then whatever A does, so the unit enable is used only at the
+domain's next edge. The constraints therefore set a multicycle of 2 clk_line periods
+(25.6 ns) from clk_mem and clk_ing through the A pins of clk_mem gates, and of 4 (51.2
+ns) from clk_ing through the A pins of clk_ing gates, with hold at the launch edge.
+clk_ing launches only at common edges, so a clk_mem gate sees its next edge 25.6 ns
+later. Paths from clk_line into A pins keep one period. The multicycle is sound only
+while each dividing enable is high exactly in the clk_line cycle before its domain's
+edges, which the alignment simulation checks at every clk_line edge
+(``scripts/run_alignment.sh``). The dividing
+enables themselves are ordinary data nets from the counter to every gate, timed in one
+clk_line period, and the clock-gating check of each gate's latch covers them.
+
+Scan, reset and measurement
+---------------------------
+
+scan_clk enters through the scan side of the root select (its own dlclkp_4 into the
+or2_4's B pin), and its pin lies beside clk_line's, so in shift and capture it takes the
+same trunk, regions, gates and leaves with about the same insertion and skew. During a
+block reset the counter hold stops the divided clocks at the gates, while clk_line and
+the trunk keep running (section Root select and test mode).
+
+The insertion and skew of every group, SRAM clock pins and clk_ing_o included, are
+measured after the clock tree at ss and ff by ``scripts/run_clock_skew.sh``, and the
+slew at every clock-tree pin by ``scripts/run_clock_slew.sh``. Sign-off's clocks check
+reads the 150 ps at tt. The figures above are estimates from the tables, and those at
+SRAM pins rest on a typical-only SRAM model.
 
 Scan
 ====
 
 Full scan uses eight chains between scan_in[7:0] and scan_out[7:0], balanced in length
-and stitched in placement order. All three trees carry scan_clk in shift mode, but with
-different insertion delays, so a lockup latch sits at every point where a chain crosses
-between clock trees. scan_en opens every clock gate through its SCE pin.
+and stitched in placement order. All three domains carry scan_clk in shift mode, through
+different gates and leaves, so a lockup latch sits at every point where a chain crosses
+between domains. scan_en opens every clock gate through its SCE pin.
 
 clock_reset is left out of the chains. Its root-select flops enable the scan clock
-itself, so shifting through them would stop the shift, and its divider and synchronizers
-are brought to a known state by the hold and reset sequence at scan exit. This costs
-test coverage on about two dozen flops. In the RTL scan_out is tied to 0, and the chains
-exist only in the netlist.
+itself, so shifting through them would stop the shift, and its dividing counter and
+synchronizers are brought to a known state by the hold and reset sequence at scan exit.
+This costs test coverage on about two dozen flops. In the RTL scan_out is tied to 0, and
+the chains exist only in the netlist.
 
 In mode ``shift`` scan_en holds the SCE pin of every scan flop at 1, so each flop loads
 SCD and its D pin captures nothing. The kit's Liberty gives the D setup and hold checks

@@ -7,6 +7,8 @@ module buffer_manager
   import hfb_pkg::*;
 (
   input  logic                   clk,
+  input  logic                   clk_root,
+  input  logic                   clk_divide,
   input  logic                   rst_n,
   input  logic                   scan_en,
   input  logic                   mem_phase_a,
@@ -369,8 +371,9 @@ module buffer_manager
 
   assign write_load = write_ok;
 
-  clock_gate u_write_gate (
-    .clk       (clk),
+  clock_gate_div u_write_gate (
+    .clk       (clk_root),
+    .divide    (clk_divide),
     .enable    (write_load),
     .scan_en   (scan_en),
     .gated_clk (write_clk)
@@ -398,8 +401,9 @@ module buffer_manager
 
   assign end_load = write_ok & beat_last;
 
-  clock_gate u_end_gate (
-    .clk       (clk),
+  clock_gate_div u_end_gate (
+    .clk       (clk_root),
+    .divide    (clk_divide),
     .enable    (end_load),
     .scan_en   (scan_en),
     .gated_clk (end_clk)
@@ -602,7 +606,8 @@ module buffer_manager
   end
 
   sram_desc u_desc_low (
-    .clk     (clk),
+    .clk_root   (clk_root),
+    .clk_divide (clk_divide),
     .scan_en (scan_en),
     .wr_en   (push_en),
     .wr_addr (end_first),
@@ -613,7 +618,8 @@ module buffer_manager
   );
 
   sram_desc u_desc_high (
-    .clk     (clk),
+    .clk_root   (clk_root),
+    .clk_divide (clk_divide),
     .scan_en (scan_en),
     .wr_en   (push_en),
     .wr_addr (end_first),
@@ -625,8 +631,9 @@ module buffer_manager
 
   assign head_direct = push_en & push_to_empty;
 
-  clock_gate u_head_gate (
-    .clk       (clk),
+  clock_gate_div u_head_gate (
+    .clk       (clk_root),
+    .divide    (clk_divide),
     .enable    (head_direct | desc_pending),
     .scan_en   (scan_en),
     .gated_clk (head_clk)
@@ -821,8 +828,9 @@ module buffer_manager
   // next frame
   assign next_load = pick_go & ~source_from_pick;
 
-  clock_gate u_next_gate (
-    .clk       (clk),
+  clock_gate_div u_next_gate (
+    .clk       (clk_root),
+    .divide    (clk_divide),
     .enable    (next_load),
     .scan_en   (scan_en),
     .gated_clk (next_clk)
@@ -889,8 +897,9 @@ module buffer_manager
 
     assign bank_write[b] = write_valid & (write_half == b[2]);
 
-    clock_gate u_capture_gate (
-      .clk       (clk),
+    clock_gate_div u_capture_gate (
+      .clk       (clk_root),
+      .divide    (clk_divide),
       .enable    (meta_valid),
       .scan_en   (scan_en),
       .gated_clk (capture_clk)
@@ -904,7 +913,8 @@ module buffer_manager
   end
 
   sram_bank u_bank0 (
-    .clk     (clk),
+    .clk_root   (clk_root),
+    .clk_divide (clk_divide),
     .scan_en (scan_en),
     .wr_en   (bank_write[0]),
     .wr_addr (write_addr),
@@ -915,7 +925,8 @@ module buffer_manager
   );
 
   sram_bank u_bank1 (
-    .clk     (clk),
+    .clk_root   (clk_root),
+    .clk_divide (clk_divide),
     .scan_en (scan_en),
     .wr_en   (bank_write[1]),
     .wr_addr (write_addr),
@@ -926,7 +937,8 @@ module buffer_manager
   );
 
   sram_bank u_bank2 (
-    .clk     (clk),
+    .clk_root   (clk_root),
+    .clk_divide (clk_divide),
     .scan_en (scan_en),
     .wr_en   (bank_write[2]),
     .wr_addr (write_addr),
@@ -937,7 +949,8 @@ module buffer_manager
   );
 
   sram_bank u_bank3 (
-    .clk     (clk),
+    .clk_root   (clk_root),
+    .clk_divide (clk_divide),
     .scan_en (scan_en),
     .wr_en   (bank_write[3]),
     .wr_addr (write_addr),
@@ -948,7 +961,8 @@ module buffer_manager
   );
 
   sram_bank u_bank4 (
-    .clk     (clk),
+    .clk_root   (clk_root),
+    .clk_divide (clk_divide),
     .scan_en (scan_en),
     .wr_en   (bank_write[4]),
     .wr_addr (write_addr),
@@ -959,7 +973,8 @@ module buffer_manager
   );
 
   sram_bank u_bank5 (
-    .clk     (clk),
+    .clk_root   (clk_root),
+    .clk_divide (clk_divide),
     .scan_en (scan_en),
     .wr_en   (bank_write[5]),
     .wr_addr (write_addr),
@@ -970,7 +985,8 @@ module buffer_manager
   );
 
   sram_bank u_bank6 (
-    .clk     (clk),
+    .clk_root   (clk_root),
+    .clk_divide (clk_divide),
     .scan_en (scan_en),
     .wr_en   (bank_write[6]),
     .wr_addr (write_addr),
@@ -981,7 +997,8 @@ module buffer_manager
   );
 
   sram_bank u_bank7 (
-    .clk     (clk),
+    .clk_root   (clk_root),
+    .clk_divide (clk_divide),
     .scan_en (scan_en),
     .wr_en   (bank_write[7]),
     .wr_addr (write_addr),

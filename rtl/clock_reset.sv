@@ -1,11 +1,13 @@
-// Root clock select, the divide-by-2 and divide-by-4 clocks and the domain resets.
-// The divider is a 2-bit down counter, so clk_mem (bit 0) and clk_ing (bit 1) rise
-// together on the 00 to 11 step. rst_mem_n and rst_ing_n act and release only at
-// clk_mem falling edges chosen so that a domain reset never splits a transfer between clocks.
+// Root clock select, the dividing enables and the domain resets. clk_mem and clk_ing come
+// from clock gates on the root clock, enabled by a down counter (11, 10, 01, 00) so that
+// both rise on the step from 00 to 11; every unit and bank gate of a divided domain takes
+// its domain's enable as well. Reset and scan exit hold the counter at 00 with both
+// enables off, and domain resets act only at chosen clk_line edges.
 module clock_reset (
   input  logic       clk_line,
   input  logic       scan_clk,
   input  logic       test_mode,
+  input  logic       scan_en,
   input  logic       rst_line_n,
   input  logic       rst_mem_n,
   input  logic       rst_ing_n,
@@ -13,6 +15,8 @@ module clock_reset (
   output logic       clk_mem,
   output logic       clk_ing,
   output logic       clk_ing_o,
+  output logic       mem_divide,
+  output logic       ing_divide,
   output logic       line_rst_n,
   output logic       mem_rst_n,
   output logic       ing_rst_n,
@@ -25,11 +29,10 @@ module clock_reset (
   logic line_sync_n;
   logic div_run;
   logic test_sync;
+  logic test_open;
   logic div_hold;
   logic [1:0] div_q;
   logic [1:0] div_next;
-  logic bypass_select;
-  logic scan_root;
   logic mem_req_n;
   logic ing_req_n;
   logic mem_open;
@@ -41,8 +44,7 @@ module clock_reset (
     .clk_line  (clk_line),
     .scan_clk  (scan_clk),
     .test_mode (test_mode),
-    .clk_root  (clk_root),
-    .scan_root (scan_root)
+    .clk_root  (clk_root)
   );
 
   // block reset
@@ -60,8 +62,8 @@ module clock_reset (
     .rst_n     (line_rst_n)
   );
 
-  // Divider hold. A synchronous copy of the reset and of test_mode holds the counter,
-  // so a reset never cuts a divided clock's high phase short.
+  // Counter hold. A synchronous copy of the reset and of test_mode holds the counter, so
+  // that an enable never changes near a root edge and no gate passes a runt pulse.
   sync_2ff_plain u_div_run_sync (
     .clk (clk_root),
     .d   (rst_line_n),
@@ -76,10 +78,11 @@ module clock_reset (
 
   assign div_hold = ~div_run | test_sync;
 
-  // divider
+  // Dividing counter, held at 00 with both enables off. The first edge after the hold
+  // ends is a common edge, as it was with divider registers.
   always_comb begin
     if (div_hold) begin
-      div_next = {div_q[1] & div_q[0], 1'b0};
+      div_next = 2'b00;
     end else begin
       div_next = div_q - 2'd1;
     end
@@ -90,36 +93,41 @@ module clock_reset (
   end
 
   // Line-domain phase: 0 in the clk_line cycle after a common edge, 3 before the next.
-  // It is kept apart from the divider so that no data logic loads the clock nets.
+  // It is kept apart from the counter so that no data logic loads the enables' drivers.
   always_ff @(posedge clk_root) begin
     line_phase <= ~div_next;
   end
 
-  // Bypass select. It follows the synchronized test_mode at a falling edge of the root
-  // clock, and on entry only once the divider rests at 00. It never samples test_mode
-  // itself, which may fall just before a scan_clk falling edge. On exit it switches after
-  // the root mux has stopped scan_root and before the divider leaves 00, so both inputs of
-  // each bypass mux are low when it switches and the divided clocks get no cut pulse.
-  always_ff @(negedge clk_root) begin
-    bypass_select <= test_sync & (bypass_select | (div_q == 2'b00));
-  end
+  // Dividing enables. A gate latches its enable while the root clock is low and passes
+  // the next rising edge when it is high. Test mode holds them high for shift and capture.
+  // The hold rises with the synchronized test_mode, so that scan entry changes no enable
+  // near a running root edge, and falls with test_mode itself, while the root select has
+  // the root clock stopped, so that no extra pulse follows scan exit.
+  assign test_open = test_mode & test_sync;
+  assign mem_divide = (~div_q[0] & ~div_hold) | test_open;
+  assign ing_divide = ((div_q == 2'b00) & ~div_hold) | test_open;
 
-  // scan bypass of the divided clocks
-  clock_mux u_mem_mux (
-    .clk0    (div_q[0]),
-    .clk1    (scan_root),
-    .select  (bypass_select),
-    .clk_out (clk_mem)
+  // Gates for the divided domains' ungated registers and the forwarded clock
+  clock_gate u_mem_gate (
+    .clk       (clk_root),
+    .enable    (mem_divide),
+    .scan_en   (scan_en),
+    .gated_clk (clk_mem)
   );
 
-  clock_mux u_ing_mux (
-    .clk0    (div_q[1]),
-    .clk1    (scan_root),
-    .select  (bypass_select),
-    .clk_out (clk_ing)
+  clock_gate u_ing_gate (
+    .clk       (clk_root),
+    .enable    (ing_divide),
+    .scan_en   (scan_en),
+    .gated_clk (clk_ing)
   );
 
-  assign clk_ing_o = clk_ing;
+  clock_gate u_ing_o_gate (
+    .clk       (clk_root),
+    .enable    (ing_divide),
+    .scan_en   (scan_en),
+    .gated_clk (clk_ing_o)
+  );
 
   // domain reset requests
   sync_2ff u_mem_sync (

@@ -2,13 +2,11 @@
 // clock gate only after the other side has stopped, so test_mode may change at any
 // phase. The scan side is cleared directly by test_mode low, because scan_clk may be
 // stopped in functional mode; scan_clk must be low or running when test_mode falls.
-// scan_root is the gated scan clock alone, which the divided trees take in test mode.
 module clock_root_mux (
   input  logic clk_line,
   input  logic scan_clk,
   input  logic test_mode,
-  output logic clk_root,
-  output logic scan_root
+  output logic clk_root
 );
 
   logic line_meta;
@@ -17,6 +15,7 @@ module clock_root_mux (
   logic scan_on;
   logic scan_enable;
   logic line_gated;
+  logic scan_root;
 
   // line side
   always_ff @(posedge clk_line) begin
@@ -43,7 +42,7 @@ module clock_root_mux (
 
   // The scan gate also takes test_mode itself, so that its latch closes as soon as
   // test_mode falls. The clear of scan_on comes one clear-to-output delay later, and a
-  // scan_clk edge inside that delay would pass one more pulse into the divided clocks.
+  // scan_clk edge inside that delay would pass one more pulse into the root clock.
   assign scan_enable = scan_on & test_mode;
 
   sky130_fd_sc_hd__dlclkp_4 u_scan_gate (

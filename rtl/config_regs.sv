@@ -6,6 +6,8 @@ module config_regs
   import hfb_pkg::*;
 (
   input  logic                          clk,
+  input  logic                          clk_root,
+  input  logic                          clk_divide,
   input  logic                          rst_n,
   input  logic                          scan_en,
   input  logic                          mem_phase_a,
@@ -123,8 +125,9 @@ module config_regs
   // clk_ing event is seen once.
   assign intake = mem_phase_a & cmd_valid;
 
-  clock_gate u_command_gate (
-    .clk       (clk),
+  clock_gate_div u_command_gate (
+    .clk       (clk_root),
+    .divide    (clk_divide),
     .enable    (intake),
     .scan_en   (scan_en),
     .gated_clk (command_clk)
@@ -163,8 +166,9 @@ module config_regs
   assign setting_write = command_pending & command_write &
                          (command_addr == ADDR_CTRL || command_addr == ADDR_CELL_LIMIT);
 
-  clock_gate u_setting_gate (
-    .clk       (clk),
+  clock_gate_div u_setting_gate (
+    .clk       (clk_root),
+    .divide    (clk_divide),
     .enable    (setting_write),
     .scan_en   (scan_en),
     .gated_clk (setting_clk)
@@ -255,8 +259,9 @@ module config_regs
 
     assign step = 2'(ing_hit[i]) + 2'(bm_hit[i]) + 2'(local_hit[i]);
 
-    clock_gate u_gate (
-      .clk       (clk),
+    clock_gate_div u_gate (
+      .clk       (clk_root),
+      .divide    (clk_divide),
       .enable    (step != 2'd0),
       .scan_en   (scan_en),
       .gated_clk (counter_clk)
@@ -284,8 +289,9 @@ module config_regs
   assign pop = resp_valid & resp_taken != taken_seen;
 
   for (genvar i = 0; i < RESP_DEPTH; i++) begin : g_entry
-    clock_gate u_gate (
-      .clk       (clk),
+    clock_gate_div u_gate (
+      .clk       (clk_root),
+      .divide    (clk_divide),
       .enable    (push & write_pointer == POINTER_BITS'(i)),
       .scan_en   (scan_en),
       .gated_clk (entry_clk[i])
@@ -339,8 +345,9 @@ module config_regs
     end
   end
 
-  clock_gate u_response_gate (
-    .clk       (clk),
+  clock_gate_div u_response_gate (
+    .clk       (clk_root),
+    .divide    (clk_divide),
     .enable    (grant),
     .scan_en   (scan_en),
     .gated_clk (response_clk)

@@ -7,6 +7,8 @@ module gate_control
   import hfb_pkg::*;
 (
   input  logic                          clk,
+  input  logic                          clk_root,
+  input  logic                          clk_divide,
   input  logic                          rst_n,
   input  logic                          scan_en,
   input  logic [63:0]                   time_ns,
@@ -213,29 +215,33 @@ module gate_control
   assign entry_write = reg_write & (reg_addr[9:6] == ADMIN_ENTRY_PAGE);
 
   // Admin set
-  clock_gate u_base_low_gate (
-    .clk       (clk),
+  clock_gate_div u_base_low_gate (
+    .clk       (clk_root),
+    .divide    (clk_divide),
     .enable    (write_base_low),
     .scan_en   (scan_en),
     .gated_clk (base_low_clk)
   );
 
-  clock_gate u_base_high_gate (
-    .clk       (clk),
+  clock_gate_div u_base_high_gate (
+    .clk       (clk_root),
+    .divide    (clk_divide),
     .enable    (write_base_high),
     .scan_en   (scan_en),
     .gated_clk (base_high_clk)
   );
 
-  clock_gate u_cycle_gate (
-    .clk       (clk),
+  clock_gate_div u_cycle_gate (
+    .clk       (clk_root),
+    .divide    (clk_divide),
     .enable    (write_cycle),
     .scan_en   (scan_en),
     .gated_clk (cycle_clk)
   );
 
-  clock_gate u_length_gate (
-    .clk       (clk),
+  clock_gate_div u_length_gate (
+    .clk       (clk_root),
+    .divide    (clk_divide),
     .enable    (write_length),
     .scan_en   (scan_en),
     .gated_clk (length_clk)
@@ -280,15 +286,17 @@ module gate_control
     assign write_gates[i] = entry_write & (reg_addr[5:1] == ENTRY_BITS'(i)) & ~reg_addr[0];
     assign write_interval[i] = entry_write & (reg_addr[5:1] == ENTRY_BITS'(i)) & reg_addr[0];
 
-    clock_gate u_gates_gate (
-      .clk       (clk),
+    clock_gate_div u_gates_gate (
+      .clk       (clk_root),
+      .divide    (clk_divide),
       .enable    (write_gates[i]),
       .scan_en   (scan_en),
       .gated_clk (gates_clk[i])
     );
 
-    clock_gate u_interval_gate (
-      .clk       (clk),
+    clock_gate_div u_interval_gate (
+      .clk       (clk_root),
+      .divide    (clk_divide),
       .enable    (write_interval[i]),
       .scan_en   (scan_en),
       .gated_clk (interval_clk[i])
@@ -332,8 +340,9 @@ module gate_control
   end
 
   // Operating set, copied whole at the switch instant
-  clock_gate u_oper_gate (
-    .clk       (clk),
+  clock_gate_div u_oper_gate (
+    .clk       (clk_root),
+    .divide    (clk_divide),
     .enable    (switch_now),
     .scan_en   (scan_en),
     .gated_clk (oper_clk)
@@ -435,8 +444,9 @@ module gate_control
                        | (start_commit & commit_at_base)
                        | (finish_commit & (remainder != '0));
 
-  clock_gate u_switch_gate (
-    .clk       (clk),
+  clock_gate_div u_switch_gate (
+    .clk       (clk_root),
+    .divide    (clk_divide),
     .enable    (switch_load),
     .scan_en   (scan_en),
     .gated_clk (switch_clk)
@@ -684,8 +694,9 @@ module gate_control
   // AGE_LIMIT cycles are not used.
   assign unfound_close = horizon_reached ? walk_horizon[CLOSE_AT_BITS-1:0] : walk.end_time[CLOSE_AT_BITS-1:0];
 
-  clock_gate u_results_gate (
-    .clk       (clk),
+  clock_gate_div u_results_gate (
+    .clk       (clk_root),
+    .divide    (clk_divide),
     .enable    (walk_done & ~timeline_reset),
     .scan_en   (scan_en),
     .gated_clk (results_clk)

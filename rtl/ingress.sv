@@ -7,6 +7,8 @@ module ingress
   import hfb_pkg::*;
 (
   input  logic                   clk,
+  input  logic                   clk_root,
+  input  logic                   clk_divide,
   input  logic                   rst_n,
   input  logic                   scan_en,
   input  logic [127:0]           ing_data,
@@ -194,8 +196,9 @@ module ingress
   for (genvar s = 0; s < STREAMS; s++) begin : g_budget
     assign budget_enable[s] = budget_write & command_addr[INDEX_BITS-1:0] == INDEX_BITS'(s);
 
-    clock_gate u_gate (
-      .clk       (clk),
+    clock_gate_div u_gate (
+      .clk       (clk_root),
+      .divide    (clk_divide),
       .enable    (budget_enable[s]),
       .scan_en   (scan_en),
       .gated_clk (budget_clk[s])
@@ -255,8 +258,9 @@ module ingress
   end
 
   // The late check's time is sampled one clk_ing edge after the header transfer.
-  clock_gate u_now_gate (
-    .clk       (clk),
+  clock_gate_div u_now_gate (
+    .clk       (clk_root),
+    .divide    (clk_divide),
     .enable    (header),
     .scan_en   (scan_en),
     .gated_clk (now_clk)
@@ -316,8 +320,9 @@ module ingress
   end
 
   // frame metadata, loaded at each header
-  clock_gate u_frame_gate (
-    .clk       (clk),
+  clock_gate_div u_frame_gate (
+    .clk       (clk_root),
+    .divide    (clk_divide),
     .enable    (stage_header),
     .scan_en   (scan_en),
     .gated_clk (frame_clk)

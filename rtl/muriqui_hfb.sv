@@ -33,6 +33,8 @@ module muriqui_hfb (
   logic clk_root;
   logic clk_mem;
   logic clk_ing;
+  logic mem_divide;
+  logic ing_divide;
   logic line_rst_n;
   logic mem_rst_n;
   logic ing_rst_n;
@@ -122,6 +124,7 @@ module muriqui_hfb (
     .clk_line    (clk_line),
     .scan_clk    (scan_clk),
     .test_mode   (test_mode),
+    .scan_en     (scan_en),
     .rst_line_n  (rst_line_n),
     .rst_mem_n   (rst_mem_n),
     .rst_ing_n   (rst_ing_n),
@@ -129,6 +132,8 @@ module muriqui_hfb (
     .clk_mem     (clk_mem),
     .clk_ing     (clk_ing),
     .clk_ing_o   (clk_ing_o),
+    .mem_divide  (mem_divide),
+    .ing_divide  (ing_divide),
     .line_rst_n  (line_rst_n),
     .mem_rst_n   (mem_rst_n),
     .ing_rst_n   (ing_rst_n),
@@ -151,6 +156,8 @@ module muriqui_hfb (
 
   ingress u_ingress (
     .clk             (clk_ing),
+    .clk_root        (clk_root),
+    .clk_divide      (ing_divide),
     .rst_n           (ing_rst_n),
     .scan_en         (scan_en),
     .ing_data        (ing_data),
@@ -182,6 +189,8 @@ module muriqui_hfb (
 
   buffer_manager u_buffer_manager (
     .clk               (clk_mem),
+    .clk_root          (clk_root),
+    .clk_divide        (mem_divide),
     .rst_n             (mem_rst_n),
     .scan_en           (scan_en),
     .mem_phase_a       (mem_phase_a),
@@ -225,6 +234,8 @@ module muriqui_hfb (
 
   release_scheduler u_release_scheduler (
     .clk               (clk_mem),
+    .clk_root          (clk_root),
+    .clk_divide        (mem_divide),
     .rst_n             (mem_rst_n),
     .scan_en           (scan_en),
     .time_ns           (time_ns[REL_BITS-1:0]),
@@ -249,6 +260,8 @@ module muriqui_hfb (
 
   gate_control u_gate_control (
     .clk            (clk_mem),
+    .clk_root       (clk_root),
+    .clk_divide     (mem_divide),
     .rst_n          (mem_rst_n),
     .scan_en        (scan_en),
     .time_ns        (time_ns),
@@ -264,6 +277,8 @@ module muriqui_hfb (
 
   config_regs u_config_regs (
     .clk             (clk_mem),
+    .clk_root        (clk_root),
+    .clk_divide      (mem_divide),
     .rst_n           (mem_rst_n),
     .scan_en         (scan_en),
     .mem_phase_a     (mem_phase_a),

@@ -7,6 +7,8 @@ module release_scheduler
   import hfb_pkg::*;
 (
   input  logic                          clk,
+  input  logic                          clk_root,
+  input  logic                          clk_divide,
   input  logic                          rst_n,
   input  logic                          scan_en,
   input  logic [REL_BITS-1:0]           time_ns,
@@ -139,8 +141,9 @@ module release_scheduler
 
     assign load_hit[s] = head_load_valid & (head_load_stream == STREAM_BITS'(s));
 
-    clock_gate u_head_gate (
-      .clk       (clk),
+    clock_gate_div u_head_gate (
+      .clk       (clk_root),
+      .divide    (clk_divide),
       .enable    (load_hit[s]),
       .scan_en   (scan_en),
       .gated_clk (head_clk[s])

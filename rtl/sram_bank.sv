@@ -1,7 +1,8 @@
 // One 512x32 data bank: port 0 writes, port 1 reads. Read data appears after the
 // falling edge of the read cycle and must be captured at the next rising edge.
 module sram_bank (
-  input  logic        clk,
+  input  logic        clk_root,
+  input  logic        clk_divide,
   input  logic        scan_en,
   input  logic        wr_en,
   input  logic [8:0]  wr_addr,
@@ -14,8 +15,9 @@ module sram_bank (
   logic gated_clk;
   logic [31:0] port0_unused;
 
-  clock_gate u_gate (
-    .clk       (clk),
+  clock_gate_div u_gate (
+    .clk       (clk_root),
+    .divide    (clk_divide),
     .enable    (wr_en | rd_en),
     .scan_en   (scan_en),
     .gated_clk (gated_clk)

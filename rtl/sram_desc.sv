@@ -1,6 +1,7 @@
 // One 256x32 descriptor macro, of which the lower 128 words are used
 module sram_desc (
-  input  logic        clk,
+  input  logic        clk_root,
+  input  logic        clk_divide,
   input  logic        scan_en,
   input  logic        wr_en,
   input  logic [6:0]  wr_addr,
@@ -13,8 +14,9 @@ module sram_desc (
   logic gated_clk;
   logic [31:0] port0_unused;
 
-  clock_gate u_gate (
-    .clk       (clk),
+  clock_gate_div u_gate (
+    .clk       (clk_root),
+    .divide    (clk_divide),
     .enable    (wr_en | rd_en),
     .scan_en   (scan_en),
     .gated_clk (gated_clk)

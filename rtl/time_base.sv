@@ -2,8 +2,8 @@
 // cycles, which is 64 ns in five 12.8 ns periods, and ts_load sets it to ts_time for the next
 // cycle and restarts that sequence. The upper 48 bits change only on a carry out of the lower
 // 16 bits or on a load, so they and the valid bit sit behind a clock gate. The divided
-// domains read a copy that changes only at clk_mem falling edges, so no divided-clock register
-// samples time on the edge that updates it.
+// domains read a copy that changes only on the clk_line edges between two clk_mem edges, so
+// no divided-clock register samples time on the edge that updates it.
 module time_base (
   input  logic        clk,
   input  logic        rst_n,

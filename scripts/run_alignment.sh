@@ -1,10 +1,10 @@
 #!/usr/bin/env bash
-# Clock alignment of clk_mem and clk_ing after reset and after scan exit
+# Clock alignment of clk_mem, clk_ing and clk_ing_o through resets, shift, capture and scan exit
 set -euo pipefail
 
-usage="usage: scripts/run_alignment.sh [RTL_DIR | NETLIST.v]  (default rtl/; a copy of clock_reset.sv with an up counter fails it)"
+usage="usage: scripts/run_alignment.sh [-p PATCH] [RTL_DIR | NETLIST.v]  (default rtl/; PATCH is applied
+to a copy of RTL_DIR, and tests/cases/alignment_*.patch must each fail the check)"
 root=$(cd "$(dirname "$0")/.." && pwd)
-dut=${1:-$root/rtl}
 work=${WORK:-$root/build/checks/alignment}
 cells=${PDK_ROOT:-/nonexistent}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 
@@ -13,20 +13,38 @@ fail() {
   exit 1
 }
 
+patch_file=""
+if [ "${1:-}" = "-p" ]; then
+  [ $# -ge 2 ] || { echo "$usage"; exit 2; }
+  patch_file=$(realpath "$2")
+  shift 2
+fi
 [ $# -le 1 ] || { echo "$usage"; exit 2; }
+dut=${1:-$root/rtl}
 [ "$dut" != "-h" ] && [ "$dut" != "--help" ] || { echo "$usage"; exit 0; }
 command -v iverilog >/dev/null || fail "iverilog not found"
 mkdir -p "$work"
 rm -f "$work/probes.svh"
 
-# Find the net on a generated-clock cell's output, as the netlist names it
+# A bad copy of the RTL, for showing that the check fails
+if [ -n "$patch_file" ]; then
+  [ -d "$dut" ] || fail "a patch applies to an RTL folder only"
+  [ -f "$patch_file" ] || fail "$patch_file not found"
+  rm -rf "$work/rtl"
+  mkdir -p "$work/rtl"
+  cp "$dut"/*.sv "$work/rtl/"
+  patch -s -d "$work" -p1 <"$patch_file" || fail "$patch_file does not apply to $dut"
+  dut=$work/rtl
+fi
+
+# Net on one pin of a kit cell inside u_clock_reset, as the netlist names it
 probe_net() {
-  awk -v cell="$1" '
+  awk -v cell="$1" -v pin="$2" '
     !found && $0 ~ "^ *sky130_fd_sc_hd__[a-z0-9_]+ +\\\\?u_clock_reset[./]" cell "[./]u_cell[ (]" { found = 1 }
     found { text = text $0 }
     found && /;/ { exit }
-    END { if (match(text, /\.X\( *[^)]*\)/)) print substr(text, RSTART + 3, RLENGTH - 4) }
-  ' "$dut"
+    END { if (match(text, "\\." pin "\\( *[^)]*\\)")) print substr(text, RSTART + length(pin) + 2, RLENGTH - length(pin) - 3) }
+  ' "$dut" | sed 's/ *$/ /'
 }
 
 # DUT files
@@ -38,10 +56,24 @@ if [ -d "$dut" ]; then
   defines=()
 elif [ -f "$dut" ]; then
   [ -f "$cells/sky130_fd_sc_hd.v" ] || fail "kit cell models not found under $cells"
-  mem_net=$(probe_net u_mem_mux)
-  ing_net=$(probe_net u_ing_mux)
-  [ -n "$mem_net" ] && [ -n "$ing_net" ] || fail "generated-clock cells u_mem_mux/u_cell and u_ing_mux/u_cell not found in $dut"
-  printf 'assign probe_mem = dut.%s;\nassign probe_ing = dut.%s;\n' "$mem_net" "$ing_net" >"$work/probes.svh"
+  mem_clock=$(probe_net u_mem_gate GCLK)
+  ing_clock=$(probe_net u_ing_gate GCLK)
+  mem_divide=$(probe_net u_mem_gate GATE)
+  ing_divide=$(probe_net u_ing_gate GATE)
+  mem_reset=$(probe_net u_mem_rst_mux X)
+  ing_reset=$(probe_net u_ing_rst_mux X)
+  for net in mem_clock ing_clock mem_divide ing_divide mem_reset ing_reset; do
+    [ -n "${!net// /}" ] || fail "no net for $net: cells u_clock_reset/u_mem_gate/u_cell, u_ing_gate/u_cell, u_mem_rst_mux/u_cell and u_ing_rst_mux/u_cell must all be in $dut"
+  done
+  {
+    echo "assign probe_mem = dut.$mem_clock;"
+    echo "assign probe_ing = dut.$ing_clock;"
+    echo "assign probe_mem_divide = dut.$mem_divide;"
+    echo "assign probe_ing_divide = dut.$ing_divide;"
+    echo "assign probe_mem_rst_n = dut.$mem_reset;"
+    echo "assign probe_ing_rst_n = dut.$ing_reset;"
+  } >"$work/probes.svh"
+  cat "$work/probes.svh"
   files=("$dut" "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" "${models[@]}")
   defines=(-DFUNCTIONAL "-DUNIT_DELAY=#1" -DNETLIST_PROBES)
 else
@@ -56,4 +88,4 @@ vvp -n "$work/alignment.vvp" >"$work/sim.log" 2>&1 || true
 grep -v 'finish called\|^ALIGNMENT' "$work/sim.log" || true
 
 grep -q '^ALIGNMENT PASS$' "$work/sim.log" || fail "$(grep -m1 '^ALIGNMENT FAIL' "$work/sim.log" || echo 'no result line'), see $work/sim.log"
-echo "ALIGNMENT PASS: clk_mem and clk_ing aligned and without runt pulses on $(basename "$dut")"
+echo "ALIGNMENT PASS: divided clocks aligned, stopped in reset, clocked in shift and capture, without runt pulses on $(basename "$dut")"

@@ -59,7 +59,7 @@ scheme = "reset"
 from = ["rst_line_n"]
 to = ["u_clock_reset.u_line_sync.meta", "u_clock_reset.u_line_sync.q", "u_clock_reset.u_div_run_sync.meta"]
 modes = ["func"]
-reason = "the block reset asserts at once and is released through two clk_line flops, and a plain copy of it holds the divider"
+reason = "the block reset asserts at once and is released through two clk_line flops, and a plain copy of it holds the dividing counter"
 
 [[crossing]]
 scheme = "reset"

@@ -171,8 +171,14 @@ module muriqui_hfb_tb;
     sampled_eg_data = eg_data;
     sampled_eg_ctl = eg_ctl;
     sampled_ing_ready = ing_ready;
-    level_ring[cycle & 255] = (clk_ing_o === 1'b1);
     level_checks();
+  end
+
+  // clk_ing_o is high for the first half of the clk_line cycle that its rising edge starts.
+  // It falls together with clk_line, so its level is read a quarter period into the cycle.
+  always @(posedge clk_line) begin
+    #(period_ns / 4.0);
+    level_ring[cycle & 255] = (clk_ing_o === 1'b1);
   end
 
   always @(posedge clk_line) begin
@@ -237,18 +243,10 @@ module muriqui_hfb_tb;
 
   // Position of a cycle in the clk_ing_o cycle, 0 right after its rising edge
   function automatic int ing_phase(longint at);
-    bit level;
-    bit previous;
-    level = level_ring[at & 255];
-    previous = level_ring[(at - 1) & 255];
-    if (level && !previous) begin
-      return 0;
-    end
-    if (level) begin
-      return 1;
-    end
-    if (previous) begin
-      return 2;
+    for (int back = 0; back < 3; back++) begin
+      if (level_ring[(at - back) & 255]) begin
+        return back;
+      end
     end
     return 3;
   endfunction
@@ -280,7 +278,8 @@ module muriqui_hfb_tb;
     end
   endfunction
 
-  // clk_ing_o: rises on clk_line rising edges, high and low for two periods each, never a runt
+  // clk_ing_o: rises on clk_line rising edges, high for half a clk_line period and low for three
+  // and a half, never a runt
 
   real ing_rise_at = 0.0;
   real ing_fall_at = 0.0;
@@ -335,8 +334,8 @@ module muriqui_hfb_tb;
           if (!on_grid(t, period_ns / 2.0, period_ns)) begin
             fail($sformatf("clk_ing_o rose at %0.3f ns, off a clk_line rising edge", t));
           end
-          if (!rst_line_n && t - line_reset_at > 4.0 * period_ns + CLOCK_TOLERANCE_NS) begin
-            fail("clk_ing_o rose more than 4 line cycles after rst_line_n fell");
+          if (!rst_line_n && t - line_reset_at > 3.0 * period_ns + CLOCK_TOLERANCE_NS) begin
+            fail("clk_ing_o rose more than 3 line cycles after rst_line_n fell");
           end
         end
         if (ing_seen_fall) begin
@@ -345,11 +344,11 @@ module muriqui_hfb_tb;
               fail($sformatf("clk_ing_o low for only %0.3f ns after scan exit", t - ing_fall_at));
             end
           end else if (ing_hold_seen) begin
-            if (t - ing_fall_at < 2.0 * period_ns - CLOCK_TOLERANCE_NS) begin
+            if (t - ing_fall_at < 3.5 * period_ns - CLOCK_TOLERANCE_NS) begin
               fail($sformatf("clk_ing_o low for only %0.3f ns around a reset", t - ing_fall_at));
             end
-          end else if (!near(t - ing_fall_at, 2.0 * period_ns)) begin
-            fail($sformatf("clk_ing_o low for %0.3f ns, not two clk_line periods", t - ing_fall_at));
+          end else if (!near(t - ing_fall_at, 3.5 * period_ns)) begin
+            fail($sformatf("clk_ing_o low for %0.3f ns, not three and a half clk_line periods", t - ing_fall_at));
           end
         end
         ing_rise_at = t;
@@ -361,8 +360,8 @@ module muriqui_hfb_tb;
             if (!near(t - ing_rise_at, SCAN_HALF_NS)) begin
               fail($sformatf("clk_ing_o scan pulse cut to %0.3f ns at scan exit", t - ing_rise_at));
             end
-          end else if (!near(t - ing_rise_at, 2.0 * period_ns)) begin
-            fail($sformatf("clk_ing_o high for %0.3f ns, not two clk_line periods", t - ing_rise_at));
+          end else if (!near(t - ing_rise_at, 0.5 * period_ns)) begin
+            fail($sformatf("clk_ing_o high for %0.3f ns, not half a clk_line period", t - ing_rise_at));
           end
         end
         ing_fall_at = t;
@@ -2607,6 +2606,110 @@ module muriqui_hfb_tb;
     load_time(random_start());
   endtask
 
+  // Scan entry while a frame leaves on egress, three patterns, scan exit and rst_line_n alone.
+  // The reset clears every domain, so egress sends no abort word: it stays idle until new
+  // frames are due, and then traffic runs as before, with clk_mem still rising with clk_ing.
+  task automatic test_scan_mid_frame();
+    int streams_used[$];
+    frame_t leaving[$];
+    logic [63:0] due;
+    longint limit;
+    longint words_before;
+    startup(1, random_start());
+    streams_used = '{3, 4, 5, 6};
+    set_budgets(streams_used, 32'd2000);
+    wait_quiet();
+    parity_check_on = 1;
+    isolated_frame(3);
+
+    for (int round = 0; round < 3; round++) begin
+
+      // Three long frames due together: one leaves while two wait
+      leaving.delete();
+      due = now + 64'(3 * reception_ns(1200) + 2000);
+      for (int i = 0; i < 3; i++) begin
+        leaving.push_back(send_at(streams_used[i], 0, 1200, due));
+      end
+      wait_sent();
+      limit = cycle + 8000;
+      while (!(eg_mode == EG_DATA && eg_word >= 21 + 37 * round) && cycle < limit) begin
+        @(posedge clk_line);
+      end
+      if (cycle >= limit) begin
+        fail("test plan: no frame was leaving when scan was to start");
+        finish_bench();
+      end
+      scan_mid_frame(0.3 + 4.1 * round, 3.0 + 15.0 * round);
+      words_before = words_seen;
+
+      // Egress idle until new frames are due
+      wait_cycles(300);
+      if (words_seen != words_before) begin
+        fail($sformatf("%0d egress words after scan and rst_line_n, with nothing due", words_seen - words_before));
+      end
+      foreach (leaving[i]) begin
+        if (leaving[i].state != F_LOST) begin
+          fail($sformatf("test plan: %s is %s after rst_line_n, not lost", leaving[i].name(), leaving[i].state.name()));
+        end
+      end
+
+      // Normal traffic again
+      set_budgets(streams_used, 32'd2000);
+      wait_quiet();
+      isolated_frame(4 + round % 2);
+      for (int i = 0; i < 6; i++) begin
+        void'(send_after(streams_used[i % 4], i % 8, random_length(), 3000 + random_range(0, 2000)));
+      end
+      check_counters();
+    end
+  endtask
+
+  // Test mode from entry_offset after a clk_line edge, with the west driver stopped and the
+  // port checks off. Scan leaves the state undefined, so rst_line_n follows the exit.
+  task automatic scan_mid_frame(real entry_offset, real exit_offset);
+    #(entry_offset);
+    drive_on = 0;
+    ready_check_on = 0;
+    egress_check_on = 0;
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    for (int pattern = 0; pattern < 3; pattern++) begin
+      repeat (20) begin
+        @(negedge scan_clk);
+        scan_in = 8'(random32());
+      end
+      @(negedge scan_clk);
+      scan_en = 1'b0;
+      @(negedge scan_clk);
+      scan_en = 1'b1;
+    end
+    @(negedge scan_clk);
+    scan_en = 1'b0;
+    @(posedge scan_clk);
+    #(exit_offset);
+    scan_exit_at = $realtime;
+    ing_hold_seen = 1;
+    test_mode = 1'b0;
+    wait_cycles(40);
+
+    // rst_line_n alone, 1 ns after an edge, with the checks on from there
+    #(1.0);
+    rst_line_n = 1'b0;
+    reset_asserted(1);
+    drive_frame = null;
+    beat_out = 0;
+    drive_idle();
+    ready_check_on = 1;
+    egress_check_on = 1;
+    wait_cycles(16);
+    #(1.0);
+    rst_line_n = 1'b1;
+    reset_released(1);
+    drive_on = 1;
+    wait_cycles(8);
+    load_time(random_start());
+  endtask
+
   // Random traffic under a random gate list with stalls, gaps, reads and a second commit
   task automatic test_traffic();
     int streams_used[$];
@@ -3041,11 +3144,16 @@ module muriqui_hfb_tb;
       "gates": test_gates();
       "responses": test_responses();
       "resets": test_resets();
-      "alignment": test_alignment();
+      // sign-off takes twelve bench runs, so the mid-frame scan entry goes ahead of the alignment test
+      "alignment": begin
+        test_scan_mid_frame();
+        test_alignment();
+      end
       "traffic": test_traffic();
       "commit_before_time": test_commit_before_time();
       "stale_back": test_stale_back();
       "small_correction": test_small_correction();
+      "scan_mid_frame": test_scan_mid_frame();
       default: begin
         $display("BENCH FAIL: unknown test '%s'", test_name);
         $fatal(1, "unknown test");

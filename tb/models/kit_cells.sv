@@ -57,3 +57,13 @@ module sky130_fd_sc_hd__or2_4 (
   assign X = A | B;
 
 endmodule
+
+module sky130_fd_sc_hd__and2_1 (
+  input  logic A,
+  input  logic B,
+  output logic X
+);
+
+  assign X = A & B;
+
+endmodule

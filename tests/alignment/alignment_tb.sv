@@ -3,22 +3,24 @@
 // Phase lengths of one divided clock
 module phase_monitor #(
   parameter NAME = "clk",
-  parameter real NOMINAL = 12.8
+  parameter real HIGH = 6.4,
+  parameter real LOW = 19.2
 ) (
   input logic clk,
   input logic armed,
   input logic test_mode,
-  input logic stopped
+  input logic stop
 );
 
   localparam real TOLERANCE = 0.05;
-  localparam real SCAN_HALF = 20.0;
+  localparam real SCAN_HIGH = 20.0;
 
   real last_edge = -1.0;
   real length;
   string message;
   logic began_in_test = 1'b0;
-  logic saw_stop = 1'b0;
+  logic stop_seen = 1'b0;
+  logic functional_high = 1'b0;
   int errors = 0;
   int phases = 0;
   real min_high = 1.0e9;
@@ -33,8 +35,12 @@ module phase_monitor #(
     errors++;
   endtask
 
-  always @(posedge stopped) begin
-    saw_stop = 1'b1;
+  function automatic bit near(input real a, input real b);
+    return a - b < TOLERANCE && b - a < TOLERANCE;
+  endfunction
+
+  always @(posedge stop) begin
+    stop_seen = 1'b1;
   end
 
   always @(clk) begin
@@ -42,44 +48,44 @@ module phase_monitor #(
     if (armed && clk !== 1'b0 && clk !== 1'b1) begin
       $sformat(message, "is %b", clk);
       complain(message);
-    end else if (armed && !test_mode && last_edge >= 0.0) begin
+    end else if (armed && last_edge >= 0.0) begin
       phases++;
 
-      // high phase ends
+      // high phase ends: a clk_line pulse, or a scan_clk pulse in and around test mode
       if (clk == 1'b0) begin
-        if (!began_in_test) begin
+        if (!began_in_test && !test_mode) begin
           min_high = (length < min_high) ? length : min_high;
           max_high = (length > max_high) ? length : max_high;
-        end
-        if (began_in_test && length < SCAN_HALF - TOLERANCE) begin
-          $sformat(message, "high for %0.3f ns, cut at scan exit", length);
+          if (!near(length, HIGH)) begin
+            $sformat(message, "high for %0.3f ns", length);
+            complain(message);
+          end
+        end else if (!near(length, HIGH) && !near(length, SCAN_HIGH)) begin
+          $sformat(message, "high for %0.3f ns around test mode", length);
           complain(message);
         end
-        if (!began_in_test && (length < NOMINAL - TOLERANCE || length > NOMINAL + TOLERANCE)) begin
-          $sformat(message, "high for %0.3f ns", length);
-          complain(message);
-        end
+        functional_high = !began_in_test && !test_mode;
       end
 
-      // low phase ends; longer only in the stopped state
+      // Low phase ends. It is never shorter than a clk_line half period, and while the
+      // clocks run it is exact; only a block reset or test mode may stretch it.
       if (clk == 1'b1) begin
-        if (!began_in_test && !saw_stop) begin
-          min_low = (length < min_low) ? length : min_low;
-          max_low = (length > max_low) ? length : max_low;
-        end
-        if (length < NOMINAL - TOLERANCE) begin
+        if (length < HIGH - TOLERANCE) begin
           $sformat(message, "low for %0.3f ns", length);
           complain(message);
-        end
-        if (length > NOMINAL + TOLERANCE && !began_in_test && !saw_stop) begin
-          $sformat(message, "low for %0.3f ns while running", length);
-          complain(message);
+        end else if (functional_high && !stop_seen && !test_mode) begin
+          min_low = (length < min_low) ? length : min_low;
+          max_low = (length > max_low) ? length : max_low;
+          if (!near(length, LOW)) begin
+            $sformat(message, "low for %0.3f ns while running", length);
+            complain(message);
+          end
         end
       end
     end
     last_edge = $realtime;
     began_in_test = test_mode;
-    saw_stop = stopped;
+    stop_seen = stop;
   end
 
 endmodule
@@ -89,6 +95,17 @@ module alignment_tb;
   localparam real LINE_PERIOD = 12.8;
   localparam real SCAN_PERIOD = 40.0;
   localparam real TOLERANCE = 0.05;
+
+  // The last clk_line edge after rst_line_n falls at which a divided clock may still
+  // rise: two synchronizer flops, then one edge that moves the counter to its hold state.
+  localparam int STOP_EDGE = 3;
+
+  // A netlist adds gate delays between the clk_line or scan_clk pin and the gate outputs
+`ifdef NETLIST_PROBES
+  localparam real EDGE_WINDOW = 6.0;
+`else
+  localparam real EDGE_WINDOW = TOLERANCE;
+`endif
 
   logic clk_line = 1'b0;
   logic rst_line_n;
@@ -138,101 +155,214 @@ module alignment_tb;
     .eg_ready   (eg_ready)
   );
 
-  // The runner writes the netlist's probe assignments, named after the generated-clock cells
+  // Gate outputs, gate enables and domain reset nets. The runner writes the netlist's
+  // assignments from the cells u_clock_reset/u_mem_gate/u_cell, u_ing_gate/u_cell and the
+  // reset muxes.
   wire probe_mem;
   wire probe_ing;
+  wire probe_mem_divide;
+  wire probe_ing_divide;
+  wire probe_mem_rst_n;
+  wire probe_ing_rst_n;
 `ifdef NETLIST_PROBES
   `include "probes.svh"
 `else
-  assign probe_mem = dut.u_clock_reset.clk_mem;
-  assign probe_ing = dut.u_clock_reset.clk_ing;
+  assign probe_mem = dut.u_clock_reset.u_mem_gate.u_cell.GCLK;
+  assign probe_ing = dut.u_clock_reset.u_ing_gate.u_cell.GCLK;
+  assign probe_mem_divide = dut.u_clock_reset.u_mem_gate.u_cell.GATE;
+  assign probe_ing_divide = dut.u_clock_reset.u_ing_gate.u_cell.GATE;
+  assign probe_mem_rst_n = dut.u_clock_reset.mem_rst_n;
+  assign probe_ing_rst_n = dut.u_clock_reset.ing_rst_n;
 `endif
 
   always #(LINE_PERIOD / 2) clk_line = ~clk_line;
 
-  // stopped state: hold inputs active, then eight clk_line edges
-  int hold_edges = 0;
-  logic stopped;
   logic armed = 1'b0;
+  wire stop = !rst_line_n || test_mode;
 
-  always @(posedge clk_line or negedge rst_line_n or posedge test_mode) begin
-    if (!rst_line_n || test_mode) begin
-      hold_edges = 0;
-    end else if (hold_edges < 8) begin
-      hold_edges++;
-    end
-  end
-
-  assign stopped = hold_edges < 8;
-
-  phase_monitor #(.NAME("clk_mem"), .NOMINAL(LINE_PERIOD)) u_mem_monitor (
+  phase_monitor #(.NAME("clk_mem"), .HIGH(LINE_PERIOD / 2), .LOW(LINE_PERIOD * 1.5)) u_mem_monitor (
     .clk       (probe_mem),
     .armed     (armed),
     .test_mode (test_mode),
-    .stopped   (stopped)
+    .stop      (stop)
   );
 
-  phase_monitor #(.NAME("clk_ing"), .NOMINAL(LINE_PERIOD * 2)) u_ing_monitor (
+  phase_monitor #(.NAME("clk_ing"), .HIGH(LINE_PERIOD / 2), .LOW(LINE_PERIOD * 3.5)) u_ing_monitor (
     .clk       (probe_ing),
     .armed     (armed),
     .test_mode (test_mode),
-    .stopped   (stopped)
+    .stop      (stop)
   );
 
-  phase_monitor #(.NAME("clk_ing_o"), .NOMINAL(LINE_PERIOD * 2)) u_port_monitor (
+  phase_monitor #(.NAME("clk_ing_o"), .HIGH(LINE_PERIOD / 2), .LOW(LINE_PERIOD * 3.5)) u_port_monitor (
     .clk       (clk_ing_o),
     .armed     (armed),
     .test_mode (test_mode),
-    .stopped   (stopped)
+    .stop      (stop)
   );
 
-  // edge log
-  int line_edges = 0;
-  real line_edge_time = 0.0;
-  real mem_rise = -1.0;
-  real mem_first = -1.0;
-  real ing_first = -1.0;
-  int mem_first_edge = 0;
-  int ing_first_edge = 0;
-  real mem_first_line = 0.0;
   int errors = 0;
+
+  task automatic complain(input string text);
+    if (errors < 12) begin
+      $display("ERROR %0.3f ns: %0s", $realtime, text);
+    end
+    errors++;
+  endtask
+
+  // Edge log. Each rise is given the index of the clk_line edge that made it.
+  int line_edges = 0;
+  real line_rise = -100.0;
+  real scan_rise = -100.0;
+  int mem_edge = -1;
+  int ing_edge = -1;
+  int port_edge = -1;
+  int mem_rst_edge = -1;
+  int ing_rst_edge = -1;
+  int mem_first_edge = -1;
+  int ing_first_edge = -1;
+  int reset_fall_edge = -1;
+  int last_stop_pulse = 0;
+  int checked_edges = 0;
 
   always @(posedge clk_line) begin
     line_edges++;
-    line_edge_time = $realtime;
+    line_rise = $realtime;
   end
 
+  always @(posedge scan_clk) begin
+    scan_rise = $realtime;
+  end
+
+  task automatic rise_seen(input string name, inout int edge_index);
+    real since_line;
+    real since_scan;
+    since_line = $realtime - line_rise;
+    since_scan = $realtime - scan_rise;
+    if (armed && since_line > EDGE_WINDOW && since_scan > EDGE_WINDOW) begin
+      complain($sformatf("%0s rose %0.3f ns after clk_line and %0.3f ns after scan_clk", name, since_line,
+                         since_scan));
+    end
+    edge_index = line_edges;
+  endtask
+
   always @(posedge probe_mem) begin
-    mem_rise = $realtime;
-    if (mem_first < 0.0) begin
-      mem_first = $realtime;
+    rise_seen("clk_mem", mem_edge);
+    if (mem_first_edge < 0) begin
       mem_first_edge = line_edges;
-      mem_first_line = line_edge_time;
     end
   end
 
   always @(posedge probe_ing) begin
-    if (ing_first < 0.0) begin
-      ing_first = $realtime;
+    rise_seen("clk_ing", ing_edge);
+    if (ing_first_edge < 0) begin
       ing_first_edge = line_edges;
     end
   end
 
-  // every clk_ing rise must fall on a clk_mem rise
-  always @(posedge probe_ing) begin
-    if (armed && !test_mode) begin
-      #(TOLERANCE);
-      if (mem_rise < $realtime - 2 * TOLERANCE) begin
-        if (errors < 8) begin
-          $display("ERROR %0.3f ns: clk_ing rose without clk_mem", $realtime - TOLERANCE);
+  always @(posedge clk_ing_o) begin
+    rise_seen("clk_ing_o", port_edge);
+  end
+
+  // A block reset clears the domain reset nets at once, so only their other changes count
+  always @(probe_mem_rst_n) begin
+    if (rst_line_n) begin
+      mem_rst_edge = line_edges;
+    end
+  end
+
+  always @(probe_ing_rst_n) begin
+    if (rst_line_n) begin
+      ing_rst_edge = line_edges;
+    end
+  end
+
+  always @(negedge rst_line_n) begin
+    reset_fall_edge = line_edges;
+    last_stop_pulse = 0;
+  end
+
+  // Checks at each clk_line edge, once the gates have answered it. The enables are read
+  // as the gates' latches hold them, just before the edge. Functional mode only: test
+  // mode and the two edges after it, while the root mux hands back to clk_line.
+  logic mem_divide_before;
+  logic ing_divide_before;
+  int functional_edges = 0;
+
+  always @(posedge clk_line) begin
+    int edge_index;
+    bit mem_rose;
+    bit ing_rose;
+    bit port_rose;
+    edge_index = line_edges;
+    mem_divide_before = probe_mem_divide;
+    ing_divide_before = probe_ing_divide;
+    functional_edges = test_mode ? 0 : functional_edges + 1;
+    #(EDGE_WINDOW);
+    mem_rose = mem_edge == edge_index;
+    ing_rose = ing_edge == edge_index;
+    port_rose = port_edge == edge_index;
+    if (armed && functional_edges > 2 && !test_mode) begin
+      checked_edges++;
+      if (mem_divide_before !== mem_rose) begin
+        complain($sformatf("mem_divide was %b before a clk_line edge at which clk_mem %0s", mem_divide_before,
+                           mem_rose ? "rose" : "did not rise"));
+      end
+      if (ing_divide_before !== ing_rose) begin
+        complain($sformatf("ing_divide was %b before a clk_line edge at which clk_ing %0s", ing_divide_before,
+                           ing_rose ? "rose" : "did not rise"));
+      end
+      if (ing_rose && !mem_rose) begin
+        complain("clk_ing rose without clk_mem");
+      end
+      if (port_rose != ing_rose) begin
+        complain("clk_ing_o and clk_ing rose apart");
+      end
+      if (mem_rst_edge == edge_index && (mem_rose || ing_rose)) begin
+        complain("the memory domain reset changed at a divided-clock edge");
+      end
+      if (ing_rst_edge == edge_index && (mem_rose || ing_rose)) begin
+        complain("the ingress domain reset changed at a divided-clock edge");
+      end
+
+      // block reset: nothing from the stop edge until release
+      if (!rst_line_n && reset_fall_edge >= 0 && (mem_rose || ing_rose || port_rose)) begin
+        last_stop_pulse = edge_index - reset_fall_edge;
+        if (edge_index - reset_fall_edge > STOP_EDGE) begin
+          complain($sformatf("a divided clock rose at clk_line edge %0d after rst_line_n fell",
+                             edge_index - reset_fall_edge));
         end
-        errors++;
       end
     end
   end
 
-  real release_time;
-  int release_edges;
+  // Shift and capture: every scan_clk pulse reaches all three domains
+  logic scan_judge = 1'b0;
+  int shift_pulses = 0;
+  int capture_pulses = 0;
+
+  always @(posedge scan_clk) begin
+    real rise_at;
+    bit capture;
+    rise_at = $realtime;
+    capture = !scan_en;
+    if (scan_judge) begin
+      #(EDGE_WINDOW);
+      if (probe_mem !== 1'b1 || probe_ing !== 1'b1 || clk_ing_o !== 1'b1) begin
+        complain($sformatf("scan_clk pulse at %0.3f ns in %0s: clk_mem %b clk_ing %b clk_ing_o %b", rise_at,
+                           capture ? "capture" : "shift", probe_mem, probe_ing, clk_ing_o));
+      end
+      if (capture) begin
+        capture_pulses++;
+      end else begin
+        shift_pulses++;
+      end
+    end
+  end
+
+  // Events: after a block reset or scan exit the first clk_mem and clk_ing rises must share
+  // a clk_line edge. Across a domain reset the clocks run on, and the edge checks above judge it.
+  int event_edge;
   int errors_before;
 
   function automatic int all_errors();
@@ -240,54 +370,100 @@ module alignment_tb;
   endfunction
 
   task automatic start_event();
-    release_time = $realtime;
-    release_edges = line_edges;
+    event_edge = line_edges;
     errors_before = all_errors();
-    mem_first = -1.0;
-    ing_first = -1.0;
+    mem_first_edge = -1;
+    ing_first_edge = -1;
   endtask
 
-  task automatic finish_event(input string name);
+  task automatic finish_event(input string name, input string note = "", input bit running = 0);
     string verdict;
     repeat (24) @(posedge clk_line);
+    #(EDGE_WINDOW);
     verdict = "ok";
-    if (mem_first < 0.0 || ing_first < 0.0) begin
+    if (mem_first_edge < 0 || ing_first_edge < 0) begin
       verdict = "FAIL no rise";
-    end else if (mem_first - ing_first > TOLERANCE || ing_first - mem_first > TOLERANCE
-                 || mem_first_edge != ing_first_edge) begin
+      errors++;
+    end else if (mem_first_edge != ing_first_edge && !running) begin
       verdict = "FAIL apart";
-    end
-    if (verdict != "ok") begin
       errors++;
     end else if (all_errors() != errors_before) begin
-      verdict = "FAIL phase";
+      verdict = "FAIL check";
     end
-    $display("%-22s %10.3f %10.3f %10.3f %10.3f %6d  %0s", name, release_time, mem_first_line,
-             mem_first, ing_first, mem_first_edge - release_edges, verdict);
+    $display("%-26s %8d %8d %8s  %0s", name, mem_first_edge - event_edge, ing_first_edge - event_edge, note,
+             verdict);
   endtask
 
-  // Scan exit with test_mode falling at line_offset after a clk_line rise and scan_offset
-  // after a scan_clk rise; scan_clk runs on through the exit and then stops low.
+  // Block reset asserted offset ns after the clk_line edge that is phase edges after a clk_ing_o rise
+  task automatic block_reset(input int phase, input real offset);
+    string name;
+    string note;
+    @(posedge clk_ing_o);
+    repeat (phase) @(posedge clk_line);
+    #(offset);
+    rst_line_n = 1'b0;
+    repeat (16) @(posedge clk_line);
+    #(1.0 + offset / 4.0);
+    note = $sformatf("%0d", last_stop_pulse);
+    rst_line_n = 1'b1;
+    start_event();
+    $sformat(name, "block reset %0d %4.1f", phase, offset);
+    finish_event(name, note);
+  endtask
+
+  // A domain reset alone: the clocks run on unbroken and stay aligned
+  task automatic domain_reset(input bit memory, input int phase, input real offset);
+    string name;
+    @(posedge clk_ing_o);
+    repeat (phase) @(posedge clk_line);
+    #(offset);
+    if (memory) begin
+      rst_mem_n = 1'b0;
+    end else begin
+      rst_ing_n = 1'b0;
+    end
+    repeat (16) @(posedge clk_line);
+    #(offset);
+    rst_mem_n = 1'b1;
+    rst_ing_n = 1'b1;
+    start_event();
+    $sformat(name, "%0s %0d %4.1f", memory ? "rst_mem_n" : "rst_ing_n", phase, offset);
+    repeat (12) @(posedge clk_line);
+    finish_event(name, $sformatf("%0d", (memory ? mem_rst_edge : ing_rst_edge) - event_edge), 1);
+  endtask
+
+  // Scan entry, shift, capture and exit. test_mode falls line_offset after a clk_line rise
+  // and scan_offset after a scan_clk rise. scan_clk runs from ten pulses before the exit
+  // to four after it and then stops low; pulses 3 to 7 shift and 8 and 9 capture.
   task automatic scan_exit(input real line_offset, input real scan_offset);
     real exit_time;
+    real first_rise;
     string name;
     @(posedge clk_line);
-    exit_time = $realtime + 24 * LINE_PERIOD + line_offset;
+    #(line_offset / 3.0);
+    exit_time = line_rise + 40 * LINE_PERIOD + line_offset;
+    first_rise = exit_time - scan_offset - 10 * SCAN_PERIOD;
     test_mode = 1'b1;
     scan_en = 1'b1;
     fork
       begin
-        #(exit_time - scan_offset - 4 * SCAN_PERIOD - $realtime);
-        repeat (8) begin
+        #(first_rise - $realtime);
+        for (int pulse = 0; pulse < 15; pulse++) begin
+          scan_judge = pulse >= 3 && pulse <= 9;
           scan_clk = 1'b1;
           #(SCAN_PERIOD / 2);
           scan_clk = 1'b0;
-          #(SCAN_PERIOD / 2);
+          if (pulse == 7) begin
+            #(SCAN_PERIOD / 4);
+            scan_en = 1'b0;
+            #(SCAN_PERIOD / 4);
+          end else begin
+            #(SCAN_PERIOD / 2);
+          end
         end
+        scan_judge = 1'b0;
       end
       begin
-        #(exit_time - SCAN_PERIOD - $realtime);
-        scan_en = 1'b0;
         #(exit_time - $realtime);
         test_mode = 1'b0;
         start_event();
@@ -300,7 +476,7 @@ module alignment_tb;
   real rise_time;
   real port_high;
   real line_offsets[3] = '{0.3, 6.1, 12.5};
-  real scan_offsets[6] = '{0.3, 10.0, 19.7, 20.3, 30.0, 39.7};
+  real scan_offsets[9] = '{0.3, 1.0, 2.0, 3.0, 10.0, 19.7, 20.3, 30.0, 39.7};
 
   initial begin
     rst_line_n <= 1'b0;
@@ -321,10 +497,9 @@ module alignment_tb;
     repeat (16) @(posedge clk_line);
     armed = 1'b1;
 
-    $display("%-22s %10s %10s %10s %10s %6s  %0s", "event", "release", "clk_line", "clk_mem",
-             "clk_ing", "edges", "result");
+    $display("%-26s %8s %8s %8s  %0s", "event", "clk_mem", "clk_ing", "stop/net", "result");
 
-    // reset release
+    // first release
     #3.1;
     rst_line_n = 1'b1;
     rst_mem_n = 1'b1;
@@ -343,11 +518,23 @@ module alignment_tb;
     #9.0;
     rst_line_n = 1'b1;
     start_event();
-    finish_event("reset at clk_ing_o+0.3");
-    if (port_high < 2 * LINE_PERIOD - TOLERANCE || port_high > 2 * LINE_PERIOD + TOLERANCE) begin
-      errors++;
+    finish_event("reset at clk_ing_o+0.3", $sformatf("%0d", last_stop_pulse));
+    if (port_high < LINE_PERIOD / 2 - TOLERANCE || port_high > LINE_PERIOD / 2 + TOLERANCE) begin
+      complain($sformatf("clk_ing_o high for %0.3f ns after reset 0.3 ns into it", port_high));
     end
-    $display("%-22s clk_ing_o high %0.3f ns after reset 0.3 ns into it", "", port_high);
+
+    // block reset at each counter phase and at several points of the clk_line cycle
+    for (int phase = 0; phase < 4; phase++) begin
+      block_reset(phase, 0.3);
+      block_reset(phase, 6.1);
+      block_reset(phase, 12.5);
+    end
+
+    // domain resets alone
+    for (int phase = 0; phase < 4; phase++) begin
+      domain_reset(1, phase, 0.3 + 3.0 * phase);
+      domain_reset(0, phase, 12.5 - 3.0 * phase);
+    end
 
     // scan exits
     foreach (line_offsets[i]) begin
@@ -368,6 +555,13 @@ module alignment_tb;
     $display("%-10s %7d %9.3f %9.3f %9.3f %9.3f %7d", "clk_ing_o", u_port_monitor.phases,
              u_port_monitor.min_high, u_port_monitor.max_high, u_port_monitor.min_low,
              u_port_monitor.max_low, u_port_monitor.errors);
+    $display("functional edges checked %0d, scan pulses checked %0d in shift and %0d in capture",
+             checked_edges, shift_pulses, capture_pulses);
+
+    // a check that saw nothing has not passed
+    if (checked_edges < 1000 || shift_pulses == 0 || capture_pulses == 0) begin
+      complain("too few edges or scan pulses were checked");
+    end
 
     if (all_errors() == 0) begin
       $display("ALIGNMENT PASS");
@@ -378,7 +572,7 @@ module alignment_tb;
   end
 
   initial begin
-    #100us;
+    #200us;
     $display("ALIGNMENT FAIL watchdog");
     $finish;
   end
