@@ -56,6 +56,10 @@ set padded_masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0 sky130_fd_sc
 set site unithd
 set row_height 2.72
 set target_utilization 0.45
+# The outline froze with the RTL at b8bd2a4, where 45% gave this height before the rows
+# were snapped (3,552.58 x 2,365.96 um). The clock revision added about 700 cells, and the
+# outline stays.
+set frozen_die_height 2368.5
 set aspect_ratio 1.5
 set keepout_fraction 0.10
 # sites left free between the rows' ends and the keep-out
@@ -117,8 +121,12 @@ set scan_exclude {u_clock_reset/*}
 set scan_band 60.0
 set clock_roots {
   line u_clock_reset/u_root_mux/u_root_or
-  mem u_clock_reset/u_mem_mux/u_cell
-  ing u_clock_reset/u_ing_mux/u_cell
+}
+# Every clock gate of a divided domain divides the root clock, so a register behind one of
+# these is in that domain; the names match the flow's clones too
+set divided_gates {
+  mem {u_buffer_manager/* u_release_scheduler/* u_gate_control/* u_config_regs/* u_clock_reset/u_mem_gate/*}
+  ing {u_ingress/* u_clock_reset/u_ing_gate/* u_clock_reset/u_ing_o_gate/*}
 }
 set synchronizer_first_stage {*sync*/meta*}
 

@@ -38,27 +38,9 @@ foreach inst [$block getInsts] {
 set cell_area [expr {$cell_area / $dbu / $dbu}]
 set macro_area [expr {$macro_area / $dbu / $dbu}]
 
-# Outline from the utilization target: (cells + macros) / (core - keep-out)
+# Outline as frozen with the RTL: starting utilization is reported below
 set keepout_scale [expr {sqrt($keepout_fraction)}]
-proc free_core_area {height} {
-  global aspect_ratio core_margin keepout_scale
-  set width [expr {$aspect_ratio * $height}]
-  set core [expr {($width - 2 * $core_margin) * ($height - 2 * $core_margin)}]
-  set keepout [expr {($keepout_scale * $width - $core_margin) * ($keepout_scale * $height - $core_margin)}]
-  return [expr {$core - $keepout}]
-}
-set needed [expr {($cell_area + $macro_area) / $target_utilization}]
-set low 100.0
-set high 20000.0
-while {$high - $low > 0.01} {
-  set middle [expr {($low + $high) / 2}]
-  if {[free_core_area $middle] < $needed} {
-    set low $middle
-  } else {
-    set high $middle
-  }
-}
-set die_height $high
+set die_height $frozen_die_height
 set die_width [expr {$aspect_ratio * $die_height}]
 
 # core on the site and row grid

@@ -53,7 +53,7 @@ proc replace_scan_flops {} {
 # Clock tree of a register: follow its clock pin back through clock gates, buffers
 # and inverters to one of the tree roots.
 proc clock_tree {iterm} {
-  global clock_roots
+  global clock_roots divided_gates
   while {1} {
     set net [$iterm getNet]
     if {$net eq "NULL"} {
@@ -75,6 +75,15 @@ proc clock_tree {iterm} {
       }
     }
     set master_name [[$inst getMaster] getName]
+    if {[regexp {sdlclkp} $master_name]} {
+      dict for {tree patterns} $divided_gates {
+        foreach pattern $patterns {
+          if {[string match $pattern [plain_name $inst]]} {
+            return $tree
+          }
+        }
+      }
+    }
     if {[regexp {dlclkp} $master_name]} {
       set iterm [$inst findITerm CLK]
     } elseif {[regexp {__(clk)?(buf|inv)} $master_name]} {
@@ -94,13 +103,13 @@ proc inst_center {inst} {
 # trees one after another, cut into equal pieces. A chain then changes tree at most
 # twice, and a lockup latch on the launching flop's clock goes at each change.
 proc stitch_scan_chains {} {
-  global scan_chains scan_band lockup_master synchronizer_first_stage clock_roots build
+  global scan_chains scan_band lockup_master synchronizer_first_stage clock_roots divided_gates build
   set db [ord::get_db]
   set block [ord::get_db_block]
   set band [expr {round($scan_band * [$block getDbUnitsPerMicron])}]
 
   set flops {}
-  dict for {tree root} $clock_roots {
+  foreach tree [concat [dict keys $clock_roots] [dict keys $divided_gates]] {
     dict set flops $tree {}
   }
   foreach inst [$block getInsts] {

@@ -12,7 +12,7 @@ proc env_or {name default} {
   return $default
 }
 
-set usage "usage: CORNER=ss_100C_1v60|ff_n40C_1v95 SPEF=file \[ODB=file SDC=file MACRO_LIBS=files\] openroad -exit scripts/clock_skew.tcl"
+set usage "usage: CORNER=ss_100C_1v60|ff_n40C_1v95 SPEF=file|estimate \[ODB=file SDC=file MACRO_LIBS=files\] openroad -exit scripts/clock_skew.tcl"
 set root [file dirname [file dirname [file normalize [info script]]]]
 set pdk [env_or PDK_ROOT /nonexistent]/sky130A/libs.ref
 set corner [env_or CORNER ""]
@@ -25,7 +25,12 @@ if {$corner ni {ss_100C_1v60 ff_n40C_1v95} || $spef eq ""} {
   puts $usage
   fail "CORNER and SPEF must be given"
 }
-foreach file [list $odb_file $sdc_file $spef $cell_lib] {
+set estimate [expr {$spef eq "estimate"}]
+set inputs [list $odb_file $sdc_file $cell_lib]
+if {!$estimate} {
+  lappend inputs $spef
+}
+foreach file $inputs {
   if {![file readable $file]} {
     fail "$file not found"
   }
@@ -53,7 +58,17 @@ if {[catch {
   }
 
   read_sdc $sdc_file
-  read_spef $spef
+  if {$estimate} {
+    # Before routing: the flow's wire model at the corner, on placed wires
+    set ::env(BUILD) [env_or BUILD build]
+    set ::env(THREADS) [env_or THREADS 4]
+    cd $root
+    source flow/config.tcl
+    set_wire_model [dict get {ss_100C_1v60 slow ff_n40C_1v95 fast} $corner]
+    estimate_parasitics -placement
+  } else {
+    read_spef $spef
+  }
   set_propagated_clock [all_clocks]
 
   # Insertion and skew are physical figures, without the sign-off derates
@@ -69,6 +84,9 @@ foreach clock {clk_line clk_mem clk_ing clk_ing_o} {
 }
 
 # Every clock net must carry extracted parasitics
+if {$estimate} {
+  puts "parasitics estimated from placement with the flow's wire model, not extracted"
+}
 sta::with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 set unannotated {}
 foreach line [split $annotation "\n"] {
@@ -83,7 +101,7 @@ foreach net [[ord::get_db_block] getNets] {
   }
   incr clock_nets
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]
+    if {!$estimate && [$iterm isOutputSignal]
         && "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" in $unannotated} {
       fail "clock net [$net getName] has no parasitics in $spef"
     }
@@ -102,14 +120,15 @@ if {![regexp {rise -> rise\s+min\s+max\s+\S+\s+(\S+)\s+source latency} $latency_
 
 # Late rising arrival of each functional clock at a pin. The pin's arrival property also
 # holds unclocked arrivals (scan_clk through the root mux), so the clock tags are read.
-# A falling-edge register (the bypass select) counts from the falling edge of its clock,
-# half a period in, since every clock here has an even duty cycle.
+# A falling-edge sink (a lockup latch) counts from the falling edge of its clock, which
+# for every clock here comes one clk_line high phase after the rising edge.
+set high_phase [expr {[get_property [get_clocks clk_line] period] / 2.0}]
 proc clock_arrivals {pin} {
   sta::with_output_to_variable text [list sta::report_arrival $pin]
   set arrivals {}
   foreach line [split $text "\n"] {
     if {[regexp {^\((clk_line|clk_mem|clk_ing) ([\^v])\) r [^:]+:(-?[0-9.]+)} $line -> clock edge late]} {
-      set edge_time [expr {$edge eq "v" ? [get_property [get_clocks $clock] period] / 2.0 : 0.0}]
+      set edge_time [expr {$edge eq "v" ? $::high_phase : 0.0}]
       dict set arrivals $clock [expr {$late - $edge_time - $::port_arrival}]
     }
   }
@@ -126,12 +145,11 @@ proc is_clock_pin {pin} {
 
 # Sinks: register clock pins, SRAM clock pins and clock gate CLK pins
 set sinks {}
-# The root select registers and the divider registers stand ahead of the trees that they
-# start, and no data register shares their part of the tree, so they are no sinks.
+# The root select registers stand ahead of the tree, and no data register shares their
+# part of it, so they are no sinks.
 foreach clock {clk_line clk_mem clk_ing} {
   foreach pin [all_registers -clock $clock -clock_pins] {
-    if {![string match u_clock_reset/u_root_mux/* [get_full_name $pin]]
-        && ![string match u_clock_reset/div_q* [get_full_name $pin]]} {
+    if {![string match u_clock_reset/u_root_mux/* [get_full_name $pin]]} {
       lappend sinks [list $pin leaf]
     }
   }

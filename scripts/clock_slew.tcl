@@ -26,7 +26,12 @@ if {$corner ni {ss_100C_1v60 ff_n40C_1v95} || $mode ni {func shift} || $spef eq 
   fail "CORNER, MODE and SPEF must be given"
 }
 set sdc_file $root/constraints/$mode.sdc
-foreach file [list $odb_file $sdc_file $spef $cell_lib] {
+set estimate [expr {$spef eq "estimate"}]
+set inputs [list $odb_file $sdc_file $cell_lib]
+if {!$estimate} {
+  lappend inputs $spef
+}
+foreach file $inputs {
   if {![file readable $file]} {
     fail "$file not found"
   }
@@ -48,7 +53,17 @@ if {[catch {
   set ::clock_tree_built 1
   cd $root
   read_sdc $sdc_file
-  read_spef $spef
+  if {$estimate} {
+    # Before routing: the flow's wire model at the corner, on placed wires
+    set ::env(BUILD) [env_or BUILD build]
+    set ::env(THREADS) [env_or THREADS 4]
+    cd $root
+    source flow/config.tcl
+    set_wire_model [dict get {ss_100C_1v60 slow ff_n40C_1v95 fast} $corner]
+    estimate_parasitics -placement
+  } else {
+    read_spef $spef
+  }
   set_propagated_clock [all_clocks]
 } message]} {
   fail "cannot load the design: $message"

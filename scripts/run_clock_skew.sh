@@ -7,14 +7,22 @@ cd "$root" || exit 1
 build=${BUILD:-build}
 openroad=${OPENROAD:-openroad}
 export PDK_ROOT=${PDK_ROOT:-/opt/pdk}
-odb=$build/final/muriqui_hfb.odb
+odb=${ODB:-$build/final/muriqui_hfb.odb}
+# ESTIMATE=1 judges a database before routing (ODB=build/cts_tree.odb) on the flow's wire model
+estimate=${ESTIMATE:-0}
 status=0
 
 for corner in ss_100C_1v60 ff_n40C_1v95; do
   spef=$build/views/muriqui_hfb_$corner.spef
   log=$build/logs/clock_skew_$corner.log
+  files=("$odb" "$spef")
+  if [ "$estimate" = 1 ]; then
+    spef=estimate
+    log=$build/logs/clock_skew_${corner}_estimate.log
+    files=("$odb")
+  fi
   missing=0
-  for file in "$odb" "$spef"; do
+  for file in "${files[@]}"; do
     if [ ! -s "$file" ]; then
       echo "CLOCK SKEW FAIL: $file not found"
       missing=1

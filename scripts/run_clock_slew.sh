@@ -7,14 +7,20 @@ cd "$root" || exit 1
 build=${BUILD:-build}
 openroad=${OPENROAD:-openroad}
 export PDK_ROOT=${PDK_ROOT:-/opt/pdk}
-odb=$build/final/muriqui_hfb.odb
+odb=${ODB:-$build/final/muriqui_hfb.odb}
+# ESTIMATE=1 judges a database before routing (ODB=build/cts_tree.odb) on the flow's wire model
+estimate=${ESTIMATE:-0}
 status=0
 
 for corner in ss_100C_1v60 ff_n40C_1v95; do
   spef=$build/views/muriqui_hfb_$corner.spef
   for mode in func shift; do
     log=$build/logs/clock_slew_${corner}_$mode.log
-    if [ ! -s "$odb" ] || [ ! -s "$spef" ]; then
+    if [ "$estimate" = 1 ]; then
+      spef=estimate
+      log=$build/logs/clock_slew_${corner}_${mode}_estimate.log
+      [ -s "$odb" ] || { echo "CLOCK SLEW FAIL: $odb not found"; status=1; continue; }
+    elif [ ! -s "$odb" ] || [ ! -s "$spef" ]; then
       echo "CLOCK SLEW FAIL: $odb or $spef not found"
       status=1
       continue
