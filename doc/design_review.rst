@@ -452,3 +452,80 @@ findings below. K1 led to the clock revision above. The others are open.
      - Run the alignment simulation on the final netlist with SDF at ss and ff, and
        judge the edges within the skew limit.
      - not covered yet. ``scripts/run_alignment.sh`` takes no SDF
+
+Review of the revised specification
+===================================
+
+The revised specification was then given to a reviewer who had written none of it, with
+the requirements beside it, who worked concrete cases through it against the kit's
+Liberty and small simulations of clock_reset. No finding was high. The documentation
+was corrected for each, and the open rows say what is still missing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 33 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - medium
+     - The specification promised 0.5 ns on the SRAM inputs in the constraints, but
+       OpenSTA takes a transition limit only on the design, a port or a clock. The
+       address and write-mask pins carry the model's 0.04 ns, which sign-off's macro-pin
+       entry replaces with 1.5 ns, and the derate leaves the SRAM setup at 0.10 ns. So
+       nothing holds the SRAM inputs below 1.5 ns.
+     - The specification now says so. The 0.5 ns limit needs a check of our own on the
+       routed layout, and the flow must buffer SRAM input nets to it.
+     - not covered yet
+   * - E2
+     - low
+     - scan_en raised together with test_mode opens every gate through SCE while the
+       root still carries clk_line, and clk_ing_o gives two pulses at the clk_line
+       rate, where the notes promised at most one.
+     - scan_en may rise only three clk_line cycles after test_mode (specification,
+       section Root select and test mode, and integration notes).
+     - the rule is stated; the bench raises scan_en 3 ns after test_mode on a scan_clk
+       edge, which the rule now forbids, and no run checks it
+   * - E3
+     - low
+     - At scan exit the dividing enables fall with test_mode itself. A last scan pulse
+       that passed the root just before reaches a distant gate about 1.4 ns later at ss,
+       and the enable's fall can meet that gate's latch in its setup window.
+     - test_mode may fall only while scan_clk is low and at least 10 ns ahead of its
+       next rising edge.
+     - the rule is stated; ``scripts/run_alignment.sh`` exits at several phases in zero
+       delay only
+   * - E4
+     - low
+     - A 16-cycle rst_mem_n that the synchronizer sees for 15 cycles holds the memory
+       domain for 8 cycles, not the stated 12.
+     - The specification states 8 cycles for rst_mem_n (section Resets).
+     - not covered yet
+   * - E5
+     - low
+     - The documents gave four different bounds for the last divided pulse after
+       rst_line_n falls.
+     - One figure everywhere: by the third clk_line edge.
+     - ``scripts/run_alignment.sh`` (no pulse from the fourth edge)
+   * - E6
+     - low
+     - dout's Liberty limit is 27.56 fF, so the read data can take about 110 um of wire
+       to its capture register, against the 0.2 mm allowed in the read path budget.
+     - Open. Run full-13 broke the limit at bank 2's dout1 (about 121 fF).
+     - sign-off's electrical check
+   * - E7
+     - low
+     - Nothing keeps clock sinks within 3.4 mm of the clk_line pin. The free core in the
+       north-west corner lies beyond it, and a register placed there would miss 3.5 ns.
+     - Open: a placement region or blockage there, and a check on the placed sinks.
+     - not covered yet
+   * - E8
+     - low
+     - clk_ing_o is placed 0.8 ns after the latest ingress register, so counting it in
+       clk_ing's skew group breaks 0.6 ns by construction.
+     - clk_ing_o is measured apart, within 4.0 ns, and left out of the domain skew
+       (specification, section Clock tree).
+     - ``scripts/run_clock_skew.sh``, which reports it on a line of its own

@@ -68,7 +68,7 @@ block pin, so the chip's wire from that pin to the modem and the modem's wires b
 fit inside the external delays, and the wire must keep a 6.4 ns pulse clean.
 
 clk_ing_o stops low while rst_line_n is asserted. Its last pulse comes no later than the
-second clk_line edge after rst_line_n falls and is never cut short, and the first pulse
+third clk_line edge after rst_line_n falls and is never cut short, and the first pulse
 after the release comes on the third clk_line edge after rst_line_n rises (the fourth
 when it rises close to an edge), at full width. In test mode clk_ing_o carries scan_clk,
 with 20 ns high phases. At scan entry it can give one more 6.4 ns pulse at the clk_line
@@ -108,8 +108,9 @@ dividing clock gates of every domain, the reset synchronizers are bypassed, and 
 opens every clock gate. The reset pins act directly on their domains in test mode, so
 the test controller holds them high during shift.
 
-scan_clk must be low or running while test_mode changes, and scan_en must be low
-whenever test_mode is low. clk_ing_o gives no cut pulse at scan entry or exit, whatever the
+scan_clk must be low or running while test_mode rises. test_mode may fall only while
+scan_clk is low and at least 10 ns ahead of its next rising edge. scan_en must be low
+whenever test_mode is low, and may rise only three clk_line cycles after test_mode. clk_ing_o gives no cut pulse at scan entry or exit, whatever the
 phase of scan_clk, but may give one more full pulse at the clk_line rate at entry
 (section Clocks). After leaving test mode the divided
 clocks restart aligned without any reset, but every register holds shifted data, so

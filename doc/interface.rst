@@ -158,8 +158,8 @@ A transfer takes place on a rising edge of the port's clock at which both valid 
 ready are 1. While valid is 1 and ready is 0, the sender holds its data and control.
 clk_ing_o is clk_ing, a quarter of clk_line. It is high for one clk_line high phase
 (6.4 ns) in every 51.2 ns, so the modem launches and captures on its rising edge only, and
-it rises together with the internal clk_mem. It stops low within three clk_line cycles of
-rst_line_n falling and stays low until the reset is released, and it carries scan_clk in
+it rises together with the internal clk_mem. It stops low by the third clk_line edge after
+rst_line_n falls and stays low until the reset is released, and it carries scan_clk in
 test mode.
 
 Ingress
@@ -654,7 +654,7 @@ Resets at the ports
      - While asserted
      - After release
    * - rst_line_n
-     - ing_ready and eg_valid are 0 at once. clk_ing_o stops low within 4 line cycles,
+     - ing_ready and eg_valid are 0 at once. clk_ing_o stops low by the third line edge,
        without a short pulse. ts_load is ignored.
      - ts_load is taken at every clk_line edge from the fourth after the pin rises.
        clk_ing_o restarts with a full pulse. time_valid is 0 until the first load.

@@ -152,14 +152,19 @@ its own enable allows. In shift scan_en opens every gate through its SCE pin. In
 captures on each capture pulse. Mode ``func`` has test_mode = 0 and scan_en = 0, and
 mode ``shift`` has test_mode = 1 and scan_en = 1. test_mode is a static case value in
 both. scan_en must be low whenever test_mode is low, because SCE opens a gate whatever
-its dividing enable says, and clk_mem and clk_ing would then follow clk_line.
+its dividing enable says, and clk_mem and clk_ing would then follow clk_line. For the
+same reason scan_en may rise only three clk_line cycles after test_mode, once the root
+select has handed over. test_mode may fall only while scan_clk is low and at least
+10 ns ahead of its next rising edge, so that the last scan pulse has passed every gate
+before the dividing enables fall.
 
 The counter has no reset. It is held at 00 while a two-flop copy of rst_line_n on the root
 clock is low or a two-flop copy of test_mode is high, and the hold also turns both
 dividing enables off. The hold changes at a root edge, while every gate's latch is
 closed, so a gate that latched its enable before completes its pulse at full length and
 no later pulse passes. After rst_line_n falls the divided clocks and clk_ing_o
-therefore give their last pulse on the second clk_line edge at the latest, and stay low.
+therefore give their last pulse by the third clk_line edge (the second unless
+rst_line_n falls close to an edge), and stay low.
 When the hold ends the counter still reads 00, so the next edge is a common edge and the
 first pulses of clk_mem and clk_ing come together on it, the third clk_line edge after
 rst_line_n rises (the fourth when it rises close to an edge). This is the timing that
@@ -237,8 +242,10 @@ to an edge) and at most four more cycles to reach the end of a line phase 0 or 2
 pulse of 16 cycles is seen low at three or more of those points. The domain is then held
 for at least 12 clk_line cycles (three clk_ing cycles), which gives each neighbour
 several of its own cycles with mem_down or ing_down high to finish its quiesce action.
-For rst_line_n the same figure also covers the counter hold, which stops the divided
-clocks by the third clk_line edge. The rest is margin.
+rst_mem_n is the exception: when the synchronizer resolves the fall late and the rise
+early, a 16-cycle pulse is seen for 15 cycles, which holds the memory domain for 8
+cycles (two clk_ing cycles). For rst_line_n the same figure also covers the counter
+hold, which stops the divided clocks by the third clk_line edge. The rest is margin.
 
 Units and data path
 ===================
@@ -745,8 +752,7 @@ SRAM input transition
 
 The SRAM macros have one timing view (tt, 1.8 V, 25 C), and every table in it is indexed
 at input transitions of 0.00125, 0.005 and 0.04 ns. The address and write-mask buses
-carry a max_transition of 0.04 ns, and the other pins take the library default of 0.5
-ns. The tables are flat in transition: setup is 0.103 ns and hold -0.056 ns at every
+carry a max_transition of 0.04 ns, and the other inputs have no limit of their own. The tables are flat in transition: setup is 0.103 ns and hold -0.056 ns at every
 point, and read data follows the falling clock edge after 0.383 to 0.529 ns by load
 alone. STA extrapolates beyond 0.04 ns, so at any slower input it reports the same
 figures. No kit cell drives an SRAM input net in 0.04 ns (a buf_4 with 20 fF gives 0.11
@@ -757,12 +763,14 @@ by about 0.3 ns (rising data) and 0.4 ns (falling data) for every ns of data tra
 An SRAM input at the block's 1.5 ns limit is 37 times past the model's last point, and
 one at 6.0 ns, the worst of run full-13 (din0[14] of bank 4 behind a buf_1 hold buffer
 with 246 fF), is 150 times past it, with about 2.3 ns of setup hidden by the flop's
-measure. We therefore hold every SRAM input pin to 0.5 ns at ss. That is the SRAM
-library's own default limit, 12.5 times past the last point, and it keeps the hidden
-part near 0.2 ns, inside the SRAMs' doubled derate and far inside the 25.6 ns of their
-input paths. The constraints must carry it as one figure on the SRAM input pins, which
-ss then binds. Until they do, they hold SRAM inputs to the block's 1.5 ns (design
-review, K2). A driver meets the limit at ss up to about 0.11 pF for a buf_4 (the pin and
+measure. We therefore hold every SRAM input pin to 0.5 ns at ss. That is 12.5 times past
+the last point, and it keeps the hidden part near 0.2 ns, far inside the 25.6 ns of the
+SRAM input paths. The cell-delay derate does not cover it, since it leaves the SRAM's
+setup check at 0.10 ns. OpenSTA takes a transition limit only on the design, a port or
+a clock, so the constraints cannot carry 0.5 ns on the SRAM pins. They keep the block's
+1.5 ns, sign-off holds the SRAM inputs to it, and the 0.5 ns limit is a figure for a
+check of our own on the routed layout, which is not written yet (design review, K2 and
+E1). A driver meets the limit at ss up to about 0.11 pF for a buf_4 (the pin and
 about 480 um of wire), 0.064 pF for a buf_2 (about 260 um) and 0.026 pF for a buf_1
 (about 90 um), so no buf_1 may drive an SRAM input over more than a short stub, hold
 buffers included. The SRAM clock pins, each on its own leaf, see about 0.06 ns at ss
@@ -1186,8 +1194,10 @@ same trunk, regions, gates and leaves with about the same insertion and skew. Du
 block reset the counter hold stops the divided clocks at the gates, while clk_line and
 the trunk keep running (section Root select and test mode).
 
-The insertion and skew of every group, SRAM clock pins and clk_ing_o included, are
-measured after the clock tree at ss and ff by ``scripts/run_clock_skew.sh``, and the
+The insertion and skew of every group, SRAM clock pins included, are measured after
+the clock tree at ss and ff. clk_ing_o is measured apart: it is placed 0.8 ns after the
+latest ingress register for the west hold budgets, within 4.0 ns, and is not part of
+clk_ing's 0.6 ns skew by ``scripts/run_clock_skew.sh``, and the
 slew at every clock-tree pin by ``scripts/run_clock_slew.sh``. Sign-off's clocks check
 reads the 150 ps at tt. The figures above are estimates from the tables, and those at
 SRAM pins rest on a typical-only SRAM model.

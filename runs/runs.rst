@@ -230,6 +230,16 @@ macros apart).
      - 7,351 markers after eight passes when stopped
      - 4,560 nets rerouted by the slow session
      - :doc:`full-15`
+   * - s6-cts-1 to 6
+     - 83e10ad (clock revision)
+     - clock tree of one placement, six trunks
+     - -0.00 after the tree's repair (attempt 6)
+     -
+     - +0.10 ff after the tree
+     -
+     -
+     - 3,438 gates after cloning; insertion 5.14 ns at ss, skew under 0.5 ns
+     - :doc:`cts-structure`
    * - bench-1
      - first integration
      - RTL bench

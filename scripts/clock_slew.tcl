@@ -60,6 +60,8 @@ if {[catch {
     cd $root
     source flow/config.tcl
     set_wire_model [dict get {ss_100C_1v60 slow ff_n40C_1v95 fast} $corner]
+    # with ideal clocks the estimate leaves clock nets without wire
+    set_propagated_clock [all_clocks]
     estimate_parasitics -placement
   } else {
     read_spef $spef

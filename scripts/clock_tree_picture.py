@@ -1,4 +1,4 @@
-# Clock trunk picture: macros in blue, the keep-out in grey, trunk nets as red lines from
+# Clock trunk picture: macros in blue, blockages in grey, trunk nets as red lines from
 # each driver to its loads, clock gates in green and their leaf buffers in yellow.
 # Run as: openroad -python -no_splash -no_init scripts/clock_tree_picture.py DATABASE PNG
 import odb, sys, zlib, struct
@@ -56,7 +56,7 @@ for net in block.getNets():
     if driver is None:
         continue
     name = driver.getInst().getName()
-    if not (name.startswith("clock_trunk") or "u_root_or" in name):
+    if not (name.startswith(("clock_trunk", "clock_balance", "clkbuf_")) or "u_root_or" in name):
         continue
     trunk_nets += 1
     found, x0, y0 = driver.getAvgXY()
@@ -74,7 +74,7 @@ for inst in block.getInsts():
     elif inst.getName().endswith("_leaf"):
         leaves += 1
 for inst in block.getInsts():
-    if inst.getName().startswith("clock_trunk"):
+    if inst.getName().startswith(("clock_trunk", "clkbuf_")):
         x, y = inst.getLocation()
         dot(x, y, [120, 0, 0], 2)
 bterm = block.findBTerm("clk_line")
