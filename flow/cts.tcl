@@ -402,9 +402,12 @@ foreach inst [$block getInsts] {
       [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
   }
 }
+# A trunk cell against the keep-out left its nets in gcells with no capacity (run full-16)
+set blockage_margin [expr {round(20 * $dbu)}]
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
-  lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  lappend obstacles [list [expr {[$box xMin] - $blockage_margin}] [expr {[$box yMin] - $blockage_margin}] \
+    [expr {[$box xMax] + $blockage_margin}] [expr {[$box yMax] + $blockage_margin}]]
 }
 
 # A trunk cell that would land on an obstacle goes to the nearest point beside it

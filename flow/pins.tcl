@@ -25,8 +25,6 @@ foreach inst [$block getInsts] {
 }
 set south_row_top [tcl::mathfunc::min {*}$bank_tops]
 set north_row_top [tcl::mathfunc::max {*}$bank_tops]
-set bank_height [microns [[$db findMaster [lindex $sram_masters 0]] getHeight]]
-set north_row_bottom [expr {$north_row_top - $bank_height}]
 
 # Ports of a bus in index order, scalars as given
 proc port_list {patterns} {
@@ -83,12 +81,13 @@ place_pin_line clk_line $pin_layer_vertical south $middle 0
 place_pin_line $time_pins $pin_layer_vertical south [expr {$middle - $south_step}] -$south_step
 place_pin_line $test_pins $pin_layer_vertical south [expr {$middle + $south_step}] $south_step
 
-# West: ingress at the west end of the central channel. In the north-west corner its
-# registers lay about 4.1 mm from clk_line by Manhattan distance, too far for 3.5 ns of
-# insertion at ss; here they lie about 2.6 mm from it.
+# West: ingress north of the north bank row, around the middle of that stretch. With the
+# pins at the west end of the central channel, placement put ingress, the configuration
+# registers and gate control into the channel beside the buffer manager, and global
+# routing overflowed there (run full-16).
 set edge_step [expr {2 * [microns [[$tech findLayer $pin_layer_horizontal] getPitch]]}]
 set west_pins [port_list {clk_ing_o ing_ready ing_valid ing_sop ing_eop ing_be* ing_data*}]
-set west_start [expr {($south_row_top + $north_row_bottom) / 2 - [llength $west_pins] * $edge_step / 2}]
+set west_start [expr {($north_row_top + $die_height) / 2 - [llength $west_pins] * $edge_step / 2}]
 place_pin_line $west_pins $pin_layer_horizontal west $west_start $edge_step
 
 # East: egress beside the south row's top corner, well south of the keep-out
