@@ -360,10 +360,12 @@ the SRAM LEF.
        clk_line pin at the south middle, about 3.8 ns at ss with the region level. That
        is over 3.5 ns for any clk_line register that must match them and leaves 0.2 ns
        under 4.0 ns.
-     - Register groups and pins are placed so that no clock pin lies more than about
-       3.4 mm from clk_line. The west pins and ingress move to the west end of the
-       central channel, about 2.9 mm away.
-     - ``scripts/run_clock_skew.sh`` at ss
+     - The trunk was built as an H-tree that reaches every region through the same
+       number of stages, so distance from clk_line no longer sets a pin's insertion.
+       Moving the west pins to the central channel was tried (run full-16) and taken
+       back, since placement then crowded the channel and global routing overflowed.
+     - ``scripts/run_clock_skew.sh`` at ss, which reads one insertion for all domains
+       (runs, cts-structure)
    * - D7
      - low
      - The plan put every SRAM signal pin on a horizontal edge, but each bank has clk0,

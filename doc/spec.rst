@@ -954,9 +954,10 @@ and head-load signals, and the clock root sits at its south end.
 Pins are on met2 along the south edge and on met3 along the west and east edges.
 clk_line is at the centre of the south edge, ts_load and ts_time run west of it and the
 resets, test_mode and scan ports east of it, all within the middle channel. The west
-pins are centred on the central channel (about y = 800), with clk_ing_o at their south
-end, so that ingress and its clock pins lie within about 2.9 mm of clk_line (section
-Clock tree). The east pins are centred on the south row's top (about y = 429), well
+pins are centred on the stretch north of the north row, with clk_ing_o at their south
+end. With the west pins on the central channel (run full-16), placement moved ingress,
+the configuration registers and gate control into the channel beside the buffer
+manager, and global routing overflowed there. The east pins are centred on the south row's top (about y = 429), well
 below the keep-out.
 
 Only the clock and reset cells are set by a script. They go into a block 60 um wide
@@ -982,12 +983,17 @@ Structure
 ---------
 
 One trunk carries the root clock to the whole block. It starts at the root select beside
-the clk_line pin at the middle of the south edge, runs in the channels between and
-beside the SRAM rows and along the die edges, and never runs at an SRAM row's height,
-where the clock layers would have to go round the macros. Its nets use a non-default
-rule of double width and spacing on met3 and met4, and the nets below it may use met2 to
-met4. The trunk has taps in regions of about 400 um. At each tap a region buffer drives
-a few clock gates within about 100 um.
+the clk_line pin at the middle of the south edge. A chain of clkinv_16 takes it to the
+middle of the box of all clock gates, and from there an H-tree of clkinv_16 halves the
+box along its longer side until each leaf region is at most 300 um across. Halves of
+one level have the same size, so every leaf region is reached through the same number
+of inverters over the same wire lengths, and a half with no gate gets no branch. In
+each leaf region an inverter drives a group of up to 12 gates within 120 um (larger
+groups where a leaf would otherwise drive more than eight), and delay cells ahead of
+these region inverters bring early regions, such as those on sparse branches, to the
+latest. Trunk cells that would fall on a macro or its halo, or within 20 um of a
+blockage, move to the nearest point beside it. The trunk uses the clock layers (met3
+and met4); no non-default rule is applied yet.
 
 The divided clocks are made at the leaves. The flow clones every unit and bank gate,
 found by query, into one gate per placed cluster of its registers (about 16 to 24 clock
@@ -1069,9 +1075,14 @@ slew at its input, the stage takes 0.50 ns at ss and 0.20 ns at ff, so the wire 
 shrinks 2.6 times from ss to ff, so the figure does not understate ff.
 
 A group's farthest pin is taken by Manhattan distance from the clk_line pin at
-(1,776, 0) um. The register groups are placed so that no clock pin lies more than about
-3.4 mm from it (design review, D6), which is why ingress sits at the west end of the
-central channel.
+(1,776, 0) um. The table is the first estimate of the structure, made before the tree
+was built, for a trunk whose delay follows that distance. The H-tree that was built
+reaches every region through the same twelve inverters whatever its distance, and on
+the placement of run full-16 it gave 5.14 ns at ss and 1.92 ns at ff at the latest pin
+of every domain (runs, cts-structure). The estimate left out the cost of each stage:
+the root select takes 0.7 ns, the inverters and the balance delay about 3.6 ns, and the
+gate and leaf 0.5 ns. The limits at ss are therefore not met, and clock insertion is
+listed as open.
 
 .. list-table::
    :header-rows: 1
@@ -1096,8 +1107,8 @@ central channel.
      - 1.20
      - 4.0
    * - clk_ing registers
-     - ingress, west end of the central channel
-     - 2.9
+     - ingress, north of the north row at the west edge
+     - 4.1
      - 2.99
      - 1.11
      - 4.0

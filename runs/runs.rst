@@ -240,6 +240,16 @@ macros apart).
      -
      - 3,438 gates after cloning; insertion 5.14 ns at ss, skew under 0.5 ns
      - :doc:`cts-structure`
+   * - full-16
+     - 83e10ad (clock revision), flow f47a4d0
+     - global route, stopped with overflow
+     - -3.02 / -4.57 placed (clk_line / clk_mem), -0.00 after the tree
+     -
+     - +0.10 ff after the tree
+     - 1,932 after global route
+     - not routed
+     - 79,190 cells at synthesis; 3,198 gate clones, 604 trunk inverters
+     - :doc:`full-16`
    * - bench-1
      - first integration
      - RTL bench
