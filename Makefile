@@ -158,6 +158,7 @@ own_checks: $(VIEW_LIBS)
 	  "scan_shift=bash scripts/run_scan_shift.sh $(BUILD)/views/muriqui_hfb.v" \
 	  "clock_skew=bash scripts/run_clock_skew.sh" \
 	  "clock_slew=bash scripts/run_clock_slew.sh" \
+	  "sram_slew=SPEF=$(BUILD)/views/muriqui_hfb_ss_100C_1v60.spef ODB=$(BUILD)/final/muriqui_hfb.odb $(OPENROAD) -no_init -no_splash -exit scripts/sram_slew.tcl" \
 	  "shift_capture=bash scripts/run_shift_capture.sh" \
 	  "floorplan=$(MAKE) --no-print-directory check_floorplan"
 
