@@ -193,10 +193,11 @@ proc nearest_scan_enable {x y} {
 
 # Sinks in groups of at most leaf_max_sinks within leaf_diameter (half the perimeter of
 # their box), halved along the longer side. At tt the clock-pin limit is 150 ps: leaves of
-# 24 sinks within 80 um on a clkbuf_16 met it in runs full-11 and full-12, and wider
-# leaves did not. Groups of a few sinks may spread further at the same load.
-set leaf_max_sinks 20
-set leaf_diameter [expr {round(120 * $dbu)}]
+# 24 sinks within 80 um on a clkbuf_16 met it in runs full-11 and full-12, and leaves
+# spread over 300 um did not. Groups of 20 within 120 um gave 3,300 gates and as many
+# leaves, and global routing overflowed round them (run full-17).
+set leaf_max_sinks 24
+set leaf_diameter [expr {round(160 * $dbu)}]
 proc sink_groups {points size diameter} {
   set xs [lmap point $points {lindex $point 1}]
   set ys [lmap point $points {lindex $point 2}]
@@ -225,7 +226,7 @@ proc group_centre {group} {
 # group through one leaf buffer. An SRAM clock pin is a group of its own, so it gets the
 # same gate and leaf stage as the registers of its domain. Clones keep the gate's name
 # as a prefix, which the constraints match.
-set leaf_buffer sky130_fd_sc_hd__clkbuf_8
+set leaf_buffer sky130_fd_sc_hd__clkbuf_16
 # An SRAM clock pin alone on a clkbuf_8 led the registers by about 0.4 ns at ss: a weaker
 # leaf for it
 set macro_leaf_buffer sky130_fd_sc_hd__clkbuf_2

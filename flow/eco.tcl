@@ -28,7 +28,9 @@ read_spef $build/eco_$session.spef
 set_propagated_clock [all_clocks]
 set_wire_model $corner
 set_dont_use $dont_use
-set_routing_layers -signal $signal_layers -clock $clock_layers
+# Clock nets may use met2 from global routing on: with the leaves' many short nets on
+# met3 and met4 alone, global routing overflowed at the SRAM pin edges (run full-14)
+set_routing_layers -signal $signal_layers -clock met2-met4
 
 # The kit cells that the RTL instantiates are dont_touch, which stops repair from
 # buffering the nets into them (RSZ-3006): released here, held again at the end

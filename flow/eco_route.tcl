@@ -15,7 +15,9 @@ set eco_db $build/eco_$session.odb
 set antenna_done $build/eco_${session}_antenna.done
 read_libraries
 read_db $edit_db
-set_routing_layers -signal $signal_layers -clock $clock_layers
+# Clock nets may use met2 from global routing on: with the leaves' many short nets on
+# met3 and met4 alone, global routing overflowed at the SRAM pin edges (run full-14)
+set_routing_layers -signal $signal_layers -clock met2-met4
 
 set route_arguments [list \
   -droute_end_iter $route_iterations \

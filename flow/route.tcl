@@ -26,7 +26,9 @@ file mkdir $build/reports
 
 # Routing layers and capacity. The lower layers are reduced for pin access beside
 # the SRAMs; lighter reductions overflowed at the macros' pins.
-set_routing_layers -signal $signal_layers -clock $clock_layers
+# Clock nets may use met2 from global routing on: with the leaves' many short nets on
+# met3 and met4 alone, global routing overflowed at the SRAM pin edges (run full-14)
+set_routing_layers -signal $signal_layers -clock met2-met4
 set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.10
