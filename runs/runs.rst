@@ -250,6 +250,16 @@ macros apart).
      - not routed
      - 79,190 cells at synthesis; 3,198 gate clones, 604 trunk inverters
      - :doc:`full-16`
+   * - full-17
+     - 83e10ad, flow c51f534
+     - global route, stopped with overflow
+     - -4.76 / -2.28 placed, -1.09 after the tree
+     -
+     - +0.10 ff after the tree
+     - 2,783 after global route (2,080 in gcells of no capacity)
+     - not routed
+     - 3,322 gates after cloning, 661 trunk inverters
+     - :doc:`full-17`
    * - bench-1
      - first integration
      - RTL bench
