@@ -42,8 +42,14 @@ and every view to ``build/views/``.
      - func.sdc, shift.sdc
      - the block's clocks, port budgets and case values in each mode
 
-``make eco`` applies the scripted ECO to the final database and writes its layout to
-``build/eco/``.
+Each Liberty view is written from the final layout in an OpenROAD session of its own,
+with that corner's cell library and the parasitics extracted at that corner (the
+maximum rules at ss, nominal at tt, minimum at ff), from the functional constraints
+without their input drivers. A view written with several corners loaded would carry the
+slow clock-to-output at the fast corner and hide hold misses at the chip level. The two
+SDC files are written from the typical session. The LEF is OpenROAD's abstract of the
+final layout, with the pins on their edges and layers and the occupied met1 to met4 area,
+keep-out included, as obstruction.
 
 The netlist is the one in the GDS, with its scan chains and clock tree. Use it, not the
 RTL, for anything that concerns scan, because the RTL ties scan_out to 0.

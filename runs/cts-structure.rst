@@ -110,6 +110,9 @@ Attempt 6 was then judged with the project's scripts on the hold-repaired databa
    clk_ing_o port              1     2.178     4.0
    CLOCK SKEW PASS: insertion and skew within limits at ff_n40C_1v95
    corner ss_100C_1v60 mode func: 29712 clock-tree pins, worst slew 0.479 ns at clock_trunk_0/A
+   corner ss_100C_1v60 mode shift: 29712 clock-tree pins, worst slew 0.479 ns at clock_trunk_0/A
+   corner ff_n40C_1v95 mode func: 29712 clock-tree pins, worst slew 0.214 ns at clock_trunk_70/A
+   corner ff_n40C_1v95 mode shift: 29712 clock-tree pins, worst slew 0.214 ns at clock_trunk_70/A
 
 Skew within each domain and across the exchanging domains now meets 0.6 ns at both
 corners, and insertion meets the limits at ff. At ss the insertion misses by 1.6 ns on

@@ -16,92 +16,97 @@ and the notes for chip integration [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit b8bd2a4. Run full-13 was
-one uninterrupted `make signoff THREADS=8 RECORD=1` in a clean clone of f012269 with an
-empty build folder: it went through placement, the clock trees, routing, the ECO, fill,
-GDS, the views, a whole sign-off run in both modes at every corner and the project's own
-checks, without a restart (3 h 11 min). It reproduced run full-12 figure for figure, with
-a byte-identical final DEF (runs/full-13.rst). Sign-off ended SIGNOFF OPEN: 24 checks
-passed, and antenna, slack, clocks and electrical are open, each only on its row in
-`signoff/pending`. Of the project's own checks, clock insertion and skew (the first
-acceptance result) and clock-tree slew fail and are listed there too; clock alignment
-(the second acceptance result), four-state, scan shift, shift capture and the floorplan
-check pass. make exits non-zero on those two failures.
+The design is **not signed off**. Since run full-13, the last whole sign-off run, the
+clock structure has been revised as the specification now describes (section Clock
+tree): clk_mem and clk_ing are made by clock gates on the root clock instead of divider
+registers, every clock gate is cloned to the leaves, and one H-tree of inverters carries
+the root clock to all three domains. The RTL is frozen again at commit 83e10ad, with the
+outline unchanged (3,552.58 x 2,365.96 um).
 
-Setup is met at every corner (+0.33 ns at ss after extraction), hold at ss in both
-modes, and DRC, LVS, routing, the clock-tree check and the ingress port skew pass. The
-misses that stand are in `signoff/pending`: hold at tt (-0.060 ns, 4 endpoints) and ff
-(-0.032 ns, 7 endpoints) on release-scheduler scan paths; 447 slew and 37 capacitance
-misses at ss, led by SRAM write-data pins behind buf_1 hold buffers that the ECO's ff
-session added after its slew repair at ss; 844 clock pins over 150 ps of slew at tt;
-and 2 antenna nets.
+The revised structure has been built to the clock tree and globally routed, but no run
+of it has yet reached detailed routing, GDS or sign-off:
 
-The flow files at the head of the branch (build scripts, constraints, Makefile) are those
-of f012269, so full-13 is the head's run. Two runs tried changes after it. Run full-14, a
-clean clone of b82f835, split clock leaves wider than 200 um and stopped at detailed
-routing (DRT-0352: global routing overflowed on met3 and met4, the clock layers); its
-clock-tree database routed globally without overflow once the clock layers were widened
-to met2-met4 (runs/full-14.rst). Run full-15 ran a five-session ECO (hold at tt and a last
-slew repair at ss added, buffers for the endpoints that hold repair leaves) on a copy of
-full-13's build; its slow session's wire limit rerouted 4,560 nets and routing converged
-slowly, so it was stopped before GDS (runs/full-15.rst). Both changes were taken back out
-of the head and stay in the history.
+- At the tree stage it meets the skew limits at both corners and the insertion limits
+  at ff, and misses insertion at ss: 5.14 ns against 3.5 and 4.0 ns (runs/cts-structure.rst,
+  `scripts/run_clock_skew.sh` on the flow's estimate). Full-13 read 6.16 to 9.18 ns and
+  up to 3.76 ns of skew.
+- Runs full-16 and full-17, clean clones of the head at the time, stopped after global
+  routing with overflow (1,932 and 2,783), in the central channel and round the
+  descriptor macros (runs/full-16.rst, runs/full-17.rst). Each cause has a fix at the
+  head. Run full-18 continues full-17's build from the clock tree with those fixes;
+  STATUS_FULL18
+- Full-13's sign-off figures in `signoff/pending` and below belong to the old structure
+  at b8bd2a4, and are kept as the last whole run until a run of the head replaces them.
 
-Figures in this file come from run full-13 (the same as full-12's) unless a row names
-another run. The figures of its sign-off pass are in runs/signoff.csv.
+Figures in this file name their run. CI passed on a clean clone of 3edabbe with an empty
+HOME: 6 passed, 0 failed, 19 min 32 s at 8 threads.
 
 | Item | State |
 |---|---|
-| Specification, interface, review table, integration notes | written; review findings C1 to C4 and C7 are fixed, each with a bench run; C5, C6 and C8 are open |
-| RTL (STREAMS 32), frozen at b8bd2a4 | 78,488 cells at synthesis (sign-off's count: 78,478); outline 3,552.58 x 2,365.96 um (8.405 mm2) at 45.2% starting utilization |
-| Bench (12 runs) and reference model | all runs pass on the RTL, and every gate-level run passes on the synthesized and final netlists |
-| Coverage and mutants | pass in CI; 2 mutant survivors listed below |
-| Placement | WNS at ss with ideal clocks -1.79 ns (clk_mem); each constant load has its own tie cell; scan_en buffered at its pin |
-| Clock trees | built; insertion 6.16 / 9.18 / 8.14 ns (clk_line / clk_mem / clk_ing) at ss against 3.5 and 4.0 ns, missed; 2.22 / 3.24 / 2.95 ns at ff, met |
-| Detailed routing | no marker by the router; DRC clean in sign-off; 2 antenna nets |
-| ECO | three sessions (hold in mode shift at ss; setup, hold and slew at ss; hold at ff) and one antenna round, each routed in sessions of its own; it routes to the end. A five-session ECO (full-15) was stopped in its second session's routing and is not in the head |
-| Timing after extraction | setup WNS +0.33 ns at ss; hold met at ss in both modes, -0.060 ns at tt and -0.032 ns at ff |
-| GDS, LVS, DRC, static IR drop | GDS written; LVS passes; DRC clean; IR drop 0.020% (VPWR) and 0.023% (VGND) |
-| Own checks on the final netlist and layout | clock alignment, four-state, scan shift, shift capture and floorplan pass; clock insertion and skew miss at both corners, clock-tree slew at ss |
-| CI (`make ci`) | passed on a clean clone of 14d8673 with an empty HOME: 6 passed, 0 failed, 19 min 55 s (8 threads); later commits change only documents |
+| Specification, interface, review table, integration notes | revised for the clock structure; plan findings C1 to C4 and C7 fixed; C5, C6, C8 bounded in the specification without a covering run; D1 to D7, K1 to K6 and E1 to E8 entered with their coverage |
+| RTL (STREAMS 32), frozen at 83e10ad | 79,190 cells at synthesis (full-16); outline kept at the frozen size, 45.2% starting utilization |
+| Bench (12 runs) and reference model | all pass on the RTL (sign-off bench check); the mid-frame scan entry (K4) runs ahead of the alignment test |
+| Coverage and mutants | pass; two survivors in the first set and four in the control set, listed below |
+| Clock tree (revised) | 2,476 to 3,322 gate clones, 12 inverter stages; insertion 5.14 ns at ss and 1.92 ns at ff, skew at most 0.48 ns within a domain and 0.44 ns across (s6-cts-6, flow estimate) |
+| Global routing (revised) | full-16: 1,932 overflows; full-17: 2,783; full-18: FULL18_GR |
+| Detailed routing, ECO, GDS, sign-off (revised) | FULL18_REST |
+| Last whole sign-off run | full-13 (b8bd2a4, old structure): SIGNOFF OPEN, 24 checks passed, setup +0.33 ns at ss |
 
 ## Targets and results
 
 | Target | Specification | Measured | Run | Met |
 |---|---|---|---|---|
-| Egress throughput | 2.5 Gb/s | 2.500 Gb/s | bench `+test=workload` | yes |
-| Release time to first egress word, no contention | at most 18 clk_line cycles | 11 cycles | bench `+test=latency` | yes |
-| Setup at ss_100C_1v60, routed and extracted | slack not negative | WNS +0.33 ns | full-13 sign-off | yes |
-| Hold at ss, tt and ff, routed and extracted | slack not negative | met at ss in both modes; -0.060 ns at tt (4 endpoints) and -0.032 ns at ff (7 endpoints) in both modes | full-13 sign-off | no |
-| Slew and capacitance | Liberty and 1.5 ns | 447 slew and 37 capacitance misses at ss, led by SRAM write-data pins behind the ECO's ff hold buffers | full-13 sign-off | no |
-| Clock insertion delay | 3.5 ns clk_line, 4.0 ns through the dividers | 6.16 / 9.18 / 8.14 ns at ss, 2.22 / 3.24 / 2.95 ns at ff (clk_line / clk_mem / clk_ing); clk_ing_o 7.87 and 2.85 ns | full-13, `scripts/run_clock_skew.sh` | ff only |
-| Clock-tree slew | 1.5 ns at every clock-tree pin | two pins over at ss (worst 3.04 ns) in each mode, none at ff | full-13, `scripts/run_clock_slew.sh` | no |
-| Clock-pin slew at tt | 150 ps (sign-off's clock check) | 844 of 14,144 pins over, worst 660 ps | full-13 sign-off | no |
-| Power | for IR drop and the workload | 76.41 mW | full-13 sign-off | measured |
-| Skew within a domain and across exchanging domains | 0.6 ns | at ss 3.76 / 3.13 / 1.94 ns within clk_line / clk_mem / clk_ing, up to 3.16 ns across; at ff 1.38 / 1.15 / 0.78 ns within, up to 1.09 ns across | full-13, `scripts/run_clock_skew.sh` | no |
-| Outline and starting utilization | landscape 3:2 at 45% | 3,552.58 x 2,365.96 um (1.502), 45.2% | floorplan check | yes |
+| Egress throughput | 2.5 Gb/s | 2.500 Gb/s | bench `+test=workload` on 83e10ad | yes |
+| Release time to first egress word, no contention | at most 18 clk_line cycles | 11 cycles | bench `+test=latency` on 83e10ad | yes |
+| Setup at ss_100C_1v60, routed and extracted | slack not negative | +0.33 ns (old structure); revised structure -1.09 ns after the tree's repair, not yet routed | full-13; full-17 | old structure only |
+| Hold at ss, tt and ff, routed and extracted | slack not negative | -0.060 ns at tt and -0.032 ns at ff (old structure); +0.10 ns at ff after the tree (revised) | full-13; full-17 | no |
+| Slew and capacitance | Liberty and 1.5 ns | 447 slew and 37 capacitance misses at ss (old structure) | full-13 sign-off | no |
+| SRAM input transition | 0.5 ns at ss | 211 of 586 pins over, worst 1.30 ns at the tree stage; 391 over, worst 6.0 ns, on full-13 | `scripts/sram_slew.tcl` on s6-cts-6 and full-13 | no |
+| Clock insertion delay | 3.5 ns clk_line, 4.0 ns through the dividers, SRAM pins and clk_ing_o included | 5.14 / 5.14 / 5.13 ns at ss and 1.90 / 1.92 / 1.91 ns at ff (clk_line / clk_mem / clk_ing); clk_ing_o 5.79 and 2.18 ns | s6-cts-6, `scripts/run_clock_skew.sh ESTIMATE=1` | ff only |
+| Skew within a domain and across exchanging domains | 0.6 ns | at ss 0.44 / 0.48 / 0.42 ns within, at most 0.44 ns across; at ff 0.15 / 0.21 / 0.16 ns within, at most 0.16 ns across | s6-cts-6, `scripts/run_clock_skew.sh ESTIMATE=1` | yes, before routing |
+| Clock-tree slew | 1.5 ns at every clock-tree pin | worst 0.48 ns at ss and 0.21 ns at ff, in both modes | s6-cts-6, `scripts/run_clock_slew.sh ESTIMATE=1` | yes, before routing |
+| Clock-pin slew at tt | 150 ps (sign-off's clock check) | 844 pins over on full-13; not measured on the revised tree | full-13 | no |
+| Power | for IR drop and the workload | 76.41 mW (old structure) | full-13 sign-off | measured |
+| Outline and starting utilization | landscape 3:2 at 45%, die 8,400,000 to 8,410,000 um2 | 3,552.58 x 2,365.96 um (8,405,262 um2), 45.2% | floorplan check, full-17 | yes |
 | North-east keep-out | about a tenth, no cells, macros or signal routing | 10.0%, empty, blocked on met1 to met4 | floorplan check | yes |
-| Signal and grid layers | met1 to met4; grid met4 and met5 | as specified | floorplan check, sign-off routing | yes |
-| Scan | 8 chains, clock gates on every bank and unit | 8 chains, 14,119 scan flops, every bit as shifted in | full-13, `scripts/run_scan_shift.sh` on the final netlist | yes |
-| Static IR drop | 3% per rail with 4 mW per SRAM | 0.020% on VPWR, 0.023% on VGND | full-13 sign-off | yes |
-| Cell count | about 38,000 planned | 78,488 at STREAMS 32 (111,265 at 64) | synth-size, full-13 | above the estimate, below the ceiling |
-| Line and branch coverage | 90% | passes | sign-off coverage | yes |
-| Mutants | 26 of 30 and 14 of 20 | passes, 2 survivors listed | sign-off mutants | yes |
-| Cross-domain skew at both corners (first acceptance result) | within 0.6 ns | clk_line to clk_mem 3.16 ns (ss) and 1.09 ns (ff), clk_mem to clk_line 1.08 and 0.39 ns, clk_line to clk_ing 1.59 and 0.59 ns | `scripts/run_clock_skew.sh` on full-13 | no |
-| Clock alignment after reset and scan exit (second acceptance result) | same clk_line edge | every reset and scan exit aligned, no runt pulse | `scripts/run_alignment.sh` on full-13's final netlist | yes |
+| Signal and grid layers | met1 to met4; grid met4 and met5 | as specified | floorplan check | yes |
+| Scan | 8 chains, clock gates on every bank and unit | 8 chains, every bit as shifted in (old structure) | full-13, `scripts/run_scan_shift.sh` | yes, old structure |
+| Static IR drop | 3% per rail with 4 mW per SRAM | 0.020% on VPWR, 0.023% on VGND (old structure) | full-13 sign-off | yes, old structure |
+| Cell count | about 38,000 planned | 79,190 at STREAMS 32 | full-16 synthesis | above the estimate, below the ceiling |
+| Line and branch coverage | 90% | passes | sign-off coverage on 83e10ad | yes |
+| Mutants | 26 of 30 and 14 of 20 | passes; survivors listed below | sign-off mutants on 83e10ad | yes |
+| Cross-domain skew at both corners (first acceptance result) | within 0.6 ns | see the skew row: met at the tree stage at both corners, not yet on a routed layout | s6-cts-6 | not yet on a final layout |
+| Clock alignment after reset and scan exit (second acceptance result) | same clk_line edge | every reset, domain reset and scan exit aligned, no runt pulse, in zero delay (RTL) and unit delay (synthesized netlist) | `scripts/run_alignment.sh` on 83e10ad | yes, without layout delays |
 
-SRAM timing rests on the kit's typical view alone, so every figure that involves an SRAM
-path is an estimate. The block is flat, so sign-off's own timing is flat timing and needs
-no extra script.
+SRAM timing rests on the kit's typical view alone, so every figure that involves an
+SRAM path is an estimate. The block is flat, so sign-off's own timing is flat timing and
+needs no extra script.
 
 Mode shift times the scan paths only. With scan_en at 1 every scan flop loads SCD, and
 the kit's Liberty gives the D checks no condition on SCE, so the shift constraints
 declare the paths into the scan flops' D pins false. `scripts/shift_capture.tcl` is the
-proof: on the final layout, SCE is at logic 1 under those constraints at all 14,119 scan
-flops, and each scan flop master's next-state function loads SCD when SCE is 1. It fails
-on tests/cases/shift_scan_en_low.sdc, where scan_en is held low.
+proof: on a placed or final layout, SCE is at logic 1 under those constraints at every
+scan flop, and each scan flop master's next-state function loads SCD when SCE is 1. It
+fails on tests/cases/shift_scan_en_low.sdc, where scan_en is held low.
 
-### What full-13 to full-15 showed
+### What the clock revision showed
+
+- A flop divider and its scan bypass mux cost about 1.5 ns at ss before any tree. Gates
+  on the root clock remove them, and one trunk for all three domains made cross-domain
+  skew a matter of the last stages: under 0.5 ns at ss against 3.16 ns in full-13.
+- The tree builder's H-tree over about 3,400 gate clones had seven or eight clkbuf_16
+  levels (about 2.8 ns at ss); an own H-tree of clkinv_16 cut that, and delay cells at
+  the region inverters evened out sparse branches (runs/cts-structure.rst).
+- Insertion at ss stays near 5.1 ns: 0.7 ns in the root select, about 3.6 ns in twelve
+  inverters and the balance, 0.5 ns in the gate and leaf. The first estimate counted
+  wire delay by distance and no cost per stage.
+- Cloning gates adds a gate, a leaf buffer and enable and scan-enable wiring per group.
+  With 3,100 to 3,300 gates, global routing overflowed where the placement was densest
+  (full-16, full-17).
+- The scripts' estimate mode first read 3.23 ns for the same tree: estimating
+  parasitics before setting propagated clocks leaves clock nets without wire.
+
+### What full-13 to full-15 showed (old clock structure)
 
 - The flow repeats exactly at a fixed thread count: full-13, one uninterrupted start from
   a clean clone, gave full-12's slacks, routing markers and ECO logs, and a
@@ -126,7 +131,7 @@ on tests/cases/shift_scan_en_low.sdc, where scan_en is held low.
   86,009 to 7,351 markers in eight passes and was stopped (full-15); without the limit
   it routed from 37,238 markers to none in eleven (a trial outside the flow).
 
-### What full-12 showed
+### What full-12 showed (old clock structure)
 
 - The ECO's DRT-1010 stops of full-11 came from extraction in the same session as the
   routing: on full-11's routed database, routing after an incremental global route read
@@ -150,30 +155,37 @@ on tests/cases/shift_scan_en_low.sdc, where scan_en is held low.
 
 ### Known weaknesses
 
-- Two mutants survive: `stored_length` of one scheduler stream and `next_valid` in the buffer
-  manager, both losing their reset. No port shows them in any run; that they cannot be
-  seen is an argument, not a proof.
-- Review findings C5, C6 and C8 are open (the re-alignment bound with very short
-  entries, the stale-drop bound, overruns during a re-alignment). Backward time
-  corrections beyond 25 ns still re-align (C4's fix covers 0 to 127 ns steps).
-- The scan-exit fix narrows the race between test_mode and scan_clk at the scan clock
-  gate to the difference of their delays to it; it was checked with unit delays on
-  full-10's netlist, not with extracted delays.
+- Mutants. Of sign-off's first set, `stored_length` of a scheduler stream and
+  `next_valid` of the buffer manager, both losing their reset, survive. `next_valid` is
+  seen by `tests/xstart/run_xstart.sh`, a four-state run from unknown registers, but
+  sign-off's mutant runs are two-state. `stored_length` is read only through the
+  winner's length, which loads only with `head_valid`, and `head_valid` is reset and set
+  by the same load that writes it; that no test can see it is an argument, not a proof.
+  Four of the control set survive and have no better test yet: `walk_active` stuck at 1
+  in gate control, `scan_on` of the root select without its reset, `commit_ready` stuck
+  at 1 after a switch, and a constant bit of `behind_count`'s increment.
+- C5, C6 and C8 are bounded in the specification but no bench run covers them. C5 is
+  worse than first reviewed: a gate list of 32 entries of 40 ns is never followed, and
+  one of 64 ns never re-aligns after a time jump (simulation of gate control alone, not
+  in the bench).
+- Review findings E1 (the SRAM inputs' 0.5 ns is not enforced by the flow), E6 (dout
+  wire against its 27.56 fF limit) and E7 (nothing keeps clock sinks within 3.4 mm of
+  clk_line; 222 pins lay beyond it in full-16's placement) are open.
+- The alignment simulation runs in zero and unit delay; a run with layout delays (K6)
+  is being written and has not run on a routed layout.
+- The bench raises scan_en 3 ns after test_mode, which the rule stated after review
+  finding E2 now forbids, and no run checks the rules of E2 and E3.
+- Placement timing of the revised RTL is worse than full-13's (-4.76 ns on clk_line,
+  the egress overrun counter, against -1.35 ns); repair after the tree reached -1.09 ns
+  in full-17.
 - `time_valid` changes on any clk_line edge, so in zero-delay simulation a header that meets
   the first ts_load is judged against the earlier time; silicon judges it as not valid.
-- The bench allows twelve runs, so the three new runs replaced repeated seeds of
-  traffic, resets and gates.
-- The flow's wire model is fitted to full-10's routed layout. A layout that puts more of
-  its wire on met1 and met2 or on met3 and met4 moves the fit, and no later run has been
-  fitted again.
-- The bench's scan exits all start between frames. A scan entry while a frame is being
-  sent would have shown full-10's bench fault on the RTL too, and no run does that yet.
+- The bench allows twelve runs, so the mid-frame scan entry runs inside the alignment run.
+- The flow's wire model is fitted to full-10's routed layout and has not been fitted to
+  a layout of the revised clock structure.
 - RSZ-0032's count of hold buffers is not the number of cells added: full-11's shift
   session on a copy reported 1 and added 1,971. Hold-buffer counts in the run records
   are the repair's own figures.
-- The hold fixes for tt and the slew repair after the ff session (full-15's ECO) have
-  not run to the end: the head keeps full-13's ECO, whose misses stand in
-  signoff/pending.
 - Hold repair at global route stopped at -2.69 ns on an ingress scan path in full-12,
   where a session of its own on the saved database read +0.17 ns; the cause is not
   traced.
@@ -187,10 +199,10 @@ GNU make, and the sky130A kit with sky130_fd_sc_hd and sky130_sram_macros under
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off's lock, design, bench, coverage and mutants checks, the clock alignment and four-state simulations on the RTL, the flow through placement, `signoff run --early` on the placed database, the shift-capture proof on the placed database (it must pass, and fail on tests/cases/shift_scan_en_low.sdc), and the floorplan check. |
+| `make ci` | The test command: sign-off's lock, design, bench, coverage and mutants checks, the clock alignment simulation on the RTL and its failure on three bad copies of clock_reset, the four-state simulations on the RTL (after reset, and from unknown registers), the flow through placement, `signoff run --early` on the placed database, the shift-capture proof on the placed database (it must pass, and fail on tests/cases/shift_scan_en_low.sdc), and the floorplan check. |
 | `make place`, `make cts`, `make route`, `make eco`, `make finish` | The flow up to that stage; each stage saves a database under `build/`. The ECO (`flow/eco.sh`) runs three sessions on the routed database: hold in mode shift at ss, setup, hold and slew in mode func at ss, and hold in mode func at ff, then one antenna round. Each session extracts its parasitics, repairs and routes in separate OpenROAD sessions. `make finish` adds fill and writes `build/final/muriqui_hfb.gds`. |
 | `make views` | Hand-off views in `build/views/`: netlist, LEF, Liberty and SPEF per corner, SDC per mode. |
-| `make signoff` | Everything to GDS and views, then `signoff run signoff/muriqui_hfb.toml` and, beside it, the project's own checks (clock alignment, four-state, scan shift, clock insertion and skew, clock-tree slew, shift capture, floorplan). `RECORD=1` renews runs/signoff.csv; `ECO=0` takes fill and GDS from the routed database, as run full-11 did. |
+| `make signoff` | Everything to GDS and views, then `signoff run signoff/muriqui_hfb.toml` and, beside it, the project's own checks (clock alignment, four-state, scan shift, clock insertion and skew, clock-tree slew, SRAM input slew, shift capture, floorplan). `RECORD=1` renews runs/signoff.csv; `ECO=0` takes fill and GDS from the routed database, as run full-11 did. |
 
 A stage runs again when the content of its inputs changes. `THREADS` sets the thread
 count (default 4), and results repeat exactly only at a fixed count. Point `build` at a
