@@ -453,7 +453,11 @@ findings below. K1 led to the clock revision above. The others are open.
        edge depends on the real delays of the tree.
      - Run the alignment simulation on the final netlist with SDF at ss and ff, and
        judge the edges within the skew limit.
-     - not covered yet. ``scripts/run_alignment.sh`` takes no SDF
+     - ``scripts/run_alignment_sdf.sh`` with OpenSTA's SDF in Icarus, on the 10,599
+       cells that drive the clock gates (the full SDF takes about an hour a corner to
+       annotate). On the tree stage of s6-cts-6 with estimated wires, the gate outputs
+       of one edge spread 0.390 ns at ss and 0.152 ns at ff; it fails on an SDF with one
+       gate clone 2 ns late. Not yet run on a routed layout with SPEF
 
 Review of the revised specification
 ===================================

@@ -1,5 +1,10 @@
 `timescale 1ns/1ps
 
+// A netlist with layout delays widens the phase tolerance (-DTIMING_TOLERANCE=0.6)
+`ifndef TIMING_TOLERANCE
+`define TIMING_TOLERANCE 0.05
+`endif
+
 // Phase lengths of one divided clock
 module phase_monitor #(
   parameter NAME = "clk",
@@ -12,7 +17,7 @@ module phase_monitor #(
   input logic stop
 );
 
-  localparam real TOLERANCE = 0.05;
+  localparam real TOLERANCE = `TIMING_TOLERANCE;
   localparam real SCAN_HIGH = 20.0;
 
   real last_edge = -1.0;
@@ -90,11 +95,46 @@ module phase_monitor #(
 
 endmodule
 
+// One dividing gate output of a netlist. No phase may be shorter than a clk_line half
+// period, and every rise is reported to the testbench for the spread of its edge. A unit
+// gate (STRICT 0) takes its unit's enable, which four-state simulation leaves unknown
+// where registers are never reset, so its unknown phases are skipped rather than judged.
+module gate_monitor #(
+  parameter real HIGH = 6.4,
+  parameter real TOLERANCE = 0.05,
+  parameter bit STRICT = 1'b1
+) (
+  input logic clk,
+  input logic armed
+);
+
+  real last_edge = -1.0;
+  real length;
+  logic last_value = 1'bx;
+
+  always @(clk) begin
+    length = $realtime - last_edge;
+    if (clk !== 1'b0 && clk !== 1'b1) begin
+      if (armed && STRICT) begin
+        alignment_tb.gate_complain($sformatf("%m is %b", clk));
+      end
+    end else if (armed && last_edge >= 0.0 && last_value !== 1'bx && length < HIGH - TOLERANCE) begin
+      alignment_tb.gate_complain($sformatf("%m %0s for %0.3f ns", clk ? "low" : "high", length));
+    end
+    if (clk === 1'b1 && last_value === 1'b0) begin
+      alignment_tb.gate_rose();
+    end
+    last_edge = $realtime;
+    last_value = clk;
+  end
+
+endmodule
+
 module alignment_tb;
 
   localparam real LINE_PERIOD = 12.8;
   localparam real SCAN_PERIOD = 40.0;
-  localparam real TOLERANCE = 0.05;
+  localparam real TOLERANCE = `TIMING_TOLERANCE;
 
   // The last clk_line edge after rst_line_n falls at which a divided clock may still
   // rise: two synchronizer flops, then one edge that moves the counter to its hold state.
@@ -180,24 +220,40 @@ module alignment_tb;
   logic armed = 1'b0;
   wire stop = !rst_line_n || test_mode;
 
+  // The monitors see test_mode as the gate outputs do, after the tree's insertion delay, so
+  // that a scan pulse launched just before scan exit still counts as one.
+  wire monitor_test_mode;
+`ifdef NETLIST_PROBES
+  assign #(EDGE_WINDOW) monitor_test_mode = test_mode;
+`else
+  assign monitor_test_mode = test_mode;
+`endif
+
+  // layout delays from the runner
+`ifdef SDF_FILE
+  initial begin
+    $sdf_annotate(`SDF_FILE, dut);
+  end
+`endif
+
   phase_monitor #(.NAME("clk_mem"), .HIGH(LINE_PERIOD / 2), .LOW(LINE_PERIOD * 1.5)) u_mem_monitor (
     .clk       (probe_mem),
     .armed     (armed),
-    .test_mode (test_mode),
+    .test_mode (monitor_test_mode),
     .stop      (stop)
   );
 
   phase_monitor #(.NAME("clk_ing"), .HIGH(LINE_PERIOD / 2), .LOW(LINE_PERIOD * 3.5)) u_ing_monitor (
     .clk       (probe_ing),
     .armed     (armed),
-    .test_mode (test_mode),
+    .test_mode (monitor_test_mode),
     .stop      (stop)
   );
 
   phase_monitor #(.NAME("clk_ing_o"), .HIGH(LINE_PERIOD / 2), .LOW(LINE_PERIOD * 3.5)) u_port_monitor (
     .clk       (clk_ing_o),
     .armed     (armed),
-    .test_mode (test_mode),
+    .test_mode (monitor_test_mode),
     .stop      (stop)
   );
 
@@ -230,7 +286,10 @@ module alignment_tb;
     line_rise = $realtime;
   end
 
+  int scan_edges = 0;
+
   always @(posedge scan_clk) begin
+    scan_edges++;
     scan_rise = $realtime;
   end
 
@@ -245,6 +304,62 @@ module alignment_tb;
     end
     edge_index = line_edges;
   endtask
+
+  // Rises of every dividing gate, grouped by the clk_line edge and the scan_clk edge before them
+  localparam real SPREAD_LIMIT = 0.6;
+  int gate_count = 0;
+  int line_key = -1;
+  int scan_key = -1;
+  real line_first;
+  real line_last;
+  real scan_first;
+  real scan_last;
+  real line_spread_max = 0.0;
+  real scan_spread_max = 0.0;
+  int line_spreads = 0;
+  int scan_spreads = 0;
+
+  task automatic gate_complain(input string text);
+    complain(text);
+  endtask
+
+  task automatic gate_rose();
+    real since_line;
+    real since_scan;
+    since_line = $realtime - line_rise;
+    since_scan = $realtime - scan_rise;
+    if (armed && since_line > EDGE_WINDOW && since_scan > EDGE_WINDOW) begin
+      complain($sformatf("a dividing gate rose %0.3f ns after clk_line and %0.3f ns after scan_clk", since_line,
+                         since_scan));
+    end
+    if (line_key != line_edges) begin
+      line_key = line_edges;
+      line_first = $realtime;
+    end
+    line_last = $realtime;
+    if (scan_key != scan_edges) begin
+      scan_key = scan_edges;
+      scan_first = $realtime;
+    end
+    scan_last = $realtime;
+  endtask
+
+  task automatic judge_spread(input string root, input real first, input real last, inout real largest,
+                              inout int judged);
+    judged++;
+    if (last - first > largest) begin
+      largest = last - first;
+    end
+    if (last - first > SPREAD_LIMIT) begin
+      complain($sformatf("dividing gates rose %0.3f ns apart after one %0s edge (from %0.3f to %0.3f ns)",
+                         last - first, root, first, last));
+    end
+  endtask
+
+  // a gate_monitor on every dividing gate of the netlist, listed by the runner
+`ifdef GATE_SPREAD
+  `include "gates.svh"
+`endif
 
   always @(posedge probe_mem) begin
     rise_seen("clk_mem", mem_edge);
@@ -304,6 +419,9 @@ module alignment_tb;
     port_rose = port_edge == edge_index;
     if (armed && functional_edges > 2 && !test_mode) begin
       checked_edges++;
+      if (gate_count > 0 && line_key == line_edges) begin
+        judge_spread("clk_line", line_first, line_last, line_spread_max, line_spreads);
+      end
       if (mem_divide_before !== mem_rose) begin
         complain($sformatf("mem_divide was %b before a clk_line edge at which clk_mem %0s", mem_divide_before,
                            mem_rose ? "rose" : "did not rise"));
@@ -351,6 +469,9 @@ module alignment_tb;
       if (probe_mem !== 1'b1 || probe_ing !== 1'b1 || clk_ing_o !== 1'b1) begin
         complain($sformatf("scan_clk pulse at %0.3f ns in %0s: clk_mem %b clk_ing %b clk_ing_o %b", rise_at,
                            capture ? "capture" : "shift", probe_mem, probe_ing, clk_ing_o));
+      end
+      if (gate_count > 0 && scan_key == scan_edges) begin
+        judge_spread("scan_clk", scan_first, scan_last, scan_spread_max, scan_spreads);
       end
       if (capture) begin
         capture_pulses++;
@@ -466,6 +587,10 @@ module alignment_tb;
       begin
         #(exit_time - $realtime);
         test_mode = 1'b0;
+`ifdef NETLIST_PROBES
+        // the last scan pulse may still be on its way through the tree
+        #(EDGE_WINDOW);
+`endif
         start_event();
       end
     join
@@ -561,6 +686,13 @@ module alignment_tb;
     // a check that saw nothing has not passed
     if (checked_edges < 1000 || shift_pulses == 0 || capture_pulses == 0) begin
       complain("too few edges or scan pulses were checked");
+    end
+    if (gate_count > 0) begin
+      $display("%0d dividing gates, largest spread %0.3f ns over %0d clk_line edges and %0.3f ns over %0d scan_clk edges",
+               gate_count, line_spread_max, line_spreads, scan_spread_max, scan_spreads);
+      if (line_spreads < 500 || scan_spreads == 0) begin
+        complain("too few gate edges were judged");
+      end
     end
 
     if (all_errors() == 0) begin

@@ -76,7 +76,7 @@ HOME: 6 passed, 0 failed, 19 min 32 s at 8 threads.
 | Line and branch coverage | 90% | passes | sign-off coverage on 83e10ad | yes |
 | Mutants | 26 of 30 and 14 of 20 | passes; survivors listed below | sign-off mutants on 83e10ad | yes |
 | Cross-domain skew at both corners (first acceptance result) | within 0.6 ns | see the skew row: met at the tree stage at both corners, not yet on a routed layout | s6-cts-6 | not yet on a final layout |
-| Clock alignment after reset and scan exit (second acceptance result) | same clk_line edge | every reset, domain reset and scan exit aligned, no runt pulse, in zero delay (RTL) and unit delay (synthesized netlist) | `scripts/run_alignment.sh` on 83e10ad | yes, without layout delays |
+| Clock alignment after reset and scan exit (second acceptance result) | same clk_line edge | every reset, domain reset and scan exit aligned, no runt pulse, in zero delay (RTL) and unit delay (synthesized netlist); with SDF delays of the tree stage the gate outputs of one edge lie within 0.390 ns at ss and 0.152 ns at ff | `scripts/run_alignment.sh` on 83e10ad; `scripts/run_alignment_sdf.sh` on s6-cts-6 | yes, not yet on a routed layout |
 
 SRAM timing rests on the kit's typical view alone, so every figure that involves an
 SRAM path is an estimate. The block is flat, so sign-off's own timing is flat timing and
@@ -171,8 +171,13 @@ fails on tests/cases/shift_scan_en_low.sdc, where scan_en is held low.
 - Review findings E1 (the SRAM inputs' 0.5 ns is not enforced by the flow), E6 (dout
   wire against its 27.56 fF limit) and E7 (nothing keeps clock sinks within 3.4 mm of
   clk_line; 222 pins lay beyond it in full-16's placement) are open.
-- The alignment simulation runs in zero and unit delay; a run with layout delays (K6)
-  is being written and has not run on a routed layout.
+- The alignment simulation with layout delays (`scripts/run_alignment_sdf.sh`, K6)
+  annotates only the 10,599 cells that drive the clock gates, since Icarus takes about
+  an hour a corner to read the whole SDF; it has run on the tree stage with estimated
+  wires (gate outputs of one edge within 0.390 ns at ss and 0.152 ns at ff), not on a
+  routed layout. Setup and hold checks are not simulated, asynchronous reset arcs
+  have no delay in OpenSTA's SDF, and unit gates whose enables come from registers
+  without reset are unknown in scan, so their pulses there are not judged.
 - The bench raises scan_en 3 ns after test_mode, which the rule stated after review
   finding E2 now forbids, and no run checks the rules of E2 and E3.
 - Placement timing of the revised RTL is worse than full-13's (-4.76 ns on clk_line,
