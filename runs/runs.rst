@@ -260,6 +260,16 @@ macros apart).
      - not routed
      - 3,322 gates after cloning, 661 trunk inverters
      - :doc:`full-17`
+   * - full-18
+     - 83e10ad, flow 316a914 from full-17's placement
+     - global route, stopped with overflow
+     - -0.31 after the tree
+     -
+     - +0.10 ff after the tree
+     - 2,783 after global route (2,201 in gcells of no capacity)
+     - not routed
+     - 2,700 gates after cloning, 646 trunk inverters
+     - :doc:`full-18`
    * - bench-1
      - first integration
      - RTL bench
