@@ -25,12 +25,14 @@ foreach inst [[ord::get_db_block] getInsts] {
 file mkdir $build/reports
 
 # Routing layers and capacity. The lower layers are reduced for pin access beside
-# the SRAMs; lighter reductions overflowed at the macros' pins.
+# the SRAMs. With 0.45 and 0.35 on met1 and met2, the revised clock tree's placement
+# overflowed by 2,783 (run full-18); 0.30 and 0.20 routed it globally without overflow
+# (a trial on full-18's clock-tree database).
 # Clock nets may use met2 from global routing on: with the leaves' many short nets on
 # met3 and met4 alone, global routing overflowed at the SRAM pin edges (run full-14)
 set_routing_layers -signal $signal_layers -clock met2-met4
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met1 0.30
+set_global_routing_layer_adjustment met2 0.20
 set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.10
 
