@@ -199,13 +199,33 @@ foreach sink $sinks {
     set leaf_max($clock) [expr {max($leaf_max($clock), $delay)}]
     lappend clock_pins([get_cells -of_objects $pin]) $pin
   }
+
+  # all_registers -clock clk_line also returns the divided domains' registers and SRAM pins,
+  # so a pin can come more than once above. Groups count each pin once.
+  set name [get_full_name $pin]
+  if {[info exists group_of($name)]} {
+    continue
+  }
+  if {$kind eq "gate"} {
+    set group_of($name) [expr {[string match u_clock_reset/u_root_mux/* $name] ? "root select" : "clock gates"}]
+  } elseif {[is_macro [get_cells -of_objects $pin]]} {
+    set group_of($name) "SRAM pins"
+  } else {
+    set group_of($name) registers
+  }
+  lappend group_arrivals($clock,$group_of($name)) $delay
 }
 
-# Pairs between clk_line and a divided clock, from the fan-in of each capturing pin
-proc pair_skew {from to} {
-  set worst 0.0
-  set worst_pair ""
-  set pairs 0
+# Pairs into one capturing domain, by launching domain, from the fan-in of each capturing
+# pin. The pairs lines count every path between listed clock pins, the accept lines each
+# pair of clock pins once.
+proc pairs_into {to} {
+  foreach from {clk_line clk_mem clk_ing} {
+    set worst($from) 0.0
+    set worst_pair($from) ""
+    set pairs($from) 0
+    set distinct($from) {}
+  }
   set endpoints [all_registers -clock $to -data_pins]
   foreach inst [array names ::clock_pins] {
     if {[is_macro $inst]} {
@@ -231,21 +251,54 @@ proc pair_skew {from to} {
         continue
       }
       foreach launch_pin $::clock_pins($launch_inst) {
-        if {$::domain($launch_pin) ne $from} {
+        set from $::domain($launch_pin)
+        if {$from eq $to} {
           continue
         }
         foreach capture_pin $::clock_pins($capture_inst) {
           set skew [expr {abs($::arrival($capture_pin) - $::arrival($launch_pin))}]
-          incr pairs
-          if {$skew > $worst} {
-            set worst $skew
-            set worst_pair "[get_full_name $launch_pin] -> [get_full_name $capture_pin]"
+          incr pairs($from)
+          if {$skew > $worst($from)} {
+            set worst($from) $skew
+            set worst_pair($from) "[get_full_name $launch_pin] -> [get_full_name $capture_pin]"
           }
+          dict set distinct($from) [list [get_full_name $launch_pin] [get_full_name $capture_pin]] \
+            [list $::arrival($launch_pin) $::arrival($capture_pin)]
         }
       }
     }
   }
-  return [list $pairs $worst $worst_pair]
+
+  set result {}
+  foreach from {clk_line clk_mem clk_ing} {
+    if {$from ne $to} {
+      dict set result $from [list $pairs($from) $worst($from) $worst_pair($from) $distinct($from)]
+    }
+  }
+  return $result
+}
+
+# Count, earliest and latest arrival on each side and worst skew of a set of clock pin pairs
+proc pair_summary {pair_arrivals} {
+  if {[dict size $pair_arrivals] == 0} {
+    return {0}
+  }
+  set launch {}
+  set capture {}
+  set worst 0.0
+  set worst_pair ""
+  dict for {pair times} $pair_arrivals {
+    lassign $times launch_time capture_time
+    lappend launch $launch_time
+    lappend capture $capture_time
+    set skew [expr {abs($capture_time - $launch_time)}]
+    if {$worst_pair eq "" || $skew > $worst} {
+      set worst $skew
+      set worst_pair [join $pair " -> "]
+    }
+  }
+  return [list [dict size $pair_arrivals] [tcl::mathfunc::min {*}$launch] [tcl::mathfunc::max {*}$launch] \
+    [tcl::mathfunc::min {*}$capture] [tcl::mathfunc::max {*}$capture] $worst $worst_pair]
 }
 
 # Report
@@ -285,9 +338,13 @@ if {$port_insertion > $limit(clk_ing)} {
 puts [format "%-22s %6d %9.3f %7.1f %7s %7s  %s%s" "clk_ing_o port" 1 $port_insertion $limit(clk_ing) \
   "" "" clk_ing_o $verdict]
 
+foreach to {clk_line clk_mem clk_ing} {
+  set crossings($to) [pairs_into $to]
+}
+
 puts [format "%-22s %6s %9s %7s %7s %7.1f  %s" pairs count "" "" skew $skew_limit "worst pair"]
 foreach {from to} {clk_line clk_mem clk_mem clk_line clk_line clk_ing clk_ing clk_line} {
-  lassign [pair_skew $from $to] pairs worst worst_pair
+  lassign [dict get $crossings($to) $from] pairs worst worst_pair
   # No unit sends data from clk_ing to clk_line, so a direction may have no pairs
   if {$pairs == 0} {
     puts [format "%-22s %6d" "$from -> $to" 0]
@@ -300,6 +357,64 @@ foreach {from to} {clk_line clk_mem clk_mem clk_line clk_line clk_ing clk_ing cl
   }
   puts [format "%-22s %6d %9s %7s %7.3f %7.1f  %s%s" "$from -> $to" $pairs "" "" $worst $skew_limit \
     $worst_pair $verdict]
+}
+
+# Insertion by group of clock pins
+puts [format "%-6s %-9s %-11s %6s %8s %8s %7s" group clock pins count earliest latest spread]
+foreach clock {clk_line clk_mem clk_ing} {
+  foreach group {registers "SRAM pins" "clock gates" "root select"} {
+    if {![info exists group_arrivals($clock,$group)]} {
+      puts [format "%-6s %-9s %-11s %6d" group $clock $group 0]
+      continue
+    }
+    set times $group_arrivals($clock,$group)
+    set earliest [tcl::mathfunc::min {*}$times]
+    set latest [tcl::mathfunc::max {*}$times]
+    puts [format "%-6s %-9s %-11s %6d %8.3f %8.3f %7.3f" group $clock $group [llength $times] \
+      $earliest $latest [expr {$latest - $earliest}]]
+  }
+}
+puts [format "%-6s %-9s %-11s %6d %8.3f %8.3f %7.3f" group clk_ing_o port 1 $port_insertion \
+  $port_insertion 0.0]
+
+# West interface registers against clk_ing_o at its pin
+set west_captures {}
+foreach endpoint [get_fanout -from [get_ports {ing_data[*] ing_be[*] ing_sop ing_eop ing_valid}] \
+    -endpoints_only -flat] {
+  set inst [get_cells -of_objects $endpoint]
+  if {![get_property $endpoint is_port] && [info exists clock_pins($inst)]} {
+    foreach pin $clock_pins($inst) {
+      dict set west_captures [list clk_ing_o [get_full_name $pin]] [list $port_insertion $arrival($pin)]
+    }
+  }
+}
+set ready_launches {}
+foreach start [get_fanin -to [get_ports ing_ready] -startpoints_only -flat] {
+  set inst [get_cells -of_objects $start]
+  if {![get_property $start is_port] && [info exists clock_pins($inst)]} {
+    foreach pin $clock_pins($inst) {
+      dict set ready_launches [list [get_full_name $pin] clk_ing_o] [list $arrival($pin) $port_insertion]
+    }
+  }
+}
+
+# Skew between exchanging domains
+puts [format "%-6s %-30s %6s %17s %17s %7s  %s" accept "launch -> capture" pairs "launch arrival" \
+  "capture arrival" skew "worst pair"]
+puts [format "%-6s %-30s %6s %8s %8s %8s %8s" accept "" "" earliest latest earliest latest]
+set accept_rows {}
+foreach {from to} {clk_line clk_mem clk_mem clk_line clk_line clk_ing clk_ing clk_line clk_mem clk_ing
+    clk_ing clk_mem} {
+  lappend accept_rows "$from -> $to" [lindex [dict get $crossings($to) $from] 3]
+}
+lappend accept_rows "clk_ing_o -> west inputs" $west_captures "ing_ready -> clk_ing_o" $ready_launches
+foreach {row pair_arrivals} $accept_rows {
+  set summary [pair_summary $pair_arrivals]
+  if {[lindex $summary 0] == 0} {
+    puts [format "%-6s %-30s %6d" accept $row 0]
+    continue
+  }
+  puts [format "%-6s %-30s %6d %8.3f %8.3f %8.3f %8.3f %7.3f  %s" accept $row {*}$summary]
 }
 
 if {$misses > 0} {

@@ -36,7 +36,7 @@ for corner in ss_100C_1v60 ff_n40C_1v95; do
   mkdir -p "$build/logs"
   CORNER=$corner SPEF=$spef ODB=$odb "$openroad" -no_init -no_splash -exit scripts/clock_skew.tcl > "$log" 2>&1
   code=$?
-  grep -E '^(corner|domain|clk_|pairs|CLOCK SKEW)' "$log"
+  grep -E '^(corner|domain|clk_|pairs|group|accept|CLOCK SKEW)' "$log"
 
   # A session that stops early prints no verdict, so only an explicit pass counts
   if [ $code -ne 0 ] || ! grep -q '^CLOCK SKEW PASS' "$log"; then
