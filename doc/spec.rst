@@ -1244,3 +1244,118 @@ SRAMs included. The SRAMs' vccd1 and vssd1 pins are on met4, so the met4 straps 
 the macro halos and the met5 straps connect down to the macro pins. The met5 straps
 reach the west and east edges of the block, where the chip connects to them. Signals use
 met1 to met4 only.
+
+Results
+=======
+
+The acceptance results are measured on the final layout with sign-off's extracted
+parasitics. No layout of the revised clock structure has reached that point yet, so
+the tables below come from the clock-tree stage of run s6-cts-6 (runs, cts-structure),
+with the flow's wire model on placed wires, and will be replaced by the final layout's
+figures. ``scripts/run_clock_skew.sh`` with ``ESTIMATE=1`` printed them; times are in ns
+at ss_100C_1v60 / ff_n40C_1v95, counted from the clk_line pin.
+
+Insertion by clock-pin group:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 20 20 20
+
+   * - Group
+     - Pins
+     - Earliest
+     - Latest
+     - Spread
+   * - clk_line registers
+     - 1,149
+     - 4.70 / 1.75
+     - 5.14 / 1.90
+     - 0.44 / 0.15
+   * - clk_mem registers
+     - 11,281
+     - 4.66 / 1.73
+     - 5.14 / 1.92
+     - 0.48 / 0.19
+   * - clk_mem SRAM clock pins
+     - 20
+     - 4.67 / 1.71
+     - 4.93 / 1.84
+     - 0.26 / 0.13
+   * - clk_ing registers
+     - 1,709
+     - 4.71 / 1.75
+     - 5.13 / 1.91
+     - 0.42 / 0.16
+   * - clock gate CLK pins
+     - 3,438
+     - 4.15 / 1.56
+     - 4.53 / 1.71
+     - 0.38 / 0.15
+   * - clk_ing_o at its pin
+     - 1
+     - 5.79 / 2.18
+     - 5.79 / 2.18
+     -
+
+Cross-domain skew over the register and SRAM pairs that exchange data:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 22 22 18
+
+   * - Launch to capture
+     - Pairs
+     - Launch arrivals
+     - Capture arrivals
+     - Worst skew
+   * - clk_line to clk_mem
+     - 8,275
+     - 4.73 to 5.00 / 1.78 to 1.86
+     - 4.66 to 5.13 / 1.73 to 1.92
+     - 0.32 / 0.14
+   * - clk_mem to clk_line
+     - 903
+     - 4.69 to 5.14 / 1.74 to 1.90
+     - 4.72 to 5.14 / 1.75 to 1.90
+     - 0.44 / 0.16
+   * - clk_line to clk_ing
+     - 1,294
+     - 4.88 to 5.00 / 1.81 to 1.86
+     - 4.71 to 5.08 / 1.75 to 1.91
+     - 0.21 / 0.08
+   * - clk_ing to clk_mem
+     - 12,972
+     - 4.73 to 5.13 / 1.76 to 1.91
+     - 4.70 to 5.09 / 1.76 to 1.91
+     - 0.30 / 0.14
+   * - clk_ing to clk_line
+     - 0
+     -
+     -
+     -
+   * - clk_mem to clk_ing
+     - 1 (a scan path through a lockup latch, not data)
+     - 4.76 / 1.78
+     - 4.89 / 1.82
+     - 0.13 / 0.04
+   * - clk_ing_o to the west input registers
+     - 147
+     - 5.79 / 2.18
+     - 4.73 to 5.13 / 1.76 to 1.91
+     - 1.06 / 0.42
+   * - ing_ready's register to clk_ing_o
+     - 1
+     - 4.73 / 1.78
+     - 5.79 / 2.18
+     - 1.06 / 0.40
+
+Every exchanging pair of domains is within 0.6 ns at both corners. clk_ing_o stands
+0.66 to 1.06 ns after the ingress registers at ss by design, for the hold budgets of the
+west inputs (section Clock tree), and is not held to the 0.6 ns. Insertion meets the
+limits at ff and misses them at ss.
+
+The second acceptance result, alignment after reset and scan exit, was simulated on the
+RTL in zero delay and on the synthesized netlist in unit delay, with every block reset,
+domain reset and scan exit aligned and no runt pulse, and with the SDF delays of the
+same tree stage (``scripts/run_alignment_sdf.sh``): the gate outputs of one clk_line edge
+lay within 0.390 ns at ss and 0.152 ns at ff.
