@@ -493,8 +493,8 @@ was corrected for each, and the open rows say what is still missing.
        rate, where the notes promised at most one.
      - scan_en may rise only three clk_line cycles after test_mode (specification,
        section Root select and test mode, and integration notes).
-     - the rule is stated; the bench raises scan_en 3 ns after test_mode on a scan_clk
-       edge, which the rule now forbids, and no run checks it
+     - the rule is stated, and the bench now raises scan_en three clk_line cycles after
+       test_mode; no run checks what a violation of the rule would do
    * - E3
      - low
      - At scan exit the dividing enables fall with test_mode itself. A last scan pulse

@@ -2561,6 +2561,9 @@ module muriqui_hfb_tb;
     @(posedge scan_clk);
     #3;
     test_mode = 1'b1;
+    // scan_en waits until the root select has handed over to scan_clk
+    repeat (3) @(posedge clk_line);
+    #1;
     scan_en = 1'b1;
     repeat (20) begin
       @(negedge scan_clk);
@@ -2672,6 +2675,8 @@ module muriqui_hfb_tb;
     ready_check_on = 0;
     egress_check_on = 0;
     test_mode = 1'b1;
+    repeat (3) @(posedge clk_line);
+    #1;
     scan_en = 1'b1;
     for (int pattern = 0; pattern < 3; pattern++) begin
       repeat (20) begin

@@ -30,16 +30,19 @@ of it has yet reached detailed routing, GDS or sign-off:
   at ff, and misses insertion at ss: 5.14 ns against 3.5 and 4.0 ns (runs/cts-structure.rst,
   `scripts/run_clock_skew.sh` on the flow's estimate). Full-13 read 6.16 to 9.18 ns and
   up to 3.76 ns of skew.
-- Runs full-16 and full-17, clean clones of the head at the time, stopped after global
-  routing with overflow (1,932 and 2,783), in the central channel and round the
-  descriptor macros (runs/full-16.rst, runs/full-17.rst). Each cause has a fix at the
-  head. Run full-18 continues full-17's build from the clock tree with those fixes;
-  STATUS_FULL18
+- Runs full-16 and full-17, clean clones of the head at the time, and full-18, which
+  continued full-17's build from the clock tree, stopped after global routing with
+  overflow (1,932, 2,783 and 2,783). The overflow followed the placement, which put the
+  buffer manager north of the north row in full-17, and the capacity that global
+  routing keeps free on met1 and met2 for pin access (runs/full-16.rst to full-18.rst).
+  With lighter reductions on met1 and met2, full-18's clock-tree database routed
+  globally without overflow in a trial. Run full-19 continues full-18's build from
+  routing with that change (7714a0b); FULL19_STATUS
 - Full-13's sign-off figures in `signoff/pending` and below belong to the old structure
   at b8bd2a4, and are kept as the last whole run until a run of the head replaces them.
 
-Figures in this file name their run. CI passed on a clean clone of 3edabbe with an empty
-HOME: 6 passed, 0 failed, 19 min 32 s at 8 threads.
+Figures in this file name their run. CI passed on a clean clone of 7714a0b with an empty
+HOME: 6 passed, 0 failed, 18 min 42 s at 8 threads.
 
 | Item | State |
 |---|---|
@@ -48,7 +51,7 @@ HOME: 6 passed, 0 failed, 19 min 32 s at 8 threads.
 | Bench (12 runs) and reference model | all pass on the RTL (sign-off bench check); the mid-frame scan entry (K4) runs ahead of the alignment test |
 | Coverage and mutants | pass; two survivors in the first set and four in the control set, listed below |
 | Clock tree (revised) | 2,476 to 3,322 gate clones, 12 inverter stages; insertion 5.14 ns at ss and 1.92 ns at ff, skew at most 0.48 ns within a domain and 0.44 ns across (s6-cts-6, flow estimate) |
-| Global routing (revised) | full-16: 1,932 overflows; full-17: 2,783; full-18: FULL18_GR |
+| Global routing (revised) | full-16: 1,932 overflows; full-17 and full-18: 2,783; trial on full-18's tree with met1 and met2 reduced by 0.30 and 0.20: none |
 | Detailed routing, ECO, GDS, sign-off (revised) | FULL18_REST |
 | Last whole sign-off run | full-13 (b8bd2a4, old structure): SIGNOFF OPEN, 24 checks passed, setup +0.33 ns at ss |
 
@@ -178,8 +181,8 @@ fails on tests/cases/shift_scan_en_low.sdc, where scan_en is held low.
   routed layout. Setup and hold checks are not simulated, asynchronous reset arcs
   have no delay in OpenSTA's SDF, and unit gates whose enables come from registers
   without reset are unknown in scan, so their pulses there are not judged.
-- The bench raises scan_en 3 ns after test_mode, which the rule stated after review
-  finding E2 now forbids, and no run checks the rules of E2 and E3.
+- No run checks what breaking the scan entry and exit rules of review findings E2 and E3
+  would do; the bench keeps to E2's rule.
 - Placement timing of the revised RTL is worse than full-13's (-4.76 ns on clk_line,
   the egress overrun counter, against -1.35 ns); repair after the tree reached -1.09 ns
   in full-17.
