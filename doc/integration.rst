@@ -180,8 +180,10 @@ sides where it can. Signals inside the block use met1 to met4 only.
 
 The static IR drop limit of 3% of 1.60 V (48 mV per rail) applies to the block alone,
 measured from its met5 pins, with 4 mW taken for each SRAM. The chip's own drop up to
-the block edge comes on top. Our estimate of total power is about 55 mW, of which 40 mW
-is the ten SRAMs.
+the block edge comes on top. Sign-off measured 76.4 mW in all, the ten SRAMs' 40 mW
+included, and a static drop of 0.020% on VPWR and 0.023% on VGND, on run full-13 with the
+clock structure before the revision. The revised clock tree has about 6,000 more clock
+cells, and no routed layout of it has been measured yet.
 
 Keep-out
 ========
