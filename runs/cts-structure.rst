@@ -128,6 +128,13 @@ estimated parasitics while the clocks were still ideal, which leaves clock nets 
 wire; the scripts now set propagated clocks first, and the figures above are from the
 corrected scripts.
 
-Not tried: removing the leaf buffer behind gates with few sinks (about 0.2 ns), fewer
-H-tree levels with larger leaf regions, wider trunk wires on met3 and met4 (no
-non-default rule is applied yet), and a root select nearer the middle of the die.
+Attempt 5's arrivals at the gates, before the balance, ran from 3.33 ns (a region
+inverter with one gate on a sparse branch) to 4.29 ns, and the six latest were region
+inverters driving 21 or 22 gates: leaves whose groups were enlarged to keep within eight
+region inverters. The balance brings every region to the latest, so those heavy groups
+set the insertion of the whole tree.
+
+Not tried: splitting the heavy region groups (the latest regions are about 0.4 ns behind
+the typical ones), removing the leaf buffer behind gates with few sinks, fewer H-tree
+levels with larger leaf regions, wider trunk wires on met3 and met4 (no non-default rule
+is applied yet), and a root select nearer the middle of the die.
