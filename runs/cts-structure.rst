@@ -134,6 +134,11 @@ inverters driving 21 or 22 gates: leaves whose groups were enlarged to keep with
 region inverters. The balance brings every region to the latest, so those heavy groups
 set the insertion of the whole tree.
 
+Attempt 7 allowed a leaf inverter up to 12 region inverters instead of enlarging the
+groups (a trial outside the flow). The leaves then carried the load instead, and the
+tree read 5.30 / 5.21 / 5.21 ns at ss with 0.56 ns of skew in clk_mem, worse than
+attempt 6.
+
 Not tried: splitting the heavy region groups (the latest regions are about 0.4 ns behind
 the typical ones), removing the leaf buffer behind gates with few sinks, fewer H-tree
 levels with larger leaf regions, wider trunk wires on met3 and met4 (no non-default rule
