@@ -31,6 +31,13 @@ set_dont_use $dont_use
 # Clock nets may use met2 from global routing on: with the leaves' many short nets on
 # met3 and met4 alone, global routing overflowed at the SRAM pin edges (run full-14)
 set_routing_layers -signal $signal_layers -clock met2-met4
+# The routing stage's capacities. With none set, the incremental global route of run
+# full-19's first session ended with congestion (GRT-0116) and stopped the stage; a
+# congested region is left to detailed routing, as in the routing stage.
+set_global_routing_layer_adjustment met1 0.30
+set_global_routing_layer_adjustment met2 0.20
+set_global_routing_layer_adjustment met3 0.10
+set_global_routing_layer_adjustment met4 0.10
 
 # The kit cells that the RTL instantiates are dont_touch, which stops repair from
 # buffering the nets into them (RSZ-3006): released here, held again at the end
@@ -152,7 +159,7 @@ dict for {name net} $touched {
 }
 puts "ECO: [dict size $touched] nets rerouted"
 
-global_route -end_incremental -congestion_report_file $build/reports/congestion_eco_$session.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_eco_$session.rpt
 # Repair destroys the wire of a net that it splits, so such nets count as unrouted here
 # and not as touched: the stage routes unless nothing changed and every net has its wire
 # (run full-11's shift session inserted 1,971 hold buffers with no net touched).
