@@ -270,6 +270,16 @@ macros apart).
      - not routed
      - 2,700 gates after cloning, 646 trunk inverters
      - :doc:`full-18`
+   * - full-19
+     - 83e10ad, flow 7714a0b then e4fae36, from full-18's clock tree
+     - detailed routing; ECO running again after its first session stopped
+     - -0.70 at global route
+     - -2.46 at global route
+     - -1.20 ss at global route; -0.51 shift after the first ECO session
+     - 0 after global route
+     - no marker after routing and two antenna rounds
+     - 50 nets over an antenna ratio before the ECO
+     - :doc:`full-19`
    * - bench-1
      - first integration
      - RTL bench

@@ -36,8 +36,12 @@ of it has yet reached detailed routing, GDS or sign-off:
   buffer manager north of the north row in full-17, and the capacity that global
   routing keeps free on met1 and met2 for pin access (runs/full-16.rst to full-18.rst).
   With lighter reductions on met1 and met2, full-18's clock-tree database routed
-  globally without overflow in a trial. Run full-19 continues full-18's build from
-  routing with that change (7714a0b); FULL19_STATUS
+  globally without overflow in a trial. Run full-19 continued full-18's build from
+  routing with that change (7714a0b): global routing had no overflow, and detailed
+  routing and both antenna rounds converged to no marker (runs/full-19.rst). Its first
+  ECO session stopped at an incremental global route; with the ECO fixed (e4fae36) the
+  same build was running the ECO again when this file was written, so full-19 has no
+  GDS or sign-off figures here yet.
 - Full-13's sign-off figures in `signoff/pending` and below belong to the old structure
   at b8bd2a4, and are kept as the last whole run until a run of the head replaces them.
 
@@ -52,7 +56,7 @@ HOME: 6 passed, 0 failed, 18 min 42 s at 8 threads.
 | Coverage and mutants | pass; two survivors in the first set and four in the control set, listed below |
 | Clock tree (revised) | 2,476 to 3,322 gate clones, 12 inverter stages; insertion 5.14 ns at ss and 1.92 ns at ff, skew at most 0.48 ns within a domain and 0.44 ns across (s6-cts-6, flow estimate) |
 | Global routing (revised) | full-16: 1,932 overflows; full-17 and full-18: 2,783; trial on full-18's tree with met1 and met2 reduced by 0.30 and 0.20: none |
-| Detailed routing, ECO, GDS, sign-off (revised) | FULL18_REST |
+| Detailed routing, ECO, GDS, sign-off (revised) | full-19: detailed routing with no marker after 10 passes and two antenna rounds, 50 nets over an antenna ratio before the ECO; setup -0.70 ns and hold -1.20 ns at ss on global-route parasitics; ECO, GDS and sign-off not finished |
 | Last whole sign-off run | full-13 (b8bd2a4, old structure): SIGNOFF OPEN, 24 checks passed, setup +0.33 ns at ss |
 
 ## Targets and results
