@@ -42,5 +42,7 @@ global route with GRT-0116: the ECO set no layer capacities and did not allow
 congestion, unlike the routing stage. e4fae36 gives the ECO the routing stage's
 capacities and leaves congestion to detailed routing.
 
-When this record was written the ECO was running again in the same build. Its results,
-GDS, the views and sign-off are not in it.
+In the second start, the ECO's shift session completed, and its slow session read
+-3.49 ns of setup and -0.53 ns of hold at ss on the extracted layout, and -1.08 and +0.06
+ns after its repair (the session's estimate), before its routing. When this record was
+written the ECO was still running. Its results, GDS, the views and sign-off are not in it.

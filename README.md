@@ -45,8 +45,8 @@ of it has yet reached detailed routing, GDS or sign-off:
 - Full-13's sign-off figures in `signoff/pending` and below belong to the old structure
   at b8bd2a4, and are kept as the last whole run until a run of the head replaces them.
 
-Figures in this file name their run. CI passed on a clean clone of 7714a0b with an empty
-HOME: 6 passed, 0 failed, 18 min 42 s at 8 threads.
+Figures in this file name their run. CI passed on a clean clone of 7dc07c0 with an empty
+HOME: 6 passed, 0 failed, 20 min 25 s at 8 threads.
 
 | Item | State |
 |---|---|
