@@ -83,7 +83,7 @@ reason = "each side of the glitch-free root mux takes the other side's enable th
 
 [[crossing]]
 scheme = "other"
-from = ["u_buffer_manager.*", "u_ingress.*", "u_release_scheduler.*", "u_gate_control.*"]
+from = ["u_*"]
 to = ["scan_out"]
 modes = ["func"]
-reason = "scan_out carries the last flop of each chain, which the tester reads only in shift mode, where every chain runs on scan_clk"
+reason = "scan_out carries the last flop of each chain, which the tester reads only in shift mode, where every chain runs on scan_clk; which units end the chains follows the placement (in run full-19 gate control, the buffer manager and ingress, no longer the scheduler)"

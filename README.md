@@ -7,43 +7,42 @@ IEEE 802.1Qbv gate is open, and sends it to the 2.5GBASE-T MAC on the east edge 
 32-bit word per 78.125 MHz clk_line cycle. It is one flat sky130hd block, `muriqui_hfb`,
 with ten SRAM macros and 32 streams.
 
-![Routed layout of runs full-12 and full-13 (the same layout): met1 to met4 and the outline, SRAMs in two rows, the north-east keep-out empty](doc/layout.png)
+![Routed layout of run full-19, the revised clock structure: met1 to met4 and the outline, SRAMs in two rows, the north-east keep-out empty](doc/layout.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the port and register behaviour
 [doc/interface.rst](doc/interface.rst), the plan review [doc/design_review.rst](doc/design_review.rst)
 and the notes for chip integration [doc/integration.rst](doc/integration.rst).
-[doc/placement.png](doc/placement.png) shows the cell density of the same run's placement.
+[doc/placement.png](doc/placement.png) shows the cell density of run full-13's placement.
 
 ## Status
 
-The design is **not signed off**. Since run full-13, the last whole sign-off run, the
-clock structure has been revised as the specification now describes (section Clock
-tree): clk_mem and clk_ing are made by clock gates on the root clock instead of divider
-registers, every clock gate is cloned to the leaves, and one H-tree of inverters carries
-the root clock to all three domains. The RTL is frozen again at commit 83e10ad, with the
-outline unchanged (3,552.58 x 2,365.96 um).
+The design is **not signed off**. The clock structure has been revised as the
+specification now describes (section Clock tree): clk_mem and clk_ing are made by clock
+gates on the root clock instead of divider registers, every clock gate is cloned to the
+leaves, and one H-tree of inverters carries the root clock to all three domains. The RTL
+is frozen again at commit 83e10ad, with the outline unchanged (3,552.58 x 2,365.96 um).
 
-The revised structure has been built to the clock tree and globally routed, but no run
-of it has yet reached detailed routing, GDS or sign-off:
+Run full-19 is the first whole layout of the revised structure: make continued full-18's
+build from routing (7714a0b, with the ECO fixed in e4fae36) to GDS, views, sign-off and
+the project's checks (runs/full-19.rst). It is not a run from a clean checkout.
 
-- At the tree stage it meets the skew limits at both corners and the insertion limits
-  at ff, and misses insertion at ss: 5.14 ns against 3.5 and 4.0 ns (runs/cts-structure.rst,
-  `scripts/run_clock_skew.sh` on the flow's estimate). Full-13 read 6.16 to 9.18 ns and
-  up to 3.76 ns of skew.
-- Runs full-16 and full-17, clean clones of the head at the time, and full-18, which
-  continued full-17's build from the clock tree, stopped after global routing with
-  overflow (1,932, 2,783 and 2,783). The overflow followed the placement, which put the
-  buffer manager north of the north row in full-17, and the capacity that global
-  routing keeps free on met1 and met2 for pin access (runs/full-16.rst to full-18.rst).
-  With lighter reductions on met1 and met2, full-18's clock-tree database routed
-  globally without overflow in a trial. Run full-19 continued full-18's build from
-  routing with that change (7714a0b): global routing had no overflow, and detailed
-  routing and both antenna rounds converged to no marker (runs/full-19.rst). Its first
-  ECO session stopped at an incremental global route; with the ECO fixed (e4fae36) the
-  same build was running the ECO again when this file was written, so full-19 has no
-  GDS or sign-off figures here yet.
-- Full-13's sign-off figures in `signoff/pending` and below belong to the old structure
-  at b8bd2a4, and are kept as the last whole run until a run of the head replaces them.
+- Sign-off ended SIGNOFF FAIL with 24 checks passed, among them drc, lvs, routing and
+  goals. crossings and clocks failed on the project's configuration only: the clock-pin
+  slew at tt now passes, so its pending row had to go, and the scan_out crossing named
+  a unit that no longer ends a chain. Both are fixed after the run. antenna (25 nets),
+  slack (setup -4.32 ns at ss; hold -0.064 ns at tt and -0.070 ns at ff) and electrical
+  (640 slew and 42 capacitance misses at ss) are open, each on its row in
+  `signoff/pending`.
+- Of the project's checks, alignment, four-state, scan shift, shift capture and
+  floorplan pass. Clock insertion and skew, clock-tree slew and SRAM input slew fail.
+  Most registers arrive at 5.0 to 5.5 ns at ss, as at the tree stage, but one trunk net
+  placed between bank 5 and the descriptor macros routed with 1.09 pF and makes its
+  branch about 3 ns late, which sets every clock miss of the run.
+- At the tree stage (s6-cts-6), before that net was routed, skew met 0.6 ns at both
+  corners and insertion met the limits at ff; insertion at ss (5.14 ns) misses 3.5 and
+  4.0 ns after six trunks were tried (runs/cts-structure.rst).
+- Runs full-16 to full-18 stopped after global routing with overflow; the causes and
+  fixes are in their records.
 
 Figures in this file name their run. CI passed on a clean clone of 7dc07c0 with an empty
 HOME: 6 passed, 0 failed, 20 min 25 s at 8 threads.
@@ -54,10 +53,10 @@ HOME: 6 passed, 0 failed, 20 min 25 s at 8 threads.
 | RTL (STREAMS 32), frozen at 83e10ad | 79,190 cells at synthesis (full-16); outline kept at the frozen size, 45.2% starting utilization |
 | Bench (12 runs) and reference model | all pass on the RTL (sign-off bench check); the mid-frame scan entry (K4) runs ahead of the alignment test |
 | Coverage and mutants | pass; two survivors in the first set and four in the control set, listed below |
-| Clock tree (revised) | 2,476 to 3,322 gate clones, 12 inverter stages; insertion 5.14 ns at ss and 1.92 ns at ff, skew at most 0.48 ns within a domain and 0.44 ns across (s6-cts-6, flow estimate) |
+| Clock tree (revised) | 2,688 gates after cloning, 12 inverter stages; at the tree stage insertion 5.14 ns at ss and 1.92 ns at ff, skew at most 0.48 ns (s6-cts-6); routed, one slow trunk branch (full-19) |
 | Global routing (revised) | full-16: 1,932 overflows; full-17 and full-18: 2,783; trial on full-18's tree with met1 and met2 reduced by 0.30 and 0.20: none |
-| Detailed routing, ECO, GDS, sign-off (revised) | full-19: detailed routing with no marker after 10 passes and two antenna rounds, 50 nets over an antenna ratio before the ECO; setup -0.70 ns and hold -1.20 ns at ss on global-route parasitics; ECO, GDS and sign-off not finished |
-| Last whole sign-off run | full-13 (b8bd2a4, old structure): SIGNOFF OPEN, 24 checks passed, setup +0.33 ns at ss |
+| Detailed routing, ECO, GDS, sign-off (revised) | full-19: no routing marker; DRC and LVS pass; SIGNOFF FAIL with 24 passed, crossings and clocks failing on configuration (fixed), antenna, slack and electrical open |
+| Last sign-off runs | full-19 (revised structure, continued build): SIGNOFF FAIL, 24 passed; full-13 (old structure, clean checkout): SIGNOFF OPEN, 24 passed |
 
 ## Targets and results
 
@@ -65,24 +64,24 @@ HOME: 6 passed, 0 failed, 20 min 25 s at 8 threads.
 |---|---|---|---|---|
 | Egress throughput | 2.5 Gb/s | 2.500 Gb/s | bench `+test=workload` on 83e10ad | yes |
 | Release time to first egress word, no contention | at most 18 clk_line cycles | 11 cycles | bench `+test=latency` on 83e10ad | yes |
-| Setup at ss_100C_1v60, routed and extracted | slack not negative | +0.33 ns (old structure); revised structure -1.09 ns after the tree's repair, not yet routed | full-13; full-17 | old structure only |
-| Hold at ss, tt and ff, routed and extracted | slack not negative | -0.060 ns at tt and -0.032 ns at ff (old structure); +0.10 ns at ff after the tree (revised) | full-13; full-17 | no |
-| Slew and capacitance | Liberty and 1.5 ns | 447 slew and 37 capacitance misses at ss (old structure) | full-13 sign-off | no |
-| SRAM input transition | 0.5 ns at ss | 211 of 586 pins over, worst 1.30 ns at the tree stage; 391 over, worst 6.0 ns, on full-13 | `scripts/sram_slew.tcl` on s6-cts-6 and full-13 | no |
-| Clock insertion delay | 3.5 ns clk_line, 4.0 ns through the dividers, SRAM pins and clk_ing_o included | 5.14 / 5.14 / 5.13 ns at ss and 1.90 / 1.92 / 1.91 ns at ff (clk_line / clk_mem / clk_ing); clk_ing_o 5.79 and 2.18 ns | s6-cts-6, `scripts/run_clock_skew.sh ESTIMATE=1` | ff only |
-| Skew within a domain and across exchanging domains | 0.6 ns | at ss 0.44 / 0.48 / 0.42 ns within, at most 0.44 ns across; at ff 0.15 / 0.21 / 0.16 ns within, at most 0.16 ns across | s6-cts-6, `scripts/run_clock_skew.sh ESTIMATE=1` | yes, before routing |
-| Clock-tree slew | 1.5 ns at every clock-tree pin | worst 0.48 ns at ss and 0.21 ns at ff, in both modes | s6-cts-6, `scripts/run_clock_slew.sh ESTIMATE=1` | yes, before routing |
-| Clock-pin slew at tt | 150 ps (sign-off's clock check) | 844 pins over on full-13; not measured on the revised tree | full-13 | no |
-| Power | for IR drop and the workload | 76.41 mW (old structure) | full-13 sign-off | measured |
+| Setup at ss_100C_1v60, routed and extracted | slack not negative | -4.32 ns, 182 endpoints on the scheduler's search tree (old structure: +0.33 ns) | full-19 (full-13) sign-off | no |
+| Hold at ss, tt and ff, routed and extracted | slack not negative | met at ss; -0.064 ns at tt (7 endpoints) and -0.070 ns at ff (1) in mode func, -0.017 ns at tt in mode shift | full-19 sign-off | no |
+| Slew and capacitance | Liberty and 1.5 ns | 640 slew and 42 capacitance misses at ss, worst 9.2 ns | full-19 sign-off | no |
+| SRAM input transition | 0.5 ns at ss | 409 of 586 pins over, worst 5.84 ns | full-19, `scripts/sram_slew.tcl` | no |
+| Clock insertion delay | 3.5 ns clk_line, 4.0 ns through the dividers, SRAM pins and clk_ing_o included | routed: 8.08 / 8.67 / 6.94 ns at ss and 3.05 / 3.24 / 2.62 ns at ff (clk_line / clk_mem / clk_ing), clk_ing_o 7.04 and 2.72 ns, set by one slow trunk branch; tree stage: 5.14 ns at ss, 1.92 ns at ff | full-19 and s6-cts-6, `scripts/run_clock_skew.sh` | ff only |
+| Skew within a domain and across exchanging domains | 0.6 ns | routed: 0.41 / 3.71 / 1.76 ns within at ss, up to 3.52 ns across; 0.17 / 1.41 / 0.69 ns within at ff; tree stage: under 0.5 ns at both corners | full-19 and s6-cts-6, `scripts/run_clock_skew.sh` | tree stage only |
+| Clock-tree slew | 1.5 ns at every clock-tree pin | one pin over: clock_trunk_322/A, 3.24 ns at ss and 1.54 ns at ff | full-19, `scripts/run_clock_slew.sh` | no |
+| Clock-pin slew at tt | 150 ps (sign-off's clock check) | none over (full-13: 844) | full-19 sign-off | yes |
+| Power | for IR drop and the workload | 100.27 mW (old structure: 76.41 mW) | full-19 sign-off | measured |
 | Outline and starting utilization | landscape 3:2 at 45%, die 8,400,000 to 8,410,000 um2 | 3,552.58 x 2,365.96 um (8,405,262 um2), 45.2% | floorplan check, full-17 | yes |
 | North-east keep-out | about a tenth, no cells, macros or signal routing | 10.0%, empty, blocked on met1 to met4 | floorplan check | yes |
 | Signal and grid layers | met1 to met4; grid met4 and met5 | as specified | floorplan check | yes |
 | Scan | 8 chains, clock gates on every bank and unit | 8 chains, every bit as shifted in (old structure) | full-13, `scripts/run_scan_shift.sh` | yes, old structure |
-| Static IR drop | 3% per rail with 4 mW per SRAM | 0.020% on VPWR, 0.023% on VGND (old structure) | full-13 sign-off | yes, old structure |
-| Cell count | about 38,000 planned | 79,190 at STREAMS 32 | full-16 synthesis | above the estimate, below the ceiling |
+| Static IR drop | 3% per rail with 4 mW per SRAM | within the limit (sign-off's ir check passed) | full-19 sign-off | yes |
+| Cell count | about 38,000 planned | 78,176 by sign-off's count at STREAMS 32 | full-19 sign-off | above the estimate, below the ceiling |
 | Line and branch coverage | 90% | passes | sign-off coverage on 83e10ad | yes |
 | Mutants | 26 of 30 and 14 of 20 | passes; survivors listed below | sign-off mutants on 83e10ad | yes |
-| Cross-domain skew at both corners (first acceptance result) | within 0.6 ns | see the skew row: met at the tree stage at both corners, not yet on a routed layout | s6-cts-6 | not yet on a final layout |
+| Cross-domain skew at both corners (first acceptance result) | within 0.6 ns | routed: clk_line to clk_mem 3.52 / 1.30 ns, clk_line to clk_ing 1.64 / 0.65 ns, clk_mem to clk_line 0.30 / 0.11 ns (ss / ff); under 0.5 ns at the tree stage | full-19 and s6-cts-6 | no, on the routed layout |
 | Clock alignment after reset and scan exit (second acceptance result) | same clk_line edge | every reset, domain reset and scan exit aligned, no runt pulse, in zero delay (RTL) and unit delay (synthesized netlist); with SDF delays of the tree stage the gate outputs of one edge lie within 0.390 ns at ss and 0.152 ns at ff | `scripts/run_alignment.sh` on 83e10ad; `scripts/run_alignment_sdf.sh` on s6-cts-6 | yes, not yet on a routed layout |
 
 SRAM timing rests on the kit's typical view alone, so every figure that involves an
