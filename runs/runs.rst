@@ -272,13 +272,13 @@ macros apart).
      - :doc:`full-18`
    * - full-19
      - 83e10ad, flow 7714a0b then e4fae36, from full-18's clock tree
-     - detailed routing; ECO running again after its first session stopped
-     - -0.70 at global route
-     - -2.46 at global route
-     - -1.20 ss at global route; -0.51 shift after the first ECO session
+     - sign-off: SIGNOFF FAIL, 24 passed (two configuration failures, fixed after)
+     - -4.32 at ss, extracted
+     -
+     - -0.064 tt, -0.070 ff
      - 0 after global route
-     - no marker after routing and two antenna rounds
-     - 50 nets over an antenna ratio before the ECO
+     - no marker; DRC and LVS pass
+     - 100.27 mW; 25 antenna nets; one trunk net with 1.09 pF
      - :doc:`full-19`
    * - bench-1
      - first integration
