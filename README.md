@@ -44,8 +44,8 @@ the project's checks (runs/full-19.rst). It is not a run from a clean checkout.
 - Runs full-16 to full-18 stopped after global routing with overflow; the causes and
   fixes are in their records.
 
-Figures in this file name their run. CI passed on a clean clone of 7dc07c0 with an empty
-HOME: 6 passed, 0 failed, 20 min 25 s at 8 threads.
+Figures in this file name their run. CI passed on a clean clone of ee6a8ae with an empty
+HOME: 6 passed, 0 failed, 19 min 52 s at 8 threads.
 
 | Item | State |
 |---|---|
