@@ -44,7 +44,7 @@ cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
 finish: $(FINAL).gds
 views: $(VIEW_LIBS)
-eco: $(BUILD)/eco_fast.odb
+eco: $(BUILD)/eco_final.odb
 check: check_floorplan
 
 $(LOGS):
@@ -60,10 +60,14 @@ $(STAMPS)/$(1).md5: FORCE | $(3) $(LOGS)
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; fi
 endef
 
-# run-time SRAM views
+# run-time SRAM views. The Liberty's 0.04 ns input limit, its table's last point, stops
+# repair at the slow corner; the run-time copy holds every input pin to the
+# specification's SRAM transition limit of 0.5 ns instead, so that placement's and the
+# ECO's repair see it (OpenSTA applies a library's default limit to outputs only).
 $(BUILD)/kit/%_TT_1p8V_25C.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
 	mkdir -p $(@D)
-	sed '/^ *max_transition *: *0\.04 *; *$$/d' $< > $@
+	sed -e '/^ *max_transition *: *0\.04 *; *$$/d' \
+	  -e 's/^\( *\)direction *: *input *; *$$/&\n\1max_transition : 0.5 ;/' $< > $@
 
 $(BUILD)/kit/%.lef: $(SRAM_DIR)/lef/%.lef
 	mkdir -p $(@D)
@@ -115,18 +119,20 @@ $(BUILD)/route.odb: $(STAMPS)/route.md5
 
 # Scripted ECO on the routed database, each session on its own extraction: hold in mode
 # shift at the slow corner, then setup and hold in mode func at the slow corner, then hold
-# in mode func at the fast one
+# in mode func at the fast one, and last slew and capacitance at the slow corner, so that
+# the last repair sees the fast session's hold buffers (run full-19: 640 slew misses at ss)
 $(eval $(call stamp,eco,flow/eco.sh flow/eco.tcl flow/extract.tcl flow/eco_route.tcl $(CONFIG) $(SDC),$(BUILD)/route.odb))
-$(BUILD)/eco_fast.odb: $(STAMPS)/eco.md5
+$(BUILD)/eco_final.odb: $(STAMPS)/eco.md5
 	bash flow/eco.sh shift $(BUILD)/route.odb
 	bash flow/eco.sh slow $(BUILD)/eco_shift.odb
 	bash flow/eco.sh fast $(BUILD)/eco_slow.odb
+	bash flow/eco.sh final $(BUILD)/eco_fast.odb
 
 # Fill, final database, DEF, GDS and the layout picture. ECO=0 takes them from the routed
 # database without the ECO, as run full-10 did.
 ECO ?= 1
 ifeq ($(ECO),1)
-FINISH_SOURCE = $(BUILD)/eco_fast.odb
+FINISH_SOURCE = $(BUILD)/eco_final.odb
 else
 FINISH_SOURCE = $(BUILD)/route.odb
 endif

@@ -411,25 +411,50 @@ foreach blockage [$block getBlockages] {
     [expr {[$box xMax] + $blockage_margin}] [expr {[$box yMax] + $blockage_margin}]]
 }
 
-# A trunk cell that would land on an obstacle goes to the nearest point beside it
-proc clear_of_obstacles {x y} {
+# A trunk cell that would land on an obstacle goes to the nearest free point on its row or
+# column. The obstacles overlap (a bank with its halo and the soft blockage over the strip
+# above it), so the candidates are the edges of every obstacle on those two lines, and a
+# candidate inside another obstacle does not count. Run full-19 moved a cell out of one
+# obstacle into the next, into the 65 um strip between bank 5 and the descriptor macros,
+# where its net routed with 1.09 pF.
+proc inside_obstacle {x y} {
   foreach box $::obstacles {
     lassign $box x0 y0 x1 y1
     if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
-      set best {}
-      foreach point [list [list $x0 $y] [list $x1 $y] [list $x $y0] [list $x $y1]] {
-        set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
-        if {$best eq "" || $distance < [lindex $best 0]} {
-          set best [list $distance {*}$point]
-        }
-      }
-      lassign $best distance x y
+      return 1
     }
   }
+  return 0
+}
+proc clear_of_obstacles {x y} {
   set core [$::block getCoreArea]
-  set x [expr {min(max($x, [$core xMin] + round(5 * $::dbu)), [$core xMax] - round(10 * $::dbu))}]
-  set y [expr {min(max($y, [$core yMin] + round(5 * $::dbu)), [$core yMax] - round(10 * $::dbu))}]
-  return [list $x $y]
+  set cx0 [expr {[$core xMin] + round(5 * $::dbu)}]
+  set cx1 [expr {[$core xMax] - round(10 * $::dbu)}]
+  set cy0 [expr {[$core yMin] + round(5 * $::dbu)}]
+  set cy1 [expr {[$core yMax] - round(10 * $::dbu)}]
+  set x [expr {min(max($x, $cx0), $cx1)}]
+  set y [expr {min(max($y, $cy0), $cy1)}]
+  if {![inside_obstacle $x $y]} {
+    return [list $x $y]
+  }
+  set best {}
+  foreach box $::obstacles {
+    lassign $box x0 y0 x1 y1
+    foreach point [list [list $x0 $y] [list $x1 $y] [list $x $y0] [list $x $y1]] {
+      lassign $point px py
+      if {$px < $cx0 || $px > $cx1 || $py < $cy0 || $py > $cy1 || [inside_obstacle $px $py]} {
+        continue
+      }
+      set distance [expr {abs($px - $x) + abs($py - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $px $py]
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "trunk cell at ($x, $y): no free point on its row or column"
+  }
+  return [lrange $best 1 2]
 }
 
 set trunk_cells 0
@@ -441,7 +466,11 @@ proc trunk_cell {input_net location} {
   $output_net setSigType CLOCK
   [$inst findITerm A] connect $input_net
   [$inst findITerm Y] connect $output_net
-  $inst setLocation {*}[clear_of_obstacles {*}$location]
+  # The point is the cell's centre: a cell whose corner stood on an obstacle's west or
+  # south edge reached 11 um into it
+  lassign [clear_of_obstacles {*}$location] x y
+  set master [$inst getMaster]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
   $inst setPlacementStatus PLACED
   return $output_net
 }
@@ -583,6 +612,27 @@ set total [expr {$to_centre + $depth}]
 puts [format "Trunk: %d inverters, %d from the root to the gates (%d to the centre), %d leaf regions of %d to %d groups" \
   $trunk_cells $total $to_centre [llength $trunk_leaves] [tcl::mathfunc::min {*}$trunk_leaves] [tcl::mathfunc::max {*}$trunk_leaves]]
 detailed_placement
+# No trunk cell may stand inside an obstacle after legalization (5 um of tolerance for the
+# legalizer's move)
+set inside {}
+set tolerance [expr {round(5 * $dbu)}]
+for {set k 0} {$k < $trunk_cells} {incr k} {
+  set inst [$block findInst clock_trunk_$k]
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach obstacle $obstacles {
+    lassign $obstacle x0 y0 x1 y1
+    if {$x > $x0 + $tolerance && $x < $x1 - $tolerance && $y > $y0 + $tolerance && $y < $y1 - $tolerance} {
+      lappend inside clock_trunk_$k
+      break
+    }
+  }
+}
+puts "Trunk cells inside an obstacle: [llength $inside] [lrange $inside 0 9]"
+if {[llength $inside] > 0} {
+  error "trunk cells inside an obstacle: $inside"
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -4,10 +4,12 @@ set_thread_count $threads
 
 # One corner and one mode a session, for the reason given in cts.tcl. ECO_SESSION=shift
 # repairs hold in mode shift at the slow corner, slow repairs setup and hold in mode func
-# at the slow corner, fast repairs hold in mode func at the fast corner. Each session reads
-# the database that the one before wrote.
+# at the slow corner, fast repairs hold in mode func at the fast corner, and final repairs
+# slew and capacitance at the slow corner after the fast session's hold buffers (in run
+# full-19 they came last and left 640 slew misses at ss, 9.2 ns the worst). Each session
+# reads the database that the one before wrote.
 set session $::env(ECO_SESSION)
-set corner [dict get [dict create shift slow slow slow fast fast] $session]
+set corner [dict get [dict create shift slow slow slow fast fast final slow] $session]
 set mode [expr {$session eq "shift" ? "shift" : "func"}]
 set source_db $build/route.odb
 if {[info exists ::env(ECO_INPUT)]} {
@@ -94,7 +96,11 @@ if {$session eq "slow"} {
   eco_step $eco_report repair_design
   eco_step $eco_report {repair_timing -setup -repair_tns 100 -verbose}
 }
-eco_step $eco_report [list repair_timing -hold -hold_margin $hold_margin -verbose]
+if {$session eq "final"} {
+  eco_step $eco_report repair_design
+} else {
+  eco_step $eco_report [list repair_timing -hold -hold_margin $hold_margin -verbose]
+}
 close $eco_report
 report_worst_slack -max
 report_worst_slack -min
@@ -163,7 +169,8 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build/r
 # Repair destroys the wire of a net that it splits, so such nets count as unrouted here
 # and not as touched: the stage routes unless nothing changed and every net has its wire
 # (run full-11's shift session inserted 1,971 hold buffers with no net touched).
-if {[dict size $touched] == 0 && [design_is_routed]} {
+# The final session always routes, since its antenna rounds run there.
+if {[dict size $touched] == 0 && [design_is_routed] && $session ne "final"} {
   puts "ECO: nothing to repair in session $session"
   write_db $eco_db
   exit

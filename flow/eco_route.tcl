@@ -1,5 +1,5 @@
-# Detailed routing of an ECO session's edits (flow/eco.tcl), and at the last session one
-# antenna round. The router runs on a database read fresh in each session. On full-11's
+# Detailed routing of an ECO session's edits (flow/eco.tcl), and at the last session up to
+# three antenna rounds. The router runs on a database read fresh in each session. On full-11's
 # database a pass stopped with DRT-1231 (a pin without an access point) at a reset pin of
 # a net that the ECO had not touched. On full-12's, a second pass in the same session
 # after that stop kept the 1,113 markers of the stopped pass through 14 passes that
@@ -57,14 +57,29 @@ proc route_or_retry {arguments} {
 
 route_or_retry $route_arguments
 
-# Rerouted long nets can break the antenna rule again. One round, after the last ECO
-# session only: each round reruns detailed routing over the whole block, about 20 minutes
-# in run full-10.
+# Rerouted long nets can break the antenna rule again. Up to three rounds, after the last
+# ECO session only: each round reruns detailed routing over the whole block, about 20
+# minutes in run full-10, and run full-19's one round left 25 nets. The count of rounds
+# done is kept in a file, since a stop on pins without an access point starts a new
+# session.
 set diode sky130_fd_sc_hd__diode_2
-if {$session eq "fast" && ![file exists $antenna_done] && [check_antennas]} {
-  repair_antennas $diode -iterations 1 -ratio_margin 30
-  close [open $antenna_done w]
-  route_or_retry $route_arguments
+set antenna_rounds 3
+if {$session eq "final"} {
+  while {1} {
+    set done 0
+    if {[file exists $antenna_done]} {
+      set done [string trim [read [set file [open $antenna_done]]]]
+      close $file
+    }
+    if {$done >= $antenna_rounds || ![check_antennas]} {
+      break
+    }
+    repair_antennas $diode -iterations 1 -ratio_margin 30
+    set file [open $antenna_done w]
+    puts $file [expr {$done + 1}]
+    close $file
+    route_or_retry $route_arguments
+  }
 }
 
 global_connect

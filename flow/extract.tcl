@@ -8,7 +8,7 @@ source flow/config.tcl
 set_thread_count $threads
 
 set session $::env(ECO_SESSION)
-set corner [dict get [dict create shift slow slow slow fast fast] $session]
+set corner [dict get [dict create shift slow slow slow fast fast final slow] $session]
 set corner_name [dict get [dict create slow ss_100C_1v60 fast ff_n40C_1v95] $corner]
 set rcx_dir $pdk/libs.tech/openlane
 set corner_rules [dict create \

@@ -3,7 +3,7 @@ source flow/config.tcl
 set_thread_count $threads
 
 # An ECO run passes its own database and output folder
-set source_db $build/eco_fast.odb
+set source_db $build/eco_final.odb
 if {[info exists ::env(FINISH_INPUT)]} {
   set source_db $::env(FINISH_INPUT)
 }
