@@ -30,7 +30,7 @@ FINAL = $(BUILD)/final/muriqui_hfb
 VIEW_LIBS = $(BUILD)/views/muriqui_hfb_ss_100C_1v60.lib $(BUILD)/views/muriqui_hfb_ff_n40C_1v95.lib \
   $(BUILD)/views/muriqui_hfb_tt_025C_1v80.lib $(BUILD)/views/func.sdc $(BUILD)/views/shift.sdc
 
-.PHONY: all $(STAGES) check check_floorplan own_checks signoff ci clean FORCE
+.PHONY: all $(STAGES) check check_floorplan check_views own_checks signoff ci clean FORCE
 all: views
 
 synth: $(BUILD)/synth/muriqui_hfb.v
@@ -156,6 +156,12 @@ $(BUILD)/views/%.sdc: $(BUILD)/views/muriqui_hfb_tt_025C_1v80.lib
 check_floorplan: $(BUILD)/scan.odb $(BUILD)/place.odb scripts/check_floorplan.tcl | $(LOGS)
 	$(RUN_OPENROAD) -log $(LOGS)/check_floorplan.log scripts/check_floorplan.tcl
 
+# Read-back of the hand-off views against the final layout, the block's own timing and
+# the constraints, then the same check on damaged copies, each of which must fail
+check_views: $(VIEW_LIBS)
+	FINAL_ODB=$(FINAL).odb bash scripts/run_check_views.sh $(BUILD)/views
+	FINAL_ODB=$(FINAL).odb bash tests/views/run_bad_cases.sh $(BUILD)/views
+
 # The project's own checks on the final layout and netlist
 own_checks: $(VIEW_LIBS)
 	bash scripts/ci.sh \
@@ -166,7 +172,8 @@ own_checks: $(VIEW_LIBS)
 	  "clock_slew=bash scripts/run_clock_slew.sh" \
 	  "sram_slew=SPEF=$(BUILD)/views/muriqui_hfb_ss_100C_1v60.spef ODB=$(BUILD)/final/muriqui_hfb.odb $(OPENROAD) -no_init -no_splash -exit scripts/sram_slew.tcl" \
 	  "shift_capture=bash scripts/run_shift_capture.sh" \
-	  "floorplan=$(MAKE) --no-print-directory check_floorplan"
+	  "floorplan=$(MAKE) --no-print-directory check_floorplan" \
+	  "views=$(MAKE) --no-print-directory check_views"
 
 # Whole sign-off from a clean checkout: every stage to GDS and views, then the command and
 # our checks side by side. RECORD=1 renews runs/signoff.csv.

@@ -48,8 +48,19 @@ maximum rules at ss, nominal at tt, minimum at ff), from the functional constrai
 without their input drivers. A view written with several corners loaded would carry the
 slow clock-to-output at the fast corner and hide hold misses at the chip level. The two
 SDC files are written from the typical session. The LEF is OpenROAD's abstract of the
-final layout, with the pins on their edges and layers and the occupied met1 to met4 area,
-keep-out included, as obstruction.
+final layout, with the pins on their edges and layers and obstruction over the whole
+outline on li1 to met4, keep-out included. met5 carries only the grid's straps, which are
+the power pins, so it has no obstruction.
+
+The Liberty views model mode ``func`` only, and they must be used with propagated clocks:
+with an ideal clock the chip's STA takes the tree's latency off every clk_line arc
+(about 3 ns at tt). They carry no arcs or checks on the west ports. The generator
+(OpenSTA's write_timing_model) relates arcs only to clocks defined on input ports, and
+the west budgets refer to clk_ing_o, a clock generated on an output. The chip must time
+the modem interface flat, with the netlist, the SPEF and the block's SDC, or against the
+budgets in section Port budgets. The scan ports have no arcs either, since mode ``shift``
+is left out. ``make check_views`` reads every view back and lists these gaps as failed
+items.
 
 The netlist is the one in the GDS, with its scan chains and clock tree. Use it, not the
 RTL, for anything that concerns scan, because the RTL ties scan_out to 0.
@@ -173,10 +184,10 @@ Power
 
 The block has one supply and one ground net, VPWR and VGND. Inside, the grid uses met1
 rails along the rows, met4 straps north to south and met5 straps west to east across the
-whole block, SRAMs included. The met5 straps are 1.6 um wide at a pitch of 27.2 um. The
-met5 straps run to the west and east edges, and the LEF shows them there as the block's
-power pins. The chip connects its own met5 straps to them at the block edge, from both
-sides where it can. Signals inside the block use met1 to met4 only.
+whole block, SRAMs included. The met5 straps are 1.6 um wide at a pitch of 27.2 um and
+end 5.06 um inside the west and east edges, at the core boundary. The LEF shows them as
+the block's power pins. The chip connects its own met5 straps to them over the block
+edge, from both sides where it can. Signals inside the block use met1 to met4 only.
 
 The static IR drop limit of 3% of 1.60 V (48 mV per rail) applies to the block alone,
 measured from its met5 pins, with 4 mW taken for each SRAM. The chip's own drop up to
@@ -191,7 +202,9 @@ Keep-out
 The north-east corner from (2,428.80, 1,615.68) to the corner of the block, 1,123.8 x
 750.3 um, is left for the chip's process monitor. The block places no cell, macro or
 signal wire there. Only the block's met4 and met5 grid
-straps may cross it, so the monitor and its wiring use met1 to met3 inside it.
+straps may cross it, so the monitor and its wiring use met1 to met3 inside it. The
+abstract obstructs met1 to met4 over the keep-out as over the rest of the outline, so the
+chip floorplan must cut that obstruction where the monitor is placed.
 
 Known limitations
 =================

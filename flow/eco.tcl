@@ -169,8 +169,7 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build/r
 # Repair destroys the wire of a net that it splits, so such nets count as unrouted here
 # and not as touched: the stage routes unless nothing changed and every net has its wire
 # (run full-11's shift session inserted 1,971 hold buffers with no net touched).
-# The final session always routes, since its antenna rounds run there.
-if {[dict size $touched] == 0 && [design_is_routed] && $session ne "final"} {
+if {[dict size $touched] == 0 && [design_is_routed]} {
   puts "ECO: nothing to repair in session $session"
   write_db $eco_db
   exit

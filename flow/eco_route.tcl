@@ -1,4 +1,4 @@
-# Detailed routing of an ECO session's edits (flow/eco.tcl), and at the last session up to
+# Detailed routing of an ECO session's edits (flow/eco.tcl), and in the fast session up to
 # three antenna rounds. The router runs on a database read fresh in each session. On full-11's
 # database a pass stopped with DRT-1231 (a pin without an access point) at a reset pin of
 # a net that the ECO had not touched. On full-12's, a second pass in the same session
@@ -57,14 +57,15 @@ proc route_or_retry {arguments} {
 
 route_or_retry $route_arguments
 
-# Rerouted long nets can break the antenna rule again. Up to three rounds, after the last
-# ECO session only: each round reruns detailed routing over the whole block, about 20
-# minutes in run full-10, and run full-19's one round left 25 nets. The count of rounds
-# done is kept in a file, since a stop on pins without an access point starts a new
-# session.
+# Rerouted long nets can break the antenna rule again. Up to three rounds, in the fast
+# session only: each round reruns detailed routing over the whole block, about 20 minutes
+# in run full-10, and run full-19's one round left 25 nets. The diodes load their nets,
+# so the final session's slew repair comes after them (a trial that ran the rounds last
+# left 520 diode pins over 1.5 ns at ss). The count of rounds done is kept in a file,
+# since a stop on pins without an access point starts a new session.
 set diode sky130_fd_sc_hd__diode_2
 set antenna_rounds 3
-if {$session eq "final"} {
+if {$session eq "fast"} {
   while {1} {
     set done 0
     if {[file exists $antenna_done]} {

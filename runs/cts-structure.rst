@@ -143,3 +143,46 @@ Not tried: splitting the heavy region groups (the latest regions are about 0.4 n
 the typical ones), removing the leaf buffer behind gates with few sinks, fewer H-tree
 levels with larger leaf regions, wider trunk wires on met3 and met4 (no non-default rule
 is applied yet), and a root select nearer the middle of the die.
+
+Trunk placement after full-19
+=============================
+
+In run full-19 one trunk inverter, clock_trunk_322, stood in the 65 um strip between
+bank 5 and the descriptor macros. Its node of the H-tree fell inside the soft blockage
+over that strip, and the flow moved it to the nearest edge of that obstacle, which lay
+inside bank 5's halo. The old placement loop handled one obstacle at a time, so the cell
+stayed there, and the trunk net into it routed with 1.09 pF round the SRAM pins in the
+strip. The late branch set every routed clock figure of full-19.
+
+The flow at 1a837e1 moves a trunk cell to the nearest point on its row or column that
+lies outside every obstacle at once, centres the cell on that point (a cell placed by its
+corner reached 11 um into an obstacle), and stops the tree step if any trunk cell stands
+inside an obstacle after legalization. Attempt 8 (s7-cts-1) ran the tree step of that
+flow on full-19's placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Trunk cells inside an obstacle
+     - Insertion at ss (ns), clk_line / clk_mem / clk_ing
+     - Skew at ss (ns), clk_line / clk_mem / clk_ing
+   * - 6 (s6-cts-6, another placement)
+     - not checked
+     - 5.15 / 5.14 / 5.13
+     - 0.44 / 0.47 / 0.42
+   * - 8 (s7-cts-1, full-19's placement)
+     - 0 of 646
+     - 5.23 / 5.36 / 5.26
+     - 0.32 / 0.55 / 0.42
+
+The figures are the tree step's own report (the flow's wire model, no derates), with 454
+delay cells from the balance. The tree still crosses the north SRAM row in several
+places, as the picture shows: the H-tree's wires from the middle channel to the northern
+regions pass over the banks, so "never at an SRAM row's height" holds for the trunk cells
+but not for all trunk wires.
+
+.. figure:: cts-structure-8.png
+
+   Attempt 8: the H-tree with every trunk cell outside the macros, their halos and the
+   blockages.

@@ -87,3 +87,12 @@ from = ["u_*"]
 to = ["scan_out"]
 modes = ["func"]
 reason = "scan_out carries the last flop of each chain, which the tester reads only in shift mode, where every chain runs on scan_clk; which units end the chains follows the placement (in run full-19 gate control, the buffer manager and ingress, no longer the scheduler)"
+
+# Hand-off views, committed from the release build (flow/views.tcl)
+[[rebuilt]]
+committed = "views/muriqui_hfb.lef"
+built = "build/views/muriqui_hfb.lef"
+
+[[rebuilt]]
+committed = "views/muriqui_hfb_*.lib"
+built = "build/views/muriqui_hfb_*.lib"
