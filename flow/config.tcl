@@ -75,8 +75,13 @@ set macro_top_offset 0.8
 set macro_spacing 60.0
 set macro_halo 10.0
 set middle_channel 140.0
-# Bank 7's write pins face the keep-out, and a 20 um strip overflowed at them
-set keepout_gap 60.0
+# Bank 7's write pins face the keep-out, and a 20 um strip overflowed at them. With
+# 60 um, the write nets of banks 6 and 7 overflowed global routing there (run full-20).
+set keepout_gap 110.0
+# The north row's write pins and the descriptor macros' write pins face each other. In a
+# 65 um strip, repair buffers and SRAM input nets routed round the macros (1.1 pF, 14 ns
+# at bank 5's din0 in a trial on run full-19's ECO).
+set descriptor_gap 130.0
 # The south row's write pins face the die edge. With the row on the core's edge they had
 # a 12 um strip, and bank 1's write data overflowed global routing there (run full-9).
 set south_gap 30.0

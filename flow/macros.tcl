@@ -97,7 +97,7 @@ for {set index 0} {$index < 4} {incr index} {
 }
 
 # Descriptor macros side by side just north of the north row, about the centre line
-set descriptor_y [aligned_bottom [expr {$north_y + $bank_height + $macro_spacing}] $descriptor_height 1]
+set descriptor_y [aligned_bottom [expr {$north_y + $bank_height + $descriptor_gap}] $descriptor_height 1]
 set descriptor_x [list \
   [snap_x [expr {$middle - $macro_spacing / 2 - $descriptor_width}] -1] \
   [snap_x [expr {$middle + $macro_spacing / 2}] 1]]
