@@ -768,9 +768,11 @@ the last point, and it keeps the hidden part near 0.2 ns, far inside the 25.6 ns
 SRAM input paths. The cell-delay derate does not cover it, since it leaves the SRAM's
 setup check at 0.10 ns. OpenSTA takes a transition limit only on the design, a port or
 a clock, so the constraints cannot carry 0.5 ns on the SRAM pins. They keep the block's
-1.5 ns, sign-off holds the SRAM inputs to it, and the 0.5 ns limit is a figure for a
-check of our own on the routed layout, which is not written yet (design review, K2 and
-E1). A driver meets the limit at ss up to about 0.11 pF for a buf_4 (the pin and
+1.5 ns, and sign-off holds the SRAM inputs to it. The flow's run-time copy of the SRAM
+Liberty puts 0.5 ns on every input pin instead of the model's 0.04 ns, so that repair at
+placement, after global routing and in the ECO buffers the SRAM input nets to it, and
+``scripts/sram_slew.tcl`` checks it on the routed layout with extracted parasitics
+(design review, K2 and E1). A driver meets the limit at ss up to about 0.11 pF for a buf_4 (the pin and
 about 480 um of wire), 0.064 pF for a buf_2 (about 260 um) and 0.026 pF for a buf_1
 (about 90 um), so no buf_1 may drive an SRAM input over more than a short stub, hold
 buffers included. The SRAM clock pins, each on its own leaf, see about 0.06 ns at ss
@@ -899,7 +901,7 @@ Floorplan
             |   +-------+ +-------+    +-------+ +-------+                   |
             |   |bank 4 | |bank 5 |    |bank 6 | |bank 7 |                   |
             |   +-------+ +-------+    +-------+ +-------+                   |
-     west   |        central channel, 673.7 um high                   east   |
+     west   |        central channel, 625.4 um high                   east   |
      pins   |   +-------+ +-------+    +-------+ +-------+            pins   |
             |   |bank 0 | |bank 1 |    |bank 2 | |bank 3 |                   |
         y=0 +---+-------+-+-------+----+-------+-+-------+-------------------+
@@ -924,19 +926,22 @@ south-west corner, they are:
    * - banks 4 to 7 (north row)
      - MX
      - the same
-     - 1,136.76 to 1,553.30
+     - 1,088.46 to 1,505.00
    * - descriptor macros
      - R0
      - 1,266.38 and 1,806.42
-     - 1,618.10 to 2,015.60
+     - 1,638.80 to 2,036.30
 
 The two bank columns of each half are 60 um apart, and a middle channel of 140 um
 between banks 1 and 2 (and 5 and 6) lies on the die's centre line. The south row stands
-35.7 um above the core's lower edge, and the north row's top lies 60 um below the
+35.7 um above the core's lower edge, and the north row's top lies 110.7 um below the
 keep-out. Both gaps give the write pins that face them room for their wires, and they
-leave a central channel of 673.7 um between the rows. The descriptor macros stand side by side,
-60 um apart about the centre line, one bank spacing above the north row. They end at x =
-2,286.2, west of the keep-out, and about 345 um below the north edge. Every macro's top
+leave a central channel of 625.4 um between the rows. The descriptor macros stand side by
+side, 60 um apart about the centre line, 133.8 um above the north row, so that the north
+row's write pins and the descriptors' write pins share a strip wide enough for their
+nets and repair buffers. They end at x = 2,286.2, west of the keep-out, and about 330 um
+below the north edge. With strips of 62 and 65 um (run full-20), global routing overflowed
+under the keep-out, and SRAM input nets routed round the macros. Every macro's top
 edge lies 0.8 um above a multiple of 6.9 um, because other offsets overflowed global
 routing at the macro pins.
 
