@@ -280,6 +280,16 @@ macros apart).
      - no marker; DRC and LVS pass
      - 100.27 mW; 25 antenna nets; one trunk net with 1.09 pF
      - :doc:`full-19`
+   * - full-20
+     - 83e10ad, flow 1a837e1 (8ab5eef from the ECO on), clean clone
+     - global route and its repair; stopped in hold repair
+     - -1.33 at ss, global route
+     -
+     - -6.48 at ss, global route, still repairing
+     - 124 after global route
+     - not routed
+     - strips of 62 and 65 um at the north row's write pins overflowed
+     - :doc:`full-20`
    * - bench-1
      - first integration
      - RTL bench
