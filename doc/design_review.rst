@@ -402,7 +402,9 @@ findings below. K1 led to the clock revision above. The others are open.
      - The clock revision (D1 to D7), with the budget per group of clock pins in the
        specification, section Clock tree.
      - ``scripts/run_clock_skew.sh``, ``scripts/run_clock_slew.sh`` and sign-off's
-       clocks check, not yet run on the revised design
+       clocks check. Run full-21: most registers at 5.2 to 5.75 ns at ss, skew within
+       clk_line 0.42 ns, but one trunk wire across the north SRAM row makes a branch
+       2.3 ns late (7.89 ns, 2.70 ns of skew in clk_mem), so K1 stays open
    * - K2
      - medium
      - The SRAM model is characterized up to 0.04 ns of input transition, and its
@@ -412,7 +414,9 @@ findings below. K1 led to the clock revision above. The others are open.
        buffer.
      - Every SRAM input pin is held to 0.5 ns at ss, as derived in the specification,
        section Sizes and margins, and no buf_1 drives one beyond a short stub.
-     - not covered yet. The constraints still hold SRAM inputs to 1.5 ns
+     - ``scripts/sram_slew.tcl`` in make signoff's own checks, with the flow's run-time
+       Liberty holding the pins to 0.5 ns for repair. Run full-21: 2 of 586 pins over,
+       the worst 0.63 ns (full-19: 409, 5.84 ns), so K2 stays open
    * - K3
      - medium
      - Two mutants survive every bench run: stored_length of a scheduler stream and
@@ -457,7 +461,8 @@ findings below. K1 led to the clock revision above. The others are open.
        cells that drive the clock gates (the full SDF takes about an hour a corner to
        annotate). On the tree stage of s6-cts-6 with estimated wires, the gate outputs
        of one edge spread 0.390 ns at ss and 0.152 ns at ff; it fails on an SDF with one
-       gate clone 2 ns late. Not yet run on a routed layout with SPEF
+       gate clone 2 ns late. On run full-21's routed layout with the views' SPEF it
+       fails at both corners, on the late trunk branch of K1 (runs, full-21)
 
 Review of the revised specification
 ===================================
@@ -483,9 +488,10 @@ was corrected for each, and the open rows say what is still missing.
        address and write-mask pins carry the model's 0.04 ns, which sign-off's macro-pin
        entry replaces with 1.5 ns, and the derate leaves the SRAM setup at 0.10 ns. So
        nothing holds the SRAM inputs below 1.5 ns.
-     - The specification now says so. The 0.5 ns limit needs a check of our own on the
-       routed layout, and the flow must buffer SRAM input nets to it.
-     - not covered yet
+     - The specification now says so. The flow's run-time SRAM Liberty puts 0.5 ns on
+       every SRAM input, so that repair buffers the nets to it, and a check of our own
+       judges the routed layout.
+     - ``scripts/sram_slew.tcl``; run full-21: 2 of 586 pins over, the worst 0.63 ns
    * - E2
      - low
      - scan_en raised together with test_mode opens every gate through SCE while the

@@ -1253,12 +1253,10 @@ met1 to met4 only.
 Results
 =======
 
-The acceptance results are measured on the final layout with sign-off's extracted
-parasitics. No layout of the revised clock structure has reached that point yet, so
-the tables below come from the clock-tree stage of run s6-cts-6 (runs, cts-structure),
-with the flow's wire model on placed wires, and will be replaced by the final layout's
-figures. ``scripts/run_clock_skew.sh`` with ``ESTIMATE=1`` printed them; times are in ns
-at ss_100C_1v60 / ff_n40C_1v95, counted from the clk_line pin.
+The acceptance results are measured on run full-21's final layout with the views'
+SPEF, extracted with the sign-off rules. ``scripts/run_clock_skew.sh`` printed them;
+times are in ns at ss_100C_1v60 / ff_n40C_1v95, counted from the clk_line pin, in mode
+func.
 
 Insertion by clock-pin group:
 
@@ -1273,33 +1271,33 @@ Insertion by clock-pin group:
      - Spread
    * - clk_line registers
      - 1,149
-     - 4.70 / 1.75
-     - 5.14 / 1.90
-     - 0.44 / 0.15
+     - 5.33 / 1.98
+     - 5.75 / 2.16
+     - 0.42 / 0.18
    * - clk_mem registers
      - 11,281
-     - 4.66 / 1.73
-     - 5.14 / 1.92
-     - 0.48 / 0.19
+     - 5.20 / 1.92
+     - 7.89 / 3.04
+     - 2.69 / 1.12
    * - clk_mem SRAM clock pins
      - 20
-     - 4.67 / 1.71
-     - 4.93 / 1.84
-     - 0.26 / 0.13
+     - 5.19 / 1.91
+     - 7.62 / 2.99
+     - 2.43 / 1.08
    * - clk_ing registers
      - 1,709
-     - 4.71 / 1.75
-     - 5.13 / 1.91
-     - 0.42 / 0.16
+     - 5.22 / 1.93
+     - 7.82 / 3.01
+     - 2.60 / 1.08
    * - clock gate CLK pins
-     - 3,438
-     - 4.15 / 1.56
-     - 4.53 / 1.71
-     - 0.38 / 0.15
+     - 2,620
+     - 4.68 / 1.75
+     - 7.28 / 2.84
+     - 2.60 / 1.09
    * - clk_ing_o at its pin
      - 1
-     - 5.79 / 2.18
-     - 5.79 / 2.18
+     - 7.25 / 2.77
+     - 7.25 / 2.77
      -
 
 Cross-domain skew over the register and SRAM pairs that exchange data:
@@ -1314,25 +1312,25 @@ Cross-domain skew over the register and SRAM pairs that exchange data:
      - Capture arrivals
      - Worst skew
    * - clk_line to clk_mem
-     - 8,275
-     - 4.73 to 5.00 / 1.78 to 1.86
-     - 4.66 to 5.13 / 1.73 to 1.92
-     - 0.32 / 0.14
+     - 8,274
+     - 5.33 to 5.65 / 1.98 to 2.11
+     - 5.20 to 7.89 / 1.92 to 3.04
+     - 2.38 / 0.98
    * - clk_mem to clk_line
      - 903
-     - 4.69 to 5.14 / 1.74 to 1.90
-     - 4.72 to 5.14 / 1.75 to 1.90
-     - 0.44 / 0.16
+     - 5.36 to 5.67 / 2.00 to 2.13
+     - 5.43 to 5.72 / 2.03 to 2.14
+     - 0.26 / 0.10
    * - clk_line to clk_ing
      - 1,294
-     - 4.88 to 5.00 / 1.81 to 1.86
-     - 4.71 to 5.08 / 1.75 to 1.91
-     - 0.21 / 0.08
+     - 5.51 to 5.65 / 2.06 to 2.11
+     - 5.22 to 6.72 / 1.93 to 2.55
+     - 1.21 / 0.49
    * - clk_ing to clk_mem
      - 12,972
-     - 4.73 to 5.13 / 1.76 to 1.91
-     - 4.70 to 5.09 / 1.76 to 1.91
-     - 0.30 / 0.14
+     - 5.30 to 7.82 / 1.96 to 3.01
+     - 5.28 to 7.68 / 1.95 to 2.99
+     - 1.94 / 0.86
    * - clk_ing to clk_line
      - 0
      -
@@ -1340,27 +1338,31 @@ Cross-domain skew over the register and SRAM pairs that exchange data:
      -
    * - clk_mem to clk_ing
      - 1 (a scan path through a lockup latch, not data)
-     - 4.76 / 1.78
-     - 4.89 / 1.82
-     - 0.13 / 0.04
+     - 7.19 / 2.77
+     - 5.36 / 1.99
+     - 1.83 / 0.78
    * - clk_ing_o to the west input registers
      - 147
-     - 5.79 / 2.18
-     - 4.73 to 5.13 / 1.76 to 1.91
-     - 1.06 / 0.42
+     - 7.25 / 2.77
+     - 6.25 to 7.13 / 2.39 to 2.72
+     - 1.00 / 0.38
    * - ing_ready's register to clk_ing_o
      - 1
-     - 4.73 / 1.78
-     - 5.79 / 2.18
-     - 1.06 / 0.40
+     - 5.34 / 1.98
+     - 7.25 / 2.77
+     - 1.91 / 0.79
 
-Every exchanging pair of domains is within 0.6 ns at both corners. clk_ing_o stands
-0.66 to 1.06 ns after the ingress registers at ss by design, for the hold budgets of the
-west inputs (section Clock tree), and is not held to the 0.6 ns. Insertion meets the
-limits at ff and misses them at ss.
+Most registers arrive within 0.6 ns of each other at both corners, as at the tree stage
+(5.2 to 5.75 ns at ss), but one branch of the trunk comes about 2.3 ns late at ss and
+1.1 ns at ff: its net crosses the north SRAM row to an H-tree node beside the keep-out
+and routed with 1.82 ns of slew (runs, full-21). Every pair that reaches that branch
+misses 0.6 ns, and insertion misses its limits at ss. clk_mem to clk_line, whose
+registers lie outside that branch, is within 0.26 ns.
 
-The second acceptance result, alignment after reset and scan exit, was simulated on the
-RTL in zero delay and on the synthesized netlist in unit delay, with every block reset,
-domain reset and scan exit aligned and no runt pulse, and with the SDF delays of the
-same tree stage (``scripts/run_alignment_sdf.sh``): the gate outputs of one clk_line edge
-lay within 0.390 ns at ss and 0.152 ns at ff.
+The second acceptance result, alignment after reset and scan exit, passes on the RTL in
+zero delay and on the final netlist in unit delay, with every block reset, domain reset
+and scan exit aligned and no runt pulse. With full-21's layout delays
+(``scripts/run_alignment_sdf.sh`` at ss and ff), clk_mem and clk_ing rose on the same
+clk_line edge after every block reset and scan exit, but both runs fail on the late
+branch: at ss the gates rise more than 6.0 ns after clk_line, past the window in which
+the bench names the edge, and at ff the gates of one edge spread over 1.10 ns.

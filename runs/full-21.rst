@@ -81,3 +81,123 @@ in 12 passes, and so did its antenna round:
    antenna round 1    64724 19480 17231 4170 765 101 28 21 21 0
 
 After detailed routing 518 nets broke the antenna ratio, and 101 after the first round.
+The routing stage's second antenna round left 30 nets for the ECO.
+
+ECO
+===
+
+Each session extracts the routed layout at its corner, repairs, and routes the changes.
+Every session's detailed routing converged without a marker.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Before repair (ns, its own extraction)
+     - After repair (its own estimate)
+     - Cells
+     - Routing
+   * - shift: hold at ss, mode shift
+     - hold -0.80 (22 endpoints)
+     - hold +0.05
+     - 12 hold buffers
+     - a stop on two reset pins without access point (DRT-1231), their nets' wires
+       removed, then 4 passes to no marker
+   * - slow: slew, setup and hold at ss
+     - setup -0.21, hold -0.32
+     - setup +0.01, hold +0.05
+     - repair_design, repair_timing
+     - 7 passes to no marker
+   * - fast: hold at ff, then antenna rounds
+     - hold -0.24 (149 endpoints)
+     - hold -0.00
+     - 21 hold buffers, diodes
+     - 7 passes; antenna rounds on 55, 13 and 2 nets, each to no marker
+   * - final: slew and capacitance at ss
+     - setup -0.08; 42 slew and 25 capacitance violations
+     - setup -0.08
+     - 12 buffers, 20 resized, 51 nets rerouted
+     - 7 passes to no marker
+
+The ECO took about 1 h 30 min at six threads, most of it in the fast session's three
+antenna rounds (a whole-block detailed route each).
+
+Clock tree on the routed layout
+===============================
+
+``scripts/run_clock_skew.sh`` on the final layout with the views' SPEF (the sign-off
+extraction rules), times from the clk_line pin:
+
+::
+
+   corner ss_100C_1v60
+   domain                  sinks insertion   limit    skew   limit  latest sink
+   clk_line                 3770     7.280     3.5   0.420     0.6  u_release_scheduler/g_stream[3].u_head_gate/u_cell_16/CLK MISS
+   clk_mem                 22622     7.890     4.0   2.700     0.6  u_release_scheduler/g_stream[24].stored_cell[1]$_DFF_PN0_/CLK MISS
+   clk_ing                  3418     7.820     4.0   2.600     0.6  u_ingress/beat_data[99]$_DFF_P_/CLK MISS
+   clk_ing_o port              1     7.245     4.0                  clk_ing_o MISS
+   group  clk_line  registers     1149    5.330    5.750   0.420
+   group  clk_line  clock gates   2620    4.680    7.280   2.600
+   group  clk_mem   registers    11281    5.200    7.890   2.690
+   group  clk_mem   SRAM pins       20    5.190    7.620   2.430
+   group  clk_ing   registers     1709    5.220    7.820   2.600
+   corner ff_n40C_1v95
+   clk_line                 3770     2.840     3.5   0.180     0.6
+   clk_mem                 22622     3.040     4.0   1.130     0.6  MISS
+   clk_ing                  3418     3.010     4.0   1.080     0.6  MISS
+   clk_ing_o port              1     2.771     4.0
+
+Most registers arrive at 5.2 to 5.75 ns at ss, as at the tree stage, but the gates of
+one branch come about 2.3 ns later. ``scripts/run_clock_slew.sh`` names its trunk net:
+clock_trunk_529/A reads 1.82 ns of slew at ss, the only clock-tree pin over 1.5 ns. The
+net, clock_trunk_355_net, runs from its driver at (2,484, 1,073), just below the north
+row, to an H-tree node at (2,409, 1,747) between the high descriptor macro and the
+keep-out, and to a node 480 um south. Every trunk cell now stands clear of the macros
+and blockages, but this wire must cross the north SRAM row, and it found its way through
+a 60 um bank gap and round the keep-out. The rule that the trunk runs only in channels
+therefore needs the H-tree's wires, not only its cells, to keep to the channels. Not
+tried: snapping the H-tree's northern nodes to the middle channel, and a non-default
+rule on the trunk.
+
+SRAM inputs
+===========
+
+``scripts/sram_slew.tcl``: 2 of 586 SRAM inputs over 0.5 ns at ss, the worst 0.628 ns at
+bank 4's addr0[3] (full-19: 409 over, worst 5.84 ns).
+
+Alignment with layout delays
+============================
+
+``scripts/run_alignment_sdf.sh build/final/muriqui_hfb.odb CORNER
+build/views/muriqui_hfb_CORNER.spef`` at ss and ff. After every block reset and scan exit,
+clk_mem and clk_ing rose on the same clk_line edge (the edge index after the event,
+counted in the bench).
+Both runs fail. At ss the gates rise 6.02 ns and more after clk_line, past the bench's
+6.0 ns window for naming the edge that caused a rise, and clk_ing_o lags clk_ing by more
+than 0.6 ns. At ff the gates of one edge spread 1.10 ns, over the 0.6 ns limit. Both
+follow from the late branch above. The ff table, shortened:
+
+::
+
+   event                       clk_mem  clk_ing stop/net  result
+   reset release                     3        3           FAIL check
+   reset at clk_ing_o+0.3            3        3        2  FAIL check
+   block reset 0  0.3                2        2        2  FAIL check
+   block reset 0  6.1                3        3        2  FAIL check
+   block reset 1  0.3                2        2        1  FAIL check
+   rst_mem_n 0  0.3                  0        0        1  FAIL check
+   rst_ing_n 0 12.5                  1        3        2  FAIL check
+   rst_mem_n 2  6.3                  2        2        3  FAIL check
+   scan exit  0.3  0.3               4        4           FAIL check
+   scan exit  0.3  2.0               5        5           FAIL check
+   scan exit  0.3 39.7               5        5           FAIL check
+   clock       phases  high min  high max   low min   low max  errors
+   clk_mem       2434     6.509     6.509    19.091    19.091       0
+   clk_ing       1538     6.507     6.507    44.693    44.693       0
+   clk_ing_o     1538     6.422     6.422    44.778    44.778       0
+   2520 dividing gates, largest spread 1.097 ns over 907 clk_line edges and 1.108 ns over 189 scan_clk edges
+   ALIGNMENT FAIL 1096 errors
+
+"FAIL check" marks every row of a run that has any error. The rst_ing_n rows differ
+between the two clocks at both corners and in the runs before the layout. At ss the summary read a largest spread
+of 0.389 ns over 907 clk_line edges and 331,699 errors, nearly all from the edge window.
