@@ -290,6 +290,16 @@ macros apart).
      - not routed
      - strips of 62 and 65 um at the north row's write pins overflowed
      - :doc:`full-20`
+   * - full-21
+     - 83e10ad, flow d541156, clean clone; views committed at 58fb122
+     - sign-off and the release run
+     - +0.01 at ss, the ECO's slow session on its extraction
+     -
+     - +0.05 ss, -0.00 ff (ECO estimates)
+     - 0 after global route
+     - no marker after routing and every ECO session
+     - 4 antenna nets; one trunk wire 1.82 ns slew; SRAM inputs 2 over 0.5 ns
+     - :doc:`full-21`
    * - bench-1
      - first integration
      - RTL bench
