@@ -201,3 +201,49 @@ follow from the late branch above. The ff table, shortened:
 "FAIL check" marks every row of a run that has any error. The rst_ing_n rows differ
 between the two clocks at both corners and in the runs before the layout. At ss the summary read a largest spread
 of 0.389 ns over 907 clk_line edges and 331,699 errors, nearly all from the edge window.
+
+Wire model
+==========
+
+``scripts/calibrate_rc.py`` on full-21's final DEF and the views' ss SPEF (27,867 nets
+over 50 um, median capacitance error 6.0%, 90th percentile 13.5%):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Capacitance, full-21 fit (fF/um)
+     - In flow/config.tcl, full-10 fit (fF/um)
+     - Resistance, full-21 fit (ohm/um)
+     - In flow/config.tcl (ohm/um)
+     - Routed length, full-21 (mm)
+   * - met1
+     - 0.193
+     - 0.183
+     - 1.667
+     - 1.680
+     - 2,561
+   * - met2
+     - 0.189
+     - 0.189
+     - 1.642
+     - 1.647
+     - 2,405
+   * - met3
+     - 0.226
+     - 0.218
+     - 0.193
+     - 0.194
+     - 1,843
+   * - met4
+     - 0.214
+     - 0.204
+     - 0.187
+     - 0.191
+     - 600
+
+The capacitances are up to 5% higher than the model's, and the routed wire has moved
+from met3 and met4 to met1 and met2. The fit was not written into flow/config.tcl, since
+that changes the input of every stage from placement on and would have made full-21's
+build differ from a clean checkout of the release commit. The fast-corner fit was not
+run.
