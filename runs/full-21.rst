@@ -247,3 +247,43 @@ from met3 and met4 to met1 and met2. The fit was not written into flow/config.tc
 that changes the input of every stage from placement on and would have made full-21's
 build differ from a clean checkout of the release commit. The fast-corner fit was not
 run.
+
+Sign-off
+========
+
+``make signoff THREADS=6 RECORD=1`` on the build, after the views were committed (58fb122)
+and the clone brought to that commit; every stage's stamp still matched, so nothing was
+built again. runs/signoff.csv is this run's record.
+
+::
+
+   OPEN  antenna      0 of 1 items passed
+         fail nets: 4 nets break an antenna rule: _007250_ on met3 at _065414_/B1 (ratio 721.24, at most 400.00),
+         net6812 on met3 at u_release_scheduler/g_stream[5].u_head_gate/u_cell_19/GATE (ratio 1227.44, at most 400.00), ...
+   OPEN  electrical   7 of 19 items passed
+         fail slew/func/ss_100C_1v60: 649 pins over; worst ANTENNA_5464/DIODE 8.63 ns (at most 1.5)
+         fail capacitance/func/ss_100C_1v60: 17 pins over; worst wire8132/X 282.2 fF (at most 81.49)
+   OPEN  slack        37 of 42 items passed
+         fail setup/func/ss_100C_1v60: -0.07868 ns, u_time_base/time_high[1]$_DFF_PN0_/Q to u_time_base/time_high[43]$_DFF_PN0_/D; 2 of 31440 endpoints miss
+         fail hold/func/tt_025C_1v80: -0.21623 ns, u_buffer_manager/write_addr[1]$_DFFE_PN0P_/Q to u_buffer_manager/u_bank6/u_macro/addr0[1]
+         fail hold/func/ff_n40C_1v95: -0.1574 ns, the same path; 5 of 31345 endpoints miss
+   FAIL  clocks       12 of 13 items passed
+         fail port_skew/shift/ss_100C_1v60/scan_clk: 1.3953 ns (at most 1.2), u_buffer_manager/next_frame[72][4]$_DFFE_PP_/CLK at 7.37, mean 5.974
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          11 of 11 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  rebuilt      4 of 4 items passed
+   figures: ... synth_cells=78176 die_area_um2=8.4053e+06 power_mw=98.87 setup_slack_ns=-0.07868 hold_slack_ns=-0.21623
+   SIGNOFF FAIL muriqui_hfb (not signed off): 26 passed; failed: clocks; open: antenna, slack, electrical; not applicable: frozen, levels, faults, record
+
+clocks failed on an item that the pending list did not name at the run: the port
+registers of scan_clk in mode shift spread 1.40 ns at ss, one of them on the late trunk
+branch. It is listed now. Setup at ss improved from -4.32 ns (full-19) to -0.079 ns. The
+hold misses at tt and ff lie at bank 6's addr0[1], whose SRAM clock pin is on the late
+branch, and no ECO session repairs hold at tt. The worst slews are antenna diodes that
+the fast session's rounds hung on long nets, ahead of the final repair, which still read
+42 slew violations on its own extraction.
+
+The project's own checks: alignment (unit delay on the final netlist), four-state, scan
+shift, shift capture and floorplan pass; clock skew, clock slew, SRAM slew and views fail
+(views: the Liberty's missing west-port and scan arcs, as on full-19's views).

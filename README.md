@@ -17,8 +17,10 @@ and the notes for chip integration [doc/integration.rst](doc/integration.rst).
 
 The design is **not signed off**. Version 1.0 is the layout of run full-21, built from a clean
 clone of d541156 with an empty build folder (runs/full-21.rst). The RTL is frozen at
-83e10ad. Sign-off of full-21 ended **(still running when this was written)**; what stays open is listed below and, with
-its reason, in `signoff/pending`. Every figure in this file names its run.
+83e10ad. Sign-off of full-21 ended **SIGNOFF FAIL** with 26 checks passed, drc, lvs and
+routing among them. clocks failed on a port-skew item that `signoff/pending` did not
+list at the run (it does now), and antenna, slack and electrical are open. What stays
+open is listed below and, with its reason, in `signoff/pending`. Every figure in this file names its run.
 
 Since full-19, the flow keeps every trunk cell out of the macros and blockages (the cause
 of full-19's slow clock branch), holds the SRAM inputs to 0.5 ns in its run-time
@@ -37,23 +39,23 @@ unless the row names another run.
 |---|---|---|---|---|
 | Egress throughput | 2.5 Gb/s | 2.500 Gb/s | bench `+test=workload` on 83e10ad | yes |
 | Release time to first egress word, no contention | at most 18 clk_line cycles | 11 cycles | bench `+test=latency` on 83e10ad | yes |
-| Setup at ss_100C_1v60, routed and extracted | slack not negative | not yet read: sign-off of full-21 was running when this was written | full-21 sign-off | open |
-| Hold at ss, tt and ff, routed and extracted | slack not negative | not yet read: sign-off of full-21 was running when this was written | full-21 sign-off | open |
-| Slew and capacitance | Liberty and 1.5 ns | not yet read: sign-off of full-21 was running when this was written | full-21 sign-off | open |
+| Setup at ss_100C_1v60, routed and extracted | slack not negative | -0.079 ns, 2 endpoints on time_base's high word (full-19: -4.32 ns) | full-21 sign-off | no |
+| Hold at ss, tt and ff, routed and extracted | slack not negative | met at ss; -0.216 ns at tt (1 endpoint) and -0.157 ns at ff (5) in both modes, at bank 6's addr0[1] | full-21 sign-off | no |
+| Slew and capacitance | Liberty and 1.5 ns | 649 slew and 17 capacitance misses at ss, the worst 8.63 ns at antenna diodes (full-19: 640 and 42) | full-21 sign-off | no |
 | SRAM input transition | 0.5 ns at ss | 2 of 586 pins over, worst 0.63 ns (full-19: 409, worst 5.84 ns) | full-21, `scripts/sram_slew.tcl` | no |
 | Antenna | every net within the kit's ratio | 4 nets over on met3, the worst 1,227 against 400 (full-19: 25) | full-21 sign-off | no |
 | Clock insertion delay | 3.5 ns clk_line, 4.0 ns through the dividers, SRAM pins and clk_ing_o included | 7.28 / 7.89 / 7.82 ns at ss and 2.84 / 3.04 / 3.01 ns at ff (clk_line / clk_mem / clk_ing), clk_ing_o 7.25 and 2.77 ns; most registers at 5.2 to 5.75 ns at ss, one late branch | full-21, `scripts/run_clock_skew.sh` | ff only |
 | Skew within a domain and across exchanging domains | 0.6 ns | within 0.42 / 2.70 / 2.60 ns at ss and 0.18 / 1.13 / 1.08 ns at ff; across up to 2.38 ns at ss and 0.98 ns at ff, all from the late branch; at the tree stage under 0.5 ns | full-21, `scripts/run_clock_skew.sh` | no |
 | Clock-tree slew | 1.5 ns at every clock-tree pin | one pin over, clock_trunk_529/A with 1.82 ns at ss | full-21, `scripts/run_clock_slew.sh` | no |
-| Clock-pin slew at tt | 150 ps (sign-off's clock check) | not yet read: sign-off of full-21 was running when this was written | full-21 sign-off | open |
-| Power | for IR drop and the workload | not yet read: sign-off of full-21 was running when this was written | full-21 sign-off | measured |
-| Static IR drop | 3% per rail with 4 mW per SRAM | not yet read: sign-off of full-21 was running when this was written | full-21 sign-off | open |
-| DRC, LVS and routing | clean | not yet read: sign-off of full-21 was running when this was written | full-21 sign-off | open |
+| Clock-pin slew at tt and port skew | 150 ps; port skew 1.2 ns (sign-off's clocks check) | clock-pin slew passes; scan_clk's port registers 1.40 ns apart at ss in mode shift | full-21 sign-off | no |
+| Power | for IR drop and the workload | 98.87 mW | full-21 sign-off | measured |
+| Static IR drop | 3% per rail with 4 mW per SRAM | within the limit (sign-off's ir check passed) | full-21 sign-off | yes |
+| DRC, LVS and routing | clean | drc, lvs and routing pass | full-21 sign-off | yes |
 | Outline and starting utilization | landscape 3:2 at 45%, die 8,400,000 to 8,410,000 um2 | 3,552.58 x 2,365.96 um (8,405,262 um2), 45.2% | full-21 floorplan check and sign-off goals | yes |
 | North-east keep-out | about a tenth, no cells, macros or signal routing | 10.0%, empty, blocked on met1 to met4 | full-21 floorplan check | yes |
 | Scan | 8 chains, clock gates on every bank and unit | 8 chains, every bit as shifted in | full-21, `scripts/run_scan_shift.sh` | yes |
 | Line and branch coverage | 90% | passes | full-21 sign-off | yes |
-| Mutants | 26 of 30 and 14 of 20 | not yet read: sign-off of full-21 was running when this was written | full-21 sign-off | open |
+| Mutants | 26 of 30 and 14 of 20 | passes; survivors listed below | full-21 sign-off | yes |
 | Cross-domain skew at both corners (first acceptance result) | within 0.6 ns | see Acceptance results: clk_mem to clk_line 0.26 / 0.10 ns, clk_line to clk_mem 2.38 / 0.98 ns (ss / ff) | full-21 | no |
 | Clock alignment after reset and scan exit (second acceptance result) | same clk_line edge | every reset, domain reset and scan exit aligned, no runt pulse, in zero delay (RTL) and unit delay (final netlist); with full-21's SDF the simulation fails at both corners | full-21, `scripts/run_alignment.sh`, `scripts/run_alignment_sdf.sh` | no, with layout delays |
 
@@ -106,7 +108,11 @@ Each has its row, best figure and cause in `signoff/pending`.
 - Antenna: 4 nets on met3 after the ECO (the final session's repair rerouted 51 nets
   after the last antenna round).
 - SRAM input transition: 2 of 586 pins over 0.5 ns (worst 0.63 ns).
-- Setup, hold, electrical, DRC, LVS, power and IR of full-21: see its sign-off, which was still running when this was written.
+- Setup -0.079 ns at ss on time_base's high word; hold -0.216 ns at tt and -0.157 ns at ff
+  at bank 6's addr0[1], on the late branch; no ECO session repairs hold at tt.
+- Slew and capacitance: 649 slew misses at ss, the worst at antenna diodes that the ECO's
+  rounds hung on long nets; 17 capacitance misses, among them bank 2's dout1 (E6).
+- Port skew of scan_clk in mode shift (1.40 ns against 1.2 ns), from the late branch.
 - The Liberty views carry no arcs on the west ports and the scan ports
   (`make check_views` lists 9 failed items of 33): write_timing_model relates arcs only to
   clocks on input ports, and clk_ing_o is generated on an output. The chip times the
@@ -122,7 +128,7 @@ Each has its row, best figure and cause in `signoff/pending`.
 Version 1.0 is the block as run full-21 built it: RTL frozen at 83e10ad, flow and
 floorplan at d541156, views committed at 58fb122. It is **not signed off**.
 `signoff run signoff/muriqui_hfb.toml --release` on full-21's build ended
-(still running when this was written) (runs/full-21.rst). The views handed over, all from full-21's final
+(the release run was still running when this was written; runs/full-21.rst). The views handed over, all from full-21's final
 layout:
 
 | View | Where |
