@@ -287,3 +287,17 @@ the fast session's rounds hung on long nets, ahead of the final repair, which st
 The project's own checks: alignment (unit delay on the final netlist), four-state, scan
 shift, shift capture and floorplan pass; clock skew, clock slew, SRAM slew and views fail
 (views: the Liberty's missing west-port and scan arcs, as on full-19's views).
+
+Release run
+===========
+
+``signoff run signoff/muriqui_hfb.toml --release --out build/signoff_release -j 6`` on the
+same build, at 58fb122, beside the sign-off run:
+
+::
+
+   SIGNOFF FAIL muriqui_hfb (not signed off): 27 passed; failed: antenna, slack, clocks, electrical; not applicable: frozen, levels, faults
+
+Under the release bars an open item fails, so antenna, slack and electrical fail here
+with the figures above. Its record check passed, against the runs/signoff.csv that the
+sign-off run beside it had just written.

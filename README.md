@@ -28,7 +28,8 @@ Liberty, repairs slew after the last hold buffers, and gives the strips at the n
 row's write pins twice the room (full-20 overflowed global routing there).
 
 CI passed on a clean clone of d541156 with an empty HOME: 6 passed, 0 failed, 19 min 31 s
-at 8 threads. Later commits change documents, run records and the committed views only.
+at 8 threads. Later commits change documents, run records, the pending list and the
+committed views only.
 
 ## Targets and results
 
@@ -128,7 +129,8 @@ Each has its row, best figure and cause in `signoff/pending`.
 Version 1.0 is the block as run full-21 built it: RTL frozen at 83e10ad, flow and
 floorplan at d541156, views committed at 58fb122. It is **not signed off**.
 `signoff run signoff/muriqui_hfb.toml --release` on full-21's build ended
-(the release run was still running when this was written; runs/full-21.rst). The views handed over, all from full-21's final
+**SIGNOFF FAIL** with 27 checks passed; antenna, slack, clocks and electrical failed, since
+the release bars allow nothing open (runs/full-21.rst). The views handed over, all from full-21's final
 layout:
 
 | View | Where |
