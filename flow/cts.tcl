@@ -388,7 +388,7 @@ estimate_parasitics -placement
 # (about 2.8 ns at ss of 6.1 ns); an inverter stage costs about half a buffer's delay.
 set trunk_inverter sky130_fd_sc_hd__clkinv_16
 set trunk_leaf_size [expr {round(300 * $dbu)}]
-set trunk_repeat [expr {round(900 * $dbu)}]
+set trunk_repeat [expr {round(1200 * $dbu)}]
 set region_pins 12
 set region_diameter [expr {round(120 * $dbu)}]
 set trunk_leaf_fanout 8
@@ -475,29 +475,366 @@ proc trunk_cell {input_net location} {
   return $output_net
 }
 
-# Inverters from a net at one point to another point, one every trunk_repeat; the last
-# stands at the end
-proc trunk_wire {input_net from to} {
-  lassign $from x0 y0
-  lassign $to x1 y1
-  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-  set stages [expr {max(1, int(ceil(double($length) / $::trunk_repeat)))}]
-  set net $input_net
-  for {set k 1} {$k <= $stages} {incr k} {
-    set x [expr {$x0 + round(($x1 - $x0) * double($k) / $stages)}]
-    set y [expr {$y0 + round(($y1 - $y0) * double($k) / $stages)}]
-    set net [trunk_cell $net [list $x $y]]
+# Wires of the trunk keep to the channels. An SRAM blocks met1 to met4, so a trunk net
+# drawn straight across an SRAM row was routed round it: in run full-21 one net went from
+# the central channel across the north row, through a 60 um bank gap and round the
+# keep-out, and read 1.82 ns of slew at ss, its branch 2.3 ns late. A trunk wire now
+# follows a path of straight legs clear of the macros (with their halo) and the
+# keep-out, with an inverter at every corner and along each leg at most trunk_repeat
+# apart, so that no trunk net reaches across a row.
+set wire_obstacles {}
+set wire_margin [expr {round($macro_halo * $dbu)}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend wire_obstacles [list [expr {[$box xMin] - $wire_margin}] [expr {[$box yMin] - $wire_margin}] \
+      [expr {[$box xMax] + $wire_margin}] [expr {[$box yMax] + $wire_margin}]]
   }
-  return [list $net $stages]
 }
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    set box [$blockage getBBox]
+    lappend wire_obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+# The 60 um bank gaps carry the SRAMs' side pins, and global routing sent a trunk net
+# through one round about (a trial on full-21's placement read 6.3 ns of slew at ss). A
+# path first keeps out of every gap narrower than narrow_gap, with the obstacles widened
+# by half of it on both sides, and takes the narrow gaps only where no other path exists.
+set narrow_gap [expr {round(100 * $dbu)}]
+set relaxed_obstacles $wire_obstacles
+set strict_obstacles {}
+foreach box $wire_obstacles {
+  lassign $box x0 y0 x1 y1
+  lappend strict_obstacles [list [expr {$x0 - $narrow_gap / 2}] $y0 [expr {$x1 + $narrow_gap / 2}] $y1]
+}
+# A leg is blocked where it enters an obstacle's inside
+proc leg_blocked {x0 y0 x1 y1} {
+  set lx0 [expr {min($x0, $x1)}]
+  set lx1 [expr {max($x0, $x1)}]
+  set ly0 [expr {min($y0, $y1)}]
+  set ly1 [expr {max($y0, $y1)}]
+  foreach box $::wire_obstacles {
+    lassign $box bx0 by0 bx1 by1
+    if {$lx1 > $bx0 && $lx0 < $bx1 && $ly1 > $by0 && $ly0 < $by1} {
+      return 1
+    }
+  }
+  return 0
+}
+proc path_blocked {path} {
+  for {set k 1} {$k < [llength $path]} {incr k} {
+    if {[leg_blocked {*}[lindex $path [expr {$k - 1}]] {*}[lindex $path $k]]} {
+      return 1
+    }
+  }
+  return 0
+}
+proc path_length {path} {
+  set length 0
+  for {set k 1} {$k < [llength $path]} {incr k} {
+    lassign [lindex $path [expr {$k - 1}]] x0 y0
+    lassign [lindex $path $k] x1 y1
+    incr length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  }
+  return $length
+}
+# Free columns (axis 0) or rows (axis 1) across the band from low to high: the core's span
+# less every obstacle that reaches into the band. A column keeps gap_inset from the
+# obstacles, or takes the middle of a gap narrower than twice that.
+set gap_inset [expr {round(20 * $dbu)}]
+proc free_lines {axis low high} {
+  set core [$::block getCoreArea]
+  set span [expr {$axis == 0 ? [list [$core xMin] [$core xMax]] : [list [$core yMin] [$core yMax]]}]
+  set taken {}
+  foreach box $::wire_obstacles {
+    lassign $box bx0 by0 bx1 by1
+    if {$axis == 0 && $high > $by0 && $low < $by1} {
+      lappend taken [list $bx0 $bx1]
+    } elseif {$axis == 1 && $high > $bx0 && $low < $bx1} {
+      lappend taken [list $by0 $by1]
+    }
+  }
+  set free {}
+  set at [lindex $span 0]
+  foreach interval [lsort -integer -index 0 $taken] {
+    lassign $interval a b
+    if {$a > $at} {
+      lappend free [list $at $a]
+    }
+    set at [expr {max($at, $b)}]
+  }
+  if {$at < [lindex $span 1]} {
+    lappend free [list $at [lindex $span 1]]
+  }
+  return $free
+}
+proc candidate_lines {free target_a target_b} {
+  set lines {}
+  foreach interval $free {
+    lassign $interval a b
+    set penalty 0
+    if {$b - $a <= 2 * $::gap_inset} {
+      lappend lines [list [expr {($a + $b) / 2}] $penalty]
+      continue
+    }
+    foreach value [list [expr {$a + $::gap_inset}] [expr {$b - $::gap_inset}] $target_a $target_b] {
+      if {$value >= $a + $::gap_inset && $value <= $b - $::gap_inset} {
+        lappend lines [list $value $penalty]
+      }
+    }
+  }
+  return $lines
+}
+# Lines that a detour may take on one axis: the obstacles' edges kept gap_inset away, and
+# the middles of the gaps between them
+proc all_lines {axis} {
+  set core [$::block getCoreArea]
+  set edges [expr {$axis == 0 ? [list [$core xMin] [$core xMax]] : [list [$core yMin] [$core yMax]]}]
+  foreach box $::wire_obstacles {
+    lappend edges [lindex $box $axis] [lindex $box [expr {$axis + 2}]]
+  }
+  set edges [lsort -integer -unique $edges]
+  set lines {}
+  for {set k 0} {$k < [llength $edges]} {incr k} {
+    set edge [lindex $edges $k]
+    lappend lines [expr {$edge - $::gap_inset}] [expr {$edge + $::gap_inset}]
+    if {$k > 0} {
+      lappend lines [expr {([lindex $edges [expr {$k - 1}]] + $edge) / 2}]
+    }
+  }
+  return [lsort -integer -unique $lines]
+}
+proc five_leg_path {x0 y0 x1 y1} {
+  set best ""
+  set columns [all_lines 0]
+  set rows [all_lines 1]
+  foreach xa $columns {
+    if {[leg_blocked $x0 $y0 $xa $y0]} {
+      continue
+    }
+    foreach ym $rows {
+      if {[leg_blocked $xa $y0 $xa $ym]} {
+        continue
+      }
+      foreach xb $columns {
+        set path [list [list $x0 $y0] [list $xa $y0] [list $xa $ym] [list $xb $ym] [list $xb $y1] [list $x1 $y1]]
+        if {[path_blocked $path]} {
+          continue
+        }
+        set cost [path_length $path]
+        if {$best eq "" || $cost < [lindex $best 0]} {
+          set best [list $cost $path]
+        }
+      }
+    }
+  }
+  return $best
+}
+# The path from one point to another: a straight leg, an L, or a detour through a free
+# column or row with three legs. Returns the points of the path.
+proc trunk_path {from to} {
+  if {[dict exists $::trunk_paths [list $from $to]]} {
+    return [dict get $::trunk_paths [list $from $to]]
+  }
+  set ::wire_obstacles $::strict_obstacles
+  set path [find_trunk_path $from $to]
+  if {$path eq ""} {
+    set ::wire_obstacles $::relaxed_obstacles
+    set path [find_trunk_path $from $to]
+    incr ::trunk_narrow
+  }
+  if {$path eq ""} {
+    lassign [clear_of_obstacles {*}$from] x0 y0
+    lassign [clear_of_obstacles {*}$to] x1 y1
+    puts [format "Trunk wire from (%.1f, %.1f) to (%.1f, %.1f): no clear path, drawn straight" \
+      [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0] [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y1]]
+    incr ::trunk_straight
+    set path [list [list $x0 $y0] [list $x1 $y1]]
+  }
+  dict set ::trunk_paths [list $from $to] $path
+  return $path
+}
+set trunk_paths [dict create]
+proc find_trunk_path {from to} {
+  lassign [clear_of_obstacles {*}$from] x0 y0
+  lassign [clear_of_obstacles {*}$to] x1 y1
+  set best {}
+  foreach path [list [list [list $x0 $y0] [list $x1 $y0] [list $x1 $y1]] \
+                     [list [list $x0 $y0] [list $x0 $y1] [list $x1 $y1]]] {
+    if {![path_blocked $path]} {
+      set best [list [path_length $path] $path]
+      break
+    }
+  }
+  if {$best eq ""} {
+    # vertical detour column x', or horizontal detour row y'
+    foreach axis {0 1} {
+      if {$axis == 0} {
+        set free [free_lines 0 [expr {min($y0, $y1)}] [expr {max($y0, $y1)}]]
+        set lines [candidate_lines $free $x0 $x1]
+      } else {
+        set free [free_lines 1 [expr {min($x0, $x1)}] [expr {max($x0, $x1)}]]
+        set lines [candidate_lines $free $y0 $y1]
+      }
+      foreach line $lines {
+        lassign $line value penalty
+        if {$axis == 0} {
+          set path [list [list $x0 $y0] [list $value $y0] [list $value $y1] [list $x1 $y1]]
+        } else {
+          set path [list [list $x0 $y0] [list $x0 $value] [list $x1 $value] [list $x1 $y1]]
+        }
+        if {[path_blocked $path]} {
+          continue
+        }
+        set cost [expr {[path_length $path] + $penalty}]
+        if {$best eq "" || $cost < [lindex $best 0]} {
+          set best [list $cost $path]
+        }
+      }
+    }
+  }
+  if {$best eq ""} {
+    # a column, a row and a column (round a row's end and into a strip)
+    set best [five_leg_path $x0 $y0 $x1 $y1]
+  }
+  if {$best eq ""} {
+    return ""
+  }
+  # legs of zero length go
+  set path [list [lindex $best 1 0]]
+  foreach point [lrange [lindex $best 1] 1 end] {
+    if {$point ne [lindex $path end]} {
+      lappend path $point
+    }
+  }
+  # ends that coincide still get one inverter
+  if {[llength $path] == 1} {
+    lappend path [lindex $path 0]
+  }
+  return $path
+}
+set trunk_straight 0
+set trunk_narrow 0
+# Inverters along a path. A stretch between two inverters turns at most once, so that its
+# net can be routed as an L on the path's own legs; it is at most trunk_repeat long, and
+# the last inverter stands at the path's end. Extra inverters, to give a branch the sense
+# of its sibling, go where the spacing is widest. Returns the inverters' points.
+proc path_point {path position} {
+  for {set k 1} {$k < [llength $path]} {incr k} {
+    lassign [lindex $path [expr {$k - 1}]] x0 y0
+    lassign [lindex $path $k] x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$position <= $length || $k == [llength $path] - 1} {
+      set f [expr {$length == 0 ? 1.0 : min(1.0, double($position) / $length)}]
+      return [list [expr {$x0 + round(($x1 - $x0) * $f)}] [expr {$y0 + round(($y1 - $y0) * $f)}]]
+    }
+    set position [expr {$position - $length}]
+  }
+}
+proc cell_points {path extra} {
+  # arc positions of the corners; a section ends at every second corner and at the end
+  set corners {}
+  set at 0
+  for {set k 1} {$k < [llength $path] - 1} {incr k} {
+    lassign [lindex $path [expr {$k - 1}]] x0 y0
+    lassign [lindex $path $k] x1 y1
+    incr at [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    lappend corners $at
+  }
+  set total [path_length $path]
+  set ends {}
+  for {set k 1} {$k < [llength $corners]} {incr k 2} {
+    lappend ends [lindex $corners $k]
+  }
+  lappend ends $total
+  set counts {}
+  set lengths {}
+  set start 0
+  foreach end $ends {
+    lappend lengths [expr {$end - $start}]
+    lappend counts [expr {max(1, int(ceil(double($end - $start) / $::trunk_repeat)))}]
+    set start $end
+  }
+  for {set e 0} {$e < $extra} {incr e} {
+    set widest 0
+    for {set k 1} {$k < [llength $counts]} {incr k} {
+      if {double([lindex $lengths $k]) / [lindex $counts $k] > double([lindex $lengths $widest]) / [lindex $counts $widest]} {
+        set widest $k
+      }
+    }
+    lset counts $widest [expr {[lindex $counts $widest] + 1}]
+  }
+  set points {}
+  set start 0
+  foreach end $ends count $counts {
+    for {set j 1} {$j <= $count} {incr j} {
+      lappend points [path_point $path [expr {$start + round(($end - $start) * double($j) / $count)}]]
+    }
+    set start $end
+  }
+  return $points
+}
+proc path_stages {path} {
+  return [llength [cell_points $path 0]]
+}
+proc trunk_wire {input_net path extra} {
+  set net $input_net
+  set points [cell_points $path $extra]
+  foreach point $points {
+    set net [trunk_cell $net $point]
+  }
+  if {[llength $path] > 2} {
+    lappend ::trunk_legs [join [lmap point $path {format "(%.0f,%.0f)" [ord::dbu_to_microns [lindex $point 0]] [ord::dbu_to_microns [lindex $point 1]]}] -]
+  }
+  return [list $net [llength $points]]
+}
+set trunk_legs {}
 
 # One H-tree node: the box is halved along its longer side until it fits a leaf region.
-# Halves of one level have the same size, so every leaf lies at the same depth and the
-# same wire lengths; an empty half gets no branch. Returns the inverters to each leaf.
-proc htree {input_net box points} {
+# Halves of one level have the same size; an empty half gets no branch. Each half's wire
+# follows trunk_path, so branches differ in length and depth: a branch whose depth differs
+# from the deepest sibling's by an odd count gets one inverter more, which keeps the
+# clock's sense at every leaf, and the delay balance below evens out the arrivals. Returns
+# the largest depth to a leaf; with build 0 the node only returns it.
+proc htree_halves {box points} {
   lassign $box x0 y0 x1 y1
-  set centre [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+  if {$x1 - $x0 >= $y1 - $y0} {
+    set middle [expr {($x0 + $x1) / 2}]
+    set halves [list [list $x0 $y0 $middle $y1] [list $middle $y0 $x1 $y1]]
+    set axis 1
+  } else {
+    set middle [expr {($y0 + $y1) / 2}]
+    set halves [list [list $x0 $y0 $x1 $middle] [list $x0 $middle $x1 $y1]]
+    set axis 2
+  }
+  set result {}
+  foreach half $halves {
+    set inside {}
+    foreach point $points {
+      set value [lindex $point $axis]
+      set low [lindex $half [expr {$axis - 1}]]
+      set high [lindex $half [expr {$axis + 1}]]
+      if {$value >= $low && ($value < $high || $high == [lindex $box [expr {$axis + 1}]])} {
+        lappend inside $point
+      }
+    }
+    if {[llength $inside] > 0} {
+      lappend result [list $half $inside]
+    }
+  }
+  return $result
+}
+proc box_centre {box} {
+  lassign $box x0 y0 x1 y1
+  return [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+}
+proc htree {input_net box points build} {
+  lassign $box x0 y0 x1 y1
   if {max($x1 - $x0, $y1 - $y0) <= $::trunk_leaf_size} {
+    if {!$build} {
+      return 1
+    }
     # A dense region gets larger groups rather than more of them, so that no leaf drives
     # more than trunk_leaf_fanout inverters (one drove 22 and 1 pF, 0.85 ns at ss)
     set size $::region_pins
@@ -520,39 +857,34 @@ proc htree {input_net box points} {
     lappend ::trunk_leaves $count
     return 1
   }
-  if {$x1 - $x0 >= $y1 - $y0} {
-    set middle [expr {($x0 + $x1) / 2}]
-    set halves [list [list $x0 $y0 $middle $y1] [list $middle $y0 $x1 $y1]]
-    set axis 1
-  } else {
-    set middle [expr {($y0 + $y1) / 2}]
-    set halves [list [list $x0 $y0 $x1 $middle] [list $x0 $middle $x1 $y1]]
-    set axis 2
+  set centre [box_centre $box]
+  set branches {}
+  set target 0
+  foreach entry [htree_halves $box $points] {
+    lassign $entry half inside
+    set path [trunk_path $centre [box_centre $half]]
+    set below [htree "" $half $inside 0]
+    set depth [expr {[path_stages $path] + $below}]
+    set target [expr {max($target, $depth)}]
+    lappend branches [list $half $inside $path $depth]
   }
-  set depths {}
-  foreach half $halves {
-    lassign $half hx0 hy0 hx1 hy1
-    set inside {}
-    foreach point $points {
-      set value [lindex $point $axis]
-      set low [lindex $half [expr {$axis - 1}]]
-      set high [lindex $half [expr {$axis + 1}]]
-      if {$value >= $low && ($value < $high || $high == [lindex $box [expr {$axis + 1}]])} {
-        lappend inside $point
-      }
-    }
-    if {[llength $inside] == 0} {
-      continue
-    }
-    set half_centre [list [expr {($hx0 + $hx1) / 2}] [expr {($hy0 + $hy1) / 2}]]
-    lassign [trunk_wire $input_net $centre $half_centre] net stages
-    lappend depths [expr {$stages + [htree $net $half $inside]}]
+  if {!$build} {
+    return $target
   }
-  if {[llength [lsort -unique $depths]] != 1} {
-    error "H-tree branches of unequal depth: $depths"
+  set parities {}
+  foreach branch $branches {
+    lassign $branch half inside path depth
+    set extra [expr {($target - $depth) % 2}]
+    lassign [trunk_wire $input_net $path $extra] net stages
+    incr ::trunk_padding $extra
+    lappend parities [expr {($stages + [htree $net $half $inside 1]) % 2}]
   }
-  return [lindex $depths 0]
+  if {[llength [lsort -unique $parities]] != 1} {
+    error "H-tree branches of unequal sense: $parities"
+  }
+  return $target
 }
+set trunk_padding 0
 
 set gate_points {}
 foreach iterm [$root_net getITerms] {
@@ -583,21 +915,14 @@ foreach point $gate_points {
 }
 set centre_net [odb::dbNet_create $block clock_trunk_centre]
 $centre_net setSigType CLOCK
-set depth [htree $centre_net $tree_box $gate_points]
+set depth [htree $centre_net $tree_box $gate_points 1]
 
 # The path from the root to the centre gets one stage more where the total would be odd
 set first_net [trunk_cell $root_net [list $root_x [expr {$root_y + round(10 * $dbu)}]]]
-set length [expr {abs([lindex $tree_centre 0] - $root_x) + abs([lindex $tree_centre 1] - $root_y)}]
-set stages [expr {max(1, int(ceil(double($length) / $trunk_repeat)))}]
-if {(1 + $stages + $depth) % 2} {
-  incr stages
-}
-set net $first_net
-for {set k 1} {$k <= $stages} {incr k} {
-  set x [expr {$root_x + round(([lindex $tree_centre 0] - $root_x) * double($k) / $stages)}]
-  set y [expr {$root_y + round(([lindex $tree_centre 1] - $root_y) * double($k) / $stages)}]
-  set net [trunk_cell $net [list $x $y]]
-}
+set root_path [trunk_path [list $root_x [expr {$root_y + round(10 * $dbu)}]] $tree_centre]
+set stages [path_stages $root_path]
+set extra [expr {(1 + $stages + $depth) % 2}]
+lassign [trunk_wire $first_net $root_path $extra] net stages
 set moved {}
 foreach iterm [$centre_net getITerms] {
   lappend moved $iterm
@@ -609,8 +934,15 @@ foreach iterm $moved {
 odb::dbNet_destroy $centre_net
 set to_centre [expr {1 + $stages}]
 set total [expr {$to_centre + $depth}]
-puts [format "Trunk: %d inverters, %d from the root to the gates (%d to the centre), %d leaf regions of %d to %d groups" \
+puts [format "Trunk: %d inverters, up to %d from the root to the gates (%d to the centre), %d leaf regions of %d to %d groups" \
   $trunk_cells $total $to_centre [llength $trunk_leaves] [tcl::mathfunc::min {*}$trunk_leaves] [tcl::mathfunc::max {*}$trunk_leaves]]
+puts "Trunk wires with corners: [llength $trunk_legs] legs; inverters added for the sense: $trunk_padding; wires through a narrow gap: $trunk_narrow; wires drawn straight across an obstacle: $trunk_straight"
+foreach leg $trunk_legs {
+  puts "  trunk leg $leg"
+}
+if {$trunk_straight > 0} {
+  error "$trunk_straight trunk wires found no path clear of the macros and the keep-out"
+}
 detailed_placement
 # No trunk cell may stand inside an obstacle after legalization (5 um of tolerance for the
 # legalizer's move)
@@ -624,7 +956,7 @@ for {set k 0} {$k < $trunk_cells} {incr k} {
   foreach obstacle $obstacles {
     lassign $obstacle x0 y0 x1 y1
     if {$x > $x0 + $tolerance && $x < $x1 - $tolerance && $y > $y0 + $tolerance && $y < $y1 - $tolerance} {
-      lappend inside clock_trunk_$k
+      lappend inside [format "clock_trunk_%d(%.1f,%.1f)" $k [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
       break
     }
   }

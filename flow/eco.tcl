@@ -97,7 +97,21 @@ if {$session eq "slow"} {
   eco_step $eco_report {repair_timing -setup -repair_tns 100 -verbose}
 }
 if {$session eq "final"} {
+  # repair_design sizes and buffers a net on the resizer's own estimate of its wires and
+  # has none from the SPEF (EST-0027), so it counted wire loads as zero: in run full-21
+  # it found 42 nets over the limits and left 649 pins over 1.5 ns at ss, on scan enable
+  # nets up to 1.8 mm long and on long data nets. The final session repairs on the
+  # placement's estimate with the corner's wire model.
+  # It also leaves out nets that the mode holds constant, and sign-off's limits count
+  # them: the scan enable's nets to the clock gates' SCE pins read 2.4 ns at ss. The case
+  # analysis on test_mode and scan_en is lifted for the repair and read again after it.
+  estimate_parasitics -placement
+  report_check_types -max_slew -max_capacitance -violators > $build/reports/eco_final_electrical_before.rpt
+  unset_case_analysis [get_ports {test_mode scan_en}]
   eco_step $eco_report repair_design
+  read_sdc constraints/$mode.sdc
+  set_propagated_clock [all_clocks]
+  report_check_types -max_slew -max_capacitance -violators > $build/reports/eco_final_electrical_after.rpt
 } else {
   eco_step $eco_report [list repair_timing -hold -hold_margin $hold_margin -verbose]
 }
