@@ -438,9 +438,11 @@ proc clear_of_obstacles {x y} {
     return [list $x $y]
   }
   set best {}
+  # a row's height clear of the edge, since legalization moves a cell by up to a row
+  set pad [expr {round(6 * $::dbu)}]
   foreach box $::obstacles {
     lassign $box x0 y0 x1 y1
-    foreach point [list [list $x0 $y] [list $x1 $y] [list $x $y0] [list $x $y1]] {
+    foreach point [list [list [expr {$x0 - $pad}] $y] [list [expr {$x1 + $pad}] $y] [list $x [expr {$y0 - $pad}]] [list $x [expr {$y1 + $pad}]]] {
       lassign $point px py
       if {$px < $cx0 || $px > $cx1 || $py < $cy0 || $py > $cy1 || [inside_obstacle $px $py]} {
         continue
@@ -499,14 +501,21 @@ foreach blockage [$block getBlockages] {
 }
 # The 60 um bank gaps carry the SRAMs' side pins, and global routing sent a trunk net
 # through one round about (a trial on full-21's placement read 6.3 ns of slew at ss). A
-# path first keeps out of every gap narrower than narrow_gap, with the obstacles widened
-# by half of it on both sides, and takes the narrow gaps only where no other path exists.
+# path first keeps out of every gap between two obstacles side by side that is narrower
+# than narrow_gap, and takes the narrow gaps only where no other path exists.
 set narrow_gap [expr {round(100 * $dbu)}]
 set relaxed_obstacles $wire_obstacles
-set strict_obstacles {}
-foreach box $wire_obstacles {
-  lassign $box x0 y0 x1 y1
-  lappend strict_obstacles [list [expr {$x0 - $narrow_gap / 2}] $y0 [expr {$x1 + $narrow_gap / 2}] $y1]
+set strict_obstacles $wire_obstacles
+foreach a $wire_obstacles {
+  lassign $a ax0 ay0 ax1 ay1
+  foreach b $wire_obstacles {
+    lassign $b bx0 by0 bx1 by1
+    set low [expr {max($ay0, $by0)}]
+    set high [expr {min($ay1, $by1)}]
+    if {$bx0 > $ax1 && $bx0 - $ax1 < $narrow_gap && $high > $low} {
+      lappend strict_obstacles [list $ax1 $low $bx0 $high]
+    }
+  }
 }
 # A leg is blocked where it enters an obstacle's inside
 proc leg_blocked {x0 y0 x1 y1} {
