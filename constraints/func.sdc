@@ -36,8 +36,12 @@ foreach {clock patterns} $divided_gates {
     [get_pins -of_objects $gates -filter "lib_pin_name == GCLK"]
 }
 
-create_generated_clock -name clk_ing_o -source [get_pins u_clock_reset/u_ing_o_gate/u_cell/GCLK] \
-  -master_clock clk_ing -divide_by 1 [get_ports clk_ing_o]
+# clk_ing_o, the forwarded clock, at its port: clk_ing's waveform, traced from clk_line
+# through the trunk, its own gate and the port's leaf and delay cells. Defined from its
+# gate's output with clk_ing as master, OpenSTA gave it 0.43 ns of latency at ff on the
+# clock-tree databases of the channel trunk, against 2.46 ns along its path, and read
+# 1.7 ns of hold misses at every west input.
+create_generated_clock -name clk_ing_o -source [get_ports clk_line] -edges {1 2 9} [get_ports clk_ing_o]
 
 # scan_clk clocks only the scan side of the root mux in this mode
 create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
