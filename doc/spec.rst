@@ -990,15 +990,22 @@ Structure
 One trunk carries the root clock to the whole block. It starts at the root select beside
 the clk_line pin at the middle of the south edge. A chain of clkinv_16 takes it to the
 middle of the box of all clock gates, and from there an H-tree of clkinv_16 halves the
-box along its longer side until each leaf region is at most 300 um across. Halves of
-one level have the same size, so every leaf region is reached through the same number
-of inverters over the same wire lengths, and a half with no gate gets no branch. In
-each leaf region an inverter drives a group of up to 12 gates within 120 um (larger
-groups where a leaf would otherwise drive more than eight), and delay cells ahead of
-these region inverters bring early regions, such as those on sparse branches, to the
-latest. Trunk cells that would fall on a macro or its halo, or within 20 um of a
-blockage, move to the nearest point beside it. The trunk uses the clock layers (met3
-and met4); no non-default rule is applied yet.
+box along its longer side until each leaf region is at most 300 um across; a half with
+no gate gets no branch. In each leaf region an inverter drives a group of up to 12 gates
+within 120 um (larger groups where a leaf would otherwise drive more than eight), and
+delay cells ahead of these region inverters bring early regions to the latest. Trunk
+cells that would fall on a macro or its halo, or within 20 um of a blockage, move to the
+nearest point beside it, a row clear of its edge.
+
+The trunk's wires keep to the channels and the edges. Each wire of the H-tree follows a
+path of straight legs clear of the macros, their halo and the keep-out: an L where one
+is clear, else a detour through a free column or row, else five legs round a row's end.
+The 60 um gaps between banks carry the SRAMs' side pins and are taken only where no
+other path exists. An inverter stands at every second corner, so that each trunk net
+turns at most once, and at most 1,200 um apart. Branches therefore differ in depth: a
+branch whose depth differs from its deepest sibling's by an odd count gets one inverter
+more, so that every gate sees the clock's rising edge, and the delay cells even out the
+arrivals. The trunk uses the clock layers (met2 to met4); no non-default rule is applied.
 
 The divided clocks are made at the leaves. The flow clones every unit and bank gate,
 found by query, into one gate per placed cluster of its registers (about 16 to 24 clock

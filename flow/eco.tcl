@@ -100,15 +100,19 @@ if {$session eq "final"} {
   # repair_design sizes and buffers a net on the resizer's own estimate of its wires and
   # has none from the SPEF (EST-0027), so it counted wire loads as zero: in run full-21
   # it found 42 nets over the limits and left 649 pins over 1.5 ns at ss, on scan enable
-  # nets up to 1.8 mm long and on long data nets. The final session repairs on the
-  # placement's estimate with the corner's wire model.
+  # nets up to 1.8 mm long and on long data nets. The final session repairs on an
+  # estimate of the wires with the corner's wire model.
   # It also leaves out nets that the mode holds constant, and sign-off's limits count
   # them: the scan enable's nets to the clock gates' SCE pins read 2.4 ns at ss. The case
   # analysis on test_mode and scan_en is lifted for the repair and read again after it.
+  # A placement estimate has no detour: on full-21's database the repair left every net
+  # within the limits on it, and extraction then read 264 pins over, up to 8.6 ns. The
+  # margins cover part of that. An estimate from the incremental global route stopped
+  # the repair on a net with a missing route (RSZ-0074), halfway through.
   estimate_parasitics -placement
   report_check_types -max_slew -max_capacitance -violators > $build/reports/eco_final_electrical_before.rpt
   unset_case_analysis [get_ports {test_mode scan_en}]
-  eco_step $eco_report repair_design
+  eco_step $eco_report {repair_design -slew_margin 20 -cap_margin 20}
   read_sdc constraints/$mode.sdc
   set_propagated_clock [all_clocks]
   report_check_types -max_slew -max_capacitance -violators > $build/reports/eco_final_electrical_after.rpt
