@@ -113,7 +113,7 @@ $(BUILD)/cts.odb: $(STAMPS)/cts.md5
 	CTS_STEP=hold $(RUN_OPENROAD) -log $(LOGS)/cts_hold.log flow/cts.tcl
 
 # Global route with antenna repair, then detailed route on met1 to met4
-$(eval $(call stamp,route,flow/route.tcl $(CONFIG) $(FUNC_SDC),$(BUILD)/cts.odb))
+$(eval $(call stamp,route,flow/route.tcl flow/guides.tcl $(CONFIG) $(FUNC_SDC),$(BUILD)/cts.odb))
 $(BUILD)/route.odb: $(STAMPS)/route.md5
 	$(RUN_OPENROAD) -log $(LOGS)/route.log flow/route.tcl
 
@@ -121,7 +121,7 @@ $(BUILD)/route.odb: $(STAMPS)/route.md5
 # shift at the slow corner, then setup and hold in mode func at the slow corner, then hold
 # in mode func at the fast one, and last slew and capacitance at the slow corner, so that
 # the last repair sees the fast session's hold buffers (run full-19: 640 slew misses at ss)
-$(eval $(call stamp,eco,flow/eco.sh flow/eco.tcl flow/extract.tcl flow/eco_route.tcl $(CONFIG) $(SDC),$(BUILD)/route.odb))
+$(eval $(call stamp,eco,flow/eco.sh flow/eco.tcl flow/extract.tcl flow/eco_route.tcl flow/guides.tcl $(CONFIG) $(SDC),$(BUILD)/route.odb))
 $(BUILD)/eco_final.odb: $(STAMPS)/eco.md5
 	bash flow/eco.sh shift $(BUILD)/route.odb
 	bash flow/eco.sh slow $(BUILD)/eco_shift.odb

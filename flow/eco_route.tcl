@@ -24,8 +24,10 @@ set route_arguments [list \
   -output_drc $build/reports/route_drc_eco_$session.rpt \
   -verbose 1]
 
+source flow/guides.tcl
 proc route_or_retry {arguments} {
   global edit_db
+  clear_guide_congestion
   utl::teeStringBegin
   set failed [catch {detailed_route {*}$arguments} message]
   set output [utl::teeStringEnd]

@@ -67,6 +67,8 @@ check_antennas -report_file $build/reports/antenna_global_route.rpt
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+source flow/guides.tcl
+clear_guide_congestion
 write_guides $build/route.guide
 foreach inst $held_cells {
   $inst setDoNotTouch 1
@@ -89,6 +91,7 @@ set antenna_rounds_max 2
 set antenna_rounds 0
 while {[check_antennas] && $antenna_rounds < $antenna_rounds_max} {
   repair_antennas $diode -iterations 1 -ratio_margin 30
+  clear_guide_congestion
   detailed_route {*}$route_arguments
   incr antenna_rounds
 }
