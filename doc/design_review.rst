@@ -404,7 +404,10 @@ findings below. K1 led to the clock revision above. The others are open.
      - ``scripts/run_clock_skew.sh``, ``scripts/run_clock_slew.sh`` and sign-off's
        clocks check. Run full-21: most registers at 5.2 to 5.75 ns at ss, skew within
        clk_line 0.42 ns, but one trunk wire across the north SRAM row makes a branch
-       2.3 ns late (7.89 ns, 2.70 ns of skew in clk_mem), so K1 stays open
+       2.3 ns late (7.89 ns, 2.70 ns of skew in clk_mem). Run full-22, with the trunk in
+       the channels (L1): insertion 6.60 / 7.14 / 6.52 ns at ss and within the limits at
+       ff, skew within clk_mem 1.37 ns at ss (its SRAM pins) and 0.64 ns at ff, so K1
+       stays open
    * - K2
      - medium
      - The SRAM model is characterized up to 0.04 ns of input transition, and its
@@ -416,7 +419,8 @@ findings below. K1 led to the clock revision above. The others are open.
        section Sizes and margins, and no buf_1 drives one beyond a short stub.
      - ``scripts/sram_slew.tcl`` in make signoff's own checks, with the flow's run-time
        Liberty holding the pins to 0.5 ns for repair. Run full-21: 2 of 586 pins over,
-       the worst 0.63 ns (full-19: 409, 5.84 ns), so K2 stays open
+       the worst 0.63 ns (full-19: 409, 5.84 ns). Run full-22: none over, the worst
+       0.472 ns at bank 4's addr0[4]
    * - K3
      - medium
      - Two mutants survive every bench run: stored_length of a scheduler stream and
@@ -462,7 +466,10 @@ findings below. K1 led to the clock revision above. The others are open.
        annotate). On the tree stage of s6-cts-6 with estimated wires, the gate outputs
        of one edge spread 0.390 ns at ss and 0.152 ns at ff; it fails on an SDF with one
        gate clone 2 ns late. On run full-21's routed layout with the views' SPEF it
-       fails at both corners, on the late trunk branch of K1 (runs, full-21)
+       fails at both corners, on the late trunk branch of K1 (runs, full-21). On
+       full-22's every reset and scan exit aligns at both corners, and the runs fail on
+       a spread of 0.647 ns after scan_clk edges at ff and on gates 6.003 ns after
+       clk_line at ss, past the bench's 6.0 ns window (runs, full-22)
 
 Review of the revised specification
 ===================================
@@ -541,3 +548,75 @@ was corrected for each, and the open rows say what is still missing.
      - clk_ing_o is measured apart, within 4.0 ns, and left out of the domain skew
        (specification, section Clock tree).
      - ``scripts/run_clock_skew.sh``, which reports it on a line of its own
+
+Findings from run full-21 and the channel trunk
+===============================================
+
+Run full-21's sign-off and the trials that followed it (runs, cts-channel) left the
+findings below. Each names its fix and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 33 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - L1
+     - high
+     - A trunk cell kept clear of the macros does not keep its wire clear of them.
+       Full-21's trunk net from the central channel to a node beside the keep-out was
+       drawn straight across the north SRAM row; global routing took it round the row
+       with 1.82 ns of slew at ss, and its branch came 2.3 ns late. That one net set the
+       skew, the clock-tree slew, the port skew in shift and the alignment with layout
+       delays.
+     - Every trunk wire follows a path of legs clear of the macros, their halo and the
+       keep-out, with an inverter at every second corner and at most 1,200 um apart;
+       the 60 um bank gaps only where no other path exists (specification, section
+       Clock tree).
+     - The trials in runs, cts-channel (at global route, full-21's tree read 1.83 ns
+       and clk_mem arrivals of 5.41 to 8.03 ns; full-22's 0.56 ns and 6.11 to 6.81 ns),
+       then ``scripts/run_clock_slew.sh`` on full-22's final layout: worst clock-tree
+       slew 0.67 ns at ss (full-21: 1.82 ns), and ``scripts/run_clock_skew.sh``: every
+       pair with clk_line within 0.6 ns at both corners
+   * - L2
+     - medium
+     - clk_ing_o was generated from its gate's output with clk_ing as master. On every
+       tree database of the channel trunk OpenSTA gave it 0.43 ns of latency at ff,
+       against 2.46 ns along its path (2.13 ns on full-21's), and the tree's hold step
+       read 1.4 to 1.7 ns of hold misses at every west input.
+     - clk_ing_o is generated at its port from clk_line with clk_ing's edges, so that
+       its latency is traced along the whole path, as clk_ing's is at its gates.
+     - The tree step's hold repair (598 endpoints, worst +0.10 ns after it) and
+       sign-off's slack at ff on full-22
+   * - L3
+     - medium
+     - The ECO's last slew repair saw no wire. repair_design sizes on the resizer's own
+       estimate, which the SPEF does not give (EST-0027: wire loads read as zero), and it
+       leaves out nets that the mode holds constant, which sign-off's limits count.
+       Full-21's final session found 42 nets over the limits and sign-off read 649 pins
+       over 1.5 ns at ss, the clock gates' SCE pins at 2.4 ns among them.
+     - The final session repairs on the placement estimate with the corner's wire
+       model and 20% margins, with test_mode's and scan_en's case analysis lifted, and
+       runs up to two antenna rounds after its routing.
+     - Trial e4 on full-21's fast-session database: 264 pins over after extraction,
+       antenna clean; sign-off's electrical check on full-22
+   * - L4
+     - medium
+     - Detailed routing refuses a block whose guides are flagged as congested
+       (DRT-0352). The antenna repair's reroute flagged 227,040 of full-22's 928,059
+       guides for one gcell over by one track, and the routing stage stopped.
+     - Flagged guides are created again unflagged before every detailed route, in the
+       routing stage and the ECO, and the count goes to the log.
+     - Full-22's routing stage and ECO sessions
+   * - L5
+     - low
+     - A placement estimate has no detour. After trial e4's repair every net was within
+       the limits on the estimate, and extraction read 8.63 ns at the twelve pins of
+       one ingress data net whose route ran far beyond its estimate.
+     - Not fixed: an estimate from the incremental global route stopped repair_design
+       halfway (RSZ-0074, a net with a missing route, trial e5). The margins cover part
+       of the gap.
+     - Sign-off's electrical check on full-22

@@ -1026,7 +1026,11 @@ The constraints create clk_mem and clk_ing as generated clocks from clk_line, wi
 name so that the clones are included, and they are read again after cloning. A gate
 without its definition would leave its registers on clk_line, and -divide_by would
 put the falling edge at 12.8 ns instead of 6.4 ns. clk_ing_o is a generated clock on its
-port.
+port, also from clk_line with -edges {1 2 9}, so that its latency is traced through the
+trunk, its gate and the port's leaf and delay cells. Generated from its gate's output
+with clk_ing as master, it read 0.43 ns of latency at ff on the channel trunk's tree
+against 2.46 ns along that path, and every west input appeared to miss hold by 1.4 ns
+(design review, L2).
 
 Insertion budget
 ----------------
@@ -1093,8 +1097,10 @@ reaches every region through the same twelve inverters whatever its distance, an
 the placement of run full-16 it gave 5.14 ns at ss and 1.92 ns at ff at the latest pin
 of every domain (runs, cts-structure). The estimate left out the cost of each stage:
 the root select takes 0.7 ns, the inverters and the balance delay about 3.6 ns, and the
-gate and leaf 0.5 ns. The limits at ss are therefore not met, and clock insertion is
-listed as open.
+gate and leaf 0.5 ns. The channel trunk, whose wires go round the SRAM rows, takes up to
+16 inverters and gave 6.23 ns at ss at the tree stage on full-22's placement (runs,
+cts-channel). The limits at ss are therefore not met, and clock insertion is listed as
+open.
 
 .. list-table::
    :header-rows: 1
@@ -1260,7 +1266,7 @@ met1 to met4 only.
 Results
 =======
 
-The acceptance results are measured on run full-21's final layout with the views'
+The acceptance results are measured on run full-22's final layout with the views'
 SPEF, extracted with the sign-off rules. ``scripts/run_clock_skew.sh`` printed them;
 times are in ns at ss_100C_1v60 / ff_n40C_1v95, counted from the clk_line pin, in mode
 func.
@@ -1278,33 +1284,33 @@ Insertion by clock-pin group:
      - Spread
    * - clk_line registers
      - 1,149
-     - 5.33 / 1.98
-     - 5.75 / 2.16
-     - 0.42 / 0.18
+     - 5.92 / 2.18
+     - 6.26 / 2.33
+     - 0.34 / 0.15
    * - clk_mem registers
      - 11,281
-     - 5.20 / 1.92
-     - 7.89 / 3.04
-     - 2.69 / 1.12
+     - 5.88 / 2.17
+     - 6.73 / 2.56
+     - 0.85 / 0.39
    * - clk_mem SRAM clock pins
      - 20
-     - 5.19 / 1.91
-     - 7.62 / 2.99
-     - 2.43 / 1.08
+     - 5.77 / 2.12
+     - 7.14 / 2.76
+     - 1.37 / 0.64
    * - clk_ing registers
      - 1,709
-     - 5.22 / 1.93
-     - 7.82 / 3.01
-     - 2.60 / 1.08
+     - 5.88 / 2.17
+     - 6.52 / 2.51
+     - 0.64 / 0.34
    * - clock gate CLK pins
      - 2,620
-     - 4.68 / 1.75
-     - 7.28 / 2.84
-     - 2.60 / 1.09
+     - 5.29 / 1.97
+     - 6.60 / 2.59
+     - 1.31 / 0.62
    * - clk_ing_o at its pin
      - 1
-     - 7.25 / 2.77
-     - 7.25 / 2.77
+     - 6.94 / 2.64
+     - 6.94 / 2.64
      -
 
 Cross-domain skew over the register and SRAM pairs that exchange data:
@@ -1320,24 +1326,24 @@ Cross-domain skew over the register and SRAM pairs that exchange data:
      - Worst skew
    * - clk_line to clk_mem
      - 8,274
-     - 5.33 to 5.65 / 1.98 to 2.11
-     - 5.20 to 7.89 / 1.92 to 3.04
-     - 2.38 / 0.98
+     - 5.92 to 6.21 / 2.18 to 2.31
+     - 5.88 to 6.68 / 2.17 to 2.56
+     - 0.52 / 0.28
    * - clk_mem to clk_line
      - 903
-     - 5.36 to 5.67 / 2.00 to 2.13
-     - 5.43 to 5.72 / 2.03 to 2.14
-     - 0.26 / 0.10
+     - 5.97 to 6.24 / 2.21 to 2.31
+     - 5.97 to 6.26 / 2.21 to 2.33
+     - 0.25 / 0.10
    * - clk_line to clk_ing
      - 1,294
-     - 5.51 to 5.65 / 2.06 to 2.11
-     - 5.22 to 6.72 / 1.93 to 2.55
-     - 1.21 / 0.49
+     - 6.05 to 6.21 / 2.25 to 2.31
+     - 5.88 to 6.34 / 2.17 to 2.39
+     - 0.28 / 0.12
    * - clk_ing to clk_mem
      - 12,972
-     - 5.30 to 7.82 / 1.96 to 3.01
-     - 5.28 to 7.68 / 1.95 to 2.99
-     - 1.94 / 0.86
+     - 5.88 to 6.52 / 2.17 to 2.51
+     - 5.89 to 6.73 / 2.17 to 2.56
+     - 0.80 / 0.39
    * - clk_ing to clk_line
      - 0
      -
@@ -1345,31 +1351,33 @@ Cross-domain skew over the register and SRAM pairs that exchange data:
      -
    * - clk_mem to clk_ing
      - 1 (a scan path through a lockup latch, not data)
-     - 7.19 / 2.77
-     - 5.36 / 1.99
-     - 1.83 / 0.78
+     - 6.26 / 2.36
+     - 6.03 / 2.24
+     - 0.23 / 0.12
    * - clk_ing_o to the west input registers
      - 147
-     - 7.25 / 2.77
-     - 6.25 to 7.13 / 2.39 to 2.72
+     - 6.94 / 2.64
+     - 5.94 to 6.24 / 2.26 to 2.36
      - 1.00 / 0.38
    * - ing_ready's register to clk_ing_o
      - 1
-     - 5.34 / 1.98
-     - 7.25 / 2.77
-     - 1.91 / 0.79
+     - 5.94 / 2.19
+     - 6.94 / 2.64
+     - 1.00 / 0.45
 
-Most registers arrive within 0.6 ns of each other at both corners, as at the tree stage
-(5.2 to 5.75 ns at ss), but one branch of the trunk comes about 2.3 ns late at ss and
-1.1 ns at ff: its net crosses the north SRAM row to an H-tree node beside the keep-out
-and routed with 1.82 ns of slew (runs, full-21). Every pair that reaches that branch
-misses 0.6 ns, and insertion misses its limits at ss. clk_mem to clk_line, whose
-registers lie outside that branch, is within 0.26 ns.
+Every pair with clk_line is within 0.6 ns at both corners. clk_ing to clk_mem misses at
+ss (0.80 ns), between clk_ing's earliest registers and clk_mem's latest; it passes at ff.
+Within clk_mem the SRAM clock pins spread 1.37 ns at ss and 0.64 ns at ff, bank 6's clk0
+the latest, and within clk_ing the registers spread 0.64 ns at ss. The pairs of
+clk_ing_o lie 0.8 ns apart by design (section Clock tree). Insertion is within its
+limits at ff and misses them at ss by about 3 ns (runs, full-22).
 
 The second acceptance result, alignment after reset and scan exit, passes on the RTL in
 zero delay and on the final netlist in unit delay, with every block reset, domain reset
-and scan exit aligned and no runt pulse. With full-21's layout delays
+and scan exit aligned and no runt pulse. With full-22's layout delays
 (``scripts/run_alignment_sdf.sh`` at ss and ff), clk_mem and clk_ing rose on the same
-clk_line edge after every block reset and scan exit, but both runs fail on the late
-branch: at ss the gates rise more than 6.0 ns after clk_line, past the window in which
-the bench names the edge, and at ff the gates of one edge spread over 1.10 ns.
+clk_line edge after every block reset, domain reset and scan exit at both corners, and
+both runs still fail. At ff the dividing gates of one scan_clk edge spread 0.647 ns in
+shift (0.406 ns over clk_line edges), over 0.6 ns. At ss the gates rise up to 6.003 ns
+after clk_line, past the 6.0 ns window in which the bench names the edge that caused a
+rise; the insertion at ss sets this.

@@ -147,6 +147,27 @@ committed LEF and Liberty views equal to the ones that full-21 built.
 
 ## History
 
+### What the channel trunk showed (full-22)
+
+- A trunk cell kept out of the macros does not keep its wire out of them. Drawn
+  straight across an SRAM row, a trunk net was routed round it with 1.83 ns of slew at
+  global route; with every wire on a path through the channels, the worst trunk net
+  read 0.56 ns and the SRAM clock pins 6.11 to 6.74 ns at ss (runs/cts-channel.rst).
+- The 60 um bank gaps carry the SRAMs' side pins: a trunk net sent through one read
+  6.3 ns of slew at global route. The paths now take them only where nothing else
+  reaches.
+- The paths cost depth: up to 16 inverters from the root instead of 12, and 0.8 ns of
+  insertion at the tree stage.
+- A generated clock's latency depends on how it is defined. clk_ing_o, generated from
+  its gate's output with clk_ing as master, read 0.43 ns of latency at ff on the channel
+  trunk's trees (2.13 ns on full-21's) and showed 1.4 ns of false hold misses at every
+  west input; generated from clk_line with clk_ing's edges, it reads 2.46 ns.
+- repair_design in an ECO session sees no wire (EST-0027) and skips nets that the mode
+  holds constant, so it left full-21's long scan enable and data nets over the slew
+  limit. On the placement estimate with the case analysis lifted it finds them.
+- The antenna repair's own reroute flags every guide it touches once one gcell
+  overflows, and detailed routing then refuses the block (DRT-0352).
+
 ### What the clock revision showed
 
 - A flop divider and its scan bypass mux cost about 1.5 ns at ss before any tree. Gates
@@ -255,7 +276,7 @@ GNU make, and the sky130A kit with sky130_fd_sc_hd and sky130_sram_macros under
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: sign-off's lock, design, bench, coverage and mutants checks, the clock alignment simulation on the RTL and its failure on three bad copies of clock_reset, the four-state simulations on the RTL (after reset, and from unknown registers), the flow through placement, `signoff run --early` on the placed database, the shift-capture proof on the placed database (it must pass, and fail on tests/cases/shift_scan_en_low.sdc), and the floorplan check. |
-| `make place`, `make cts`, `make route`, `make eco`, `make finish` | The flow up to that stage; each stage saves a database under `build/`. The ECO (`flow/eco.sh`) runs four sessions on the routed database: hold in mode shift at ss; slew, setup and hold in mode func at ss; hold in mode func at ff followed by up to three antenna rounds; and slew and capacitance at ss. Each session extracts its parasitics, repairs and routes in separate OpenROAD sessions. `make finish` adds fill and writes `build/final/muriqui_hfb.gds`. |
+| `make place`, `make cts`, `make route`, `make eco`, `make finish` | The flow up to that stage; each stage saves a database under `build/`. The ECO (`flow/eco.sh`) runs four sessions on the routed database: hold in mode shift at ss; slew, setup and hold in mode func at ss; hold in mode func at ff followed by up to three antenna rounds; and slew and capacitance at ss on the placement estimate with 20% margins, followed by up to two antenna rounds. Each session extracts its parasitics, repairs and routes in separate OpenROAD sessions. `make finish` adds fill and writes `build/final/muriqui_hfb.gds`. |
 | `make views` | Hand-off views in `build/views/`: netlist, LEF, Liberty and SPEF per corner, SDC per mode. The LEF and the Liberty views of the release are committed under `views/`, and sign-off's rebuilt check compares them with the ones just built. |
 | `make check_views` | Reads every view back (LEF against the layout, Liberty against the block's own timing, SDC slack against the constraints) and then checks that ten damaged copies fail. |
 | `make signoff` | Everything to GDS and views, then `signoff run signoff/muriqui_hfb.toml` and, beside it, the project's own checks (clock alignment, four-state, scan shift, clock insertion and skew, clock-tree slew, SRAM input slew, shift capture, floorplan, views). `RECORD=1` renews runs/signoff.csv. |
