@@ -590,7 +590,8 @@ findings below. Each names its fix and the run that covers it.
      - clk_ing_o is generated at its port from clk_line with clk_ing's edges, so that
        its latency is traced along the whole path, as clk_ing's is at its gates.
      - The tree step's hold repair (598 endpoints, worst +0.10 ns after it) and
-       sign-off's slack at ff on full-22
+       sign-off's slack at ff on full-22: one endpoint at -0.005 ns, at an SRAM input,
+       none at the west inputs
    * - L3
      - medium
      - The ECO's last slew repair saw no wire. repair_design sizes on the resizer's own
@@ -602,7 +603,8 @@ findings below. Each names its fix and the run that covers it.
        model and 20% margins, with test_mode's and scan_en's case analysis lifted, and
        runs up to two antenna rounds after its routing.
      - Trial e4 on full-21's fast-session database: 264 pins over after extraction,
-       antenna clean; sign-off's electrical check on full-22
+       antenna clean; sign-off on full-22: 149 slew pins over at ss (full-21: 649), no
+       antenna violation
    * - L4
      - medium
      - Detailed routing refuses a block whose guides are flagged as congested
@@ -619,4 +621,5 @@ findings below. Each names its fix and the run that covers it.
      - Not fixed: an estimate from the incremental global route stopped repair_design
        halfway (RSZ-0074, a net with a missing route, trial e5). The margins cover part
        of the gap.
-     - Sign-off's electrical check on full-22
+     - Sign-off's electrical check on full-22: the worst miss, 8.53 ns, is again on an
+       ingress data net with antenna diodes (port_data[118]), so L5 stays open

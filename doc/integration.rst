@@ -173,8 +173,8 @@ Port budgets
 The east and south budgets count from the clk_line edge as it reaches the block's
 registers on average, not from the pin, so they already contain the block's insertion.
 Minimum input and output delays are 0 ns on that reference. Seen from the clk_line pin,
-an input must therefore hold for the insertion: the ss Liberty view of run full-21 asks
-3.48 ns (rising) and 3.77 ns (falling) of hold at ts_load after the clk_line pin edge,
+an input must therefore hold for the insertion: the ss Liberty view of run full-22 asks
+4.04 ns (rising) and 4.40 ns (falling) of hold at ts_load after the clk_line pin edge,
 and the chip's STA with the Liberty views and propagated clocks checks it. The constraints drive every input with
 sky130_fd_sc_hd__buf_4 and load every output with 20 fF. The setup uncertainty is 0.4 ns
 on clk_line and 1.5 ns on clk_ing, and the hold uncertainty is 50 ps. The block meets

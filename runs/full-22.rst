@@ -220,3 +220,36 @@ Views
 has no arc or check on the west ports and on the scan ports (write_timing_model relates
 arcs only to clocks on input ports, and clk_ing_o is generated on an output); LEF, SDC
 and the compared port arcs pass.
+
+Sign-off
+========
+
+``make signoff THREADS=8 RECORD=1`` on the build, with the views committed at 5ae6e45 and
+the pending list of f6f45d3 (the run's report, shortened):
+
+::
+
+   FAIL  antenna      1 of 2 items passed, 342 s
+           fail pending/*: nothing fails under the pending row muriqui_hfb:antenna: remove the row
+   PASS  drc          3 of 3 items passed, 2189 s
+   PASS  lvs          11 of 11 items passed, 1195 s
+   PASS  routing      6 of 6 items passed, 1482 s
+   OPEN  electrical   7 of 19 items passed, 1575 s
+           fail slew/func/ss_100C_1v60: 149 pins over; worst ANTENNA_5357/DIODE 8.533 ns (at most 1.5), u_ingress/port_data[118]$_DFF_P_/D 8.533 ns
+           fail capacitance/func/ss_100C_1v60: 7 pins over; worst u_buffer_manager/u_bank0/u_macro/dout1[6] 86.67 fF (at most 27.56), u_release_scheduler/head_pass[31]$_DFF_PN0_/Q 167.1 fF (at most 115.4)
+   OPEN  slack        37 of 42 items passed, 1576 s
+           fail setup/func/ss_100C_1v60: -0.022176 ns (at least 0), u_time_base/time_high[1]$_DFF_PN0_/Q to u_time_base/time_high[43]$_DFF_PN0_/D; 1 of 31423 endpoints miss
+           fail hold/func/tt_025C_1v80: -0.010848 ns (at least 0), u_buffer_manager/write_data[87]$_DFF_P_/Q to u_buffer_manager/u_bank6/u_macro/din0[23]; 1 of 31345 endpoints miss
+           fail hold/func/ff_n40C_1v95: -0.00454 ns (at least 0), same path
+   FAIL  clocks       13 of 14 items passed, 1817 s
+           fail pending/*: nothing fails under the pending row muriqui_hfb:clocks: remove the row
+   figures: ... cell_area_um2=1.0816e+06 wire_length_um=8.2671e+06 power_mw=102.64 period_ns=12.8 setup_slack_ns=-0.022176 hold_slack_ns=-0.010848 ...
+   SIGNOFF FAIL muriqui_hfb (not signed off): 26 passed; failed: antenna, clocks; open: slack, electrical; not applicable: frozen, levels, faults, record
+
+antenna and clocks failed on their pending rows alone: full-22 has no antenna violation
+and meets the port skew and the clock-pin slew. bb4f288 removes both rows (and the
+clock-tree slew and SRAM slew rows, which full-22's own checks pass) and renews the
+others. The electrical misses at tt and ff are 42 and 2, and 29 and 1; in mode shift
+they are the same pins. The project's own checks: alignment, four-state, scan shift,
+clock-tree slew, SRAM slew, shift capture and floorplan pass; clock skew and views fail
+(7 passed, 2 failed).

@@ -300,6 +300,26 @@ macros apart).
      - no marker after routing and every ECO session
      - 4 antenna nets; one trunk wire 1.82 ns slew; SRAM inputs 2 over 0.5 ns
      - :doc:`full-21`
+   * - s8 trials
+     - 83e10ad, trunk trials on full-21's placement
+     - tree step, hold step and global route
+     - not timed
+     -
+     -
+     -
+     -
+     - worst trunk slew at global route from 6.32 to 0.56 ns
+     - :doc:`cts-channel`
+   * - full-22
+     - 83e10ad, flow e7d068b, clean clone brought forward; views committed at 5ae6e45
+     - sign-off and the release run
+     - -0.022 at sign-off
+     -
+     - -0.011 tt, -0.005 ff at sign-off
+     - 0 after global route; one gcell over by one track after repair
+     - no marker after routing and every ECO session
+     - antenna clean; 149 slew pins; skew within clk_mem 1.37 ns at ss
+     - :doc:`full-22`
    * - bench-1
      - first integration
      - RTL bench

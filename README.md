@@ -7,7 +7,7 @@ IEEE 802.1Qbv gate is open, and sends it to the 2.5GBASE-T MAC on the east edge 
 32-bit word per 78.125 MHz clk_line cycle. It is one flat sky130hd block, `muriqui_hfb`,
 with ten SRAM macros and 32 streams.
 
-<img src="doc/layout.png" width="480" alt="Routed layout of run full-21: met1 to met4 and the outline, SRAMs in two rows, the north-east keep-out empty">
+<img src="doc/layout.png" width="480" alt="Routed layout of run full-22: met1 to met4 and the outline, SRAMs in two rows, the north-east keep-out empty">
 
 The specification is [doc/spec.rst](doc/spec.rst), the port and register behaviour
 [doc/interface.rst](doc/interface.rst), the plan review [doc/design_review.rst](doc/design_review.rst)
@@ -15,50 +15,54 @@ and the notes for chip integration [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The design is **not signed off**. Version 1.0 is the layout of run full-21, built from a clean
-clone of d541156 with an empty build folder (runs/full-21.rst). The RTL is frozen at
-83e10ad. Sign-off of full-21 ended **SIGNOFF FAIL** with 26 checks passed, drc, lvs and
-routing among them. clocks failed on a port-skew item that `signoff/pending` did not
-list at the run (it does now), and antenna, slack and electrical are open. What stays
-open is listed below and, with its reason, in `signoff/pending`. Every figure in this file names its run.
+The design is **not signed off**. Version 1.0 is the layout of run full-22 (runs/full-22.rst),
+one build from a clean clone with an empty build folder, brought forward from f6f45d3 to
+e7d068b as the flow changed during the run, with its views committed at 5ae6e45. The RTL
+is frozen at 83e10ad. Sign-off of full-22 ended **SIGNOFF FAIL** with 26 checks passed,
+drc, lvs and routing among them. antenna and clocks failed only because `signoff/pending`
+still named misses that full-22 no longer has; with those rows removed (bb4f288),
+`signoff run --only antenna,clocks,slack,electrical` on the same build passed antenna and
+clocks. slack and electrical are open. What stays open is listed below and, with its
+reason, in `signoff/pending`. Every figure in this file names its run.
 
-Since full-19, the flow keeps every trunk cell out of the macros and blockages (the cause
-of full-19's slow clock branch), holds the SRAM inputs to 0.5 ns in its run-time
-Liberty, repairs slew after the last hold buffers, and gives the strips at the north
-row's write pins twice the room (full-20 overflowed global routing there).
+Since full-21, the clock trunk's wires keep to the channels instead of crossing SRAM
+rows, clk_ing_o is generated from clk_line at its port, the ECO's last slew repair sees
+wire loads and constant nets and is followed by antenna rounds, and congested guides no
+longer stop detailed routing (design review, L1 to L5).
 
-CI passed on a clean clone of d541156 with an empty HOME: 6 passed, 0 failed, 19 min 31 s
-at 8 threads. Later commits change documents, run records, the pending list and the
-committed views only.
+CI passed on a clean clone of 1f0e9b7 with an empty HOME: 6 passed, 0 failed, 19 min 6 s
+at 8 threads. Later commits change the routing stage, the ECO's routing, the Makefile's
+stage inputs for them, documents, run records, the pending list and the committed views;
+none of these is run by CI.
 
 ## Targets and results
 
-Figures come from run full-21 (sign-off and the project's checks on its final layout),
+Figures come from run full-22 (sign-off and the project's checks on its final layout),
 unless the row names another run.
 
 | Target | Specification | Measured | Run | Met |
 |---|---|---|---|---|
 | Egress throughput | 2.5 Gb/s | 2.500 Gb/s | bench `+test=workload` on 83e10ad | yes |
 | Release time to first egress word, no contention | at most 18 clk_line cycles | 11 cycles | bench `+test=latency` on 83e10ad | yes |
-| Setup at ss_100C_1v60, routed and extracted | slack not negative | -0.079 ns, 2 endpoints on time_base's high word (full-19: -4.32 ns) | full-21 sign-off | no |
-| Hold at ss, tt and ff, routed and extracted | slack not negative | met at ss; -0.216 ns at tt (1 endpoint) and -0.157 ns at ff (5) in both modes, at bank 6's addr0[1] | full-21 sign-off | no |
-| Slew and capacitance | Liberty and 1.5 ns | 649 slew and 17 capacitance misses at ss, the worst 8.63 ns at antenna diodes (full-19: 640 and 42) | full-21 sign-off | no |
-| SRAM input transition | 0.5 ns at ss | 2 of 586 pins over, worst 0.63 ns (full-19: 409, worst 5.84 ns) | full-21, `scripts/sram_slew.tcl` | no |
-| Antenna | every net within the kit's ratio | 4 nets over on met3, the worst 1,227 against 400 (full-19: 25) | full-21 sign-off | no |
-| Clock insertion delay | 3.5 ns clk_line, 4.0 ns through the dividers, SRAM pins and clk_ing_o included | 7.28 / 7.89 / 7.82 ns at ss and 2.84 / 3.04 / 3.01 ns at ff (clk_line / clk_mem / clk_ing), clk_ing_o 7.25 and 2.77 ns; most registers at 5.2 to 5.75 ns at ss, one late branch | full-21, `scripts/run_clock_skew.sh` | ff only |
-| Skew within a domain and across exchanging domains | 0.6 ns | within 0.42 / 2.70 / 2.60 ns at ss and 0.18 / 1.13 / 1.08 ns at ff; across up to 2.38 ns at ss and 0.98 ns at ff, all from the late branch; at the tree stage under 0.5 ns | full-21, `scripts/run_clock_skew.sh` | no |
-| Clock-tree slew | 1.5 ns at every clock-tree pin | one pin over, clock_trunk_529/A with 1.82 ns at ss | full-21, `scripts/run_clock_slew.sh` | no |
-| Clock-pin slew at tt and port skew | 150 ps; port skew 1.2 ns (sign-off's clocks check) | clock-pin slew passes; scan_clk's port registers 1.40 ns apart at ss in mode shift | full-21 sign-off | no |
-| Power | for IR drop and the workload | 98.87 mW | full-21 sign-off | measured |
-| Static IR drop | 3% per rail with 4 mW per SRAM | within the limit (sign-off's ir check passed) | full-21 sign-off | yes |
-| DRC, LVS and routing | clean | drc, lvs and routing pass | full-21 sign-off | yes |
-| Outline and starting utilization | landscape 3:2 at 45%, die 8,400,000 to 8,410,000 um2 | 3,552.58 x 2,365.96 um (8,405,262 um2), 45.2% | full-21 floorplan check and sign-off goals | yes |
-| North-east keep-out | about a tenth, no cells, macros or signal routing | 10.0%, empty, blocked on met1 to met4 | full-21 floorplan check | yes |
-| Scan | 8 chains, clock gates on every bank and unit | 8 chains, every bit as shifted in | full-21, `scripts/run_scan_shift.sh` | yes |
-| Line and branch coverage | 90% | passes | full-21 sign-off | yes |
-| Mutants | 26 of 30 and 14 of 20 | passes; survivors listed below | full-21 sign-off | yes |
-| Cross-domain skew at both corners (first acceptance result) | within 0.6 ns | see Acceptance results: clk_mem to clk_line 0.26 / 0.10 ns, clk_line to clk_mem 2.38 / 0.98 ns (ss / ff) | full-21 | no |
-| Clock alignment after reset and scan exit (second acceptance result) | same clk_line edge | every reset, domain reset and scan exit aligned, no runt pulse, in zero delay (RTL) and unit delay (final netlist); with full-21's SDF the simulation fails at both corners | full-21, `scripts/run_alignment.sh`, `scripts/run_alignment_sdf.sh` | no, with layout delays |
+| Setup at ss_100C_1v60, routed and extracted | slack not negative | -0.022 ns, 1 endpoint on time_base's high word (full-21: -0.079 ns) | full-22 sign-off | no |
+| Hold at ss, tt and ff, routed and extracted | slack not negative | met at ss; -0.011 ns at tt and -0.005 ns at ff, 1 endpoint in both modes, at bank 6's din0[23] (full-21: -0.216 and -0.157 ns) | full-22 sign-off | no |
+| Slew and capacitance | Liberty and 1.5 ns | 149 slew and 7 capacitance misses at ss, the worst 8.53 ns on one ingress data net (full-21: 649 and 17) | full-22 sign-off | no |
+| SRAM input transition | 0.5 ns at ss | none of 586 pins over, worst 0.472 ns | full-22, `scripts/sram_slew.tcl` | yes |
+| Antenna | every net within the kit's ratio | every net within it (full-21: 4 over) | full-22 sign-off | yes |
+| Clock insertion delay | 3.5 ns clk_line, 4.0 ns through the dividers, SRAM pins and clk_ing_o included | 6.60 / 7.14 / 6.52 ns at ss and 2.59 / 2.76 / 2.51 ns at ff (clk_line / clk_mem / clk_ing), clk_ing_o 6.94 and 2.64 ns | full-22, `scripts/run_clock_skew.sh` | ff only |
+| Skew within a domain and across exchanging domains | 0.6 ns | within 0.34 / 1.37 / 0.64 ns at ss and 0.15 / 0.64 / 0.34 ns at ff; every pair with clk_line within 0.6 ns at both corners; clk_ing to clk_mem 0.80 / 0.39 ns | full-22, `scripts/run_clock_skew.sh` | no |
+| Clock-tree slew | 1.5 ns at every clock-tree pin | worst 0.67 ns at ss (full-21: 1.82 ns) | full-22, `scripts/run_clock_slew.sh` | yes |
+| Clock-pin slew at tt and port skew | 150 ps; port skew 1.2 ns (sign-off's clocks check) | both pass | full-22 sign-off, `--only` run on bb4f288 | yes |
+| Power | for IR drop and the workload | 102.64 mW | full-22 sign-off | measured |
+| Static IR drop | 3% per rail with 4 mW per SRAM | within the limit (sign-off's ir check passed) | full-22 sign-off | yes |
+| DRC, LVS and routing | clean | drc, lvs and routing pass | full-22 sign-off | yes |
+| Outline and starting utilization | landscape 3:2 at 45%, die 8,400,000 to 8,410,000 um2 | 3,552.58 x 2,365.96 um (8,405,262 um2), 45.2% | full-22 floorplan check and sign-off goals | yes |
+| North-east keep-out | about a tenth, no cells, macros or signal routing | 10.0%, empty, blocked on met1 to met4 | full-22 floorplan check | yes |
+| Scan | 8 chains, clock gates on every bank and unit | 8 chains, every bit as shifted in | full-22, `scripts/run_scan_shift.sh` | yes |
+| Line and branch coverage | 90% | passes | full-22 sign-off | yes |
+| Mutants | 26 of 30 and 14 of 20 | passes; survivors listed below | full-22 sign-off | yes |
+| Cross-domain skew at both corners (first acceptance result) | within 0.6 ns | see Acceptance results: clk_line to clk_mem 0.52 / 0.28 ns, clk_mem to clk_line 0.25 / 0.10, clk_line to clk_ing 0.28 / 0.12, clk_ing to clk_mem 0.80 / 0.39 (ss / ff) | full-22 | no, one pair at ss |
+| Clock alignment after reset and scan exit (second acceptance result) | same clk_line edge | every reset, domain reset and scan exit aligned, no runt pulse, in zero delay (RTL), unit delay (final netlist) and with full-22's layout delays at ss and ff; the runs with layout delays fail on other figures (below) | full-22, `scripts/run_alignment.sh`, `scripts/run_alignment_sdf.sh` | no, with layout delays |
 
 SRAM timing rests on the kit's typical view alone, so every figure that involves an
 SRAM path is an estimate. The block is flat, so sign-off's own timing is flat timing and
@@ -73,65 +77,63 @@ fails on tests/cases/shift_scan_en_low.sdc, where scan_en is held low.
 
 ## Acceptance results
 
-Cross-domain skew, from `scripts/run_clock_skew.sh` on full-21's final layout with the
+Cross-domain skew, from `scripts/run_clock_skew.sh` on full-22's final layout with the
 views' SPEF, mode func, in ns from the clk_line pin at ss / ff. The full tables, with
 insertion per clock-pin group, are in the specification's Results section.
 
 | Launch to capture | Pairs | Launch arrivals | Capture arrivals | Worst skew |
 |---|---|---|---|---|
-| clk_line to clk_mem | 8,274 | 5.33 to 5.65 / 1.98 to 2.11 | 5.20 to 7.89 / 1.92 to 3.04 | 2.38 / 0.98 |
-| clk_mem to clk_line | 903 | 5.36 to 5.67 / 2.00 to 2.13 | 5.43 to 5.72 / 2.03 to 2.14 | 0.26 / 0.10 |
-| clk_line to clk_ing | 1,294 | 5.51 to 5.65 / 2.06 to 2.11 | 5.22 to 6.72 / 1.93 to 2.55 | 1.21 / 0.49 |
-| clk_ing to clk_mem | 12,972 | 5.30 to 7.82 / 1.96 to 3.01 | 5.28 to 7.68 / 1.95 to 2.99 | 1.94 / 0.86 |
-| clk_ing_o to the west input registers | 147 | 7.25 / 2.77 | 6.25 to 7.13 / 2.39 to 2.72 | 1.00 / 0.38 |
+| clk_line to clk_mem | 8,274 | 5.92 to 6.21 / 2.18 to 2.31 | 5.88 to 6.68 / 2.17 to 2.56 | 0.52 / 0.28 |
+| clk_mem to clk_line | 903 | 5.97 to 6.24 / 2.21 to 2.31 | 5.97 to 6.26 / 2.21 to 2.33 | 0.25 / 0.10 |
+| clk_line to clk_ing | 1,294 | 6.05 to 6.21 / 2.25 to 2.31 | 5.88 to 6.34 / 2.17 to 2.39 | 0.28 / 0.12 |
+| clk_ing to clk_mem | 12,972 | 5.88 to 6.52 / 2.17 to 2.51 | 5.89 to 6.73 / 2.17 to 2.56 | 0.80 / 0.39 |
+| clk_ing_o to the west input registers | 147 | 6.94 / 2.64 | 5.94 to 6.24 / 2.26 to 2.36 | 1.00 / 0.38 |
 
 Alignment after reset and scan exit: `scripts/run_alignment.sh` on the final netlist in
 unit delay passes (every block reset, domain reset and scan exit aligned, no runt
-pulse). With full-21's layout delays (`scripts/run_alignment_sdf.sh`, SDF from OpenSTA
+pulse). With full-22's layout delays (`scripts/run_alignment_sdf.sh`, SDF from OpenSTA
 on the cells that drive the clock gates), clk_mem and clk_ing rose on the same clk_line
-edge after every block reset and scan exit at ss and at ff, but both runs fail: the
-late trunk branch puts the gates past the bench's 6.0 ns window at ss and spreads the
-gates of one edge over 1.10 ns at ff. The edge table is in runs/full-21.rst.
+edge after every block reset, domain reset and scan exit at ss and at ff. Both runs still
+fail: at ff the gates of one scan_clk edge rise 0.647 ns apart in shift (over 0.6 ns;
+0.406 ns over clk_line edges), and at ss the gates rise up to 6.003 ns after clk_line,
+past the bench's 6.0 ns window for naming the edge. The edge table is in runs/full-22.rst.
 
 
 ## Open items
 
 Each has its row, best figure and cause in `signoff/pending`.
 
-- Clock insertion at ss (K1): 5.4 ns at the tree stage after the structure and seven
-  trunk changes, against 3.5 and 4.0 ns; on the routed layout 7.9 ns, set by one late
-  branch. The root select takes 0.7 ns, twelve inverter stages and the balance about
-  3.6 ns, the gate and leaf 0.5 ns (runs/cts-structure.rst).
-- Skew, clock-tree slew and the alignment with layout delays: one H-tree wire from the
-  central channel across the north SRAM row to a node beside the keep-out (1.82 ns of
-  slew at ss) makes its branch 2.3 ns late. Trunk cells keep out of the macros since
-  1a837e1; the trunk's wires do not yet keep to the channels.
-- Antenna: 4 nets on met3 after the ECO (the final session's repair rerouted 51 nets
-  after the last antenna round).
-- SRAM input transition: 2 of 586 pins over 0.5 ns (worst 0.63 ns).
-- Setup -0.079 ns at ss on time_base's high word; hold -0.216 ns at tt and -0.157 ns at ff
-  at bank 6's addr0[1], on the late branch; no ECO session repairs hold at tt.
-- Slew and capacitance: 649 slew misses at ss, the worst at antenna diodes that the ECO's
-  rounds hung on long nets; 17 capacitance misses, among them bank 2's dout1 (E6).
-- Port skew of scan_clk in mode shift (1.40 ns against 1.2 ns), from the late branch.
+- Clock insertion at ss (K1): 6.60 / 7.14 / 6.52 ns on the routed layout against 3.5
+  and 4.0 ns, within the limits at ff. The root select takes 0.7 ns; the channel trunk
+  takes up to 16 inverters from the root (12 before) plus the balance delay; the gate
+  and leaf 0.5 ns (runs/cts-structure.rst, runs/cts-channel.rst).
+- Skew: within clk_mem 1.37 ns at ss and 0.64 ns at ff, set by the SRAM clock pins (bank 6's
+  clk0 the latest); within clk_ing 0.64 ns at ss; clk_ing to clk_mem 0.80 ns at ss.
+- Alignment with layout delays: every event aligned, but 0.647 ns of gate spread after a
+  scan_clk edge at ff and gates 6.003 ns after clk_line at ss, past the bench's window.
+- Setup -0.022 ns at ss on time_base's high word (1 endpoint); hold -0.011 ns at tt and
+  -0.005 ns at ff at bank 6's din0[23] (1 endpoint); no ECO session repairs hold at tt.
+- Slew and capacitance: 149 slew misses at ss, the worst 8.53 ns on one ingress data net
+  whose routed wire runs far beyond the placement estimate that the final repair uses
+  (L5); 7 capacitance misses, among them bank 0's dout1[6] (E6).
 - The Liberty views carry no arcs on the west ports and the scan ports
   (`make check_views` lists 9 failed items of 33): write_timing_model relates arcs only to
   clocks on input ports, and clk_ing_o is generated on an output. The chip times the
   modem interface flat (doc/integration.rst).
-- The flow's wire model is still fitted to full-10's layout; a refit to full-21 would
-  change every stage's inputs and was not made.
+- No non-default rule on the trunk, which issue 11 asks for; the trunk's worst slew is
+  0.67 ns at ss without it.
+- The flow's wire model is still fitted to full-10's layout; a refit to the new layout
+  would change every stage's inputs and was not made.
 - Review findings E6 (dout wire against 27.56 fF) and E7 (no check keeps clock sinks
   within 3.4 mm of clk_line), C5, C6 and C8 without a covering bench run, and four
   control-set mutant survivors (listed below).
 
 ## Release 1.0
 
-Version 1.0 is the block as run full-21 built it: RTL frozen at 83e10ad, flow and
-floorplan at d541156, views committed at 58fb122. It is **not signed off**.
-`signoff run signoff/muriqui_hfb.toml --release` on full-21's build ended
-**SIGNOFF FAIL** with 27 checks passed; antenna, slack, clocks and electrical failed, since
-the release bars allow nothing open (runs/full-21.rst). The views handed over, all from full-21's final
-layout:
+Version 1.0 is the block as run full-22 built it: RTL frozen at 83e10ad, flow at e7d068b,
+views committed at 5ae6e45. It is **not signed off**. The release run
+(`signoff run signoff/muriqui_hfb.toml --release`) on full-22's build is recorded in
+runs/full-22.rst. The views handed over, all from full-22's final layout:
 
 | View | Where |
 |---|---|
@@ -143,7 +145,7 @@ layout:
 | SDC for func and shift | `build/views/func.sdc`, `build/views/shift.sdc` |
 
 Each view is read back by `make check_views`, and sign-off's rebuilt check found the
-committed LEF and Liberty views equal to the ones that full-21 built.
+committed LEF and Liberty views equal to the ones that full-22 built.
 
 ## History
 
@@ -254,8 +256,13 @@ committed LEF and Liberty views equal to the ones that full-21 built.
   OpenSTA's SDF.
 - No run checks what breaking the scan entry and exit rules of review findings E2 and E3
   would do; the bench keeps to E2's rule.
-- The ECO's fast session ends with hold at -0.00 ns on its own estimate at ff (149
-  endpoints found, RSZ-0064 for the last), and no session repairs hold at tt.
+- No ECO session repairs hold at tt; full-22's fast session ended at +0.05 ns on its own
+  estimate at ff, and sign-off read -0.011 ns at tt and -0.005 ns at ff.
+- The final slew repair sizes on the placement estimate, which has no detour; a net
+  routed far beyond it keeps its miss (review L5).
+- Full-22's final database was brought forward through five commits in one build
+  folder, each stage redone when its inputs changed; it was not one uninterrupted
+  `make` from a clean clone, and its tree ran at eight threads and the later stages at 12.
 - The LEF abstract obstructs met1 to met4 over the whole outline, the keep-out included,
   so the chip must cut the obstruction where the process monitor goes.
 - `time_valid` changes on any clk_line edge, so in zero-delay simulation a header that
