@@ -253,3 +253,33 @@ others. The electrical misses at tt and ff are 42 and 2, and 29 and 1; in mode s
 they are the same pins. The project's own checks: alignment, four-state, scan shift,
 clock-tree slew, SRAM slew, shift capture and floorplan pass; clock skew and views fail
 (7 passed, 2 failed).
+
+With the pending list of bb4f288, ``signoff run signoff/muriqui_hfb.toml --only
+antenna,clocks,slack,electrical --out build/signoff_pending`` on the same build:
+
+::
+
+   PASS  antenna      1 of 1 items passed, 207 s
+   OPEN  electrical   7 of 19 items passed, 653 s
+   OPEN  slack        37 of 42 items passed, 653 s
+   PASS  clocks       13 of 13 items passed, 904 s
+   SIGNOFF PARTIAL muriqui_hfb (not signed off): 2 passed; open: slack, electrical; not run: lock, design, ...
+
+Release run
+===========
+
+``signoff run signoff/muriqui_hfb.toml --release --out build/signoff_release -j 4`` on
+the same build, started beside ``make signoff`` with the pending list of f6f45d3:
+
+::
+
+   FAIL  antenna      1 of 2 items passed, 2195 s
+   FAIL  electrical   7 of 19 items passed, 2619 s
+   FAIL  slack        37 of 42 items passed, 2620 s
+   FAIL  clocks       13 of 14 items passed, 2868 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL muriqui_hfb (not signed off): 27 passed; failed: antenna, slack, clocks, electrical; not applicable: frozen, levels, faults
+
+antenna and clocks failed on the stale rows as above; slack and electrical fail, since
+the release bars allow nothing open. The release run was not repeated with the renewed
+pending list.

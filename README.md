@@ -52,7 +52,7 @@ unless the row names another run.
 | Clock insertion delay | 3.5 ns clk_line, 4.0 ns through the dividers, SRAM pins and clk_ing_o included | 6.60 / 7.14 / 6.52 ns at ss and 2.59 / 2.76 / 2.51 ns at ff (clk_line / clk_mem / clk_ing), clk_ing_o 6.94 and 2.64 ns | full-22, `scripts/run_clock_skew.sh` | ff only |
 | Skew within a domain and across exchanging domains | 0.6 ns | within 0.34 / 1.37 / 0.64 ns at ss and 0.15 / 0.64 / 0.34 ns at ff; every pair with clk_line within 0.6 ns at both corners; clk_ing to clk_mem 0.80 / 0.39 ns | full-22, `scripts/run_clock_skew.sh` | no |
 | Clock-tree slew | 1.5 ns at every clock-tree pin | worst 0.67 ns at ss (full-21: 1.82 ns) | full-22, `scripts/run_clock_slew.sh` | yes |
-| Clock-pin slew at tt and port skew | 150 ps; port skew 1.2 ns (sign-off's clocks check) | both pass | full-22 sign-off, `--only` run on bb4f288 | yes |
+| Clock-pin slew at tt and port skew | 150 ps; port skew 1.2 ns (sign-off's clocks check) | clocks passes, 13 of 13 items | full-22, `signoff run --only` with bb4f288's pending list | yes |
 | Power | for IR drop and the workload | 102.64 mW | full-22 sign-off | measured |
 | Static IR drop | 3% per rail with 4 mW per SRAM | within the limit (sign-off's ir check passed) | full-22 sign-off | yes |
 | DRC, LVS and routing | clean | drc, lvs and routing pass | full-22 sign-off | yes |
@@ -132,8 +132,10 @@ Each has its row, best figure and cause in `signoff/pending`.
 
 Version 1.0 is the block as run full-22 built it: RTL frozen at 83e10ad, flow at e7d068b,
 views committed at 5ae6e45. It is **not signed off**. The release run
-(`signoff run signoff/muriqui_hfb.toml --release`) on full-22's build is recorded in
-runs/full-22.rst. The views handed over, all from full-22's final layout:
+(`signoff run signoff/muriqui_hfb.toml --release`) on full-22's build ended **SIGNOFF
+FAIL** with 27 checks passed; slack and electrical failed, since the release bars allow
+nothing open, and antenna and clocks on the two pending rows that full-22 made stale
+(runs/full-22.rst). The release run was not repeated after bb4f288. The views handed over, all from full-22's final layout:
 
 | View | Where |
 |---|---|
