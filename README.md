@@ -30,10 +30,8 @@ rows, clk_ing_o is generated from clk_line at its port, the ECO's last slew repa
 wire loads and constant nets and is followed by antenna rounds, and congested guides no
 longer stop detailed routing (design review, L1 to L5).
 
-CI passed on a clean clone of 1f0e9b7 with an empty HOME: 6 passed, 0 failed, 19 min 6 s
-at 8 threads. Later commits change the routing stage, the ECO's routing, the Makefile's
-stage inputs for them, documents, run records, the pending list and the committed views;
-none of these is run by CI.
+CI passed on a clean clone of 7b758d2 with an empty HOME: 6 passed, 0 failed, 19 min 51 s
+at 8 threads. Later commits change this README only.
 
 ## Targets and results
 
