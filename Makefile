@@ -118,15 +118,18 @@ $(BUILD)/route.odb: $(STAMPS)/route.md5
 	$(RUN_OPENROAD) -log $(LOGS)/route.log flow/route.tcl
 
 # Scripted ECO on the routed database, each session on its own extraction: hold in mode
-# shift at the slow corner, then setup and hold in mode func at the slow corner, then hold
-# in mode func at the fast one, and last slew and capacitance at the slow corner, so that
-# the last repair sees the fast session's hold buffers (run full-19: 640 slew misses at ss)
+# shift at the slow corner, then setup and hold in mode func at the slow corner, hold in
+# mode func at the fast one, slew and capacitance at the slow corner, so that this repair
+# sees the fast session's hold buffers (run full-19: 640 slew misses at ss), and last hold
+# at the typical and the fast corner, each with a slew repair of its own buffers
 $(eval $(call stamp,eco,flow/eco.sh flow/eco.tcl flow/extract.tcl flow/eco_route.tcl flow/guides.tcl $(CONFIG) $(SDC),$(BUILD)/route.odb))
 $(BUILD)/eco_final.odb: $(STAMPS)/eco.md5
 	bash flow/eco.sh shift $(BUILD)/route.odb
 	bash flow/eco.sh slow $(BUILD)/eco_shift.odb
 	bash flow/eco.sh fast $(BUILD)/eco_slow.odb
-	bash flow/eco.sh final $(BUILD)/eco_fast.odb
+	bash flow/eco.sh electrical $(BUILD)/eco_fast.odb
+	bash flow/eco.sh typical $(BUILD)/eco_electrical.odb
+	bash flow/eco.sh final $(BUILD)/eco_typical.odb
 
 # Fill, final database, DEF, GDS and the layout picture. ECO=0 takes them from the routed
 # database without the ECO, as run full-10 did.

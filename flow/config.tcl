@@ -12,6 +12,7 @@ set tech_lef $cell_dir/techlef/sky130_fd_sc_hd__nom.tlef
 set cell_lef $cell_dir/lef/sky130_fd_sc_hd.lef
 set slow_lib $cell_dir/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 set fast_lib $cell_dir/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set typical_lib $cell_dir/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 set sram_masters {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
 
 # The SRAMs have only a typical view. The flow reads run-time copies of it and of their
@@ -108,6 +109,10 @@ set signal_layers met1-met4
 set clock_layers met3-met4
 set keepout_layers {met1 met2 met3 met4}
 set route_iterations 24
+
+# ECO sessions on the routed database, in the order that the Makefile runs them, each with
+# its corner (flow/eco.tcl says what each repairs)
+set eco_corners [dict create shift slow slow slow fast fast electrical slow typical typical final fast]
 
 # place
 # Cells fill about 18% of the free core. At a target density of 0.55 the placer packed the

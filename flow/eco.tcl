@@ -2,21 +2,30 @@
 source flow/config.tcl
 set_thread_count $threads
 
-# One corner and one mode a session, for the reason given in cts.tcl. ECO_SESSION=shift
-# repairs hold in mode shift at the slow corner, slow repairs setup and hold in mode func
-# at the slow corner, fast repairs hold in mode func at the fast corner, and final repairs
-# slew and capacitance at the slow corner after the fast session's hold buffers (in run
-# full-19 they came last and left 640 slew misses at ss, 9.2 ns the worst). Each session
-# reads the database that the one before wrote.
+# One corner and one mode a session, for the reason given in cts.tcl. Each session reads
+# the database that the one before wrote:
+# - shift repairs hold in mode shift at the slow corner;
+# - slow repairs setup and hold in mode func at the slow corner;
+# - fast repairs hold in mode func at the fast corner;
+# - electrical repairs slew and capacitance at the slow corner, after the fast session's
+#   hold buffers (in run full-19 they came last and left 640 slew misses at ss, 9.2 ns the
+#   worst);
+# - typical repairs hold in mode func at the typical corner, which no session repaired up
+#   to run full-22 (-0.011 ns at sign-off);
+# - final repairs hold in mode func at the fast corner again, since the electrical
+#   session's resizing took 0.055 ns from a hold path there in run full-22 (+0.05 ns after
+#   the fast session, -0.005 ns at sign-off).
+# The typical and final sessions repair slew and capacitance again after their hold
+# buffers, at their own corner, so that the last repair sees every cell added before it.
 set session $::env(ECO_SESSION)
-set corner [dict get [dict create shift slow slow slow fast fast final slow] $session]
+set corner [dict get $eco_corners $session]
 set mode [expr {$session eq "shift" ? "shift" : "func"}]
 set source_db $build/route.odb
 if {[info exists ::env(ECO_INPUT)]} {
   set source_db $::env(ECO_INPUT)
 }
 set eco_db $build/eco_$session.odb
-read_liberty [dict get [dict create slow $slow_lib fast $fast_lib] $corner]
+read_liberty [dict get [dict create slow $slow_lib typical $typical_lib fast $fast_lib] $corner]
 foreach sram_lib $sram_libs {
   read_liberty $sram_lib
 }
@@ -28,7 +37,10 @@ set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 read_spef $build/eco_$session.spef
 set_propagated_clock [all_clocks]
-set_wire_model $corner
+# New wires at the typical corner take the fast corner's fit (scripts/calibrate_rc.py
+# fitted the maximum and minimum rules only): it gives them less delay than the nominal
+# rules would, which errs on the safe side for hold
+set_wire_model [expr {$corner eq "typical" ? "fast" : $corner}]
 set_dont_use $dont_use
 # Clock nets may use met2 from global routing on: with the leaves' many short nets on
 # met3 and met4 alone, global routing overflowed at the SRAM pin edges (run full-14)
@@ -78,6 +90,18 @@ foreach net [$block getNets] {
 global_route -start_incremental
 
 set hold_margin 0.05
+# Setup margin in the slow session: in run full-22 it read +0.03 ns on time_base's
+# time_high path, which the later sessions' cells and sign-off's extraction took to
+# -0.022 ns
+set setup_margin 0.05
+# The margins of the slew and capacitance repair. At 20% the electrical session of run
+# full-22 left 149 pins over the slew limit at sign-off: six ingress data nets that global
+# routing takes 7 mm round the banks, since the channel under the descriptor SRAMs is
+# full (an incremental reroute gave the same detours), and long scan enable and data nets
+# whose routed loads lie 30% or more above the placement estimate. On full-22's database
+# a margin of 30% finds 1,558 slew misses on the estimate (680 at 20%, 3,694 at 40%, which
+# reroutes 9,406 nets).
+set electrical_margin 30
 # A repair that stops with an error leaves the database as it stands: the stage goes on
 # to routing and GDS, and the misses stand in sign-off's slack. The message goes to the
 # stage's report.
@@ -90,34 +114,41 @@ proc eco_step {report command} {
     puts $report "done: $command"
   }
 }
+# repair_design sizes and buffers a net on the resizer's own estimate of its wires and
+# has none from the SPEF (EST-0027), so it counted wire loads as zero: in run full-21 it
+# found 42 nets over the limits and left 649 pins over 1.5 ns at ss, on scan enable nets
+# up to 1.8 mm long and on long data nets. The repair therefore runs on an estimate of
+# the wires with the corner's wire model.
+# It also leaves out nets that the mode holds constant, and sign-off's limits count them:
+# the scan enable's nets to the clock gates' SCE pins read 2.4 ns at ss. The case analysis
+# on test_mode and scan_en is lifted for the repair and read again after it.
+# A placement estimate has no detour: on full-21's database the repair left every net
+# within the limits on it, and extraction then read 264 pins over, up to 8.6 ns. The
+# margins cover part of that. An estimate from the incremental global route stopped the
+# repair on a net with a missing route (RSZ-0074), halfway through.
+proc electrical_repair {tag} {
+  global build mode electrical_margin eco_report
+  estimate_parasitics -placement
+  report_check_types -max_slew -max_capacitance -violators > $build/reports/eco_${tag}_electrical_before.rpt
+  unset_case_analysis [get_ports {test_mode scan_en}]
+  eco_step $eco_report [list repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin]
+  read_sdc constraints/$mode.sdc
+  set_propagated_clock [all_clocks]
+  report_check_types -max_slew -max_capacitance -violators > $build/reports/eco_${tag}_electrical_after.rpt
+}
 if {$session eq "slow"} {
   # The tie cells and the scan_en port buffers are placement's (run full-11 had them
   # from the ECO only, which did not finish routing)
   eco_step $eco_report repair_design
-  eco_step $eco_report {repair_timing -setup -repair_tns 100 -verbose}
-}
-if {$session eq "final"} {
-  # repair_design sizes and buffers a net on the resizer's own estimate of its wires and
-  # has none from the SPEF (EST-0027), so it counted wire loads as zero: in run full-21
-  # it found 42 nets over the limits and left 649 pins over 1.5 ns at ss, on scan enable
-  # nets up to 1.8 mm long and on long data nets. The final session repairs on an
-  # estimate of the wires with the corner's wire model.
-  # It also leaves out nets that the mode holds constant, and sign-off's limits count
-  # them: the scan enable's nets to the clock gates' SCE pins read 2.4 ns at ss. The case
-  # analysis on test_mode and scan_en is lifted for the repair and read again after it.
-  # A placement estimate has no detour: on full-21's database the repair left every net
-  # within the limits on it, and extraction then read 264 pins over, up to 8.6 ns. The
-  # margins cover part of that. An estimate from the incremental global route stopped
-  # the repair on a net with a missing route (RSZ-0074), halfway through.
-  estimate_parasitics -placement
-  report_check_types -max_slew -max_capacitance -violators > $build/reports/eco_final_electrical_before.rpt
-  unset_case_analysis [get_ports {test_mode scan_en}]
-  eco_step $eco_report {repair_design -slew_margin 20 -cap_margin 20}
-  read_sdc constraints/$mode.sdc
-  set_propagated_clock [all_clocks]
-  report_check_types -max_slew -max_capacitance -violators > $build/reports/eco_final_electrical_after.rpt
+  eco_step $eco_report [list repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose]
+  eco_step $eco_report [list repair_timing -hold -hold_margin $hold_margin -verbose]
+} elseif {$session eq "electrical"} {
+  electrical_repair $session
 } else {
   eco_step $eco_report [list repair_timing -hold -hold_margin $hold_margin -verbose]
+  if {$session in {typical final}} {
+    electrical_repair $session
+  }
 }
 close $eco_report
 report_worst_slack -max

@@ -1,5 +1,5 @@
-# Detailed routing of an ECO session's edits (flow/eco.tcl), and in the fast and final sessions
-# antenna rounds. The router runs on a database read fresh in each session. On full-11's
+# Detailed routing of an ECO session's edits (flow/eco.tcl), with antenna rounds in the later sessions
+# The router runs on a database read fresh in each session. On full-11's
 # database a pass stopped with DRT-1231 (a pin without an access point) at a reset pin of
 # a net that the ECO had not touched. On full-12's, a second pass in the same session
 # after that stop kept the 1,113 markers of the stopped pass through 14 passes that
@@ -62,14 +62,14 @@ route_or_retry $route_arguments
 # Rerouted long nets can break the antenna rule again. Up to three rounds in the fast
 # session: each round reruns detailed routing over the whole block, about 20 minutes
 # in run full-10, and run full-19's one round left 25 nets. The diodes load their nets,
-# so the final session's slew repair comes after them (a trial that ran the rounds last
+# so the electrical session's slew repair comes after them (a trial that ran the rounds last
 # left 520 diode pins over 1.5 ns at ss). The count of rounds done is kept in a file,
 # since a stop on pins without an access point starts a new session.
 set diode sky130_fd_sc_hd__diode_2
-# The final session reroutes the nets of its slew repair (51 in run full-21, which left 4
-# nets over the antenna ratio on met3): up to two rounds there too. Its repair now sees
-# the wire loads and buffers the long nets, which the diodes loaded in run full-21.
-set antenna_rounds [dict get [dict create shift 0 slow 0 fast 3 final 2] $session]
+# The electrical session reroutes the nets of its slew repair (51 in run full-21, which
+# left 4 nets over the antenna ratio on met3): up to two rounds there, and in the typical
+# and final sessions, which reroute the nets of their hold buffers and repairs.
+set antenna_rounds [dict get [dict create shift 0 slow 0 fast 3 electrical 2 typical 2 final 2] $session]
 if {$antenna_rounds > 0} {
   while {1} {
     set done 0

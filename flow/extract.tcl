@@ -8,11 +8,12 @@ source flow/config.tcl
 set_thread_count $threads
 
 set session $::env(ECO_SESSION)
-set corner [dict get [dict create shift slow slow slow fast fast final slow] $session]
-set corner_name [dict get [dict create slow ss_100C_1v60 fast ff_n40C_1v95] $corner]
+set corner [dict get $eco_corners $session]
+set corner_name [dict get [dict create slow ss_100C_1v60 typical tt_025C_1v80 fast ff_n40C_1v95] $corner]
 set rcx_dir $pdk/libs.tech/openlane
 set corner_rules [dict create \
   slow $rcx_dir/rules.openrcx.sky130A.max.calibre \
+  typical $rcx_dir/rules.openrcx.sky130A.nom.calibre \
   fast $rcx_dir/rules.openrcx.sky130A.min.calibre]
 set source_db $build/route.odb
 if {[info exists ::env(ECO_INPUT)]} {
