@@ -146,13 +146,20 @@ $(FINAL).gds: $(STAMPS)/finish.md5
 
 # Hand-off views, one corner a session; the typical one also writes the netlist and LEF,
 # and each mode's SDC comes from a session of its own
-$(eval $(call stamp,views,flow/views.tcl $(CONFIG) $(SDC),$(FINAL).gds))
+$(eval $(call stamp,views,flow/views.tcl flow/view_ports.tcl flow/lib_ports.py $(CONFIG) $(SDC),$(FINAL).gds))
+VIEW_PORTS_PATCH = python3 flow/lib_ports.py $@ $(basename $@).func.ports $(basename $@).shift.ports
 $(BUILD)/views/muriqui_hfb_ss_100C_1v60.lib: $(STAMPS)/views.md5
 	VIEW_CORNER=slow $(RUN_OPENROAD) -log $(LOGS)/views_slow.log flow/views.tcl
+	VIEW_CORNER=slow VIEW_PORTS=shift $(RUN_OPENROAD) -log $(LOGS)/views_slow_shift.log flow/views.tcl
+	$(VIEW_PORTS_PATCH)
 $(BUILD)/views/muriqui_hfb_ff_n40C_1v95.lib: $(STAMPS)/views.md5
 	VIEW_CORNER=fast $(RUN_OPENROAD) -log $(LOGS)/views_fast.log flow/views.tcl
+	VIEW_CORNER=fast VIEW_PORTS=shift $(RUN_OPENROAD) -log $(LOGS)/views_fast_shift.log flow/views.tcl
+	$(VIEW_PORTS_PATCH)
 $(BUILD)/views/muriqui_hfb_tt_025C_1v80.lib: $(STAMPS)/views.md5
 	VIEW_CORNER=typical $(RUN_OPENROAD) -log $(LOGS)/views_typical.log flow/views.tcl
+	VIEW_CORNER=typical VIEW_PORTS=shift $(RUN_OPENROAD) -log $(LOGS)/views_typical_shift.log flow/views.tcl
+	$(VIEW_PORTS_PATCH)
 $(BUILD)/views/%.sdc: $(BUILD)/views/muriqui_hfb_tt_025C_1v80.lib
 	VIEW_CORNER=typical VIEW_MODE=$* $(RUN_OPENROAD) -log $(LOGS)/views_$*.log flow/views.tcl
 
@@ -194,7 +201,7 @@ signoff: $(VIEW_LIBS)
 ci:
 	bash scripts/ci.sh \
 	  "function=signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff_function" \
-	  "rtl_checks=bash scripts/run_alignment.sh && bash tests/alignment/run_bad_cases.sh && bash scripts/run_xcheck.sh && bash tests/xstart/run_xstart.sh" \
+	  "rtl_checks=bash scripts/run_alignment.sh && bash tests/alignment/run_bad_cases.sh && bash scripts/run_xcheck.sh && bash tests/xstart/run_xstart.sh && bash tests/lib_ports/run_lib_ports.sh" \
 	  "place=$(MAKE) --no-print-directory place" \
 	  "early=signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.odb -j $(THREADS)" \
 	  "shift_capture=bash scripts/test_shift_capture.sh $(BUILD)/place.odb" \

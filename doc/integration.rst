@@ -52,15 +52,29 @@ final layout, with the pins on their edges and layers and obstruction over the w
 outline on li1 to met4, keep-out included. met5 carries only the grid's straps, which are
 the power pins, so it has no obstruction.
 
-The Liberty views model mode ``func`` only, and they must be used with propagated clocks:
-with an ideal clock the chip's STA takes the tree's latency off every clk_line arc
-(about 3 ns at tt). They carry no arcs or checks on the west ports. The generator
-(OpenSTA's write_timing_model) relates arcs only to clocks defined on input ports, and
-the west budgets refer to clk_ing_o, a clock generated on an output. The chip must time
-the modem interface flat, with the netlist, the SPEF and the block's SDC, or against the
-budgets in section Port budgets. The scan ports have no arcs either, since mode ``shift``
-is left out. ``make check_views`` reads every view back and lists these gaps as failed
-items.
+The Liberty views must be used with propagated clocks: with an ideal clock the chip's
+STA takes the tree's latency off every clk_line arc (about 3 ns at tt). Their arcs and
+checks come from two generators. OpenSTA's write_timing_model writes every arc and check
+of mode ``func`` that relates to clk_line, but none on the west ports, since it relates
+arcs only to clocks on input ports and the west budgets refer to clk_ing_o, a clock
+generated on an output, and none on the scan ports, since mode ``shift`` is left out. In
+each corner's sessions, one a mode, ``flow/view_ports.tcl`` measures the rest on the final layout and
+``flow/lib_ports.py`` writes it in:
+
+- clk_ing_o: a rising_edge arc and a falling_edge arc from clk_line, with delay and
+  transition tables over the load. The chip creates clk_ing_o at the block's pin as a
+  clock generated from clk_line with the edges 1, 2 and 9, with propagated latency.
+- ing_ready: a rising_edge arc from clk_ing_o, and the west inputs: setup and hold
+  against clk_ing_o's rise, each counted from clk_ing_o at its pin with the SDC's
+  0.020 pF on it. A heavier load on clk_ing_o delays it by its own arc, which these
+  figures do not follow. Clock uncertainty and the block's own reconvergence credit are
+  left out of them.
+- scan_in: setup and hold against scan_clk's rise, and scan_out: arcs from the scan_clk
+  edge that launches each chain's last stage, both measured in mode ``shift``.
+
+``make check_views`` reads every view back: each port has its arcs or checks, and twelve
+east and south arcs are compared with the block's own timing. The west and scan figures
+are read back but not compared with a chip-level analysis of the model.
 
 The netlist is the one in the GDS, with its scan chains and clock tree. Use it, not the
 RTL, for anything that concerns scan, because the RTL ties scan_out to 0.

@@ -42,6 +42,26 @@ if {[info exists ::env(VIEW_MODE)]} {
   exit
 }
 
+# Port figures in mode shift (flow/view_ports.tcl), on the parasitics that the corner's
+# session in mode func wrote, with the mode's SDC read without its drivers and loads
+if {[info exists ::env(VIEW_PORTS)]} {
+  read_spef $views_dir/${design}_$corner_name.spef
+  rename set_driving_cell sdc_set_driving_cell
+  proc set_driving_cell {args} {}
+  rename set_load sdc_set_load
+  proc set_load {args} {}
+  set ::clock_tree_built 1
+  read_sdc constraints/$::env(VIEW_PORTS).sdc
+  rename set_driving_cell ""
+  rename sdc_set_driving_cell set_driving_cell
+  rename set_load ""
+  rename sdc_set_load set_load
+  set_propagated_clock [all_clocks]
+  source flow/view_ports.tcl
+  write_port_figures $::env(VIEW_PORTS) $views_dir/${design}_$corner_name.$::env(VIEW_PORTS).ports
+  exit
+}
+
 # parasitics
 define_process_corner -ext_model_index 0 $corner_name
 extract_parasitics -ext_model_file [dict get $corner_rules $corner]
@@ -66,6 +86,10 @@ set_propagated_clock [all_clocks]
 report_worst_slack -max
 report_worst_slack -min
 write_timing_model -library_name ${design}_$corner_name -cell_name $design $views_dir/${design}_$corner_name.lib
+# The arcs and checks that the model leaves out, in mode func; flow/lib_ports.py writes
+# them into the Liberty, with those of mode shift
+source flow/view_ports.tcl
+write_port_figures func $views_dir/${design}_$corner_name.func.ports
 
 # The committed copies say where they come from
 proc mark_generated {path opening closing} {

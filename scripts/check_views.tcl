@@ -554,20 +554,29 @@ proc check_model {} {
     }
   }
 
-  # every output launched from a clock pin
+  # every output launched from a clock pin. The west ports are timed against clk_ing_o at
+  # its pin (specification, section Ports), so for them clk_ing_o counts as the clock pin,
+  # provided that clk_ing_o itself has an arc from a clock input.
+  proc clocked_by {arcs name clocks} {
+    if {[dict exists $arcs $name]} {
+      foreach {role from} [dict get $arcs $name] {
+        if {$role in {"Reg Clk to Q" "rising_edge" "falling_edge"} && $from in $clocks} {
+          return 1
+        }
+      }
+    }
+    return 0
+  }
+  set west_clocks $clock_inputs
+  if {[clocked_by $arcs clk_ing_o $clock_inputs]} {
+    lappend west_clocks clk_ing_o
+  }
   set unclocked {}
   dict for {name direction} $ports {
     if {$direction ne "output"} {
       continue
     }
-    set clocked 0
-    if {[dict exists $arcs $name]} {
-      foreach {role from} [dict get $arcs $name] {
-        if {$role in {"Reg Clk to Q" "rising_edge" "falling_edge"} && $from in $clock_inputs} {
-          set clocked 1
-        }
-      }
-    }
+    set clocked [clocked_by $arcs $name [expr {[string match ing_* $name] ? $west_clocks : $clock_inputs}]]
     if {!$clocked} {
       lappend unclocked $name
     }
@@ -592,9 +601,10 @@ proc check_model {} {
       continue
     }
     set checks {}
+    set clocks [expr {[string match ing_* $name] ? $west_clocks : $clock_inputs}]
     if {[dict exists $arcs $name]} {
       foreach {role from} [dict get $arcs $name] {
-        if {$role in {setup hold} && $from in $clock_inputs} {
+        if {$role in {setup hold} && $from in $clocks} {
           dict set checks $role 1
         }
       }
@@ -619,7 +629,7 @@ proc check_model {} {
   item lib_inputs_$corner [expr {![llength $unchecked]}] "every data input has setup and hold checks" [lrange $details 0 12]
 
   # West ports are timed against clk_ing_o at the pin. write_timing_model makes arcs only
-  # to clocks defined on input ports, so the item fails until the view carries them.
+  # to clocks defined on input ports; flow/lib_ports.py writes them into the view.
   set west {}
   set related {}
   dict for {name direction} $ports {
@@ -651,7 +661,7 @@ proc check_model {} {
     }
   }
   if {!$west_ok} {
-    lappend details "write_timing_model gives no check or arc against clk_ing_o, a clock generated on an output port: open"
+    lappend details "a west port lacks its check or arc against clk_ing_o"
   }
   item lib_west_$corner $west_ok "west ports related to clk_ing_o" $details
 

@@ -45,6 +45,7 @@ list=(
   "lef_missing|muriqui_hfb.lef||lef|lef_macro|not found"
   "lib_drop_arc|muriqui_hfb_tt_025C_1v80.lib|awk -v pin=eg_valid -v type=rising_edge -f $cases/views_lib_drop_timing.awk|model_tt|lib_outputs_tt|eg_valid"
   "lib_drop_hold|muriqui_hfb_tt_025C_1v80.lib|awk -v pin=ts_load -v type=hold_rising -f $cases/views_lib_drop_timing.awk|model_tt|lib_inputs_tt|ts_load has setup only"
+  "lib_drop_west|muriqui_hfb_tt_025C_1v80.lib|awk -v pin=ing_data[5] -v type=setup_rising -f $cases/views_lib_drop_timing.awk|model_tt|lib_west_tt|lacks its check"
   "lib_late_arc|muriqui_hfb_tt_025C_1v80.lib|awk -v pin=eg_data[0] -v table=cell_rise -v add=0.2 -f $cases/views_lib_late_arc.awk|model_tt|lib_arcs_tt|eg_data\[0\] rise .* over"
   "lib_truncated|muriqui_hfb_tt_025C_1v80.lib|head -n 400|model_tt|lib_read_tt|cannot read"
   "sdc_period|func.sdc|sed -f $cases/views_sdc_period.sed|sdc_func_view,sdc_func|sdc_func|setup view"
