@@ -800,8 +800,8 @@ proc trunk_wire {input_net path extra} {
 }
 set trunk_legs {}
 
-# One H-tree node: the box is halved along its longer side until it fits a leaf region.
-# Halves of one level have the same size; an empty half gets no branch. Each half's wire
+# One H-tree node: the box is halved along its longer side until it fits a leaf region,
+# and each half shrinks to the box of its points; an empty half gets no branch. Each half's wire
 # follows trunk_path, so branches differ in length and depth: a branch whose depth differs
 # from the deepest sibling's by an odd count gets one inverter more, which keeps the
 # clock's sense at every leaf, and the delay balance below evens out the arrivals. Returns
@@ -829,10 +829,21 @@ proc htree_halves {box points} {
       }
     }
     if {[llength $inside] > 0} {
-      lappend result [list $half $inside]
+      lappend result [list [points_box $inside] $inside]
     }
   }
   return $result
+}
+# The box of a half's points. A half's wire goes to its box's centre, so a half with few
+# gates goes to them and not to the middle of the area it was cut from: in run full-22
+# bank 6's gate, alone in its halves, was reached through 12 inverters whose legs went
+# between the south channel and the north edge five times (clock_trunk_547 to 558), and
+# its clock pin came 0.4 ns after every other SRAM pin at ss.
+proc points_box {points} {
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+    [expr {[tcl::mathfunc::max {*}$xs] + 1}] [expr {[tcl::mathfunc::max {*}$ys] + 1}]]
 }
 proc box_centre {box} {
   lassign $box x0 y0 x1 y1
