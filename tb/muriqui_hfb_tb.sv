@@ -130,11 +130,16 @@ module muriqui_hfb_tb;
     end
   end
 
+  // scan_clk may be stopped low in functional mode; a high phase always completes
+  bit scan_clock_on = 1;
+
   initial begin
     scan_clk = 1'b0;
     forever begin
       #(SCAN_HALF_NS);
-      scan_clk = ~scan_clk;
+      if (scan_clock_on || scan_clk) begin
+        scan_clk = ~scan_clk;
+      end
     end
   end
 
@@ -2511,6 +2516,7 @@ module muriqui_hfb_tb;
     frame_t f;
     real exit_offsets[$];
     bit exit_on_line[$];
+    bit exit_stops[$];
     startup(1, random_start());
     streams_used = '{1, 2};
     set_budgets(streams_used, 32'd2000);
@@ -2533,11 +2539,12 @@ module muriqui_hfb_tb;
     set_budgets(streams_used, 32'd2000);
     wait_quiet();
 
-    // Scan exits at several phases of scan_clk and clk_line
-    exit_on_line = '{0, 0, 1, 1, 1, 0, 0};
-    exit_offsets = '{5.0, 25.0, 0.3, period_ns - 0.3, 0.05, 19.7, 39.9};
+    // Scan exits at several phases of scan_clk and clk_line, the last with scan_clk stopped low
+    exit_on_line = '{0, 0, 1, 1, 1, 0, 0, 0};
+    exit_offsets = '{5.0, 25.0, 0.3, period_ns - 0.3, 0.05, 19.7, 39.9, 25.0};
+    exit_stops = '{0, 0, 0, 0, 0, 0, 0, 1};
     foreach (exit_offsets[i]) begin
-      scan_cycle(exit_on_line[i], exit_offsets[i]);
+      scan_cycle(exit_on_line[i], exit_offsets[i], exit_stops[i]);
       set_budgets(streams_used, 32'd2000);
       wait_quiet();
       isolated_frame(1 + i % 2);
@@ -2553,8 +2560,10 @@ module muriqui_hfb_tb;
   endtask
 
   // Enter scan, shift, capture, leave at an offset from a scan_clk or clk_line rising edge, then reset
-  task automatic scan_cycle(bit on_line, real exit_offset);
+  task automatic scan_cycle(bit on_line, real exit_offset, bit stop_scan);
+    int rises_before;
     wait_quiet();
+    scan_clock_on = 1;
     drive_on = 0;
     ready_check_on = 0;
     egress_check_on = 0;
@@ -2578,13 +2587,19 @@ module muriqui_hfb_tb;
       @(posedge scan_clk);
     end
     #(exit_offset);
+    if (stop_scan) begin
+      scan_clock_on = 0;
+    end
+    rises_before = ing_rises;
     scan_exit_at = $realtime;
     ing_hold_seen = 1;
     test_mode = 1'b0;
     wait_cycles(40);
-    if (ing_rises == 0) begin
-      fail("clk_ing_o never ran");
+    if (ing_rises == rises_before) begin
+      fail($sformatf("clk_ing_o did not restart within 40 line cycles of scan exit%s",
+                     stop_scan ? " with scan_clk stopped" : ""));
     end
+    scan_clock_on = 1;
 
     // Scan left the state undefined: all resets, then everything starts again. They fall 1 ns
     // after the edge, so that the word sampled before them is passed over while checks are off.
@@ -3074,6 +3089,7 @@ module muriqui_hfb_tb;
     $display("largest release latency across the corrections: %0d cycles", latency_max);
     check_counters();
     correction_while_pending();
+    sustained_correction();
   endtask
 
   // A small correction about 4 us after a commit leaves S where it was; a restart would move it a cycle on
@@ -3102,6 +3118,51 @@ module muriqui_hfb_tb;
     wait_time(switch_at + 64'd42000);
     wait_quiet();
     expect_window(f, switch_at + 64'd40000, switch_at + 64'd41000, "class 3 closed in entry 1 of the new list");
+    check_counters();
+  endtask
+
+  // A +90 ns correction in every clk_mem cycle for 2,000 cycles runs the time 4.5 times too fast.
+  // The list below installs about 156 ns per two cycles, so its position falls behind, and the
+  // segment that lags for BEHIND_LIMIT cycles starts a re-alignment. Once the loads stop, the list
+  // is back in step within BEHIND_LIMIT cycles plus its re-alignment bound of about 200 cycles.
+  // Catching up segment by segment from the whole lag would take about 1,500 cycles.
+  task automatic sustained_correction();
+    gate_list list;
+    logic [63:0] stopped;
+    frame_t f;
+    list = new_list(now + 64'd20000, 32'd4980, 32);
+    list.gates[0] = 8'hFF;
+    list.interval[0] = 32'd2500;
+    for (int i = 1; i < 32; i++) begin
+      list.gates[i] = 8'h00;
+      list.interval[i] = 32'd80;
+    end
+    write_gate_list(list, 1);
+    wait_sent();
+    wait_time(last_switch() + 64'd5000);
+
+    // One load in every clk_mem cycle, each 90 ns ahead of the normal step
+    @(posedge clk_line);
+    #1;
+    repeat (2000) begin
+      ts_time = now + 64'd13 + 64'd90;
+      ts_load = 1'b1;
+      @(posedge clk_line);
+      #1;
+      ts_load = 1'b0;
+      ts_time = {random32(), random32()};
+      @(posedge clk_line);
+      #1;
+    end
+    stopped = now;
+
+    // (255 + 200) clk_mem cycles are 11.7 us, then up to one list cycle for entry 0
+    f = send_at(2, 5, MIN_FRAME, now + 64'(reception_ns(MIN_FRAME)) + 64'd1000);
+    wait_quiet();
+    if (f.first_word_cycle >= 0) begin
+      $display("note: first frame %0d ns after the sustained corrections", longint'(f.first_word_time - stopped));
+    end
+    expect_window(f, f.release_time, stopped + 64'd18000, "list back in step after sustained corrections");
     check_counters();
   endtask
 
