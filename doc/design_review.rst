@@ -420,7 +420,9 @@ findings below. K1 led to the clock revision above. The others are open.
      - ``scripts/sram_slew.tcl`` in make signoff's own checks, with the flow's run-time
        Liberty holding the pins to 0.5 ns for repair. Run full-21: 2 of 586 pins over,
        the worst 0.63 ns (full-19: 409, 5.84 ns). Run full-22: none over, the worst
-       0.472 ns at bank 4's addr0[4]
+       0.472 ns at bank 4's addr0[4]. Run full-23: 5 over, the worst 1.240 ns at bank
+       6's addr1[5], on address nets whose new drivers from the slew session stand in
+       the bank gaps and the strip above the middle row (M1), so K2 is open again
    * - K3
      - medium
      - Two mutants survive every bench run: stored_length of a scheduler stream and
@@ -623,3 +625,90 @@ findings below. Each names its fix and the run that covers it.
        of the gap.
      - Sign-off's electrical check on full-22: the worst miss, 8.53 ns, is again on an
        ingress data net with antenna diodes (port_data[118]), so L5 stays open
+
+Findings from run full-22's misses
+==================================
+
+Run full-22's remaining sign-off misses, read path by path on its final layout, left the
+findings below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 33 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - M1
+     - medium
+     - Six ingress data nets (port_data[110], [116], [118], [120], [125] and [126]) run
+       from a wire repeater west of the descriptor SRAMs (x about 1,240 um) to their
+       registers in the strip between bank 7 and the keep-out (x about 2,620 um), 1.6 mm
+       apart. Global routing took each 7 mm round the middle bank row (its guides span
+       145 to 3,305 um in x), and sign-off read up to 8.53 ns of slew at ss. The channel
+       under the descriptor SRAMs and the strip east of it are full, so no repair on a
+       placement estimate can see the detour.
+     - Not fixed. Rerouting the 24 nets whose wire box exceeds 1.5 times their pins'
+       box gave the same detours (guide boxes of 4.2 to 4.4 mm against 1.6 mm). The cure
+       lies in placement: the ingress datapath sits in the strip east of the
+       descriptors instead of by the west ports.
+     - Trial s9-d on full-22's fast-session database; sign-off's electrical check on
+       full-23: 213 slew and 19 capacitance misses at ss, the worst on a six-pin net in
+       that strip that the slew session buffered and the reroute took about 4 mm, so M1
+       is open
+   * - M2
+     - medium
+     - No ECO session repaired hold at tt, and the slew session's buffer on
+       write_data[87] (a buf_12 into bank 6's din0[23]) took 0.055 ns from a hold path
+       that the fast session had left at +0.05 ns at ff. Sign-off read -0.011 ns at tt
+       and -0.005 ns at ff.
+     - Two sessions after the slew session repair hold in mode func at tt and again at
+       ff, each followed by a slew and capacitance repair of its own buffers.
+     - Sign-off's slack on full-23: setup +0.014 ns at ss, hold +0.051 ns, every
+       corner in both modes (the typical session repaired 9 endpoints at tt, the final
+       session 15 at ff)
+   * - M3
+     - low
+     - The two late sessions repair the slew of their hold buffers at their own
+       corner, tt or ff. A buffer that meets the limit there but not at ss is not seen
+       by any later repair.
+     - Accepted: each late session adds only a few buffers (3 at tt on full-22's
+       database), and sign-off's electrical check at ss reads them.
+     - Full-23: the late sessions' repairs found no slew or capacitance miss on their
+       estimate. Sign-off's worst misses at ss lie on detoured nets (M1), not behind a
+       late hold buffer; the other pins over the limit were not read one by one
+   * - M4
+     - medium
+     - Every half of the H-tree sent its wire to the centre of the area it was cut
+       from. Bank 6's gate, alone in its halves, was reached from the tap through twelve
+       inverters whose legs went between the south channel and the north edge five
+       times; bank 6's clk0 arrived at 7.37 ns at ss, and set clk_mem's insertion, its
+       skew (1.37 ns) and the hold path at its din0.
+     - Each half shrinks to the box of its own gates, so its wire goes to them
+       (124fe57, after full-23 was started).
+     - runs, cts-tight-boxes: at global route the SRAM clock pins lie within 5.22 to
+       5.61 ns (full-22's tree: 6.11 to 6.74) and clk_mem's registers within 5.10 to
+       5.87 ns (6.11 to 6.81); not yet in a routed run
+   * - M5
+     - low
+     - The Liberty views had no arc or check on the west ports, on clk_ing_o and on the
+       scan ports (make check_views: 24 of 33 items).
+     - ``flow/view_ports.tcl`` measures them in each corner's views sessions, in mode
+       func and mode shift, and ``flow/lib_ports.py`` writes them into the Liberty
+       (4405918).
+     - ``make check_views`` with the bad cases, one of which drops a west setup check,
+       on full-22's and full-23's final layouts: 33 of 33 items; ``tests/lib_ports`` in
+       CI
+   * - M6
+     - low
+     - After set_load on clk_ing_o, OpenSTA kept the port's arrival at the value it had
+       when the clocks were first timed (7.016 ns at ss for every load), although its
+       driver's arrival went from 7.016 to 10.606 ns between 0.5 fF and 0.62 pF; a
+       generated clock's own port is not timed again. A table read at the port would
+       have been flat.
+     - ``flow/view_ports.tcl`` reads clk_ing_o's driver and adds the wire to the port as
+       read before any load is set.
+     - The ss view's clk_ing_o arc of full-22's layout: 7.016 to 10.745 ns over the
+       table's loads

@@ -187,12 +187,13 @@ Port budgets
 The east and south budgets count from the clk_line edge as it reaches the block's
 registers on average, not from the pin, so they already contain the block's insertion.
 Minimum input and output delays are 0 ns on that reference. Seen from the clk_line pin,
-an input must therefore hold for the insertion: the ss Liberty view of run full-22 asks
-4.04 ns (rising) and 4.40 ns (falling) of hold at ts_load after the clk_line pin edge,
+an input must therefore hold for the insertion: the ss Liberty view of run full-23 asks
+4.03 ns (rising) and 4.40 ns (falling) of hold at ts_load after the clk_line pin edge,
 and the chip's STA with the Liberty views and propagated clocks checks it. The constraints drive every input with
 sky130_fd_sc_hd__buf_4 and load every output with 20 fF. The setup uncertainty is 0.4 ns
 on clk_line and 1.5 ns on clk_ing, and the hold uncertainty is 50 ps. The block meets
-these budgets at ss_100C_1v60 for setup and at both the slow and fast corners for hold.
+these budgets in run full-23 at ss_100C_1v60 for setup and at ss, tt and ff for hold, in
+both modes.
 The reset pins are asynchronous, and the constraints hold each reset path inside the
 block to 6.4 ns. test_mode is a case value, and the scan ports are timed on scan_clk in
 mode ``shift`` only. In mode ``shift`` the paths into the scan flops' D pins are false,

@@ -1266,7 +1266,7 @@ met1 to met4 only.
 Results
 =======
 
-The acceptance results are measured on run full-22's final layout with the views'
+The acceptance results are measured on run full-23's final layout with the views'
 SPEF, extracted with the sign-off rules. ``scripts/run_clock_skew.sh`` printed them;
 times are in ns at ss_100C_1v60 / ff_n40C_1v95, counted from the clk_line pin, in mode
 func.
@@ -1284,33 +1284,33 @@ Insertion by clock-pin group:
      - Spread
    * - clk_line registers
      - 1,149
-     - 5.92 / 2.18
-     - 6.26 / 2.33
-     - 0.34 / 0.15
+     - 5.94 / 2.19
+     - 6.28 / 2.33
+     - 0.34 / 0.14
    * - clk_mem registers
      - 11,281
-     - 5.88 / 2.17
-     - 6.73 / 2.56
-     - 0.85 / 0.39
+     - 5.89 / 2.17
+     - 6.79 / 2.58
+     - 0.90 / 0.41
    * - clk_mem SRAM clock pins
      - 20
-     - 5.77 / 2.12
-     - 7.14 / 2.76
-     - 1.37 / 0.64
+     - 5.79 / 2.13
+     - 7.19 / 2.78
+     - 1.40 / 0.65
    * - clk_ing registers
      - 1,709
-     - 5.88 / 2.17
-     - 6.52 / 2.51
-     - 0.64 / 0.34
+     - 5.91 / 2.18
+     - 6.59 / 2.54
+     - 0.68 / 0.36
    * - clock gate CLK pins
      - 2,620
-     - 5.29 / 1.97
-     - 6.60 / 2.59
-     - 1.31 / 0.62
+     - 5.32 / 1.98
+     - 6.65 / 2.61
+     - 1.33 / 0.63
    * - clk_ing_o at its pin
      - 1
-     - 6.94 / 2.64
-     - 6.94 / 2.64
+     - 6.96 / 2.64
+     - 6.96 / 2.64
      -
 
 Cross-domain skew over the register and SRAM pairs that exchange data:
@@ -1326,24 +1326,24 @@ Cross-domain skew over the register and SRAM pairs that exchange data:
      - Worst skew
    * - clk_line to clk_mem
      - 8,274
-     - 5.92 to 6.21 / 2.18 to 2.31
-     - 5.88 to 6.68 / 2.17 to 2.56
-     - 0.52 / 0.28
+     - 5.94 to 6.24 / 2.19 to 2.32
+     - 5.89 to 6.72 / 2.17 to 2.58
+     - 0.54 / 0.29
    * - clk_mem to clk_line
      - 903
-     - 5.97 to 6.24 / 2.21 to 2.31
-     - 5.97 to 6.26 / 2.21 to 2.33
+     - 5.99 to 6.27 / 2.22 to 2.32
+     - 6.00 to 6.28 / 2.21 to 2.33
      - 0.25 / 0.10
    * - clk_line to clk_ing
      - 1,294
-     - 6.05 to 6.21 / 2.25 to 2.31
-     - 5.88 to 6.34 / 2.17 to 2.39
+     - 6.07 to 6.24 / 2.26 to 2.32
+     - 5.91 to 6.36 / 2.18 to 2.40
      - 0.28 / 0.12
    * - clk_ing to clk_mem
      - 12,972
-     - 5.88 to 6.52 / 2.17 to 2.51
-     - 5.89 to 6.73 / 2.17 to 2.56
-     - 0.80 / 0.39
+     - 5.91 to 6.59 / 2.18 to 2.54
+     - 5.91 to 6.79 / 2.18 to 2.58
+     - 0.81 / 0.40
    * - clk_ing to clk_line
      - 0
      -
@@ -1351,33 +1351,33 @@ Cross-domain skew over the register and SRAM pairs that exchange data:
      -
    * - clk_mem to clk_ing
      - 1 (a scan path through a lockup latch, not data)
-     - 6.26 / 2.36
-     - 6.03 / 2.24
+     - 6.28 / 2.37
+     - 6.05 / 2.25
      - 0.23 / 0.12
    * - clk_ing_o to the west input registers
      - 147
-     - 6.94 / 2.64
-     - 5.94 to 6.24 / 2.26 to 2.36
+     - 6.96 / 2.64
+     - 5.96 to 6.26 / 2.26 to 2.37
      - 1.00 / 0.38
    * - ing_ready's register to clk_ing_o
      - 1
-     - 5.94 / 2.19
-     - 6.94 / 2.64
-     - 1.00 / 0.45
+     - 5.96 / 2.20
+     - 6.96 / 2.64
+     - 1.00 / 0.44
 
 Every pair with clk_line is within 0.6 ns at both corners. clk_ing to clk_mem misses at
-ss (0.80 ns), between clk_ing's earliest registers and clk_mem's latest; it passes at ff.
-Within clk_mem the SRAM clock pins spread 1.37 ns at ss and 0.64 ns at ff, bank 6's clk0
-the latest, and within clk_ing the registers spread 0.64 ns at ss. The pairs of
+ss (0.81 ns), between clk_ing's earliest registers and clk_mem's latest; it passes at ff.
+Within clk_mem the SRAM clock pins spread 1.40 ns at ss and 0.65 ns at ff, bank 6's clk0
+the latest, and within clk_ing the registers spread 0.68 ns at ss. The pairs of
 clk_ing_o lie 0.8 ns apart by design (section Clock tree). Insertion is within its
-limits at ff and misses them at ss by about 3 ns (runs, full-22).
+limits at ff and misses them at ss by about 3 ns (runs, full-23).
 
 The second acceptance result, alignment after reset and scan exit, passes on the RTL in
 zero delay and on the final netlist in unit delay, with every block reset, domain reset
-and scan exit aligned and no runt pulse. With full-22's layout delays
+and scan exit aligned and no runt pulse. With full-23's layout delays
 (``scripts/run_alignment_sdf.sh`` at ss and ff), clk_mem and clk_ing rose on the same
 clk_line edge after every block reset, domain reset and scan exit at both corners, and
-both runs still fail. At ff the dividing gates of one scan_clk edge spread 0.647 ns in
-shift (0.406 ns over clk_line edges), over 0.6 ns. At ss the gates rise up to 6.003 ns
+both runs still fail. At ff the dividing gates of one scan_clk edge spread 0.655 ns in
+shift (0.411 ns over clk_line edges), over 0.6 ns. At ss the gates rise up to 6.011 ns
 after clk_line, past the 6.0 ns window in which the bench names the edge that caused a
 rise; the insertion at ss sets this.

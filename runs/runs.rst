@@ -320,6 +320,26 @@ macros apart).
      - no marker after routing and every ECO session
      - antenna clean; 149 slew pins; skew within clk_mem 1.37 ns at ss
      - :doc:`full-22`
+   * - s9 trials
+     - 83e10ad, ECO and tree trials on full-22's databases
+     - ECO repair steps, incremental global route, tree step and global route
+     - +0.08 after the slow session with a 0.05 ns margin (ECO estimate)
+     -
+     - tt: 3 endpoints repaired with 3 buffers
+     - 0 at global route with tight H-tree boxes
+     - not routed
+     - slew session at 30%: 1,558 misses on the estimate (680 at 20%); rerouting 24 detoured nets gave the same detours; SRAM clock pins 5.22 to 5.61 ns at global route (6.11 to 6.74)
+     - :doc:`cts-tight-boxes`
+   * - full-23
+     - 83e10ad, flow 26925fc, one uninterrupted build from a clean clone; views committed at b7fe46e
+     - sign-off and the release run
+     - +0.014 at sign-off
+     -
+     - +0.051 at sign-off, every corner and mode
+     - 0 after global route; one gcell over by one track after repair
+     - no marker after routing and every ECO session
+     - antenna clean; 213 slew pins; skew within clk_mem 1.40 ns at ss; 5 SRAM inputs over 0.5 ns
+     - :doc:`full-23`
    * - bench-1
      - first integration
      - RTL bench

@@ -7,7 +7,7 @@ IEEE 802.1Qbv gate is open, and sends it to the 2.5GBASE-T MAC on the east edge 
 32-bit word per 78.125 MHz clk_line cycle. It is one flat sky130hd block, `muriqui_hfb`,
 with ten SRAM macros and 32 streams.
 
-<img src="doc/layout.png" width="480" alt="Routed layout of run full-22: met1 to met4 and the outline, SRAMs in two rows, the north-east keep-out empty">
+<img src="doc/layout.png" width="480" alt="Routed layout of run full-23: met1 to met4 and the outline, SRAMs in two rows, the north-east keep-out empty">
 
 The specification is [doc/spec.rst](doc/spec.rst), the port and register behaviour
 [doc/interface.rst](doc/interface.rst), the plan review [doc/design_review.rst](doc/design_review.rst)
@@ -15,52 +15,58 @@ and the notes for chip integration [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The design is **not signed off**. Version 1.0 is the layout of run full-22 (runs/full-22.rst),
-one build from a clean clone with an empty build folder, brought forward from f6f45d3 to
-e7d068b as the flow changed during the run, with its views committed at 5ae6e45. The RTL
-is frozen at 83e10ad. Sign-off of full-22 ended **SIGNOFF FAIL** with 26 checks passed,
-drc, lvs and routing among them. antenna and clocks failed only because `signoff/pending`
-still named misses that full-22 no longer has; with those rows removed (bb4f288),
-`signoff run --only antenna,clocks,slack,electrical` on the same build passed antenna and
-clocks. slack and electrical are open. What stays open is listed below and, with its
-reason, in `signoff/pending`. Every figure in this file names its run.
+The design is **not signed off**. Version 1.0 is the layout of run full-23
+(runs/full-23.rst): one uninterrupted build from a clean clone of 26925fc with an empty
+build folder, started early in a session, place and tree at 8 threads and the rest at
+12. The RTL is frozen at 83e10ad. Sign-off of full-23 (`make signoff RECORD=1`) ended
+**SIGNOFF FAIL** with 27 checks passed, drc, lvs, routing, antenna and clocks among them.
+Setup and hold now pass at every corner in both modes (worst setup +0.014 ns at ss,
+worst hold +0.051 ns). slack failed only on the pending row that still named full-22's
+misses, and rebuilt because the run's views differed from full-22's committed ones. With
+the pending list and the views of b7fe46e, `signoff run --only slack,electrical,rebuilt`
+on full-23's layout passed slack (42 of 42 items) and rebuilt (4 of 4). electrical stays
+open, and so do the project's own checks of clock insertion, skew, SRAM input slew and
+alignment with layout delays. Each is listed below and, with its reason, in
+`signoff/pending`. Every figure in this file names its run.
 
-Since full-21, the clock trunk's wires keep to the channels instead of crossing SRAM
-rows, clk_ing_o is generated from clk_line at its port, the ECO's last slew repair sees
-wire loads and constant nets and is followed by antenna rounds, and congested guides no
-longer stop detailed routing (design review, L1 to L5).
+Since full-22, two ECO sessions repair hold at tt and again at ff after the slew repair,
+the slow session repairs setup with a margin, and the Liberty views carry the west,
+clk_ing_o and scan arcs (design review, M2 and M5). The tree change of 124fe57 (M4) is
+measured at global route only (runs/cts-tight-boxes.rst) and is not in full-23.
 
-CI passed on a clean clone of 7b758d2 with an empty HOME: 6 passed, 0 failed, 19 min 51 s
-at 8 threads. Later commits change this README only.
+CI passed on a clean clone of b7fe46e with an empty HOME: 6 passed, 0 failed, 21 min 34 s
+at 8 threads, with the view writer's test (tests/lib_ports) among the RTL checks. Later
+commits change documents and run records only.
 
 ## Targets and results
 
-Figures come from run full-22 (sign-off and the project's checks on its final layout),
+Figures come from run full-23 (sign-off and the project's checks on its final layout),
 unless the row names another run.
 
 | Target | Specification | Measured | Run | Met |
 |---|---|---|---|---|
 | Egress throughput | 2.5 Gb/s | 2.500 Gb/s | bench `+test=workload` on 83e10ad | yes |
 | Release time to first egress word, no contention | at most 18 clk_line cycles | 11 cycles | bench `+test=latency` on 83e10ad | yes |
-| Setup at ss_100C_1v60, routed and extracted | slack not negative | -0.022 ns, 1 endpoint on time_base's high word (full-21: -0.079 ns) | full-22 sign-off | no |
-| Hold at ss, tt and ff, routed and extracted | slack not negative | met at ss; -0.011 ns at tt and -0.005 ns at ff, 1 endpoint in both modes, at bank 6's din0[23] (full-21: -0.216 and -0.157 ns) | full-22 sign-off | no |
-| Slew and capacitance | Liberty and 1.5 ns | 149 slew and 7 capacitance misses at ss, the worst 8.53 ns on one ingress data net (full-21: 649 and 17) | full-22 sign-off | no |
-| SRAM input transition | 0.5 ns at ss | none of 586 pins over, worst 0.472 ns | full-22, `scripts/sram_slew.tcl` | yes |
-| Antenna | every net within the kit's ratio | every net within it (full-21: 4 over) | full-22 sign-off | yes |
-| Clock insertion delay | 3.5 ns clk_line, 4.0 ns through the dividers, SRAM pins and clk_ing_o included | 6.60 / 7.14 / 6.52 ns at ss and 2.59 / 2.76 / 2.51 ns at ff (clk_line / clk_mem / clk_ing), clk_ing_o 6.94 and 2.64 ns | full-22, `scripts/run_clock_skew.sh` | ff only |
-| Skew within a domain and across exchanging domains | 0.6 ns | within 0.34 / 1.37 / 0.64 ns at ss and 0.15 / 0.64 / 0.34 ns at ff; every pair with clk_line within 0.6 ns at both corners; clk_ing to clk_mem 0.80 / 0.39 ns | full-22, `scripts/run_clock_skew.sh` | no |
-| Clock-tree slew | 1.5 ns at every clock-tree pin | worst 0.67 ns at ss (full-21: 1.82 ns) | full-22, `scripts/run_clock_slew.sh` | yes |
-| Clock-pin slew at tt and port skew | 150 ps; port skew 1.2 ns (sign-off's clocks check) | clocks passes, 13 of 13 items | full-22, `signoff run --only` with bb4f288's pending list | yes |
-| Power | for IR drop and the workload | 102.64 mW | full-22 sign-off | measured |
-| Static IR drop | 3% per rail with 4 mW per SRAM | within the limit (sign-off's ir check passed) | full-22 sign-off | yes |
-| DRC, LVS and routing | clean | drc, lvs and routing pass | full-22 sign-off | yes |
-| Outline and starting utilization | landscape 3:2 at 45%, die 8,400,000 to 8,410,000 um2 | 3,552.58 x 2,365.96 um (8,405,262 um2), 45.2% | full-22 floorplan check and sign-off goals | yes |
-| North-east keep-out | about a tenth, no cells, macros or signal routing | 10.0%, empty, blocked on met1 to met4 | full-22 floorplan check | yes |
-| Scan | 8 chains, clock gates on every bank and unit | 8 chains, every bit as shifted in | full-22, `scripts/run_scan_shift.sh` | yes |
-| Line and branch coverage | 90% | passes | full-22 sign-off | yes |
-| Mutants | 26 of 30 and 14 of 20 | passes; survivors listed below | full-22 sign-off | yes |
-| Cross-domain skew at both corners (first acceptance result) | within 0.6 ns | see Acceptance results: clk_line to clk_mem 0.52 / 0.28 ns, clk_mem to clk_line 0.25 / 0.10, clk_line to clk_ing 0.28 / 0.12, clk_ing to clk_mem 0.80 / 0.39 (ss / ff) | full-22 | no, one pair at ss |
-| Clock alignment after reset and scan exit (second acceptance result) | same clk_line edge | every reset, domain reset and scan exit aligned, no runt pulse, in zero delay (RTL), unit delay (final netlist) and with full-22's layout delays at ss and ff; the runs with layout delays fail on other figures (below) | full-22, `scripts/run_alignment.sh`, `scripts/run_alignment_sdf.sh` | no, with layout delays |
+| Setup at ss_100C_1v60, routed and extracted | slack not negative | met in both modes (full-22: -0.022 ns) | full-23 sign-off | yes |
+| Hold at ss, tt and ff, routed and extracted | slack not negative | met at every corner in both modes (full-22: -0.011 ns at tt, -0.005 ns at ff) | full-23 sign-off | yes |
+| Slew and capacitance | Liberty and 1.5 ns | 213 slew and 19 capacitance misses at ss, the worst 9.16 ns and 908.5 fF on one six-pin net whose ECO reroute detoured about 4 mm; 8.53 ns on an ingress data net routed 7 mm (full-22: 149 and 7) | full-23 sign-off | no |
+| SRAM input transition | 0.5 ns at ss | 5 of 586 pins over, worst 1.240 ns at bank 6's addr1[5] (full-22: none) | full-23, `scripts/sram_slew.tcl` | no |
+| Antenna | every net within the kit's ratio | every net within it | full-23 sign-off | yes |
+| Clock insertion delay | 3.5 ns clk_line, 4.0 ns through the dividers, SRAM pins and clk_ing_o included | 6.65 / 7.19 / 6.59 ns at ss and 2.61 / 2.78 / 2.54 ns at ff (clk_line / clk_mem / clk_ing), clk_ing_o 6.96 and 2.64 ns; about 0.9 ns less at global route with 124fe57's tree (runs/cts-tight-boxes.rst) | full-23, `scripts/run_clock_skew.sh` | ff only |
+| Skew within a domain and across exchanging domains | 0.6 ns | within 0.34 / 1.40 / 0.68 ns at ss and 0.14 / 0.65 / 0.36 ns at ff; every pair with clk_line within 0.6 ns at both corners; clk_ing to clk_mem 0.81 / 0.40 ns | full-23, `scripts/run_clock_skew.sh` | no |
+| Clock-tree slew | 1.5 ns at every clock-tree pin | worst 0.68 ns at ss | full-23, `scripts/run_clock_slew.sh` | yes |
+| Clock-pin slew at tt and port skew | 150 ps; port skew 1.2 ns (sign-off's clocks check) | clocks passes, 13 of 13 items | full-23 sign-off | yes |
+| Power | for IR drop and the workload | 102.72 mW | full-23 sign-off | measured |
+| Static IR drop | 3% per rail with 4 mW per SRAM | within the limit (sign-off's ir check passed) | full-23 sign-off | yes |
+| DRC, LVS and routing | clean | drc, lvs and routing pass | full-23 sign-off | yes |
+| Outline and starting utilization | landscape 3:2 at 45%, die 8,400,000 to 8,410,000 um2 | 3,552.58 x 2,365.96 um (8,405,262 um2), 45.2% | full-23 floorplan check and sign-off goals | yes |
+| North-east keep-out | about a tenth, no cells, macros or signal routing | 10.0%, empty, blocked on met1 to met4 | full-23 floorplan check | yes |
+| Scan | 8 chains, clock gates on every bank and unit | 8 chains, every bit as shifted in | full-23, `scripts/run_scan_shift.sh` | yes |
+| Line and branch coverage | 90% | passes | full-23 sign-off | yes |
+| Mutants | 26 of 30 and 14 of 20 | passes; 28 of 30 and 18 of 20 with 4d20946's bench, survivors listed below | full-23 sign-off; `signoff run --only bench,coverage,mutants` on 4d20946 | yes |
+| Hand-off views | read back; Liberty with every port's arcs | 33 of 33 items of `make check_views`, views of 4405918 on full-23's layout | full-23 | yes |
+| Cross-domain skew at both corners (first acceptance result) | within 0.6 ns | see Acceptance results: clk_line to clk_mem 0.54 / 0.29 ns, clk_mem to clk_line 0.25 / 0.10, clk_line to clk_ing 0.28 / 0.12, clk_ing to clk_mem 0.81 / 0.40 (ss / ff) | full-23 | no, one pair at ss |
+| Clock alignment after reset and scan exit (second acceptance result) | same clk_line edge | every reset, domain reset and scan exit aligned, no runt pulse, in zero delay (RTL), unit delay (final netlist) and with full-23's layout delays at ss and ff; the runs with layout delays fail on other figures (below) | full-23, `scripts/run_alignment.sh`, `scripts/run_alignment_sdf.sh` | no, with layout delays |
 
 SRAM timing rests on the kit's typical view alone, so every figure that involves an
 SRAM path is an estimate. The block is flat, so sign-off's own timing is flat timing and
@@ -75,65 +81,65 @@ fails on tests/cases/shift_scan_en_low.sdc, where scan_en is held low.
 
 ## Acceptance results
 
-Cross-domain skew, from `scripts/run_clock_skew.sh` on full-22's final layout with the
+Cross-domain skew, from `scripts/run_clock_skew.sh` on full-23's final layout with the
 views' SPEF, mode func, in ns from the clk_line pin at ss / ff. The full tables, with
 insertion per clock-pin group, are in the specification's Results section.
 
 | Launch to capture | Pairs | Launch arrivals | Capture arrivals | Worst skew |
 |---|---|---|---|---|
-| clk_line to clk_mem | 8,274 | 5.92 to 6.21 / 2.18 to 2.31 | 5.88 to 6.68 / 2.17 to 2.56 | 0.52 / 0.28 |
-| clk_mem to clk_line | 903 | 5.97 to 6.24 / 2.21 to 2.31 | 5.97 to 6.26 / 2.21 to 2.33 | 0.25 / 0.10 |
-| clk_line to clk_ing | 1,294 | 6.05 to 6.21 / 2.25 to 2.31 | 5.88 to 6.34 / 2.17 to 2.39 | 0.28 / 0.12 |
-| clk_ing to clk_mem | 12,972 | 5.88 to 6.52 / 2.17 to 2.51 | 5.89 to 6.73 / 2.17 to 2.56 | 0.80 / 0.39 |
-| clk_ing_o to the west input registers | 147 | 6.94 / 2.64 | 5.94 to 6.24 / 2.26 to 2.36 | 1.00 / 0.38 |
+| clk_line to clk_mem | 8,274 | 5.94 to 6.24 / 2.19 to 2.32 | 5.89 to 6.72 / 2.17 to 2.58 | 0.54 / 0.29 |
+| clk_mem to clk_line | 903 | 5.99 to 6.27 / 2.22 to 2.32 | 6.00 to 6.28 / 2.21 to 2.33 | 0.25 / 0.10 |
+| clk_line to clk_ing | 1,294 | 6.07 to 6.24 / 2.26 to 2.32 | 5.91 to 6.36 / 2.18 to 2.40 | 0.28 / 0.12 |
+| clk_ing to clk_mem | 12,972 | 5.91 to 6.59 / 2.18 to 2.54 | 5.91 to 6.79 / 2.18 to 2.58 | 0.81 / 0.40 |
+| clk_ing_o to the west input registers | 147 | 6.96 / 2.64 | 5.96 to 6.26 / 2.26 to 2.37 | 1.00 / 0.38 |
 
-Alignment after reset and scan exit: `scripts/run_alignment.sh` on the final netlist in
-unit delay passes (every block reset, domain reset and scan exit aligned, no runt
-pulse). With full-22's layout delays (`scripts/run_alignment_sdf.sh`, SDF from OpenSTA
-on the cells that drive the clock gates), clk_mem and clk_ing rose on the same clk_line
-edge after every block reset, domain reset and scan exit at ss and at ff. Both runs still
-fail: at ff the gates of one scan_clk edge rise 0.647 ns apart in shift (over 0.6 ns;
-0.406 ns over clk_line edges), and at ss the gates rise up to 6.003 ns after clk_line,
-past the bench's 6.0 ns window for naming the edge. The edge table is in runs/full-22.rst.
-
+Alignment after reset and scan exit: `scripts/run_alignment.sh` on full-23's final
+netlist in unit delay passes (every block reset, domain reset and scan exit aligned, no
+runt pulse). With full-23's layout delays (`scripts/run_alignment_sdf.sh`, SDF from
+OpenSTA on the cells that drive the clock gates), clk_mem and clk_ing rose on the same
+clk_line edge after every block reset, domain reset and scan exit at ss and at ff. Both
+runs still fail: at ff the gates of one scan_clk edge rise 0.655 ns apart in shift (over
+0.6 ns; 0.411 ns over clk_line edges), and at ss the gates rise up to 6.011 ns after
+clk_line, past the bench's 6.0 ns window for naming the edge. The edge table is in
+runs/full-23.rst.
 
 ## Open items
 
 Each has its row, best figure and cause in `signoff/pending`.
 
-- Clock insertion at ss (K1): 6.60 / 7.14 / 6.52 ns on the routed layout against 3.5
+- Clock insertion at ss (K1): 6.65 / 7.19 / 6.59 ns on the routed layout against 3.5
   and 4.0 ns, within the limits at ff. The root select takes 0.7 ns; the channel trunk
-  takes up to 16 inverters from the root (12 before) plus the balance delay; the gate
-  and leaf 0.5 ns (runs/cts-structure.rst, runs/cts-channel.rst).
-- Skew: within clk_mem 1.37 ns at ss and 0.64 ns at ff, set by the SRAM clock pins (bank 6's
-  clk0 the latest); within clk_ing 0.64 ns at ss; clk_ing to clk_mem 0.80 ns at ss.
-- Alignment with layout delays: every event aligned, but 0.647 ns of gate spread after a
-  scan_clk edge at ff and gates 6.003 ns after clk_line at ss, past the bench's window.
-- Setup -0.022 ns at ss on time_base's high word (1 endpoint); hold -0.011 ns at tt and
-  -0.005 ns at ff at bank 6's din0[23] (1 endpoint); no ECO session repairs hold at tt.
-- Slew and capacitance: 149 slew misses at ss, the worst 8.53 ns on one ingress data net
-  whose routed wire runs far beyond the placement estimate that the final repair uses
-  (L5); 7 capacitance misses, among them bank 0's dout1[6] (E6).
-- The Liberty views carry no arcs on the west ports and the scan ports
-  (`make check_views` lists 9 failed items of 33): write_timing_model relates arcs only to
-  clocks on input ports, and clk_ing_o is generated on an output. The chip times the
-  modem interface flat (doc/integration.rst).
+  takes up to 16 inverters from the root plus the balance delay; the gate and leaf 0.5
+  ns. 124fe57 shrinks each H-tree half to its gates and gains about 0.9 ns at global
+  route, still 1.7 ns over; it is not yet in a routed run (runs/cts-tight-boxes.rst).
+- Skew: within clk_mem 1.40 ns at ss and 0.65 ns at ff, set by bank 6's clk0, twelve
+  inverters past its tap (M4); within clk_ing 0.68 ns at ss; clk_ing to clk_mem 0.81 ns
+  at ss.
+- Alignment with layout delays: every event aligned, but 0.655 ns of gate spread after a
+  scan_clk edge at ff and gates 6.011 ns after clk_line at ss, past the bench's window.
+- Slew and capacitance: 213 slew and 19 capacitance misses at ss, on nets routed round
+  the full channel under the descriptor SRAMs and the strip between bank 7 and the
+  keep-out (M1, L5); bank 0's dout1[6] (E6).
+- SRAM input slew: 5 of 586 pins over 0.5 ns at ss, on address nets that the slew
+  session gave new drivers in the bank gaps and the strip above the middle row.
 - No non-default rule on the trunk, which issue 11 asks for; the trunk's worst slew is
-  0.67 ns at ss without it.
+  0.68 ns at ss without it.
 - The flow's wire model is still fitted to full-10's layout; a refit to the new layout
   would change every stage's inputs and was not made.
 - Review findings E6 (dout wire against 27.56 fF) and E7 (no check keeps clock sinks
-  within 3.4 mm of clk_line), C5, C6 and C8 without a covering bench run, and four
-  control-set mutant survivors (listed below).
+  within 3.4 mm of clk_line), C5, C6 and C8 without a covering bench run, and two
+  control-set and two first-set mutant survivors (listed below).
 
 ## Release 1.0
 
-Version 1.0 is the block as run full-22 built it: RTL frozen at 83e10ad, flow at e7d068b,
-views committed at 5ae6e45. It is **not signed off**. The release run
-(`signoff run signoff/muriqui_hfb.toml --release`) on full-22's build ended **SIGNOFF
-FAIL** with 27 checks passed; slack and electrical failed, since the release bars allow
-nothing open, and antenna and clocks on the two pending rows that full-22 made stale
-(runs/full-22.rst). The release run was not repeated after bb4f288. The views handed over, all from full-22's final layout:
+Version 1.0 is the block as run full-23 built it from a clean clone of 26925fc: RTL
+frozen at 83e10ad, flow at 26925fc, views committed at b7fe46e from full-23's final
+layout with 4405918's generator. It is **not signed off**. The release run
+(`signoff run signoff/muriqui_hfb.toml --release -j 4`), started on full-23's build
+beside `make signoff` with the run's own views and 26925fc's pending list, ended
+**SIGNOFF FAIL** with 28 checks passed; electrical failed, since the release bars allow nothing
+open, slack on its stale pending row and rebuilt on the run's views (runs/full-23.rst). It
+was not repeated with b7fe46e's pending list and views. The views handed over, all from full-23's final layout:
 
 | View | Where |
 |---|---|
@@ -144,10 +150,31 @@ nothing open, and antenna and clocks on the two pending rows that full-22 made s
 | SPEF at ss, tt and ff | `build/views/muriqui_hfb_*.spef` |
 | SDC for func and shift | `build/views/func.sdc`, `build/views/shift.sdc` |
 
-Each view is read back by `make check_views`, and sign-off's rebuilt check found the
-committed LEF and Liberty views equal to the ones that full-22 built.
+Each view is read back by `make check_views` (33 of 33 items with the committed views),
+and sign-off's rebuilt check finds the committed LEF and Liberty views equal to those
+that 4405918's generator builds from full-23's layout. A build of the release commit
+itself writes its Liberty without the west and scan arcs; rebuild the views at b7fe46e
+or later.
 
 ## History
+
+### What full-23 showed
+
+- Hold at every corner closes once a session repairs it at tt and again at ff after the
+  slew repair: full-22's slew session had taken 0.055 ns from a hold path at ff with one
+  buffer. Setup closes with a margin of 0.05 ns in the slow session.
+- Wider slew margins do not reach the misses that are left, and at 30% the slew misses
+  at ss rose from 149 to 213 and five SRAM inputs went over 0.5 ns. They sit on nets whose
+  routes detour round the full channel under the descriptor SRAMs and the strip between
+  bank 7 and the keep-out: six ingress data nets run 7 mm for 1.6 mm of pins in both
+  runs, and nets that the ECO's repairs touched there were rerouted up to 4 mm (a
+  six-pin net 120 um across read 908 fF). Rerouting such nets gives the same detours.
+- A sparse half of the H-tree went to the middle of its area, not to its gates: bank
+  6's gate sat twelve inverters past its tap. Shrinking each half to its gates' box
+  takes insertion down by about 0.9 ns at global route (runs/cts-tight-boxes.rst).
+- write_timing_model leaves out every arc that relates to a clock generated on an
+  output, and OpenSTA keeps such a clock's port arrival from before any set_load, so the
+  port figures are measured at its driver.
 
 ### What the channel trunk showed (full-22)
 
@@ -240,12 +267,15 @@ committed LEF and Liberty views equal to the ones that full-22 built.
 - Mutants. Of sign-off's first set, `stored_length` of a scheduler stream and
   `next_valid` of the buffer manager, both losing their reset, survive. `next_valid` is
   seen by `tests/xstart/run_xstart.sh`, a four-state run from unknown registers, but
-  sign-off's mutant runs are two-state. `stored_length` is read only through the
-  winner's length, which loads only with `head_valid`, and `head_valid` is reset and set
-  by the same load that writes it; that no test can see it is an argument, not a proof.
-  Four of the control set survive and have no better test yet: `walk_active` stuck at 1
-  in gate control, `scan_on` of the root select without its reset, `commit_ready` stuck
-  at 1 after a switch, and a constant bit of `behind_count`'s increment.
+  sign-off's mutant runs are two-state, and every reset that the specification allows
+  clears it. `stored_length` is read only through the winner's length, which loads only
+  with `head_valid`, and `head_valid` is reset and set by the same load that writes it.
+  Of the control set, `scan_on` without its reset and the constant bit of
+  `behind_count`'s increment are caught since 4d20946 (a scan exit with scan_clk stopped
+  low, and sustained small corrections); `walk_active` stuck at 1 in gate control and
+  `commit_ready` stuck at 1 after a switch survive, since each changes only registers
+  that are written again before anything reads them. These are arguments, not proofs.
+  `signoff run --only bench,coverage,mutants` on 4d20946's bench: 28 of 30 and 18 of 20.
 - C5, C6 and C8 are bounded in the specification but no bench run covers them. C5 is
   worse than first reviewed: a gate list of 32 entries of 40 ns is never followed, and
   one of 64 ns never re-aligns after a time jump (simulation of gate control alone, not
@@ -256,13 +286,16 @@ committed LEF and Liberty views equal to the ones that full-22 built.
   OpenSTA's SDF.
 - No run checks what breaking the scan entry and exit rules of review findings E2 and E3
   would do; the bench keeps to E2's rule.
-- No ECO session repairs hold at tt; full-22's fast session ended at +0.05 ns on its own
-  estimate at ff, and sign-off read -0.011 ns at tt and -0.005 ns at ff.
-- The final slew repair sizes on the placement estimate, which has no detour; a net
-  routed far beyond it keeps its miss (review L5).
-- Full-22's final database was brought forward through five commits in one build
-  folder, each stage redone when its inputs changed; it was not one uninterrupted
-  `make` from a clean clone, and its tree ran at eight threads and the later stages at 12.
+- The slew sessions size on the placement estimate, which has no detour; a net routed
+  far beyond it keeps its miss (review L5, M1), and the two late sessions repair the slew
+  of their hold buffers at tt and ff, not at ss (M3).
+- Full-23 ran its place and tree stages at 8 threads and the rest at 12, in two make
+  commands on one build folder; the ECO and the tree builder repeat exactly only at a
+  fixed count.
+- The committed views come from 4405918's generator on full-23's final layout, not from
+  the run's own views stage (26925fc).
+- The west-port and scan figures in the Liberty are read back, but no chip-level
+  analysis with the model is compared with the block's own timing at those ports.
 - The LEF abstract obstructs met1 to met4 over the whole outline, the keep-out included,
   so the chip must cut the obstruction where the process monitor goes.
 - `time_valid` changes on any clk_line edge, so in zero-delay simulation a header that
