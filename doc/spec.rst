@@ -930,18 +930,20 @@ south-west corner, they are:
    * - descriptor macros
      - R0
      - 1,266.38 and 1,806.42
-     - 1,638.80 to 2,036.30
+     - 1,707.80 to 2,105.30
 
 The two bank columns of each half are 60 um apart, and a middle channel of 140 um
 between banks 1 and 2 (and 5 and 6) lies on the die's centre line. The south row stands
 35.7 um above the core's lower edge, and the north row's top lies 110.7 um below the
 keep-out. Both gaps give the write pins that face them room for their wires, and they
 leave a central channel of 625.4 um between the rows. The descriptor macros stand side by
-side, 60 um apart about the centre line, 133.8 um above the north row, so that the north
+side, 60 um apart about the centre line, 202.8 um above the north row, so that the north
 row's write pins and the descriptors' write pins share a strip wide enough for their
-nets and repair buffers. They end at x = 2,286.2, west of the keep-out, and about 330 um
+nets and repair buffers. They end at x = 2,286.2, west of the keep-out, and about 260 um
 below the north edge. With strips of 62 and 65 um (run full-20), global routing overflowed
-under the keep-out, and SRAM input nets routed round the macros. Every macro's top
+under the keep-out, and SRAM input nets routed round the macros. At 133.8 um (run
+full-23) the strip was still full, and global routing took six ingress data nets 4 to
+7 mm round the middle bank row. Every macro's top
 edge lies 0.8 um above a multiple of 6.9 um, because other offsets overflowed global
 routing at the macro pins.
 

@@ -81,8 +81,12 @@ set middle_channel 140.0
 set keepout_gap 110.0
 # The north row's write pins and the descriptor macros' write pins face each other. In a
 # 65 um strip, repair buffers and SRAM input nets routed round the macros (1.1 pF, 14 ns
-# at bank 5's din0 in a trial on run full-19's ECO).
-set descriptor_gap 130.0
+# at bank 5's din0 in a trial on run full-19's ECO). At 130 um the strip was still full:
+# global routing took six ingress data nets 4 to 7 mm round the middle bank row (run
+# full-23, review M1). At 200 um the routing stage's global route and repairs of a trial
+# left no net more than 1 mm outside its pins' box (two at 130 um), and worst setup
+# -0.18 ns against -1.06 ns (runs, place-descriptor-gap).
+set descriptor_gap 200.0
 # The south row's write pins face the die edge. With the row on the core's edge they had
 # a 12 um strip, and bank 1's write data overflowed global routing there (run full-9).
 set south_gap 30.0
