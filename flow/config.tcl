@@ -147,19 +147,21 @@ set synchronizer_first_stage {*sync*/meta*}
 # Wire model, fitted to extraction. The technology LEF gives about 0.09 fF/um, while the
 # extraction of run full-10's routed layout gives 0.18 to 0.22 fF/um, so every repair before
 # routing saw half the load (run full-10 read -0.07 ns at global route and -14.14 ns at
-# sign-off). scripts/calibrate_rc.py fitted each net's extracted capacitance and resistance
-# to its routed length per layer (23,175 nets over 50 um, median error 6%) at the maximum
-# rules (slow corner) and the minimum rules (fast corner). Units: kohm/um and pF/um. The
-# cut resistances are those that sign-off's extraction sets, in kohm.
+# sign-off). scripts/calibrate_rc.py fits each net's extracted capacitance and resistance
+# to its routed length per layer at the maximum rules (slow corner) and the minimum rules
+# (fast corner). Units: kohm/um and pF/um. The cut resistances are those that sign-off's
+# extraction sets, in kohm. These values are its fit to run full-23's final layout and
+# views' extraction (27,920 nets over 50 um, median error 4.9% at ff and 5.9% at ss); the
+# fit to full-10's layout, used up to full-23, gave 1 to 6% less capacitance.
 set layer_rc [dict create \
-  slow {met1 {1.680e-3 1.832e-4} met2 {1.647e-3 1.893e-4} met3 {1.943e-4 2.182e-4} met4 {1.905e-4 2.037e-4}} \
-  fast {met1 {9.507e-4 1.551e-4} met2 {9.173e-4 1.483e-4} met3 {9.023e-5 1.801e-4} met4 {8.721e-5 1.702e-4}}]
+  slow {met1 {1.664e-3 1.923e-4} met2 {1.638e-3 1.904e-4} met3 {1.903e-4 2.245e-4} met4 {1.863e-4 2.151e-4}} \
+  fast {met1 {9.343e-4 1.611e-4} met2 {9.094e-4 1.481e-4} met3 {8.616e-5 1.868e-4} met4 {8.259e-5 1.786e-4}}]
 set via_rc {mcon 9.3e-3 via 4.5e-3 via2 3.41e-3 via3 3.41e-3 via4 0.38e-3}
 
 # Layer and via values for the global-route estimate, and for estimates from placement a
 # signal wire with met1 and met3 across and met2 and met4 along, weighted by the routed
-# lengths of run full-10 (met1 2,173 mm, met2 2,175, met3 2,232, met4 958); clock wires
-# run on met3 across and met4 along.
+# lengths of the fitted nets of run full-23 (met1 2,567 mm, met2 2,403, met3 1,870, met4
+# 628); clock wires run on met3 across and met4 along.
 proc set_wire_model {corner} {
   global layer_rc via_rc
   set rc [dict get $layer_rc $corner]
@@ -170,7 +172,7 @@ proc set_wire_model {corner} {
     set_layer_rc -via $via -resistance $ohms
   }
   set weighted {}
-  set lengths [dict create met1 2173 met2 2175 met3 2232 met4 958]
+  set lengths [dict create met1 2567 met2 2403 met3 1870 met4 628]
   foreach pair {{met1 met3} {met2 met4}} {
     set total [expr {[dict get $lengths [lindex $pair 0]] + [dict get $lengths [lindex $pair 1]]}]
     set r 0.0

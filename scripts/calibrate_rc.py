@@ -9,7 +9,7 @@ the SPEF's total capacitance and summed resistance of each net by least squares:
     R_net = sum over layers (r_layer * length_layer) + r_via * vias
 
 Only nets longer than --min-length um take part. The values that flow/config.tcl
-gives set_layer_rc come from this script on run full-10's layout (ss extraction);
+gives set_layer_rc come from this script on run full-23's final layout (its views' ss and ff extraction);
 the printout is in the form that config.tcl uses.
 
 Usage: calibrate_rc.py DEF SPEF [--min-length 50]
