@@ -541,8 +541,11 @@ was corrected for each, and the open rows say what is still missing.
      - low
      - Nothing keeps clock sinks within 3.4 mm of the clk_line pin. The free core in the
        north-west corner lies beyond it, and a register placed there would miss 3.5 ns.
-     - Open: a placement region or blockage there, and a check on the placed sinks.
-     - not covered yet
+     - Open: a placement region or blockage there. ``scripts/clock_reach.tcl`` (in
+       ``make own_checks``) measures every register, latch, clock gate and SRAM clock
+       pin against 3.4 mm.
+     - ``scripts/clock_reach.tcl``: on full-23's final layout it fails, with 336 pins
+       over and the farthest, an ingress data register at the west edge, 3,764 um away
    * - E8
      - low
      - clk_ing_o is placed 0.8 ns after the latest ingress register, so counting it in
