@@ -182,6 +182,7 @@ own_checks: $(VIEW_LIBS)
 	  "clock_slew=bash scripts/run_clock_slew.sh" \
 	  "sram_slew=SPEF=$(BUILD)/views/muriqui_hfb_ss_100C_1v60.spef ODB=$(BUILD)/final/muriqui_hfb.odb $(OPENROAD) -no_init -no_splash -exit scripts/sram_slew.tcl" \
 	  "clock_reach=ODB=$(BUILD)/final/muriqui_hfb.odb $(OPENROAD) -no_init -no_splash -exit scripts/clock_reach.tcl" \
+	  "bounds=WORK=$(BUILD)/checks/bounds bash tests/bounds/run_bounds.sh" \
 	  "shift_capture=bash scripts/run_shift_capture.sh" \
 	  "floorplan=$(MAKE) --no-print-directory check_floorplan" \
 	  "views=$(MAKE) --no-print-directory check_views"

@@ -259,7 +259,10 @@ listed with the project's open items.
        a list averaging under about 87 ns per entry may never re-align, and one at 51.2
        ns or less cannot be followed at all. A ts_load during a commit's division
        restarts the commit, and a re-alignment then waits about 70 cycles for it.
-     - not covered yet
+     - ``tests/bounds/run_bounds.sh``, run realign_bound: the longest re-alignment
+       after forward loads at three points of the cycle took 84, 138, 174 and 264
+       clk_mem cycles for the table's four lists (bounds 87, 141, 180 and 275), and
+       150, 204, 240 and 330 with a commit pending (157, 211, 250 and 345)
    * - C6
      - low
      - A head stale behind a closed gate is dropped up to about 1 us after the stated
@@ -267,7 +270,9 @@ listed with the project's open items.
      - Open, documentation only. The specification, section Scheduler, states the
        bound: 2\ :sup:`24` ns plus one scan round of STREAMS clk_mem cycles (819.2 ns
        at 32 streams) plus about 200 ns after the head turns stale.
-     - not covered yet
+     - ``tests/bounds/run_bounds.sh``, run stale_bound: over 32 streams and every scan
+       phase the latest drop came 2\ :sup:`24` ns + 881 ns after the head turned stale,
+       against 2\ :sup:`24` ns + 1,019.2 ns
    * - C7
      - low
      - A head flagged as stale skips its gate check. If a time load moves time back
@@ -282,7 +287,9 @@ listed with the project's open items.
      - Open. The specification, section Gate control, states that egress judges the
        held gate state until the re-alignment has caught up, so such a frame is not
        counted, and that no frame starts meanwhile.
-     - not covered yet
+     - ``tests/bounds/run_bounds.sh``, run realign_hold: class_open held and OVERRUN 0
+       for a frame sent across a forward load; it fails on a head that the load makes
+       due (N1)
 
 Review of the clock revision
 ============================
@@ -715,3 +722,49 @@ findings below.
        read before any load is set.
      - The ss view's clk_ing_o arc of full-22's layout: 7.016 to 10.745 ns over the
        table's loads
+
+Findings from the bound runs
+============================
+
+The runs of ``tests/bounds/run_bounds.sh`` (realign_bound, stale_bound and realign_hold,
+on the RTL frozen at 83e10ad) and probes on their bench left the findings below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 33 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - N1
+     - medium
+     - A class-3 head waits with egress idle and is not yet due. A forward ts_load makes
+       it due in its class's closed window, and it is picked 12 line cycles after the
+       load, while the re-alignment lasts 144. The scheduler still holds the gate-pass
+       flags and the search winner found before the jump, gate_control zeroes close_ns
+       one cycle later, and the gate-pass register keeps its value one cycle more. The
+       frame goes out with its class closed at the new time and is not counted, since
+       egress judges it against the held state.
+     - Not fixed. Picks and response grants must be blocked while gate_control is not
+       synced. That is an RTL change after the freeze, and it waits for the next
+       netlist.
+     - run realign_hold, which fails (``make own_checks``, bounds)
+   * - N2
+     - low
+     - The specification said that a frame sent across a forward load into its closed
+       window is never counted in OVERRUN. A 2,048-byte frame that outlasted the
+       re-alignment was counted.
+     - The specification, section Gate control, now says that only a frame that ends
+       within the re-alignment is not counted.
+     - A probe run on the bound bench, not committed
+   * - N3
+     - low
+     - Each segment that is installed restarts the walk, so with segments of about
+       700 ns or less no walk finishes. close_ns of a class that never closes then stays
+       at the end of the running segment, and no read or frame passes.
+     - Stated in the specification, section Gate control, as a bound of such lists.
+       realign_bound commits a plain list before its final register reads for this
+       reason.
+     - Probe runs on the bound bench at 200 to 750 ns, not committed

@@ -493,8 +493,12 @@ for every class, and then starts again. close_ns is exact when every running seg
 outlasts one walk, which holds for intervals of at least 1,024 ns. With shorter
 intervals it can be smaller than the truth, never larger. For about 25 cycles after a
 switch or a re-alignment no walk has finished yet, and close_ns of an open class is the
-time to the end of the running segment. Saturation is harmless because the largest
-need_ns is 7,280 ns. After reset no list runs, every class is open and close_ns is
+time to the end of the running segment. Each segment that is installed restarts the
+walk, so with segments of about 700 ns or less no walk ever finishes, close_ns of an open
+class stays at the end of the running segment, and no frame or read of that class whose
+need is longer passes, even if the class never closes. Probe runs of the bound bench (not
+committed) passed nothing at 200 to 700 ns and passed traffic from 750 ns on. Saturation
+is harmless because the largest need_ns is 7,280 ns. After reset no list runs, every class is open and close_ns is
 CLOSE_MAX for every class.
 
 Configuration writes only the admin list (base, cycle, length and 32 entries). A write
@@ -585,8 +589,11 @@ purpose.
 During a re-alignment, until the running position has caught up with the time, class_open
 keeps the value it had before the jump, and egress judges every word against that held
 state. A frame that was being sent when a forward load moved the time into its class's
-closed window is therefore not counted in OVERRUN. No frame or response starts during the
-re-alignment, so the held state never counts one that the new time would allow.
+closed window is therefore not counted in OVERRUN if it ends within the re-alignment.
+Words sent after the re-alignment are judged against the new state, so a longer frame
+is counted. No frame or response may start during the re-alignment, so the held state
+never counts one that the new time would allow. The RTL breaks this rule for a head that
+the load itself makes due (design review, N1).
 
 Release path
 ============

@@ -3166,6 +3166,522 @@ module muriqui_hfb_tb;
     check_counters();
   endtask
 
+`ifdef BOUNDS_PROBE
+
+  // Bound runs. They read gate control and scheduler signals that no port shows, so they are
+  // built only with BOUNDS_PROBE defined, as tests/bounds/run_bounds.sh does. Keep every such
+  // reference inside this block: sign-off builds the bench without it, on the RTL and on
+  // netlists that have none of these signals.
+
+  // Re-alignment window: from the clk_mem cycle that first sees a time jump under a running list
+  // to the first cycle in which synced is 1 again. Signals are sampled on the falling edge of
+  // clk_mem, when the registers behind them have settled.
+  longint mem_cycle = 0;
+  bit realign_open = 0;
+  int realign_done = 0;
+  int realign_cycles = 0;
+  int realign_length = -1;
+  int realign_resyncs = 0;
+  int realign_switches = 0;
+  int realign_gate_changes = 0;
+  int realign_grants = 0;
+  bit realign_commit = 0;
+  longint realign_lag = -1;
+  longint realign_to = 0;
+  logic [7:0] realign_held = 0;
+
+  // Stale drops, each with the scheduler's own time in the cycle that decided it
+  int stale_drops = 0;
+  int stale_stream = -1;
+  logic [39:0] stale_time = 0;
+  logic [39:0] decision_time = 0;
+  logic [39:0] flag_threshold = 0;
+  bit threshold_armed = 0;
+  longint threshold_cycle = -1;
+  longint flag_cycle = -1;
+  int flag_stream = -1;
+
+  always @(negedge dut.clk_mem) begin
+    logic [39:0] difference;
+    mem_cycle++;
+
+    // Re-alignment window. pick_valid and resp_grant show the decision of the cycle before, so
+    // the jump cycle's own sample still shows one made on the old time.
+    if (dut.u_gate_control.time_jump && dut.u_gate_control.running) begin
+      realign_open = 1;
+      realign_cycles = 0;
+      realign_resyncs = 0;
+      realign_switches = 0;
+      realign_gate_changes = 0;
+      realign_grants = 0;
+      realign_lag = -1;
+      realign_commit = dut.u_gate_control.commit_pending;
+      realign_held = dut.u_gate_control.class_open;
+    end else if (realign_open) begin
+      realign_cycles++;
+      if ((dut.u_release_scheduler.pick_valid && !dut.u_release_scheduler.pick_drop)
+          || dut.u_release_scheduler.resp_grant) begin
+        realign_grants++;
+      end
+    end
+    if (realign_open) begin
+      if (dut.u_gate_control.class_open != realign_held) begin
+        realign_gate_changes++;
+      end
+      if (dut.u_gate_control.finish_resync) begin
+        realign_resyncs++;
+        difference = dut.u_gate_control.time_low - dut.u_gate_control.cycle_start;
+        realign_lag = longint'(difference);
+      end
+      if (dut.u_gate_control.switch_now) begin
+        realign_switches++;
+      end
+      if (dut.u_gate_control.synced) begin
+        realign_open = 0;
+        realign_length = realign_cycles;
+        realign_to = cycle;
+        realign_done++;
+      end
+    end
+
+    // Stale drops, the first time sample at the scan's threshold, and the flag of one head
+    if (dut.u_release_scheduler.pick_valid && dut.u_release_scheduler.pick_drop) begin
+      stale_drops++;
+      stale_stream = int'(dut.u_release_scheduler.pick_stream);
+      stale_time = decision_time;
+    end
+    if (threshold_armed && threshold_cycle < 0) begin
+      difference = dut.u_release_scheduler.time_now - flag_threshold;
+      if (!difference[39]) begin
+        threshold_cycle = mem_cycle;
+      end
+    end
+    if (flag_stream >= 0 && flag_cycle < 0 && dut.u_release_scheduler.head_stale[flag_stream]) begin
+      flag_cycle = mem_cycle;
+    end
+    decision_time = dut.u_release_scheduler.time_now;
+  end
+
+  // Load of an absolute time, recorded as a jump like move_time does
+  task automatic jump_to(logic [63:0] target);
+    @(posedge clk_line);
+    #1;
+    jump_from.push_back(now);
+    jump_cycle.push_back(cycle);
+    ts_time = target;
+    ts_load = 1'b1;
+    @(posedge clk_line);
+    #1;
+    ts_load = 1'b0;
+    ts_time = {random32(), random32()};
+  endtask
+
+  task automatic wait_realigned(int done_before, output bit ended);
+    longint limit;
+    limit = cycle + 4000;
+    while (realign_done == done_before && cycle < limit) begin
+      @(posedge clk_line);
+    end
+    ended = realign_done > done_before;
+  endtask
+
+  // Re-alignment length against the table of the specification (section Gate control), for
+  // four lists, each after loads that land late in a cycle and at a third of it, without and
+  // with a commit pending
+  task automatic test_realign_bound();
+    gate_list list;
+    int intervals[$];
+    startup(1, random_start());
+    list = new_list(0, 32'd40000, 8);
+    intervals = '{3000, 7000, 4000, 6000, 5000, 2000, 8000, 5000};
+    foreach (intervals[i]) begin
+      list.gates[i] = (i % 2 == 0) ? 8'hD5 : 8'hAA;
+      list.interval[i] = 32'(intervals[i]);
+    end
+    realign_list("8 entries, T = 40 us", list, 87, 157);
+    realign_list("32 entries of 1,024 ns", even_list(1024), 141, 211);
+    realign_list("32 entries of 200 ns", even_list(200), 180, 250);
+    realign_list("32 entries of 100 ns", even_list(100), 275, 345);
+
+    // Under entries this short no walk of the list completes, so close_ns stays at the end of the
+    // running segment and no read passes its gate check. A plain list runs for the final reads.
+    list = new_list(now + 64'd20000, 32'd40000, 1);
+    list.gates[0] = 8'hFF;
+    list.interval[0] = 32'd40000;
+    write_gate_list(list, 1);
+    wait_sent();
+    wait_time(last_switch() + 64'd2000);
+    check_counters();
+  endtask
+
+  // Entries alternate, so that class_open would change at every boundary passed while catching up
+  function automatic gate_list even_list(int interval);
+    gate_list list;
+    list = new_list(0, 32'(32 * interval), 32);
+    for (int i = 0; i < 32; i++) begin
+      list.gates[i] = (i % 2 == 0) ? 8'hD5 : 8'hAA;
+      list.interval[i] = 32'(interval);
+    end
+    return list;
+  endfunction
+
+  task automatic realign_list(string name, gate_list list, int bound, int bound_commit);
+    logic [63:0] base;
+    logic [63:0] admin_base;
+    longint period;
+    longint offsets[$];
+    real formula;
+    int length;
+    int worst;
+    int worst_commit;
+    period = longint'(list.cycle);
+    formula = 70.0 + 2.0 * list.length * (real'(period) + 1800.0) / (real'(period) - list.length * 51.2);
+    list.base = now + 64'd20000;
+    write_gate_list(list, 1);
+    wait_sent();
+    base = last_switch();
+    wait_time(base + 64'd3000);
+
+    // The division samples the time one or two cycles after the load, so a landing 100 ns
+    // before a cycle start leaves the position almost a whole cycle behind
+    worst = -1;
+    offsets = '{period - 100, period - 900, period / 3};
+    foreach (offsets[i]) begin
+      realign_once(name, base, period, offsets[i], 0, bound, length);
+      if (length > worst) begin
+        worst = length;
+      end
+    end
+
+    // With a commit pending the division starts about 1,730 ns after the load. The commit's
+    // admin base lies half a cycle off the running one, so that the switch instant found after
+    // the load is not a close choice for the model.
+    worst_commit = -1;
+    offsets = '{period - 1800, period - 2600, period / 3};
+    foreach (offsets[i]) begin
+      admin_base = base - 64'(period / 2);
+      commit_at_phase(admin_base, period);
+      wait_cycles(250);
+      realign_once(name, base, period, offsets[i], 1, bound_commit, length);
+      if (length > worst_commit) begin
+        worst_commit = length;
+      end
+      wait_time(last_switch() + 64'd1000);
+      base = admin_base;
+    end
+    $display("BOUND C5 %s: longest re-alignment %0d cycles, bound %0d (formula %0.1f); with a commit pending %0d cycles, bound %0d",
+             name, worst, bound, formula, worst_commit, bound_commit);
+  endtask
+
+  // COMMIT with a new admin base, sent when the commit's switch instant lies mid-cycle
+  task automatic commit_at_phase(logic [63:0] admin_base, longint period);
+    command_t commands[$];
+    logic [63:0] phase;
+    phase = (now + 64'd8192 - admin_base) % 64'(period);
+    wait_time(now + (64'(period + period / 2) - phase) % 64'(period));
+    commands.push_back(write_command(A_ADMIN_BASE_LO, admin_base[31:0]));
+    commands.push_back(write_command(A_ADMIN_BASE_HI, admin_base[63:32]));
+    commands.push_back(write_command(A_COMMIT, random32()));
+    void'(config_frame(commands));
+    wait_sent();
+  endtask
+
+  task automatic realign_once(string name, logic [63:0] base, longint period, longint offset, bit commit, int bound,
+                              output int length);
+    logic [63:0] landing;
+    logic [63:0] phase;
+    string what;
+    int done_before;
+    bit ended;
+    landing = base + ((now + 64'd1000000 - base) / 64'(period) + 64'd1) * 64'(period) + 64'(offset);
+    if (commit) begin
+      phase = (landing + 64'd8192 - model.admin.base) % 64'(period);
+      if (phase == 0 || phase >= 64'(period - 400)) begin
+        landing -= 64'd500;
+        offset -= 500;
+      end
+      what = $sformatf("%s with a commit pending, load %0d ns into a cycle", name, offset);
+    end else begin
+      what = $sformatf("%s, load %0d ns into a cycle", name, offset);
+    end
+    done_before = realign_done;
+    jump_to(landing);
+    wait_realigned(done_before, ended);
+    if (!ended) begin
+      fail($sformatf("%s: no re-alignment end within 2,000 clk_mem cycles, bound %0d", what, bound));
+      $display("BOUND C5 %s: no end within 2,000 cycles, bound %0d", what, bound);
+      length = 2000;
+      return;
+    end
+    length = realign_length;
+    $display("BOUND C5 %s: re-alignment %0d cycles, bound %0d (position %0d ns behind, at most %0d; %0d divisions, %0d switches)",
+             what, length, bound, realign_lag, period + 1800, realign_resyncs, realign_switches);
+    if (realign_commit != commit) begin
+      fail($sformatf("test plan: %s: commit pending is %0d at the load", what, realign_commit));
+    end
+    if (length > bound) begin
+      fail($sformatf("%s: re-alignment took %0d clk_mem cycles, over the bound of %0d", what, length, bound));
+    end
+    if (realign_lag > period + 1800) begin
+      fail($sformatf("%s: the position started %0d ns behind the time, more than T + 1,800 ns", what, realign_lag));
+    end
+    if (realign_gate_changes != 0) begin
+      fail($sformatf("%s: class_open changed in %0d cycles of the re-alignment", what, realign_gate_changes));
+    end
+    if (realign_grants != 0) begin
+      fail($sformatf("%s: %0d grants during the re-alignment", what, realign_grants));
+    end
+  endtask
+
+  // A stale head behind a closed gate is dropped within 2^24 ns + STREAMS clk_mem cycles + 200 ns
+  // of turning stale (specification, section Scheduler)
+  task automatic test_stale_bound();
+    gate_list list;
+    logic [63:0] release_at;
+    real bound;
+    longint age;
+    longint worst_age;
+    int scan_wait;
+    int worst_wait;
+    int worst_stream;
+    startup(1, random_start());
+    bound = 16777216.0 + real'(model.streams) * 2.0 * period_ns + 200.0;
+
+    // Class 2 closed throughout
+    list = new_list(now + 64'd12000, 32'd50000, 1);
+    list.gates[0] = 8'hFB;
+    list.interval[0] = 32'd50000;
+    write_gate_list(list, 1);
+    wait_sent();
+    wait_time(last_switch() + 64'd1000);
+
+    // Release bits 23:0 are zero, so the scan can flag the head only 2^24 ns after it turns
+    // stale, and the load lands 1,500 ns before that. Every load is made at scan position 0, so
+    // over the streams the head meets the scan at every phase. Odd streams move the release by
+    // 2^24 ns more, so that bit 24 takes both values.
+    worst_age = -1;
+    worst_wait = -1;
+    worst_stream = -1;
+    for (int s = 0; s < model.streams; s++) begin
+      release_at = (((now + 64'd20000) >> 24) + 64'd1 + 64'(s % 2)) << 24;
+      stale_head(s, release_at, release_at + FAR_NS + 64'd16777216 - 64'd1500, bound, age, scan_wait);
+      if (age > worst_age) begin
+        worst_age = age;
+        worst_stream = s;
+      end
+      if (scan_wait > worst_wait) begin
+        worst_wait = scan_wait;
+      end
+    end
+    $display("BOUND C6 stale head behind a closed gate: dropped at most %0d ns after it turned stale (stream %0d), bound %0.1f; 2^24 ns + %0d ns, longest scan wait %0d cycles",
+             worst_age, worst_stream, bound, worst_age - 16777216, worst_wait);
+
+    // A head that turns stale 3,000 ns after the load, and may be flagged 1,000 ns after that
+    release_at = ((((now + 64'd20000) >> 24) + 64'd1) << 24) + 64'd16777216 - 64'd1000;
+    stale_head(5, release_at, release_at + FAR_NS - 64'd3000, bound, age, scan_wait);
+    $display("BOUND C6 head turning stale in the run: dropped %0d ns after it turned stale, bound 0 to %0.1f",
+             age, bound);
+    if (age < 0) begin
+      fail($sformatf("stale head dropped %0d ns before it turned stale", -age));
+    end
+    check_counters();
+  endtask
+
+  task automatic stale_head(int stream, logic [63:0] release_at, logic [63:0] landing, real bound, output longint age,
+                            output int scan_wait);
+    frame_t f;
+    logic [39:0] stale_at;
+    logic [39:0] difference;
+    int drops_before;
+    longint limit;
+    f = send_at(stream, 2, 100, release_at);
+    wait_sent();
+    wait_cycles(60);
+    if (f.state != F_PENDING) begin
+      fail($sformatf("test plan: %s is not queued", f.name()));
+    end
+
+    // The scan flags a head once time bits 39:24 exceed its release bits 39:24 by 2^14 + 1
+    stale_at = release_at[39:0] + 40'(FAR_NS);
+    flag_threshold = {release_at[39:24] + 16'h4001, 24'd0};
+    threshold_cycle = -1;
+    flag_cycle = -1;
+    flag_stream = stream;
+    threshold_armed = 1;
+    @(negedge dut.clk_mem);
+    while (dut.u_release_scheduler.scan_stream != 0) begin
+      @(negedge dut.clk_mem);
+    end
+    drops_before = stale_drops;
+    jump_to(landing);
+    limit = cycle + 2000;
+    while (stale_drops == drops_before && cycle < limit) begin
+      @(posedge clk_line);
+    end
+    threshold_armed = 0;
+    flag_stream = -1;
+    if (stale_drops == drops_before) begin
+      fail($sformatf("%s was not dropped within 2,000 line cycles of the load", f.name()));
+      $display("BOUND C6 %s: not dropped within 2,000 line cycles, bound %0.1f ns", f.name(), bound);
+      finish_bench();
+    end
+    if (stale_stream != stream) begin
+      fail($sformatf("test plan: stream %0d was dropped instead of stream %0d", stale_stream, stream));
+    end
+    difference = stale_time - stale_at;
+    age = $signed(difference);
+    scan_wait = (threshold_cycle >= 0 && flag_cycle >= 0) ? int'(flag_cycle - threshold_cycle) : -1;
+    $display("stale head on stream %0d: dropped %0d ns after it turned stale, flagged %0d cycles after the threshold",
+             stream, age, scan_wait);
+    if (real'(age) > bound) begin
+      fail($sformatf("%s dropped %0d ns after it turned stale, over %0.1f ns", f.name(), age, bound));
+    end
+    f.state = F_DROPPED;
+    f.reason = R_STALE;
+    f.last_cycle = cycle;
+    model.count(R_STALE);
+  endtask
+
+  // Gate state held through a re-alignment (specification, section Gate control): a frame sent
+  // across a forward load into its closed window, frames and a read behind it, and a head that
+  // the load itself makes due while egress is idle
+  task automatic test_realign_hold();
+    gate_list list;
+    logic [63:0] base;
+    logic [63:0] cycle_start;
+    logic [63:0] landing;
+    frame_t crossing;
+    frame_t waiting[$];
+    frame_t made_due;
+    logic [31:0] overrun;
+    longint limit;
+    longint jumped;
+    int words_left;
+    int responses_before;
+    int done_before;
+    bit ended;
+    startup(1, random_start());
+
+    // Class 3 open in entry 0 and closed in entry 1
+    list = new_list(now + 64'd20000, 32'd40000, 2);
+    list.gates[0] = 8'hFF;
+    list.interval[0] = 32'd20000;
+    list.gates[1] = 8'hF7;
+    list.interval[1] = 32'd20000;
+    write_gate_list(list, 1);
+    wait_sent();
+    base = last_switch();
+    cycle_start = base + 64'd40000;
+
+    // A 1,000-byte frame of class 3 leaves in entry 0, and two frames of class 0 and a read wait
+    crossing = send_at(1, 3, 1000, cycle_start + 64'd5000);
+    waiting.push_back(send_at(2, 0, 100, cycle_start + 64'd5500));
+    waiting.push_back(send_at(3, 0, 100, cycle_start + 64'd5600));
+    limit = cycle + 8000;
+    while (crossing.first_word_cycle < 0 && cycle < limit) begin
+      @(posedge clk_line);
+    end
+    read_reg(A_ID);
+    while (!(eg_mode == EG_DATA && eg_frame == crossing && eg_word >= 150) && cycle < limit) begin
+      @(posedge clk_line);
+    end
+    if (cycle >= limit) begin
+      fail($sformatf("test plan: %s was not on its way out before the load", crossing.name()));
+      finish_bench();
+    end
+
+    // Load into entry 1 of a later cycle, about 100 words before the frame ends
+    landing = base + ((now + 64'd1000000 - base) / 64'd40000) * 64'd40000 + 64'd30000;
+    if (model.gates.open_at(3, landing)) begin
+      fail("test plan: class 3 is open at the loaded time");
+    end
+    words_left = words_of(crossing.length) - eg_word;
+    responses_before = responses_seen;
+    done_before = realign_done;
+    jump_to(landing);
+    jumped = jump_cycle[$];
+    wait_realigned(done_before, ended);
+    if (!ended) begin
+      fail("no re-alignment end within 2,000 clk_mem cycles of the load");
+      finish_bench();
+    end
+    $display("BOUND C8 load under a frame: %0d cycles of re-alignment, class_open changed in %0d, %0d grants and %0d starts in it, expected none",
+             realign_length, realign_gate_changes, realign_grants, eg_first_cycle >= jumped ? 1 : 0);
+    if (crossing.done_cycle < 0 || crossing.done_cycle > realign_to) begin
+      fail($sformatf("test plan: %s did not end inside the re-alignment", crossing.name()));
+    end
+    if (realign_gate_changes != 0) begin
+      fail($sformatf("class_open changed in %0d cycles of the re-alignment", realign_gate_changes));
+    end
+    if (realign_grants != 0) begin
+      fail($sformatf("%0d grants during the re-alignment", realign_grants));
+    end
+    if (eg_first_cycle >= jumped || responses_seen != responses_before) begin
+      fail("a frame or response started on egress during the re-alignment");
+    end
+    wait_quiet();
+    foreach (waiting[i]) begin
+      if (waiting[i].first_word_cycle >= 0 && waiting[i].first_word_cycle <= realign_to) begin
+        fail($sformatf("%s started during the re-alignment", waiting[i].name()));
+      end
+    end
+    if (responses_seen != responses_before + 1) begin
+      fail("the read waiting through the re-alignment was not answered after it");
+    end
+    capture_reg(A_OVERRUN, overrun);
+    $display("BOUND C8 frame sent across a load into its closed window: %0d of %0d words after the load, OVERRUN %0d, expected 0",
+             words_left, words_of(crossing.length), overrun);
+    if (overrun != 0) begin
+      fail($sformatf("OVERRUN is %0d after a frame that a forward load moved into its closed window", overrun));
+    end
+
+    // A head of class 3 waits, not yet due, while egress is idle; the load makes it due in entry 1
+    cycle_start = base + ((now + 64'd3000 - base) / 64'd40000 + 64'd1) * 64'd40000;
+    made_due = send_at(4, 3, 200, cycle_start + 64'd15000);
+    wait_time(cycle_start + 64'd5000);
+    if (made_due.state != F_PENDING || eg_mode != EG_IDLE) begin
+      fail("test plan: the head is not waiting on an idle egress before the load");
+    end
+    landing = base + ((now + 64'd1000000 - base) / 64'd40000) * 64'd40000 + 64'd30000;
+    done_before = realign_done;
+    jump_to(landing);
+    jumped = jump_cycle[$];
+    wait_realigned(done_before, ended);
+    if (!ended) begin
+      fail("no re-alignment end within 2,000 clk_mem cycles of the load");
+      finish_bench();
+    end
+    wait_cycles(40);
+    $display("BOUND C8 head made due by the load: first word %0d line cycles after the load, re-alignment over after %0d; %0d grants in it, expected none",
+             made_due.first_word_cycle < 0 ? -1 : made_due.first_word_cycle - jumped, realign_to - jumped, realign_grants);
+    if (made_due.first_word_cycle >= 0 && made_due.first_word_cycle <= realign_to) begin
+      fail($sformatf("%s started %0d line cycles after a load, during the re-alignment", made_due.name(),
+                     made_due.first_word_cycle - jumped));
+    end
+    if (realign_grants != 0) begin
+      fail($sformatf("%0d grants during the re-alignment after the load under an idle egress", realign_grants));
+    end
+    wait_quiet();
+    check_counters();
+  endtask
+
+`else
+
+  // Without BOUNDS_PROBE the bound runs cannot see what they measure, so they fail
+  task automatic test_realign_bound();
+    fail("this run reads internal signals and is built with BOUNDS_PROBE (tests/bounds/run_bounds.sh)");
+  endtask
+
+  task automatic test_stale_bound();
+    fail("this run reads internal signals and is built with BOUNDS_PROBE (tests/bounds/run_bounds.sh)");
+  endtask
+
+  task automatic test_realign_hold();
+    fail("this run reads internal signals and is built with BOUNDS_PROBE (tests/bounds/run_bounds.sh)");
+  endtask
+
+`endif
+
   // Watchdog
   initial begin
     #(2_000_000.0);
@@ -3220,6 +3736,9 @@ module muriqui_hfb_tb;
       "stale_back": test_stale_back();
       "small_correction": test_small_correction();
       "scan_mid_frame": test_scan_mid_frame();
+      "realign_bound": test_realign_bound();
+      "stale_bound": test_stale_bound();
+      "realign_hold": test_realign_hold();
       default: begin
         $display("BENCH FAIL: unknown test '%s'", test_name);
         $fatal(1, "unknown test");
