@@ -9,7 +9,7 @@ was 3,764 um away. The west pins were the cause: they ran from y = 1,834 to 2,03
 the west edge, 3,610 to 3,811 um from clk_line, and ingress's port registers sit beside
 them.
 
-Two trials started from run full-24's macro or power-grid database (flow at 65fc572,
+Two trials started from run full-24's macro or power-grid database (flow files as at 604224a,
 with the 200 um descriptor gap and the refitted wire model), placed at 4 threads, built
 the tree and ran the routing stage's global route and repairs (flow/route.tcl up to the
 guides):
