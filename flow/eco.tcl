@@ -218,10 +218,16 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build/r
 # Repair destroys the wire of a net that it splits, so such nets count as unrouted here
 # and not as touched: the stage routes unless nothing changed and every net has its wire
 # (run full-11's shift session inserted 1,971 hold buffers with no net touched).
+# A session with nothing to repair still runs its antenna rounds when nets break the rule:
+# in run full-24 the electrical session's two rounds left 2 nets over it on met3, and the
+# typical and final sessions, which had nothing to repair, ended without their rounds.
 if {[dict size $touched] == 0 && [design_is_routed]} {
-  puts "ECO: nothing to repair in session $session"
-  write_db $eco_db
-  exit
+  if {[dict get $eco_antenna_rounds $session] == 0 || [check_antennas] == 0} {
+    puts "ECO: nothing to repair in session $session"
+    write_db $eco_db
+    exit
+  }
+  puts "ECO: nothing to repair in session $session, but nets break the antenna rule, so its antenna rounds follow"
 }
 
 # Detailed routing runs in sessions of its own (flow/eco_route.tcl), on this database

@@ -69,7 +69,7 @@ set diode sky130_fd_sc_hd__diode_2
 # The electrical session reroutes the nets of its slew repair (51 in run full-21, which
 # left 4 nets over the antenna ratio on met3): up to two rounds there, and in the typical
 # and final sessions, which reroute the nets of their hold buffers and repairs.
-set antenna_rounds [dict get [dict create shift 0 slow 0 fast 3 electrical 2 typical 2 final 2] $session]
+set antenna_rounds [dict get $eco_antenna_rounds $session]
 if {$antenna_rounds > 0} {
   while {1} {
     set done 0
