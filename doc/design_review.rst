@@ -660,14 +660,12 @@ findings below.
        145 to 3,305 um in x), and sign-off read up to 8.53 ns of slew at ss. The channel
        under the descriptor SRAMs and the strip east of it are full, so no repair on a
        placement estimate can see the detour.
-     - Not fixed. Rerouting the 24 nets whose wire box exceeds 1.5 times their pins'
-       box gave the same detours (guide boxes of 4.2 to 4.4 mm against 1.6 mm). The cure
-       lies in placement: the ingress datapath sits in the strip east of the
-       descriptors instead of by the west ports.
-     - Trial s9-d on full-22's fast-session database; sign-off's electrical check on
-       full-23: 213 slew and 19 capacitance misses at ss, the worst on a six-pin net in
-       that strip that the slew session buffered and the reroute took about 4 mm, so M1
-       is open
+     - Rerouting the 24 nets whose wire box exceeds 1.5 times their pins' box gave the
+       same detours (guide boxes of 4.2 to 4.4 mm against 1.6 mm). The descriptor SRAMs
+       now stand 200 um above the north row instead of 130 (7ab841d), which the trials of
+       runs, place-descriptor-gap chose at the routing stage's global route.
+     - Sign-off's electrical check on full-23 (213 slew and 19 capacitance misses at ss)
+       and on full-24 (168 and 5, none on the ingress data nets or in that strip)
    * - M2
      - medium
      - No ECO session repaired hold at tt, and the slew session's buffer on
@@ -768,3 +766,45 @@ on the RTL frozen at 83e10ad) and probes on their bench left the findings below.
        realign_bound commits a plain list before its final register reads for this
        reason.
      - Probe runs on the bound bench at 200 to 750 ns, not committed
+
+Findings from run full-24
+=========================
+
+Run full-24's sign-off and its ECO logs left the findings below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 33 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - N4
+     - medium
+     - Placement's balanced trees for the domain resets and scan_en halve their loads by
+       position only, so a leaf group can take registers and clock gates on both sides
+       of a bank row. Its buffer is legalized at the group's centre, in a bank or a bank
+       gap: scan_enable_tree_1108 (buf_12) drives 39 loads over 2,707 um and reads
+       5.45 ns at ss at their SCE pins, ing_reset_tree_409 (buf_8, between banks 4 and 5)
+       22 loads over 1,631 um with 3.19 ns. These nets are most of the 168 slew misses.
+     - Not fixed. The groups must be split at the macro rows before they are halved.
+     - sign-off's electrical check
+   * - N5
+     - medium
+     - The slow session's repair_design runs on the SPEF, which has no wire for a net that
+       the repair creates, and gave a gate-control net a clkbuf_1 (load_slew7848). Routed,
+       the net had 257 fF and 3.8 ns of delay, and setup read -1.20 ns at the start of the
+       electrical session.
+     - The electrical session's repair on the placement estimate sized the buffer up and
+       split the net (+0.61 ns at ss in the views' extraction). The slow session's
+       repair_design should run on the estimate too, as the electrical session does.
+     - runs, full-24; sign-off's slack check
+   * - N6
+     - low
+     - An ECO session with nothing to repair ended before its antenna rounds. In full-24
+       the electrical session's two rounds left two nets over the ratio on met3, and the
+       typical and final sessions, which found nothing to repair, left them to sign-off.
+     - e11a121: such a session still runs its rounds while a net breaks the rule.
+     - Trial s10-eco-antenna on full-24's database (runs, full-24)

@@ -1275,7 +1275,7 @@ met1 to met4 only.
 Results
 =======
 
-The acceptance results are measured on run full-23's final layout with the views'
+The acceptance results are measured on run full-24's final layout with the views'
 SPEF, extracted with the sign-off rules. ``scripts/run_clock_skew.sh`` printed them;
 times are in ns at ss_100C_1v60 / ff_n40C_1v95, counted from the clk_line pin, in mode
 func.
@@ -1293,33 +1293,33 @@ Insertion by clock-pin group:
      - Spread
    * - clk_line registers
      - 1,149
-     - 5.94 / 2.19
-     - 6.28 / 2.33
-     - 0.34 / 0.14
+     - 5.33 / 1.98
+     - 5.64 / 2.12
+     - 0.31 / 0.14
    * - clk_mem registers
      - 11,281
-     - 5.89 / 2.17
-     - 6.79 / 2.58
-     - 0.90 / 0.41
+     - 5.30 / 1.96
+     - 5.75 / 2.15
+     - 0.45 / 0.19
    * - clk_mem SRAM clock pins
      - 20
-     - 5.79 / 2.13
-     - 7.19 / 2.78
-     - 1.40 / 0.65
+     - 5.16 / 1.93
+     - 5.64 / 2.09
+     - 0.48 / 0.16
    * - clk_ing registers
      - 1,709
-     - 5.91 / 2.18
-     - 6.59 / 2.54
-     - 0.68 / 0.36
+     - 5.31 / 1.98
+     - 5.70 / 2.15
+     - 0.39 / 0.17
    * - clock gate CLK pins
-     - 2,620
-     - 5.32 / 1.98
-     - 6.65 / 2.61
-     - 1.33 / 0.63
+     - 2,686
+     - 4.68 / 1.78
+     - 5.15 / 1.96
+     - 0.47 / 0.18
    * - clk_ing_o at its pin
      - 1
-     - 6.96 / 2.64
-     - 6.96 / 2.64
+     - 6.50 / 2.45
+     - 6.50 / 2.45
      -
 
 Cross-domain skew over the register and SRAM pairs that exchange data:
@@ -1335,24 +1335,24 @@ Cross-domain skew over the register and SRAM pairs that exchange data:
      - Worst skew
    * - clk_line to clk_mem
      - 8,274
-     - 5.94 to 6.24 / 2.19 to 2.32
-     - 5.89 to 6.72 / 2.17 to 2.58
-     - 0.54 / 0.29
+     - 5.39 to 5.63 / 1.99 to 2.11
+     - 5.30 to 5.75 / 1.96 to 2.15
+     - 0.35 / 0.14
    * - clk_mem to clk_line
      - 903
-     - 5.99 to 6.27 / 2.22 to 2.32
-     - 6.00 to 6.28 / 2.21 to 2.33
-     - 0.25 / 0.10
+     - 5.40 to 5.68 / 1.99 to 2.12
+     - 5.40 to 5.64 / 2.01 to 2.12
+     - 0.28 / 0.13
    * - clk_line to clk_ing
      - 1,294
-     - 6.07 to 6.24 / 2.26 to 2.32
-     - 5.91 to 6.36 / 2.18 to 2.40
-     - 0.28 / 0.12
+     - 5.40 to 5.63 / 2.00 to 2.11
+     - 5.36 to 5.68 / 2.00 to 2.15
+     - 0.28 / 0.14
    * - clk_ing to clk_mem
      - 12,972
-     - 5.91 to 6.59 / 2.18 to 2.54
-     - 5.91 to 6.79 / 2.18 to 2.58
-     - 0.81 / 0.40
+     - 5.36 to 5.70 / 1.98 to 2.13
+     - 5.30 to 5.68 / 1.98 to 2.13
+     - 0.32 / 0.14
    * - clk_ing to clk_line
      - 0
      -
@@ -1360,33 +1360,27 @@ Cross-domain skew over the register and SRAM pairs that exchange data:
      -
    * - clk_mem to clk_ing
      - 1 (a scan path through a lockup latch, not data)
-     - 6.28 / 2.37
-     - 6.05 / 2.25
-     - 0.23 / 0.12
+     - 5.60 / 2.13
+     - 5.59 / 2.07
+     - 0.01 / 0.06
    * - clk_ing_o to the west input registers
      - 147
-     - 6.96 / 2.64
-     - 5.96 to 6.26 / 2.26 to 2.37
-     - 1.00 / 0.38
+     - 6.50 / 2.45
+     - 5.31 to 5.62 / 1.98 to 2.13
+     - 1.19 / 0.47
    * - ing_ready's register to clk_ing_o
      - 1
-     - 5.96 / 2.20
-     - 6.96 / 2.64
-     - 1.00 / 0.44
+     - 5.53 / 2.09
+     - 6.50 / 2.45
+     - 0.97 / 0.36
 
-Every pair with clk_line is within 0.6 ns at both corners. clk_ing to clk_mem misses at
-ss (0.81 ns), between clk_ing's earliest registers and clk_mem's latest; it passes at ff.
-Within clk_mem the SRAM clock pins spread 1.40 ns at ss and 0.65 ns at ff, bank 6's clk0
-the latest, and within clk_ing the registers spread 0.68 ns at ss. The pairs of
-clk_ing_o lie 0.8 ns apart by design (section Clock tree). Insertion is within its
-limits at ff and misses them at ss by about 3 ns (runs, full-23).
+Every pair that exchanges data is within 0.6 ns at both corners, and so is every domain's
+spread. The pairs of clk_ing_o lie apart by design (section Clock tree). Insertion is
+within its limits at ff and misses them at ss by about 2 ns (runs, full-24).
 
 The second acceptance result, alignment after reset and scan exit, passes on the RTL in
-zero delay and on the final netlist in unit delay, with every block reset, domain reset
-and scan exit aligned and no runt pulse. With full-23's layout delays
-(``scripts/run_alignment_sdf.sh`` at ss and ff), clk_mem and clk_ing rose on the same
-clk_line edge after every block reset, domain reset and scan exit at both corners, and
-both runs still fail. At ff the dividing gates of one scan_clk edge spread 0.655 ns in
-shift (0.411 ns over clk_line edges), over 0.6 ns. At ss the gates rise up to 6.011 ns
-after clk_line, past the 6.0 ns window in which the bench names the edge that caused a
-rise; the insertion at ss sets this.
+zero delay, on the final netlist in unit delay, and with full-24's layout delays
+(``scripts/run_alignment_sdf.sh`` at ss and ff). After every block reset, domain reset
+and scan exit, clk_mem and clk_ing rose on the same clk_line edge without a runt pulse,
+and the dividing gates lay within 0.371 ns over clk_line edges and 0.503 ns over scan_clk
+edges at ss (0.143 and 0.212 ns at ff).

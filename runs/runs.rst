@@ -340,6 +340,46 @@ macros apart).
      - no marker after routing and every ECO session
      - antenna clean; 213 slew pins; skew within clk_mem 1.40 ns at ss; 5 SRAM inputs over 0.5 ns
      - :doc:`full-23`
+   * - s10-base, s10-wide, s10-wide-strip
+     - 83e10ad, full-23's synthesis, tight H-tree boxes
+     - routing stage's global route and repairs
+     - -1.06 / -0.18 / -0.47 after the routing stage's repairs
+     - -6.24 / -0.27 / -1.67
+     - +0.37 / +0.33 / +0.05
+     - 0
+     - not routed
+     - descriptor gap 130 / 200 / 200 um with a blockage over the strip under the keep-out; detours over 1 mm 2 / 0 / 5
+     - :doc:`place-descriptor-gap`
+   * - wire-model-fit
+     - full-23's final layout
+     - extraction fit
+     -
+     -
+     -
+     -
+     -
+     - capacitance 1 to 6% above full-10's fit per layer; taken into the flow at 604224a
+     - :doc:`wire-model-fit`
+   * - full-24
+     - 83e10ad, flow 604224a, one uninterrupted build from a clean clone; views committed at 0967679
+     - sign-off and the release run
+     - +0.608 at sign-off
+     -
+     - +0.019 at sign-off, every corner and mode
+     - 0 after global route
+     - no marker after routing and every ECO session
+     - 2 nets over the antenna ratio; 168 slew pins; every skew within 0.6 ns; insertion 5.75 ns at ss; alignment with layout delays passes
+     - :doc:`full-24`
+   * - s10-reach, s10-reach-pins
+     - 83e10ad, full-24's databases
+     - routing stage's global route and repairs
+     - -0.88 / -0.65 after the routing stage's repairs
+     - -5.25 / -2.26
+     - +0.44 / +0.05
+     - 0
+     - not routed
+     - blockages beyond 3.3 mm of clk_line, then also the west pins moved south: 8 / 0 clock pins beyond 3.4 mm
+     - :doc:`place-clock-reach`
    * - bench-1
      - first integration
      - RTL bench

@@ -7,7 +7,7 @@ IEEE 802.1Qbv gate is open, and sends it to the 2.5GBASE-T MAC on the east edge 
 32-bit word per 78.125 MHz clk_line cycle. It is one flat sky130hd block, `muriqui_hfb`,
 with ten SRAM macros and 32 streams.
 
-<img src="doc/layout.png" width="480" alt="Routed layout of run full-23: met1 to met4 and the outline, SRAMs in two rows, the north-east keep-out empty">
+<img src="doc/layout.png" width="480" alt="Routed layout of run full-24: met1 to met4 and the outline, SRAMs in two rows with the descriptor pair above, the north-east keep-out empty">
 
 The specification is [doc/spec.rst](doc/spec.rst), the port and register behaviour
 [doc/interface.rst](doc/interface.rst), the plan review [doc/design_review.rst](doc/design_review.rst)
@@ -15,58 +15,60 @@ and the notes for chip integration [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The design is **not signed off**. Version 1.0 is the layout of run full-23
-(runs/full-23.rst): one uninterrupted build from a clean clone of 26925fc with an empty
+The design is **not signed off**. Version 1.1 is the layout of run full-24
+(runs/full-24.rst): one uninterrupted build from a clean clone of 604224a with an empty
 build folder, started early in a session, place and tree at 8 threads and the rest at
-12. The RTL is frozen at 83e10ad. Sign-off of full-23 (`make signoff RECORD=1`) ended
-**SIGNOFF FAIL** with 27 checks passed, drc, lvs, routing, antenna and clocks among them.
-Setup and hold now pass at every corner in both modes (worst setup +0.014 ns at ss,
-worst hold +0.051 ns). slack failed only on the pending row that still named full-22's
-misses, and rebuilt because the run's views differed from full-22's committed ones. With
-the pending list and the views of b7fe46e, `signoff run --only slack,electrical,rebuilt`
-on full-23's layout passed slack (42 of 42 items) and rebuilt (4 of 4). electrical stays
-open, and so do the project's own checks of clock insertion, skew, SRAM input slew and
-alignment with layout delays. Each is listed below and, with its reason, in
+12. The RTL is frozen at 83e10ad. Sign-off of full-24 (`make signoff RECORD=1`) ended
+**SIGNOFF FAIL** with 27 checks passed, drc, lvs, routing, slack, clocks and ir among
+them. Setup and hold pass at every corner in both modes, and every clock skew figure and the alignment with layout delays now pass at ss and ff. rebuilt failed
+because the run's views differ from full-23's committed ones (full-24's are committed
+since the commit that records it), antenna failed on two nets that the last ECO sessions
+left (fixed in the flow at e11a121, not yet in a full run), and electrical stays open.
+The project's own checks fail on clock insertion at ss, SRAM input slew, clock reach and
+the bound run realign_hold. Each is listed below and, with its reason, in
 `signoff/pending`. Every figure in this file names its run.
 
-Since full-22, two ECO sessions repair hold at tt and again at ff after the slew repair,
-the slow session repairs setup with a margin, and the Liberty views carry the west,
-clk_ing_o and scan arcs (design review, M2 and M5). The tree change of 124fe57 (M4) is
-measured at global route only (runs/cts-tight-boxes.rst) and is not in full-23.
+Since full-23, the H-tree halves shrink to their gates' box (M4), the descriptor SRAMs
+stand 200 um above the north bank row (M1), and the wire model is refitted to full-23's
+layout. Bound runs cover review findings C5, C6 and C8 (tests/bounds), and a placement
+check measures every clock pin's distance from clk_line (E7).
 
-CI passed on a clean clone of b7fe46e with an empty HOME: 6 passed, 0 failed, 21 min 34 s
-at 8 threads, with the view writer's test (tests/lib_ports) among the RTL checks. Later
-commits change documents and run records only.
+CI passed on a clean clone of 61c3fcf with an empty HOME: 6 passed, 0 failed, in 28 min
+at 3 threads beside the layout run (21 min 34 s at 8 threads on b7fe46e). Later commits
+change the ECO's antenna rounds, records and documents.
 
 ## Targets and results
 
-Figures come from run full-23 (sign-off and the project's checks on its final layout),
+Figures come from run full-24 (sign-off and the project's checks on its final layout),
 unless the row names another run.
 
 | Target | Specification | Measured | Run | Met |
 |---|---|---|---|---|
 | Egress throughput | 2.5 Gb/s | 2.500 Gb/s | bench `+test=workload` on 83e10ad | yes |
 | Release time to first egress word, no contention | at most 18 clk_line cycles | 11 cycles | bench `+test=latency` on 83e10ad | yes |
-| Setup at ss_100C_1v60, routed and extracted | slack not negative | met in both modes (full-22: -0.022 ns) | full-23 sign-off | yes |
-| Hold at ss, tt and ff, routed and extracted | slack not negative | met at every corner in both modes (full-22: -0.011 ns at tt, -0.005 ns at ff) | full-23 sign-off | yes |
-| Slew and capacitance | Liberty and 1.5 ns | 213 slew and 19 capacitance misses at ss, the worst 9.16 ns and 908.5 fF on one six-pin net whose ECO reroute detoured about 4 mm; 8.53 ns on an ingress data net routed 7 mm (full-22: 149 and 7) | full-23 sign-off | no |
-| SRAM input transition | 0.5 ns at ss | 5 of 586 pins over, worst 1.240 ns at bank 6's addr1[5] (full-22: none) | full-23, `scripts/sram_slew.tcl` | no |
-| Antenna | every net within the kit's ratio | every net within it | full-23 sign-off | yes |
-| Clock insertion delay | 3.5 ns clk_line, 4.0 ns through the dividers, SRAM pins and clk_ing_o included | 6.65 / 7.19 / 6.59 ns at ss and 2.61 / 2.78 / 2.54 ns at ff (clk_line / clk_mem / clk_ing), clk_ing_o 6.96 and 2.64 ns; about 0.9 ns less at global route with 124fe57's tree (runs/cts-tight-boxes.rst) | full-23, `scripts/run_clock_skew.sh` | ff only |
-| Skew within a domain and across exchanging domains | 0.6 ns | within 0.34 / 1.40 / 0.68 ns at ss and 0.14 / 0.65 / 0.36 ns at ff; every pair with clk_line within 0.6 ns at both corners; clk_ing to clk_mem 0.81 / 0.40 ns | full-23, `scripts/run_clock_skew.sh` | no |
-| Clock-tree slew | 1.5 ns at every clock-tree pin | worst 0.68 ns at ss | full-23, `scripts/run_clock_slew.sh` | yes |
-| Clock-pin slew at tt and port skew | 150 ps; port skew 1.2 ns (sign-off's clocks check) | clocks passes, 13 of 13 items | full-23 sign-off | yes |
-| Power | for IR drop and the workload | 102.72 mW | full-23 sign-off | measured |
-| Static IR drop | 3% per rail with 4 mW per SRAM | within the limit (sign-off's ir check passed) | full-23 sign-off | yes |
-| DRC, LVS and routing | clean | drc, lvs and routing pass | full-23 sign-off | yes |
-| Outline and starting utilization | landscape 3:2 at 45%, die 8,400,000 to 8,410,000 um2 | 3,552.58 x 2,365.96 um (8,405,262 um2), 45.2% | full-23 floorplan check and sign-off goals | yes |
-| North-east keep-out | about a tenth, no cells, macros or signal routing | 10.0%, empty, blocked on met1 to met4 | full-23 floorplan check | yes |
-| Scan | 8 chains, clock gates on every bank and unit | 8 chains, every bit as shifted in | full-23, `scripts/run_scan_shift.sh` | yes |
-| Line and branch coverage | 90% | passes | full-23 sign-off | yes |
-| Mutants | 26 of 30 and 14 of 20 | passes; 28 of 30 and 18 of 20 with 4d20946's bench, survivors listed below | full-23 sign-off; `signoff run --only bench,coverage,mutants` on 4d20946 | yes |
-| Hand-off views | read back; Liberty with every port's arcs | 33 of 33 items of `make check_views`, views of 4405918 on full-23's layout | full-23 | yes |
-| Cross-domain skew at both corners (first acceptance result) | within 0.6 ns | see Acceptance results: clk_line to clk_mem 0.54 / 0.29 ns, clk_mem to clk_line 0.25 / 0.10, clk_line to clk_ing 0.28 / 0.12, clk_ing to clk_mem 0.81 / 0.40 (ss / ff) | full-23 | no, one pair at ss |
-| Clock alignment after reset and scan exit (second acceptance result) | same clk_line edge | every reset, domain reset and scan exit aligned, no runt pulse, in zero delay (RTL), unit delay (final netlist) and with full-23's layout delays at ss and ff; the runs with layout delays fail on other figures (below) | full-23, `scripts/run_alignment.sh`, `scripts/run_alignment_sdf.sh` | no, with layout delays |
+| Setup at ss_100C_1v60, routed and extracted | slack not negative | met in both modes, worst +0.608 ns (full-23: +0.014 ns) | full-24 sign-off | yes |
+| Hold at ss, tt and ff, routed and extracted | slack not negative | met at every corner in both modes, worst +0.019 ns (full-23: +0.051 ns) | full-24 sign-off | yes |
+| Slew and capacitance | Liberty and 1.5 ns | 168 slew and 5 capacitance misses at ss, the worst 5.45 ns on a scan-enable leaf net and 482.9 fF (full-23: 213 and 19, 9.16 ns and 908.5 fF) | full-24 sign-off | no |
+| SRAM input transition | 0.5 ns at ss | 4 of 586 pins over, worst 0.755 ns at bank 4's addr0[8] (full-23: 5, 1.240 ns) | full-24, `scripts/sram_slew.tcl` | no |
+| Antenna | every net within the kit's ratio | 2 nets over on met3 (full-23: none), left by ECO sessions that skipped their rounds | full-24 sign-off | no |
+| Clock insertion delay | 3.5 ns clk_line, 4.0 ns through the dividers, SRAM pins and clk_ing_o included | 5.64 / 5.75 / 5.70 ns at ss and 2.12 / 2.15 / 2.15 ns at ff (clk_line / clk_mem / clk_ing), clk_ing_o 6.50 and 2.45 ns (full-23: 6.65 / 7.19 / 6.59 and 6.96 at ss) | full-24, `scripts/run_clock_skew.sh` | ff only |
+| Skew within a domain and across exchanging domains | 0.6 ns | within 0.31 / 0.59 / 0.39 ns at ss and 0.14 / 0.22 / 0.17 ns at ff; every pair within 0.35 ns at ss and 0.14 ns at ff (full-23: 1.40 ns within clk_mem, 0.81 ns clk_ing to clk_mem) | full-24, `scripts/run_clock_skew.sh` | yes |
+| Clock pins within reach of clk_line | about 3.4 mm, Manhattan | 320 pins over, the farthest 3,721 um (ingress at the west pins) | full-24, `scripts/clock_reach.tcl` | no |
+| Clock-tree slew | 1.5 ns at every clock-tree pin | worst 0.708 ns at ss | full-24, `scripts/run_clock_slew.sh` | yes |
+| Clock-pin slew at tt and port skew | 150 ps; port skew 1.2 ns (sign-off's clocks check) | clocks passes, 13 of 13 items | full-24 sign-off | yes |
+| Power | for IR drop and the workload | 98.49 mW (full-23: 102.72) | full-24 sign-off | measured |
+| Static IR drop | 3% per rail with 4 mW per SRAM | within the limit (sign-off's ir check passed) | full-24 sign-off | yes |
+| DRC, LVS and routing | clean | drc, lvs and routing pass | full-24 sign-off | yes |
+| Outline and starting utilization | landscape 3:2 at 45%, die 8,400,000 to 8,410,000 um2 | 3,552.58 x 2,365.96 um (8,405,262 um2), 45.2% | full-24 floorplan check and sign-off goals | yes |
+| North-east keep-out | about a tenth, no cells, macros or signal routing | 10.0%, empty, blocked on met1 to met4 | full-24 floorplan check | yes |
+| Scan | 8 chains, clock gates on every bank and unit | 8 chains, every bit as shifted in | full-24, `scripts/run_scan_shift.sh` | yes |
+| Line and branch coverage | 90% | passes | full-24 sign-off | yes |
+| Mutants | 26 of 30 and 14 of 20 | passes; 28 of 30 and 18 of 20 with 4d20946's bench, survivors listed below | full-24 sign-off; `signoff run --only bench,coverage,mutants` on 4d20946 | yes |
+| Gate-list re-alignment and stale-drop bounds (review C5, C6) | the specification's formula and table; 2^24 ns + 1,019.2 ns | 84 / 138 / 174 / 264 cycles against 87 / 141 / 180 / 275 (with a commit pending 150 / 204 / 240 / 330 against 157 / 211 / 250 / 345); drop at most 2^24 ns + 881 ns | `tests/bounds/run_bounds.sh` on 61c3fcf | yes |
+| No start during a re-alignment (review C8) | no frame or response starts, held gate state | held state and OVERRUN pass; a head made due by the load starts 12 line cycles in (N1) | `tests/bounds/run_bounds.sh` on 61c3fcf | no |
+| Hand-off views | read back; Liberty with every port's arcs | 33 of 33 items of `make check_views`, the run's own views | full-24 | yes |
+| Cross-domain skew at both corners (first acceptance result) | within 0.6 ns | see Acceptance results: clk_line to clk_mem 0.35 / 0.14 ns, clk_mem to clk_line 0.28 / 0.13, clk_line to clk_ing 0.28 / 0.14, clk_ing to clk_mem 0.32 / 0.14 (ss / ff) | full-24 | yes |
+| Clock alignment after reset and scan exit (second acceptance result) | same clk_line edge | every reset, domain reset and scan exit aligned, no runt pulse, in zero delay (RTL), unit delay (final netlist) and with full-24's layout delays at ss and ff | full-24, `scripts/run_alignment.sh`, `scripts/run_alignment_sdf.sh` | yes |
 
 SRAM timing rests on the kit's typical view alone, so every figure that involves an
 SRAM path is an estimate. The block is flat, so sign-off's own timing is flat timing and
@@ -81,65 +83,66 @@ fails on tests/cases/shift_scan_en_low.sdc, where scan_en is held low.
 
 ## Acceptance results
 
-Cross-domain skew, from `scripts/run_clock_skew.sh` on full-23's final layout with the
+Cross-domain skew, from `scripts/run_clock_skew.sh` on full-24's final layout with the
 views' SPEF, mode func, in ns from the clk_line pin at ss / ff. The full tables, with
 insertion per clock-pin group, are in the specification's Results section.
 
 | Launch to capture | Pairs | Launch arrivals | Capture arrivals | Worst skew |
 |---|---|---|---|---|
-| clk_line to clk_mem | 8,274 | 5.94 to 6.24 / 2.19 to 2.32 | 5.89 to 6.72 / 2.17 to 2.58 | 0.54 / 0.29 |
-| clk_mem to clk_line | 903 | 5.99 to 6.27 / 2.22 to 2.32 | 6.00 to 6.28 / 2.21 to 2.33 | 0.25 / 0.10 |
-| clk_line to clk_ing | 1,294 | 6.07 to 6.24 / 2.26 to 2.32 | 5.91 to 6.36 / 2.18 to 2.40 | 0.28 / 0.12 |
-| clk_ing to clk_mem | 12,972 | 5.91 to 6.59 / 2.18 to 2.54 | 5.91 to 6.79 / 2.18 to 2.58 | 0.81 / 0.40 |
-| clk_ing_o to the west input registers | 147 | 6.96 / 2.64 | 5.96 to 6.26 / 2.26 to 2.37 | 1.00 / 0.38 |
+| clk_line to clk_mem | 8,274 | 5.39 to 5.63 / 1.99 to 2.11 | 5.30 to 5.75 / 1.96 to 2.15 | 0.35 / 0.14 |
+| clk_mem to clk_line | 903 | 5.40 to 5.68 / 1.99 to 2.12 | 5.40 to 5.64 / 2.01 to 2.12 | 0.28 / 0.13 |
+| clk_line to clk_ing | 1,294 | 5.40 to 5.63 / 2.00 to 2.11 | 5.36 to 5.68 / 2.00 to 2.15 | 0.28 / 0.14 |
+| clk_ing to clk_mem | 12,972 | 5.36 to 5.70 / 1.98 to 2.13 | 5.30 to 5.68 / 1.98 to 2.13 | 0.32 / 0.14 |
+| clk_ing_o to the west input registers | 147 | 6.50 / 2.45 | 5.31 to 5.62 / 1.98 to 2.13 | 1.19 / 0.47 |
 
-Alignment after reset and scan exit: `scripts/run_alignment.sh` on full-23's final
+Alignment after reset and scan exit: `scripts/run_alignment.sh` on full-24's final
 netlist in unit delay passes (every block reset, domain reset and scan exit aligned, no
-runt pulse). With full-23's layout delays (`scripts/run_alignment_sdf.sh`, SDF from
+runt pulse). With full-24's layout delays (`scripts/run_alignment_sdf.sh`, SDF from
 OpenSTA on the cells that drive the clock gates), clk_mem and clk_ing rose on the same
-clk_line edge after every block reset, domain reset and scan exit at ss and at ff. Both
-runs still fail: at ff the gates of one scan_clk edge rise 0.655 ns apart in shift (over
-0.6 ns; 0.411 ns over clk_line edges), and at ss the gates rise up to 6.011 ns after
-clk_line, past the bench's 6.0 ns window for naming the edge. The edge table is in
-runs/full-23.rst.
+clk_line edge after every block reset, domain reset and scan exit, and both runs pass:
+the dividing gates lie within 0.371 ns over clk_line edges and 0.503 ns over scan_clk
+edges at ss, and within 0.143 and 0.212 ns at ff. The edge table is in runs/full-24.rst.
 
 ## Open items
 
 Each has its row, best figure and cause in `signoff/pending`.
 
-- Clock insertion at ss (K1): 6.65 / 7.19 / 6.59 ns on the routed layout against 3.5
-  and 4.0 ns, within the limits at ff. The root select takes 0.7 ns; the channel trunk
-  takes up to 16 inverters from the root plus the balance delay; the gate and leaf 0.5
-  ns. 124fe57 shrinks each H-tree half to its gates and gains about 0.9 ns at global
-  route, still 1.7 ns over; it is not yet in a routed run (runs/cts-tight-boxes.rst).
-- Skew: within clk_mem 1.40 ns at ss and 0.65 ns at ff, set by bank 6's clk0, twelve
-  inverters past its tap (M4); within clk_ing 0.68 ns at ss; clk_ing to clk_mem 0.81 ns
-  at ss.
-- Alignment with layout delays: every event aligned, but 0.655 ns of gate spread after a
-  scan_clk edge at ff and gates 6.011 ns after clk_line at ss, past the bench's window.
-- Slew and capacitance: 213 slew and 19 capacitance misses at ss, on nets routed round
-  the full channel under the descriptor SRAMs and the strip between bank 7 and the
-  keep-out (M1, L5); bank 0's dout1[6] (E6).
-- SRAM input slew: 5 of 586 pins over 0.5 ns at ss, on address nets that the slew
-  session gave new drivers in the bank gaps and the strip above the middle row.
+- Clock insertion at ss (K1): 5.64 / 5.75 / 5.70 ns and 6.50 ns at clk_ing_o on the
+  routed layout against 3.5 and 4.0 ns, within the limits at ff. After the structure of
+  the clock revision and two further changes (the channel trunk, the tight H-tree boxes)
+  the root select takes 0.69 ns, ten to twelve trunk inverters about 3.1 ns, the balance
+  delay up to 0.7 ns, and the region inverter, gate and leaf 0.73 ns. A trunk with fewer
+  stages is the next step.
+- Slew and capacitance: 168 slew and 5 capacitance misses at ss, mostly on leaf nets of
+  placement's reset and scan-enable trees that take loads on both sides of a bank row
+  (N4); bank 2's dout1[0] at tt (E6).
+- Antenna: two nets on met3, left because the typical and final ECO sessions had nothing
+  to repair and ended before their antenna rounds (N6). e11a121 runs the rounds: its
+  final session on full-24's database put in 21 diodes, and sign-off's antenna check then passed (runs/full-24.rst).
+- SRAM input slew: 4 of 586 pins over 0.5 ns at ss, on address nets whose repair buffers
+  stand in the bank gaps.
+- Clock reach (E7): 320 clock pins beyond 3.4 mm of clk_line, because the west pins stand
+  3.6 to 3.8 mm from it. Moving them south met the reach in a trial but cost 0.5 ns of
+  setup at global route (runs/place-clock-reach.rst).
+- A head that a forward time load makes due starts during the re-alignment (N1): an RTL
+  change after the freeze, not made.
+- The slow ECO session's repair_design sees no wire on the nets it creates (N5).
 - No non-default rule on the trunk, which issue 11 asks for; the trunk's worst slew is
-  0.68 ns at ss without it.
-- The flow's wire model is still fitted to full-10's layout; a refit to the new layout
-  would change every stage's inputs and was not made.
-- Review findings E6 (dout wire against 27.56 fF) and E7 (no check keeps clock sinks
-  within 3.4 mm of clk_line), C5, C6 and C8 without a covering bench run, and two
-  control-set and two first-set mutant survivors (listed below).
+  0.71 ns at ss without it.
+- Review finding E6 and two control-set and two first-set mutant survivors (listed
+  below).
 
-## Release 1.0
+## Release 1.1
 
-Version 1.0 is the block as run full-23 built it from a clean clone of 26925fc: RTL
-frozen at 83e10ad, flow at 26925fc, views committed at b7fe46e from full-23's final
-layout with 4405918's generator. It is **not signed off**. The release run
-(`signoff run signoff/muriqui_hfb.toml --release -j 4`), started on full-23's build
-beside `make signoff` with the run's own views and 26925fc's pending list, ended
-**SIGNOFF FAIL** with 28 checks passed; electrical failed, since the release bars allow nothing
-open, slack on its stale pending row and rebuilt on the run's views (runs/full-23.rst). It
-was not repeated with b7fe46e's pending list and views. The views handed over, all from full-23's final layout:
+Version 1.1 is the block as run full-24 built it from a clean clone of 604224a: RTL
+frozen at 83e10ad, flow at 604224a, views committed at 0967679 from the run's own views
+stage. It is **not signed off**. The release run (`signoff run
+signoff/muriqui_hfb.toml --release -j 4`), started on full-24's build beside `make
+signoff` with 604224a's pending list and full-23's committed views, ended **SIGNOFF
+FAIL** with 28 checks passed; antenna, rebuilt and electrical failed, since the release
+bars allow nothing open (runs/full-24.rst). It was not repeated with 0967679's list and
+views. Version 1.0 was run full-23's layout from 26925fc. The views handed
+over, all from full-24's final layout:
 
 | View | Where |
 |---|---|
@@ -150,13 +153,28 @@ was not repeated with b7fe46e's pending list and views. The views handed over, a
 | SPEF at ss, tt and ff | `build/views/muriqui_hfb_*.spef` |
 | SDC for func and shift | `build/views/func.sdc`, `build/views/shift.sdc` |
 
-Each view is read back by `make check_views` (33 of 33 items with the committed views),
-and sign-off's rebuilt check finds the committed LEF and Liberty views equal to those
-that 4405918's generator builds from full-23's layout. A build of the release commit
-itself writes its Liberty without the west and scan arcs; rebuild the views at b7fe46e
-or later.
+Each view is read back by `make check_views` (33 of 33 items on full-24), and sign-off's
+rebuilt check finds the committed LEF and Liberty views equal to those that full-24
+built (`signoff run --only rebuilt,antenna,electrical` on full-24's build with
+0967679's views and pending list: rebuilt passed, antenna and electrical open).
 
 ## History
+
+### What full-24 showed
+
+- A half of the H-tree that goes to its own gates, not to the middle of its area, takes
+  about 1 ns of insertion and the whole SRAM spread out of the tree: every skew figure
+  passes at both corners, and the alignment with layout delays passes at ss and ff.
+  Insertion still misses at ss, now by about 2 ns, in the trunk's stage count.
+- With the descriptor SRAMs 70 um further from the north row, the ingress data nets
+  route straight, the ECO's shift, fast, typical and final sessions found nothing to
+  repair, and slew misses fell from 213 to 168. Most of the rest sit on placement's
+  reset and scan-enable leaf nets that straddle a bank row (N4).
+- A session with nothing to repair also skipped its antenna rounds, which left two
+  nets that the electrical session's last round had made (N6).
+- The slow session's repair_design sized a new buffer on a net with no wire in the SPEF
+  (N5); the electrical session happened to repair it.
+- The ECO took 1 h 1 min against 1 h 53 min, and the whole run 2 h 51 min to its views.
 
 ### What full-23 showed
 
@@ -276,10 +294,12 @@ or later.
   `commit_ready` stuck at 1 after a switch survive, since each changes only registers
   that are written again before anything reads them. These are arguments, not proofs.
   `signoff run --only bench,coverage,mutants` on 4d20946's bench: 28 of 30 and 18 of 20.
-- C5, C6 and C8 are bounded in the specification but no bench run covers them. C5 is
-  worse than first reviewed: a gate list of 32 entries of 40 ns is never followed, and
-  one of 64 ns never re-aligns after a time jump (simulation of gate control alone, not
-  in the bench).
+- The bound runs (tests/bounds) read gate control's and the scheduler's internal signals,
+  so they build the bench with BOUNDS_PROBE and run outside sign-off's twelve runs. They
+  cover the table's four lists of the re-alignment bound, not the lists that the
+  specification leaves unsupported, and no read that becomes ready exactly at a load.
+  realign_hold fails on the RTL (N1). N2 and N3 were seen in probe runs that are not
+  committed.
 - The alignment simulation with layout delays annotates only the cells that drive the
   clock gates, since Icarus takes about an hour a corner to read the whole SDF. Setup
   and hold checks are not simulated, and asynchronous reset arcs have no delay in
@@ -289,11 +309,14 @@ or later.
 - The slew sessions size on the placement estimate, which has no detour; a net routed
   far beyond it keeps its miss (review L5, M1), and the two late sessions repair the slew
   of their hold buffers at tt and ff, not at ss (M3).
-- Full-23 ran its place and tree stages at 8 threads and the rest at 12, in two make
+- Full-24 ran its place and tree stages at 8 threads and the rest at 12, in two make
   commands on one build folder; the ECO and the tree builder repeat exactly only at a
   fixed count.
-- The committed views come from 4405918's generator on full-23's final layout, not from
-  the run's own views stage (26925fc).
+- The antenna fix of e11a121 was tried on full-24's database in the final session only
+  (runs/full-24.rst), not in a full run, so a full run from e11a121 will also run the
+  typical session's antenna rounds and differ from full-24 there.
+- `scripts/clock_reach.tcl` and the bound runs came after 604224a, so full-24's own
+  checks did not include them; they were run on its final layout and on the RTL apart.
 - The west-port and scan figures in the Liberty are read back, but no chip-level
   analysis with the model is compared with the block's own timing at those ports.
 - The LEF abstract obstructs met1 to met4 over the whole outline, the keep-out included,
@@ -316,10 +339,10 @@ GNU make, and the sky130A kit with sky130_fd_sc_hd and sky130_sram_macros under
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: sign-off's lock, design, bench, coverage and mutants checks, the clock alignment simulation on the RTL and its failure on three bad copies of clock_reset, the four-state simulations on the RTL (after reset, and from unknown registers), the flow through placement, `signoff run --early` on the placed database, the shift-capture proof on the placed database (it must pass, and fail on tests/cases/shift_scan_en_low.sdc), and the floorplan check. |
-| `make place`, `make cts`, `make route`, `make eco`, `make finish` | The flow up to that stage; each stage saves a database under `build/`. The ECO (`flow/eco.sh`) runs six sessions on the routed database: hold in mode shift at ss; slew, setup (0.05 ns margin) and hold in mode func at ss; hold in mode func at ff, followed by up to three antenna rounds; slew and capacitance at ss on the placement estimate with 30% margins, with test_mode's and scan_en's case analysis lifted; then hold in mode func at tt and again at ff, each followed by a slew and capacitance repair of its own buffers at its corner. The last three sessions run up to two antenna rounds each. Each session extracts its parasitics, repairs and routes in separate OpenROAD sessions. `make finish` adds fill and writes `build/final/muriqui_hfb.gds`. |
+| `make place`, `make cts`, `make route`, `make eco`, `make finish` | The flow up to that stage; each stage saves a database under `build/`. The ECO (`flow/eco.sh`) runs six sessions on the routed database: hold in mode shift at ss; slew, setup (0.05 ns margin) and hold in mode func at ss; hold in mode func at ff, followed by up to three antenna rounds; slew and capacitance at ss on the placement estimate with 30% margins, with test_mode's and scan_en's case analysis lifted; then hold in mode func at tt and again at ff, each followed by a slew and capacitance repair of its own buffers at its corner. The last three sessions run up to two antenna rounds each, also when they find nothing to repair (since e11a121). Each session extracts its parasitics, repairs and routes in separate OpenROAD sessions. `make finish` adds fill and writes `build/final/muriqui_hfb.gds`. |
 | `make views` | Hand-off views in `build/views/`: netlist, LEF, Liberty and SPEF per corner, SDC per mode. The LEF and the Liberty views of the release are committed under `views/`, and sign-off's rebuilt check compares them with the ones just built. |
 | `make check_views` | Reads every view back (LEF against the layout, Liberty against the block's own timing, SDC slack against the constraints) and then checks that ten damaged copies fail. |
-| `make signoff` | Everything to GDS and views, then `signoff run signoff/muriqui_hfb.toml` and, beside it, the project's own checks (clock alignment, four-state, scan shift, clock insertion and skew, clock-tree slew, SRAM input slew, shift capture, floorplan, views). `RECORD=1` renews runs/signoff.csv. |
+| `make signoff` | Everything to GDS and views, then `signoff run signoff/muriqui_hfb.toml` and, beside it, the project's own checks (clock alignment, four-state, scan shift, clock insertion and skew, clock-tree slew, SRAM input slew, clock reach, the bound runs, shift capture, floorplan, views). `RECORD=1` renews runs/signoff.csv. |
 
 A stage runs again when the content of its inputs changes. `THREADS` sets the thread
 count (default 4), and results repeat exactly only at a fixed count. Point `build` at a
