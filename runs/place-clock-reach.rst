@@ -1,6 +1,6 @@
-==================================
+===================================
 Placement: clock pins within 3.4 mm
-==================================
+===================================
 
 The specification keeps every clock pin within about 3.4 mm of the clk_line pin by
 Manhattan distance (design review, D6 and E7). ``scripts/clock_reach.tcl`` measures it.

@@ -1,6 +1,6 @@
-==============================================
+===============================================
 Placement: the strip under the descriptor SRAMs
-==============================================
+===============================================
 
 Run full-23's worst slew misses lay on six ingress data nets (port_data[110] to [126])
 that global routing took 4 to 7 mm round the middle bank row, because the strip between

@@ -1,6 +1,6 @@
-==========================================
+===========================================
 Wire model: the fit to run full-23's layout
-==========================================
+===========================================
 
 ``scripts/calibrate_rc.py`` on full-23's final DEF with the views' extraction at ss
 (maximum rules) and at ff (minimum rules), nets over 50 um:
