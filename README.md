@@ -33,9 +33,9 @@ stand 200 um above the north bank row (M1), and the wire model is refitted to fu
 layout. Bound runs cover review findings C5, C6 and C8 (tests/bounds), and a placement
 check measures every clock pin's distance from clk_line (E7).
 
-CI passed on a clean clone of 61c3fcf with an empty HOME: 6 passed, 0 failed, in 28 min
-at 3 threads beside the layout run (21 min 34 s at 8 threads on b7fe46e). Later commits
-change the ECO's antenna rounds, records and documents.
+CI passed on a clean clone of 0967679 with an empty HOME: 6 passed, 0 failed, in 36 min
+at 4 threads beside the release run (21 min 34 s at 8 threads on b7fe46e, with the
+machine to itself). Later commits change records and documents only.
 
 ## Targets and results
 
