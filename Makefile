@@ -99,16 +99,16 @@ $(BUILD)/pdn.odb: $(STAMPS)/pdn.md5
 	$(RUN_OPENROAD) -log $(LOGS)/pdn.log flow/pdn.tcl
 
 # Global placement, scan stitching by location, repair and legalization, timing and the placement checks
-$(eval $(call stamp,place,flow/place.tcl flow/scan.tcl $(CONFIG) $(FUNC_SDC),$(BUILD)/pdn.odb))
+$(eval $(call stamp,place,flow/place.tcl flow/scan.tcl flow/fanout.tcl $(CONFIG) $(FUNC_SDC),$(BUILD)/pdn.odb))
 $(BUILD)/place.odb: $(STAMPS)/place.md5
 	$(RUN_OPENROAD) -log $(LOGS)/place.log flow/place.tcl
 
 # Tree, balance and repair at the slow corner, then hold repair at the fast corner
-$(eval $(call stamp,cts_tree,flow/cts.tcl $(CONFIG) $(FUNC_SDC),$(BUILD)/place.odb))
+$(eval $(call stamp,cts_tree,flow/cts.tcl flow/fanout.tcl $(CONFIG) $(FUNC_SDC),$(BUILD)/place.odb))
 $(BUILD)/cts_tree.odb: $(STAMPS)/cts_tree.md5
 	CTS_STEP=tree $(RUN_OPENROAD) -log $(LOGS)/cts_tree.log flow/cts.tcl
 
-$(eval $(call stamp,cts,flow/cts.tcl $(CONFIG) $(FUNC_SDC),$(BUILD)/cts_tree.odb))
+$(eval $(call stamp,cts,flow/cts.tcl flow/fanout.tcl $(CONFIG) $(FUNC_SDC),$(BUILD)/cts_tree.odb))
 $(BUILD)/cts.odb: $(STAMPS)/cts.md5
 	CTS_STEP=hold $(RUN_OPENROAD) -log $(LOGS)/cts_hold.log flow/cts.tcl
 

@@ -351,6 +351,25 @@ puts $clone_report [format "%-60s %5d sinks %4d gates" "clk_line, ungated" [llen
 close $clone_report
 puts "Gate clones: $clone_count; clk_line gates held open: $line_index; leaf buffers: $leaf_count"
 
+# The clones' SCE pins join the nearest scan-enable leaves, and in run full-24 one such
+# leaf drove 38 loads on both sides of the north bank row at 5.45 ns of slew (review N4).
+# A leaf that no longer fits one buffer (flow/fanout.tcl) is split into new leaves.
+set db [ord::get_db]
+source flow/fanout.tcl
+set split_leaves 0
+set split_buffers 0
+foreach name [dict keys $scan_enable_leaves] {
+  if {![string match scan_enable_tree_net_* $name]} {
+    continue
+  }
+  set added [split_leaf [$block findNet $name] scan_enable_split]
+  if {$added > 0} {
+    incr split_leaves
+    incr split_buffers $added
+  }
+}
+puts "Scan-enable leaves split after cloning: $split_leaves, with $split_buffers new buffers"
+
 # The forwarded clock's gate and a leaf buffer stand at the west edge by the port
 set port [$block findBTerm clk_ing_o]
 set port_gate [sta::sta_to_db_inst [get_cells u_clock_reset/u_ing_o_gate/u_cell]]

@@ -48,82 +48,8 @@ global_connect
 # Balanced buffer trees for the domain resets and scan_en. Repair would string the reset
 # nets as chains of buffers, too slow for a release that must reach every flop of a
 # divided domain within one clk_line period, and it leaves scan_en alone because the
-# constraints hold it constant. Loads are halved along the longer side of their box
-# until a group fits one leaf buffer; every other level drives up to four buffers.
-set fanout_leaf_loads 32
-set fanout_leaf_buffer sky130_fd_sc_hd__buf_8
-set fanout_buffer sky130_fd_sc_hd__buf_16
-set fanout_count 0
-
-proc halve_loads {loads} {
-  set xs [lmap load $loads {lindex $load 1}]
-  set ys [lmap load $loads {lindex $load 2}]
-  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-  set sorted [lsort -integer -index $index $loads]
-  set half [expr {[llength $sorted] / 2}]
-  return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
-}
-
-# Up to four groups, halving the largest until every group fits a leaf buffer
-proc fanout_groups {loads} {
-  set groups [list $loads]
-  while {[llength $groups] < 4} {
-    set sizes [lmap group $groups {llength $group}]
-    set largest [lsearch -exact $sizes [tcl::mathfunc::max {*}$sizes]]
-    if {[lindex $sizes $largest] <= $::fanout_leaf_loads} {
-      break
-    }
-    set groups [lreplace $groups $largest $largest {*}[halve_loads [lindex $groups $largest]]]
-  }
-  return $groups
-}
-
-proc fanout_buffer {input_net loads name} {
-  set x 0
-  set y 0
-  foreach load $loads {
-    incr x [lindex $load 1]
-    incr y [lindex $load 2]
-  }
-  set leaf [expr {[llength $loads] <= $::fanout_leaf_loads}]
-  set master [expr {$leaf ? $::fanout_leaf_buffer : $::fanout_buffer}]
-  set inst [odb::dbInst_create $::block [$::db findMaster $master] ${name}_$::fanout_count]
-  set net [odb::dbNet_create $::block ${name}_net_$::fanout_count]
-  incr ::fanout_count
-  [$inst findITerm A] connect $input_net
-  [$inst findITerm X] connect $net
-  $inst setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
-  $inst setPlacementStatus PLACED
-  if {$leaf} {
-    foreach load $loads {
-      [lindex $load 0] connect $net
-    }
-  } else {
-    foreach group [fanout_groups $loads] {
-      fanout_buffer $net $group $name
-    }
-  }
-}
-
-proc buffer_tree {net name} {
-  if {[llength [$net getITerms]] <= $::fanout_leaf_loads + 1} {
-    return
-  }
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [$iterm getAvgXY] found x y
-      lappend loads [list $iterm $x $y]
-      $iterm disconnect
-    }
-  }
-  set count $::fanout_count
-  foreach group [fanout_groups $loads] {
-    fanout_buffer $net $group $name
-  }
-  puts "Buffer tree on [$net getName]: [llength $loads] loads, [expr {$::fanout_count - $count}] buffers"
-}
+# constraints hold it constant. The trees are flow/fanout.tcl's.
+source flow/fanout.tcl
 
 foreach domain {line mem ing} {
   set mux [sta::sta_to_db_inst [get_cells u_clock_reset/u_${domain}_rst_mux/u_cell]]
