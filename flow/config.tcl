@@ -164,7 +164,9 @@ set via_rc {mcon 9.3e-3 via 4.5e-3 via2 3.41e-3 via3 3.41e-3 via4 0.38e-3}
 # signal wire with met1 and met3 across and met2 and met4 along, weighted by the routed
 # lengths of the fitted nets of run full-23 (met1 2,567 mm, met2 2,403, met3 1,870, met4
 # 628); clock wires run on met3 across and met4 along.
-proc set_wire_model {corner} {
+# scale multiplies the signal wires' resistance and capacitance, as a detour of that
+# factor would (flow/eco.tcl's repair of nets that read over the limits once routed)
+proc set_wire_model {corner {scale 1.0}} {
   global layer_rc via_rc
   set rc [dict get $layer_rc $corner]
   dict for {layer values} $rc {
@@ -186,9 +188,9 @@ proc set_wire_model {corner} {
     }
     lappend weighted $r $c
   }
-  lassign $weighted h_r h_c v_r v_c
+  lassign [lmap value $weighted {expr {$value * $scale}}] h_r h_c v_r v_c
   set_wire_rc -signal -h_resistance $h_r -h_capacitance $h_c -v_resistance $v_r -v_capacitance $v_c
   set_wire_rc -clock -h_resistance [lindex [dict get $rc met3] 0] -h_capacitance [lindex [dict get $rc met3] 1] \
     -v_resistance [lindex [dict get $rc met4] 0] -v_capacitance [lindex [dict get $rc met4] 1]
-  puts [format "wire model (%s): signal %.3g/%.3g across, %.3g/%.3g along (kohm/um, pF/um)" $corner $h_r $h_c $v_r $v_c]
+  puts [format "wire model (%s, scale %.2f): signal %.3g/%.3g across, %.3g/%.3g along (kohm/um, pF/um)" $corner $scale $h_r $h_c $v_r $v_c]
 }

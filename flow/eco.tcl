@@ -40,7 +40,8 @@ set_propagated_clock [all_clocks]
 # New wires at the typical corner take the fast corner's fit (scripts/calibrate_rc.py
 # fitted the maximum and minimum rules only): it gives them less delay than the nominal
 # rules would, which errs on the safe side for hold
-set_wire_model [expr {$corner eq "typical" ? "fast" : $corner}]
+set wire_corner [expr {$corner eq "typical" ? "fast" : $corner}]
+set_wire_model $wire_corner
 set_dont_use $dont_use
 # Clock nets may use met2 from global routing on: with the leaves' many short nets on
 # met3 and met4 alone, global routing overflowed at the SRAM pin edges (run full-14)
@@ -126,20 +127,121 @@ proc eco_step {report command} {
 # within the limits on it, and extraction then read 264 pins over, up to 8.6 ns. The
 # margins cover part of that. An estimate from the incremental global route stopped the
 # repair on a net with a missing route (RSZ-0074), halfway through.
+# The SRAMs block met1 to met4, so a net with loads on two sides of one routes round it,
+# and the estimate runs straight through: in run full-24 the nets over the limits at
+# sign-off read 2.0 to 4.3 times the estimate's capacitance on their extracted wires, most
+# of them repair buffers that detailed placement had moved out of a bank to its far edge.
+# The nets over the limits on the session's extracted wires are therefore repaired again,
+# each on the estimate scaled by its own ratio of extracted to estimated capacitance (in
+# steps of routed_scales), with every other net held.
+set routed_scales {1.5 2.0 2.5 3.0 4.0 5.0}
+set sram_slew_limit 0.5
+proc routed_violators {} {
+  set text [sta::redirect_string_begin]
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set nets [dict create]
+  set section ""
+  foreach line [split $text \n] {
+    if {[regexp {^max (slew|capacitance)} $line match section]} {
+      continue
+    }
+    if {![string match "*(VIOLATED)*" $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+(\S+)\s+(\S+)} $line match name limit value]} {
+      error "unparsed line in the violators' report: $line"
+    }
+    set pin [get_pins -quiet $name]
+    # An SRAM input is held to the specification's 0.5 ns (scripts/sram_slew.tcl) and
+    # not to its model's 0.04 ns, which no driver meets
+    if {$section eq "slew" && [llength $pin] > 0
+        && [[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock] && $value <= $::sram_slew_limit} {
+      continue
+    }
+    if {[llength $pin] == 0} {
+      if {[llength [get_ports -quiet $name]] > 0} {
+        continue
+      }
+      error "no pin or port $name in the violators' report"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] == 0} {
+      continue
+    }
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] eq "CLOCK" || [$db_net isSpecial]} {
+      continue
+    }
+    dict set nets [$db_net getName] [list $net [$net capacitance [sta::cmd_scene] max]]
+  }
+  return $nets
+}
 proc electrical_repair {tag} {
-  global build mode electrical_margin eco_report
+  global build mode electrical_margin eco_report routed_scales wire_corner
+  unset_case_analysis [get_ports {test_mode scan_en}]
+  if {[catch {routed_violators} routed]} {
+    puts "ECO: the nets over the limits on the extracted wires were not found: $routed"
+    puts $eco_report "stopped: routed_violators: $routed"
+    set routed [dict create]
+  }
+  read_sdc constraints/$mode.sdc
+  set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   report_check_types -max_slew -max_capacitance -violators > $build/reports/eco_${tag}_electrical_before.rpt
+  set block [ord::get_db_block]
+  set groups [dict create]
+  dict for {name value} $routed {
+    lassign $value net routed_cap
+    set ratio [expr {$routed_cap / max([$net capacitance [sta::cmd_scene] max], 1e-15)}]
+    set scale [lindex $routed_scales end]
+    foreach step $routed_scales {
+      if {$ratio <= $step} {
+        set scale $step
+        break
+      }
+    }
+    dict lappend groups $scale $name
+  }
   unset_case_analysis [get_ports {test_mode scan_en}]
   eco_step $eco_report [list repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin]
+  puts $eco_report "nets over the limits on the extracted wires: [dict size $routed]"
+  dict for {scale names} $groups {
+    set held {}
+    foreach net [$block getNets] {
+      if {![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend held $net
+      }
+    }
+    set released 0
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net isDoNotTouch]} {
+        $net setDoNotTouch 0
+        incr released
+      }
+    }
+    set_wire_model $wire_corner $scale
+    estimate_parasitics -placement
+    puts $eco_report "scale $scale: $released nets"
+    eco_step $eco_report [list repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin]
+    foreach net $held {
+      if {[$net isDoNotTouch]} {
+        $net setDoNotTouch 0
+      }
+    }
+  }
+  set_wire_model $wire_corner
+  estimate_parasitics -placement
   read_sdc constraints/$mode.sdc
   set_propagated_clock [all_clocks]
   report_check_types -max_slew -max_capacitance -violators > $build/reports/eco_${tag}_electrical_after.rpt
 }
 if {$session eq "slow"} {
-  # The tie cells and the scan_en port buffers are placement's (run full-11 had them
-  # from the ECO only, which did not finish routing)
-  eco_step $eco_report repair_design
+  # No repair_design here: on the extracted wires it sees none on the nets that it makes,
+  # and in run full-24 it left a clkbuf_1 driving 257 fF (review N5). The electrical
+  # session repairs slew and capacitance after this one.
   eco_step $eco_report [list repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose]
   eco_step $eco_report [list repair_timing -hold -hold_margin $hold_margin -verbose]
 } elseif {$session eq "electrical"} {
