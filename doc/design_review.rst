@@ -770,7 +770,8 @@ on the RTL frozen at 83e10ad) and probes on their bench left the findings below.
 Findings from run full-24
 =========================
 
-Run full-24's sign-off and its ECO logs left the findings below.
+Run full-24's sign-off and its ECO logs left the findings below (N7 from a trial on its
+database).
 
 .. list-table::
    :header-rows: 1
@@ -789,8 +790,13 @@ Run full-24's sign-off and its ECO logs left the findings below.
        gap: scan_enable_tree_1108 (buf_12) drives 39 loads over 2,707 um and reads
        5.45 ns at ss at their SCE pins, ing_reset_tree_409 (buf_8, between banks 4 and 5)
        22 loads over 1,631 um with 3.19 ns. These nets are most of the 168 slew misses.
-     - Not fixed. The groups must be split at the macro rows before they are halved.
-     - sign-off's electrical check
+     - 349fb83 (flow/fanout.tcl): a group with loads on both sides of an SRAM is cut at
+       the SRAM's middle before it is halved, a leaf holds at most 32 loads within
+       500 um, no tree buffer is left in an SRAM, and a scan-enable leaf that the gate
+       clones overload is split after cloning. Trial s11-split: 404 to 23 slew and
+       capacitance lines after the routing stage's repairs.
+     - Trial s11-split (runs, placement: reset and scan-enable leaves within one side);
+       sign-off's electrical check in the next full run
    * - N5
      - medium
      - The slow session's repair_design runs on the SPEF, which has no wire for a net that
@@ -798,9 +804,10 @@ Run full-24's sign-off and its ECO logs left the findings below.
        the net had 257 fF and 3.8 ns of delay, and setup read -1.20 ns at the start of the
        electrical session.
      - The electrical session's repair on the placement estimate sized the buffer up and
-       split the net (+0.61 ns at ss in the views' extraction). The slow session's
-       repair_design should run on the estimate too, as the electrical session does.
-     - runs, full-24; sign-off's slack check
+       split the net (+0.61 ns at ss in the views' extraction). 235e34c removes the slow
+       session's repair_design: the electrical session, which follows it, repairs slew
+       and capacitance on the estimate.
+     - runs, full-24; sign-off's slack and electrical checks in the next full run
    * - N6
      - low
      - An ECO session with nothing to repair ended before its antenna rounds. In full-24
@@ -808,3 +815,18 @@ Run full-24's sign-off and its ECO logs left the findings below.
        typical and final sessions, which found nothing to repair, left them to sign-off.
      - e11a121: such a session still runs its rounds while a net breaks the rule.
      - Trial s10-eco-antenna on full-24's database (runs, full-24)
+   * - N7
+     - medium
+     - The ECO repairs slew and capacitance on a placement estimate, which runs straight
+       through the SRAMs, while the routes go round them (the SRAMs block met1 to met4).
+       On full-24's final database the nets over the limits read 2.0 to 4.3 times the
+       estimate's capacitance on their extracted wires, so the repair saw them as met.
+       A session's antenna rounds also reroute nets after its repair: in a trial a reset
+       leaf grew from 1,237 to 1,853 um of wire and read 3.71 ns at ss.
+     - 235e34c: each repairing session finds the nets over the limits on its own
+       extracted wires and repairs them again on the estimate scaled by their ratio of
+       extracted to estimated capacitance, with every other net held. Trial
+       s11-eco-routed: 172 to 80 slew lines at ss after the electrical session. Misses
+       that the antenna rounds make after the last repair at ss stay open.
+     - Trial s11-eco-routed (runs, ECO: repair of the nets over the limits on extracted
+       wires); sign-off's electrical check in the next full run
