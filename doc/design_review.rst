@@ -542,8 +542,11 @@ was corrected for each, and the open rows say what is still missing.
      - low
      - dout's Liberty limit is 27.56 fF, so the read data can take about 110 um of wire
        to its capture register, against the 0.2 mm allowed in the read path budget.
-     - Open. Run full-13 broke the limit at bank 2's dout1 (about 121 fF).
-     - sign-off's electrical check
+     - Open. Run full-13 broke the limit at bank 2's dout1 (about 121 fF), full-24 at
+       bank 2's dout1[0] (32.27 fF at tt); in run full-25 no dout pin is over at any
+       corner, after the ECO's repair of the nets over the limits on their extracted
+       wires. No rule keeps the capture registers within the distance.
+     - sign-off's electrical check (full-25: passes at the dout pins)
    * - E7
      - low
      - Nothing keeps clock sinks within 3.4 mm of the clk_line pin. The free core in the
@@ -796,7 +799,7 @@ database).
        clones overload is split after cloning. Trial s11-split: 404 to 23 slew and
        capacitance lines after the routing stage's repairs.
      - Trial s11-split (runs, placement: reset and scan-enable leaves within one side);
-       sign-off's electrical check in the next full run
+       run full-25's sign-off: worst slew at ss 5.45 to 2.28 ns, no miss at ff
    * - N5
      - medium
      - The slow session's repair_design runs on the SPEF, which has no wire for a net that
@@ -807,14 +810,16 @@ database).
        split the net (+0.61 ns at ss in the views' extraction). 235e34c removes the slow
        session's repair_design: the electrical session, which follows it, repairs slew
        and capacitance on the estimate.
-     - runs, full-24; sign-off's slack and electrical checks in the next full run
+     - runs, full-24; run full-25: the slow session had nothing to repair, and the
+       electrical session began at +0.19 ns of setup
    * - N6
      - low
      - An ECO session with nothing to repair ended before its antenna rounds. In full-24
        the electrical session's two rounds left two nets over the ratio on met3, and the
        typical and final sessions, which found nothing to repair, left them to sign-off.
      - e11a121: such a session still runs its rounds while a net breaks the rule.
-     - Trial s10-eco-antenna on full-24's database (runs, full-24)
+     - Trial s10-eco-antenna on full-24's database (runs, full-24); run full-25's
+       sign-off: no net over the antenna ratio
    * - N7
      - medium
      - The ECO repairs slew and capacitance on a placement estimate, which runs straight
@@ -829,4 +834,5 @@ database).
        s11-eco-routed: 172 to 80 slew lines at ss after the electrical session. Misses
        that the antenna rounds make after the last repair at ss stay open.
      - Trial s11-eco-routed (runs, ECO: repair of the nets over the limits on extracted
-       wires); sign-off's electrical check in the next full run
+       wires); run full-25's sign-off: 69 slew and 6 capacitance misses at ss, 2 at tt,
+       none at ff (full-24: 168 and 5, 32 and 1, 29 and 1); open

@@ -1275,7 +1275,7 @@ met1 to met4 only.
 Results
 =======
 
-The acceptance results are measured on run full-24's final layout with the views'
+The acceptance results are measured on run full-25's final layout with the views'
 SPEF, extracted with the sign-off rules. ``scripts/run_clock_skew.sh`` printed them;
 times are in ns at ss_100C_1v60 / ff_n40C_1v95, counted from the clk_line pin, in mode
 func.
@@ -1293,33 +1293,33 @@ Insertion by clock-pin group:
      - Spread
    * - clk_line registers
      - 1,149
-     - 5.33 / 1.98
-     - 5.64 / 2.12
-     - 0.31 / 0.14
+     - 5.25 / 1.95
+     - 5.50 / 2.06
+     - 0.25 / 0.11
    * - clk_mem registers
      - 11,281
-     - 5.30 / 1.96
-     - 5.75 / 2.15
-     - 0.45 / 0.19
+     - 5.16 / 1.91
+     - 5.66 / 2.14
+     - 0.50 / 0.23
    * - clk_mem SRAM clock pins
      - 20
-     - 5.16 / 1.93
-     - 5.64 / 2.09
-     - 0.48 / 0.16
+     - 5.06 / 1.89
+     - 5.49 / 2.09
+     - 0.43 / 0.20
    * - clk_ing registers
      - 1,709
-     - 5.31 / 1.98
-     - 5.70 / 2.15
-     - 0.39 / 0.17
+     - 5.20 / 1.94
+     - 5.58 / 2.11
+     - 0.38 / 0.17
    * - clock gate CLK pins
      - 2,686
-     - 4.68 / 1.78
-     - 5.15 / 1.96
-     - 0.47 / 0.18
+     - 4.58 / 1.74
+     - 5.06 / 1.96
+     - 0.48 / 0.22
    * - clk_ing_o at its pin
      - 1
-     - 6.50 / 2.45
-     - 6.50 / 2.45
+     - 6.36 / 2.41
+     - 6.36 / 2.41
      -
 
 Cross-domain skew over the register and SRAM pairs that exchange data:
@@ -1335,24 +1335,24 @@ Cross-domain skew over the register and SRAM pairs that exchange data:
      - Worst skew
    * - clk_line to clk_mem
      - 8,274
-     - 5.39 to 5.63 / 1.99 to 2.11
-     - 5.30 to 5.75 / 1.96 to 2.15
-     - 0.35 / 0.14
+     - 5.25 to 5.47 / 1.95 to 2.05
+     - 5.16 to 5.66 / 1.91 to 2.11
+     - 0.36 / 0.14
    * - clk_mem to clk_line
      - 903
-     - 5.40 to 5.68 / 1.99 to 2.12
-     - 5.40 to 5.64 / 2.01 to 2.12
-     - 0.28 / 0.13
+     - 5.30 to 5.59 / 1.96 to 2.09
+     - 5.28 to 5.50 / 1.97 to 2.06
+     - 0.29 / 0.12
    * - clk_line to clk_ing
      - 1,294
-     - 5.40 to 5.63 / 2.00 to 2.11
-     - 5.36 to 5.68 / 2.00 to 2.15
-     - 0.28 / 0.14
+     - 5.32 to 5.47 / 1.97 to 2.05
+     - 5.22 to 5.54 / 1.95 to 2.10
+     - 0.24 / 0.09
    * - clk_ing to clk_mem
      - 12,972
-     - 5.36 to 5.70 / 1.98 to 2.13
-     - 5.30 to 5.68 / 1.98 to 2.13
-     - 0.32 / 0.14
+     - 5.20 to 5.58 / 1.94 to 2.11
+     - 5.20 to 5.57 / 1.94 to 2.14
+     - 0.27 / 0.15
    * - clk_ing to clk_line
      - 0
      -
@@ -1360,27 +1360,27 @@ Cross-domain skew over the register and SRAM pairs that exchange data:
      -
    * - clk_mem to clk_ing
      - 1 (a scan path through a lockup latch, not data)
-     - 5.60 / 2.13
-     - 5.59 / 2.07
-     - 0.01 / 0.06
+     - 5.53 / 2.11
+     - 5.50 / 2.04
+     - 0.03 / 0.07
    * - clk_ing_o to the west input registers
      - 147
-     - 6.50 / 2.45
-     - 5.31 to 5.62 / 1.98 to 2.13
-     - 1.19 / 0.47
+     - 6.36 / 2.41
+     - 5.25 to 5.58 / 1.97 to 2.11
+     - 1.11 / 0.44
    * - ing_ready's register to clk_ing_o
      - 1
-     - 5.53 / 2.09
-     - 6.50 / 2.45
-     - 0.97 / 0.36
+     - 5.39 / 2.04
+     - 6.36 / 2.41
+     - 0.97 / 0.37
 
 Every pair that exchanges data is within 0.6 ns at both corners, and so is every domain's
 spread. The pairs of clk_ing_o lie apart by design (section Clock tree). Insertion is
-within its limits at ff and misses them at ss by about 2 ns (runs, full-24).
+within its limits at ff and misses them at ss by about 2 ns (runs, full-25).
 
 The second acceptance result, alignment after reset and scan exit, passes on the RTL in
-zero delay, on the final netlist in unit delay, and with full-24's layout delays
+zero delay, on the final netlist in unit delay, and with full-25's layout delays
 (``scripts/run_alignment_sdf.sh`` at ss and ff). After every block reset, domain reset
 and scan exit, clk_mem and clk_ing rose on the same clk_line edge without a runt pulse,
-and the dividing gates lay within 0.371 ns over clk_line edges and 0.503 ns over scan_clk
-edges at ss (0.143 and 0.212 ns at ff).
+and the dividing gates lay within 0.356 ns over clk_line edges and 0.521 ns over scan_clk
+edges at ss (0.169 and 0.253 ns at ff).

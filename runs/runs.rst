@@ -380,6 +380,36 @@ macros apart).
      - not routed
      - blockages beyond 3.3 mm of clk_line, then also the west pins moved south: 8 / 0 clock pins beyond 3.4 mm
      - :doc:`place-clock-reach`
+   * - s11-split
+     - 83e10ad, full-24's grid database, flow 349fb83
+     - tree stage, routing stage's global route and repairs
+     - -0.10 after the routing stage's repairs
+     - -0.12
+     - +0.37
+     - 0
+     - not routed
+     - reset and scan-enable leaves on one side of every SRAM: 23 slew and capacitance lines against 404
+     - :doc:`place-tree-split`
+   * - s11-eco-routed
+     - 83e10ad, full-24's database after its fast session, flow 235e34c
+     - electrical ECO session, extraction at ss
+     - +0.61 extracted
+     -
+     - +0.41 extracted
+     -
+     - ECO routing
+     - 80 slew and 3 capacitance lines at ss against full-24's 172 and 5
+     - :doc:`eco-routed-repair`
+   * - full-25
+     - 83e10ad, flow 235e34c, one uninterrupted build from a clean clone; views committed at fbae2f4
+     - sign-off and the release run
+     - +0.190 at sign-off
+     -
+     - +0.051 at sign-off, every corner and mode
+     - 0 after global route
+     - no marker after routing and every ECO session
+     - no net over the antenna ratio; 69 slew and 6 capacitance pins at ss; every skew within 0.6 ns; insertion 5.66 ns at ss; SRAM inputs within 0.5 ns
+     - :doc:`full-25`
    * - bench-1
      - first integration
      - RTL bench

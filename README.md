@@ -7,7 +7,7 @@ IEEE 802.1Qbv gate is open, and sends it to the 2.5GBASE-T MAC on the east edge 
 32-bit word per 78.125 MHz clk_line cycle. It is one flat sky130hd block, `muriqui_hfb`,
 with ten SRAM macros and 32 streams.
 
-<img src="doc/layout.png" width="480" alt="Routed layout of run full-24: met1 to met4 and the outline, SRAMs in two rows with the descriptor pair above, the north-east keep-out empty">
+<img src="doc/layout.png" width="480" alt="Routed layout of run full-25: met1 to met4 and the outline, SRAMs in two rows with the descriptor pair above, the north-east keep-out empty">
 
 The specification is [doc/spec.rst](doc/spec.rst), the port and register behaviour
 [doc/interface.rst](doc/interface.rst), the plan review [doc/design_review.rst](doc/design_review.rst)
@@ -15,60 +15,63 @@ and the notes for chip integration [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The design is **not signed off**. Version 1.1 is the layout of run full-24
-(runs/full-24.rst): one uninterrupted build from a clean clone of 604224a with an empty
+The design is **not signed off**. Version 1.2 is the layout of run full-25
+(runs/full-25.rst): one uninterrupted build from a clean clone of 235e34c with an empty
 build folder, started early in a session, place and tree at 8 threads and the rest at
-12. The RTL is frozen at 83e10ad. Sign-off of full-24 (`make signoff RECORD=1`) ended
+12. The RTL is frozen at 83e10ad. Sign-off of full-25 (`make signoff RECORD=1`) ended
 **SIGNOFF FAIL** with 27 checks passed, drc, lvs, routing, slack, clocks and ir among
-them. Setup and hold pass at every corner in both modes, and every clock skew figure and the alignment with layout delays now pass at ss and ff. rebuilt failed
-because the run's views differ from full-23's committed ones (full-24's are committed
-since the commit that records it), antenna failed on two nets that the last ECO sessions
-left (fixed in the flow at e11a121, not yet in a full run), and electrical stays open.
-The project's own checks fail on clock insertion at ss, SRAM input slew, clock reach and
-the bound run realign_hold. Each is listed below and, with its reason, in
+them. Setup and hold pass at every corner in both modes, every clock skew figure and the
+alignment with layout delays pass at ss and ff, every SRAM input is within 0.5 ns, and no
+net breaks the antenna ratio. antenna failed only on its pending row for full-24's two
+nets, which nothing fails under any more (the row is gone since fbae2f4); rebuilt failed
+because the run's views differ from full-24's committed ones (full-25's are committed
+since fbae2f4); electrical stays open with 69 slew and 6 capacitance misses at ss (168 and
+5 in full-24). The project's own checks fail on clock insertion at ss, clock reach and
+the bound run realign_hold. Each open item is listed below and, with its reason, in
 `signoff/pending`. Every figure in this file names its run.
 
-Since full-23, the H-tree halves shrink to their gates' box (M4), the descriptor SRAMs
-stand 200 um above the north bank row (M1), and the wire model is refitted to full-23's
-layout. Bound runs cover review findings C5, C6 and C8 (tests/bounds), and a placement
-check measures every clock pin's distance from clk_line (E7).
+Since full-24, placement's reset and scan-enable trees keep each leaf on one side of
+every SRAM (N4, runs/place-tree-split.rst), the ECO repairs the nets over the limits on
+their extracted wires again on a scaled estimate (N7, runs/eco-routed-repair.rst), the
+slow ECO session no longer runs repair_design on the SPEF (N5), and a session with
+nothing to repair still runs its antenna rounds (N6).
 
-CI passed on a clean clone of 0967679 with an empty HOME: 6 passed, 0 failed, in 36 min
-at 4 threads beside the release run (21 min 34 s at 8 threads on b7fe46e, with the
-machine to itself). Later commits change records and documents only.
+CI passed on a clean clone of 8ac9d63 with an empty HOME: 6 passed, 0 failed, in 30 min
+at 3 threads beside run full-25 (21 min 34 s at 8 threads on b7fe46e, with the machine
+to itself). Later commits change records, documents and the committed views only.
 
 ## Targets and results
 
-Figures come from run full-24 (sign-off and the project's checks on its final layout),
+Figures come from run full-25 (sign-off and the project's checks on its final layout),
 unless the row names another run.
 
 | Target | Specification | Measured | Run | Met |
 |---|---|---|---|---|
 | Egress throughput | 2.5 Gb/s | 2.500 Gb/s | bench `+test=workload` on 83e10ad | yes |
 | Release time to first egress word, no contention | at most 18 clk_line cycles | 11 cycles | bench `+test=latency` on 83e10ad | yes |
-| Setup at ss_100C_1v60, routed and extracted | slack not negative | met in both modes, worst +0.608 ns (full-23: +0.014 ns) | full-24 sign-off | yes |
-| Hold at ss, tt and ff, routed and extracted | slack not negative | met at every corner in both modes, worst +0.019 ns (full-23: +0.051 ns) | full-24 sign-off | yes |
-| Slew and capacitance | Liberty and 1.5 ns | 168 slew and 5 capacitance misses at ss, the worst 5.45 ns on a scan-enable leaf net and 482.9 fF (full-23: 213 and 19, 9.16 ns and 908.5 fF) | full-24 sign-off | no |
-| SRAM input transition | 0.5 ns at ss | 4 of 586 pins over, worst 0.755 ns at bank 4's addr0[8] (full-23: 5, 1.240 ns) | full-24, `scripts/sram_slew.tcl` | no |
-| Antenna | every net within the kit's ratio | 2 nets over on met3 (full-23: none), left by ECO sessions that skipped their rounds | full-24 sign-off | no |
-| Clock insertion delay | 3.5 ns clk_line, 4.0 ns through the dividers, SRAM pins and clk_ing_o included | 5.64 / 5.75 / 5.70 ns at ss and 2.12 / 2.15 / 2.15 ns at ff (clk_line / clk_mem / clk_ing), clk_ing_o 6.50 and 2.45 ns (full-23: 6.65 / 7.19 / 6.59 and 6.96 at ss) | full-24, `scripts/run_clock_skew.sh` | ff only |
-| Skew within a domain and across exchanging domains | 0.6 ns | within 0.31 / 0.59 / 0.39 ns at ss and 0.14 / 0.22 / 0.17 ns at ff; every pair within 0.35 ns at ss and 0.14 ns at ff (full-23: 1.40 ns within clk_mem, 0.81 ns clk_ing to clk_mem) | full-24, `scripts/run_clock_skew.sh` | yes |
-| Clock pins within reach of clk_line | about 3.4 mm, Manhattan | 320 pins over, the farthest 3,721 um (ingress at the west pins) | full-24, `scripts/clock_reach.tcl` | no |
-| Clock-tree slew | 1.5 ns at every clock-tree pin | worst 0.708 ns at ss | full-24, `scripts/run_clock_slew.sh` | yes |
-| Clock-pin slew at tt and port skew | 150 ps; port skew 1.2 ns (sign-off's clocks check) | clocks passes, 13 of 13 items | full-24 sign-off | yes |
-| Power | for IR drop and the workload | 98.49 mW (full-23: 102.72) | full-24 sign-off | measured |
-| Static IR drop | 3% per rail with 4 mW per SRAM | within the limit (sign-off's ir check passed) | full-24 sign-off | yes |
-| DRC, LVS and routing | clean | drc, lvs and routing pass | full-24 sign-off | yes |
-| Outline and starting utilization | landscape 3:2 at 45%, die 8,400,000 to 8,410,000 um2 | 3,552.58 x 2,365.96 um (8,405,262 um2), 45.2% | full-24 floorplan check and sign-off goals | yes |
-| North-east keep-out | about a tenth, no cells, macros or signal routing | 10.0%, empty, blocked on met1 to met4 | full-24 floorplan check | yes |
-| Scan | 8 chains, clock gates on every bank and unit | 8 chains, every bit as shifted in | full-24, `scripts/run_scan_shift.sh` | yes |
-| Line and branch coverage | 90% | passes | full-24 sign-off | yes |
-| Mutants | 26 of 30 and 14 of 20 | passes; 28 of 30 and 18 of 20 with 4d20946's bench, survivors listed below | full-24 sign-off; `signoff run --only bench,coverage,mutants` on 4d20946 | yes |
+| Setup at ss_100C_1v60, routed and extracted | slack not negative | met in both modes, worst +0.190 ns (full-24: +0.608 ns) | full-25 sign-off | yes |
+| Hold at ss, tt and ff, routed and extracted | slack not negative | met at every corner in both modes, worst +0.051 ns (full-24: +0.019 ns) | full-25 sign-off | yes |
+| Slew and capacitance | Liberty and 1.5 ns | 69 slew and 6 capacitance misses at ss, 2 slew misses at tt, none at ff; the worst 2.28 ns at a repair buffer fed from the gap between banks 4 and 5, and 412.1 fF (full-24: 168 and 5 at ss, 32 and 1 at tt, 29 and 1 at ff, 5.45 ns and 482.9 fF) | full-25 sign-off | no |
+| SRAM input transition | 0.5 ns at ss | every one of 586 pins within, worst 0.447 ns at bank 4's csb0 (full-24: 4 over, 0.755 ns) | full-25, `scripts/sram_slew.tcl` | yes |
+| Antenna | every net within the kit's ratio | no net over (full-24: 2 nets on met3); the check failed only on full-24's pending row, removed since fbae2f4 | full-25 sign-off | yes |
+| Clock insertion delay | 3.5 ns clk_line, 4.0 ns through the dividers, SRAM pins and clk_ing_o included | 5.50 / 5.66 / 5.58 ns at ss and 2.06 / 2.14 / 2.11 ns at ff (clk_line / clk_mem / clk_ing), clk_ing_o 6.36 and 2.41 ns (full-24: 5.64 / 5.75 / 5.70 and 6.50 at ss) | full-25, `scripts/run_clock_skew.sh` | ff only |
+| Skew within a domain and across exchanging domains | 0.6 ns | within 0.25 / 0.60 / 0.38 ns at ss and 0.11 / 0.25 / 0.17 ns at ff; every pair within 0.36 ns at ss and 0.15 ns at ff (full-24: 0.31 / 0.59 / 0.39 at ss) | full-25, `scripts/run_clock_skew.sh` | yes |
+| Clock pins within reach of clk_line | about 3.4 mm, Manhattan | 320 pins over, the farthest 3,721 um (ingress at the west pins), as in full-24 | full-25, `scripts/clock_reach.tcl` | no |
+| Clock-tree slew | 1.5 ns at every clock-tree pin | worst 0.671 ns at ss (full-24: 0.708 ns) | full-25, `scripts/run_clock_slew.sh` | yes |
+| Clock-pin slew at tt and port skew | 150 ps; port skew 1.2 ns (sign-off's clocks check) | clocks passes, 13 of 13 items | full-25 sign-off | yes |
+| Power | for IR drop and the workload | 98.45 mW (full-24: 98.49) | full-25 sign-off | measured |
+| Static IR drop | 3% per rail with 4 mW per SRAM | within the limit (sign-off's ir check passed) | full-25 sign-off | yes |
+| DRC, LVS and routing | clean | drc, lvs and routing pass | full-25 sign-off | yes |
+| Outline and starting utilization | landscape 3:2 at 45%, die 8,400,000 to 8,410,000 um2 | 3,552.58 x 2,365.96 um (8,405,262 um2), 45.2% | full-25 floorplan check and sign-off goals | yes |
+| North-east keep-out | about a tenth, no cells, macros or signal routing | 10.0%, empty, blocked on met1 to met4 | full-25 floorplan check | yes |
+| Scan | 8 chains, clock gates on every bank and unit | 8 chains, every bit as shifted in | full-25, `scripts/run_scan_shift.sh` | yes |
+| Line and branch coverage | 90% | passes | full-25 sign-off | yes |
+| Mutants | 26 of 30 and 14 of 20 | passes; 28 of 30 and 18 of 20 with 4d20946's bench, survivors listed below | full-25 sign-off; `signoff run --only bench,coverage,mutants` on 4d20946 | yes |
 | Gate-list re-alignment and stale-drop bounds (review C5, C6) | the specification's formula and table; 2^24 ns + 1,019.2 ns | 84 / 138 / 174 / 264 cycles against 87 / 141 / 180 / 275 (with a commit pending 150 / 204 / 240 / 330 against 157 / 211 / 250 / 345); drop at most 2^24 ns + 881 ns | `tests/bounds/run_bounds.sh` on 61c3fcf | yes |
 | No start during a re-alignment (review C8) | no frame or response starts, held gate state | held state and OVERRUN pass; a head made due by the load starts 12 line cycles in (N1) | `tests/bounds/run_bounds.sh` on 61c3fcf | no |
-| Hand-off views | read back; Liberty with every port's arcs | 33 of 33 items of `make check_views`, the run's own views | full-24 | yes |
-| Cross-domain skew at both corners (first acceptance result) | within 0.6 ns | see Acceptance results: clk_line to clk_mem 0.35 / 0.14 ns, clk_mem to clk_line 0.28 / 0.13, clk_line to clk_ing 0.28 / 0.14, clk_ing to clk_mem 0.32 / 0.14 (ss / ff) | full-24 | yes |
-| Clock alignment after reset and scan exit (second acceptance result) | same clk_line edge | every reset, domain reset and scan exit aligned, no runt pulse, in zero delay (RTL), unit delay (final netlist) and with full-24's layout delays at ss and ff | full-24, `scripts/run_alignment.sh`, `scripts/run_alignment_sdf.sh` | yes |
+| Hand-off views | read back; Liberty with every port's arcs | 33 of 33 items of `make check_views`, the run's own views | full-25 | yes |
+| Cross-domain skew at both corners (first acceptance result) | within 0.6 ns | see Acceptance results: clk_line to clk_mem 0.36 / 0.14 ns, clk_mem to clk_line 0.29 / 0.12, clk_line to clk_ing 0.24 / 0.09, clk_ing to clk_mem 0.27 / 0.15 (ss / ff) | full-25 | yes |
+| Clock alignment after reset and scan exit (second acceptance result) | same clk_line edge | every reset, domain reset and scan exit aligned, no runt pulse, in zero delay (RTL), unit delay (final netlist) and with full-25's layout delays at ss and ff | full-25, `scripts/run_alignment.sh`, `scripts/run_alignment_sdf.sh` | yes |
 
 SRAM timing rests on the kit's typical view alone, so every figure that involves an
 SRAM path is an estimate. The block is flat, so sign-off's own timing is flat timing and
@@ -83,66 +86,63 @@ fails on tests/cases/shift_scan_en_low.sdc, where scan_en is held low.
 
 ## Acceptance results
 
-Cross-domain skew, from `scripts/run_clock_skew.sh` on full-24's final layout with the
+Cross-domain skew, from `scripts/run_clock_skew.sh` on full-25's final layout with the
 views' SPEF, mode func, in ns from the clk_line pin at ss / ff. The full tables, with
 insertion per clock-pin group, are in the specification's Results section.
 
 | Launch to capture | Pairs | Launch arrivals | Capture arrivals | Worst skew |
 |---|---|---|---|---|
-| clk_line to clk_mem | 8,274 | 5.39 to 5.63 / 1.99 to 2.11 | 5.30 to 5.75 / 1.96 to 2.15 | 0.35 / 0.14 |
-| clk_mem to clk_line | 903 | 5.40 to 5.68 / 1.99 to 2.12 | 5.40 to 5.64 / 2.01 to 2.12 | 0.28 / 0.13 |
-| clk_line to clk_ing | 1,294 | 5.40 to 5.63 / 2.00 to 2.11 | 5.36 to 5.68 / 2.00 to 2.15 | 0.28 / 0.14 |
-| clk_ing to clk_mem | 12,972 | 5.36 to 5.70 / 1.98 to 2.13 | 5.30 to 5.68 / 1.98 to 2.13 | 0.32 / 0.14 |
-| clk_ing_o to the west input registers | 147 | 6.50 / 2.45 | 5.31 to 5.62 / 1.98 to 2.13 | 1.19 / 0.47 |
+| clk_line to clk_mem | 8,274 | 5.25 to 5.47 / 1.95 to 2.05 | 5.16 to 5.66 / 1.91 to 2.11 | 0.36 / 0.14 |
+| clk_mem to clk_line | 903 | 5.30 to 5.59 / 1.96 to 2.09 | 5.28 to 5.50 / 1.97 to 2.06 | 0.29 / 0.12 |
+| clk_line to clk_ing | 1,294 | 5.32 to 5.47 / 1.97 to 2.05 | 5.22 to 5.54 / 1.95 to 2.10 | 0.24 / 0.09 |
+| clk_ing to clk_mem | 12,972 | 5.20 to 5.58 / 1.94 to 2.11 | 5.20 to 5.57 / 1.94 to 2.14 | 0.27 / 0.15 |
+| clk_ing_o to the west input registers | 147 | 6.36 / 2.41 | 5.25 to 5.58 / 1.97 to 2.11 | 1.11 / 0.44 |
 
-Alignment after reset and scan exit: `scripts/run_alignment.sh` on full-24's final
+Alignment after reset and scan exit: `scripts/run_alignment.sh` on full-25's final
 netlist in unit delay passes (every block reset, domain reset and scan exit aligned, no
-runt pulse). With full-24's layout delays (`scripts/run_alignment_sdf.sh`, SDF from
+runt pulse). With full-25's layout delays (`scripts/run_alignment_sdf.sh`, SDF from
 OpenSTA on the cells that drive the clock gates), clk_mem and clk_ing rose on the same
 clk_line edge after every block reset, domain reset and scan exit, and both runs pass:
-the dividing gates lie within 0.371 ns over clk_line edges and 0.503 ns over scan_clk
-edges at ss, and within 0.143 and 0.212 ns at ff. The edge table is in runs/full-24.rst.
+the dividing gates lie within 0.356 ns over clk_line edges and 0.521 ns over scan_clk
+edges at ss, and within 0.169 and 0.253 ns at ff (runs/full-25.rst).
 
 ## Open items
 
 Each has its row, best figure and cause in `signoff/pending`.
 
-- Clock insertion at ss (K1): 5.64 / 5.75 / 5.70 ns and 6.50 ns at clk_ing_o on the
-  routed layout against 3.5 and 4.0 ns, within the limits at ff. After the structure of
-  the clock revision and two further changes (the channel trunk, the tight H-tree boxes)
-  the root select takes 0.69 ns, ten to twelve trunk inverters about 3.1 ns, the balance
-  delay up to 0.7 ns, and the region inverter, gate and leaf 0.73 ns. A trunk with fewer
-  stages is the next step.
-- Slew and capacitance: 168 slew and 5 capacitance misses at ss, mostly on leaf nets of
-  placement's reset and scan-enable trees that take loads on both sides of a bank row
-  (N4); bank 2's dout1[0] at tt (E6).
-- Antenna: two nets on met3, left because the typical and final ECO sessions had nothing
-  to repair and ended before their antenna rounds (N6). e11a121 runs the rounds: its
-  final session on full-24's database put in 21 diodes, and sign-off's antenna check then passed (runs/full-24.rst).
-- SRAM input slew: 4 of 586 pins over 0.5 ns at ss, on address nets whose repair buffers
-  stand in the bank gaps.
+- Clock insertion at ss (K1): 5.50 / 5.66 / 5.58 ns and 6.36 ns at clk_ing_o on the
+  routed layout of full-25 against 3.5 and 4.0 ns, within the limits at ff. After the
+  structure of the clock revision and two further changes (the channel trunk, the tight
+  H-tree boxes) the root select takes 0.69 ns, ten to twelve trunk inverters about
+  3.1 ns, the balance delay up to 0.7 ns, and the region inverter, gate and leaf 0.73 ns
+  (read on full-24's tree, which full-25 keeps). A trunk with fewer stages is the next
+  step.
+- Slew and capacitance: 69 slew and 6 capacitance misses at ss and 2 at tt in full-25,
+  on nets that route round the banks through their gaps beyond the scaled estimate and
+  on nets that the antenna rounds reroute after the last repair at ss (N7). The typical
+  and final sessions search at their own corners; a search against the slow corner's
+  limit scaled to theirs is the next step.
 - Clock reach (E7): 320 clock pins beyond 3.4 mm of clk_line, because the west pins stand
   3.6 to 3.8 mm from it. Moving them south met the reach in a trial but cost 0.5 ns of
   setup at global route (runs/place-clock-reach.rst).
 - A head that a forward time load makes due starts during the re-alignment (N1): an RTL
   change after the freeze, not made.
-- The slow ECO session's repair_design sees no wire on the nets it creates (N5).
 - No non-default rule on the trunk, which issue 11 asks for; the trunk's worst slew is
-  0.71 ns at ss without it.
-- Review finding E6 and two control-set and two first-set mutant survivors (listed
-  below).
+  0.67 ns at ss without it.
+- Two control-set and two first-set mutant survivors (listed below).
 
-## Release 1.1
+## Release 1.2
 
-Version 1.1 is the block as run full-24 built it from a clean clone of 604224a: RTL
-frozen at 83e10ad, flow at 604224a, views committed at 0967679 from the run's own views
+Version 1.2 is the block as run full-25 built it from a clean clone of 235e34c: RTL
+frozen at 83e10ad, flow at 235e34c, views committed at fbae2f4 from the run's own views
 stage. It is **not signed off**. The release run (`signoff run
-signoff/muriqui_hfb.toml --release -j 4`), started on full-24's build beside `make
-signoff` with 604224a's pending list and full-23's committed views, ended **SIGNOFF
-FAIL** with 28 checks passed; antenna, rebuilt and electrical failed, since the release
-bars allow nothing open (runs/full-24.rst). It was not repeated with 0967679's list and
-views. Version 1.0 was run full-23's layout from 26925fc. The views handed
-over, all from full-24's final layout:
+signoff/muriqui_hfb.toml --release -j 4`), started on full-25's build beside `make
+signoff` with 235e34c's pending list and full-24's committed views, took 55 min and
+ended **SIGNOFF FAIL** with 28 checks passed; antenna (on full-24's pending row), rebuilt
+and electrical failed, since the release bars allow nothing open (runs/full-25.rst). It
+was not repeated with fbae2f4's list and views.
+Version 1.1 was run full-24's layout from 604224a, version 1.0 run full-23's from
+26925fc. The views handed over, all from full-25's final layout:
 
 | View | Where |
 |---|---|
@@ -153,12 +153,30 @@ over, all from full-24's final layout:
 | SPEF at ss, tt and ff | `build/views/muriqui_hfb_*.spef` |
 | SDC for func and shift | `build/views/func.sdc`, `build/views/shift.sdc` |
 
-Each view is read back by `make check_views` (33 of 33 items on full-24), and sign-off's
-rebuilt check finds the committed LEF and Liberty views equal to those that full-24
-built (`signoff run --only rebuilt,antenna,electrical` on full-24's build with
-0967679's views and pending list: rebuilt passed, antenna and electrical open).
+Each view is read back by `make check_views` (33 of 33 items on full-25), and sign-off's
+rebuilt check finds the committed LEF and Liberty views equal to those that full-25
+built: `signoff run --only rebuilt,antenna,electrical` on full-25's build with fbae2f4's
+views and pending list passed rebuilt (4 of 4 items) and antenna (1 of 1), and electrical
+stood open on its row (SIGNOFF PARTIAL).
 
 ## History
+
+### What full-25 showed
+
+- Reset and scan-enable leaves kept on one side of every SRAM take the block's worst
+  slew misses away: the worst pin at ss went from 5.45 to 2.28 ns, and the misses at ff
+  from 29 to none.
+- Repairing the nets that read over the limits on their extracted wires, each on the
+  estimate scaled by its own ratio, halves what the placement estimate leaves; what is
+  left routes round the banks through their gaps or is rerouted by the antenna rounds
+  after the last repair at ss (N7).
+- Without its repair_design the slow session had nothing to repair, and the electrical
+  session began at +0.19 ns of setup instead of -1.20 ns (N5).
+- A session with nothing to repair now runs its antenna rounds, and no net breaks the
+  ratio (N6). Every ECO routing stopped once on reset pins without an access point and
+  routed them in its next session; the ECO took 1 h 24 min.
+- SRAM inputs are all within 0.5 ns at ss, and bank 2's dout1[0] is within its
+  capacitance at tt (E6).
 
 ### What full-24 showed
 
@@ -306,17 +324,13 @@ built (`signoff run --only rebuilt,antenna,electrical` on full-24's build with
   OpenSTA's SDF.
 - No run checks what breaking the scan entry and exit rules of review findings E2 and E3
   would do; the bench keeps to E2's rule.
-- The slew sessions size on the placement estimate, which has no detour; a net routed
-  far beyond it keeps its miss (review L5, M1), and the two late sessions repair the slew
-  of their hold buffers at tt and ff, not at ss (M3).
-- Full-24 ran its place and tree stages at 8 threads and the rest at 12, in two make
+- The slew sessions size on the placement estimate, with the nets that read over on
+  their extracted wires repaired again on a scaled estimate; a net that the antenna rounds
+  reroute after the last repair at ss keeps its miss, and the two late sessions search
+  and repair at tt and ff, not at ss (review M3, N7).
+- Full-25 ran its place and tree stages at 8 threads and the rest at 12, in two make
   commands on one build folder; the ECO and the tree builder repeat exactly only at a
   fixed count.
-- The antenna fix of e11a121 was tried on full-24's database in the final session only
-  (runs/full-24.rst), not in a full run, so a full run from e11a121 will also run the
-  typical session's antenna rounds and differ from full-24 there.
-- `scripts/clock_reach.tcl` and the bound runs came after 604224a, so full-24's own
-  checks did not include them; they were run on its final layout and on the RTL apart.
 - The west-port and scan figures in the Liberty are read back, but no chip-level
   analysis with the model is compared with the block's own timing at those ports.
 - The LEF abstract obstructs met1 to met4 over the whole outline, the keep-out included,
@@ -339,7 +353,7 @@ GNU make, and the sky130A kit with sky130_fd_sc_hd and sky130_sram_macros under
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: sign-off's lock, design, bench, coverage and mutants checks, the clock alignment simulation on the RTL and its failure on three bad copies of clock_reset, the four-state simulations on the RTL (after reset, and from unknown registers), the flow through placement, `signoff run --early` on the placed database, the shift-capture proof on the placed database (it must pass, and fail on tests/cases/shift_scan_en_low.sdc), and the floorplan check. |
-| `make place`, `make cts`, `make route`, `make eco`, `make finish` | The flow up to that stage; each stage saves a database under `build/`. The ECO (`flow/eco.sh`) runs six sessions on the routed database: hold in mode shift at ss; slew, setup (0.05 ns margin) and hold in mode func at ss; hold in mode func at ff, followed by up to three antenna rounds; slew and capacitance at ss on the placement estimate with 30% margins, with test_mode's and scan_en's case analysis lifted; then hold in mode func at tt and again at ff, each followed by a slew and capacitance repair of its own buffers at its corner. The last three sessions run up to two antenna rounds each, also when they find nothing to repair (since e11a121). Each session extracts its parasitics, repairs and routes in separate OpenROAD sessions. `make finish` adds fill and writes `build/final/muriqui_hfb.gds`. |
+| `make place`, `make cts`, `make route`, `make eco`, `make finish` | The flow up to that stage; each stage saves a database under `build/`. The ECO (`flow/eco.sh`) runs six sessions on the routed database: hold in mode shift at ss; setup (0.05 ns margin) and hold in mode func at ss (no slew repair there since 235e34c); hold in mode func at ff, followed by up to three antenna rounds; slew and capacitance at ss on the placement estimate with 30% margins, with test_mode's and scan_en's case analysis lifted, after which each net over the limits on the session's extracted wires is repaired again on the estimate scaled by its ratio of extracted to estimated capacitance, every other net held (since 235e34c); then hold in mode func at tt and again at ff, each followed by a slew and capacitance repair of its own buffers at its corner. The last three sessions run up to two antenna rounds each, also when they find nothing to repair (since e11a121). Each session extracts its parasitics, repairs and routes in separate OpenROAD sessions. `make finish` adds fill and writes `build/final/muriqui_hfb.gds`. |
 | `make views` | Hand-off views in `build/views/`: netlist, LEF, Liberty and SPEF per corner, SDC per mode. The LEF and the Liberty views of the release are committed under `views/`, and sign-off's rebuilt check compares them with the ones just built. |
 | `make check_views` | Reads every view back (LEF against the layout, Liberty against the block's own timing, SDC slack against the constraints) and then checks that ten damaged copies fail. |
 | `make signoff` | Everything to GDS and views, then `signoff run signoff/muriqui_hfb.toml` and, beside it, the project's own checks (clock alignment, four-state, scan shift, clock insertion and skew, clock-tree slew, SRAM input slew, clock reach, the bound runs, shift capture, floorplan, views). `RECORD=1` renews runs/signoff.csv. |
