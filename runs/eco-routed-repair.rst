@@ -50,11 +50,12 @@ analysis lifted, as for full-24's own electrical session's database.
      - +0.61 / +0.41
 
 The session found 30 nets over the limits on its extracted wires; the scaled repairs put
-15 buffers into 12 of them and resized 5 cells (stage log). The misses left are on nets that were within the
-limits when the session started and that its antenna rounds rerouted after the repair:
-ing_reset_tree_net_409 (the same buf_8 and 21 loads) grew from 1,237 to 1,853 um of wire
-and reads 3.71 ns at its RESET_B pins. The typical and final sessions search again at
-their own corners; with slews at tt about 0.69 times those at ss on these nets
-(full-24's sign-off: 2.18 against 3.19 ns at frame_sent's RESET_B, 3.77 against 5.45 ns
-at head_valid[20]'s SCE), only a miss of about 2.2 ns at ss or more still shows there, and a smaller one stays for
-sign-off. Taken into the flow; run full-25 is the first full run with it.
+15 buffers into 12 of them and resized 5 cells (stage log). The misses left are on nets
+that were within the limits when the session started and that its antenna rounds
+rerouted after the repair: ing_reset_tree_net_409 (the same buf_8 and 21 loads) grew
+from 1,237 to 1,853 um of wire and reads 3.71 ns at its RESET_B pins. The typical and
+final sessions search again at their own corners; with slews at tt about 0.69 times
+those at ss on these nets (full-24's sign-off: 2.18 against 3.19 ns at frame_sent's
+RESET_B, 3.77 against 5.45 ns at head_valid[20]'s SCE), only a miss of about 2.2 ns at
+ss or more still shows there, and a smaller one stays for sign-off. Taken into the flow;
+run full-25 is the first full run with it.
