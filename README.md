@@ -36,9 +36,9 @@ their extracted wires again on a scaled estimate (N7, runs/eco-routed-repair.rst
 slow ECO session no longer runs repair_design on the SPEF (N5), and a session with
 nothing to repair still runs its antenna rounds (N6).
 
-CI passed on a clean clone of 8ac9d63 with an empty HOME: 6 passed, 0 failed, in 30 min
-at 3 threads beside run full-25 (21 min 34 s at 8 threads on b7fe46e, with the machine
-to itself). Later commits change records, documents and the committed views only.
+CI passed on a clean clone of 29ceada with an empty HOME: 6 passed, 0 failed, in 18 min
+20 s at 8 threads with the machine to itself (and on 8ac9d63 in 30 min at 3 threads
+beside run full-25). Later commits change records and documents only.
 
 ## Targets and results
 
