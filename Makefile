@@ -25,7 +25,7 @@ STAMPS = $(BUILD)/stamps
 SIGNOFF_CONFIG = signoff/muriqui_hfb.toml
 
 RUN_OPENROAD = $(OPENROAD) -no_init -no_splash -exit
-STAGES = synth floorplan scan macros pins pdn place cts route eco finish views
+STAGES = synth floorplan scan macros pins pdn place cts route eco reroute finish views
 FINAL = $(BUILD)/final/muriqui_hfb
 VIEW_LIBS = $(BUILD)/views/muriqui_hfb_ss_100C_1v60.lib $(BUILD)/views/muriqui_hfb_ff_n40C_1v95.lib \
   $(BUILD)/views/muriqui_hfb_tt_025C_1v80.lib $(BUILD)/views/func.sdc $(BUILD)/views/shift.sdc
@@ -45,6 +45,7 @@ route: $(BUILD)/route.odb
 finish: $(FINAL).gds
 views: $(VIEW_LIBS)
 eco: $(BUILD)/eco_final.odb
+reroute: $(BUILD)/reroute.odb
 check: check_floorplan
 
 $(LOGS):
@@ -131,11 +132,18 @@ $(BUILD)/eco_final.odb: $(STAMPS)/eco.md5
 	bash flow/eco.sh typical $(BUILD)/eco_electrical.odb
 	bash flow/eco.sh final $(BUILD)/eco_typical.odb
 
+# Nets whose guides the ECO's incremental global route laid across an SRAM macro are
+# routed again on their own, globally and in detail; the stage fails on any marker left
+# (run full-27's typical session left 86 markers on two such nets)
+$(eval $(call stamp,reroute,flow/reroute.sh flow/reroute.tcl flow/reroute_route.tcl flow/guides.tcl $(CONFIG),$(BUILD)/eco_final.odb))
+$(BUILD)/reroute.odb: $(STAMPS)/reroute.md5
+	bash flow/reroute.sh
+
 # Fill, final database, DEF, GDS and the layout picture. ECO=0 takes them from the routed
-# database without the ECO, as run full-10 did.
+# database without the ECO and the reroute, as run full-10 did.
 ECO ?= 1
 ifeq ($(ECO),1)
-FINISH_SOURCE = $(BUILD)/eco_final.odb
+FINISH_SOURCE = $(BUILD)/reroute.odb
 else
 FINISH_SOURCE = $(BUILD)/route.odb
 endif
