@@ -25,7 +25,7 @@ STAMPS = $(BUILD)/stamps
 SIGNOFF_CONFIG = signoff/muriqui_hfb.toml
 
 RUN_OPENROAD = $(OPENROAD) -no_init -no_splash -exit
-STAGES = synth floorplan scan macros pins pdn place cts route eco reroute finish views
+STAGES = synth floorplan scan macros pins pdn place cts route eco touchup reroute finish views
 FINAL = $(BUILD)/final/muriqui_hfb
 VIEW_LIBS = $(BUILD)/views/muriqui_hfb_ss_100C_1v60.lib $(BUILD)/views/muriqui_hfb_ff_n40C_1v95.lib \
   $(BUILD)/views/muriqui_hfb_tt_025C_1v80.lib $(BUILD)/views/func.sdc $(BUILD)/views/shift.sdc
@@ -45,6 +45,7 @@ route: $(BUILD)/route.odb
 finish: $(FINAL).gds
 views: $(VIEW_LIBS)
 eco: $(BUILD)/eco_final.odb
+touchup: $(BUILD)/touchup/eco_electrical.odb
 reroute: $(BUILD)/reroute.odb
 check: check_floorplan
 
@@ -132,12 +133,23 @@ $(BUILD)/eco_final.odb: $(STAMPS)/eco.md5
 	bash flow/eco.sh typical $(BUILD)/eco_electrical.odb
 	bash flow/eco.sh final $(BUILD)/eco_typical.odb
 
+# The ECO's electrical session once more, at ss, on the final session's database, in a
+# folder of its own (build/touchup), so that the last slew and capacitance repair is made
+# at the slow corner: in run full-27 the final session's repair at ff put in ten buf_1
+# that drove up to 505 fF on their routed wires (9.3 ns at ss), two of them in the memory
+# domain's reset tree (recovery -3.04 ns at ss)
+$(eval $(call stamp,touchup,flow/eco.sh flow/eco.tcl flow/extract.tcl flow/eco_route.tcl flow/guides.tcl $(CONFIG) $(SDC),$(BUILD)/eco_final.odb))
+$(BUILD)/touchup/eco_electrical.odb: $(STAMPS)/touchup.md5
+	mkdir -p $(BUILD)/touchup/logs $(BUILD)/touchup/reports
+	ln -sfn ../kit $(BUILD)/touchup/kit
+	BUILD=$(BUILD)/touchup bash flow/eco.sh electrical $(BUILD)/eco_final.odb
+
 # Nets whose guides the ECO's incremental global route laid across an SRAM macro are
 # routed again on their own, globally and in detail; the stage fails on any marker left
 # (run full-27's typical session left 86 markers on two such nets)
-$(eval $(call stamp,reroute,flow/reroute.sh flow/reroute.tcl flow/reroute_route.tcl flow/guides.tcl $(CONFIG),$(BUILD)/eco_final.odb))
+$(eval $(call stamp,reroute,flow/reroute.sh flow/reroute.tcl flow/reroute_route.tcl flow/guides.tcl $(CONFIG),$(BUILD)/touchup/eco_electrical.odb))
 $(BUILD)/reroute.odb: $(STAMPS)/reroute.md5
-	bash flow/reroute.sh
+	REROUTE_INPUT=$(BUILD)/touchup/eco_electrical.odb bash flow/reroute.sh
 
 # Fill, final database, DEF, GDS and the layout picture. ECO=0 takes them from the routed
 # database without the ECO and the reroute, as run full-10 did.
