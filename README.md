@@ -393,7 +393,7 @@ GNU make, and the sky130A kit with sky130_fd_sc_hd and sky130_sram_macros under
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: sign-off's lock, design, bench, coverage and mutants checks, the clock alignment simulation on the RTL and its failure on three bad copies of clock_reset, the four-state simulations on the RTL (after reset, and from unknown registers), the reroute stage's marker count on its cases (tests/reroute: two markers must count 2, and it fails on a copy that counts shorts only), the flow through placement, `signoff run --early` on the placed database, the shift-capture proof on the placed database (it must pass, and fail on tests/cases/shift_scan_en_low.sdc), and the floorplan check. |
-| `make place`, `make cts`, `make route`, `make eco`, `make reroute`, `make finish` | The flow up to that stage; each stage saves a database under `build/`. The ECO (`flow/eco.sh`) runs six sessions on the routed database: hold in mode shift at ss; setup (0.05 ns margin) and hold in mode func at ss (no slew repair there since 235e34c); hold in mode func at ff, followed by up to three antenna rounds; slew and capacitance at ss on the placement estimate with 30% margins, with test_mode's and scan_en's case analysis lifted, after which each net over the limits on the session's extracted wires is repaired again on the estimate scaled by its ratio of extracted to estimated capacitance, every other net held (since 235e34c); then hold in mode func at tt and again at ff, each followed by a slew and capacitance repair at its corner, which finds the nets over the limits on its extracted wires against 1.5 ns times 0.5 (tt) or 0.4 (ff), so that nets over the limit at ss only are found too, and repairs them on the scaled estimate (since 7beebd5). In the electrical, typical and final sessions the driver of a found net that the scaled repair left whole goes to up to four times its drive (since 7beebd5). The last three sessions run up to two antenna rounds each, also when they find nothing to repair (since e11a121). Each session extracts its parasitics, repairs and routes in separate OpenROAD sessions. `make reroute` then finds the nets whose global-route guides reach more than one routing cell into an SRAM macro, routes them again globally on their own (no overflow allowed) and in detail, with one antenna round, and fails if a guide still crosses a macro or the router leaves a marker (since this stage came in; run full-27's typical session left 86 markers on two such nets). `make finish` adds fill and writes `build/final/muriqui_hfb.gds`. |
+| `make place`, `make cts`, `make route`, `make eco`, `make reroute`, `make finish` | The flow up to that stage; each stage saves a database under `build/`. The ECO (`flow/eco.sh`) runs six sessions on the routed database: hold in mode shift at ss; setup (0.05 ns margin) and hold in mode func at ss (no slew repair there since 235e34c); hold in mode func at ff, followed by up to three antenna rounds; slew and capacitance at ss on the placement estimate with 30% margins, with test_mode's and scan_en's case analysis lifted, after which each net over the limits on the session's extracted wires is repaired again on the estimate scaled by its ratio of extracted to estimated capacitance, every other net held (since 235e34c); then hold in mode func at tt and again at ff, each followed by a slew and capacitance repair at its corner, which finds the nets over the limits on its extracted wires against 1.5 ns times 0.5 (tt) or 0.4 (ff), so that nets over the limit at ss only are found too, and repairs them on the scaled estimate (since 7beebd5). In the electrical, typical and final sessions the driver of a found net that the scaled repair left whole goes to up to four times its drive (since 7beebd5). The last three sessions run up to two antenna rounds each, also when they find nothing to repair (since e11a121). Each session extracts its parasitics, repairs and routes in separate OpenROAD sessions. `make reroute` then finds the nets whose global-route guides reach more than one routing cell into an SRAM macro, routes them again globally on their own and in detail, with one antenna round, and fails if a guide still crosses a macro or the router leaves a marker (since this stage came in; run full-27's typical session left 86 markers on two such nets). `make finish` adds fill and writes `build/final/muriqui_hfb.gds`. |
 | `make views` | Hand-off views in `build/views/`: netlist, LEF, Liberty and SPEF per corner, SDC per mode. The LEF and the Liberty views of the release are committed under `views/`, and sign-off's rebuilt check compares them with the ones just built. |
 | `make check_views` | Reads every view back (LEF against the layout, Liberty against the block's own timing, SDC slack against the constraints) and then checks that ten damaged copies fail. |
 | `make signoff` | Everything to GDS and views, then `signoff run signoff/muriqui_hfb.toml` and, beside it, the project's own checks (clock alignment, four-state, scan shift, clock insertion and skew, clock-tree slew, SRAM input slew, clock reach, the bound runs, shift capture, floorplan, views). `RECORD=1` renews runs/signoff.csv. |
