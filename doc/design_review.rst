@@ -889,5 +889,48 @@ the findings below.
        four attempts then allowed, so a third stop would have ended the run.
      - d7c464d: up to eight attempts. Why the router finds no access point on a pin
        that it had routed was not traced.
-     - Run full-26 (runs, full-26); run full-27: its fast and electrical sessions
-       each stopped once and routed at the second attempt
+     - Run full-26 (runs, full-26); run full-27: its fast, electrical and typical
+       sessions each stopped once and routed at the second attempt; the fast and the
+       typical session both stopped on g_admin_entry[1].stored_interval[16]'s reset pin
+
+Findings from run full-27
+=========================
+
+Run full-27's typical and final ECO sessions, which no run had reached with 7beebd5's
+change, and a sign-off run of its checks electrical, antenna, routing and slack on the
+layout after the reroute stage (runs, full-27) left the findings below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 33 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - N11
+     - high
+     - The ECO's incremental global route ends with congestion where its repair buffers
+       fill the gaps between the banks, and then lays guides across a bank's corner,
+       which the macro obstructs on met1 to met4. The detailed router keeps to its
+       guides: the typical session's routing ended with 86 markers on two such nets
+       (net8033 over bank 5, net2679 over bank 4), the final session's with 68, and the
+       ECO's flow wrote its database without looking at the count.
+     - 0664990: the reroute stage finds the nets whose guides reach more than one
+       routing cell into a macro, routes them globally on their own and in detail, and
+       fails on any marker left. In full-27 it rerouted four nets to no marker. The
+       ECO's own sessions still lay such guides, and its routing still ends without
+       counting markers: open.
+     - Run full-27 (runs, full-27; runs, reroute stage); tests/reroute for the count
+   * - N12
+     - high
+     - The final session repairs slew and capacitance at ff, against 1.5 ns times 0.4,
+       on the placement estimate scaled by the nets' ratio of extracted to estimated
+       capacitance. Its routed wires ran far past that estimate through the bank gap:
+       it put in ten buf_1 whose routed nets loaded them with up to 505 fF (9.3 ns at ss),
+       two of them in the memory domain's reset tree, so recovery read -3.04 ns at ss on
+       1,133 endpoints. No session after it checks its repair at ss.
+     - 2a8fb82: the touch-up stage runs the ECO's electrical session once more, at ss,
+       on the final session's database, so that the last repair is the slow corner's.
+     - Run full-27 (runs, full-27)

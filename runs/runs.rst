@@ -471,15 +471,25 @@ macros apart).
      - skew within clk_mem 0.72 ns at ss on the routed database; 37 trunk drivers partially unannotated after the fast session
      - :doc:`full-26`
    * - full-27
-     - 83e10ad, flow d7c464d, one build from a clean clone with an empty folder
-     - ECO electrical session (the session's six hours ended before the typical session)
-     - -0.10 at global route; +0.19 at the electrical session's start
-     - -0.12
-     - +0.37 at global route; +0.44 at the electrical session's start
+     - 83e10ad, flow d7c464d to the ECO, one build from a clean clone with an empty folder; touch-up and reroute stages at 2a8fb82 and 88ec7d3, in a second session
+     - sign-off at 3962820: SIGNOFF OPEN, 28 passed, electrical open
+     - slack passes at every corner in both modes
+     -
+     - slack passes
      - 0 after global route
-     - no marker after routing and after the fast and electrical sessions' routing
-     - full-25's figures up to routing, exactly; after the electrical session 73 slew and 8 capacitance lines at ss (own probe)
+     - 86 and 68 markers after the typical and final sessions (N11); none after the reroute stage; routing and lvs pass
+     - electrical 3 slew pins at ss on one net, none at tt and ff (full-25: 69 and 6 at ss); own checks 8 of 11, clock insertion, reach and bounds open
      - :doc:`full-27`
+   * - s14-reroute-test
+     - full-27's typical-session database, reroute stage of 0664990, 3 threads, scratch folder
+     - reroute stage, stopped during its antenna round
+     - not read
+     -
+     - not read
+     - none on the six nets' global route
+     - 211 to 0 markers in five iterations
+     - six nets with guides over a macro found; none after their global route
+     - :doc:`reroute-macro-guides`
    * - bench-1
      - first integration
      - RTL bench

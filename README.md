@@ -7,7 +7,7 @@ IEEE 802.1Qbv gate is open, and sends it to the 2.5GBASE-T MAC on the east edge 
 32-bit word per 78.125 MHz clk_line cycle. It is one flat sky130hd block, `muriqui_hfb`,
 with ten SRAM macros and 32 streams.
 
-<img src="doc/layout.png" width="480" alt="Routed layout of run full-25: met1 to met4 and the outline, SRAMs in two rows with the descriptor pair above, the north-east keep-out empty">
+<img src="doc/layout.png" width="480" alt="Routed layout of run full-27: met1 to met4 and the outline, SRAMs in two rows with the descriptor pair above, the north-east keep-out empty">
 
 The specification is [doc/spec.rst](doc/spec.rst), the port and register behaviour
 [doc/interface.rst](doc/interface.rst), the plan review [doc/design_review.rst](doc/design_review.rst)
@@ -15,63 +15,58 @@ and the notes for chip integration [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The design is **not signed off**. Version 1.2 is the layout of run full-25
-(runs/full-25.rst): one uninterrupted build from a clean clone of 235e34c with an empty
-build folder, started early in a session, place and tree at 8 threads and the rest at
-12. The RTL is frozen at 83e10ad. Sign-off of full-25 (`make signoff RECORD=1`) ended
-**SIGNOFF FAIL** with 27 checks passed, drc, lvs, routing, slack, clocks and ir among
-them. Setup and hold pass at every corner in both modes, every clock skew figure and the
-alignment with layout delays pass at ss and ff, every SRAM input is within 0.5 ns, and no
-net breaks the antenna ratio. antenna failed only on its pending row for full-24's two
-nets, which nothing fails under any more (the row is gone since fbae2f4); rebuilt failed
-because the run's views differ from full-24's committed ones (full-25's are committed
-since fbae2f4); electrical stays open with 69 slew and 6 capacitance misses at ss (168 and
-5 in full-24). The project's own checks fail on clock insertion at ss, clock reach and
-the bound run realign_hold. Each open item is listed below and, with its reason, in
-`signoff/pending`. Every figure in this file names its run.
-
-Since full-24, placement's reset and scan-enable trees keep each leaf on one side of
-every SRAM (N4, runs/place-tree-split.rst), the ECO repairs the nets over the limits on
-their extracted wires again on a scaled estimate (N7, runs/eco-routed-repair.rst), the
-slow ECO session no longer runs repair_design on the SPEF (N5), and a session with
-nothing to repair still runs its antenna rounds (N6).
+The design is **not signed off**. The current layout is run full-27's (runs/full-27.rst):
+a build from a clean clone of d7c464d with an empty build folder, place and tree at 8
+threads and the rest at 12, whose ECO ran over two sessions on one machine and build
+folder, followed by the touch-up and reroute stages (2a8fb82, 88ec7d3), finish and
+views. Its views are committed since 3962820, and that commit's `make signoff
+RECORD=1` in the same folder, which redid no stage, gave the figures below. The RTL is
+frozen at 83e10ad. Sign-off ended **SIGNOFF OPEN** (28 checks passed): every check passed but
+electrical, which stays open with 3 slew pins at ss on one net (frame_release[38]/D of
+ingress and its diode, 1.972 ns; full-25: 69 slew and 6 capacitance misses at ss), on its pending row; drc,
+lvs, routing, antenna, rebuilt, slack and clocks pass. Setup and hold pass at every corner in both modes (worst +0.190 ns setup at
+ss, +0.056 ns hold at ff). The project's own checks fail on clock insertion at ss, clock
+reach and the bound run realign_hold. Each open item is listed below and, with its
+reason, in `signoff/pending`. Every figure in this file names its run.
 
 Since full-25 the typical and final ECO sessions search against the slow corner's limit
-scaled to their own and upsize the drivers of nets that the scaled repair left whole
-(7beebd5, review N8), the ECO allows eight routing attempts (d7c464d, N10), and the
-trunk's non-default rule was tried and taken out again (13e292a, N9). No run with these
-changes has reached sign-off: run full-26 (diagnostic, with the trunk rule) stopped in
-its ECO when its machine was shut down (runs/full-26.rst), and run full-27, a clean
-build of d7c464d, had finished the ECO's electrical session (73 slew and 8 capacitance
-lines at ss on its extraction, own probe) when this session had to end, and reached no
-sign-off (runs/full-27.rst). Version 1.2 and every figure below stay full-25's.
+scaled to their own and upsize drivers (7beebd5, review N8), the ECO allows eight
+routing attempts (d7c464d, N10), and the trunk's non-default rule was tried and taken
+out again (13e292a, N9). Full-27 showed two faults that these changes exposed: the ECO's
+incremental global route laid guides across a bank's corner, so that the typical session
+ended with 86 markers (N11), and the final session's repair at ff put in ten buf_1 that
+their routed wires loaded with up to 505 fF, two in the memory domain's reset tree
+(recovery -3.04 ns at ss, N12). The touch-up stage (the electrical session again at ss
+after the final session) and the reroute stage (nets with guides over a macro routed
+again, failing on any marker) came in for them.
 
-CI passed on a clean clone of 7e6850e with an empty HOME: 6 passed, 0 failed, in 53 min
-at 3 threads beside run full-27's routing stage (and on 29ceada in 18 min 20 s at 8
-threads with the machine to itself). Later commits change records and documents only.
+CI passed on a clean clone of 88ec7d3 with an empty HOME: 6 passed, 0 failed, in
+55 min 40 s at 3 threads beside full-27's sign-off (and on 29ceada in 18 min 20 s at 8
+threads with the machine to itself). Later commits change views, records and documents.
 
 ## Targets and results
 
-Figures come from run full-25 (sign-off and the project's checks on its final layout),
-unless the row names another run.
+Figures come from run full-27 (sign-off at 3962820 and the project's checks on its final
+layout), unless the row names another run; full-25's figures are in brackets where they
+changed.
 
 | Target | Specification | Measured | Run | Met |
 |---|---|---|---|---|
 | Egress throughput | 2.5 Gb/s | 2.500 Gb/s | bench `+test=workload` on 83e10ad | yes |
 | Release time to first egress word, no contention | at most 18 clk_line cycles | 11 cycles | bench `+test=latency` on 83e10ad | yes |
-| Setup at ss_100C_1v60, routed and extracted | slack not negative | met in both modes, worst +0.190 ns (full-24: +0.608 ns) | full-25 sign-off | yes |
-| Hold at ss, tt and ff, routed and extracted | slack not negative | met at every corner in both modes, worst +0.051 ns (full-24: +0.019 ns) | full-25 sign-off | yes |
-| Slew and capacitance | Liberty and 1.5 ns | 69 slew and 6 capacitance misses at ss, 2 slew misses at tt, none at ff; the worst 2.28 ns at a repair buffer fed from the gap between banks 4 and 5, and 412.1 fF (full-24: 168 and 5 at ss, 32 and 1 at tt, 29 and 1 at ff, 5.45 ns and 482.9 fF) | full-25 sign-off | no |
-| SRAM input transition | 0.5 ns at ss | every one of 586 pins within, worst 0.447 ns at bank 4's csb0 (full-24: 4 over, 0.755 ns) | full-25, `scripts/sram_slew.tcl` | yes |
-| Antenna | every net within the kit's ratio | no net over (full-24: 2 nets on met3); the check failed only on full-24's pending row, removed since fbae2f4 | full-25 sign-off | yes |
-| Clock insertion delay | 3.5 ns clk_line, 4.0 ns through the dividers, SRAM pins and clk_ing_o included | 5.50 / 5.66 / 5.58 ns at ss and 2.06 / 2.14 / 2.11 ns at ff (clk_line / clk_mem / clk_ing), clk_ing_o 6.36 and 2.41 ns (full-24: 5.64 / 5.75 / 5.70 and 6.50 at ss) | full-25, `scripts/run_clock_skew.sh` | ff only |
-| Skew within a domain and across exchanging domains | 0.6 ns | within 0.25 / 0.60 / 0.38 ns at ss and 0.11 / 0.25 / 0.17 ns at ff; every pair within 0.36 ns at ss and 0.15 ns at ff (full-24: 0.31 / 0.59 / 0.39 at ss) | full-25, `scripts/run_clock_skew.sh` | yes |
-| Clock pins within reach of clk_line | about 3.4 mm, Manhattan | 320 pins over, the farthest 3,721 um (ingress at the west pins), as in full-24 | full-25, `scripts/clock_reach.tcl` | no |
-| Clock-tree slew | 1.5 ns at every clock-tree pin | worst 0.671 ns at ss (full-24: 0.708 ns) | full-25, `scripts/run_clock_slew.sh` | yes |
-| Clock-pin slew at tt and port skew | 150 ps; port skew 1.2 ns (sign-off's clocks check) | clocks passes, 13 of 13 items | full-25 sign-off | yes |
-| Power | for IR drop and the workload | 98.45 mW (full-24: 98.49) | full-25 sign-off | measured |
-| Static IR drop | 3% per rail with 4 mW per SRAM | within the limit (sign-off's ir check passed) | full-25 sign-off | yes |
-| DRC, LVS and routing | clean | drc, lvs and routing pass | full-25 sign-off | yes |
+| Setup at ss_100C_1v60, routed and extracted | slack not negative | met in both modes, worst +0.190 ns (full-25: +0.190 ns) | full-27 sign-off | yes |
+| Hold at ss, tt and ff, routed and extracted | slack not negative | met at every corner in both modes, worst +0.056 ns at ff (full-25: +0.051 ns) | full-27 sign-off | yes |
+| Slew and capacitance | Liberty and 1.5 ns | 3 slew pins at ss on one net, the worst 1.972 ns at frame_release[38]/D; no capacitance miss, none at tt or ff (full-25: 69 slew and 6 capacitance at ss, 2 slew at tt, 2.28 ns and 412.1 fF) | full-27 sign-off | no |
+| SRAM input transition | 0.5 ns at ss | every one of 586 pins within, worst 0.449 ns at bank 5's addr1[1] (full-25: 0.447 ns) | full-27, `scripts/sram_slew.tcl` | yes |
+| Antenna | every net within the kit's ratio | no net over | full-27 sign-off | yes |
+| Clock insertion delay | 3.5 ns clk_line, 4.0 ns through the dividers, SRAM pins and clk_ing_o included | 5.49 / 5.65 / 5.57 ns at ss (clk_line / clk_mem / clk_ing), clk_ing_o 6.34 ns at ss and 2.40 ns at ff, within the limits at ff (full-25: 5.50 / 5.66 / 5.58 and 6.36 at ss) | full-27, `scripts/run_clock_skew.sh` | ff only |
+| Skew within a domain and across exchanging domains | 0.6 ns | within 0.25 / 0.600 / 0.38 ns at ss; clk_line to clk_mem 0.35, clk_mem to clk_line 0.29, clk_line to clk_ing 0.22 ns at ss; passes at ff (full-25: 0.25 / 0.60 / 0.38, 0.36 ns) | full-27, `scripts/run_clock_skew.sh` | yes |
+| Clock pins within reach of clk_line | about 3.4 mm, Manhattan | 320 pins over, the farthest 3,721 um (ingress at the west pins), as in full-24 and full-25 | full-27, `scripts/clock_reach.tcl` | no |
+| Clock-tree slew | 1.5 ns at every clock-tree pin | worst 0.666 ns at ss at clock_trunk_365/A (full-25: 0.671 ns) | full-27, `scripts/run_clock_slew.sh` | yes |
+| Clock-pin slew at tt and port skew | 150 ps; port skew 1.2 ns (sign-off's clocks check) | clocks passes, 13 of 13 items | full-27 sign-off | yes |
+| Power | for IR drop and the workload | 98.57 mW (full-25: 98.45) | full-27 sign-off | measured |
+| Static IR drop | 3% per rail with 4 mW per SRAM | within the limit (sign-off's ir check passed) | full-27 sign-off | yes |
+| DRC, LVS and routing | clean | drc, lvs and routing pass | full-27 sign-off | yes |
 | Outline and starting utilization | landscape 3:2 at 45%, die 8,400,000 to 8,410,000 um2 | 3,552.58 x 2,365.96 um (8,405,262 um2), 45.2% | full-25 floorplan check and sign-off goals | yes |
 | North-east keep-out | about a tenth, no cells, macros or signal routing | 10.0%, empty, blocked on met1 to met4 | full-25 floorplan check | yes |
 | Scan | 8 chains, clock gates on every bank and unit | 8 chains, every bit as shifted in | full-25, `scripts/run_scan_shift.sh` | yes |
@@ -79,7 +74,7 @@ unless the row names another run.
 | Mutants | 26 of 30 and 14 of 20 | passes; 28 of 30 and 18 of 20 with 4d20946's bench, survivors listed below | full-25 sign-off; `signoff run --only bench,coverage,mutants` on 4d20946 | yes |
 | Gate-list re-alignment and stale-drop bounds (review C5, C6) | the specification's formula and table; 2^24 ns + 1,019.2 ns | 84 / 138 / 174 / 264 cycles against 87 / 141 / 180 / 275 (with a commit pending 150 / 204 / 240 / 330 against 157 / 211 / 250 / 345); drop at most 2^24 ns + 881 ns | `tests/bounds/run_bounds.sh` on 61c3fcf | yes |
 | No start during a re-alignment (review C8) | no frame or response starts, held gate state | held state and OVERRUN pass; a head made due by the load starts 12 line cycles in (N1) | `tests/bounds/run_bounds.sh` on 61c3fcf | no |
-| Hand-off views | read back; Liberty with every port's arcs | 33 of 33 items of `make check_views`, the run's own views | full-25 | yes |
+| Hand-off views | read back; Liberty with every port's arcs | `make check_views` passes on the run's own views | full-27 | yes |
 | Cross-domain skew at both corners (first acceptance result) | within 0.6 ns | see Acceptance results: clk_line to clk_mem 0.36 / 0.14 ns, clk_mem to clk_line 0.29 / 0.12, clk_line to clk_ing 0.24 / 0.09, clk_ing to clk_mem 0.27 / 0.15 (ss / ff) | full-25 | yes |
 | Clock alignment after reset and scan exit (second acceptance result) | same clk_line edge | every reset, domain reset and scan exit aligned, no runt pulse, in zero delay (RTL), unit delay (final netlist) and with full-25's layout delays at ss and ff | full-25, `scripts/run_alignment.sh`, `scripts/run_alignment_sdf.sh` | yes |
 
@@ -127,13 +122,11 @@ Each has its row, best figure and cause in `signoff/pending`.
   3.1 ns, the balance delay up to 0.7 ns, and the region inverter, gate and leaf 0.73 ns
   (read on full-24's tree, which full-25 keeps). A trunk with fewer stages is the next
   step.
-- Slew and capacitance: 69 slew and 6 capacitance misses at ss and 2 at tt in full-25,
-  on nets that route round the banks through their gaps beyond the scaled estimate and
-  on nets that the antenna rounds reroute after the last repair at ss (N7). Since
-  7beebd5 the typical and final sessions search against the slow corner's limit scaled
-  to theirs and upsize drivers (N8); on full-25's database the typical session alone
-  then left 13 slew and no capacitance lines at ss (trial s12-eco-factor), but no whole
-  run has yet measured it.
+- Slew (N11, N12): 3 slew pins at ss in run full-27, all on net8033 (frame_release[38]/D
+  of ingress, 1.972 ns), driven by a buf_16 that the typical ECO session put in the gap
+  between banks 4 and 5; the reroute stage routed it round bank 5 after the touch-up's
+  last repair at ss, and nothing repairs it after that. The ECO's own incremental global
+  route still lays guides over the banks.
 - Clock reach (E7): 320 clock pins beyond 3.4 mm of clk_line, because the west pins stand
   3.6 to 3.8 mm from it. Moving them south met the reach in a trial but cost 0.5 ns of
   setup at global route (runs/place-clock-reach.rst).
@@ -144,10 +137,18 @@ Each has its row, best figure and cause in `signoff/pending`.
   37 trunk drivers partially unannotated after the ECO's reroute (run full-26, N9), so
   it was taken out again; the trunk's worst slew is 0.67 ns at ss without it (full-25).
 - A whole build from an empty folder does not fit one six-hour session on this
-  machine: run full-27 took 2 h 38 min to the end of routing and 5 h 28 min to the end of the
-  ECO's fourth session, against 1 h 29 min to routing and 3 h 46 min
-  to sign-off for full-25.
+  machine: full-27 took 6 h 55 min to the end of its ECO, over two sessions on one
+  machine and build folder, against 3 h 46 min to sign-off for full-25. It is not the
+  one uninterrupted `make signoff` from a clean checkout that issue 11 asks for.
 - Two control-set and two first-set mutant survivors (listed below).
+
+## Current layout (run full-27)
+
+Run full-27's layout, with views committed at 3962820 (LEF and Liberty; sign-off's
+rebuilt check passed, 4 of 4 items), is the most recent and the better one: SIGNOFF
+OPEN with electrical alone open, against full-25's SIGNOFF FAIL. No release run
+(`signoff run --release`) was made on it, and no version number was given to it; the
+other views come from its build folder.
 
 ## Release 1.2
 
@@ -180,6 +181,16 @@ stood open on its row (SIGNOFF PARTIAL).
 ## History
 
 ### What full-26 and full-27 showed
+
+Full-27, taken on in session 14 from its electrical session's database: the typical and
+final sessions (7beebd5) ended their routing with 86 and 68 markers on two nets whose
+incremental global route crossed banks 4 and 5 (N11), and the final session's repair at
+ff left ten buf_1 loaded with up to 505 fF at ss, two in the memory domain's reset tree
+(recovery -3.04 ns at ss; N12), both read by a sign-off run of electrical, antenna,
+routing and slack on the layout of 0664990's reroute stage. The touch-up stage then cut
+electrical to 3 pins at ss and cleared recovery, and the reroute stage left no marker;
+sign-off at 3962820 ended SIGNOFF OPEN with 28 checks passed (runs/full-27.rst,
+runs/reroute-macro-guides.rst).
 
 - The trunk rule set at the routing stage takes about 0.3 ns from the latest clock
   arrival but unbalances the regions that the tree stage had balanced on default wire
@@ -379,6 +390,15 @@ stood open on its row (SIGNOFF PARTIAL).
   routed (DRT-1231, N10) was not traced; each stop costs a routing attempt.
 - Why the extraction after the ECO's reroute left trunk nets on the non-default rule
   partially unannotated (N9) was not traced.
+- The ECO's incremental global route still lays guides across a bank's corner where its
+  repair buffers fill the bank gaps, and its routing writes the database without counting
+  markers (review N11); the reroute stage after it repairs such nets and fails on any
+  marker left. Its global route of those nets sees the macros but not the other nets'
+  wires, so the detailed router finds their tracks, and nothing repairs their slew
+  after it.
+- The touch-up stage repeats the electrical session at ss after the final session, and
+  no hold repair follows it (review N12); in run full-27 it resized 15 cells and
+  upsized 4 drivers, and sign-off's slack check measures what that did to hold.
 - RSZ-0032's count of hold buffers is not the number of cells added (full-11's shift
   session on a copy reported 1 and added 1,971). Hold-buffer counts in the run records
   are the repair's own figures.
@@ -392,8 +412,8 @@ GNU make, and the sky130A kit with sky130_fd_sc_hd and sky130_sram_macros under
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off's lock, design, bench, coverage and mutants checks, the clock alignment simulation on the RTL and its failure on three bad copies of clock_reset, the four-state simulations on the RTL (after reset, and from unknown registers), the reroute stage's marker count on its cases (tests/reroute: two markers must count 2, and it fails on a copy that counts shorts only), the flow through placement, `signoff run --early` on the placed database, the shift-capture proof on the placed database (it must pass, and fail on tests/cases/shift_scan_en_low.sdc), and the floorplan check. |
-| `make place`, `make cts`, `make route`, `make eco`, `make reroute`, `make finish` | The flow up to that stage; each stage saves a database under `build/`. The ECO (`flow/eco.sh`) runs six sessions on the routed database: hold in mode shift at ss; setup (0.05 ns margin) and hold in mode func at ss (no slew repair there since 235e34c); hold in mode func at ff, followed by up to three antenna rounds; slew and capacitance at ss on the placement estimate with 30% margins, with test_mode's and scan_en's case analysis lifted, after which each net over the limits on the session's extracted wires is repaired again on the estimate scaled by its ratio of extracted to estimated capacitance, every other net held (since 235e34c); then hold in mode func at tt and again at ff, each followed by a slew and capacitance repair at its corner, which finds the nets over the limits on its extracted wires against 1.5 ns times 0.5 (tt) or 0.4 (ff), so that nets over the limit at ss only are found too, and repairs them on the scaled estimate (since 7beebd5). In the electrical, typical and final sessions the driver of a found net that the scaled repair left whole goes to up to four times its drive (since 7beebd5). The last three sessions run up to two antenna rounds each, also when they find nothing to repair (since e11a121). Each session extracts its parasitics, repairs and routes in separate OpenROAD sessions. `make reroute` then finds the nets whose global-route guides reach more than one routing cell into an SRAM macro, routes them again globally on their own and in detail, with one antenna round, and fails if a guide still crosses a macro or the router leaves a marker (since this stage came in; run full-27's typical session left 86 markers on two such nets). `make finish` adds fill and writes `build/final/muriqui_hfb.gds`. |
+| `make ci` | The test command: sign-off's lock, design, bench, coverage and mutants checks, the clock alignment simulation on the RTL and its failure on three bad copies of clock_reset, the four-state simulations on the RTL (after reset, and from unknown registers), the reroute stage's marker count on its cases (tests/reroute: two markers must count 2; seen to fail once on a copy of the stage that counted shorts only, not committed), the flow through placement, `signoff run --early` on the placed database, the shift-capture proof on the placed database (it must pass, and fail on tests/cases/shift_scan_en_low.sdc), and the floorplan check. |
+| `make place`, `make cts`, `make route`, `make eco`, `make touchup`, `make reroute`, `make finish` | The flow up to that stage; each stage saves a database under `build/`. The ECO (`flow/eco.sh`) runs six sessions on the routed database: hold in mode shift at ss; setup (0.05 ns margin) and hold in mode func at ss (no slew repair there since 235e34c); hold in mode func at ff, followed by up to three antenna rounds; slew and capacitance at ss on the placement estimate with 30% margins, with test_mode's and scan_en's case analysis lifted, after which each net over the limits on the session's extracted wires is repaired again on the estimate scaled by its ratio of extracted to estimated capacitance, every other net held (since 235e34c); then hold in mode func at tt and again at ff, each followed by a slew and capacitance repair at its corner, which finds the nets over the limits on its extracted wires against 1.5 ns times 0.5 (tt) or 0.4 (ff), so that nets over the limit at ss only are found too, and repairs them on the scaled estimate (since 7beebd5). In the electrical, typical and final sessions the driver of a found net that the scaled repair left whole goes to up to four times its drive (since 7beebd5). The last three sessions run up to two antenna rounds each, also when they find nothing to repair (since e11a121). Each session extracts its parasitics, repairs and routes in separate OpenROAD sessions. `make touchup` then runs the electrical session once more, at ss, on the final session's database in `build/touchup/` (flow/eco.sh unchanged; since 2a8fb82), so that the last slew and capacitance repair is the slow corner's (review N12). `make reroute` then finds the nets whose global-route guides reach more than one routing cell into an SRAM macro, routes them again globally on their own and in detail, with one antenna round, and fails if a guide still crosses a macro or the router leaves a marker (since 0664990 and 88ec7d3, review N11; run full-27's typical session left 86 markers on two such nets). `make finish` adds fill and writes `build/final/muriqui_hfb.gds`. |
 | `make views` | Hand-off views in `build/views/`: netlist, LEF, Liberty and SPEF per corner, SDC per mode. The LEF and the Liberty views of the release are committed under `views/`, and sign-off's rebuilt check compares them with the ones just built. |
 | `make check_views` | Reads every view back (LEF against the layout, Liberty against the block's own timing, SDC slack against the constraints) and then checks that ten damaged copies fail. |
 | `make signoff` | Everything to GDS and views, then `signoff run signoff/muriqui_hfb.toml` and, beside it, the project's own checks (clock alignment, four-state, scan shift, clock insertion and skew, clock-tree slew, SRAM input slew, clock reach, the bound runs, shift capture, floorplan, views). `RECORD=1` renews runs/signoff.csv. |
