@@ -294,11 +294,11 @@ module buffer_manager
     alloc_fail = 1'b0;
     fail_reason = DROP_NOCELL;
     if (alloc_need) begin
-      if (!candidate_valid) begin
-        alloc_fail = 1'b1;
-      end else if (count_read >= cell_limit) begin
+      if (count_read >= cell_limit) begin
         alloc_fail = 1'b1;
         fail_reason = DROP_LIMIT;
+      end else if (!candidate_valid) begin
+        alloc_fail = 1'b1;
       end
     end
   end

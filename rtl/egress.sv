@@ -65,6 +65,8 @@ module egress
   logic [15:0] resp_addr_held;
   logic [31:0] resp_data_held;
   logic [2:0] resp_class_held;
+  logic resp_word_clk;
+  logic [31:0] resp_data_word;
 
   // slot requests
   logic outstanding;
@@ -107,7 +109,7 @@ module egress
   logic out_closed;
   logic out_first;
   logic overrun_hit;
-  logic overrun_pending;
+  logic [1:0] overrun_pending;
 
   assign sample = ~line_phase[0];
   assign row_arrive = sample & row_valid & ~mem_down;
@@ -181,6 +183,19 @@ module egress
     resp_class_held <= resp_class;
   end
 
+  // The next response can arrive while word 0 still waits for eg_ready, so the data word is
+  // copied into the serializer as the response starts.
+  clock_gate u_resp_word_gate (
+    .clk       (clk),
+    .enable    (load & start_resp),
+    .scan_en   (scan_en),
+    .gated_clk (resp_word_clk)
+  );
+
+  always_ff @(posedge resp_word_clk) begin
+    resp_data_word <= resp_data_held;
+  end
+
   // word selection
 
   assign load = ~eg_valid | eg_ready;
@@ -208,7 +223,7 @@ module egress
   always_comb begin
     case (word_index)
       4'd0: resp_word = {8'hFF, 8'h00, resp_addr_held};
-      4'd1: resp_word = resp_data_held;
+      4'd1: resp_word = resp_data_word;
       default: resp_word = 32'd0;
     endcase
   end
@@ -366,7 +381,7 @@ module egress
     if (!rst_n) begin
       class_open_held <= '1;
       frame_overrun <= 1'b0;
-      overrun_pending <= 1'b0;
+      overrun_pending <= '0;
       overrun_count <= '0;
     end else begin
       if (sample) begin
@@ -375,9 +390,12 @@ module egress
       if (transfer) begin
         frame_overrun <= out_closed | (frame_overrun & ~out_first);
       end
-      overrun_pending <= overrun_hit | (overrun_pending & ~sample);
-      if (sample && overrun_pending) begin
-        overrun_count <= overrun_count + 32'd1;
+      // Two frames can each be hit between samples, on a last word and the next first word
+      if (sample) begin
+        overrun_pending <= {1'b0, overrun_hit};
+        overrun_count <= overrun_count + 32'(overrun_pending);
+      end else begin
+        overrun_pending <= overrun_pending + {1'b0, overrun_hit};
       end
     end
   end

@@ -19,7 +19,8 @@ module gate_control
   output logic [CLASSES-1:0]            class_open,
   output logic [CLASSES*CLOSE_BITS-1:0] close_ns,
   output logic                          running,
-  output logic                          commit_pending
+  output logic                          commit_pending,
+  output logic                          time_jump
 );
 
   localparam int ENTRY_BITS = $clog2(GCL_ENTRIES);
@@ -55,7 +56,6 @@ module gate_control
   logic [63:0] time_now;
   logic [63:0] time_prev;
   logic [63:0] time_step;
-  logic time_jump;
 
   // admin set
   logic [31:0] admin_base_low;
@@ -155,6 +155,10 @@ module gate_control
 
   // walker
   position_t walk;
+  position_t step_from;
+  logic filling;
+  logic walk_restart;
+  logic walk_fresh;
   logic [5:0] walk_steps;
   logic [REL_BITS-1:0] walk_horizon;
   logic [REL_BITS-1:0] horizon_gap;
@@ -600,21 +604,25 @@ module gate_control
     end
   end
 
-  // Walker step: the segment after the walker's position
+  // One step logic serves the walker and, in the cycle after an install, the search for the
+  // segment after the running one.
+  assign filling = ~upcoming_valid;
+  assign step_from = filling ? upcoming : walk;
+
   always_comb begin
-    entry_index = walk.wrap ? '0 : walk.next_entry;
-    entry_gates = walk.wrap ? oper_gates[0] : oper_gates[walk.next_entry];
-    entry_interval = walk.wrap ? oper_interval[0] : oper_interval[walk.next_entry];
-    remain_base = walk.wrap ? oper_period : walk.remain;
+    entry_index = step_from.wrap ? '0 : step_from.next_entry;
+    entry_gates = step_from.wrap ? oper_gates[0] : oper_gates[step_from.next_entry];
+    entry_interval = step_from.wrap ? oper_interval[0] : oper_interval[step_from.next_entry];
+    remain_base = step_from.wrap ? oper_period : step_from.remain;
     entry_cut = (entry_index == oper_last) | ({1'b0, entry_interval} >= remain_base);
     step_nonzero = entry_cut | (entry_interval != '0);
     step.next_entry = entry_index + ENTRY_BITS'(1);
     step.wrap = entry_cut;
     step.remain = remain_base - {1'b0, entry_interval};
     if (entry_cut) begin
-      step.end_time = walk.end_time + REL_BITS'(remain_base);
+      step.end_time = step_from.end_time + REL_BITS'(remain_base);
     end else begin
-      step.end_time = walk.end_time + REL_BITS'(entry_interval);
+      step.end_time = step_from.end_time + REL_BITS'(entry_interval);
     end
   end
 
@@ -624,9 +632,22 @@ module gate_control
   // Closes are kept in 24 bits, so one found past the horizon is recorded at the horizon
   assign step_close = horizon_reached ? walk_horizon[CLOSE_AT_BITS-1:0] : walk.end_time[CLOSE_AT_BITS-1:0];
   assign walk_active = running & ~resyncing;
-  assign walk_done = walk_active
-                     & ((upcoming_valid & (horizon_reached | (&walk_found)))
-                        | (walk_steps == 6'(WALK_STEPS)));
+  assign walk_done = walk_active & (horizon_reached | (&walk_found) | (walk_steps == 6'(WALK_STEPS)));
+
+  // A walk in progress goes on across installs until it has finished once since the last
+  // install, so that walks finish with segments shorter than a walk. Installs while catching
+  // up always restart it at the running segment.
+  assign walk_restart = walk_done | (install & (walk_fresh | ~upcoming_current));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      walk_fresh <= 1'b0;
+    end else if (timeline_reset | install) begin
+      walk_fresh <= 1'b0;
+    end else if (walk_done) begin
+      walk_fresh <= 1'b1;
+    end
+  end
 
   // A class's close is the start of a closed segment that follows an open one, so a class
   // that is closed now already has its close after it reopens.
@@ -652,39 +673,42 @@ module gate_control
       walk_horizon <= time_low + REL_BITS'(HORIZON_NS);
       walk_found <= '0;
       walk_seen_open <= '0;
+      upcoming.end_time <= timeline_start;
+      upcoming.next_entry <= '0;
+      upcoming.wrap <= 1'b1;
+      upcoming.remain <= '0;
       upcoming_valid <= 1'b0;
-    end else if (install) begin
-      walk <= upcoming;
-      walk_steps <= '0;
-      walk_horizon <= time_low + REL_BITS'(HORIZON_NS);
-      walk_found <= '0;
-      walk_seen_open <= upcoming_gates;
-      upcoming_valid <= 1'b0;
-    end else if (walk_done) begin
-      walk <= current;
-      walk_steps <= '0;
-      walk_horizon <= time_low + REL_BITS'(HORIZON_NS);
-      walk_found <= '0;
-      walk_seen_open <= current_gates;
-    end else if (walk_active) begin
-      walk <= step;
-      walk_steps <= walk_steps + 6'd1;
-      if (step_nonzero) begin
-        for (int c = 0; c < CLASSES; c++) begin
-          if (!walk_found[c]) begin
-            if (walk_seen_open[c] & ~entry_gates[c]) begin
-              walk_found[c] <= 1'b1;
-              walk_close[c] <= step_close;
-            end
-            if (entry_gates[c]) begin
-              walk_seen_open[c] <= 1'b1;
+    end else begin
+      // The installed segment stays in upcoming as the start of the next search
+      if (install) begin
+        upcoming_valid <= 1'b0;
+      end else if (walk_active & filling) begin
+        upcoming <= step;
+        upcoming_gates <= entry_gates;
+        upcoming_valid <= step_nonzero;
+      end
+
+      if (walk_restart) begin
+        walk <= install ? upcoming : current;
+        walk_steps <= '0;
+        walk_horizon <= time_low + REL_BITS'(HORIZON_NS);
+        walk_found <= '0;
+        walk_seen_open <= install ? upcoming_gates : current_gates;
+      end else if (walk_active & ~filling) begin
+        walk <= step;
+        walk_steps <= walk_steps + 6'd1;
+        if (step_nonzero) begin
+          for (int c = 0; c < CLASSES; c++) begin
+            if (!walk_found[c]) begin
+              if (walk_seen_open[c] & ~entry_gates[c]) begin
+                walk_found[c] <= 1'b1;
+                walk_close[c] <= step_close;
+              end
+              if (entry_gates[c]) begin
+                walk_seen_open[c] <= 1'b1;
+              end
             end
           end
-        end
-        if (!upcoming_valid) begin
-          upcoming <= step;
-          upcoming_gates <= entry_gates;
-          upcoming_valid <= 1'b1;
         end
       end
     end

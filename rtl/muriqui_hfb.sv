@@ -109,6 +109,7 @@ module muriqui_hfb (
   // gate control
   logic [CLASSES-1:0] class_open;
   logic [CLASSES*CLOSE_BITS-1:0] close_ns;
+  logic time_jump;
   logic gate_running;
   logic commit_pending;
   logic gc_write;
@@ -239,6 +240,7 @@ module muriqui_hfb (
     .rst_n             (mem_rst_n),
     .scan_en           (scan_en),
     .time_ns           (time_ns[REL_BITS-1:0]),
+    .time_jump         (time_jump),
     .head_load_valid   (head_load_valid),
     .head_load_stream  (head_load_stream),
     .head_load_release (head_load_release),
@@ -272,7 +274,8 @@ module muriqui_hfb (
     .class_open     (class_open),
     .close_ns       (close_ns),
     .running        (gate_running),
-    .commit_pending (commit_pending)
+    .commit_pending (commit_pending),
+    .time_jump      (time_jump)
   );
 
   config_regs u_config_regs (

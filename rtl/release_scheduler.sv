@@ -12,6 +12,7 @@ module release_scheduler
   input  logic                          rst_n,
   input  logic                          scan_en,
   input  logic [REL_BITS-1:0]           time_ns,
+  input  logic                          time_jump,
   input  logic                          head_load_valid,
   input  logic [STREAM_BITS-1:0]        head_load_stream,
   input  logic [REL_BITS-1:0]           head_load_release,
@@ -110,6 +111,8 @@ module release_scheduler
   logic winner_due;
   logic winner_stale;
 
+  logic jump_seen;
+  logic pick_hold;
   logic slot_ack;
   logic slot_pending;
   logic give_response;
@@ -348,10 +351,23 @@ module release_scheduler
   assign winner_due = ~winner_age[REL_BITS-1] & ~winner_age[REL_BITS-2];
   assign winner_stale = winner_age[REL_BITS-1] ^ winner_age[REL_BITS-2];
 
+  // Gate control sees a time jump in the cycle that this sample first holds the loaded time,
+  // and the gate pass and resp_ready follow its zero close_ns only two cycles later. Nothing
+  // starts in those two cycles, so no frame or response starts in a re-alignment.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      jump_seen <= 1'b0;
+    end else begin
+      jump_seen <= time_jump;
+    end
+  end
+
+  assign pick_hold = time_jump | jump_seen;
+
   // Slot handshake. A request is outstanding while slot_req and slot_ack differ.
   assign slot_pending = slot_req ^ slot_ack;
-  assign give_response = slot_pending & resp_ready;
-  assign take_winner = winner_live & (winner_stale | (winner_due & ~winner_flagged & slot_pending & ~resp_ready));
+  assign give_response = slot_pending & resp_ready & ~pick_hold;
+  assign take_winner = winner_live & (winner_stale | (winner_due & ~winner_flagged & slot_pending & ~resp_ready & ~pick_hold));
 
   always_comb begin
     for (int s = 0; s < STREAMS; s++) begin
