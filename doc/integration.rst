@@ -115,8 +115,8 @@ The usual power-up order is:
 
 #. Start clk_line, and hold rst_line_n low for at least 16 cycles. rst_mem_n and
    rst_ing_n may be released with it or held longer.
-#. Release rst_line_n. ing_ready rises within 10 clk_line cycles once all three resets
-   are high.
+#. Release rst_line_n. With the other two resets high, ing_ready rises within 12
+   clk_line cycles. After rst_mem_n or rst_ing_n it rises within 10.
 #. Load the time with ts_load, at the fourth clk_line edge after the release or later.
    Until the first load every data frame is dropped and counted as DROP_NOTIME.
 #. Send the configuration on stream 255: budgets, CELL_LIMIT, CTRL, the admin gate list
@@ -141,7 +141,10 @@ the test controller holds them high during shift.
 
 scan_clk must be low or running while test_mode rises. test_mode may fall only while
 scan_clk is low and at least 10 ns ahead of its next rising edge. scan_en must be low
-whenever test_mode is low, and may rise only three clk_line cycles after test_mode. clk_ing_o gives no cut pulse at scan entry or exit, whatever the
+whenever test_mode is low, and may rise only three clk_line cycles after test_mode. The
+first scan_clk rising edge that reaches the registers is the third after the second
+clk_line edge that follows the rise of test_mode, so the tester starts to shift from
+that edge. clk_ing_o gives no cut pulse at scan entry or exit, whatever the
 phase of scan_clk, but may give one more full pulse at the clk_line rate at entry
 (section Clocks). After leaving test mode the divided
 clocks restart aligned without any reset, but every register holds shifted data, so
@@ -237,7 +240,9 @@ Known limitations
 * The gate list relies on the MAC holding eg_ready low for at most 8 cycles per frame.
   Longer stalls are counted in OVERRUN.
 * A ts_load that moves the time by anything other than the normal step while a gate list
-  runs re-aligns the list. For up to about 4 us no frame or response starts.
+  runs re-aligns the list, and a jump during a re-alignment starts another. No frame or
+  response starts until the last one ends, up to about 9 us after the last jump
+  (specification, section Gate control).
 * The block has about 78,000 cells at 32 streams, the smallest count accepted, against
   the customer's estimate of about 38,000.
 * One header beat per frame limits the sustained ingress payload rate to 2.48 Gb/s at

@@ -297,9 +297,10 @@ cycles.
 
 A frame that has been due for 2\ :sup:`38` ns without being sent is dropped as
 DROP_STALE. If its class is closed, the drop may come up to 2\ :sup:`24` ns (about 16.8
-ms) later than that, never earlier. A competing frame whose release lies 2\ :sup:`38` ns
-or more ahead of the time, which only a time load can cause, is dropped as DROP_STALE
-too.
+ms) later than that, never earlier. The earliest competing frame is dropped as
+DROP_STALE too if its release lies 2\ :sup:`38` ns or more ahead of the time, which only
+a time load can cause. A later one waits, and it leaves once it is due, as after any
+backward load.
 
 Configuration packets
 =====================
@@ -545,13 +546,13 @@ class next closes. The time it is allowed is 13 x (ceil(length/4) + 48) ns, so a
 2,048-byte frame needs 7,280 ns and a response 832 ns. The estimate of the time to the
 next close is exact when every interval is at least 1,024 ns. With shorter intervals a
 frame may wait longer than it needs to, but it never starts too late. For about 25
-clk_mem cycles (0.64 us) after a switch instant the block takes the end of the running
-entry as the next close, so a frame that fits its window but not that entry waits until
+clk_mem cycles (0.64 us) after a switch instant, and up to about 65 (1.7 us) with 100 ns
+entries, the block takes the end of the running entry as the next close, so a frame that fits its window but not that entry waits until
 the block has looked further ahead.
 
 OVERRUN counts a frame or response once if any of its words, the abort word included, is
 transferred while its class is closed. Egress judges this from class_open as it samples
-it in line phases 0 and 2. OVERRUN stays 0 as long as the MAC keeps within its stall
+it in line phases 0 and 2, up to 7 line cycles after the time reaches the boundary. OVERRUN stays 0 as long as the MAC keeps within its stall
 allowance and no ts_load moves the time while a frame or response is being sent.
 
 Egress
@@ -589,8 +590,8 @@ frame. Longer stalls are allowed but may lead to counted overruns.
 Read responses
 --------------
 
-Each read command produces one 64-byte response frame of 16 words, in the class held in
-CTRL.resp_class:
+Each read command produces one 64-byte response frame of 16 words, in the class that
+CTRL.resp_class holds when the response is picked:
 
 .. list-table::
    :header-rows: 1
@@ -656,8 +657,11 @@ Resets at the ports
    * - rst_line_n
      - ing_ready and eg_valid are 0 at once. clk_ing_o stops low by the third line edge,
        without a short pulse. ts_load is ignored.
-     - ts_load is taken at every clk_line edge from the fourth after the pin rises.
+     - ts_load is taken at every clk_line edge from the fourth after the pin rises. A
+       ts_load at the first two edges is ignored, and one at the third may be taken.
        clk_ing_o restarts with a full pulse. time_valid is 0 until the first load.
+       ing_ready rises within 12 line cycles after the pin rises, with the other two
+       pins high.
    * - rst_mem_n
      - ing_ready falls within 10 line cycles after the pin falls, and the beat
        transferred on that edge is discarded. A frame or configuration packet being
@@ -679,7 +683,9 @@ edge of clk_ing_o. The first beat can then be taken at the next rising edge. The
 resets act at the end of the first line cycle after a common rising edge of clk_ing_o and
 clk_line, so the figure of 10 line cycles covers two synchronizer cycles (three when the
 pin changes close to a clk_line edge), up to four cycles to that point and the clk_ing_o
-cycle that ing_ready waits for. Each reset pin must be held low for at least 16 line
+cycle that ing_ready waits for. After rst_line_n it is 12 line cycles, because the line
+reset's own synchronizer and the first common edge come before the memory domain's
+synchronizer, which the line reset clears. Each reset pin must be held low for at least 16 line
 cycles, with clk_line running. In test mode the reset pins act directly on their
 domains.
 
@@ -718,8 +724,9 @@ Requests that meet
        backward load, a frame not yet picked waits until the time reaches its release
        again. After a forward load, frames 2\ :sup:`38` ns or more past their release
        are dropped as DROP_STALE (section Release). A correction of a few ns changes
-       nothing else. A time jump also re-aligns a running gate list, so that nothing
-       starts for up to about 4 us, and restarts a pending commit (section Time load).
+       nothing else. A time jump also re-aligns a running gate list and restarts a
+       pending commit (section Time load). Nothing starts until the re-alignment ends,
+       up to about 9 us after the load, and a jump during a re-alignment starts another.
    * - A frame header meets the first ts_load
      - It depends on the clk_line edge that takes the load, counted from the header's
        transfer edge. Up to the second edge the header is checked against the loaded

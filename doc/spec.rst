@@ -154,7 +154,10 @@ mode ``shift`` has test_mode = 1 and scan_en = 1. test_mode is a static case val
 both. scan_en must be low whenever test_mode is low, because SCE opens a gate whatever
 its dividing enable says, and clk_mem and clk_ing would then follow clk_line. For the
 same reason scan_en may rise only three clk_line cycles after test_mode, once the root
-select has handed over. test_mode may fall only while scan_clk is low and at least
+select has handed over. The line side stops at the second clk_line edge after test_mode
+rises, and the scan side then needs two scan_clk rising edges before its gate opens. The
+first scan_clk rising edge that reaches the registers is therefore the third after the
+second clk_line edge that follows the rise of test_mode. test_mode may fall only while scan_clk is low and at least
 10 ns ahead of its next rising edge, so that the last scan pulse has passed every gate
 before the dividing enables fall.
 
@@ -174,7 +177,8 @@ At scan exit the forcing ends with test_mode itself, while the root select holds
 root clock stopped, and the hold keeps both enables off until the copy of test_mode has
 fallen. The first pulses then come together on one edge. At scan entry the forcing
 starts with the synchronized copy of test_mode, so no enable changes near a running root
-edge. The root select hands the root over to scan_clk about when that copy rises, so
+edge. The root select hands the root over to scan_clk as that copy rises (the first scan_clk
+edge that reaches the registers is given above), so
 clk_mem, clk_ing and clk_ing_o can give one more pulse at the clk_line rate, at full
 width, before scan_clk takes over. Shift overwrites every register afterwards, so
 nothing inside depends on it, but the modem sees it on clk_ing_o (integration notes,
@@ -460,7 +464,8 @@ ends, so frames leave back to back. Each request gets exactly one grant:
 * the oldest queued read response, when resp_ready is 1 (resp_grant), or otherwise
 * the best eligible head, signalled as pick_valid with pick_drop = 0.
 
-It waits until one of them is available. Stale drops are signalled as pick_valid with
+It waits until one of them is available, and gives neither in the cycle that first holds
+a jumped time or in the next (section Gate control). Stale drops are signalled as pick_valid with
 pick_drop = 1 and do not count as grants. A picked frame is sent whole, and FRAMES_OUT
 counts it.
 
@@ -488,17 +493,18 @@ gate state of the running segment. close_ns[c] (14 bits, saturating at CLOSE_MAX
 16,383 ns) is 0 when class c is closed. Otherwise it counts the ns to whichever comes
 first, the next segment that closes c or the switch instant of a pending commit. A
 walker finds the closes. It starts at the running segment and steps ahead one list
-entry per clk_mem cycle until it is about 20 us (20,480 ns) ahead or has found a close
-for every class, and then starts again. close_ns is exact when every running segment
-outlasts one walk, which holds for intervals of at least 1,024 ns. With shorter
-intervals it can be smaller than the truth, never larger. For about 25 cycles after a
-switch or a re-alignment no walk has finished yet, and close_ns of an open class is the
-time to the end of the running segment. Each segment that is installed restarts the
-walk, so with segments of about 700 ns or less no walk ever finishes, close_ns of an open
-class stays at the end of the running segment, and no frame or read of that class whose
-need is longer passes, even if the class never closes. Probe runs of the bound bench (not
-committed) passed nothing at 200 to 700 ns and passed traffic from 750 ns on. Saturation
-is harmless because the largest need_ns is 7,280 ns. After reset no list runs, every class is open and close_ns is
+entry per clk_mem cycle until it is about 20 us (20,480 ns) ahead, has found a close
+for every class or has taken 48 steps, and then starts again at the running segment.
+The same step logic finds the segment after the running one, in the cycle after each
+install, and the walker waits for it. An install restarts the walk only if a walk has
+finished since the last install, so walks finish whatever the length of the entries.
+close_ns is exact when every running segment outlasts one walk, which holds for
+intervals of at least 1,024 ns. With shorter intervals it can be smaller than the truth,
+never larger. A class that closed and opened again after the walk began reads 0 until
+the next walk finishes. Until the first walk after a switch or a re-alignment has
+finished, close_ns of an open class is the time to the end of the running segment. That
+takes about 25 cycles with intervals of 1,024 ns or more and up to about 65 with 100 ns
+entries. Saturation is harmless because the largest need_ns is 7,280 ns. After reset no list runs, every class is open and close_ns is
 CLOSE_MAX for every class.
 
 Configuration writes only the admin list (base, cycle, length and 32 entries). A write
@@ -538,7 +544,8 @@ The position starts at most one cycle time T plus the division (about 1,800 ns) 
 the time. For a list of L entries, zero-length ones included, a re-alignment therefore
 ends within 70 + 2L(T + 1,800 ns) / (T - L x 51.2 ns) clk_mem cycles. When a commit is
 pending at the jump, the re-alignment first waits for the commit's own division, about
-70 cycles more. A segment that lags the time for BEHIND_LIMIT = 255 clk_mem cycles
+70 cycles more. A jump during a re-alignment starts another once the division in
+progress ends. A segment that lags the time for BEHIND_LIMIT = 255 clk_mem cycles
 starts a new re-alignment, so the catch-up must end within 255 cycles, or the list
 re-aligns again and again and never runs. This holds from any start point only while
 2L(T + 1,800 ns) / (T - L x 51.2 ns) is below 255.
@@ -592,8 +599,11 @@ state. A frame that was being sent when a forward load moved the time into its c
 closed window is therefore not counted in OVERRUN if it ends within the re-alignment.
 Words sent after the re-alignment are judged against the new state, so a longer frame
 is counted. No frame or response may start during the re-alignment, so the held state
-never counts one that the new time would allow. The RTL breaks this rule for a head that
-the load itself makes due (design review, N1).
+never counts one that the new time would allow. The scheduler's gate pass and
+resp_ready follow the zero close_ns two cycles after gate control sees the jump, so the
+scheduler makes no pick and grants no response in the cycle that first holds the jumped
+time and in the next. A head that the load makes due therefore waits for the end of the
+re-alignment and then for its gate.
 
 Release path
 ============
