@@ -25,7 +25,7 @@ STAMPS = $(BUILD)/stamps
 SIGNOFF_CONFIG = signoff/muriqui_hfb.toml
 
 RUN_OPENROAD = $(OPENROAD) -no_init -no_splash -exit
-STAGES = synth floorplan scan macros pins pdn place cts route eco touchup reroute finish views
+STAGES = synth floorplan scan macros pins pdn place cts route eco touchup reroute retouch finish views
 FINAL = $(BUILD)/final/muriqui_hfb
 VIEW_LIBS = $(BUILD)/views/muriqui_hfb_ss_100C_1v60.lib $(BUILD)/views/muriqui_hfb_ff_n40C_1v95.lib \
   $(BUILD)/views/muriqui_hfb_tt_025C_1v80.lib $(BUILD)/views/func.sdc $(BUILD)/views/shift.sdc
@@ -47,6 +47,7 @@ views: $(VIEW_LIBS)
 eco: $(BUILD)/eco_final.odb
 touchup: $(BUILD)/touchup/eco_electrical.odb
 reroute: $(BUILD)/reroute.odb
+retouch: $(BUILD)/retouch/reroute.odb
 check: check_floorplan
 
 $(LOGS):
@@ -151,11 +152,22 @@ $(eval $(call stamp,reroute,flow/reroute.sh flow/reroute.tcl flow/reroute_route.
 $(BUILD)/reroute.odb: $(STAMPS)/reroute.md5
 	REROUTE_INPUT=$(BUILD)/touchup/eco_electrical.odb bash flow/reroute.sh
 
+# The electrical session and the reroute once more, on the rerouted database, in a folder
+# of their own (build/retouch). Nothing repaired the reroute's own routes: in run full-27
+# it took a net from a buf_16 in the gap between banks 4 and 5 round bank 5, with 1.97 ns
+# of slew at ss. Each step writes its database unchanged when it finds nothing to do.
+$(eval $(call stamp,retouch,flow/eco.sh flow/eco.tcl flow/extract.tcl flow/eco_route.tcl flow/guides.tcl flow/reroute.sh flow/reroute.tcl flow/reroute_route.tcl $(CONFIG) $(SDC),$(BUILD)/reroute.odb))
+$(BUILD)/retouch/reroute.odb: $(STAMPS)/retouch.md5
+	mkdir -p $(BUILD)/retouch/logs $(BUILD)/retouch/reports
+	ln -sfn ../kit $(BUILD)/retouch/kit
+	BUILD=$(BUILD)/retouch bash flow/eco.sh electrical $(BUILD)/reroute.odb
+	BUILD=$(BUILD)/retouch REROUTE_INPUT=$(BUILD)/retouch/eco_electrical.odb bash flow/reroute.sh
+
 # Fill, final database, DEF, GDS and the layout picture. ECO=0 takes them from the routed
-# database without the ECO and the reroute, as run full-10 did.
+# database without the ECO and the reroutes, as run full-10 did.
 ECO ?= 1
 ifeq ($(ECO),1)
-FINISH_SOURCE = $(BUILD)/reroute.odb
+FINISH_SOURCE = $(BUILD)/retouch/reroute.odb
 else
 FINISH_SOURCE = $(BUILD)/route.odb
 endif
