@@ -236,6 +236,7 @@ ci:
 	bash scripts/ci.sh \
 	  "function=signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff_function" \
 	  "rtl_checks=bash scripts/run_alignment.sh && bash tests/alignment/run_bad_cases.sh && bash scripts/run_xcheck.sh && bash tests/xstart/run_xstart.sh && bash tests/lib_ports/run_lib_ports.sh && bash tests/reroute/run_marker_count.sh" \
+	  "ports=bash tests/ports/run_ports.sh && bash tests/ports/run_ports.sh --bad-cases" \
 	  "place=$(MAKE) --no-print-directory place" \
 	  "early=signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.odb -j $(THREADS)" \
 	  "shift_capture=bash scripts/test_shift_capture.sh $(BUILD)/place.odb" \

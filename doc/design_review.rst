@@ -288,8 +288,8 @@ listed with the project's open items.
        held gate state until the re-alignment has caught up, so such a frame is not
        counted, and that no frame starts meanwhile.
      - ``tests/bounds/run_bounds.sh``, run realign_hold: class_open held and OVERRUN 0
-       for a frame sent across a forward load; it fails on a head that the load makes
-       due (N1)
+       for a frame sent across a forward load, and no start of a head that the load
+       makes due (N1)
 
 Review of the clock revision
 ============================
@@ -748,10 +748,11 @@ on the RTL frozen at 83e10ad) and probes on their bench left the findings below.
        one cycle later, and the gate-pass register keeps its value one cycle more. The
        frame goes out with its class closed at the new time and is not counted, since
        egress judges it against the held state.
-     - Not fixed. Picks and response grants must be blocked while gate_control is not
-       synced. That is an RTL change after the freeze, and it waits for the next
-       netlist.
-     - run realign_hold, which fails (``make own_checks``, bounds)
+     - Fixed in b6a4288. The scheduler makes no pick and grants no response in the
+       cycle that first holds a jumped time and in the next, by which time the zero
+       close_ns has reached the gate pass and resp_ready.
+     - run realign_hold (``make own_checks``, bounds); ``+test=load_due``
+       (``tests/ports/run_ports.sh``)
    * - N2
      - low
      - The specification said that a frame sent across a forward load into its closed
@@ -761,14 +762,15 @@ on the RTL frozen at 83e10ad) and probes on their bench left the findings below.
        within the re-alignment is not counted.
      - A probe run on the bound bench, not committed
    * - N3
-     - low
+     - high
      - Each segment that is installed restarts the walk, so with segments of about
        700 ns or less no walk finishes. close_ns of a class that never closes then stays
        at the end of the running segment, and no read or frame passes.
-     - Stated in the specification, section Gate control, as a bound of such lists.
-       realign_bound commits a plain list before its final register reads for this
-       reason.
-     - Probe runs on the bound bench at 200 to 750 ns, not committed
+     - Fixed in b6a4288. An install restarts the walk only if a walk has finished since
+       the last install, and the segment after the running one is found by the same
+       step logic in the cycle after each install.
+     - ``+test=short_list`` (``tests/ports/run_ports.sh``): lists of 400, 600 and 700 ns
+       entries and 32 entries of 100 ns, every gate open
 
 Findings from run full-24
 =========================
@@ -934,3 +936,44 @@ layout after the reroute stage (runs, full-27) left the findings below.
      - 2a8fb82: the touch-up stage runs the ECO's electrical session once more, at ss,
        on the final session's database, so that the last repair is the slow corner's.
      - Run full-27 (runs, full-27)
+
+Findings at the ports
+=====================
+
+Simulation of the block at its ports, on the RTL frozen at 83e10ad, showed the three
+defects below besides N1 and N3. Each has a run of ``tests/ports/run_ports.sh``, which
+failed on 83e10ad's RTL and passes on b6a4288's, and a patch in tests/cases that brings
+the defect back and must make its run fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 33 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - N13
+     - high
+     - Two reads back to back, and eg_ready held low for 6 cycles on word 0 of the first
+       response. Egress asks for the next slot as a response starts, the next response
+       overwrites the one latch, and word 1 of the first response carries the second
+       read's data.
+     - Fixed in b6a4288: the data word is copied into the serializer when the response
+       starts.
+     - ``+test=resp_stall``
+   * - N14
+     - low
+     - With every cell held and a stream at CELL_LIMIT, a frame of that stream is
+       dropped as DROP_NOCELL, although the check order gives DROP_LIMIT first.
+     - Fixed in b6a4288: the stream's count is compared with CELL_LIMIT before the free
+       cell is tested.
+     - ``+test=limit_order``
+   * - N15
+     - low
+     - A frame's last word and the next frame's first word are both sent with their
+       class closed, in consecutive cycles. One pending bit held both hits until the
+       next line phase 0 or 2, so OVERRUN rose by 1 in half of the phases.
+     - Fixed in b6a4288: a two-bit pending count, added at each sample.
+     - ``+test=overrun_pair``

@@ -394,6 +394,7 @@ module muriqui_hfb_tb;
   bit captured = 0;
   int captured_address = -1;
   logic [31:0] eg_resp_data_seen = 0;
+  string response_note = "";
 
   always @(posedge clk_ing_o) begin
     if (drive_on && !test_mode) begin
@@ -764,7 +765,7 @@ module muriqui_hfb_tb;
 
   function automatic string egress_name();
     if (eg_mode == EG_RESPONSE) begin
-      return $sformatf("response to a read of %h", eg_resp.addr);
+      return $sformatf("response to a read of %h%s", eg_resp.addr, response_note);
     end
     if (eg_mode == EG_DATA) begin
       return eg_frame.name();
@@ -842,7 +843,7 @@ module muriqui_hfb_tb;
     end else if (before40(now, f.release_time) && !due_before_jump(f)) begin
       fail($sformatf("%s left %0d ns before its release time", f.name(), longint'(f.release_time[39:0] - now[39:0])));
     end
-    if (now_valid && !model.gates.open_at(f.tclass, now)) begin
+    if (now_valid && !long_stall && !model.gates.open_at(f.tclass, now)) begin
       fail($sformatf("%s started while its class was closed", f.name()));
     end
     model.check_stream_order(f);
@@ -878,6 +879,20 @@ module muriqui_hfb_tb;
     jump_from.push_back(now);
     jump_cycle.push_back(cycle);
     ts_time = now + 64'd13 + 64'(delta);
+    ts_load = 1'b1;
+    @(posedge clk_line);
+    #1;
+    ts_load = 1'b0;
+    ts_time = {random32(), random32()};
+  endtask
+
+  // Load of an absolute time, recorded as a jump like move_time does
+  task automatic jump_to(logic [63:0] target);
+    @(posedge clk_line);
+    #1;
+    jump_from.push_back(now);
+    jump_cycle.push_back(cycle);
+    ts_time = target;
     ts_load = 1'b1;
     @(posedge clk_line);
     #1;
@@ -998,11 +1013,15 @@ module muriqui_hfb_tb;
     eg_mode = EG_IDLE;
   endfunction
 
-  // A close within 300 ns of either end of the frame is left open, since class_open lags the time
+  // A close within 300 ns of either end of the frame is left open, since class_open lags the time.
+  // A stall can also hold a picked frame's first word until its class has closed.
   function automatic void count_overrun();
     logic [63:0] close;
     close = model.gates.next_close(eg_class, eg_first_time);
-    if (close > eg_first_time + 64'd300 && close + 64'd300 < now) begin
+    if (close == eg_first_time && !model.gates.open_at(eg_class, eg_first_time - 64'd300)) begin
+      model.overrun += 1;
+      overruns_expected++;
+    end else if (close > eg_first_time + 64'd300 && close + 64'd300 < now) begin
       model.overrun += 1;
       overruns_expected++;
     end else if (close <= now + 64'd300) begin
@@ -1037,10 +1056,50 @@ module muriqui_hfb_tb;
       stall_left--;
     end else if (ready_mode == 2) begin
       eg_ready = 1'b0;
+    end else if (ready_mode == 3) begin
+      eg_ready = !word_held();
+    end else if (ready_mode == 4) begin
+      eg_ready = !last_word_held();
     end else begin
       eg_ready = 1'b1;
     end
   end
+
+  // Stalls on one word: a first word of kind 1 held for hold_cycles once hold_left is set to -1,
+  // or the last word of hold_frame held until hold_until and a cycle of line phase hold_phase
+  logic [31:0] hold_word = 0;
+  int hold_cycles = 0;
+  int hold_left = 0;
+  frame_t hold_frame = null;
+  logic [63:0] hold_until = 0;
+  int hold_phase = 0;
+
+  function automatic bit word_held();
+    if (hold_left > 0) begin
+      hold_left--;
+      return 1;
+    end
+    if (hold_left < 0 && eg_valid === 1'b1 && eg_data === hold_word && eg_ctl[3:2] === 2'd1) begin
+      hold_left = hold_cycles - 1;
+      return 1;
+    end
+    return 0;
+  endfunction
+
+  // The cycle starting now is the one whose end the MAC's eg_ready decides
+  function automatic bit last_word_held();
+    int phase;
+    if (hold_frame == null || eg_valid !== 1'b1 || eg_ctl[3:2] !== 2'd2 || eg_mode != EG_DATA
+        || eg_frame != hold_frame) begin
+      return 0;
+    end
+    phase = (ing_phase(cycle - 1) + 1) % 4;
+    if (now_valid && $signed(now - hold_until) >= 0 && phase == hold_phase) begin
+      hold_frame = null;
+      return 0;
+    end
+    return 1;
+  endfunction
 
   // Frames and commands
 
@@ -3166,6 +3225,348 @@ module muriqui_hfb_tb;
     check_counters();
   endtask
 
+  // Word 0 of a response held by the MAC while the next read is answered. Each response must
+  // carry the value of its own read, 0x1111 for the first and 0x2222 for the second.
+  task automatic test_resp_stall();
+    command_t commands[$];
+    startup(1, random_start());
+    commands.push_back(write_command(A_ADMIN_GATES + 1, 32'h1111));
+    commands.push_back(write_command(A_ADMIN_GATES + 3, 32'h2222));
+    void'(config_frame(commands));
+    wait_quiet();
+    ready_mode = 3;
+    hold_word = {16'hFF00, 16'(A_ADMIN_GATES + 1)};
+    for (int gap = 2; gap >= 0; gap--) begin
+      for (int stall = 1; stall <= 20; stall++) begin
+        stalled_reads(gap, stall);
+      end
+    end
+    ready_mode = 0;
+    check_counters();
+  endtask
+
+  task automatic stalled_reads(int gap, int stall);
+    frame_t second;
+    response_note = $sformatf(" (reads %0d idle beats apart, word 0 of the first held for %0d cycles)", gap, stall);
+    hold_cycles = stall;
+    hold_left = -1;
+    read_reg(A_ADMIN_GATES + 1);
+    second = read_regs('{A_ADMIN_GATES + 3});
+    second.gap_before = gap;
+    wait_quiet();
+    if (hold_left != 0) begin
+      fail($sformatf("test plan: word 0 of the first response was not held%s", response_note));
+    end
+    response_note = "";
+  endtask
+
+  // Gate lists whose entries are shorter than one walk of the list, every gate open. Frames must
+  // start within the release bound and a read must be answered. With no list a response starts
+  // about 19 line cycles after its command beat, and 60 leave room for that.
+  localparam int RESPONSE_LIMIT = 60;
+
+  task automatic test_short_list();
+    int latency;
+    startup(1, random_start());
+    response_latency("no list", latency);
+    short_round(open_list(8, 400));
+    short_round(open_list(8, 600));
+    short_round(open_list(8, 700));
+    short_round(open_list(32, 100));
+    check_counters();
+  endtask
+
+  function automatic gate_list open_list(int length, int interval);
+    gate_list list;
+    list = new_list(0, 32'(length * interval), length);
+    for (int i = 0; i < length; i++) begin
+      list.interval[i] = 32'(interval);
+    end
+    return list;
+  endfunction
+
+  // Line cycles from a read's command beat to the first word of its response, -1 for none
+  task automatic response_latency(string what, output int latency);
+    frame_t read;
+    int responses_before;
+    longint limit;
+    latency = -1;
+    responses_before = responses_seen;
+    read = read_regs('{A_OPER_GATES + 1});
+    wait_sent();
+    limit = read.last_cycle + RESPONSE_LIMIT;
+    while (responses_seen == responses_before && cycle <= limit) begin
+      @(posedge clk_line);
+    end
+    if (responses_seen == responses_before) begin
+      fail($sformatf("no response %0d line cycles after the read's command beat (%s)", RESPONSE_LIMIT, what));
+      return;
+    end
+    latency = int'(eg_first_cycle - read.last_cycle);
+    $display("note: response %0d line cycles after the read's command beat (%s)", latency, what);
+  endtask
+
+  task automatic short_round(gate_list list);
+    string what;
+    frame_t frames[$];
+    frame_t f;
+    bit stuck;
+    gate_list plain;
+    int latency;
+    int latency_before;
+    what = $sformatf("%0d entries of %0d ns, every gate open", list.length, list.interval[0]);
+    list.base = now + 64'd20000;
+    write_gate_list(list, 1);
+    wait_sent();
+    wait_time(last_switch());
+    wait_cycles(200);
+    $display("note: list of %s running", what);
+    response_latency(what, latency);
+
+    // Four frames of class 0, each due 3 us after its header
+    latency_before = latency_count;
+    latency_max = -1;
+    for (int s = 0; s < 4; s++) begin
+      f = send_after(s, 0, 64, 3000);
+      f.uncontended = 1;
+      frames.push_back(f);
+    end
+    wait_sent();
+    wait_time(frames[3].release_time + 64'd1000);
+    stuck = 0;
+    foreach (frames[i]) begin
+      if (frames[i].first_word_cycle < 0) begin
+        fail($sformatf("%s has not left 1,000 ns after its release under a list of %s", frames[i].name(), what));
+        frames[i].uncontended = 0;
+        stuck = 1;
+      end
+    end
+    if (!stuck) begin
+      if (latency_count != latency_before + 4) begin
+        fail($sformatf("test plan: %0d release latencies measured, not 4", latency_count - latency_before));
+      end
+      $display("note: largest release latency %0d line cycles", latency_max);
+    end
+
+    // Whatever waits leaves under a list of one long entry
+    if (stuck || reads_out > 0) begin
+      plain = open_list(1, 40000);
+      plain.base = now + 64'd10000;
+      write_gate_list(plain, 1);
+    end
+    wait_quiet();
+  endtask
+
+  // A head made due by a forward time load under a running list, and a read that waits behind a
+  // frame at the load. The division of a re-alignment alone takes about 70 clk_mem cycles, so a
+  // start within 120 line cycles of the load falls inside it. For this list of two entries the
+  // re-alignment ends within 75 clk_mem cycles, and 340 line cycles leave room for that twice
+  // over and for the release path.
+  localparam int REALIGN_FLOOR = 120;
+  localparam int REALIGN_CEILING = 340;
+
+  task automatic test_load_due();
+    gate_list list;
+    int past[$];
+    startup(1, random_start());
+    list = new_list(now + 64'd20000, 32'd40000, 2);
+    list.interval[0] = 32'd20000;
+    list.interval[1] = 32'd20000;
+    write_gate_list(list, 1);
+    wait_sent();
+    wait_time(last_switch() + 64'd2000);
+    past = '{100, 400, 900, 1500, 2200, 3000};
+    foreach (past[i]) begin
+      due_at_load(past[i]);
+    end
+    for (int left = 20; left <= 27; left++) begin
+      response_at_load(left);
+    end
+    check_counters();
+  endtask
+
+  task automatic due_at_load(int past);
+    frame_t f;
+    longint loaded;
+    longint limit;
+    f = send_at(14, 5, 200, now + 64'd200000);
+    wait_sent();
+    wait_cycles(300);
+    if (f.state != F_PENDING || eg_mode != EG_IDLE) begin
+      fail($sformatf("test plan: %s is not waiting on an idle egress before the load", f.name()));
+    end
+    jump_to(f.release_time + 64'(past));
+    loaded = jump_cycle[$];
+    limit = loaded + REALIGN_CEILING;
+    while (f.first_word_cycle < 0 && cycle <= limit) begin
+      @(posedge clk_line);
+    end
+    if (f.first_word_cycle < 0) begin
+      fail($sformatf("%s did not start within %0d line cycles of a load %0d ns past its release", f.name(),
+                     REALIGN_CEILING, past));
+    end else if (f.first_word_cycle - loaded < REALIGN_FLOOR) begin
+      fail($sformatf("%s started %0d line cycles after a load %0d ns past its release, during the re-alignment",
+                     f.name(), f.first_word_cycle - loaded, past));
+    end else begin
+      $display("note: load %0d ns past the release, first word %0d line cycles after it", past,
+               f.first_word_cycle - loaded);
+    end
+    wait_quiet();
+  endtask
+
+  // The load comes while the frame ahead of the response still has left words to send. Egress
+  // asks for its next slot at 16 words left, so from 20 words left the request reaches the
+  // scheduler no earlier than the clk_mem cycle that first sees the loaded time.
+  task automatic response_at_load(int left);
+    frame_t carrier;
+    int words;
+    int responses_before;
+    longint loaded;
+    longint started;
+    longint limit;
+    carrier = send_after(2, 0, 1000, reception_ns(1000) + 1500);
+    words = words_of(carrier.length);
+    limit = cycle + 4000;
+    while (carrier.first_word_cycle < 0 && cycle < limit) begin
+      @(posedge clk_line);
+    end
+    responses_before = responses_seen;
+    read_reg(A_ID);
+    while (!(eg_mode == EG_DATA && eg_frame == carrier && words - 1 - eg_word <= left + 1) && cycle < limit) begin
+      @(posedge clk_line);
+    end
+    if (cycle >= limit || reads_out != 1 || responses_seen != responses_before) begin
+      fail($sformatf("test plan: no read waiting behind %s before the load", carrier.name()));
+    end
+    jump_to(now + 64'd2000);
+    loaded = jump_cycle[$];
+    limit = loaded + REALIGN_CEILING;
+    while (responses_seen == responses_before && cycle <= limit) begin
+      @(posedge clk_line);
+    end
+    started = eg_first_cycle;
+    if (responses_seen == responses_before) begin
+      fail($sformatf("a read waiting at a load was not answered within %0d line cycles", REALIGN_CEILING));
+    end else if (started - loaded < REALIGN_FLOOR) begin
+      fail($sformatf("a response started %0d line cycles after a load with %0d words of the frame ahead left, during the re-alignment",
+                     started - loaded, left));
+    end else begin
+      $display("note: %0d words left at the load, response %0d line cycles after it", left, started - loaded);
+    end
+    wait_quiet();
+  endtask
+
+  // Allocations of a stream at CELL_LIMIT while no cell is free fail as DROP_LIMIT, and those
+  // of streams below the limit as DROP_NOCELL (interface specification, Checks and drops)
+  task automatic test_limit_order();
+    frame_t held[$];
+    frame_t short_frames[$];
+    frame_t f;
+    logic [63:0] hold_until;
+    logic [31:0] limit_before;
+    logic [31:0] nocell_before;
+    logic [31:0] limit_after;
+    logic [31:0] nocell_after;
+    int stream;
+    startup(1, random_start());
+    capture_reg(A_DROP_BASE + int'(R_LIMIT), limit_before);
+    capture_reg(A_DROP_BASE + int'(R_NOCELL), nocell_before);
+
+    // Streams 0 to 3 take 32 cells each, every cell of the block; reception takes about 54 us
+    hold_until = now + 64'd100000;
+    for (int i = 0; i < 8; i++) begin
+      f = send_at(i / 2, 0, MAX_FRAME, hold_until);
+      f.exact_cells = 1;
+      held.push_back(f);
+    end
+
+    // Headers 60 line cycles apart, alternating between a full stream and an empty one
+    for (int i = 0; i < 6; i++) begin
+      stream = (i % 2 == 0) ? i / 2 : 4 + i / 2;
+      f = send_after(stream, 0, 100, 20000);
+      f.gap_before = 7;
+      short_frames.push_back(f);
+    end
+    wait_sent();
+    foreach (short_frames[i]) begin
+      expect_dropped(short_frames[i], (i % 2 == 0) ? R_LIMIT : R_NOCELL);
+    end
+    wait_cycles(100);
+    capture_reg(A_DROP_BASE + int'(R_LIMIT), limit_after);
+    capture_reg(A_DROP_BASE + int'(R_NOCELL), nocell_after);
+    if (limit_after - limit_before != 3 || nocell_after - nocell_before != 3) begin
+      fail($sformatf("DROP_LIMIT rose by %0d and DROP_NOCELL by %0d, expected 3 and 3", limit_after - limit_before,
+                     nocell_after - nocell_before));
+    end
+
+    // The held frames leave at their release
+    wait_time(hold_until);
+    for (int s = 0; s < 4; s++) begin
+      release_held(s);
+    end
+    wait_quiet();
+    check_counters();
+  endtask
+
+  // Two frames of class 1 back to back, the first one's last word held by the MAC until class 1
+  // has been closed for 30 line cycles, then released in each line phase. Both frames have a word
+  // sent while the class is closed, so each round adds 2 to OVERRUN.
+  task automatic test_overrun_pair();
+    gate_list list;
+    logic [63:0] base;
+    startup(1, random_start());
+    list = new_list(now + 64'd20000, 32'd40000, 2);
+    list.interval[0] = 32'd20000;
+    list.gates[1] = 8'hFD;
+    list.interval[1] = 32'd20000;
+    write_gate_list(list, 1);
+    wait_sent();
+    base = last_switch();
+    wait_time(base + 64'd1000);
+    long_stall = 1;
+    ready_mode = 4;
+    for (int phase = 0; phase < 4; phase++) begin
+      overrun_pair(base, phase);
+    end
+    ready_mode = 0;
+    long_stall = 0;
+    check_counters();
+  endtask
+
+  task automatic overrun_pair(logic [63:0] base, int phase);
+    logic [63:0] cycle_start;
+    frame_t first;
+    frame_t second;
+    logic [31:0] overrun_before;
+    logic [31:0] overrun_after;
+    longint limit;
+    cycle_start = base + ((now + 64'd5000 - base) / 64'd40000 + 64'd1) * 64'd40000;
+    capture_reg(A_OVERRUN, overrun_before);
+    first = send_at(1, 1, 400, cycle_start + 64'd1000);
+    second = send_at(2, 1, 64, cycle_start + 64'd1000);
+    hold_frame = first;
+    hold_until = cycle_start + 64'd20000 + 64'd400;
+    hold_phase = phase;
+    limit = cycle + 8000;
+    while (second.state != F_SENT && cycle < limit) begin
+      @(posedge clk_line);
+    end
+    if (second.state != F_SENT) begin
+      fail($sformatf("test plan: %s and %s did not both leave", first.name(), second.name()));
+      finish_bench();
+    end
+    if (ing_phase(first.done_cycle) != phase || second.first_word_cycle != first.done_cycle + 1) begin
+      fail($sformatf("test plan: last word of %s in line phase %0d, and the next frame %0d cycles after it",
+                     first.name(), ing_phase(first.done_cycle), second.first_word_cycle - first.done_cycle));
+    end
+    wait_cycles(8);
+    capture_reg(A_OVERRUN, overrun_after);
+    if (overrun_after - overrun_before != 2) begin
+      fail($sformatf("OVERRUN rose by %0d for two frames with words sent while their class was closed, expected 2 (last word of the first in line phase %0d)",
+                     overrun_after - overrun_before, phase));
+    end
+  endtask
+
 `ifdef BOUNDS_PROBE
 
   // Bound runs. They read gate control and scheduler signals that no port shows, so they are
@@ -3262,20 +3663,6 @@ module muriqui_hfb_tb;
     decision_time = dut.u_release_scheduler.time_now;
   end
 
-  // Load of an absolute time, recorded as a jump like move_time does
-  task automatic jump_to(logic [63:0] target);
-    @(posedge clk_line);
-    #1;
-    jump_from.push_back(now);
-    jump_cycle.push_back(cycle);
-    ts_time = target;
-    ts_load = 1'b1;
-    @(posedge clk_line);
-    #1;
-    ts_load = 1'b0;
-    ts_time = {random32(), random32()};
-  endtask
-
   task automatic wait_realigned(int done_before, output bit ended);
     longint limit;
     limit = cycle + 4000;
@@ -3303,8 +3690,7 @@ module muriqui_hfb_tb;
     realign_list("32 entries of 200 ns", even_list(200), 180, 250);
     realign_list("32 entries of 100 ns", even_list(100), 275, 345);
 
-    // Under entries this short no walk of the list completes, so close_ns stays at the end of the
-    // running segment and no read passes its gate check. A plain list runs for the final reads.
+    // A plain list runs for the final reads
     list = new_list(now + 64'd20000, 32'd40000, 1);
     list.gates[0] = 8'hFF;
     list.interval[0] = 32'd40000;
@@ -3739,6 +4125,11 @@ module muriqui_hfb_tb;
       "realign_bound": test_realign_bound();
       "stale_bound": test_stale_bound();
       "realign_hold": test_realign_hold();
+      "resp_stall": test_resp_stall();
+      "short_list": test_short_list();
+      "load_due": test_load_due();
+      "limit_order": test_limit_order();
+      "overrun_pair": test_overrun_pair();
       default: begin
         $display("BENCH FAIL: unknown test '%s'", test_name);
         $fatal(1, "unknown test");
