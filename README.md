@@ -15,6 +15,14 @@ and the notes for chip integration [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
+The RTL changed after full-27. b6a4288 mends five defects that simulation at the ports
+found: a read response that carried a later read's data under a stall, gate lists of
+short entries that no frame or read passed, starts during a re-alignment, DROP_NOCELL
+where the check order gives DROP_LIMIT, and OVERRUN counting two frames once (review N1,
+N3 and N13 to N15). Each has a port test (tests/ports) that failed on 83e10ad's RTL and
+passes on b6a4288's. Full-27's layout and every layout figure below are of the RTL
+frozen at 83e10ad. Run full-28 lays out b6a4288's RTL (runs/full-28.rst).
+
 The design is **not signed off**. The current layout is run full-27's (runs/full-27.rst):
 a build from a clean clone of d7c464d with an empty build folder, place and tree at 8
 threads and the rest at 12, whose ECO ran over two sessions on one machine and build
@@ -52,8 +60,9 @@ changed.
 
 | Target | Specification | Measured | Run | Met |
 |---|---|---|---|---|
-| Egress throughput | 2.5 Gb/s | 2.500 Gb/s | bench `+test=workload` on 83e10ad | yes |
-| Release time to first egress word, no contention | at most 18 clk_line cycles | 11 cycles | bench `+test=latency` on 83e10ad | yes |
+| Egress throughput | 2.5 Gb/s | 2.500 Gb/s | bench `+test=workload` on b6a4288 (as on 83e10ad) | yes |
+| Release time to first egress word, no contention | at most 18 clk_line cycles | 11 cycles | bench `+test=latency` on b6a4288 (as on 83e10ad) | yes |
+| Frames and reads under lists of short entries (review N3) | every gate open: first word within 18 cycles of the release | 8 x 400, 600 and 700 ns and 32 x 100 ns: frames within 11 cycles, the read's response in 19 | `tests/ports/run_ports.sh` (short_list) on b6a4288 | yes |
 | Setup at ss_100C_1v60, routed and extracted | slack not negative | met in both modes, worst +0.190 ns (full-25: +0.190 ns) | full-27 sign-off | yes |
 | Hold at ss, tt and ff, routed and extracted | slack not negative | met at every corner in both modes, worst +0.056 ns at ff (full-25: +0.051 ns) | full-27 sign-off | yes |
 | Slew and capacitance | Liberty and 1.5 ns | 3 slew pins at ss on one net, the worst 1.972 ns at frame_release[38]/D; no capacitance miss, none at tt or ff (full-25: 69 slew and 6 capacitance at ss, 2 slew at tt, 2.28 ns and 412.1 fF) | full-27 sign-off | no |
@@ -72,8 +81,8 @@ changed.
 | Scan | 8 chains, clock gates on every bank and unit | 8 chains, every bit as shifted in | full-25, `scripts/run_scan_shift.sh` | yes |
 | Line and branch coverage | 90% | passes | full-25 sign-off | yes |
 | Mutants | 26 of 30 and 14 of 20 | passes; 28 of 30 and 18 of 20 with 4d20946's bench, survivors listed below | full-25 sign-off; `signoff run --only bench,coverage,mutants` on 4d20946 | yes |
-| Gate-list re-alignment and stale-drop bounds (review C5, C6) | the specification's formula and table; 2^24 ns + 1,019.2 ns | 84 / 138 / 174 / 264 cycles against 87 / 141 / 180 / 275 (with a commit pending 150 / 204 / 240 / 330 against 157 / 211 / 250 / 345); drop at most 2^24 ns + 881 ns | `tests/bounds/run_bounds.sh` on 61c3fcf | yes |
-| No start during a re-alignment (review C8) | no frame or response starts, held gate state | held state and OVERRUN pass; a head made due by the load starts 12 line cycles in (N1) | `tests/bounds/run_bounds.sh` on 61c3fcf | no |
+| Gate-list re-alignment and stale-drop bounds (review C5, C6) | the specification's formula and table; 2^24 ns + 1,019.2 ns | 84 / 138 / 174 / 264 cycles against 87 / 141 / 180 / 275 (with a commit pending 150 / 204 / 240 / 330 against 157 / 211 / 250 / 345); drop at most 2^24 ns + 881 ns | `tests/bounds/run_bounds.sh` on b6a4288 (as on 61c3fcf) | yes |
+| No start during a re-alignment (review C8) | no frame or response starts, held gate state | held state and OVERRUN pass; a head that the load makes due waits for the end of the re-alignment (144 line cycles) and then for its gate (N1) | `tests/bounds/run_bounds.sh` and `tests/ports/run_ports.sh` (load_due) on b6a4288 | yes |
 | Hand-off views | read back; Liberty with every port's arcs | `make check_views` passes on the run's own views | full-27 | yes |
 | Cross-domain skew at both corners (first acceptance result) | within 0.6 ns | see Acceptance results: clk_line to clk_mem 0.36 / 0.14 ns, clk_mem to clk_line 0.29 / 0.12, clk_line to clk_ing 0.24 / 0.09, clk_ing to clk_mem 0.27 / 0.15 (ss / ff) | full-25 | yes |
 | Clock alignment after reset and scan exit (second acceptance result) | same clk_line edge | every reset, domain reset and scan exit aligned, no runt pulse, in zero delay (RTL), unit delay (final netlist) and with full-25's layout delays at ss and ff | full-25, `scripts/run_alignment.sh`, `scripts/run_alignment_sdf.sh` | yes |
@@ -130,8 +139,8 @@ Each has its row, best figure and cause in `signoff/pending`.
 - Clock reach (E7): 320 clock pins beyond 3.4 mm of clk_line, because the west pins stand
   3.6 to 3.8 mm from it. Moving them south met the reach in a trial but cost 0.5 ns of
   setup at global route (runs/place-clock-reach.rst).
-- A head that a forward time load makes due starts during the re-alignment (N1): an RTL
-  change after the freeze, not made.
+- The layout of the current RTL: full-27's is of 83e10ad's RTL, and run full-28 lays out
+  b6a4288's.
 - No non-default rule on the trunk, which issue 11 asks for. Set at the routing stage,
   after the tree's balance, it raised clk_mem's skew at ss from 0.60 to 0.72 ns and left
   37 trunk drivers partially unannotated after the ECO's reroute (run full-26, N9), so
@@ -361,8 +370,18 @@ runs/reroute-macro-guides.rst).
   so they build the bench with BOUNDS_PROBE and run outside sign-off's twelve runs. They
   cover the table's four lists of the re-alignment bound, not the lists that the
   specification leaves unsupported, and no read that becomes ready exactly at a load.
-  realign_hold fails on the RTL (N1). N2 and N3 were seen in probe runs that are not
+  realign_hold passes since b6a4288 (N1). N2 was seen in probe runs that are not
   committed.
+- The port tests (tests/ports) run outside sign-off's twelve bench runs, so sign-off's
+  mutant runs do not use them. resp_stall sweeps stalls of 1 to 20 cycles on word 0; on
+  83e10ad's RTL the wrong data word appeared from a 7-cycle stall with the reads back to
+  back, 11 with one idle beat and 15 with two. load_due sees only the ports, so it
+  requires no start within 120 line cycles of the load while the re-alignment lasts about
+  140; realign_hold checks the exact end. Its read case showed the old defect only with
+  20 or 21 words left in the frame ahead, so a change of one cycle in egress's slot
+  request or the time sample would need that case checked again. short_list uses lists
+  with every gate open, overrun_pair two frames and no response, and limit_order a
+  frame's first cell only.
 - The alignment simulation with layout delays annotates only the cells that drive the
   clock gates, since Icarus takes about an hour a corner to read the whole SDF. Setup
   and hold checks are not simulated, and asynchronous reset arcs have no delay in
@@ -412,8 +431,8 @@ GNU make, and the sky130A kit with sky130_fd_sc_hd and sky130_sram_macros under
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off's lock, design, bench, coverage and mutants checks, the clock alignment simulation on the RTL and its failure on three bad copies of clock_reset, the four-state simulations on the RTL (after reset, and from unknown registers), the reroute stage's marker count on its cases (tests/reroute: two markers must count 2; seen to fail once on a copy of the stage that counted shorts only, not committed), the flow through placement, `signoff run --early` on the placed database, the shift-capture proof on the placed database (it must pass, and fail on tests/cases/shift_scan_en_low.sdc), and the floorplan check. |
-| `make place`, `make cts`, `make route`, `make eco`, `make touchup`, `make reroute`, `make finish` | The flow up to that stage; each stage saves a database under `build/`. The ECO (`flow/eco.sh`) runs six sessions on the routed database: hold in mode shift at ss; setup (0.05 ns margin) and hold in mode func at ss (no slew repair there since 235e34c); hold in mode func at ff, followed by up to three antenna rounds; slew and capacitance at ss on the placement estimate with 30% margins, with test_mode's and scan_en's case analysis lifted, after which each net over the limits on the session's extracted wires is repaired again on the estimate scaled by its ratio of extracted to estimated capacitance, every other net held (since 235e34c); then hold in mode func at tt and again at ff, each followed by a slew and capacitance repair at its corner, which finds the nets over the limits on its extracted wires against 1.5 ns times 0.5 (tt) or 0.4 (ff), so that nets over the limit at ss only are found too, and repairs them on the scaled estimate (since 7beebd5). In the electrical, typical and final sessions the driver of a found net that the scaled repair left whole goes to up to four times its drive (since 7beebd5). The last three sessions run up to two antenna rounds each, also when they find nothing to repair (since e11a121). Each session extracts its parasitics, repairs and routes in separate OpenROAD sessions. `make touchup` then runs the electrical session once more, at ss, on the final session's database in `build/touchup/` (flow/eco.sh unchanged; since 2a8fb82), so that the last slew and capacitance repair is the slow corner's (review N12). `make reroute` then finds the nets whose global-route guides reach more than one routing cell into an SRAM macro, routes them again globally on their own and in detail, with one antenna round, and fails if a guide still crosses a macro or the router leaves a marker (since 0664990 and 88ec7d3, review N11; run full-27's typical session left 86 markers on two such nets). `make finish` adds fill and writes `build/final/muriqui_hfb.gds`. |
+| `make ci` | The test command: sign-off's lock, design, bench, coverage and mutants checks, the clock alignment simulation on the RTL and its failure on three bad copies of clock_reset, the four-state simulations on the RTL (after reset, and from unknown registers), the reroute stage's marker count on its cases (tests/reroute: two markers must count 2; seen to fail once on a copy of the stage that counted shorts only, not committed), the port tests and their bad cases (tests/ports: five runs that failed on 83e10ad's RTL, and each tests/cases/ports_*.patch must make its own run fail), the flow through placement, `signoff run --early` on the placed database, the shift-capture proof on the placed database (it must pass, and fail on tests/cases/shift_scan_en_low.sdc), and the floorplan check. |
+| `make place`, `make cts`, `make route`, `make eco`, `make touchup`, `make reroute`, `make retouch`, `make finish` | The flow up to that stage; each stage saves a database under `build/`. The ECO (`flow/eco.sh`) runs six sessions on the routed database: hold in mode shift at ss; setup (0.05 ns margin) and hold in mode func at ss (no slew repair there since 235e34c); hold in mode func at ff, followed by up to three antenna rounds; slew and capacitance at ss on the placement estimate with 30% margins, with test_mode's and scan_en's case analysis lifted, after which each net over the limits on the session's extracted wires is repaired again on the estimate scaled by its ratio of extracted to estimated capacitance, every other net held (since 235e34c); then hold in mode func at tt and again at ff, each followed by a slew and capacitance repair at its corner, which finds the nets over the limits on its extracted wires against 1.5 ns times 0.5 (tt) or 0.4 (ff), so that nets over the limit at ss only are found too, and repairs them on the scaled estimate (since 7beebd5). In the electrical, typical and final sessions the driver of a found net that the scaled repair left whole goes to up to four times its drive (since 7beebd5). The last three sessions run up to two antenna rounds each, also when they find nothing to repair (since e11a121). Each session extracts its parasitics, repairs and routes in separate OpenROAD sessions. `make touchup` then runs the electrical session once more, at ss, on the final session's database in `build/touchup/` (flow/eco.sh unchanged; since 2a8fb82), so that the last slew and capacitance repair is the slow corner's (review N12). `make reroute` then finds the nets whose global-route guides reach more than one routing cell into an SRAM macro, routes them again globally on their own and in detail, with one antenna round, and fails if a guide still crosses a macro or the router leaves a marker (since 0664990 and 88ec7d3, review N11; run full-27's typical session left 86 markers on two such nets). `make retouch` runs the electrical session and then the reroute once more on the rerouted database, in `build/retouch/`, since nothing repaired the reroute's own routes (run full-27's electrical miss; since 6303964). `make finish` adds fill and writes `build/final/muriqui_hfb.gds`. |
 | `make views` | Hand-off views in `build/views/`: netlist, LEF, Liberty and SPEF per corner, SDC per mode. The LEF and the Liberty views of the release are committed under `views/`, and sign-off's rebuilt check compares them with the ones just built. |
 | `make check_views` | Reads every view back (LEF against the layout, Liberty against the block's own timing, SDC slack against the constraints) and then checks that ten damaged copies fail. |
 | `make signoff` | Everything to GDS and views, then `signoff run signoff/muriqui_hfb.toml` and, beside it, the project's own checks (clock alignment, four-state, scan shift, clock insertion and skew, clock-tree slew, SRAM input slew, clock reach, the bound runs, shift capture, floorplan, views). `RECORD=1` renews runs/signoff.csv. |
