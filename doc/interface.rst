@@ -546,7 +546,7 @@ class next closes. The time it is allowed is 13 x (ceil(length/4) + 48) ns, so a
 2,048-byte frame needs 7,280 ns and a response 832 ns. The estimate of the time to the
 next close is exact when every interval is at least 1,024 ns. With shorter intervals a
 frame may wait longer than it needs to, but it never starts too late. For about 25
-clk_mem cycles (0.64 us) after a switch instant, and up to about 65 (1.7 us) with 100 ns
+clk_mem cycles (0.64 us) after a switch instant, and up to about 70 (1.8 us) with 100 ns
 entries, the block takes the end of the running entry as the next close, so a frame that fits its window but not that entry waits until
 the block has looked further ahead.
 

@@ -503,7 +503,7 @@ intervals of at least 1,024 ns. With shorter intervals it can be smaller than th
 never larger. A class that closed and opened again after the walk began reads 0 until
 the next walk finishes. Until the first walk after a switch or a re-alignment has
 finished, close_ns of an open class is the time to the end of the running segment. That
-takes about 25 cycles with intervals of 1,024 ns or more and up to about 65 with 100 ns
+takes about 25 cycles with intervals of 1,024 ns or more and up to about 70 with 100 ns
 entries. Saturation is harmless because the largest need_ns is 7,280 ns. After reset no list runs, every class is open and close_ns is
 CLOSE_MAX for every class.
 
