@@ -977,3 +977,16 @@ the defect back and must make its run fail.
        next line phase 0 or 2, so OVERRUN rose by 1 in half of the phases.
      - Fixed in b6a4288: a two-bit pending count, added at each sample.
      - ``+test=overrun_pair``
+   * - N16
+     - low
+     - A frame of class 3 released exactly when class 3 opens, with nothing else due or
+       being sent, has its first word 19 line cycles after its release. class_open
+       follows the time by up to 7 line cycles at a boundary, and the gate pass and the
+       searches follow class_open, so from an opening to the first word takes about
+       250 ns. Releases 13 ns or more after the opening meet the 18-cycle bound.
+     - Open. The release bound of the specification's Release path counts a head that
+       already passes its gate. Either the documents bound the latency from a gate
+       opening, or the path from an opening needs an RTL change; neither is made.
+     - ``+test=gates``, task release_after_opening, keeps its releases 52 to 90 ns
+       after the opening, so it passes
+

@@ -2276,6 +2276,7 @@ module muriqui_hfb_tb;
     check_counters();
     stall_past_close();
     jump_past_switch();
+    release_after_opening();
   endtask
 
   // A load 100 ms ahead passes a pending switch instant. The new list counts its cycles from S,
@@ -2298,6 +2299,38 @@ module muriqui_hfb_tb;
     wait_time(window + 64'd10000);
     expect_window(f, window + 64'd1000, window + 64'd2000, "class 3 window after the load");
     void'(read_regs('{A_STATUS, A_COMMIT, A_OPER_BASE_LO, A_OPER_CYCLE, A_OPER_GATES + 2}));
+    check_counters();
+  endtask
+
+  // Frames of class 3 due just after class 3 opens, in a list of 1,024 ns entries. The time to
+  // the next close is exact for such entries, so each frame fits its entry and must meet the
+  // release bound. From an opening to the first word takes about 250 ns, over the bound for a
+  // release right at the opening, so the releases fall 52 to 90 ns after it.
+  task automatic release_after_opening();
+    gate_list list;
+    logic [63:0] first_cycle;
+    int measured_before;
+    frame_t f;
+    list = new_list(now + 64'd20000, 32'd2048, 2);
+    list.gates[0] = 8'hFF;
+    list.interval[0] = 32'd1024;
+    list.gates[1] = 8'hF7;
+    list.interval[1] = 32'd1024;
+    write_gate_list(list, 1);
+    wait_sent();
+    first_cycle = last_switch() + 64'd6144;
+    wait_time(last_switch() + 64'd1000);
+    measured_before = latency_count;
+    for (int k = 0; k < 40; k++) begin
+      f = send_at(k % 4, 3, 64, first_cycle + 64'd2048 * 64'(k + 2) + 64'(random_range(52, 90)));
+      f.uncontended = 1;
+      wait_time(first_cycle + 64'd2048 * 64'(k));
+    end
+    wait_quiet();
+    if (latency_count != measured_before + 40) begin
+      fail($sformatf("%0d latencies measured after a gate opening, not 40", latency_count - measured_before));
+    end
+    $display("largest release latency after a gate opening: %0d cycles", latency_max);
     check_counters();
   endtask
 
@@ -3113,13 +3146,15 @@ module muriqui_hfb_tb;
     mixed = sent > 0 && dropped > 0;
   endtask
 
-  // Corrections of a few ns under a running list; each frame falls due just after one
+  // Corrections of a few ns under a running list; each frame falls due just after one. Then heads
+  // made due by forward loads under the same list, which must wait for the re-alignment.
   task automatic test_small_correction();
     gate_list list;
     logic [63:0] switch_at;
     logic [63:0] window;
     logic [63:0] release_at;
     int corrections[$];
+    int past[$];
     frame_t f;
     startup(1, random_start());
     list = new_list(now + 64'd20000, 32'd40000, 2);
@@ -3146,6 +3181,13 @@ module muriqui_hfb_tb;
       fail($sformatf("%0d latencies measured, not %0d", latency_count, corrections.size()));
     end
     $display("largest release latency across the corrections: %0d cycles", latency_max);
+    check_counters();
+
+    // Heads made due by forward loads
+    past = '{100, 900, 3000};
+    foreach (past[i]) begin
+      due_at_load(past[i]);
+    end
     check_counters();
     correction_while_pending();
     sustained_correction();
@@ -3359,9 +3401,9 @@ module muriqui_hfb_tb;
 
   // A head made due by a forward time load under a running list, and a read that waits behind a
   // frame at the load. The division of a re-alignment alone takes about 70 clk_mem cycles, so a
-  // start within 120 line cycles of the load falls inside it. For this list of two entries the
-  // re-alignment ends within 75 clk_mem cycles, and 340 line cycles leave room for that twice
-  // over and for the release path.
+  // start within 120 line cycles of the load falls inside it. For a list of two entries and a
+  // 40 us cycle, as here and in the small correction run, the re-alignment ends within 75 clk_mem
+  // cycles, and 340 line cycles leave room for that twice over and for the release path.
   localparam int REALIGN_FLOOR = 120;
   localparam int REALIGN_CEILING = 340;
 
