@@ -79,8 +79,8 @@ changed.
 | Outline and starting utilization | landscape 3:2 at 45%, die 8,400,000 to 8,410,000 um2 | 3,552.58 x 2,365.96 um (8,405,262 um2), 45.2% | full-25 floorplan check and sign-off goals | yes |
 | North-east keep-out | about a tenth, no cells, macros or signal routing | 10.0%, empty, blocked on met1 to met4 | full-25 floorplan check | yes |
 | Scan | 8 chains, clock gates on every bank and unit | 8 chains, every bit as shifted in | full-25, `scripts/run_scan_shift.sh` | yes |
-| Line and branch coverage | 90% | passes | full-25 sign-off | yes |
-| Mutants | 26 of 30 and 14 of 20 | passes; 28 of 30 and 18 of 20 with 4d20946's bench, survivors listed below | full-25 sign-off; `signoff run --only bench,coverage,mutants` on 4d20946 | yes |
+| Line and branch coverage | 90% | lines 99.6%, branches 98.8% | `signoff run --only bench,coverage,mutants` on b6a4288's RTL with the bench of 18277b1 | yes |
+| Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20, survivors listed below | the same run | yes |
 | Gate-list re-alignment and stale-drop bounds (review C5, C6) | the specification's formula and table; 2^24 ns + 1,019.2 ns | 84 / 138 / 174 / 264 cycles against 87 / 141 / 180 / 275 (with a commit pending 150 / 204 / 240 / 330 against 157 / 211 / 250 / 345); drop at most 2^24 ns + 881 ns | `tests/bounds/run_bounds.sh` on b6a4288 (as on 61c3fcf) | yes |
 | No start during a re-alignment (review C8) | no frame or response starts, held gate state | held state and OVERRUN pass; a head that the load makes due waits for the end of the re-alignment (144 line cycles) and then for its gate (N1) | `tests/bounds/run_bounds.sh` and `tests/ports/run_ports.sh` (load_due) on b6a4288 | yes |
 | Hand-off views | read back; Liberty with every port's arcs | `make check_views` passes on the run's own views | full-27 | yes |
@@ -149,7 +149,10 @@ Each has its row, best figure and cause in `signoff/pending`.
   machine: full-27 took 6 h 55 min to the end of its ECO, over two sessions on one
   machine and build folder, against 3 h 46 min to sign-off for full-25. It is not the
   one uninterrupted `make signoff` from a clean checkout that issue 11 asks for.
-- Two control-set and two first-set mutant survivors (listed below).
+- One control-set and two first-set mutant survivors (listed below).
+- A frame released exactly when its class opens starts one line cycle over the release
+  bound (review N16): either the documents bound the latency from a gate opening or the
+  RTL changes.
 
 ## Current layout (run full-27)
 
@@ -360,12 +363,18 @@ runs/reroute-macro-guides.rst).
   sign-off's mutant runs are two-state, and every reset that the specification allows
   clears it. `stored_length` is read only through the winner's length, which loads only
   with `head_valid`, and `head_valid` is reset and set by the same load that writes it.
-  Of the control set, `scan_on` without its reset and the constant bit of
-  `behind_count`'s increment are caught since 4d20946 (a scan exit with scan_clk stopped
-  low, and sustained small corrections); `walk_active` stuck at 1 in gate control and
-  `commit_ready` stuck at 1 after a switch survive, since each changes only registers
-  that are written again before anything reads them. These are arguments, not proofs.
-  `signoff run --only bench,coverage,mutants` on 4d20946's bench: 28 of 30 and 18 of 20.
+  Of the control set, `commit_ready` stuck at 1 after a switch survives, since it changes
+  only registers that are written again before anything reads them. These are arguments,
+  not proofs. The mutants of b6a4288's new logic are caught: `jump_seen` stuck at 0 by
+  +test=small_correction (a head made due by a load), and the walk's restart at an install
+  by +test=gates (frames due just after a gate opening in a list of 1,024 ns entries, 15
+  cycles against 22 or 23 with the mutant, a margin of 3 cycles). `walk_active` stuck at 1,
+  a survivor on 83e10ad's RTL, no longer survives. `signoff run --only
+  bench,coverage,mutants` on b6a4288's RTL with the bench of this commit: 28 of 30 and 19 of
+  20, lines 99.6% and branches 98.8%.
+- A frame released exactly when its class opens has its first word 19 line cycles after
+  its release, one over the bound, since the gate state follows the time by up to 7 line
+  cycles (review N16, open).
 - The bound runs (tests/bounds) read gate control's and the scheduler's internal signals,
   so they build the bench with BOUNDS_PROBE and run outside sign-off's twelve runs. They
   cover the table's four lists of the re-alignment bound, not the lists that the
