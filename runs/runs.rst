@@ -470,6 +470,16 @@ macros apart).
      - no marker after routing
      - skew within clk_mem 0.72 ns at ss on the routed database; 37 trunk drivers partially unannotated after the fast session
      - :doc:`full-26`
+   * - full-28
+     - b6a4288, flow 6303964, one build from a clean clone with an empty folder, to sign-off in one command
+     - sign-off: SIGNOFF FAIL, 27 passed, rebuilt failed on full-27's committed views, electrical open
+     - +0.366 at sign-off
+     -
+     - +0.063 at sign-off, every corner and mode
+     - 0 after global route
+     - no marker after any ECO session; reroute and retouch found nothing to do; drc, lvs and routing pass
+     - electrical 1 slew pin at ss (2.103 ns); own checks 9 of 11, clock insertion and skew (clk_mem 0.71 ns at ss) and reach open
+     - :doc:`full-28`
    * - full-27
      - 83e10ad, flow d7c464d to the ECO, one build from a clean clone with an empty folder; touch-up and reroute stages at 2a8fb82 and 88ec7d3, in a second session
      - sign-off at 3962820: SIGNOFF OPEN, 28 passed, electrical open
