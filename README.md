@@ -15,14 +15,29 @@ and the notes for chip integration [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The RTL changed after full-27. b6a4288 mends five defects that simulation at the ports
-found: a read response that carried a later read's data under a stall, gate lists of
-short entries that no frame or read passed, starts during a re-alignment, DROP_NOCELL
-where the check order gives DROP_LIMIT, and OVERRUN counting two frames once (review N1,
-N3 and N13 to N15). Each has a port test (tests/ports) that failed on 83e10ad's RTL and
-passes on b6a4288's. Full-27's layout and every layout figure below are of the RTL
-frozen at 83e10ad. Run full-28 lays out b6a4288's RTL (runs/full-28.rst).
+The design is **not signed off**. The current layout is run full-28's (runs/full-28.rst):
+the RTL of b6a4288 and the flow of 6303964, built from a clean clone with an empty build
+folder and signed off by one `make signoff THREADS=12 RECORD=1`, 5 h 33 min in all. Its
+sign-off ended **SIGNOFF FAIL** with 27 checks passed: rebuilt failed only because the
+committed views were still full-27's (full-28's are committed since a989149, and
+sign-off was not run again on them), and electrical stays open on one slew pin at ss
+(wire8486/A, 2.103 ns), on its pending row. drc, lvs, routing, antenna, slack (setup
++0.366 ns, hold +0.063 ns), clocks and every function check pass. The project's own
+checks pass but for clock_skew (insertion 5.12 / 5.34 / 5.19 ns and clk_ing_o 5.85 ns at
+ss, and clk_mem's skew 0.71 ns at ss) and clock_reach (239 pins, 3,737 um); bounds
+passes. Rows of the table below that name full-27 or full-25 are of those layouts, of
+83e10ad's RTL.
 
+b6a4288 mends five defects that simulation at the ports found: a read response that
+carried a later read's data under a stall, gate lists of short entries that no frame or
+read passed, starts during a re-alignment, DROP_NOCELL where the check order gives
+DROP_LIMIT, and OVERRUN counting two frames once (review N1, N3 and N13 to N15). Each has
+a port test (tests/ports) that failed on 83e10ad's RTL and passes on b6a4288's.
+
+CI passed on a clean clone of 5c7c4f2 with an empty HOME: 7 passed, 0 failed, in 41 min
+beside full-28's ECO. Later commits change views, records and documents.
+
+Earlier status, of run full-27:
 The design is **not signed off**. The current layout is run full-27's (runs/full-27.rst):
 a build from a clean clone of d7c464d with an empty build folder, place and tree at 8
 threads and the rest at 12, whose ECO ran over two sessions on one machine and build
@@ -131,7 +146,8 @@ Each has its row, best figure and cause in `signoff/pending`.
   3.1 ns, the balance delay up to 0.7 ns, and the region inverter, gate and leaf 0.73 ns
   (read on full-24's tree, which full-25 keeps). A trunk with fewer stages is the next
   step.
-- Slew (N11, N12): 3 slew pins at ss in run full-27, all on net8033 (frame_release[38]/D
+- Slew: 1 slew pin at ss in run full-28 (wire8486/A, 2.103 ns), which the retouch
+  stage's electrical session at ss did not find on its own extraction. Before it, slew (N11, N12): 3 slew pins at ss in run full-27, all on net8033 (frame_release[38]/D
   of ingress, 1.972 ns), driven by a buf_16 that the typical ECO session put in the gap
   between banks 4 and 5; the reroute stage routed it round bank 5 after the touch-up's
   last repair at ss, and nothing repairs it after that. The ECO's own incremental global
@@ -139,16 +155,14 @@ Each has its row, best figure and cause in `signoff/pending`.
 - Clock reach (E7): 320 clock pins beyond 3.4 mm of clk_line, because the west pins stand
   3.6 to 3.8 mm from it. Moving them south met the reach in a trial but cost 0.5 ns of
   setup at global route (runs/place-clock-reach.rst).
-- The layout of the current RTL: full-27's is of 83e10ad's RTL, and run full-28 lays out
-  b6a4288's.
+- Full-28's views are committed but sign-off has not been run on them (rebuilt).
 - No non-default rule on the trunk, which issue 11 asks for. Set at the routing stage,
   after the tree's balance, it raised clk_mem's skew at ss from 0.60 to 0.72 ns and left
   37 trunk drivers partially unannotated after the ECO's reroute (run full-26, N9), so
   it was taken out again; the trunk's worst slew is 0.67 ns at ss without it (full-25).
-- A whole build from an empty folder does not fit one six-hour session on this
-  machine: full-27 took 6 h 55 min to the end of its ECO, over two sessions on one
-  machine and build folder, against 3 h 46 min to sign-off for full-25. It is not the
-  one uninterrupted `make signoff` from a clean checkout that issue 11 asks for.
+- A whole build from an empty folder took 6 h 55 min to the end of the ECO on the machine
+  of full-27; full-28's, from an empty folder through sign-off, took 5 h 33 min on a
+  faster one, in one command.
 - One control-set and two first-set mutant survivors (listed below).
 - A frame released exactly when its class opens starts one line cycle over the release
   bound (review N16): either the documents bound the latency from a gate opening or the
