@@ -18,6 +18,8 @@ module gate_control
   output logic [31:0]                   reg_rdata,
   output logic [CLASSES-1:0]            class_open,
   output logic [CLASSES*CLOSE_BITS-1:0] close_ns,
+  output logic [CLASSES-1:0]            class_open_next,
+  output logic [CLASSES*CLOSE_BITS-1:0] close_ns_next,
   output logic                          running,
   output logic                          commit_pending,
   output logic                          time_jump
@@ -29,6 +31,7 @@ module gate_control
 
   // The walk looks 20,480 ns ahead: the saturation range plus the time until the next walk takes over
   localparam int HORIZON_NS = 20480;
+  // At least GCL_ENTRIES, so that a walk that ends on its step count has covered a whole cycle
   localparam int WALK_STEPS = 48;
   localparam int AGE_LIMIT = 255;
   localparam int BEHIND_LIMIT = 255;
@@ -575,7 +578,6 @@ module gate_control
       current <= '0;
       current_gates <= '1;
       current_real <= 1'b0;
-      class_open <= '1;
     end else if (timeline_reset) begin
       running <= running | switch_now;
       current.end_time <= timeline_start;
@@ -587,10 +589,19 @@ module gate_control
       current <= upcoming;
       current_gates <= upcoming_gates;
       current_real <= 1'b1;
-      // Segments passed while catching up never reach the outputs
-      if (upcoming_current) begin
-        class_open <= upcoming_gates;
-      end
+    end
+  end
+
+  // Segments passed while catching up never reach the outputs. The next state goes to the
+  // scheduler's gate check as well, which so registers an opening in the cycle that
+  // class_open takes it.
+  assign class_open_next = (install & ~timeline_reset & upcoming_current) ? upcoming_gates : class_open;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      class_open <= '1;
+    end else begin
+      class_open <= class_open_next;
     end
   end
 
@@ -716,7 +727,11 @@ module gate_control
 
   // Walk results. Closes are kept as the low 24 bits of absolute time, so results older than
   // AGE_LIMIT cycles are not used.
-  assign unfound_close = horizon_reached ? walk_horizon[CLOSE_AT_BITS-1:0] : walk.end_time[CLOSE_AT_BITS-1:0];
+  // A walk that ends on its step count has passed WALK_STEPS >= GCL_ENTRIES segments after
+  // the one it started from, so it has gone over every entry of the cycle at least once. A
+  // class it found no close for is then either open in every entry, and never closes, or
+  // never open. Its close is put at the horizon, as for a walk that reached the horizon.
+  assign unfound_close = walk_horizon[CLOSE_AT_BITS-1:0];
 
   clock_gate_div u_results_gate (
     .clk       (clk_root),
@@ -793,6 +808,8 @@ module gate_control
         close_next[c] = list_close;
       end
     end
+
+    assign close_ns_next[c*CLOSE_BITS +: CLOSE_BITS] = close_next[c];
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin

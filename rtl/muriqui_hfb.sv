@@ -109,6 +109,8 @@ module muriqui_hfb (
   // gate control
   logic [CLASSES-1:0] class_open;
   logic [CLASSES*CLOSE_BITS-1:0] close_ns;
+  logic [CLASSES-1:0] class_open_next;
+  logic [CLASSES*CLOSE_BITS-1:0] close_ns_next;
   logic time_jump;
   logic gate_running;
   logic commit_pending;
@@ -247,8 +249,8 @@ module muriqui_hfb (
     .head_load_class   (head_load_class),
     .head_load_length  (head_load_length),
     .head_load_cell    (head_load_cell),
-    .class_open        (class_open),
-    .close_ns          (close_ns),
+    .class_open_next   (class_open_next),
+    .close_ns_next     (close_ns_next),
     .slot_req          (slot_req),
     .resp_ready        (resp_ready),
     .resp_grant        (resp_grant),
@@ -273,6 +275,8 @@ module muriqui_hfb (
     .reg_rdata      (gc_rdata),
     .class_open     (class_open),
     .close_ns       (close_ns),
+    .class_open_next (class_open_next),
+    .close_ns_next  (close_ns_next),
     .running        (gate_running),
     .commit_pending (commit_pending),
     .time_jump      (time_jump)
