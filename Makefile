@@ -127,7 +127,8 @@ $(BUILD)/route.odb: $(STAMPS)/route.md5
 # at the typical and the fast corner, each with a slew repair of its own buffers
 $(eval $(call stamp,eco,flow/eco.sh flow/eco.tcl flow/extract.tcl flow/eco_route.tcl flow/guides.tcl $(CONFIG) $(SDC),$(BUILD)/route.odb))
 $(BUILD)/eco_final.odb: $(STAMPS)/eco.md5
-	bash flow/eco.sh shift $(BUILD)/route.odb
+	bash flow/eco.sh skew $(BUILD)/route.odb
+	bash flow/eco.sh shift $(BUILD)/eco_skew.odb
 	bash flow/eco.sh slow $(BUILD)/eco_shift.odb
 	bash flow/eco.sh fast $(BUILD)/eco_slow.odb
 	bash flow/eco.sh electrical $(BUILD)/eco_fast.odb

@@ -116,9 +116,9 @@ set route_iterations 24
 
 # ECO sessions on the routed database, in the order that the Makefile runs them, each with
 # its corner (flow/eco.tcl says what each repairs)
-set eco_corners [dict create shift slow slow slow fast fast electrical slow typical typical final fast]
+set eco_corners [dict create skew slow shift slow slow slow fast fast electrical slow typical typical final fast]
 # Antenna rounds at the end of each ECO session (flow/eco_route.tcl says why these counts)
-set eco_antenna_rounds [dict create shift 0 slow 0 fast 3 electrical 2 typical 2 final 2]
+set eco_antenna_rounds [dict create skew 0 shift 0 slow 0 fast 3 electrical 2 typical 2 final 2]
 
 # place
 # Cells fill about 18% of the free core. At a target density of 0.55 the placer packed the

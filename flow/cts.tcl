@@ -985,24 +985,55 @@ if {$trunk_straight > 0} {
 detailed_placement
 # No trunk cell may stand inside an obstacle after legalization (5 um of tolerance for the
 # legalizer's move)
-set inside {}
-set tolerance [expr {round(5 * $dbu)}]
-for {set k 0} {$k < $trunk_cells} {incr k} {
-  set inst [$block findInst clock_trunk_$k]
-  set box [$inst getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  foreach obstacle $obstacles {
-    lassign $obstacle x0 y0 x1 y1
-    if {$x > $x0 + $tolerance && $x < $x1 - $tolerance && $y > $y0 + $tolerance && $y < $y1 - $tolerance} {
-      lappend inside [format "clock_trunk_%d(%.1f,%.1f)" $k [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-      break
+proc trunk_cells_inside {} {
+  set inside {}
+  set tolerance [expr {round(5 * $::dbu)}]
+  for {set k 0} {$k < $::trunk_cells} {incr k} {
+    set inst [$::block findInst clock_trunk_$k]
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach obstacle $::obstacles {
+      lassign $obstacle x0 y0 x1 y1
+      if {$x > $x0 + $tolerance && $x < $x1 - $tolerance && $y > $y0 + $tolerance && $y < $y1 - $tolerance} {
+        lappend inside [list $inst $x $y]
+        break
+      }
     }
   }
+  return $inside
 }
-puts "Trunk cells inside an obstacle: [llength $inside] [lrange $inside 0 9]"
+
+# Where the rows beside an obstacle are full, legalization can push a trunk cell into it
+# (run full-29: clock_trunk_573 at 1760.4, 2120.2). Such a cell goes back to the nearest
+# free point, on the site grid, and is held there while its neighbours are legalized.
+set inside [trunk_cells_inside]
+puts "Trunk cells inside an obstacle: [llength $inside] [lmap cell [lrange $inside 0 9] {format "%s(%.1f,%.1f)" [[lindex $cell 0] getName] [ord::dbu_to_microns [lindex $cell 1]] [ord::dbu_to_microns [lindex $cell 2]]}]"
 if {[llength $inside] > 0} {
-  error "trunk cells inside an obstacle: $inside"
+  set first_row [lindex [$block getRows] 0]
+  set site_width [[$first_row getSite] getWidth]
+  set row_height [[$first_row getSite] getHeight]
+  lassign [$first_row getOrigin] grid_x grid_y
+  set held {}
+  foreach cell $inside {
+    lassign $cell inst x y
+    lassign [clear_of_obstacles $x $y] x y
+    set master [$inst getMaster]
+    set x [expr {$grid_x + round(($x - [$master getWidth] / 2 - $grid_x) / double($site_width)) * $site_width}]
+    set y [expr {$grid_y + round(($y - [$master getHeight] / 2 - $grid_y) / double($row_height)) * $row_height}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  set inside [trunk_cells_inside]
+  puts "Trunk cells inside an obstacle after placing them again: [llength $inside]"
+}
+if {[llength $inside] > 0} {
+  error "trunk cells inside an obstacle: [lmap cell $inside {[lindex $cell 0] getName}]"
 }
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

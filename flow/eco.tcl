@@ -4,6 +4,7 @@ set_thread_count $threads
 
 # One corner and one mode a session, for the reason given in cts.tcl. Each session reads
 # the database that the one before wrote:
+# - skew evens out the clock arrivals at the slow corner (clock_balance below);
 # - shift repairs hold in mode shift at the slow corner;
 # - slow repairs setup and hold in mode func at the slow corner;
 # - fast repairs hold in mode func at the fast corner;
@@ -237,8 +238,27 @@ proc upsize_routed_drivers {routed} {
         set best_size $candidate_size
       }
     }
+    # A driver at the top of its family gets a buffer halfway to its farthest load. In run
+    # full-28 a buf_16 drove 570 fF of routed wire (79 fF on the estimate) to one buf_16
+    # 335 um away, 2.1 ns at sign-off, and no repair on the scaled estimate split it.
     if {$best eq ""} {
-      puts $eco_report "  no stronger cell for $name's driver [$inst getName] ($master)"
+      lassign [$driver getAvgXY] found x0 y0
+      set far_x $x0
+      set far_y $y0
+      foreach iterm [$db_net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lassign [$iterm getAvgXY] found x y
+          if {abs($x - $x0) + abs($y - $y0) > abs($far_x - $x0) + abs($far_y - $y0)} {
+            set far_x $x
+            set far_y $y
+          }
+        }
+      }
+      set middle [list [ord::dbu_to_microns [expr {($x0 + $far_x) / 2}]] [ord::dbu_to_microns [expr {($y0 + $far_y) / 2}]]]
+      insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net $net -location $middle \
+        -buffer_name split_$name -net_name split_net_$name
+      puts $eco_report "  no stronger cell for $name's driver [$inst getName] ($master): split_$name put in at $middle"
+      incr upsized
       continue
     }
     if {![$inst swapMaster [[ord::get_db] findMaster $best]]} {
@@ -317,7 +337,113 @@ proc electrical_repair {tag} {
   set_propagated_clock [all_clocks]
   report_check_types -max_slew -max_capacitance -violators > $build/reports/eco_${tag}_electrical_after.rpt
 }
-if {$session eq "slow"} {
+# Clock balance on the routed tree. The tree stage balances its region inverters on the
+# placement estimate, and extraction spreads the arrivals further: in run full-28 clk_mem's
+# registers took 4.63 to 5.34 ns at ss (0.71 ns of skew against the specification's 0.6),
+# with the earliest behind the scheduler's head clock gates and the latest in the buffer
+# manager's next_frame array. Each leaf buffer whose earliest sink leads its domain's
+# latest by more than balance_skew + 0.10 ns gets a delay cell ahead of it, as long as
+# its own latest sink stays behind the domain's. The arrivals carry the SDC's late
+# derate, which only widens them. The hold sessions that follow see the new delays.
+set balance_skew 0.50
+set balance_cells {
+  sky130_fd_sc_hd__clkdlybuf4s50_2 0.95
+  sky130_fd_sc_hd__clkdlybuf4s25_2 0.55
+  sky130_fd_sc_hd__clkdlybuf4s18_2 0.40
+  sky130_fd_sc_hd__clkbuf_2 0.20
+}
+proc sink_arrival {pin_name} {
+  sta::with_output_to_variable text [list sta::report_arrival [get_pins $pin_name]]
+  foreach line [split $text "\n"] {
+    if {[regexp {^\((clk_line|clk_mem|clk_ing) \^\) r [^:]+:(-?[0-9.]+)} $line match clock late]} {
+      return [list $clock $late]
+    }
+  }
+  return {}
+}
+proc clock_balance {} {
+  global eco_report balance_skew balance_cells
+  set block [ord::get_db_block]
+  set leaves [dict create]
+  set latest [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    # Clock gates and the root select's registers are no leaf sinks
+    if {[string match *dlclkp* [$master getName]] || [string match u_clock_reset/u_root_mux/* [plain_name $inst]]} {
+      continue
+    }
+    set pin_names [expr {[$master isBlock] ? {clk0 clk1} : {CLK}}]
+    foreach pin_name $pin_names {
+      set iterm [$inst findITerm $pin_name]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set arrival [sink_arrival [plain_name $inst]/$pin_name]
+      if {$arrival eq ""} {
+        continue
+      }
+      lassign $arrival clock late
+      set driver ""
+      foreach net_iterm [[$iterm getNet] getITerms] {
+        if {[$net_iterm isOutputSignal]} {
+          set driver [$net_iterm getInst]
+        }
+      }
+      if {$driver eq ""} {
+        continue
+      }
+      if {![dict exists $latest $clock] || $late > [dict get $latest $clock]} {
+        dict set latest $clock $late
+      }
+      set key [list $clock [$driver getName]]
+      if {[dict exists $leaves $key]} {
+        lassign [dict get $leaves $key] early late_leaf
+        dict set leaves $key [list [expr {min($early, $late)}] [expr {max($late_leaf, $late)}]]
+      } else {
+        dict set leaves $key [list $late $late]
+      }
+    }
+  }
+  dict for {clock value} $latest {
+    puts $eco_report [format "clock %s: latest sink %.3f ns" $clock $value]
+  }
+  set added 0
+  dict for {key value} $leaves {
+    lassign $key clock driver_name
+    lassign $value early late_leaf
+    set target [expr {[dict get $latest $clock] - $balance_skew}]
+    set shortfall [expr {$target - $early}]
+    set headroom [expr {[dict get $latest $clock] - $late_leaf - 0.02}]
+    set driver [$block findInst $driver_name]
+    if {$shortfall < 0.10 || ![regexp {__clk(buf|inv)_} [[$driver getMaster] getName]]} {
+      continue
+    }
+    set chosen ""
+    foreach {cell delay} $balance_cells {
+      if {$delay <= $shortfall + 0.10 && $delay <= $headroom} {
+        set chosen $cell
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      puts $eco_report [format "  %s %s: %.3f to %.3f ns, no delay cell fits" $clock $driver_name $early $late_leaf]
+      continue
+    }
+    lassign [$driver getLocation] x y
+    set net_name clock_skew_net_$added
+    insert_buffer -buffer_cell $chosen -load_pins [get_pins [plain_name $driver]/A] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name clock_skew_$added -net_name $net_name
+    [[$driver findITerm A] getNet] setSigType CLOCK
+    puts $eco_report [format "  %s %s: %.3f to %.3f ns, %s ahead of it" $clock $driver_name $early $late_leaf $chosen]
+    incr added
+  }
+  puts $eco_report "delay cells added: $added"
+}
+
+if {$session eq "skew"} {
+  clock_balance
+} elseif {$session eq "slow"} {
   # No repair_design here: on the extracted wires it sees none on the nets that it makes,
   # and in run full-24 it left a clkbuf_1 driving 257 fF (review N5). The electrical
   # session repairs slew and capacitance after this one.
