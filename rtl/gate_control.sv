@@ -19,7 +19,7 @@ module gate_control
   output logic [CLASSES-1:0]            class_open,
   output logic [CLASSES*CLOSE_BITS-1:0] close_ns,
   output logic [CLASSES-1:0]            class_open_next,
-  output logic [CLASSES*CLOSE_BITS-1:0] close_ns_next,
+  output logic [CLASSES*CLOSE_BITS-1:0] close_if_open,
   output logic                          running,
   output logic                          commit_pending,
   output logic                          time_jump
@@ -194,6 +194,7 @@ module gate_control
   logic [REL_BITS-1:0] fallback_left;
   logic [CLOSE_BITS-1:0] fallback_close;
   logic [CLOSE_BITS-1:0] close_next [CLASSES];
+  logic [CLOSE_BITS-1:0] open_close_next [CLASSES];
 
   // Time sample, with no logic in front of it
   always_ff @(posedge clk or negedge rst_n) begin
@@ -593,8 +594,8 @@ module gate_control
   end
 
   // Segments passed while catching up never reach the outputs. The next state goes to the
-  // scheduler's gate check as well, which so registers an opening in the cycle that
-  // class_open takes it.
+  // scheduler's gate check as well, so that it registers an opening at the same edge as
+  // class_open.
   assign class_open_next = (install & ~timeline_reset & upcoming_current) ? upcoming_gates : class_open;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -776,10 +777,14 @@ module gate_control
     end
   end
 
+  // close_if_open is close_ns as it would be with the class open. A closed class's walked
+  // close is the one after it reopens, so at an opening the scheduler's gate check needs
+  // only class_open_next from the same cycle.
   for (genvar c = 0; c < CLASSES; c++) begin : g_close
     logic [CLOSE_AT_BITS-1:0] distance;
     logic [CLOSE_BITS-1:0] walked_close;
     logic [CLOSE_BITS-1:0] list_close;
+    logic [CLOSE_BITS-1:0] open_close;
 
     assign distance = close_at[c] - time_now[CLOSE_AT_BITS-1:0];
 
@@ -793,15 +798,22 @@ module gate_control
       end
 
       if (!running) begin
-        list_close = CLOSE_BITS'(CLOSE_MAX);
-      end else if (!synced | !gates_now[c]) begin
-        list_close = '0;
+        open_close = CLOSE_BITS'(CLOSE_MAX);
+      end else if (!synced) begin
+        open_close = '0;
       end else if (results_valid & (results_age != 8'(AGE_LIMIT))) begin
-        list_close = walked_close;
+        open_close = walked_close;
       end else begin
-        list_close = fallback_close;
+        open_close = fallback_close;
       end
 
+      if (commit_pending & (switch_cap < open_close)) begin
+        open_close_next[c] = switch_cap;
+      end else begin
+        open_close_next[c] = open_close;
+      end
+
+      list_close = (running & !gates_now[c]) ? '0 : open_close;
       if (commit_pending & (switch_cap < list_close)) begin
         close_next[c] = switch_cap;
       end else begin
@@ -809,13 +821,13 @@ module gate_control
       end
     end
 
-    assign close_ns_next[c*CLOSE_BITS +: CLOSE_BITS] = close_next[c];
-
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         close_ns[c*CLOSE_BITS +: CLOSE_BITS] <= CLOSE_BITS'(CLOSE_MAX);
+        close_if_open[c*CLOSE_BITS +: CLOSE_BITS] <= CLOSE_BITS'(CLOSE_MAX);
       end else begin
         close_ns[c*CLOSE_BITS +: CLOSE_BITS] <= close_next[c];
+        close_if_open[c*CLOSE_BITS +: CLOSE_BITS] <= open_close_next[c];
       end
     end
   end

@@ -110,7 +110,7 @@ module muriqui_hfb (
   logic [CLASSES-1:0] class_open;
   logic [CLASSES*CLOSE_BITS-1:0] close_ns;
   logic [CLASSES-1:0] class_open_next;
-  logic [CLASSES*CLOSE_BITS-1:0] close_ns_next;
+  logic [CLASSES*CLOSE_BITS-1:0] close_if_open;
   logic time_jump;
   logic gate_running;
   logic commit_pending;
@@ -250,7 +250,7 @@ module muriqui_hfb (
     .head_load_length  (head_load_length),
     .head_load_cell    (head_load_cell),
     .class_open_next   (class_open_next),
-    .close_ns_next     (close_ns_next),
+    .close_if_open     (close_if_open),
     .slot_req          (slot_req),
     .resp_ready        (resp_ready),
     .resp_grant        (resp_grant),
@@ -276,7 +276,7 @@ module muriqui_hfb (
     .class_open     (class_open),
     .close_ns       (close_ns),
     .class_open_next (class_open_next),
-    .close_ns_next  (close_ns_next),
+    .close_if_open  (close_if_open),
     .running        (gate_running),
     .commit_pending (commit_pending),
     .time_jump      (time_jump)

@@ -19,10 +19,10 @@ module release_scheduler
   input  logic [2:0]                    head_load_class,
   input  logic [LEN_BITS-1:0]           head_load_length,
   input  logic [CELL_BITS-1:0]          head_load_cell,
-  // Gate control's next class_open and close_ns, so that head_pass takes a gate change in the
-  // same edge as gate control's own outputs
+  // Gate control's next class_open, and close_ns as it would be with the class open, so that
+  // head_pass takes an opening at the same edge as class_open
   input  logic [CLASSES-1:0]            class_open_next,
-  input  logic [CLASSES*CLOSE_BITS-1:0] close_ns_next,
+  input  logic [CLASSES*CLOSE_BITS-1:0] close_if_open,
   input  logic                          slot_req,
   input  logic                          resp_ready,
   output logic                          resp_grant,
@@ -193,7 +193,7 @@ module release_scheduler
       end
     end
 
-    assign class_close = close_ns_next[head_class[s]*CLOSE_BITS +: CLOSE_BITS];
+    assign class_close = close_if_open[head_class[s]*CLOSE_BITS +: CLOSE_BITS];
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -354,8 +354,8 @@ module release_scheduler
   assign winner_stale = winner_age[REL_BITS-1] ^ winner_age[REL_BITS-2];
 
   // Gate control sees a time jump in the cycle that this sample first holds the loaded time,
-  // and the gate pass follows its zero close_ns one cycle later, resp_ready two cycles later.
-  // Nothing starts in those two cycles, so no frame or response starts in a re-alignment.
+  // and the gate pass and resp_ready follow its zero close_ns only two cycles later. Nothing
+  // starts in those two cycles, so no frame or response starts in a re-alignment.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       jump_seen <= 1'b0;
