@@ -765,12 +765,18 @@ on the RTL frozen at 83e10ad) and probes on their bench left the findings below.
      - high
      - Each segment that is installed restarts the walk, so with segments of about
        700 ns or less no walk finishes. close_ns of a class that never closes then stays
-       at the end of the running segment, and no read or frame passes.
-     - Fixed in b6a4288. An install restarts the walk only if a walk has finished since
-       the last install, and the segment after the running one is found by the same
-       step logic in the cycle after each install.
-     - ``+test=short_list`` (``tests/ports/run_ports.sh``): lists of 400, 600 and 700 ns
-       entries and 32 entries of 100 ns, every gate open
+       at the end of the running segment, and no read or frame passes. Where walks do
+       finish, one that ends on its 48 steps gives such a class the walk's end as its
+       close, 1.6 to 3.2 us ahead with 100 ns entries, so frames of about 700 bytes or
+       more never pass.
+     - Fixed. An install restarts the walk only if a walk has finished since the last
+       install, and the segment after the running one is found by the same step logic in
+       the cycle after each install. A class that a walk of 48 steps finds no close for
+       never closes, and its close is put at the walk's horizon, 20,480 ns ahead.
+     - ``+test=short_list``: lists of 400, 600 and 700 ns entries and 32 entries of
+       100 ns, every gate open. ``+test=long_short_list``: frames of 800 and 2,048 bytes
+       under 32 entries of 100 and of 175 ns, every gate open (both in
+       ``tests/ports/run_ports.sh``)
 
 Findings from run full-24
 =========================
@@ -940,10 +946,10 @@ layout after the reroute stage (runs, full-27) left the findings below.
 Findings at the ports
 =====================
 
-Simulation of the block at its ports, on the RTL frozen at 83e10ad, showed the three
-defects below besides N1 and N3. Each has a run of ``tests/ports/run_ports.sh``, which
-failed on 83e10ad's RTL and passes on b6a4288's, and a patch in tests/cases that brings
-the defect back and must make its run fail.
+Simulation of the block at its ports showed the defects below besides N1 and N3. Each
+has a run of ``tests/ports/run_ports.sh``, which fails on the RTL before its fix and
+passes now, and a patch in tests/cases that brings the defect back and must make its run
+fail.
 
 .. list-table::
    :header-rows: 1
@@ -981,12 +987,12 @@ the defect back and must make its run fail.
      - low
      - A frame of class 3 released exactly when class 3 opens, with nothing else due or
        being sent, has its first word 19 line cycles after its release. class_open
-       follows the time by up to 7 line cycles at a boundary, and the gate pass and the
-       searches follow class_open, so from an opening to the first word takes about
-       250 ns. Releases 13 ns or more after the opening meet the 18-cycle bound.
-     - Open. The release bound of the specification's Release path counts a head that
-       already passes its gate. Either the documents bound the latency from a gate
-       opening, or the path from an opening needs an RTL change; neither is made.
-     - ``+test=gates``, task release_after_opening, keeps its releases 52 to 90 ns
-       after the opening, so it passes
+       follows the time by up to 7 line cycles at a boundary, and the gate-pass flag was
+       registered from class_open, one clk_mem cycle later.
+     - Fixed. The gate-pass flag takes gate control's next class_open and close_ns, so
+       it changes at the same edge as class_open, and the path from an opening is 17
+       line cycles at most when every interval is 1,024 ns or more (specification,
+       section Release path).
+     - ``+test=opening_release``: releases at the opening and up to 12 ns after it, in
+       every line phase (``tests/ports/run_ports.sh``)
 

@@ -545,14 +545,19 @@ A frame or response is started only if its class is open and it can finish befor
 class next closes. The time it is allowed is 13 x (ceil(length/4) + 48) ns, so a
 2,048-byte frame needs 7,280 ns and a response 832 ns. The estimate of the time to the
 next close is exact when every interval is at least 1,024 ns. With shorter intervals a
-frame may wait longer than it needs to, but it never starts too late. For about 25
+frame may wait longer than it needs to, but it never starts too late. A class that is
+open in every entry never closes, so a frame of any length in it can start under any
+list. A frame released as its class opens meets the release bound of section Release
+when every interval is 1,024 ns or more. For about 25
 clk_mem cycles (0.64 us) after a switch instant, and up to about 70 (1.8 us) with 100 ns
 entries, the block takes the end of the running entry as the next close, so a frame that fits its window but not that entry waits until
 the block has looked further ahead.
 
 OVERRUN counts a frame or response once if any of its words, the abort word included, is
 transferred while its class is closed. Egress judges this from class_open as it samples
-it in line phases 0 and 2, up to 7 line cycles after the time reaches the boundary. OVERRUN stays 0 as long as the MAC keeps within its stall
+it in line phases 0 and 2, up to 7 line cycles after the time reaches the boundary, and 4
+more for each entry shorter than 51.2 ns just before it. OVERRUN stays 0 as long as the
+MAC keeps within its stall
 allowance and no ts_load moves the time while a frame or response is being sent.
 
 Egress
@@ -640,8 +645,7 @@ time by anything other than the normal step starts a re-alignment. The block com
 the cycle start again from OPER_BASE and OPER_CYCLE, counting cycles both ways from the
 base, and steps the list forward to the new time. This takes about 70 clk_mem cycles
 typically, and its bound with short entries is given in the specification, section Gate
-control. Meanwhile class_open keeps its value and
-every class counts as closing now, so no frame or response starts. The testbench does
+control. Meanwhile every class counts as closing now, so no frame or response starts. The testbench does
 not check the order of picks for 400 line cycles after such a load.
 
 Resets at the ports

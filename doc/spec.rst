@@ -397,7 +397,12 @@ so no unknown value reaches the search in four-state simulation.
 
 Once per clk_mem cycle every head's gate check is registered in a gate-pass flag. A head
 passes when class_open[c] is 1 and close_ns[c] > need_ns, with need_ns = 13 x
-(ceil(length/4) + LEAD_CYCLES + 2 x STALL_CYCLES).
+(ceil(length/4) + LEAD_CYCLES + 2 x STALL_CYCLES). The flag takes gate control's next
+class_open, so an opening reaches it at the same clk_mem edge as class_open. The close it
+compares is close_if_open, which gate control registers beside close_ns and which is
+close_ns as it would be with the class open. A closed class's walked close is the one
+after it reopens, so once a walk has finished close_if_open is already right at the
+opening.
 
 need_ns is the longest time the frame can hold the line once it is picked, counted in
 clk_line cycles and rounded up to 13 ns per cycle. ceil(length/4) is the number of
@@ -495,6 +500,9 @@ first, the next segment that closes c or the switch instant of a pending commit.
 walker finds the closes. It starts at the running segment and steps ahead one list
 entry per clk_mem cycle until it is about 20 us (20,480 ns) ahead, has found a close
 for every class or has taken 48 steps, and then starts again at the running segment.
+48 steps pass every entry of a list of up to 32 at least once, so a class for which such
+a walk finds no close is open in every entry, or in none, and never closes. Its close is
+then put 20,480 ns ahead, as for a walk that reaches that horizon.
 The same step logic finds the segment after the running one, in the cycle after each
 install, and the walker waits for it. An install restarts the walk only if a walk has
 finished since the last install, so walks finish whatever the length of the entries.
@@ -594,15 +602,14 @@ the end of every run, and it is zero unless a run stalls the MAC beyond its allo
 purpose.
 
 During a re-alignment, until the running position has caught up with the time, class_open
-keeps the value it had before the jump, and egress judges every word against that held
-state. A frame that was being sent when a forward load moved the time into its class's
-closed window is therefore not counted in OVERRUN if it ends within the re-alignment.
-Words sent after the re-alignment are judged against the new state, so a longer frame
-is counted. No frame or response may start during the re-alignment, so the held state
-never counts one that the new time would allow. The scheduler's gate pass and
-resp_ready follow the zero close_ns two cycles after gate control sees the jump, so the
-scheduler makes no pick and grants no response in the cycle that first holds the jumped
-time and in the next. A head that the load makes due therefore waits for the end of the
+keeps the value it had before the jump, or takes the gates of the segment after the
+running one if the loaded time falls in that segment. Egress judges every word against
+that held state. A frame that was being sent when a load moved the time can be counted in
+OVERRUN. No frame or response may start during the re-alignment, so the held state never
+counts one that the new time would allow. The scheduler's gate pass and resp_ready
+follow the zero close_ns two cycles after gate control sees the jump, so the scheduler
+makes no pick and grants no response in the cycle that first holds the jumped time and
+in the next. A head that the load makes due therefore waits for the end of the
 re-alignment and then for its gate.
 
 Release path
@@ -645,8 +652,17 @@ in which the time reaches the release in line phase 1 or 3.
      - 11
 
 The testbench measured 11 cycles in its latency run (FIGURE release_latency_cycles, run
-bench-2), which leaves seven cycles within the bound of 18. A frame queued just before
-its release also passes through the head load, the gate-pass register and both searches,
+bench-2), which leaves seven cycles within the bound of 18.
+
+A head whose class opens at its release has a longer path. Gate control samples the time
+as the scheduler does, and at the next clk_mem edge it installs the new segment and the
+gate-pass flag takes the opening. The group and final search registers follow, and then
+the winner check, so the path is three clk_mem cycles (six line cycles) longer than
+above, 17 line cycles in the worst phase. This holds when every interval of the list is
+1,024 ns or more. Each entry shorter than 51.2 ns just before the opening delays the
+install, and so the first word, by about 4 line cycles more.
+
+A frame queued just before its release also passes through the head load, the gate-pass register and both searches,
 about four clk_mem cycles, and QUEUE_LEAD_NS covers that. The long wires from the
 western banks to egress must be handled by placement and buffering and not by adding
 stages.
