@@ -615,6 +615,9 @@ module muriqui_hfb_tb;
   int stall_left = STALL_CYCLES;
   int latency_max = -1;
   int latency_count = 0;
+  int latency_last = -1;
+  longint latency_reached = -1;
+  string latency_note = "";
   int parity_seen = -1;
   bit throughput_on = 0;
   longint throughput_first = -1;
@@ -962,12 +965,15 @@ module muriqui_hfb_tb;
       reached--;
     end
     latency = int'(cycle - reached);
+    latency_last = latency;
+    latency_reached = reached;
     latency_count++;
     if (latency > latency_max) begin
       latency_max = latency;
     end
     if (latency > LATENCY_LIMIT) begin
-      fail($sformatf("%s: release latency %0d cycles, over %0d", f.name(), latency, LATENCY_LIMIT));
+      fail($sformatf("%s: release latency %0d cycles, over %0d (time reached the release in line phase %0d)%s",
+                     f.name(), latency, LATENCY_LIMIT, ing_phase(reached), latency_note));
     end
     if (parity_check_on) begin
       phase = ing_phase(cycle) % 2;
@@ -3609,6 +3615,164 @@ module muriqui_hfb_tb;
     end
   endtask
 
+  // Frames of 64 to 2,048 bytes under lists of 32 short entries, every gate open. A walk over
+  // such a list ends on its step count long before its horizon, and a class that it finds open
+  // in every entry never closes, so every frame must meet the release bound whatever its
+  // length. Lengths go up within a round, so that a frame left waiting has no shorter frame due
+  // behind it.
+  task automatic test_long_short_list();
+    startup(1, random_start());
+    long_round(open_list(32, 100));
+    long_round(open_list(32, 175));
+    check_counters();
+  endtask
+
+  task automatic long_round(gate_list list);
+    string what;
+    int streams_used[$];
+    int classes[$];
+    int lengths[$];
+    frame_t f;
+    frame_t stuck[$];
+    gate_list plain;
+    int latency_before;
+    what = $sformatf("%0d entries of %0d ns, every gate open", list.length, list.interval[0]);
+    list.base = now + 64'd20000;
+    write_gate_list(list, 1);
+    wait_sent();
+    wait_time(last_switch());
+    wait_cycles(200);
+    $display("note: list of %s running", what);
+
+    // One frame at a time, each due 3 us after its last beat
+    streams_used = '{4, 9, 17, 30};
+    classes = '{0, 3, 6, 7};
+    lengths = '{64, 800, 1500, MAX_FRAME};
+    latency_note = $sformatf(" under a list of %s", what);
+    latency_before = latency_count;
+    foreach (lengths[i]) begin
+      f = send_after(streams_used[i], classes[i], lengths[i], reception_ns(lengths[i]) + 3000);
+      f.uncontended = 1;
+      wait_sent();
+      wait_time(f.release_time);
+      wait_cycles(LATENCY_LIMIT + 4);
+      if (f.first_word_cycle < 0) begin
+        fail($sformatf("%s has not left %0d line cycles after its release under a list of %s", f.name(),
+                       LATENCY_LIMIT + 4, what));
+        f.uncontended = 0;
+        stuck.push_back(f);
+        continue;
+      end
+      $display("note: %s, release latency %0d line cycles", f.name(), latency_last);
+      wait_quiet();
+    end
+    latency_note = "";
+    if (stuck.size() == 0 && latency_count != latency_before + lengths.size()) begin
+      fail($sformatf("test plan: %0d release latencies measured, not %0d", latency_count - latency_before,
+                     lengths.size()));
+    end
+
+    // Whatever waits leaves under a list of one long entry
+    if (stuck.size() > 0) begin
+      plain = open_list(1, 40000);
+      plain.base = now + 64'd10000;
+      write_gate_list(plain, 1);
+    end
+    wait_quiet();
+  endtask
+
+  // Frames of class 1 released exactly as class 1 opens, or 1 to 12 ns later, with egress idle
+  // and nothing else queued. The opening and the due time reach the scheduler in the same
+  // clk_mem sample, so the opening must add nothing to the release path. The time steps and
+  // the line phases repeat every 256 ns. The list cycle lies 149 ns past a multiple of that, so
+  // over 12 openings each offset is reached in every line phase.
+  localparam int OPENING_CLOSED_NS = 2600;
+  localparam int OPENING_CYCLE_NS = 4245;
+  localparam int OPENING_ROUNDS = 12;
+
+  task automatic test_opening_release();
+    gate_list list;
+    logic [63:0] first_opening;
+    logic [63:0] release_at;
+    int offsets[$];
+    int worst[7][4];
+    int latency_before;
+    int largest;
+    int index;
+    int phase;
+    longint limit;
+    string row;
+    frame_t f;
+    startup(1, random_start());
+
+    // Class 1 closed in entry 0 and open in entry 1
+    list = new_list(now + 64'd20000, 32'(OPENING_CYCLE_NS), 2);
+    list.gates[0] = 8'hFD;
+    list.interval[0] = 32'(OPENING_CLOSED_NS);
+    list.interval[1] = 32'(OPENING_CYCLE_NS - OPENING_CLOSED_NS);
+    write_gate_list(list, 1);
+    wait_sent();
+    first_opening = last_switch() + 64'(OPENING_CYCLE_NS + OPENING_CLOSED_NS);
+    wait_time(last_switch() + 64'd1000);
+
+    // One frame per opening, queued while the one before it is the only traffic
+    offsets = '{0, 1, 2, 3, 5, 9, 12};
+    foreach (worst[i, p]) begin
+      worst[i][p] = -1;
+    end
+    latency_before = latency_count;
+    largest = -1;
+    for (int k = 0; k < OPENING_ROUNDS * offsets.size(); k++) begin
+      index = k % offsets.size();
+      release_at = first_opening + 64'(OPENING_CYCLE_NS) * 64'(k) + 64'(offsets[index]);
+      latency_note = $sformatf(" (release %0d ns after class 1 opened)", offsets[index]);
+      f = send_at(k % 4, 1, random_range(MIN_FRAME + 4, 100), release_at);
+      f.uncontended = 1;
+      wait_sent();
+      if (f.state != F_PENDING || !before40(now + 64'd500, release_at)) begin
+        fail($sformatf("test plan: %s is not queued 500 ns ahead of its release", f.name()));
+      end
+      wait_time(release_at);
+      wait_cycles(LATENCY_LIMIT + 4);
+      if (f.first_word_cycle < 0) begin
+        fail($sformatf("%s has not left %0d line cycles after its release %0d ns after class 1 opened", f.name(),
+                       LATENCY_LIMIT + 4, offsets[index]));
+        finish_bench();
+      end
+      phase = ing_phase(latency_reached);
+      if (latency_last > worst[index][phase]) begin
+        worst[index][phase] = latency_last;
+      end
+      if (latency_last > largest) begin
+        largest = latency_last;
+      end
+      limit = cycle + 2000;
+      while (f.state != F_SENT && cycle < limit) begin
+        @(posedge clk_line);
+      end
+      wait_cycles(40);
+    end
+    latency_note = "";
+    if (latency_count != latency_before + OPENING_ROUNDS * offsets.size()) begin
+      fail($sformatf("test plan: %0d release latencies measured, not %0d", latency_count - latency_before,
+                     OPENING_ROUNDS * offsets.size()));
+    end
+
+    // Worst latency for each offset and line phase of the cycle that reached the release
+    foreach (offsets[i]) begin
+      row = "";
+      for (int p = 0; p < 4; p++) begin
+        row = {row, $sformatf(" %0d", worst[i][p])};
+        if (worst[i][p] < 0) begin
+          fail($sformatf("test plan: no release %0d ns after an opening was reached in line phase %0d", offsets[i], p));
+        end
+      end
+      $display("note: release %0d ns after the opening, worst latency in line phases 0 to 3:%s", offsets[i], row);
+    end
+    $display("note: largest release latency at a gate opening %0d line cycles", largest);
+    check_counters();
+  endtask
+
 `ifdef BOUNDS_PROBE
 
   // Bound runs. They read gate control and scheduler signals that no port shows, so they are
@@ -4172,6 +4336,8 @@ module muriqui_hfb_tb;
       "load_due": test_load_due();
       "limit_order": test_limit_order();
       "overrun_pair": test_overrun_pair();
+      "long_short_list": test_long_short_list();
+      "opening_release": test_opening_release();
       default: begin
         $display("BENCH FAIL: unknown test '%s'", test_name);
         $fatal(1, "unknown test");

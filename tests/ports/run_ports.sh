@@ -1,12 +1,14 @@
 #!/usr/bin/env bash
-# Port tests of response data, short gate lists, starts in a re-alignment, drop order and OVERRUN
+# Port tests of response data, short gate lists, starts in a re-alignment, drop order, OVERRUN, long
+# frames under short entries and releases at a gate opening
 set -euo pipefail
 
 usage="usage: tests/ports/run_ports.sh [-p PATCH] [--bad-cases] [RTL_DIR]  (default rtl/; PATCH is applied to a
 copy; with --bad-cases each tests/cases/ports_TEST.patch is applied in turn and must make its own test fail)"
 root=$(cd "$(dirname "$0")/../.." && pwd)
 work=${WORK:-$root/build/checks/ports}
-runs=("resp_stall +seed=31" "short_list +seed=32" "load_due +seed=33" "limit_order +seed=34" "overrun_pair +seed=35")
+runs=("resp_stall +seed=31" "short_list +seed=32" "load_due +seed=33" "limit_order +seed=34" "overrun_pair +seed=35"
+  "long_short_list +seed=36" "opening_release +seed=37")
 
 fail() {
   echo "PORTS FAIL: $*"
@@ -148,4 +150,4 @@ for run in "${runs[@]}"; do
   fi
 done
 [ $failed -eq 0 ] || fail "on $label"
-echo "PORTS PASS: the five port tests pass on $label"
+echo "PORTS PASS: the ${#runs[@]} port tests pass on $label"
