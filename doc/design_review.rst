@@ -989,8 +989,9 @@ fail.
        being sent, has its first word 19 line cycles after its release. class_open
        follows the time by up to 7 line cycles at a boundary, and the gate-pass flag was
        registered from class_open, one clk_mem cycle later.
-     - Fixed. The gate-pass flag takes gate control's next class_open and close_ns, so
-       it changes at the same edge as class_open, and the path from an opening is 17
+     - Fixed. The gate-pass flag takes gate control's next class_open and its close as
+       if the class were open (close_if_open), so it changes at the same edge as
+       class_open, and the path from an opening is 17
        line cycles at most when every interval is 1,024 ns or more (specification,
        section Release path).
      - ``+test=opening_release``: releases at the opening and up to 12 ns after it, in

@@ -555,10 +555,12 @@ the block has looked further ahead.
 
 OVERRUN counts a frame or response once if any of its words, the abort word included, is
 transferred while its class is closed. Egress judges this from class_open as it samples
-it in line phases 0 and 2, up to 7 line cycles after the time reaches the boundary, and 4
-more for each entry shorter than 51.2 ns just before it. OVERRUN stays 0 as long as the
-MAC keeps within its stall
-allowance and no ts_load moves the time while a frame or response is being sent.
+it in line phases 0 and 2. That sample takes an entry's gates at most 7 line cycles after
+the time reaches the entry's start, or at most 4 after the bound of the entry before it,
+if that is later (2 more for each zero-length entry between them), and an entry that ends
+before its bound may never show in it. OVERRUN stays 0 as long as the MAC keeps within
+its stall allowance and no ts_load moves the time while a frame or response is being
+sent.
 
 Egress
 ======

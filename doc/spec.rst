@@ -659,8 +659,9 @@ as the scheduler does, and at the next clk_mem edge it installs the new segment 
 gate-pass flag takes the opening. The group and final search registers follow, and then
 the winner check, so the path is three clk_mem cycles (six line cycles) longer than
 above, 17 line cycles in the worst phase. This holds when every interval of the list is
-1,024 ns or more. Each entry shorter than 51.2 ns just before the opening delays the
-install, and so the first word, by about 4 line cycles more.
+1,024 ns or more. With entries shorter than 51.2 ns at or before the opening, the first
+word comes at most 12 line cycles after the bound by which egress's sample of class_open
+takes the opening (interface, section Gate control list).
 
 A frame queued just before its release also passes through the head load, the gate-pass register and both searches,
 about four clk_mem cycles, and QUEUE_LEAD_NS covers that. The long wires from the
