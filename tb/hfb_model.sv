@@ -476,6 +476,14 @@ package hfb_model;
     endfunction
   endclass
 
+  // Order of the release search: the earlier release goes first, and a tie goes to the lower stream
+  function automatic bit leaves_before(frame_t a, frame_t b);
+    if (a.release_time[39:0] == b.release_time[39:0]) begin
+      return a.stream < b.stream;
+    end
+    return before40(a.release_time, b.release_time);
+  endfunction
+
   // Registers, counters, frames in flight and the checks that need them
   class hfb_ref;
     int streams;

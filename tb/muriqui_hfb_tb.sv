@@ -850,6 +850,7 @@ module muriqui_hfb_tb;
       fail($sformatf("%s started while its class was closed", f.name()));
     end
     model.check_stream_order(f);
+    check_release_order(f);
     if (selection_check_on) begin
       check_selection(f);
     end
@@ -2892,6 +2893,8 @@ module muriqui_hfb_tb;
     ready_mode = 0;
     wait_quiet(120000);
     check_counters();
+    release_order_rounds();
+    check_counters();
   endtask
 
   // Random list in which every class and the response class 7 get a window that fits the longest frame
@@ -2920,6 +2923,160 @@ module muriqui_hfb_tb;
     end
     return list;
   endfunction
+
+  // Release order with every head due at once
+
+  frame_t order_expected[$];
+  int order_round = 0;
+  logic [63:0] order_base = 0;
+
+  function automatic int order_offset(frame_t f);
+    logic [39:0] offset;
+    offset = f.release_time[39:0] - order_base[39:0];
+    return int'($signed(offset));
+  endfunction
+
+  // Each frame of a round that starts must be the first of those left in the model's order
+  function automatic void check_release_order(frame_t f);
+    frame_t expected;
+    int found;
+    if (order_expected.size() == 0) begin
+      return;
+    end
+    expected = order_expected[0];
+    if (f != expected) begin
+      fail($sformatf("release order, round %0d: expected stream %0d (release base + %0d ns) to leave next, but stream %0d (base + %0d ns) left",
+                     order_round, expected.stream, order_offset(expected), f.stream, order_offset(f)));
+    end
+    found = -1;
+    foreach (order_expected[i]) begin
+      if (found < 0 && order_expected[i] == f) begin
+        found = i;
+      end
+    end
+    if (found >= 0) begin
+      order_expected.delete(found);
+    end
+  endfunction
+
+  function automatic void shuffle(ref int items[$]);
+    int other;
+    int kept;
+    for (int i = items.size() - 1; i > 0; i--) begin
+      other = random_range(0, i);
+      kept = items[i];
+      items[i] = items[other];
+      items[other] = kept;
+    end
+  endfunction
+
+  // Every class stays open under a one-entry list, then each round puts one frame on every stream
+  // with releases a few ns apart. Rounds 3, 7 and 9 also draw ties.
+  task automatic release_order_rounds();
+    gate_list list;
+    int gap_limits[10] = '{3, 15, 1, 7, 2, 4, 3, 15, 1, 2};
+    list = new_list(now + 64'd12000, 32'd40000, 1);
+    list.interval[0] = 32'd40000;
+    write_gate_list(list, 1);
+    wait_sent();
+    wait_time(last_switch() + 64'd2000);
+    foreach (gap_limits[i]) begin
+      order_round = i;
+      ready_mode = i % 2;
+      release_order_round(gap_limits[i], i == 3 || i == 7 || i == 9);
+    end
+    ready_mode = 0;
+  endtask
+
+  // A long frame released just ahead of the round holds egress while every other head falls due, so
+  // the search picks among all of them at each following slot
+  task automatic release_order_round(int gap_limit, bit ties);
+    frame_t blocker;
+    frame_t heads[$];
+    frame_t sorted[$];
+    int offsets[$];
+    int releases[$];
+    int arrivals[$];
+    int offset;
+    int place;
+    longint beats;
+    logic [63:0] latest;
+    frame_t first_out;
+
+    // Release offsets in a random order of streams
+    for (int s = 0; s < model.streams; s++) begin
+      releases.push_back(s);
+      arrivals.push_back(s);
+    end
+    shuffle(releases);
+    shuffle(arrivals);
+    offset = 0;
+    foreach (releases[i]) begin
+      if (i > 0) begin
+        offset += random_range(ties ? 0 : 1, gap_limit);
+      end
+      heads.push_back(new_frame(releases[i], random_range(0, 7), random_range(MIN_FRAME, 100)));
+      offsets.push_back(offset);
+    end
+    blocker = new_frame(random_range(0, model.streams - 1), random_range(0, 7), random_range(512, MAX_FRAME));
+
+    // Releases after the whole round has been received
+    beats = (blocker.length + 15) / 16 + 1;
+    foreach (heads[i]) begin
+      beats += (heads[i].length + 15) / 16 + 1;
+    end
+    order_base = now + 64'(beats * 52 + 2500 + random_range(0, 63));
+    blocker.release_time = order_base - 64'(random_range(20, 200));
+    foreach (heads[i]) begin
+      heads[i].release_time = order_base + 64'(offsets[i]);
+    end
+
+    // Model order, the long frame first
+    foreach (heads[i]) begin
+      place = sorted.size();
+      while (place > 0 && leaves_before(heads[i], sorted[place - 1])) begin
+        place--;
+      end
+      sorted.insert(place, heads[i]);
+    end
+    latest = sorted[sorted.size() - 1].release_time;
+    order_expected.delete();
+    order_expected.push_back(blocker);
+    foreach (sorted[i]) begin
+      order_expected.push_back(sorted[i]);
+    end
+
+    queue_frame(blocker);
+    foreach (arrivals[i]) begin
+      foreach (heads[k]) begin
+        if (heads[k].stream == arrivals[i]) begin
+          queue_frame(heads[k]);
+        end
+      end
+    end
+    wait_quiet();
+
+    if (order_expected.size() > 0) begin
+      fail($sformatf("release order, round %0d: %0d frames of the round did not leave", order_round,
+                     order_expected.size()));
+      order_expected.delete();
+    end
+
+    // The round tests the search only if every head was queued before the long frame's release and was
+    // due before the first of them was picked, LEAD_CYCLES at most ahead of its first word
+    first_out = null;
+    foreach (heads[i]) begin
+      if (!before40(heads[i].last_time + 64'd256, blocker.release_time)) begin
+        fail($sformatf("test plan: %s of order round %0d was queued too late", heads[i].name(), order_round));
+      end
+      if (heads[i].first_word_cycle >= 0 && (first_out == null || heads[i].first_word_cycle < first_out.first_word_cycle)) begin
+        first_out = heads[i];
+      end
+    end
+    if (first_out != null && before40(first_out.first_word_time - 64'(13 * LEAD_CYCLES), latest)) begin
+      fail($sformatf("test plan: order round %0d started before its last head was due", order_round));
+    end
+  endtask
 
   // Gate lists committed before the first time load, with the admin base at 0, in the loaded past
   // and ahead of it, then pending commits restarted by a jump back and by a jump past S

@@ -1,14 +1,18 @@
 #!/usr/bin/env bash
 # Port tests of response data, short gate lists, starts in a re-alignment, drop order, OVERRUN, long
-# frames under short entries and releases at a gate opening
+# frames under short entries and releases at a gate opening, and the bad cases of the bench's own runs
 set -euo pipefail
 
 usage="usage: tests/ports/run_ports.sh [-p PATCH] [--bad-cases] [RTL_DIR]  (default rtl/; PATCH is applied to a
-copy; with --bad-cases each tests/cases/ports_TEST.patch is applied in turn and must make its own test fail)"
+copy; with --bad-cases each tests/cases/ports_TEST.patch is applied in turn and must make its own test fail,
+and so must each tests/cases/bench_*.patch the sign-off bench run given for it)"
 root=$(cd "$(dirname "$0")/../.." && pwd)
 work=${WORK:-$root/build/checks/ports}
 runs=("resp_stall +seed=31" "short_list +seed=32" "load_due +seed=33" "limit_order +seed=34" "overrun_pair +seed=35"
   "long_short_list +seed=36" "opening_release +seed=37")
+
+# Survivors of sign-off's mutant draw, emulated in the RTL, and the sign-off run that catches each
+bench_cases=("bench_release_order_bit2_leaf:traffic +seed=9" "bench_release_order_bit2_group:traffic +seed=9")
 
 fail() {
   echo "PORTS FAIL: $*"
@@ -122,6 +126,21 @@ if [ $bad_cases -eq 1 ]; then
       echo "FAILS AS IT MUST $name on ports_$name.patch: $detail"
     else
       echo "NOT CAUGHT $name on ports_$name.patch: ${detail:-the test passed}"
+      missed=1
+    fi
+  done
+  for bench_case in "${bench_cases[@]}"; do
+    name=${bench_case%%:*}
+    run=${bench_case#*:}
+    case_dir=$work/cases/$name
+    mkdir -p "$case_dir"
+    patched_copy "$dut" "$case_dir" "$root/tests/cases/$name.patch"
+    build_bench "$case_dir/rtl" "$case_dir"
+    run_test "$case_dir" "$run"
+    if [ "$outcome" = fail ]; then
+      echo "FAILS AS IT MUST ${run%% *} on $name.patch: $detail"
+    else
+      echo "NOT CAUGHT ${run%% *} on $name.patch: ${detail:-the test passed}"
       missed=1
     fi
   done
