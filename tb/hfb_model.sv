@@ -382,6 +382,7 @@ package hfb_model;
     int addr;
     logic [31:0] data;
     logic [31:0] mask;
+    int spread;
     bit lost;
     longint lost_cycle;
   endclass
@@ -494,6 +495,7 @@ package hfb_model;
     bit counter_known[16];
     logic [31:0] overrun;
     bit overrun_known;
+    int overrun_spread;
     bit time_valid;
     gate_list admin;
     gate_model gates;
@@ -520,6 +522,7 @@ package hfb_model;
       time_valid = 0;
       overrun = 0;
       overrun_known = 1;
+      overrun_spread = 0;
     endfunction
 
     function void error(string text);
@@ -550,6 +553,7 @@ package hfb_model;
       time_valid = 0;
       overrun = 0;
       overrun_known = 1;
+      overrun_spread = 0;
     endfunction
 
     function void count(reason_t r);

@@ -227,6 +227,12 @@ module muriqui_hfb_tb;
     if (now_valid && (correction == -26 || correction == 102)) begin
       fail("test plan: a correction of -26 or +102 ns is small in only one of the two steps");
     end
+
+    // OVERRUN may count a frame or response that is on egress while a load moves the time
+    if (now_valid && (eg_mode != EG_IDLE || eg_offer_waiting) && !eg_time_moved) begin
+      model.overrun_spread++;
+      eg_time_moved = 1;
+    end
     model.time_loaded(now, ts_time, ts_time + 64'd400, now_valid && correction >= -25 && correction <= 101);
   endfunction
 
@@ -586,6 +592,9 @@ module muriqui_hfb_tb;
       response.addr = command.addr;
       response.data = data;
       response.mask = mask;
+      if (command.addr == A_OVERRUN && !command.fixed_expect) begin
+        response.spread = model.overrun_spread;
+      end
       response.lost = 0;
       resp_q.push_back(response);
       reads_out++;
@@ -634,6 +643,7 @@ module muriqui_hfb_tb;
   int selection_compares = 0;
   bit long_stall = 0;
   int overruns_expected = 0;
+  bit eg_time_moved = 0;
 
   function automatic void egress_edge();
     bit relaxed;
@@ -759,11 +769,18 @@ module muriqui_hfb_tb;
       fail($sformatf("%s word %0d: eg_ctl kind %0d empty %0d, expected kind %0d empty %0d", egress_name(), eg_word,
                      kind, empty, want_kind, want_empty));
       eg_reported = 1;
-    end else if ((data & mask) !== (expected_word(eg_word) & mask)) begin
-      fail($sformatf("%s word %0d: eg_data %h, expected %h", egress_name(), eg_word, data,
-                     expected_word(eg_word) & mask));
+    end else if ((data & mask) !== (expected_word(eg_word) & mask) && !overrun_in_spread(data)) begin
+      fail($sformatf("%s word %0d: eg_data %h, expected %h%s", egress_name(), eg_word, data,
+                     expected_word(eg_word) & mask,
+                     eg_mode == EG_RESPONSE && eg_word == 1 && eg_resp.spread > 0
+                       ? $sformatf(" or up to %0d more after time loads", eg_resp.spread) : ""));
       eg_reported = 1;
     end
+  endfunction
+
+  // OVERRUN read at most one above the model per frame or response caught by a time load
+  function automatic bit overrun_in_spread(logic [31:0] data);
+    return eg_mode == EG_RESPONSE && eg_word == 1 && eg_resp.spread > 0 && data - eg_resp.data <= 32'(eg_resp.spread);
   endfunction
 
   function automatic string egress_name();
@@ -1017,6 +1034,7 @@ module muriqui_hfb_tb;
       end
     end
     stall_left = STALL_CYCLES;
+    eg_time_moved = 0;
     eg_mode = EG_IDLE;
   endfunction
 
@@ -1051,6 +1069,7 @@ module muriqui_hfb_tb;
       end
     end
     stall_left = STALL_CYCLES;
+    eg_time_moved = 0;
     eg_mode = EG_IDLE;
     mem_abort_deadline = -1;
   endfunction
@@ -1377,6 +1396,7 @@ module muriqui_hfb_tb;
       mark_lost(cycle + 1, 0, 0);
       lose_responses(cycle + 1);
       eg_mode = EG_IDLE;
+      eg_time_moved = 0;
       egress_relax_until = 64'h7FFF_FFFF;
       ready_low_from = cycle;
       return;
