@@ -120,7 +120,8 @@ $(eval $(call stamp,route,flow/route.tcl flow/guides.tcl $(CONFIG) $(FUNC_SDC),$
 $(BUILD)/route.odb: $(STAMPS)/route.md5
 	$(RUN_OPENROAD) -log $(LOGS)/route.log flow/route.tcl
 
-# Scripted ECO on the routed database, each session on its own extraction: hold in mode
+# Scripted ECO on the routed database, each session on its own extraction: clock skew
+# within each domain at the slow corner (delay cells ahead of early leaves), hold in mode
 # shift at the slow corner, then setup and hold in mode func at the slow corner, hold in
 # mode func at the fast one, slew and capacitance at the slow corner, so that this repair
 # sees the fast session's hold buffers (run full-19: 640 slew misses at ss), and last hold

@@ -470,6 +470,16 @@ macros apart).
      - no marker after routing
      - skew within clk_mem 0.72 ns at ss on the routed database; 37 trunk drivers partially unannotated after the fast session
      - :doc:`full-26`
+   * - full-29
+     - 5d5ca36, flow 71b20c2, one build from a clean clone with an empty folder
+     - routing stage's repair; stopped when the session ended, build folder lost
+     - -0.673 on the estimate during the routing stage's repair (placement -1.727)
+     - -26.8
+     - +0.10 after the tree stage
+     - 0 after global route
+     - not reached
+     - 80,192 cells; tree's clk_mem skew estimate 0.517 ns
+     - :doc:`full-29`
    * - full-28
      - b6a4288, flow 6303964, one build from a clean clone with an empty folder, to sign-off in one command
      - sign-off: SIGNOFF FAIL, 27 passed, rebuilt failed on full-27's committed views, electrical open
