@@ -470,6 +470,16 @@ macros apart).
      - no marker after routing
      - skew within clk_mem 0.72 ns at ss on the routed database; 37 trunk drivers partially unannotated after the fast session
      - :doc:`full-26`
+   * - full-30
+     - 5d5ca36, flow 71b20c2, one build from a clean clone of 49b4185 with an empty folder
+     - ECO's typical session; stopped when the session had to land, build folder lost
+     - -3.01 at ss on the electrical session's routed result, extracted outside the flow (the ECO's slow session: -0.75 to +0.217 by pin swaps)
+     - -8.71
+     - +0.09 at tt in the typical session
+     - 0 after global route
+     - no marker after the skew, slow, fast and electrical sessions
+     - 80,192 cells; 1,414 skew delay cells; two rerouted nets of about 1 pF for pins 200 um apart
+     - :doc:`full-30`
    * - full-29
      - 5d5ca36, flow 71b20c2, one build from a clean clone with an empty folder
      - routing stage's repair; stopped when the session ended, build folder lost

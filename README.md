@@ -19,14 +19,19 @@ in those records, in runs/history.rst and in runs/releases.rst.
 
 ## Status
 
-The design is **not signed off**, and no layout of the current RTL has finished at this
-commit. Run full-30 lays out the RTL of 5d5ca36 with the flow of 71b20c2: one build from
-a clean clone of 49b4185 with an empty build folder, `make views THREADS=12`, then
-`make signoff THREADS=12 RECORD=1` once its views are committed (runs/full-30.rst).
-At this commit it is in its ECO, which has passed its skew, shift, slow and fast sessions. Run full-29, the first build of the same RTL and flow, stopped in its
-routing stage when its session ended (runs/full-29.rst). The last finished layout is
-run full-28's, of b6a4288's RTL (SIGNOFF FAIL, runs/full-28.rst); the layout rows below
-are its figures and stand only for that RTL.
+The design is **not signed off**, and no layout of the current RTL has finished. Run
+full-30 built the RTL of 5d5ca36 with the flow of 71b20c2 from a clean clone with an
+empty build folder and was stopped in the ECO's typical session, about 6 h after its
+start, when the session had to land (runs/full-30.rst); run full-29, the same build,
+stopped in its routing stage when its session ended (runs/full-29.rst). A build of this
+RTL to sign-off now takes about 7 h on this machine. Full-30 showed a fault that would
+have reached sign-off: the ECO's electrical session rerouted 5,017 nets under congestion,
+two of them with about 1 pF for pins 200 um apart, and its routed result read -3.01 ns of
+setup at ss when extracted outside the flow; nothing after the slow session repairs
+setup. Its skew session put 1,414 delay cells ahead of early clock leaves; whether that
+meets clk_mem's skew was not measured. The last finished layout is run full-28's, of
+b6a4288's RTL (SIGNOFF FAIL, runs/full-28.rst); the layout rows below are its figures
+and stand only for that RTL.
 
 The RTL is that of 5d5ca36. It mends two defects that simulation at the ports found in
 b6a4288's RTL: frames of about 700 bytes or more never passed a list of short entries,
@@ -39,12 +44,12 @@ control's next class_open with a registered close as if the class were open, so 
 changes at the same edge as class_open. Each mend has a bench test, run by
 `tests/ports/run_ports.sh`, that fails on b6a4288's RTL and passes on 5d5ca36's.
 
-CI passed on a clean clone of ac1890e with an empty HOME (7 passed, 0 failed, 44 min 45 s, niced at 8 threads beside full-30's synthesis to routing), and its function step passed on fa17b0c; later commits change documents and records.
+CI passed on a clean clone of fa17b0c with an empty HOME: 7 passed, 0 failed, in 56 min 33 s, niced at 8 threads beside run full-30's ECO. Later commits change documents and run records.
 
 ## Targets and results
 
 Function rows are of 5d5ca36's RTL. Layout rows are of run full-28's layout, of
-b6a4288's RTL, until run full-30 finishes (see Status).
+b6a4288's RTL, the last that finished (see Status).
 
 | Target | Specification | Measured | Run | Met |
 |---|---|---|---|---|
@@ -73,7 +78,7 @@ b6a4288's RTL, until run full-30 finishes (see Status).
 | Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20, survivors listed below | the same run | yes |
 | Gate-list re-alignment and stale-drop bounds (review C5, C6) | the specification's formula and table; 2^24 ns + 1,019.2 ns | 84 / 138 / 174 / 264 cycles against 87 / 141 / 180 / 275 (with a commit pending 150 / 204 / 240 / 330 against 157 / 211 / 250 / 345); drop at most 2^24 ns + 881 ns | `tests/bounds/run_bounds.sh` on 5d5ca36 | yes |
 | No start during a re-alignment (review C8) | no frame or response starts, held gate state | held state and OVERRUN pass; a head that the load makes due waits for the end of the re-alignment (144 line cycles) and then for its gate (N1) | `tests/bounds/run_bounds.sh` and `tests/ports/run_ports.sh` (load_due) on 5d5ca36 | yes |
-| Cross-domain skew at both corners (first acceptance result) | within 0.6 ns | not measured on a layout of 5d5ca36 (see Acceptance results) | full-30, running | open |
+| Cross-domain skew at both corners (first acceptance result) | within 0.6 ns | not measured on a layout of 5d5ca36 (see Acceptance results) | none finished | open |
 | Clock alignment after reset and scan exit (second acceptance result) | same clk_line edge | in zero delay on 5d5ca36's RTL: every reset, domain reset and scan exit aligned, no runt pulse; with layout delays not measured on a layout of 5d5ca36 | `scripts/run_alignment.sh` in `make ci` (`make ci` on fa17b0c) | RTL only |
 
 SRAM timing rests on the kit's typical view alone, so every figure that involves an
@@ -89,11 +94,11 @@ fails on tests/cases/shift_scan_en_low.sdc, where scan_en is held low.
 
 ## Acceptance results
 
-Both results are to be measured on run full-30's final layout: cross-domain skew by
+Both results are to be measured on the final layout of 5d5ca36's RTL: cross-domain skew by
 `scripts/run_clock_skew.sh` with the views' SPEF at ss and ff, and the clock alignment
 after reset and scan exit by `scripts/run_alignment.sh` on its netlist and
-`scripts/run_alignment_sdf.sh` with its layout delays at ss and ff. At this commit that
-layout has not finished, so neither is given here. The last layout on which both were
+`scripts/run_alignment_sdf.sh` with its layout delays at ss and ff. No such layout has
+finished, so neither is given here. The last layout on which both were
 measured is full-25's, of 83e10ad's RTL (runs/full-25.rst).
 
 ## Open items
@@ -101,7 +106,15 @@ measured is full-25's, of 83e10ad's RTL (runs/full-25.rst).
 Each layout item has its row, best figure and cause in `signoff/pending`.
 
 - No layout of 5d5ca36's RTL has finished, so no layout figure above is of the current
-  RTL; run full-30 is building it (see Status).
+  RTL, no acceptance result is measured on it, and sign-off has not run on it.
+- Setup after the ECO's electrical session (run full-30): its incremental global route
+  under congestion gave two rerouted nets about 1 pF each, and its routed result read
+  -3.01 ns at ss; the slow session's pin swaps on the worst path (-0.75 to +0.217 ns on
+  its estimate) read -0.71 ns on the next extraction. A closing session of setup and
+  hold at ss after the retouch stage, and a check of each rerouted net's capacitance
+  right after the ECO's routing, are the next steps; neither is in the flow yet.
+- Build time: about 7 h from an empty folder to sign-off on this machine with 71b20c2's
+  ECO, against 5 h 33 min for full-28's.
 - Clock insertion at ss (K1): 5.12 / 5.34 / 5.19 ns and 5.85 ns at clk_ing_o on full-28's
   routed layout against 3.5 and 4.0 ns, within the limits at ff. The root select takes
   about 0.7 ns, ten to twelve trunk inverters about 3 ns, the balance delay up to 0.7 ns,
@@ -109,11 +122,12 @@ Each layout item has its row, best figure and cause in `signoff/pending`.
   with fewer stages is the next step.
 - clk_mem's skew at ss, 0.71 ns in full-28 against 0.6 ns: extraction spread the arrivals
   that the tree stage had balanced on the placement estimate. The ECO's skew session
-  (71b20c2) puts delay cells ahead of the early leaves; full-30 is its first whole run.
+  (71b20c2) puts delay cells ahead of the early leaves; no finished run has measured it.
 - Slew: 1 slew pin at ss in full-28 (wire8486/A, 2.103 ns), which the retouch stage's
   electrical session at ss did not find on its own extraction; full-27's worst was
   1.972 ns. The ECO now splits long nets whose driver is at the top of its family
-  (71b20c2); full-30 is its first whole run.
+  (71b20c2; 21 such splits in full-30's electrical session); no finished run has
+  measured it.
 - Clock reach (E7): 239 clock pins beyond 3.4 mm of clk_line in full-28, because the west
   pins stand 3.6 to 3.8 mm from it. Moving them south met the reach in a trial but cost
   0.5 ns of setup at global route (runs/place-clock-reach.rst).
