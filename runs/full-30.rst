@@ -114,7 +114,10 @@ What this run leaves
 
 - A closing session of setup and hold at ss after the retouch stage (eco.sh's slow
   session in a folder of its own, as the touch-up stage does for the electrical one),
-  ahead of finish. It is written but not committed, since no run has tried it.
+  ahead of finish. It is written but not committed. A trial of it (``flow/eco.sh slow``
+  with BUILD in a scratch folder, on the electrical session's database) repaired the
+  -3.01 ns with 2 resizes and 6 clones, routed to 14 markers left, and read +0.13 ns
+  at ss (walk[77] of gate control) on its own result extracted outside the flow.
 - A check of each rerouted net's routed capacitance against its estimate right after the
   ECO's routing, so that a detour is repaired in the session that made it.
 - Time. The ECO of this RTL took 2 h 17 min to the typical session, against 1 h 32 min
