@@ -25,7 +25,7 @@ STAMPS = $(BUILD)/stamps
 SIGNOFF_CONFIG = signoff/muriqui_hfb.toml
 
 RUN_OPENROAD = $(OPENROAD) -no_init -no_splash -exit
-STAGES = synth floorplan scan macros pins pdn place cts route eco touchup reroute retouch finish views
+STAGES = synth floorplan scan macros pins pdn place cts route eco touchup reroute retouch closing finish views
 FINAL = $(BUILD)/final/muriqui_hfb
 VIEW_LIBS = $(BUILD)/views/muriqui_hfb_ss_100C_1v60.lib $(BUILD)/views/muriqui_hfb_ff_n40C_1v95.lib \
   $(BUILD)/views/muriqui_hfb_tt_025C_1v80.lib $(BUILD)/views/func.sdc $(BUILD)/views/shift.sdc
@@ -48,6 +48,7 @@ eco: $(BUILD)/eco_final.odb
 touchup: $(BUILD)/touchup/eco_electrical.odb
 reroute: $(BUILD)/reroute.odb
 retouch: $(BUILD)/retouch/reroute.odb
+closing: $(BUILD)/closing/reroute.odb
 check: check_floorplan
 
 $(LOGS):
@@ -126,7 +127,7 @@ $(BUILD)/route.odb: $(STAMPS)/route.md5
 # mode func at the fast one, slew and capacitance at the slow corner, so that this repair
 # sees the fast session's hold buffers (run full-19: 640 slew misses at ss), and last hold
 # at the typical and the fast corner, each with a slew repair of its own buffers
-$(eval $(call stamp,eco,flow/eco.sh flow/eco.tcl flow/extract.tcl flow/eco_route.tcl flow/guides.tcl $(CONFIG) $(SDC),$(BUILD)/route.odb))
+$(eval $(call stamp,eco,flow/eco.sh flow/eco.tcl flow/closing.tcl flow/extract.tcl flow/eco_route.tcl flow/guides.tcl $(CONFIG) $(SDC),$(BUILD)/route.odb))
 $(BUILD)/eco_final.odb: $(STAMPS)/eco.md5
 	bash flow/eco.sh skew $(BUILD)/route.odb
 	bash flow/eco.sh shift $(BUILD)/eco_skew.odb
@@ -141,7 +142,7 @@ $(BUILD)/eco_final.odb: $(STAMPS)/eco.md5
 # at the slow corner: in run full-27 the final session's repair at ff put in ten buf_1
 # that drove up to 505 fF on their routed wires (9.3 ns at ss), two of them in the memory
 # domain's reset tree (recovery -3.04 ns at ss)
-$(eval $(call stamp,touchup,flow/eco.sh flow/eco.tcl flow/extract.tcl flow/eco_route.tcl flow/guides.tcl $(CONFIG) $(SDC),$(BUILD)/eco_final.odb))
+$(eval $(call stamp,touchup,flow/eco.sh flow/eco.tcl flow/closing.tcl flow/extract.tcl flow/eco_route.tcl flow/guides.tcl $(CONFIG) $(SDC),$(BUILD)/eco_final.odb))
 $(BUILD)/touchup/eco_electrical.odb: $(STAMPS)/touchup.md5
 	mkdir -p $(BUILD)/touchup/logs $(BUILD)/touchup/reports
 	ln -sfn ../kit $(BUILD)/touchup/kit
@@ -158,18 +159,33 @@ $(BUILD)/reroute.odb: $(STAMPS)/reroute.md5
 # of their own (build/retouch). Nothing repaired the reroute's own routes: in run full-27
 # it took a net from a buf_16 in the gap between banks 4 and 5 round bank 5, with 1.97 ns
 # of slew at ss. Each step writes its database unchanged when it finds nothing to do.
-$(eval $(call stamp,retouch,flow/eco.sh flow/eco.tcl flow/extract.tcl flow/eco_route.tcl flow/guides.tcl flow/reroute.sh flow/reroute.tcl flow/reroute_route.tcl $(CONFIG) $(SDC),$(BUILD)/reroute.odb))
+$(eval $(call stamp,retouch,flow/eco.sh flow/eco.tcl flow/closing.tcl flow/extract.tcl flow/eco_route.tcl flow/guides.tcl flow/reroute.sh flow/reroute.tcl flow/reroute_route.tcl $(CONFIG) $(SDC),$(BUILD)/reroute.odb))
 $(BUILD)/retouch/reroute.odb: $(STAMPS)/retouch.md5
 	mkdir -p $(BUILD)/retouch/logs $(BUILD)/retouch/reports
 	ln -sfn ../kit $(BUILD)/retouch/kit
 	BUILD=$(BUILD)/retouch bash flow/eco.sh electrical $(BUILD)/reroute.odb
 	BUILD=$(BUILD)/retouch REROUTE_INPUT=$(BUILD)/retouch/eco_electrical.odb bash flow/reroute.sh
 
+# The closing session (setup and hold at ss, as the slow session; flow/eco.tcl) and the
+# reroute once more, on the retouched database, in build/closing. The electrical sessions
+# reroute thousands of nets and repair no setup: in run full-30 two of their new routes
+# took 0.95 and 1.04 pF for pins about 200 um apart, and setup at ss read -3.01 ns after
+# the ECO's electrical session (pick_length[5] of the scheduler). A trial of the slow
+# session on that database took it to +0.13 ns on its own routed and extracted result,
+# with 14 markers left, so the closing session routes further passes while markers remain
+# (flow/eco_route.tcl).
+$(eval $(call stamp,closing,flow/eco.sh flow/eco.tcl flow/closing.tcl flow/extract.tcl flow/eco_route.tcl flow/guides.tcl flow/reroute.sh flow/reroute.tcl flow/reroute_route.tcl $(CONFIG) $(SDC),$(BUILD)/retouch/reroute.odb))
+$(BUILD)/closing/reroute.odb: $(STAMPS)/closing.md5
+	mkdir -p $(BUILD)/closing/logs $(BUILD)/closing/reports
+	ln -sfn ../kit $(BUILD)/closing/kit
+	BUILD=$(BUILD)/closing bash flow/eco.sh closing $(BUILD)/retouch/reroute.odb
+	BUILD=$(BUILD)/closing REROUTE_INPUT=$(BUILD)/closing/eco_closing.odb bash flow/reroute.sh
+
 # Fill, final database, DEF, GDS and the layout picture. ECO=0 takes them from the routed
 # database without the ECO and the reroutes, as run full-10 did.
 ECO ?= 1
 ifeq ($(ECO),1)
-FINISH_SOURCE = $(BUILD)/retouch/reroute.odb
+FINISH_SOURCE = $(BUILD)/closing/reroute.odb
 else
 FINISH_SOURCE = $(BUILD)/route.odb
 endif

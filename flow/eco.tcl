@@ -1,5 +1,6 @@
 # Timing ECO on the routed database with incremental routing, ahead of fill and GDS
 source flow/config.tcl
+source flow/closing.tcl
 set_thread_count $threads
 
 # One corner and one mode a session, for the reason given in cts.tcl. Each session reads
@@ -443,7 +444,9 @@ proc clock_balance {} {
 
 if {$session eq "skew"} {
   clock_balance
-} elseif {$session eq "slow"} {
+} elseif {$session in {slow closing}} {
+  # The closing session repeats this one on the retouched database (Makefile, stage
+  # closing): the electrical sessions' reroutes under congestion repair no setup.
   # No repair_design here: on the extracted wires it sees none on the nets that it makes,
   # and in run full-24 it left a clkbuf_1 driving 257 fF (review N5). The electrical
   # session repairs slew and capacitance after this one.

@@ -6,6 +6,7 @@
 # routed nothing. So a stop with DRT-1231 sends the named nets' wires away, writes the
 # database back and ends with exit code 3, and flow/eco.sh runs this script again.
 source flow/config.tcl
+source flow/closing.tcl
 set_thread_count $threads
 
 set session $::env(ECO_SESSION)
@@ -86,6 +87,41 @@ if {$antenna_rounds > 0} {
     close $file
     route_or_retry $route_arguments
   }
+}
+
+# Markers in the router's report, one "violation type" line each; a missing report fails
+proc marker_count {report} {
+  if {![file exists $report]} {
+    error "ECO: no detailed-routing report $report"
+  }
+  set file [open $report]
+  set count 0
+  foreach line [split [read $file] "\n"] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr count
+    }
+  }
+  close $file
+  return $count
+}
+# The closing session is the last to route before the finish stage, and a trial of it on
+# run full-30's database left 14 markers after its passes: further passes while any are
+# left. Markers still left after them are reported here and judged by sign-off's DRC.
+set marker_rounds 0
+if {[dict exists $eco_marker_rounds $session]} {
+  set marker_rounds [dict get $eco_marker_rounds $session]
+}
+set drc_report $build/reports/route_drc_eco_$session.rpt
+for {set round 1} {$round <= $marker_rounds} {incr round} {
+  set markers [marker_count $drc_report]
+  puts "ECO: $markers markers after detailed routing of session $session"
+  if {$markers == 0} {
+    break
+  }
+  route_or_retry $route_arguments
+}
+if {$marker_rounds > 0} {
+  puts "ECO: [marker_count $drc_report] markers left by session $session"
 }
 
 global_connect

@@ -5,6 +5,7 @@
 # on full-11's routed database, or read 1.57 million shorts once those wires were
 # dropped. The same database, routed without extraction in its session, read none.
 source flow/config.tcl
+source flow/closing.tcl
 set_thread_count $threads
 
 set session $::env(ECO_SESSION)
