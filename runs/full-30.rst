@@ -13,7 +13,8 @@ as ``make signoff``, stopped in its power-grid stage and started again at 16:50 
 its views were committed, so that sign-off's rebuilt check would compare the run's own
 views. The run was stopped in the ECO's typical session, about 6 h after its start, when
 the session had to land: at its pace sign-off would have ended after the session's end.
-No database of it was kept.
+Its build folder outlasted the session on this machine, and run full-31 took the
+databases of its stages up to routing from it, whose inputs it left unchanged.
 
 Synthesis, placement and tree
 =============================

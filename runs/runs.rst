@@ -472,7 +472,7 @@ macros apart).
      - :doc:`full-26`
    * - full-30
      - 5d5ca36, flow 71b20c2, one build from a clean clone of 49b4185 with an empty folder
-     - ECO's typical session; stopped when the session had to land, build folder lost
+     - ECO's typical session; stopped when the session had to land; its stages up to routing served full-31
      - -3.01 at ss on the electrical session's routed result, extracted outside the flow (the ECO's slow session: -0.75 to +0.217 by pin swaps)
      - -8.71
      - +0.09 at tt in the typical session
