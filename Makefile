@@ -128,14 +128,23 @@ $(BUILD)/route.odb: $(STAMPS)/route.md5
 # sees the fast session's hold buffers (run full-19: 640 slew misses at ss), and last hold
 # at the typical and the fast corner, each with a slew repair of its own buffers
 $(eval $(call stamp,eco,flow/eco.sh flow/eco.tcl flow/closing.tcl flow/extract.tcl flow/eco_route.tcl flow/guides.tcl $(CONFIG) $(SDC),$(BUILD)/route.odb))
-$(BUILD)/eco_final.odb: $(STAMPS)/eco.md5
+# Each session is a target of its own, so that a build stopped in the ECO starts again at
+# the session that was running (flow/eco.sh removes a session's database first and writes
+# it last): run full-31 stopped in its sessions' routing (runs/full-31.rst).
+$(BUILD)/eco_skew.odb: $(STAMPS)/eco.md5
 	bash flow/eco.sh skew $(BUILD)/route.odb
-	bash flow/eco.sh shift $(BUILD)/eco_skew.odb
-	bash flow/eco.sh slow $(BUILD)/eco_shift.odb
-	bash flow/eco.sh fast $(BUILD)/eco_slow.odb
-	bash flow/eco.sh electrical $(BUILD)/eco_fast.odb
-	bash flow/eco.sh typical $(BUILD)/eco_electrical.odb
-	bash flow/eco.sh final $(BUILD)/eco_typical.odb
+$(BUILD)/eco_shift.odb: $(BUILD)/eco_skew.odb
+	bash flow/eco.sh shift $<
+$(BUILD)/eco_slow.odb: $(BUILD)/eco_shift.odb
+	bash flow/eco.sh slow $<
+$(BUILD)/eco_fast.odb: $(BUILD)/eco_slow.odb
+	bash flow/eco.sh fast $<
+$(BUILD)/eco_electrical.odb: $(BUILD)/eco_fast.odb
+	bash flow/eco.sh electrical $<
+$(BUILD)/eco_typical.odb: $(BUILD)/eco_electrical.odb
+	bash flow/eco.sh typical $<
+$(BUILD)/eco_final.odb: $(BUILD)/eco_typical.odb
+	bash flow/eco.sh final $<
 
 # The ECO's electrical session once more, at ss, on the final session's database, in a
 # folder of its own (build/touchup), so that the last slew and capacitance repair is made
