@@ -25,7 +25,7 @@ STAMPS = $(BUILD)/stamps
 SIGNOFF_CONFIG = signoff/muriqui_hfb.toml
 
 RUN_OPENROAD = $(OPENROAD) -no_init -no_splash -exit
-STAGES = synth floorplan scan macros pins pdn place cts route eco touchup reroute retouch closing finish views
+STAGES = synth floorplan scan macros pins pdn place cts route eco touchup reroute retouch balance closing finish views
 FINAL = $(BUILD)/final/muriqui_hfb
 VIEW_LIBS = $(BUILD)/views/muriqui_hfb_ss_100C_1v60.lib $(BUILD)/views/muriqui_hfb_ff_n40C_1v95.lib \
   $(BUILD)/views/muriqui_hfb_tt_025C_1v80.lib $(BUILD)/views/func.sdc $(BUILD)/views/shift.sdc
@@ -48,6 +48,7 @@ eco: $(BUILD)/eco_final.odb
 touchup: $(BUILD)/touchup/eco_electrical.odb
 reroute: $(BUILD)/reroute.odb
 retouch: $(BUILD)/retouch/reroute.odb
+balance: $(BUILD)/balance/eco_skew.odb
 closing: $(BUILD)/closing/reroute.odb
 check: check_floorplan
 
@@ -175,19 +176,29 @@ $(BUILD)/retouch/reroute.odb: $(STAMPS)/retouch.md5
 	BUILD=$(BUILD)/retouch bash flow/eco.sh electrical $(BUILD)/reroute.odb
 	BUILD=$(BUILD)/retouch REROUTE_INPUT=$(BUILD)/retouch/eco_electrical.odb bash flow/reroute.sh
 
+# Skew between exchanging domains at ss on the retouched database, in build/balance
+# (flow/balance.tcl): a delay cell ahead of each register clock pin that its partners in
+# another domain lead by more than 0.5 ns. Run full-31's electrical session read clk_line
+# -> clk_mem at 0.720 ns with clk_mem's own skew at 0.600 ns.
+$(eval $(call stamp,balance,flow/balance.sh flow/balance.tcl flow/extract.tcl flow/eco_route.tcl flow/closing.tcl flow/guides.tcl $(CONFIG) $(SDC),$(BUILD)/retouch/reroute.odb))
+$(BUILD)/balance/eco_skew.odb: $(STAMPS)/balance.md5
+	mkdir -p $(BUILD)/balance/logs $(BUILD)/balance/reports
+	ln -sfn ../kit $(BUILD)/balance/kit
+	BUILD=$(BUILD)/balance bash flow/balance.sh $(BUILD)/retouch/reroute.odb
+
 # The closing session (setup and hold at ss, as the slow session; flow/eco.tcl) and the
-# reroute once more, on the retouched database, in build/closing. The electrical sessions
+# reroute once more, on the balanced database, in build/closing. The electrical sessions
 # reroute thousands of nets and repair no setup: in run full-30 two of their new routes
 # took 0.95 and 1.04 pF for pins about 200 um apart, and setup at ss read -3.01 ns after
 # the ECO's electrical session (pick_length[5] of the scheduler). A trial of the slow
 # session on that database took it to +0.13 ns on its own routed and extracted result,
 # with 14 markers left, so the closing session routes further passes while markers remain
 # (flow/eco_route.tcl).
-$(eval $(call stamp,closing,flow/eco.sh flow/eco.tcl flow/closing.tcl flow/extract.tcl flow/eco_route.tcl flow/guides.tcl flow/reroute.sh flow/reroute.tcl flow/reroute_route.tcl $(CONFIG) $(SDC),$(BUILD)/retouch/reroute.odb))
+$(eval $(call stamp,closing,flow/eco.sh flow/eco.tcl flow/closing.tcl flow/extract.tcl flow/eco_route.tcl flow/guides.tcl flow/reroute.sh flow/reroute.tcl flow/reroute_route.tcl $(CONFIG) $(SDC),$(BUILD)/balance/eco_skew.odb))
 $(BUILD)/closing/reroute.odb: $(STAMPS)/closing.md5
 	mkdir -p $(BUILD)/closing/logs $(BUILD)/closing/reports
 	ln -sfn ../kit $(BUILD)/closing/kit
-	BUILD=$(BUILD)/closing bash flow/eco.sh closing $(BUILD)/retouch/reroute.odb
+	BUILD=$(BUILD)/closing bash flow/eco.sh closing $(BUILD)/balance/eco_skew.odb
 	BUILD=$(BUILD)/closing REROUTE_INPUT=$(BUILD)/closing/eco_closing.odb bash flow/reroute.sh
 
 # Fill, final database, DEF, GDS and the layout picture. ECO=0 takes them from the routed
