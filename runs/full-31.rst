@@ -90,3 +90,25 @@ skew limit across domains. The balance stage (flow/balance.tcl, after the retouc
 is the flow's answer: a delay cell ahead of each register clock pin whose partners in
 another domain lead it by more than 0.5 ns, within the room that its partners' earliest
 arrival and its own domain's latest sink leave.
+
+Trials beside the run
+=====================
+
+Each ran in a scratch folder under the build cache, at 3 or 4 threads, beside the run.
+
+- Marker passes of the closing session (flow/eco_route.tcl at b4565d3, ECO_SESSION=closing)
+  on the result of run full-30's trial closing session, which had 14 markers, all on
+  net10047 with guides across bank 4: a detailed-routing pass on the routed database kept
+  the 14 through its 24 iterations, the antenna round (one net) left 30, and the first
+  marker pass did not lower them (44 to 46 markers when the trial was stopped). Further
+  passes do not mend a net whose guides cross a macro; they cost routing time in the
+  closing stage, which the flow keeps for now, since changing flow/eco_route.tcl would
+  have restarted this run's ECO.
+- The reroute (flow/reroute.sh at b4565d3) on the same database: 13 nets had guides over
+  a macro, were routed again globally with no guide left across one, and detailed routing
+  went from 208 markers to 0 (exit 0). So the closing stage's reroute mends such markers.
+- The balance stage's script (flow/balance.tcl at eaefb34, after one fix of its net
+  lookup) on the fast session's database with its own extraction at ss: 23,559 pairs
+  across domains, 10 register clock pins led by their partners by more than 0.5 ns, each
+  given a clkbuf_2 (clock_reset's ing_up and mem_up, egress's slot_req and seven bits of
+  time_base's time_ns), 14 nets rerouted.

@@ -112,12 +112,17 @@ Each layout item has its row, best figure and cause in `signoff/pending`.
   RTL, no acceptance result is measured on it, and sign-off has not run on it.
 - Setup after the ECO's electrical session (run full-30): its incremental global route
   under congestion gave two rerouted nets about 1 pF each, and its routed result read
-  -3.01 ns at ss; the slow session's pin swaps on the worst path (-0.75 to +0.217 ns on
-  its estimate) read -0.71 ns on the next extraction. A closing session of setup and
-  hold at ss after the retouch stage, and a check of each rerouted net's capacitance
-  right after the ECO's routing, are the next steps; neither is in the flow yet.
-- Build time: about 7 h from an empty folder to sign-off on this machine with 71b20c2's
-  ECO, against 5 h 33 min for full-28's.
+  -3.01 ns at ss. The closing stage (b4565d3) repairs setup and hold at ss after the
+  retouch stage; a trial of its session on full-30's database read +0.13 ns, and no run
+  of the flow has reached it yet. A check of each rerouted net's capacitance right after
+  the ECO's routing is not written.
+- Skew across domains: clk_line -> clk_mem read 0.720 ns at ss on full-31's fast-session
+  database, with clk_mem's own skew at 0.600 ns. The balance stage is the flow's answer;
+  no run of the flow has reached it.
+- Build time: about 8 h from an empty folder to sign-off on this machine, more than a
+  session; the typical session's routing alone took 2 h 8 min in full-31, on nets whose
+  guides cross banks 4 and 5. The ECO's sessions are make targets of their own (0e25d9a),
+  so a build goes on across sessions from the session that was running.
 - Clock insertion at ss (K1): 5.12 / 5.34 / 5.19 ns and 5.85 ns at clk_ing_o on full-28's
   routed layout against 3.5 and 4.0 ns, within the limits at ff. The root select takes
   about 0.7 ns, ten to twelve trunk inverters about 3 ns, the balance delay up to 0.7 ns,
@@ -125,7 +130,8 @@ Each layout item has its row, best figure and cause in `signoff/pending`.
   with fewer stages is the next step.
 - clk_mem's skew at ss, 0.71 ns in full-28 against 0.6 ns: extraction spread the arrivals
   that the tree stage had balanced on the placement estimate. The ECO's skew session
-  (71b20c2) puts delay cells ahead of the early leaves; no finished run has measured it.
+  (71b20c2) puts delay cells ahead of the early leaves; on full-31's fast-session
+  database it read 0.600 ns, with no margin; no finished layout has measured it.
 - Slew: 1 slew pin at ss in full-28 (wire8486/A, 2.103 ns), which the retouch stage's
   electrical session at ss did not find on its own extraction; full-27's worst was
   1.972 ns. The ECO now splits long nets whose driver is at the top of its family
@@ -226,6 +232,11 @@ Each layout item has its row, best figure and cause in `signoff/pending`.
 - The touch-up and retouch stages repeat the electrical session at ss after the final
   session, and no hold repair follows them (review N12); sign-off's slack check measures
   what they did to hold.
+- The balance stage takes each delay cell's delay from a fixed table (0.20 ns for a
+  clkbuf_2 at ss) and does not time the pin again after the insertion, so a pin can end
+  up to 0.1 ns short of its 0.5 ns target; SRAM clock pins are no partners in its pairs.
+- The closing session's marker passes do not mend markers on a net whose guides cross a
+  macro (a trial on full-30's database); the reroute after it does.
 - The skew session balances each domain's leaves against the domain's latest sink on the
   session's own extraction and inserts delay cells only; it does not shorten the latest
   branch, so it cannot lower insertion, and it skips the clock gates and the root select.
