@@ -470,6 +470,16 @@ macros apart).
      - no marker after routing
      - skew within clk_mem 0.72 ns at ss on the routed database; 37 trunk drivers partially unannotated after the fast session
      - :doc:`full-26`
+   * - full-31
+     - 5d5ca36, flow b4565d3 (closing stage), in full-30's clone and build folder: stages to routing taken from it (same inputs)
+     - ECO's final session when its session had to land; the session's end stops it, its folder stays
+     - -0.71 at ss at the start of the electrical session (as full-30)
+     - not read
+     - +0.04 at ff in the final session
+     - 0 after global route
+     - 199 markers after the typical session, on nets whose guides cross banks 4 and 5
+     - clk_mem's own skew 0.600 ns and clk_line -> clk_mem 0.720 ns at ss on the fast session's database
+     - :doc:`full-31`
    * - full-30
      - 5d5ca36, flow 71b20c2, one build from a clean clone of 49b4185 with an empty folder
      - ECO's typical session; stopped when the session had to land; its stages up to routing served full-31
