@@ -25,7 +25,7 @@ STAMPS = $(BUILD)/stamps
 SIGNOFF_CONFIG = signoff/muriqui_hfb.toml
 
 RUN_OPENROAD = $(OPENROAD) -no_init -no_splash -exit
-STAGES = synth floorplan scan macros pins pdn place cts route eco touchup reroute retouch balance closing finish views
+STAGES = synth floorplan scan macros pins pdn place cts route eco balance closing final touchup reroute retouch finish views
 FINAL = $(BUILD)/final/muriqui_hfb
 VIEW_LIBS = $(BUILD)/views/muriqui_hfb_ss_100C_1v60.lib $(BUILD)/views/muriqui_hfb_ff_n40C_1v95.lib \
   $(BUILD)/views/muriqui_hfb_tt_025C_1v80.lib $(BUILD)/views/func.sdc $(BUILD)/views/shift.sdc
@@ -44,12 +44,13 @@ cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
 finish: $(FINAL).gds
 views: $(VIEW_LIBS)
-eco: $(BUILD)/eco_final.odb
+eco: $(BUILD)/eco_typical.odb
 touchup: $(BUILD)/touchup/eco_electrical.odb
 reroute: $(BUILD)/reroute.odb
 retouch: $(BUILD)/retouch/reroute.odb
 balance: $(BUILD)/balance/eco_skew.odb
-closing: $(BUILD)/closing/reroute.odb
+closing: $(BUILD)/closing/eco_closing.odb
+final: $(BUILD)/eco_final.odb
 check: check_floorplan
 
 $(LOGS):
@@ -122,13 +123,17 @@ $(eval $(call stamp,route,flow/route.tcl flow/guides.tcl $(CONFIG) $(FUNC_SDC),$
 $(BUILD)/route.odb: $(STAMPS)/route.md5
 	$(RUN_OPENROAD) -log $(LOGS)/route.log flow/route.tcl
 
-# Scripted ECO on the routed database, each session on its own extraction: clock skew
-# within each domain at the slow corner (delay cells ahead of early leaves), hold in mode
-# shift at the slow corner, then setup and hold in mode func at the slow corner, hold in
-# mode func at the fast one, slew and capacitance at the slow corner, so that this repair
-# sees the fast session's hold buffers (run full-19: 640 slew misses at ss), and last hold
-# at the typical and the fast corner, each with a slew repair of its own buffers
-$(eval $(call stamp,eco,flow/eco.sh flow/eco.tcl flow/closing.tcl flow/extract.tcl flow/eco_route.tcl flow/guides.tcl $(CONFIG) $(SDC),$(BUILD)/route.odb))
+# Scripted ECO on the routed database, each session on its own extraction, in this order:
+# clock skew within each domain at ss (delay cells ahead of early leaves), hold in mode
+# shift at ss, setup and hold in mode func at ss, hold at ff, slew and capacitance at ss
+# (after the fast session's hold buffers: run full-19 left 640 slew misses at ss when they
+# came last), hold at tt; then the balance stage across domains, the closing session
+# (setup and hold at ss once more), the final session (hold at ff once more, with the
+# antenna rounds), the touch-up stage (slew and capacitance at ss, last) and the reroute
+# stage. flow/eco.tcl says what each session repairs and flow/closing.tcl which sessions
+# make antenna rounds.
+ECO_FILES = flow/eco.sh flow/eco.tcl flow/closing.tcl flow/extract.tcl flow/eco_route.tcl flow/guides.tcl
+$(eval $(call stamp,eco,$(ECO_FILES) $(CONFIG) $(SDC),$(BUILD)/route.odb))
 # Each session is a target of its own, so that a build stopped in the ECO starts again at
 # the session that was running (flow/eco.sh removes a session's database first and writes
 # it last): run full-31 stopped in its sessions' routing (runs/full-31.rst).
@@ -144,19 +149,45 @@ $(BUILD)/eco_electrical.odb: $(BUILD)/eco_fast.odb
 	bash flow/eco.sh electrical $<
 $(BUILD)/eco_typical.odb: $(BUILD)/eco_electrical.odb
 	bash flow/eco.sh typical $<
-$(BUILD)/eco_final.odb: $(BUILD)/eco_typical.odb
+
+# Skew between exchanging domains at ss, in build/balance (flow/balance.tcl): a delay cell
+# ahead of each register clock pin that its partners in another domain lead by more than
+# 0.5 ns. Run full-31's electrical session read clk_line -> clk_mem at 0.720 ns with
+# clk_mem's own skew at 0.600 ns.
+$(eval $(call stamp,balance,flow/balance.sh flow/balance.tcl $(ECO_FILES) $(CONFIG) $(SDC),$(BUILD)/eco_typical.odb))
+$(BUILD)/balance/eco_skew.odb: $(STAMPS)/balance.md5
+	mkdir -p $(BUILD)/balance/logs $(BUILD)/balance/reports
+	ln -sfn ../kit $(BUILD)/balance/kit
+	BUILD=$(BUILD)/balance bash flow/balance.sh $(BUILD)/eco_typical.odb
+
+# The closing session (setup and hold at ss, as the slow session; flow/eco.tcl) on the
+# balanced database, in build/closing. The electrical session reroutes thousands of nets
+# and repairs no setup: in run full-30 two of its new routes took 0.95 and 1.04 pF for pins
+# about 200 um apart, and setup at ss read -3.01 ns after it (pick_length[5] of the
+# scheduler); a trial of the slow session on that database took it to +0.13 ns on its own
+# routed and extracted result.
+$(eval $(call stamp,closing,$(ECO_FILES) $(CONFIG) $(SDC),$(BUILD)/balance/eco_skew.odb))
+$(BUILD)/closing/eco_closing.odb: $(STAMPS)/closing.md5
+	mkdir -p $(BUILD)/closing/logs $(BUILD)/closing/reports
+	ln -sfn ../kit $(BUILD)/closing/kit
+	BUILD=$(BUILD)/closing bash flow/eco.sh closing $(BUILD)/balance/eco_skew.odb
+
+# The final session: hold at ff once more, after the closing session's repair, and the
+# antenna rounds (flow/closing.tcl)
+$(BUILD)/eco_final.odb: $(BUILD)/closing/eco_closing.odb
 	bash flow/eco.sh final $<
 
 # The ECO's electrical session once more, at ss, on the final session's database, in a
-# folder of its own (build/touchup), so that the last slew and capacitance repair is made
-# at the slow corner: in run full-27 the final session's repair at ff put in ten buf_1
-# that drove up to 505 fF on their routed wires (9.3 ns at ss), two of them in the memory
-# domain's reset tree (recovery -3.04 ns at ss)
-$(eval $(call stamp,touchup,flow/eco.sh flow/eco.tcl flow/closing.tcl flow/extract.tcl flow/eco_route.tcl flow/guides.tcl $(CONFIG) $(SDC),$(BUILD)/eco_final.odb))
+# folder of its own (build/touchup), with one antenna round, so that the last slew and
+# capacitance repair is made at the slow corner and sees every cell put in before it: in
+# run full-27 the final session's repair at ff put in ten buf_1 that drove up to 505 fF
+# on their routed wires (9.3 ns at ss), two of them in the memory domain's reset tree
+# (recovery -3.04 ns at ss)
+$(eval $(call stamp,touchup,$(ECO_FILES) $(CONFIG) $(SDC),$(BUILD)/eco_final.odb))
 $(BUILD)/touchup/eco_electrical.odb: $(STAMPS)/touchup.md5
 	mkdir -p $(BUILD)/touchup/logs $(BUILD)/touchup/reports
 	ln -sfn ../kit $(BUILD)/touchup/kit
-	BUILD=$(BUILD)/touchup bash flow/eco.sh electrical $(BUILD)/eco_final.odb
+	BUILD=$(BUILD)/touchup ECO_ANTENNA_ROUNDS=1 bash flow/eco.sh electrical $(BUILD)/eco_final.odb
 
 # Nets whose guides the ECO's incremental global route laid across an SRAM macro are
 # routed again on their own, globally and in detail; the stage fails on any marker left
@@ -165,47 +196,22 @@ $(eval $(call stamp,reroute,flow/reroute.sh flow/reroute.tcl flow/reroute_route.
 $(BUILD)/reroute.odb: $(STAMPS)/reroute.md5
 	REROUTE_INPUT=$(BUILD)/touchup/eco_electrical.odb bash flow/reroute.sh
 
-# The electrical session and the reroute once more, on the rerouted database, in a folder
-# of their own (build/retouch). Nothing repaired the reroute's own routes: in run full-27
-# it took a net from a buf_16 in the gap between banks 4 and 5 round bank 5, with 1.97 ns
-# of slew at ss. Each step writes its database unchanged when it finds nothing to do.
-$(eval $(call stamp,retouch,flow/eco.sh flow/eco.tcl flow/closing.tcl flow/extract.tcl flow/eco_route.tcl flow/guides.tcl flow/reroute.sh flow/reroute.tcl flow/reroute_route.tcl $(CONFIG) $(SDC),$(BUILD)/reroute.odb))
+# The retouch stage (the electrical session and the reroute once more, on the rerouted
+# database, in build/retouch) is no longer in the chain to the finish stage: with the
+# touch-up stage last, it cost two more detailed-routing passes for the reroute's few nets.
+# make retouch still builds it from the rerouted database, outside the build.
+$(eval $(call stamp,retouch,$(ECO_FILES) flow/reroute.sh flow/reroute.tcl flow/reroute_route.tcl $(CONFIG) $(SDC),$(BUILD)/reroute.odb))
 $(BUILD)/retouch/reroute.odb: $(STAMPS)/retouch.md5
 	mkdir -p $(BUILD)/retouch/logs $(BUILD)/retouch/reports
 	ln -sfn ../kit $(BUILD)/retouch/kit
 	BUILD=$(BUILD)/retouch bash flow/eco.sh electrical $(BUILD)/reroute.odb
 	BUILD=$(BUILD)/retouch REROUTE_INPUT=$(BUILD)/retouch/eco_electrical.odb bash flow/reroute.sh
 
-# Skew between exchanging domains at ss on the retouched database, in build/balance
-# (flow/balance.tcl): a delay cell ahead of each register clock pin that its partners in
-# another domain lead by more than 0.5 ns. Run full-31's electrical session read clk_line
-# -> clk_mem at 0.720 ns with clk_mem's own skew at 0.600 ns.
-$(eval $(call stamp,balance,flow/balance.sh flow/balance.tcl flow/extract.tcl flow/eco_route.tcl flow/closing.tcl flow/guides.tcl $(CONFIG) $(SDC),$(BUILD)/retouch/reroute.odb))
-$(BUILD)/balance/eco_skew.odb: $(STAMPS)/balance.md5
-	mkdir -p $(BUILD)/balance/logs $(BUILD)/balance/reports
-	ln -sfn ../kit $(BUILD)/balance/kit
-	BUILD=$(BUILD)/balance bash flow/balance.sh $(BUILD)/retouch/reroute.odb
-
-# The closing session (setup and hold at ss, as the slow session; flow/eco.tcl) and the
-# reroute once more, on the balanced database, in build/closing. The electrical sessions
-# reroute thousands of nets and repair no setup: in run full-30 two of their new routes
-# took 0.95 and 1.04 pF for pins about 200 um apart, and setup at ss read -3.01 ns after
-# the ECO's electrical session (pick_length[5] of the scheduler). A trial of the slow
-# session on that database took it to +0.13 ns on its own routed and extracted result,
-# with 14 markers left, so the closing session routes further passes while markers remain
-# (flow/eco_route.tcl).
-$(eval $(call stamp,closing,flow/eco.sh flow/eco.tcl flow/closing.tcl flow/extract.tcl flow/eco_route.tcl flow/guides.tcl flow/reroute.sh flow/reroute.tcl flow/reroute_route.tcl $(CONFIG) $(SDC),$(BUILD)/balance/eco_skew.odb))
-$(BUILD)/closing/reroute.odb: $(STAMPS)/closing.md5
-	mkdir -p $(BUILD)/closing/logs $(BUILD)/closing/reports
-	ln -sfn ../kit $(BUILD)/closing/kit
-	BUILD=$(BUILD)/closing bash flow/eco.sh closing $(BUILD)/balance/eco_skew.odb
-	BUILD=$(BUILD)/closing REROUTE_INPUT=$(BUILD)/closing/eco_closing.odb bash flow/reroute.sh
-
 # Fill, final database, DEF, GDS and the layout picture. ECO=0 takes them from the routed
 # database without the ECO and the reroutes, as run full-10 did.
 ECO ?= 1
 ifeq ($(ECO),1)
-FINISH_SOURCE = $(BUILD)/closing/reroute.odb
+FINISH_SOURCE = $(BUILD)/reroute.odb
 else
 FINISH_SOURCE = $(BUILD)/route.odb
 endif

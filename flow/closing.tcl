@@ -1,10 +1,36 @@
-# Settings of the closing session, the ECO session that the Makefile's closing stage runs
-# on the retouched database (flow/eco.tcl says what it repairs). Sourced after
-# flow/config.tcl by flow/extract.tcl, flow/eco.tcl and flow/eco_route.tcl. They stand in
-# a file of their own so that adding the session changed no input of the stages up to
-# routing, whose databases run full-31 took from run full-30's build.
+# ECO settings that differ from flow/config.tcl's, sourced after it by flow/extract.tcl,
+# flow/eco.tcl and flow/eco_route.tcl. They stand in a file of their own so that the
+# ECO's order could change while the stages up to routing kept their inputs.
+#
+# The closing session repeats the slow session (setup and hold at ss) on the balanced
+# database (Makefile, stage closing; flow/eco.tcl says what it repairs).
 dict set eco_corners closing slow
-dict set eco_antenna_rounds closing 1
+
+# Antenna rounds. Each round is one more detailed-routing pass over the whole block, and
+# in run full-30 the fast session's three rounds took 56 min and the electrical session's
+# two most of its 55 min, while the sessions after them broke the rule again (153 nets
+# after the electrical session's reroutes). The rounds are therefore made late: two in the
+# final session (hold at ff, after the closing session) and, through ECO_ANTENNA_ROUNDS,
+# one in the touch-up stage's electrical session, which repairs slew and capacitance after
+# the final session's diodes; the reroute stage has a round of its own.
+dict set eco_antenna_rounds fast 0
+dict set eco_antenna_rounds electrical 0
+dict set eco_antenna_rounds typical 0
+dict set eco_antenna_rounds final 2
+dict set eco_antenna_rounds closing 0
+if {[info exists ::env(ECO_ANTENNA_ROUNDS)] && [info exists ::env(ECO_SESSION)]} {
+  dict set eco_antenna_rounds $::env(ECO_SESSION) $::env(ECO_ANTENNA_ROUNDS)
+}
+
+# Sessions whose repair includes the slew and capacitance repair (flow/eco.tcl). The
+# typical and final sessions repaired them too at their own corner up to run full-31, and
+# there the typical session's 260 rerouted nets took 2 h 8 min of detailed routing and left
+# 199 markers; the touch-up stage's electrical session at ss comes after every other
+# session now, so the typical and final sessions repair hold only.
+set eco_electrical_sessions {electrical}
+
 # Further detailed-routing passes at the end of a session while the router's report has
-# markers (flow/eco_route.tcl); sessions not named here have none
-set eco_marker_rounds [dict create closing 3]
+# markers (flow/eco_route.tcl). None: in run full-31's trials, passes on markers of nets
+# whose guides cross a macro kept or raised them (14 to 46), and the reroute stage cleared
+# them (208 to 0).
+set eco_marker_rounds [dict create]

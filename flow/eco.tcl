@@ -16,9 +16,11 @@ set_thread_count $threads
 #   to run full-22 (-0.011 ns at sign-off);
 # - final repairs hold in mode func at the fast corner again, since the electrical
 #   session's resizing took 0.055 ns from a hold path there in run full-22 (+0.05 ns after
-#   the fast session, -0.005 ns at sign-off).
-# The typical and final sessions repair slew and capacitance again after their hold
-# buffers, at their own corner, so that the last repair sees every cell added before it.
+#   the fast session, -0.005 ns at sign-off); it runs after the closing session.
+# - closing repeats slow on the balanced database (flow/closing.tcl).
+# The touch-up stage's electrical session at ss comes last (Makefile), so that the last
+# slew and capacitance repair sees every cell added before it; the sessions named in
+# eco_electrical_sessions (flow/closing.tcl) repair slew and capacitance too.
 set session $::env(ECO_SESSION)
 set corner [dict get $eco_corners $session]
 set mode [expr {$session eq "shift" ? "shift" : "func"}]
@@ -445,7 +447,7 @@ proc clock_balance {} {
 if {$session eq "skew"} {
   clock_balance
 } elseif {$session in {slow closing}} {
-  # The closing session repeats this one on the retouched database (Makefile, stage
+  # The closing session repeats this one on the balanced database (Makefile, stage
   # closing): the electrical sessions' reroutes under congestion repair no setup.
   # No repair_design here: on the extracted wires it sees none on the nets that it makes,
   # and in run full-24 it left a clkbuf_1 driving 257 fF (review N5). The electrical
@@ -456,7 +458,7 @@ if {$session eq "skew"} {
   electrical_repair $session
 } else {
   eco_step $eco_report [list repair_timing -hold -hold_margin $hold_margin -verbose]
-  if {$session in {typical final}} {
+  if {$session in $eco_electrical_sessions} {
     electrical_repair $session
   }
 }
