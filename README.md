@@ -47,7 +47,7 @@ control's next class_open with a registered close as if the class were open, so 
 changes at the same edge as class_open. Each mend has a bench test, run by
 `tests/ports/run_ports.sh`, that fails on b6a4288's RTL and passes on 5d5ca36's.
 
-CI passed on a clean clone of fa17b0c with an empty HOME: 7 passed, 0 failed, in 56 min 33 s, niced at 8 threads beside run full-30's ECO. Later commits change documents and run records.
+CI passed on a clean clone of cae1ee1 with an empty HOME: 7 passed, 0 failed, in 78 min 27 s, niced at 8 threads beside run full-32's routing stage. Later commits change documents, run records and the committed views.
 
 ## Targets and results
 
@@ -206,9 +206,9 @@ Each layout item has its row, best figure and cause in `signoff/pending`.
 - No run checks what breaking the scan entry and exit rules of review findings E2 and E3
   would do; the bench keeps to E2's rule.
 - The slew sessions size on the placement estimate, with the nets that read over on
-  their extracted wires repaired again on a scaled estimate; a net that the antenna rounds
-  reroute after the last repair at ss keeps its miss, and the two late sessions search
-  and repair at tt and ff, not at ss (review M3, N7).
+  their extracted wires repaired again on a scaled estimate; a net that the touch-up
+  stage's antenna round or the reroute stage routes again after the last repair at ss
+  keeps its miss (review M3, N7).
 - The ECO and the tree builder repeat exactly only at a fixed thread count.
 - The west-port and scan figures in the Liberty are read back, but no chip-level
   analysis with the model is compared with the block's own timing at those ports.
@@ -218,8 +218,6 @@ Each layout item has its row, best figure and cause in `signoff/pending`.
   meets the first ts_load is judged against the earlier time; silicon judges it as not
   valid.
 - The bench allows twelve runs, so the mid-frame scan entry runs inside the alignment run.
-- The factor 0.4 at ff for the final session's search was not tried on its own
-  (runs/eco-corner-search.rst).
 - Why the router finds no access point, in an ECO session, on a reset pin that it had
   routed (DRT-1231, N10) was not traced; each stop costs a routing attempt.
 - Why the extraction after the ECO's reroute left trunk nets on the non-default rule
@@ -229,14 +227,17 @@ Each layout item has its row, best figure and cause in `signoff/pending`.
   markers (review N11); the reroute stage after it repairs such nets and fails on any
   marker left. Its global route of those nets sees the macros but not the other nets'
   wires.
-- The touch-up and retouch stages repeat the electrical session at ss after the final
-  session, and no hold repair follows them (review N12); sign-off's slack check measures
-  what they did to hold.
+- The touch-up stage repeats the electrical session at ss after the final session, and
+  no hold or setup repair follows it or the reroute (review N12); sign-off's slack check
+  measures what they did to timing. Since cae1ee1 the typical and final sessions repair
+  hold only, and hold at tt rests on the typical session alone, before the balance,
+  closing and final sessions' cells.
 - The balance stage takes each delay cell's delay from a fixed table (0.20 ns for a
   clkbuf_2 at ss) and does not time the pin again after the insertion, so a pin can end
   up to 0.1 ns short of its 0.5 ns target; SRAM clock pins are no partners in its pairs.
-- The closing session's marker passes do not mend markers on a net whose guides cross a
-  macro (a trial on full-30's database); the reroute after it does.
+- The ECO's sessions write their database whatever markers their routing leaves; only
+  the reroute stage, last, fails on a marker, and it routes only nets whose guides cross
+  a macro, so a marker of another kind left by an earlier session stops the build there.
 - The skew session balances each domain's leaves against the domain's latest sink on the
   session's own extraction and inserts delay cells only; it does not shorten the latest
   branch, so it cannot lower insertion, and it skips the clock gates and the root select.
