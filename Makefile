@@ -25,7 +25,7 @@ STAMPS = $(BUILD)/stamps
 SIGNOFF_CONFIG = signoff/muriqui_hfb.toml
 
 RUN_OPENROAD = $(OPENROAD) -no_init -no_splash -exit
-STAGES = synth floorplan scan macros pins pdn place cts route eco balance closing final touchup reroute retouch finish views
+STAGES = synth floorplan scan macros pins pdn place cts route eco balance closing final reroute touchup retouch finish views
 FINAL = $(BUILD)/final/muriqui_hfb
 VIEW_LIBS = $(BUILD)/views/muriqui_hfb_ss_100C_1v60.lib $(BUILD)/views/muriqui_hfb_ff_n40C_1v95.lib \
   $(BUILD)/views/muriqui_hfb_tt_025C_1v80.lib $(BUILD)/views/func.sdc $(BUILD)/views/shift.sdc
@@ -128,9 +128,8 @@ $(BUILD)/route.odb: $(STAMPS)/route.md5
 # shift at ss, setup and hold in mode func at ss, hold at ff, slew and capacitance at ss
 # (after the fast session's hold buffers: run full-19 left 640 slew misses at ss when they
 # came last), hold at tt; then the balance stage across domains, the closing session
-# (setup and hold at ss once more), the final session (hold at ff once more, with the
-# antenna rounds), the touch-up stage (slew and capacitance at ss, last) and the reroute
-# stage. flow/eco.tcl says what each session repairs and flow/closing.tcl which sessions
+# (setup and hold at ss once more, then slew and capacitance at ss), the final session
+# (hold at ff once more, with the antenna rounds) and the reroute stage. flow/eco.tcl says what each session repairs and flow/closing.tcl which sessions
 # make antenna rounds.
 ECO_FILES = flow/eco.sh flow/eco.tcl flow/closing.tcl flow/extract.tcl flow/eco_route.tcl flow/guides.tcl
 $(eval $(call stamp,eco,$(ECO_FILES) $(CONFIG) $(SDC),$(BUILD)/route.odb))
@@ -160,8 +159,9 @@ $(BUILD)/balance/eco_skew.odb: $(STAMPS)/balance.md5
 	ln -sfn ../kit $(BUILD)/balance/kit
 	BUILD=$(BUILD)/balance bash flow/balance.sh $(BUILD)/eco_typical.odb
 
-# The closing session (setup and hold at ss, as the slow session; flow/eco.tcl) on the
-# balanced database, in build/closing. The electrical session reroutes thousands of nets
+# The closing session (setup and hold at ss, as the slow session, then slew and
+# capacitance at ss, as the electrical session; flow/eco.tcl) on the balanced database,
+# in build/closing. The electrical session reroutes thousands of nets
 # and repairs no setup: in run full-30 two of its new routes took 0.95 and 1.04 pF for pins
 # about 200 um apart, and setup at ss read -3.01 ns after it (pick_length[5] of the
 # scheduler); a trial of the slow session on that database took it to +0.13 ns on its own
@@ -177,12 +177,11 @@ $(BUILD)/closing/eco_closing.odb: $(STAMPS)/closing.md5
 $(BUILD)/eco_final.odb: $(BUILD)/closing/eco_closing.odb
 	bash flow/eco.sh final $<
 
-# The ECO's electrical session once more, at ss, on the final session's database, in a
-# folder of its own (build/touchup), with one antenna round, so that the last slew and
-# capacitance repair is made at the slow corner and sees every cell put in before it: in
-# run full-27 the final session's repair at ff put in ten buf_1 that drove up to 505 fF
-# on their routed wires (9.3 ns at ss), two of them in the memory domain's reset tree
-# (recovery -3.04 ns at ss)
+# The touch-up stage (the ECO's electrical session once more, at ss, on the final
+# session's database, in build/touchup, with one antenna round) is no longer in the chain
+# to the finish stage since the closing session repairs slew and capacitance at ss (it
+# came in after run full-27, whose final session's repair at ff put in ten buf_1 that drove
+# up to 505 fF on their routed wires); make touchup still builds it, outside the build.
 $(eval $(call stamp,touchup,$(ECO_FILES) $(CONFIG) $(SDC),$(BUILD)/eco_final.odb))
 $(BUILD)/touchup/eco_electrical.odb: $(STAMPS)/touchup.md5
 	mkdir -p $(BUILD)/touchup/logs $(BUILD)/touchup/reports
@@ -192,13 +191,13 @@ $(BUILD)/touchup/eco_electrical.odb: $(STAMPS)/touchup.md5
 # Nets whose guides the ECO's incremental global route laid across an SRAM macro are
 # routed again on their own, globally and in detail; the stage fails on any marker left
 # (run full-27's typical session left 86 markers on two such nets)
-$(eval $(call stamp,reroute,flow/reroute.sh flow/reroute.tcl flow/reroute_route.tcl flow/guides.tcl $(CONFIG),$(BUILD)/touchup/eco_electrical.odb))
+$(eval $(call stamp,reroute,flow/reroute.sh flow/reroute.tcl flow/reroute_route.tcl flow/guides.tcl $(CONFIG),$(BUILD)/eco_final.odb))
 $(BUILD)/reroute.odb: $(STAMPS)/reroute.md5
-	REROUTE_INPUT=$(BUILD)/touchup/eco_electrical.odb bash flow/reroute.sh
+	REROUTE_INPUT=$(BUILD)/eco_final.odb bash flow/reroute.sh
 
 # The retouch stage (the electrical session and the reroute once more, on the rerouted
-# database, in build/retouch) is no longer in the chain to the finish stage: with the
-# touch-up stage last, it cost two more detailed-routing passes for the reroute's few nets.
+# database, in build/retouch) is no longer in the chain to the finish stage: it cost two
+# more detailed-routing passes for the reroute's few nets.
 # make retouch still builds it from the rerouted database, outside the build.
 $(eval $(call stamp,retouch,$(ECO_FILES) flow/reroute.sh flow/reroute.tcl flow/reroute_route.tcl $(CONFIG) $(SDC),$(BUILD)/reroute.odb))
 $(BUILD)/retouch/reroute.odb: $(STAMPS)/retouch.md5

@@ -17,10 +17,10 @@ set_thread_count $threads
 # - final repairs hold in mode func at the fast corner again, since the electrical
 #   session's resizing took 0.055 ns from a hold path there in run full-22 (+0.05 ns after
 #   the fast session, -0.005 ns at sign-off); it runs after the closing session.
-# - closing repeats slow on the balanced database (flow/closing.tcl).
-# The touch-up stage's electrical session at ss comes last (Makefile), so that the last
-# slew and capacitance repair sees every cell added before it; the sessions named in
-# eco_electrical_sessions (flow/closing.tcl) repair slew and capacitance too.
+# - closing repeats slow on the balanced database and then repairs slew and capacitance
+#   at ss, as the electrical session does (flow/closing.tcl).
+# The sessions named in eco_electrical_sessions (flow/closing.tcl) repair slew and
+# capacitance.
 set session $::env(ECO_SESSION)
 set corner [dict get $eco_corners $session]
 set mode [expr {$session eq "shift" ? "shift" : "func"}]
@@ -449,11 +449,16 @@ if {$session eq "skew"} {
 } elseif {$session in {slow closing}} {
   # The closing session repeats this one on the balanced database (Makefile, stage
   # closing): the electrical sessions' reroutes under congestion repair no setup.
-  # No repair_design here: on the extracted wires it sees none on the nets that it makes,
-  # and in run full-24 it left a clkbuf_1 driving 257 fF (review N5). The electrical
-  # session repairs slew and capacitance after this one.
+  # No repair_design ahead of the setup repair: on the extracted wires it sees none on
+  # the nets that it makes, and in run full-24 it left a clkbuf_1 driving 257 fF (review
+  # N5). The electrical session repairs slew and capacitance after the slow one.
   eco_step $eco_report [list repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose]
   eco_step $eco_report [list repair_timing -hold -hold_margin $hold_margin -verbose]
+  # The closing session then repairs slew and capacitance at ss too (flow/closing.tcl),
+  # so that the last such repair sees the balance stage's and its own cells
+  if {$session in $eco_electrical_sessions} {
+    electrical_repair $session
+  }
 } elseif {$session eq "electrical"} {
   electrical_repair $session
 } else {

@@ -206,8 +206,8 @@ Each layout item has its row, best figure and cause in `signoff/pending`.
 - No run checks what breaking the scan entry and exit rules of review findings E2 and E3
   would do; the bench keeps to E2's rule.
 - The slew sessions size on the placement estimate, with the nets that read over on
-  their extracted wires repaired again on a scaled estimate; a net that the touch-up
-  stage's antenna round or the reroute stage routes again after the last repair at ss
+  their extracted wires repaired again on a scaled estimate; a net that the final
+  session's antenna rounds or the reroute stage route again after the last repair at ss
   keeps its miss (review M3, N7).
 - The ECO and the tree builder repeat exactly only at a fixed thread count.
 - The west-port and scan figures in the Liberty are read back, but no chip-level
@@ -227,11 +227,12 @@ Each layout item has its row, best figure and cause in `signoff/pending`.
   markers (review N11); the reroute stage after it repairs such nets and fails on any
   marker left. Its global route of those nets sees the macros but not the other nets'
   wires.
-- The touch-up stage repeats the electrical session at ss after the final session, and
-  no hold or setup repair follows it or the reroute (review N12); sign-off's slack check
-  measures what they did to timing. Since cae1ee1 the typical and final sessions repair
-  hold only, and hold at tt rests on the typical session alone, before the balance,
-  closing and final sessions' cells.
+- The closing session's slew and capacitance repair at ss follows its own setup repair,
+  and no setup repair follows it; the final session's hold buffers and diodes and the
+  reroute stage's routes get no slew repair at ss after them (review N12). Sign-off's
+  checks measure what they did. The typical and final sessions repair hold only, and
+  hold at tt rests on the typical session alone, before the balance, closing and final
+  sessions' cells.
 - The balance stage takes each delay cell's delay from a fixed table (0.20 ns for a
   clkbuf_2 at ss) and does not time the pin again after the insertion, so a pin can end
   up to 0.1 ns short of its 0.5 ns target; SRAM clock pins are no partners in its pairs.
@@ -255,7 +256,7 @@ GNU make, and the sky130A kit with sky130_fd_sc_hd and sky130_sram_macros under
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: sign-off's lock, design, bench, coverage and mutants checks, the clock alignment simulation on the RTL and its failure on three bad copies of clock_reset, the four-state simulations on the RTL (after reset, and from unknown registers), the reroute stage's marker count on its cases (tests/reroute: two markers must count 2; seen to fail once on a copy of the stage that counted shorts only, not committed), the port tests and their bad cases (tests/ports: seven runs, and each tests/cases/ports_*.patch must make its own run fail), the flow through placement, `signoff run --early` on the placed database, the shift-capture proof on the placed database (it must pass, and fail on tests/cases/shift_scan_en_low.sdc), and the floorplan check. |
-| `make place`, `make cts`, `make route`, `make eco`, `make balance`, `make closing`, `make final`, `make touchup`, `make reroute`, `make finish` | The flow up to that stage, in this order; each stage saves a database under `build/`. `make eco` (`flow/eco.sh`) runs six sessions on the routed database, each extracting its parasitics, repairing and routing in separate OpenROAD sessions. skew: on the routed tree at ss, every clock leaf whose earliest sink comes 0.60 ns or more before its domain's latest gets a delay cell ahead of its driver, if its own latest sink stays at least 0.02 ns before the domain's latest. shift: hold in mode shift at ss. slow: setup (0.05 ns margin) and hold in mode func at ss. fast: hold in mode func at ff. electrical: slew and capacitance at ss on the placement estimate with 30% margins, with test_mode's and scan_en's case analysis lifted; each net over the limits on the session's extracted wires is then repaired again on the estimate scaled by its ratio of extracted to estimated capacitance, every other net held, and the driver of a found net that the scaled repair left whole goes to up to four times its drive, or, at the top of its family, gets a buf_8 halfway to its farthest load. typical: hold in mode func at tt. `make balance` (flow/balance.tcl) puts a delay cell ahead of each register clock pin whose partners in another domain lead it by more than 0.5 ns at ss, within the room that its partners' earliest arrival and its own domain's latest register leave, in `build/balance/`. `make closing` repeats the slow session's setup and hold repair at ss on the balanced database, in `build/closing/`. `make final` repairs hold at ff once more and runs up to two antenna rounds. `make touchup` runs the electrical session once more, at ss, with one antenna round, in `build/touchup/`, so that the last slew and capacitance repair is the slow corner's and sees every cell put in before it (review N12). `make reroute` finds the nets whose global-route guides reach more than one routing cell into an SRAM macro, routes them again globally on their own and in detail, with one antenna round, and fails if a guide still crosses a macro or the router leaves a marker (review N11). `make finish` adds fill and writes `build/final/muriqui_hfb.gds` and the layout picture. Every stage of the flow runs in every build. `make retouch` (the electrical session and the reroute once more, on the rerouted database, in `build/retouch/`) is no longer in the chain to the finish stage. |
+| `make place`, `make cts`, `make route`, `make eco`, `make balance`, `make closing`, `make final`, `make reroute`, `make finish` | The flow up to that stage, in this order; each stage saves a database under `build/`. `make eco` (`flow/eco.sh`) runs six sessions on the routed database, each extracting its parasitics, repairing and routing in separate OpenROAD sessions. skew: on the routed tree at ss, every clock leaf whose earliest sink comes 0.60 ns or more before its domain's latest gets a delay cell ahead of its driver, if its own latest sink stays at least 0.02 ns before the domain's latest. shift: hold in mode shift at ss. slow: setup (0.05 ns margin) and hold in mode func at ss. fast: hold in mode func at ff. electrical: slew and capacitance at ss on the placement estimate with 30% margins, with test_mode's and scan_en's case analysis lifted; each net over the limits on the session's extracted wires is then repaired again on the estimate scaled by its ratio of extracted to estimated capacitance, every other net held, and the driver of a found net that the scaled repair left whole goes to up to four times its drive, or, at the top of its family, gets a buf_8 halfway to its farthest load. typical: hold in mode func at tt. `make balance` (flow/balance.tcl) puts a delay cell ahead of each register clock pin whose partners in another domain lead it by more than 0.5 ns at ss, within the room that its partners' earliest arrival and its own domain's latest register leave, in `build/balance/`. `make closing` repeats the slow session's setup and hold repair at ss on the balanced database and then the electrical session's slew and capacitance repair at ss, in `build/closing/`, so that the last such repair is the slow corner's (review N12). `make final` repairs hold at ff once more and runs up to two antenna rounds. `make reroute` finds the nets whose global-route guides reach more than one routing cell into an SRAM macro, routes them again globally on their own and in detail, with one antenna round, and fails if a guide still crosses a macro or the router leaves a marker (review N11). `make finish` adds fill and writes `build/final/muriqui_hfb.gds` and the layout picture. Every stage of the flow runs in every build. `make touchup` (the electrical session once more at ss on the final session's database, in `build/touchup/`) and `make retouch` (the electrical session and the reroute once more, on the rerouted database, in `build/retouch/`) are no longer in the chain to the finish stage; both still build at cae1ee1's successors from those databases. |
 | `make views` | Hand-off views in `build/views/`: netlist, LEF, Liberty and SPEF per corner, SDC per mode, one corner a session. The LEF and the Liberty views of the current layout are committed under `views/`, and sign-off's rebuilt check compares them with the ones just built. |
 | `make check_views` | Reads every view back (LEF against the layout, Liberty against the block's own timing, SDC slack against the constraints) and then checks that ten damaged copies fail. |
 | `make signoff` | Everything to GDS and views, then `signoff run signoff/muriqui_hfb.toml` and, beside it, the project's own checks (clock alignment, four-state, scan shift, clock insertion and skew, clock-tree slew, SRAM input slew, clock reach, the bound runs, shift capture, floorplan, views). `RECORD=1` renews runs/signoff.csv. |
