@@ -470,6 +470,16 @@ macros apart).
      - no marker after routing
      - skew within clk_mem 0.72 ns at ss on the routed database; 37 trunk drivers partially unannotated after the fast session
      - :doc:`full-26`
+   * - full-32
+     - 5d5ca36, flow dfaba72 (shorter ECO order), one build from a clean clone with an empty folder on an Intel Xeon machine of the same kind
+     - ECO's final session when its session had to land; the session's end stops it and its folder
+     - -5.22 at ss at the start of the closing session; its setup repair stopped on RSZ-0074
+     - not read
+     - +0.24 at ss in the closing session
+     - 0 after global route
+     - 34 markers after the electrical session, 41 after the balance stage
+     - balance stage: 8 delay cells across domains; see the record for skew
+     - :doc:`full-32`
    * - full-31
      - 5d5ca36, flow b4565d3 (closing stage), in full-30's clone and build folder: stages to routing taken from it (same inputs)
      - ECO's final session when its session had to land; the session's end stops it, its folder stays

@@ -20,21 +20,18 @@ in those records, in runs/history.rst and in runs/releases.rst.
 ## Status
 
 The design is **not signed off**, and no layout of the current RTL has finished. Run
-full-31 builds the RTL of 5d5ca36 with the flow of b4565d3 (a closing session of setup
-and hold at ss after the retouch stage) in run full-30's build folder, whose stages up to
-routing have the same inputs; it was in the ECO's final session, about 4 h 40 min after
-its start, when this session had to land, and the session's end stops it
-(runs/full-31.rst). Its ECO repeated full-30's figures exactly, and the typical session's
-routing took 2 h 8 min and left 199 markers on nets whose guides cross banks 4 and 5,
-which the reroute stage routes again. On the fast session's database at ss, clk_mem's
-own skew read 0.600 ns (within the limit, after the skew session's 1,414 delay cells),
-but clk_line -> clk_mem read 0.720 ns: the balance stage (flow/balance.tcl) puts delay cells ahead of register clock pins that lead their
-partners in another domain, and no run of the flow has used it yet. The ECO's sessions
-are make targets of their own since 0e25d9a, so that a build stopped by a session's end
-goes on from the session that was running. A build of this RTL to sign-off takes about
-8 h on this machine, more than a session. The last finished layout is run full-28's, of
-b6a4288's RTL (SIGNOFF FAIL, runs/full-28.rst); the layout rows below are its figures and
-stand only for that RTL.
+full-32 (runs/full-32.rst) built the RTL of 5d5ca36 from an empty folder with the flow of
+dfaba72, whose ECO makes its antenna rounds in the final session only, repairs hold only
+in the typical and final sessions, and runs the balance stage, the closing session (setup
+and hold, then slew and capacitance, at ss) and the final session after the typical one.
+It reached the closing session 5 h 32 min after its start, and the session's end stops
+it. On the balance stage's database every skew figure read within 0.6 ns at ss
+(clk_line -> clk_mem 0.530 ns, clk_mem 0.590 ns), but setup read -5.22 ns at ss after the
+electrical session's reroutes, and the closing session's setup repair stopped on
+RSZ-0074, so the flow of dfaba72 does not close setup on this RTL. The last finished
+layout is run full-28's, of b6a4288's RTL (SIGNOFF FAIL, runs/full-28.rst), whose RTL has
+both defects that 5d5ca36 mends; the layout rows below are its figures and stand only for
+that RTL, and the committed views are its views.
 
 The RTL is that of 5d5ca36. It mends two defects that simulation at the ports found in
 b6a4288's RTL: frames of about 700 bytes or more never passed a list of short entries,
@@ -47,7 +44,7 @@ control's next class_open with a registered close as if the class were open, so 
 changes at the same edge as class_open. Each mend has a bench test, run by
 `tests/ports/run_ports.sh`, that fails on b6a4288's RTL and passes on 5d5ca36's.
 
-CI passed on a clean clone of cae1ee1 with an empty HOME: 7 passed, 0 failed, in 78 min 27 s, niced at 8 threads beside run full-32's routing stage. Later commits change documents, run records and the committed views.
+CI passed on a clean clone of cae1ee1 with an empty HOME: 7 passed, 0 failed, in 78 min 27 s, niced at 8 threads beside run full-32's routing stage. Later commits change the flow's ECO order (dfaba72) and documents and run records; CI was not run again after dfaba72.
 
 ## Targets and results
 
@@ -110,19 +107,23 @@ Each layout item has its row, best figure and cause in `signoff/pending`.
 
 - No layout of 5d5ca36's RTL has finished, so no layout figure above is of the current
   RTL, no acceptance result is measured on it, and sign-off has not run on it.
-- Setup after the ECO's electrical session (run full-30): its incremental global route
-  under congestion gave two rerouted nets about 1 pF each, and its routed result read
-  -3.01 ns at ss. The closing stage (b4565d3) repairs setup and hold at ss after the
-  retouch stage; a trial of its session on full-30's database read +0.13 ns, and no run
-  of the flow has reached it yet. A check of each rerouted net's capacitance right after
-  the ECO's routing is not written.
-- Skew across domains: clk_line -> clk_mem read 0.720 ns at ss on full-31's fast-session
-  database, with clk_mem's own skew at 0.600 ns. The balance stage is the flow's answer;
-  no run of the flow has reached it.
-- Build time: about 8 h from an empty folder to sign-off on this machine, more than a
-  session; the typical session's routing alone took 2 h 8 min in full-31, on nets whose
-  guides cross banks 4 and 5. The ECO's sessions are make targets of their own (0e25d9a),
-  so a build goes on across sessions from the session that was running.
+- Setup after the ECO's electrical session: its incremental global route under
+  congestion lays detours of about 1 pF on some of the 5,017 nets it routes again
+  (run full-30: -3.01 ns at ss after it; run full-32: -5.22 ns at ss on the balanced
+  database, nets of 0.94 to 1.10 pF against 33 to 93 fF on the estimate). The closing
+  session's setup repair, which was to mend it, stopped at once in run full-32 on
+  RSZ-0074 (slot_req's global route reached 2 of its 8 pins), and flow/eco.tcl passes
+  over a stopped repair. Neither cause was traced.
+- Markers: no ECO session fails on the markers that its routing leaves (34 after run
+  full-32's electrical session, 41 after its balance stage); only the reroute stage, last,
+  counts them.
+- Skew across domains: on run full-32's balance-stage database at ss every figure was
+  within 0.6 ns (clk_line -> clk_mem 0.530 ns, against 0.720 ns before the stage on
+  full-31's); no ff figure and no figure on a final layout.
+- Build time: from an empty folder, run full-32 reached the closing session after
+  5 h 32 min on an Intel Xeon machine of this kind (routing stage 3 h 12 min, of which
+  each of its two antenna rounds took about 38 min), so a build to sign-off does not fit
+  one session, and a build folder does not outlast its session.
 - Clock insertion at ss (K1): 5.12 / 5.34 / 5.19 ns and 5.85 ns at clk_ing_o on full-28's
   routed layout against 3.5 and 4.0 ns, within the limits at ff. The root select takes
   about 0.7 ns, ten to twelve trunk inverters about 3 ns, the balance delay up to 0.7 ns,
@@ -130,8 +131,10 @@ Each layout item has its row, best figure and cause in `signoff/pending`.
   with fewer stages is the next step.
 - clk_mem's skew at ss, 0.71 ns in full-28 against 0.6 ns: extraction spread the arrivals
   that the tree stage had balanced on the placement estimate. The ECO's skew session
-  (71b20c2) puts delay cells ahead of the early leaves; on full-31's fast-session
-  database it read 0.600 ns, with no margin; no finished layout has measured it.
+  (71b20c2) puts delay cells ahead of the early leaves; on run full-32's balance-stage
+  database it read 0.590 ns at ss, with little margin; no finished layout has measured
+  it. Insertion there read 5.50 / 5.94 / 5.82 ns and 6.64 ns at clk_ing_o, later than
+  full-28's.
 - Slew: 1 slew pin at ss in full-28 (wire8486/A, 2.103 ns), which the retouch stage's
   electrical session at ss did not find on its own extraction; full-27's worst was
   1.972 ns. The ECO now splits long nets whose driver is at the top of its family
@@ -256,7 +259,7 @@ GNU make, and the sky130A kit with sky130_fd_sc_hd and sky130_sram_macros under
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: sign-off's lock, design, bench, coverage and mutants checks, the clock alignment simulation on the RTL and its failure on three bad copies of clock_reset, the four-state simulations on the RTL (after reset, and from unknown registers), the reroute stage's marker count on its cases (tests/reroute: two markers must count 2; seen to fail once on a copy of the stage that counted shorts only, not committed), the port tests and their bad cases (tests/ports: seven runs, and each tests/cases/ports_*.patch must make its own run fail), the flow through placement, `signoff run --early` on the placed database, the shift-capture proof on the placed database (it must pass, and fail on tests/cases/shift_scan_en_low.sdc), and the floorplan check. |
-| `make place`, `make cts`, `make route`, `make eco`, `make balance`, `make closing`, `make final`, `make reroute`, `make finish` | The flow up to that stage, in this order; each stage saves a database under `build/`. `make eco` (`flow/eco.sh`) runs six sessions on the routed database, each extracting its parasitics, repairing and routing in separate OpenROAD sessions. skew: on the routed tree at ss, every clock leaf whose earliest sink comes 0.60 ns or more before its domain's latest gets a delay cell ahead of its driver, if its own latest sink stays at least 0.02 ns before the domain's latest. shift: hold in mode shift at ss. slow: setup (0.05 ns margin) and hold in mode func at ss. fast: hold in mode func at ff. electrical: slew and capacitance at ss on the placement estimate with 30% margins, with test_mode's and scan_en's case analysis lifted; each net over the limits on the session's extracted wires is then repaired again on the estimate scaled by its ratio of extracted to estimated capacitance, every other net held, and the driver of a found net that the scaled repair left whole goes to up to four times its drive, or, at the top of its family, gets a buf_8 halfway to its farthest load. typical: hold in mode func at tt. `make balance` (flow/balance.tcl) puts a delay cell ahead of each register clock pin whose partners in another domain lead it by more than 0.5 ns at ss, within the room that its partners' earliest arrival and its own domain's latest register leave, in `build/balance/`. `make closing` repeats the slow session's setup and hold repair at ss on the balanced database and then the electrical session's slew and capacitance repair at ss, in `build/closing/`, so that the last such repair is the slow corner's (review N12). `make final` repairs hold at ff once more and runs up to two antenna rounds. `make reroute` finds the nets whose global-route guides reach more than one routing cell into an SRAM macro, routes them again globally on their own and in detail, with one antenna round, and fails if a guide still crosses a macro or the router leaves a marker (review N11). `make finish` adds fill and writes `build/final/muriqui_hfb.gds` and the layout picture. Every stage of the flow runs in every build. `make touchup` (the electrical session once more at ss on the final session's database, in `build/touchup/`) and `make retouch` (the electrical session and the reroute once more, on the rerouted database, in `build/retouch/`) are no longer in the chain to the finish stage; both still build at cae1ee1's successors from those databases. |
+| `make place`, `make cts`, `make route`, `make eco`, `make balance`, `make closing`, `make final`, `make reroute`, `make finish` | The flow up to that stage, in this order; each stage saves a database under `build/`. `make eco` (`flow/eco.sh`) runs six sessions on the routed database, each extracting its parasitics, repairing and routing in separate OpenROAD sessions. skew: on the routed tree at ss, every clock leaf whose earliest sink comes 0.60 ns or more before its domain's latest gets a delay cell ahead of its driver, if its own latest sink stays at least 0.02 ns before the domain's latest. shift: hold in mode shift at ss. slow: setup (0.05 ns margin) and hold in mode func at ss. fast: hold in mode func at ff. electrical: slew and capacitance at ss on the placement estimate with 30% margins, with test_mode's and scan_en's case analysis lifted; each net over the limits on the session's extracted wires is then repaired again on the estimate scaled by its ratio of extracted to estimated capacitance, every other net held, and the driver of a found net that the scaled repair left whole goes to up to four times its drive, or, at the top of its family, gets a buf_8 halfway to its farthest load. typical: hold in mode func at tt. `make balance` (flow/balance.tcl) puts a delay cell ahead of each register clock pin whose partners in another domain lead it by more than 0.5 ns at ss, within the room that its partners' earliest arrival and its own domain's latest register leave, in `build/balance/`. `make closing` repeats the slow session's setup and hold repair at ss on the balanced database and then the electrical session's slew and capacitance repair at ss, in `build/closing/`, so that the last such repair is the slow corner's (review N12). `make final` repairs hold at ff once more and runs up to two antenna rounds. `make reroute` finds the nets whose global-route guides reach more than one routing cell into an SRAM macro, routes them again globally on their own and in detail, with one antenna round, and fails if a guide still crosses a macro or the router leaves a marker (review N11). `make finish` adds fill and writes `build/final/muriqui_hfb.gds` and the layout picture. Every stage of the flow runs in every build. `make touchup` (the electrical session once more at ss on the final session's database, in `build/touchup/`) and `make retouch` (the electrical session and the reroute once more, on the rerouted database, in `build/retouch/`) are no longer in the chain to the finish stage and still build from those databases. |
 | `make views` | Hand-off views in `build/views/`: netlist, LEF, Liberty and SPEF per corner, SDC per mode, one corner a session. The LEF and the Liberty views of the current layout are committed under `views/`, and sign-off's rebuilt check compares them with the ones just built. |
 | `make check_views` | Reads every view back (LEF against the layout, Liberty against the block's own timing, SDC slack against the constraints) and then checks that ten damaged copies fail. |
 | `make signoff` | Everything to GDS and views, then `signoff run signoff/muriqui_hfb.toml` and, beside it, the project's own checks (clock alignment, four-state, scan shift, clock insertion and skew, clock-tree slew, SRAM input slew, clock reach, the bound runs, shift capture, floorplan, views). `RECORD=1` renews runs/signoff.csv. |
