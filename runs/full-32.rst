@@ -81,7 +81,14 @@ ECO and the stages after it
        route to 2 pins, expected 8"), which flow/eco.tcl records and passes over, so no
        setup was repaired; hold had nothing to repair; its slew repair found nets of
        0.94 to 1.10 pF extracted against 33 to 93 fF on the estimate (net10021,
-       net10027, _045274_ and others), each repaired on the estimate scaled by 5
+       net10027, _045274_ and others), each repaired on the estimate scaled by 5; 50
+       nets over the limits on its extraction, 26 drivers upsized; setup +0.49 ns and
+       hold +0.37 ns on its own estimate afterwards, which does not see the detours; its
+       routing ended with 24 markers (20:50 to 21:08)
+   * - final (from 21:08)
+     - hold at ff: 2 endpoints, 2 hold buffers; the first routing attempt stopped with
+       DRT-1231 and the second went from 5,832 markers to 23 by 21:53; its two antenna
+       rounds were still to come when this record was written
 
 So the flow of dfaba72 does not close setup at ss on this RTL: the electrical session's
 incremental global route under congestion (GRT-0115) again laid detours of about 1 pF, as
@@ -92,8 +99,8 @@ balance stage had put a clkbuf_2 ahead of that register's clock pin and routed i
 incrementally. run full-30's trial of the same repair, on the electrical session's
 database with no balance stage between, did not stop.
 
-The run was going on in its final session when this record was written, and the
-session's end stops it; its build folder does not outlast the session, since this
+The run was going on in its final session at 21:55, when this record was last written,
+with the reroute stage, finish and views still to come, and the session's end stops it; its build folder does not outlast the session, since this
 session's machine had no build folder of the sessions before.
 
 Skew after the balance stage
@@ -138,8 +145,12 @@ What this run leaves
   enough while such a repair can stop on RSZ-0074. Routing fewer nets again in the
   electrical session, or holding its new routes to their estimate, would attack the
   cause; neither was tried.
-- Markers: the electrical session's routing left 34, the balance stage's 41, and no ECO
-  session fails on them; only the reroute stage, last, counts them.
+- Markers: the electrical session's routing left 34, the balance stage's 41, the closing
+  session's 24, and no ECO session fails on them; only the reroute stage, last, counts
+  them, and only when some net's guides cross a macro.
+- DRT-1231: the skew and final sessions each lost a routing attempt to a reset pin
+  without an access point, and the attempt after the stop began at 3,138 and 5,832
+  markers, since the named nets lost their wires (about 20 and 35 min).
 - Time: from an empty folder this machine reached the closing session after 5 h 32 min,
   so a build to sign-off does not fit a session here. The routing stage's two antenna
   rounds (about 38 min each) are the largest single step that the ECO's own rounds could
