@@ -44,7 +44,7 @@ control's next class_open with a registered close as if the class were open, so 
 changes at the same edge as class_open. Each mend has a bench test, run by
 `tests/ports/run_ports.sh`, that fails on b6a4288's RTL and passes on 5d5ca36's.
 
-CI passed on a clean clone of cae1ee1 with an empty HOME: 7 passed, 0 failed, in 78 min 27 s, niced at 8 threads beside run full-32's routing stage. Later commits change the flow's ECO order (dfaba72) and documents and run records; CI was not run again after dfaba72.
+CI passed on a clean clone of cae1ee1 with an empty HOME: 7 passed, 0 failed, in 78 min 27 s, niced at 8 threads beside run full-32's routing stage. Later commits change the flow's ECO order (dfaba72) and documents and run records; CI passed on a clean clone of 5cf743b too (7 passed, 0 failed, 89 min, niced beside run full-32).
 
 ## Targets and results
 
