@@ -43,8 +43,16 @@ pin_access
 global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $build/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 
-# repair on global-route parasitics
-repair_design
+# repair on global-route parasitics, with the margins of the ECO's slew and capacitance
+# repair (flow/eco.tcl) and with the case analysis on test_mode and scan_en lifted as
+# there, so that the nets that the ECO's electrical session would repair after detailed
+# routing are repaired ahead of it: in run full-32 that session rerouted 5,017 nets, and
+# its incremental global route laid detours of about 1 pF that setup at ss did not
+# recover from
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_design -slew_margin 30 -cap_margin 30
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_repair_design.rpt
@@ -84,17 +92,10 @@ set route_arguments [list \
   -verbose 1]
 detailed_route {*}$route_arguments
 
-# Long nets can break the antenna rule again once routed: diodes and another pass. Each
-# pass reroutes the whole block (about 20 minutes in run full-10), and the third round of
-# full-10 left the same two nets as the second.
-set antenna_rounds_max 2
-set antenna_rounds 0
-while {[check_antennas] && $antenna_rounds < $antenna_rounds_max} {
-  repair_antennas $diode -iterations 1 -ratio_margin 30
-  clear_guide_congestion
-  detailed_route {*}$route_arguments
-  incr antenna_rounds
-}
+# No antenna round after detailed routing: each is a detailed-routing pass over the whole
+# block (about 38 min each in run full-32, from 62 to 29 nets over the ratio), and the
+# ECO's sessions break the rule again; the ECO's final session makes the rounds
+# (flow/closing.tcl) and the reroute stage one more.
 check_antennas -report_file $build/reports/antenna_route.rpt
 
 if {![design_is_routed]} {
