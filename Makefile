@@ -25,7 +25,7 @@ STAMPS = $(BUILD)/stamps
 SIGNOFF_CONFIG = signoff/muriqui_hfb.toml
 
 RUN_OPENROAD = $(OPENROAD) -no_init -no_splash -exit
-STAGES = synth floorplan scan macros pins pdn place cts route eco balance closing final reroute touchup retouch finish views
+STAGES = synth floorplan scan macros pins pdn place cts route eco slow electrical balance closing final reroute touchup retouch finish views
 FINAL = $(BUILD)/final/muriqui_hfb
 VIEW_LIBS = $(BUILD)/views/muriqui_hfb_ss_100C_1v60.lib $(BUILD)/views/muriqui_hfb_ff_n40C_1v95.lib \
   $(BUILD)/views/muriqui_hfb_tt_025C_1v80.lib $(BUILD)/views/func.sdc $(BUILD)/views/shift.sdc
@@ -45,6 +45,8 @@ route: $(BUILD)/route.odb
 finish: $(FINAL).gds
 views: $(VIEW_LIBS)
 eco: $(BUILD)/eco_typical.odb
+slow: $(BUILD)/eco_slow.odb
+electrical: $(BUILD)/eco_electrical.odb
 touchup: $(BUILD)/touchup/eco_electrical.odb
 reroute: $(BUILD)/reroute.odb
 retouch: $(BUILD)/retouch/reroute.odb
@@ -125,12 +127,12 @@ $(BUILD)/route.odb: $(STAMPS)/route.md5
 
 # Scripted ECO on the routed database, each session on its own extraction, in this order:
 # clock skew within each domain at ss (delay cells ahead of early leaves), hold in mode
-# shift at ss, setup and hold in mode func at ss, hold at ff, slew and capacitance at ss
-# (after the fast session's hold buffers: run full-19 left 640 slew misses at ss when they
-# came last), hold at tt; then the balance stage across domains, the closing session
-# (setup and hold at ss once more, then slew and capacitance at ss), the final session
-# (hold at ff once more, with the antenna rounds) and the reroute stage. flow/eco.tcl says what each session repairs and flow/closing.tcl which sessions
-# make antenna rounds.
+# shift at ss, hold at ff, hold at tt; then the balance stage across domains, the closing
+# session (setup and hold at ss, then slew and capacitance at ss, after every session
+# that adds cells: run full-19 left 640 slew misses at ss when the fast session's hold
+# buffers came after that repair), the final session (hold at ff once more, with the
+# antenna rounds) and the reroute stage. flow/eco.tcl says what each session repairs and
+# flow/closing.tcl which sessions make antenna rounds.
 ECO_FILES = flow/eco.sh flow/eco.tcl flow/closing.tcl flow/extract.tcl flow/eco_route.tcl flow/guides.tcl
 $(eval $(call stamp,eco,$(ECO_FILES) $(CONFIG) $(SDC),$(BUILD)/route.odb))
 # Each session is a target of its own, so that a build stopped in the ECO starts again at
@@ -140,14 +142,22 @@ $(BUILD)/eco_skew.odb: $(STAMPS)/eco.md5
 	bash flow/eco.sh skew $(BUILD)/route.odb
 $(BUILD)/eco_shift.odb: $(BUILD)/eco_skew.odb
 	bash flow/eco.sh shift $<
+$(BUILD)/eco_fast.odb: $(BUILD)/eco_shift.odb
+	bash flow/eco.sh fast $<
+$(BUILD)/eco_typical.odb: $(BUILD)/eco_fast.odb
+	bash flow/eco.sh typical $<
+# The slow and electrical sessions are no longer in the chain. The closing session
+# repeats the slow session's setup and hold repair at ss after the balance stage, and then
+# repairs slew and capacitance at ss after every session that adds cells; the routing
+# stage repairs slew and capacitance with the same margins ahead of detailed routing. In
+# run full-32 the electrical session rerouted 5,017 nets, whose detours cost setup that
+# only the closing session could repair, and each of the two sessions is one more
+# detailed-routing pass (12 and 40 min there). make slow and make electrical still build
+# them on the shift and fast sessions' databases, outside the build.
 $(BUILD)/eco_slow.odb: $(BUILD)/eco_shift.odb
 	bash flow/eco.sh slow $<
-$(BUILD)/eco_fast.odb: $(BUILD)/eco_slow.odb
-	bash flow/eco.sh fast $<
 $(BUILD)/eco_electrical.odb: $(BUILD)/eco_fast.odb
 	bash flow/eco.sh electrical $<
-$(BUILD)/eco_typical.odb: $(BUILD)/eco_electrical.odb
-	bash flow/eco.sh typical $<
 
 # Skew between exchanging domains at ss, in build/balance (flow/balance.tcl): a delay cell
 # ahead of each register clock pin that its partners in another domain lead by more than
@@ -161,11 +171,7 @@ $(BUILD)/balance/eco_skew.odb: $(STAMPS)/balance.md5
 
 # The closing session (setup and hold at ss, as the slow session, then slew and
 # capacitance at ss, as the electrical session; flow/eco.tcl) on the balanced database,
-# in build/closing. The electrical session reroutes thousands of nets
-# and repairs no setup: in run full-30 two of its new routes took 0.95 and 1.04 pF for pins
-# about 200 um apart, and setup at ss read -3.01 ns after it (pick_length[5] of the
-# scheduler); a trial of the slow session on that database took it to +0.13 ns on its own
-# routed and extracted result.
+# in build/closing.
 $(eval $(call stamp,closing,$(ECO_FILES) $(CONFIG) $(SDC),$(BUILD)/balance/eco_skew.odb))
 $(BUILD)/closing/eco_closing.odb: $(STAMPS)/closing.md5
 	mkdir -p $(BUILD)/closing/logs $(BUILD)/closing/reports

@@ -4,21 +4,20 @@ source flow/closing.tcl
 set_thread_count $threads
 
 # One corner and one mode a session, for the reason given in cts.tcl. Each session reads
-# the database that the one before wrote:
+# the database that the one before it in the Makefile's chain wrote:
 # - skew evens out the clock arrivals at the slow corner (clock_balance below);
 # - shift repairs hold in mode shift at the slow corner;
-# - slow repairs setup and hold in mode func at the slow corner;
 # - fast repairs hold in mode func at the fast corner;
-# - electrical repairs slew and capacitance at the slow corner, after the fast session's
-#   hold buffers (in run full-19 they came last and left 640 slew misses at ss, 9.2 ns the
-#   worst);
 # - typical repairs hold in mode func at the typical corner, which no session repaired up
 #   to run full-22 (-0.011 ns at sign-off);
-# - final repairs hold in mode func at the fast corner again, since the electrical
-#   session's resizing took 0.055 ns from a hold path there in run full-22 (+0.05 ns after
-#   the fast session, -0.005 ns at sign-off); it runs after the closing session.
-# - closing repeats slow on the balanced database and then repairs slew and capacitance
-#   at ss, as the electrical session does (flow/closing.tcl).
+# - closing repairs setup and hold in mode func at the slow corner on the balanced
+#   database, then slew and capacitance at the slow corner (flow/closing.tcl), after every
+#   session that adds cells (in run full-19 the fast session's hold buffers came after
+#   that repair and left 640 slew misses at ss, 9.2 ns the worst);
+# - final repairs hold in mode func at the fast corner again, after the closing session's
+#   repair (in run full-22 a resizing at ss took 0.055 ns from a hold path at ff).
+# Two sessions are outside the chain (Makefile): slow (the closing session's setup and
+# hold repair alone) and electrical (its slew and capacitance repair alone).
 # The sessions named in eco_electrical_sessions (flow/closing.tcl) repair slew and
 # capacitance.
 set session $::env(ECO_SESSION)
@@ -118,6 +117,73 @@ proc eco_step {report command} {
   } else {
     puts $report "done: $command"
   }
+}
+# Timing repair. repair_timing buffers a net on its global route, read from the guides
+# that the database holds, and stops with RSZ-0074 when that route does not reach all of
+# the net's pins: in run full-32 the closing session's setup repair stopped at once on
+# egress's slot_req ("found route to 2 pins, expected 8") and the session went on, so no
+# setup was repaired. A stop on RSZ-0074 now has the named net routed again globally (one
+# of its pins is disconnected and connected again, which marks it for the incremental
+# global route) and the repair repeated, up to timing_retries times; a repair that still
+# stops is repeated without buffering (sizing, pin swaps and cloning use no global route).
+# A stop that remains is recorded in the stage's report as "stopped".
+set timing_retries 3
+proc route_net_globally {net_name} {
+  set net [[ord::get_db_block] findNet $net_name]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set iterm ""
+  foreach candidate [$net getITerms] {
+    if {[$candidate isInputSignal]} {
+      set iterm $candidate
+      break
+    }
+  }
+  if {$iterm eq ""} {
+    return 0
+  }
+  $iterm disconnect
+  $iterm connect $net
+  global_route -end_incremental -allow_congestion
+  global_route -start_incremental
+  return 1
+}
+proc timing_step {report arguments} {
+  global timing_retries
+  set command [list repair_timing {*}$arguments]
+  for {set attempt 0} {$attempt <= $timing_retries} {incr attempt} {
+    if {![catch {uplevel #0 $command} message]} {
+      puts $report "done: $command"
+      return 1
+    }
+    puts "ECO: '$command' stopped: $message"
+    puts $report "stopped: $command: $message"
+    set net_name ""
+    if {![regexp {RSZ-0074|build tree from global routes} $message]} {
+      break
+    }
+    if {![regexp {and net '?([^' :]+)'?:} $message -> net_name]
+        && [regexp {for pin '?([^' ]+)'?} $message -> pin_name]} {
+      set nets [get_nets -quiet -of_objects [get_pins -quiet $pin_name]]
+      if {[llength $nets] > 0} {
+        set net_name [get_full_name [lindex $nets 0]]
+      }
+    }
+    if {$attempt == $timing_retries} {
+      break
+    }
+    if {$net_name eq "" || ![route_net_globally $net_name]} {
+      puts $report "  no net to route again found in the message"
+      break
+    }
+    puts $report "  $net_name routed again globally; the repair is repeated"
+  }
+  if {[lsearch -exact $arguments -skip_buffering] < 0} {
+    puts $report "  the repair is repeated without buffering"
+    return [timing_step $report [list {*}$arguments -skip_buffering]]
+  }
+  return 0
 }
 # repair_design sizes and buffers a net on the resizer's own estimate of its wires and
 # has none from the SPEF (EST-0027), so it counted wire loads as zero: in run full-21 it
@@ -452,8 +518,8 @@ if {$session eq "skew"} {
   # No repair_design ahead of the setup repair: on the extracted wires it sees none on
   # the nets that it makes, and in run full-24 it left a clkbuf_1 driving 257 fF (review
   # N5). The electrical session repairs slew and capacitance after the slow one.
-  eco_step $eco_report [list repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose]
-  eco_step $eco_report [list repair_timing -hold -hold_margin $hold_margin -verbose]
+  timing_step $eco_report [list -setup -setup_margin $setup_margin -repair_tns 100 -verbose]
+  timing_step $eco_report [list -hold -hold_margin $hold_margin -verbose]
   # The closing session then repairs slew and capacitance at ss too (flow/closing.tcl),
   # so that the last such repair sees the balance stage's and its own cells
   if {$session in $eco_electrical_sessions} {
@@ -462,7 +528,7 @@ if {$session eq "skew"} {
 } elseif {$session eq "electrical"} {
   electrical_repair $session
 } else {
-  eco_step $eco_report [list repair_timing -hold -hold_margin $hold_margin -verbose]
+  timing_step $eco_report [list -hold -hold_margin $hold_margin -verbose]
   if {$session in $eco_electrical_sessions} {
     electrical_repair $session
   }
