@@ -196,10 +196,11 @@ $(BUILD)/touchup/eco_electrical.odb: $(STAMPS)/touchup.md5
 
 # Nets whose guides the ECO's incremental global route laid across an SRAM macro are
 # routed again on their own, globally and in detail; the stage fails on any marker left
-# (run full-27's typical session left 86 markers on two such nets)
+# (run full-27's typical session left 86 markers on two such nets). With no such net, it
+# routes once more when the final session's routing left markers or antenna misses.
 $(eval $(call stamp,reroute,flow/reroute.sh flow/reroute.tcl flow/reroute_route.tcl flow/guides.tcl $(CONFIG),$(BUILD)/eco_final.odb))
 $(BUILD)/reroute.odb: $(STAMPS)/reroute.md5
-	REROUTE_INPUT=$(BUILD)/eco_final.odb bash flow/reroute.sh
+	REROUTE_INPUT=$(BUILD)/eco_final.odb REROUTE_INPUT_DRC=$(BUILD)/reports/route_drc_eco_final.rpt bash flow/reroute.sh
 
 # The retouch stage (the electrical session and the reroute once more, on the rerouted
 # database, in build/retouch) is no longer in the chain to the finish stage: it cost two
@@ -210,7 +211,8 @@ $(BUILD)/retouch/reroute.odb: $(STAMPS)/retouch.md5
 	mkdir -p $(BUILD)/retouch/logs $(BUILD)/retouch/reports
 	ln -sfn ../kit $(BUILD)/retouch/kit
 	BUILD=$(BUILD)/retouch bash flow/eco.sh electrical $(BUILD)/reroute.odb
-	BUILD=$(BUILD)/retouch REROUTE_INPUT=$(BUILD)/retouch/eco_electrical.odb bash flow/reroute.sh
+	BUILD=$(BUILD)/retouch REROUTE_INPUT=$(BUILD)/retouch/eco_electrical.odb \
+	  REROUTE_INPUT_DRC=$(BUILD)/retouch/reports/route_drc_eco_electrical.rpt bash flow/reroute.sh
 
 # Fill, final database, DEF, GDS and the layout picture. ECO=0 takes them from the routed
 # database without the ECO and the reroutes, as run full-10 did.

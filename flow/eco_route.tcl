@@ -120,9 +120,9 @@ for {set round 1} {$round <= $marker_rounds} {incr round} {
   }
   route_or_retry $route_arguments
 }
-if {$marker_rounds > 0} {
-  puts "ECO: [marker_count $drc_report] markers left by session $session"
-}
+# Counted after every session, so that the log shows what each session leaves; the
+# reroute stage routes once more and fails on markers left after the final session
+puts "ECO: [marker_count $drc_report] markers left by session $session"
 
 global_connect
 check_placement -verbose

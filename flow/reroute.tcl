@@ -75,9 +75,35 @@ puts "reroute: [dict size $crossing] nets with guides over a macro"
 dict for {name hits} $crossing {
   puts "  $name: [lsort -unique $hits]"
 }
+# With no net to reroute, the stage still routes once more, and fails on what is left
+# (flow/reroute_route.tcl), when the input's last detailed routing left markers, when its
+# report is missing, or when nets break the antenna rule: no ECO session fails on its
+# markers (run full-32: 34 after the electrical session, 41 after the balance stage, 24
+# after the closing session), and this stage is the last to route.
 if {[dict size $crossing] == 0} {
-  puts "reroute: nothing to reroute"
-  write_db $reroute_db
+  set input_drc ""
+  if {[info exists ::env(REROUTE_INPUT_DRC)]} {
+    set input_drc $::env(REROUTE_INPUT_DRC)
+  }
+  set input_markers -1
+  if {$input_drc ne "" && [file exists $input_drc]} {
+    set file [open $input_drc]
+    set input_markers 0
+    foreach line [split [read $file] "\n"] {
+      if {[string match "violation type:*" [string trim $line]]} {
+        incr input_markers
+      }
+    }
+    close $file
+  }
+  set antenna_nets [check_antennas]
+  puts "reroute: nothing to reroute; input markers [expr {$input_markers < 0 ? "unknown (no report $input_drc)" : $input_markers}], nets over the antenna ratio $antenna_nets"
+  if {$input_markers == 0 && $antenna_nets == 0} {
+    write_db $reroute_db
+    exit
+  }
+  puts "reroute: detailed routing runs once more on the input"
+  write_db $edit_db
   exit
 }
 
