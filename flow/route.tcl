@@ -43,16 +43,27 @@ pin_access
 global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $build/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 
-# repair on global-route parasitics, with the margins of the ECO's slew and capacitance
-# repair (flow/eco.tcl) and with the case analysis on test_mode and scan_en lifted as
-# there, so that the nets that the ECO's electrical session would repair after detailed
-# routing are repaired ahead of it: in run full-32 that session rerouted 5,017 nets, and
-# its incremental global route laid detours of about 1 pF that setup at ss did not
-# recover from
+# Slew and capacitance repair with the margins of the ECO's repair (flow/eco.tcl) and with
+# the case analysis on test_mode and scan_en lifted as there, so that the nets that the
+# ECO would repair after detailed routing are repaired ahead of it: in run full-32 the
+# ECO's electrical session rerouted 5,017 nets, and its incremental global route laid
+# detours of about 1 pF that setup at ss did not recover from. It runs on the placement
+# estimate, as the ECO's does, inside an incremental global route that routes every net
+# it changes at its end: on global-route parasitics each repeater that it placed routed
+# the changed nets again over the whole grid, and run full-33's first attempt was still
+# in it after 40 min.
+global_route -start_incremental
+estimate_parasitics -placement
 unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design -slew_margin 30 -cap_margin 30
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_repair_margin.rpt
+estimate_parasitics -global_routing
+
+# repair on global-route parasitics
+repair_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_repair_design.rpt
