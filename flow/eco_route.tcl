@@ -58,37 +58,26 @@ proc route_or_retry {arguments} {
   exit 3
 }
 
-# A session with antenna rounds makes its first round's repair ahead of its first pass,
-# on the wires that its input holds (the session's own new nets have none yet), which
-# saves a pass; its later rounds follow the pass.
-proc antenna_rounds_done {} {
-  global antenna_done
-  set done 0
-  if {[file exists $antenna_done]} {
-    set file [open $antenna_done]
-    set done [string trim [read $file]]
-    close $file
-  }
-  return $done
-}
-set diode sky130_fd_sc_hd__diode_2
-if {[dict get $eco_antenna_rounds $session] > 0 && [antenna_rounds_done] == 0 && [check_antennas]} {
-  repair_antennas $diode -iterations 1 -ratio_margin 30
-  set file [open $antenna_done w]
-  puts $file 1
-  close $file
-}
-
 route_or_retry $route_arguments
 
-# Rerouted long nets can break the antenna rule again: each later round is a repair and
-# one more pass over the whole block. The count of rounds done is kept in a file, since a
-# stop on pins without an access point starts a new session. flow/closing.tcl gives each
-# session's count.
+# Rerouted long nets can break the antenna rule again. Up to three rounds in the fast
+# session: each round reruns detailed routing over the whole block, about 20 minutes
+# in run full-10, and run full-19's one round left 25 nets. The diodes load their nets,
+# so the electrical session's slew repair comes after them (a trial that ran the rounds last
+# left 520 diode pins over 1.5 ns at ss). The count of rounds done is kept in a file,
+# since a stop on pins without an access point starts a new session.
+set diode sky130_fd_sc_hd__diode_2
+# The electrical session reroutes the nets of its slew repair (51 in run full-21, which
+# left 4 nets over the antenna ratio on met3): up to two rounds there, and in the typical
+# and final sessions, which reroute the nets of their hold buffers and repairs.
 set antenna_rounds [dict get $eco_antenna_rounds $session]
 if {$antenna_rounds > 0} {
   while {1} {
-    set done [antenna_rounds_done]
+    set done 0
+    if {[file exists $antenna_done]} {
+      set done [string trim [read [set file [open $antenna_done]]]]
+      close $file
+    }
     if {$done >= $antenna_rounds || ![check_antennas]} {
       break
     }

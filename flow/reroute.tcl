@@ -21,7 +21,7 @@ if {[info exists ::env(REROUTE_INPUT)]} {
 }
 set edit_db $build/reroute_edit.odb
 set reroute_db $build/reroute.odb
-file delete -force $edit_db $reroute_db $build/reroute_antenna.done $build/reroute_antenna_first
+file delete -force $edit_db $reroute_db $build/reroute_antenna.done
 
 read_libraries
 read_db $source_db
@@ -103,7 +103,6 @@ if {[dict size $crossing] == 0} {
     exit
   }
   puts "reroute: detailed routing runs once more on the input"
-  close [open $build/reroute_antenna_first w]
   write_db $edit_db
   exit
 }

@@ -66,22 +66,14 @@ proc marker_count {report} {
   return $count
 }
 
-# One antenna round, as in the ECO's later sessions, for the rerouted nets. With no net
-# rerouted (flow/reroute.tcl writes reroute_antenna_first), the round's diodes go in
-# ahead of the one pass, which saves a pass.
+route_or_retry $route_arguments
+
+# One antenna round, as in the ECO's later sessions, for the rerouted nets
 set diode sky130_fd_sc_hd__diode_2
 set done 0
 if {[file exists $antenna_done]} {
   set done 1
 }
-if {!$done && [file exists $build/reroute_antenna_first] && [check_antennas]} {
-  repair_antennas $diode -iterations 1 -ratio_margin 30
-  close [open $antenna_done w]
-  set done 1
-}
-
-route_or_retry $route_arguments
-
 if {!$done && [check_antennas]} {
   repair_antennas $diode -iterations 1 -ratio_margin 30
   close [open $antenna_done w]
