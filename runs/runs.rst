@@ -470,6 +470,16 @@ macros apart).
      - no marker after routing
      - skew within clk_mem 0.72 ns at ss on the routed database; 37 trunk drivers partially unannotated after the fast session
      - :doc:`full-26`
+   * - full-33
+     - 5d5ca36, flow d8b64da (margins at the routing stage, four ECO sessions), one build from a clean clone with an empty folder, 14 threads
+     - ECO's final session, which stopped with unrouted nets after its antenna repair ahead of routing
+     - -0.68 at ss at the start of the closing session; +0.58 on its estimate after it
+     - not read
+     - +0.05 at ff in the final session
+     - 0 after global route
+     - 0 after the routing stage, 19 after the closing session, 26 after the final session
+     - balance stage: 21 delay cells; pairs across domains up to 1.110 ns apart at ss
+     - :doc:`full-33`
    * - full-32
      - 5d5ca36, flow dfaba72 (shorter ECO order), one build from a clean clone with an empty folder on an Intel Xeon machine of the same kind
      - ECO's final session when its session had to land; the session's end stops it and its folder

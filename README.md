@@ -20,18 +20,19 @@ in those records, in runs/history.rst and in runs/releases.rst.
 ## Status
 
 The design is **not signed off**, and no layout of the current RTL has finished. Run
-full-32 (runs/full-32.rst) built the RTL of 5d5ca36 from an empty folder with the flow of
-dfaba72, whose ECO makes its antenna rounds in the final session only, repairs hold only
-in the typical and final sessions, and runs the balance stage, the closing session (setup
-and hold, then slew and capacitance, at ss) and the final session after the typical one.
-It reached the closing session 5 h 32 min after its start, and the session's end stops
-it. On the balance stage's database every skew figure read within 0.6 ns at ss
-(clk_line -> clk_mem 0.530 ns, clk_mem 0.590 ns), but setup read -5.22 ns at ss after the
-electrical session's reroutes, and the closing session's setup repair stopped on
-RSZ-0074, so the flow of dfaba72 does not close setup on this RTL. The last finished
-layout is run full-28's, of b6a4288's RTL (SIGNOFF FAIL, runs/full-28.rst), whose RTL has
-both defects that 5d5ca36 mends; the layout rows below are its figures and stand only for
-that RTL, and the committed views are its views.
+full-33 (runs/full-33.rst) built the RTL of 5d5ca36 from an empty folder with the flow of
+d8b64da: the routing stage repairs slew and capacitance with 30% margins ahead of
+detailed routing and makes no antenna round, and the ECO runs the skew, shift, fast and
+typical sessions, the balance stage, the closing session (setup and hold, then slew and
+capacitance, at ss) and the final session. The routing stage took 1 h 20 min and the
+closing session read setup -0.68 ns at ss on its extraction (full-32: -5.22 ns), but its
+setup repair stopped on RSZ-0074 again and fell back to sizing and pin swaps; the
+balance stage left pairs across clk_line and clk_mem up to 1.110 ns apart at ss; and the
+final session stopped with unrouted nets after an antenna repair ahead of its routing
+(cf698b4, reverted in d82e11e), so that run ended there. The last finished layout is run
+full-28's, of b6a4288's RTL (SIGNOFF FAIL, runs/full-28.rst), whose RTL has both defects
+that 5d5ca36 mends; the layout rows below are its figures and stand only for that RTL,
+and the committed views are its views.
 
 The RTL is that of 5d5ca36. It mends two defects that simulation at the ports found in
 b6a4288's RTL: frames of about 700 bytes or more never passed a list of short entries,
@@ -44,7 +45,7 @@ control's next class_open with a registered close as if the class were open, so 
 changes at the same edge as class_open. Each mend has a bench test, run by
 `tests/ports/run_ports.sh`, that fails on b6a4288's RTL and passes on 5d5ca36's.
 
-CI passed on a clean clone of cae1ee1 with an empty HOME: 7 passed, 0 failed, in 78 min 27 s, niced at 8 threads beside run full-32's routing stage. Later commits change the flow's ECO order (dfaba72) and documents and run records; CI passed on a clean clone of 5cf743b too (7 passed, 0 failed, 89 min, niced beside run full-32).
+CI passed on a clean clone of 5cf743b with an empty HOME (7 passed, 0 failed, 89 min, niced beside run full-32). Later commits change the flow (the routing stage, the ECO's chain and its repairs, the reroute stage) and documents and run records; CI has not run on them.
 
 ## Targets and results
 
@@ -107,23 +108,31 @@ Each layout item has its row, best figure and cause in `signoff/pending`.
 
 - No layout of 5d5ca36's RTL has finished, so no layout figure above is of the current
   RTL, no acceptance result is measured on it, and sign-off has not run on it.
-- Setup after the ECO's electrical session: its incremental global route under
-  congestion lays detours of about 1 pF on some of the 5,017 nets it routes again
-  (run full-30: -3.01 ns at ss after it; run full-32: -5.22 ns at ss on the balanced
-  database, nets of 0.94 to 1.10 pF against 33 to 93 fF on the estimate). The closing
-  session's setup repair, which was to mend it, stopped at once in run full-32 on
-  RSZ-0074 (slot_req's global route reached 2 of its 8 pins), and flow/eco.tcl passes
-  over a stopped repair. Neither cause was traced.
-- Markers: no ECO session fails on the markers that its routing leaves (34 after run
-  full-32's electrical session, 41 after its balance stage); only the reroute stage, last,
-  counts them.
-- Skew across domains: on run full-32's balance-stage database at ss every figure was
-  within 0.6 ns (clk_line -> clk_mem 0.530 ns, against 0.720 ns before the stage on
-  full-31's); no ff figure and no figure on a final layout.
-- Build time: from an empty folder, run full-32 reached the closing session after
-  5 h 32 min on an Intel Xeon machine of this kind (routing stage 3 h 12 min, of which
-  each of its two antenna rounds took about 38 min), so a build to sign-off does not fit
-  one session, and a build folder does not outlast its session.
+- The final session of run full-33 stopped with unrouted nets after an antenna repair
+  ahead of its routing, which d82e11e takes out again; the flow of d82e11e has not run
+  to the end, and its final session is as in dfaba72.
+- Setup: the closing session's setup repair stops on RSZ-0074 at egress's slot_req when
+  the balance stage has put a delay cell ahead of that register (runs full-32 and
+  full-33). The Tcl error carries only the code, so the mend of 18bb791 finds no net to
+  route again and repeats the repair without buffering; the net must be read from the
+  log for that mend to work. Why slot_req's global route is incomplete was not traced.
+  Moving the electrical session's repair ahead of detailed routing took setup at the
+  closing session from -5.22 to -0.68 ns at ss; no extraction after the closing
+  session's routing has been read.
+- Skew across domains: in run full-33 the balance stage found clock_reset's mem_up, a
+  clk_line register at 5.480 ns at ss that launches into every clk_mem register, with
+  room for no delay cell while clk_mem's latest register read 6.590 ns (0.29 ns later
+  than the skew session's reading): pairs up to 1.110 ns apart against 0.6 ns. The skew
+  session's delay cells push clk_mem's latest register out; the balance stage can only
+  delay the early side within its own domain's latest.
+- Markers: no ECO session fails on the markers that its routing leaves (run full-33: 19
+  after the closing session, 26 after the final session); the reroute stage now routes
+  once more when the final session left any, and fails on what is left, but has not run.
+- Build time: from an empty folder, run full-33 reached the closing session 3 h 53 min
+  after its start, 52 min of them in a first routing attempt that was stopped (routing
+  stage 1 h 20 min, with no antenna round), and the final
+  session took 1 h 12 min; with the reroute stage, finish, views and sign-off a build
+  takes about 6 h on this machine, so it fits a session only when nothing stops.
 - Clock insertion at ss (K1): 5.12 / 5.34 / 5.19 ns and 5.85 ns at clk_ing_o on full-28's
   routed layout against 3.5 and 4.0 ns, within the limits at ff. The root select takes
   about 0.7 ns, ten to twelve trunk inverters about 3 ns, the balance delay up to 0.7 ns,
@@ -240,8 +249,9 @@ Each layout item has its row, best figure and cause in `signoff/pending`.
   clkbuf_2 at ss) and does not time the pin again after the insertion, so a pin can end
   up to 0.1 ns short of its 0.5 ns target; SRAM clock pins are no partners in its pairs.
 - The ECO's sessions write their database whatever markers their routing leaves; only
-  the reroute stage, last, fails on a marker, and it routes only nets whose guides cross
-  a macro, so a marker of another kind left by an earlier session stops the build there.
+  the reroute stage, last, fails on a marker; it routes nets whose guides cross a macro,
+  or, with none, routes once more when the final session left markers or antenna misses
+  (its report missing counts as markers left).
 - The skew session balances each domain's leaves against the domain's latest sink on the
   session's own extraction and inserts delay cells only; it does not shorten the latest
   branch, so it cannot lower insertion, and it skips the clock gates and the root select.
