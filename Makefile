@@ -197,7 +197,9 @@ $(BUILD)/touchup/eco_electrical.odb: $(STAMPS)/touchup.md5
 # Nets whose guides the ECO's incremental global route laid across an SRAM macro are
 # routed again on their own, globally and in detail; the stage fails on any marker left
 # (run full-27's typical session left 86 markers on two such nets). With no such net, it
-# routes once more when the final session's routing left markers or antenna misses.
+# routes once more when the final session's routing left markers or antenna misses. After
+# its routing, up to four antenna rounds follow while nets break the antenna rule
+# (flow/reroute_route.tcl); its log gives the count left.
 $(eval $(call stamp,reroute,flow/reroute.sh flow/reroute.tcl flow/reroute_route.tcl flow/guides.tcl $(CONFIG),$(BUILD)/eco_final.odb))
 $(BUILD)/reroute.odb: $(STAMPS)/reroute.md5
 	REROUTE_INPUT=$(BUILD)/eco_final.odb REROUTE_INPUT_DRC=$(BUILD)/reports/route_drc_eco_final.rpt bash flow/reroute.sh

@@ -1,6 +1,7 @@
 # Detailed routing of the reroute stage (flow/reroute.tcl), in a session of its own as in
-# the ECO (flow/eco_route.tcl gives the reasons for the DRT-1231 retry and the antenna
-# round). The stage fails when detailed routing leaves a marker.
+# the ECO (flow/eco_route.tcl gives the reasons for the DRT-1231 retry), then antenna
+# rounds until no net breaks the rule. The stage fails when detailed routing leaves a
+# marker.
 source flow/config.tcl
 set_thread_count $threads
 
@@ -68,16 +69,34 @@ proc marker_count {report} {
 
 route_or_retry $route_arguments
 
-# One antenna round, as in the ECO's later sessions, for the rerouted nets
+# Antenna rounds: while nets break the antenna rule, diodes on them and one more detailed-
+# routing pass, up to $reroute_antenna_rounds rounds in all. A pass reroutes the nets
+# round each new diode, and those can break the rule again, so one round is not enough.
+# The count of rounds done is kept in a file, since a stop on pins without an access
+# point starts a new session. This stage is the last to route, so the log gives the count
+# of nets left over the ratio, which sign-off's antenna check then judges.
 set diode sky130_fd_sc_hd__diode_2
-set done 0
-if {[file exists $antenna_done]} {
-  set done 1
-}
-if {!$done && [check_antennas]} {
+set reroute_antenna_rounds 4
+while {1} {
+  set done 0
+  if {[file exists $antenna_done]} {
+    set file [open $antenna_done]
+    set done [string trim [read $file]]
+    close $file
+  }
+  set antenna_nets [check_antennas]
+  puts "reroute: $antenna_nets nets over the antenna ratio after $done antenna rounds"
+  if {$antenna_nets == 0 || $done >= $reroute_antenna_rounds} {
+    break
+  }
   repair_antennas $diode -iterations 1 -ratio_margin 30
-  close [open $antenna_done w]
+  set file [open $antenna_done w]
+  puts $file [expr {$done + 1}]
+  close $file
   route_or_retry $route_arguments
+}
+if {$antenna_nets > 0} {
+  puts "reroute: $antenna_nets nets still break the antenna rule after $reroute_antenna_rounds rounds"
 }
 
 set markers [marker_count $drc_report]
