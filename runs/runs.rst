@@ -470,6 +470,16 @@ macros apart).
      - no marker after routing
      - skew within clk_mem 0.72 ns at ss on the routed database; 37 trunk drivers partially unannotated after the fast session
      - :doc:`full-26`
+   * - full-34
+     - 5d5ca36, flow b4701e3 (up to four antenna rounds in the reroute stage), one build from a clean clone with an empty folder, 14 threads
+     - reroute stage's third antenna round when the session had to land
+     - -0.68 at ss at the start of the closing session; +0.58 on its estimate after it
+     - not read
+     - +0.05 at ff in the final session
+     - 0 after global route
+     - 0 after the routing stage, 19 after the closing session, 0 after the final session and after the reroute stage's routing; antenna 19, 6, 5 nets over the ratio before and after two rounds
+     - balance stage: 21 delay cells; pairs across domains up to 1.110 ns apart at ss
+     - :doc:`full-34`
    * - full-33
      - 5d5ca36, flow d8b64da (margins at the routing stage, four ECO sessions), one build from a clean clone with an empty folder, 14 threads
      - ECO's final session, which stopped with unrouted nets after its antenna repair ahead of routing

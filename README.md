@@ -19,20 +19,23 @@ in those records, in runs/history.rst and in runs/releases.rst.
 
 ## Status
 
-The design is **not signed off**, and no layout of the current RTL has finished. Run
-full-33 (runs/full-33.rst) built the RTL of 5d5ca36 from an empty folder with the flow of
-d8b64da: the routing stage repairs slew and capacitance with 30% margins ahead of
-detailed routing and makes no antenna round, and the ECO runs the skew, shift, fast and
-typical sessions, the balance stage, the closing session (setup and hold, then slew and
-capacitance, at ss) and the final session. The routing stage took 1 h 20 min and the
-closing session read setup -0.68 ns at ss on its extraction (full-32: -5.22 ns), but its
-setup repair stopped on RSZ-0074 again and fell back to sizing and pin swaps; the
-balance stage left pairs across clk_line and clk_mem up to 1.110 ns apart at ss; and the
-final session stopped with unrouted nets after an antenna repair ahead of its routing
-(cf698b4, reverted in d82e11e), so that run ended there. The last finished layout is run
-full-28's, of b6a4288's RTL (SIGNOFF FAIL, runs/full-28.rst), whose RTL has both defects
-that 5d5ca36 mends; the layout rows below are its figures and stand only for that RTL,
-and the committed views are its views.
+The design is **not signed off**, and no layout of the current RTL has finished here.
+`make signoff` on 78ee31e from a clean checkout (issue 45) reached sign-off and failed on
+two items that `signoff/pending` did not list: 6 nets over the antenna ratio on met3 (up
+to 1,311 against 400), and three record figures, since runs/signoff.csv holds run
+full-28's figures, of b6a4288's RTL (cell area 1.1425e6 against 1.1034e6 um2, excepted
+endpoints 18,974 against 18,380, power 101.34 against 98.09 mW). The reroute stage, the
+last to route, now makes up to four antenna rounds while nets break the rule. Run full-34
+(runs/full-34.rst) builds 5d5ca36's RTL with that flow from an empty folder; it had not
+reached sign-off when these figures were written, so the record is not renewed and its
+three figures stand in `signoff/pending`; so does the antenna check, since that run's
+reroute stage had 5 nets over the ratio after two of its four rounds. Runs full-33 and full-34 read the same figures
+up to the closing session: setup -0.68 ns at ss on the closing session's extraction, a
+setup repair stopped on RSZ-0074 that fell back to sizing and pin swaps, and pairs
+across clk_line and clk_mem up to 1.110 ns apart at ss after the balance stage. The last
+layout finished here is run full-28's, of b6a4288's RTL (SIGNOFF FAIL,
+runs/full-28.rst), whose RTL has both defects that 5d5ca36 mends; the layout rows below
+are its figures and stand only for that RTL, and the committed views are its views.
 
 The RTL is that of 5d5ca36. It mends two defects that simulation at the ports found in
 b6a4288's RTL: frames of about 700 bytes or more never passed a list of short entries,
@@ -45,7 +48,7 @@ control's next class_open with a registered close as if the class were open, so 
 changes at the same edge as class_open. Each mend has a bench test, run by
 `tests/ports/run_ports.sh`, that fails on b6a4288's RTL and passes on 5d5ca36's.
 
-CI passed on a clean clone of 5cf743b with an empty HOME (7 passed, 0 failed, 89 min, niced beside run full-32). Later commits change the flow (the routing stage, the ECO's chain and its repairs, the reroute stage) and documents and run records; CI has not run on them.
+CI passed on 78ee31e (4,589 s). It has not run on the later commits, which change the reroute stage, documents, run records and `signoff/pending`.
 
 ## Targets and results
 
@@ -106,11 +109,17 @@ measured is full-25's, of 83e10ad's RTL (runs/full-25.rst).
 
 Each layout item has its row, best figure and cause in `signoff/pending`.
 
-- No layout of 5d5ca36's RTL has finished, so no layout figure above is of the current
-  RTL, no acceptance result is measured on it, and sign-off has not run on it.
-- The final session of run full-33 stopped with unrouted nets after an antenna repair
-  ahead of its routing, which d82e11e takes out again; the flow of d82e11e has not run
-  to the end, and its final session is as in dfaba72.
+- No layout of 5d5ca36's RTL has finished here, so no layout figure above is of the
+  current RTL, no acceptance result is measured on it, and sign-off has not run on it
+  here. A build of 78ee31e from a clean checkout reached sign-off elsewhere (issue 45).
+- Record: runs/signoff.csv holds run full-28's figures, of b6a4288's RTL. Cell area,
+  excepted endpoints and power moved past 2% on 5d5ca36's RTL and stand in
+  `signoff/pending` with the figures of issue 45's run until a build of 5d5ca36's RTL
+  reaches sign-off here with `--record`.
+- Antenna: the reroute stage's antenna rounds converge slowly. In run full-34 it found 19
+  nets over the ratio after its routing, 6 after the first round and 5 after the second
+  (a run of 78ee31e, with one round, ended with 6, up to 1,311 against 400 on met3), so
+  the item stands in `signoff/pending`. Why the passes lay such met3 runs was not traced.
 - Setup: the closing session's setup repair stops on RSZ-0074 at egress's slot_req when
   the balance stage has put a delay cell ahead of that register (runs full-32 and
   full-33). The Tcl error carries only the code, so the mend of 18bb791 finds no net to
@@ -125,14 +134,15 @@ Each layout item has its row, best figure and cause in `signoff/pending`.
   than the skew session's reading): pairs up to 1.110 ns apart against 0.6 ns. The skew
   session's delay cells push clk_mem's latest register out; the balance stage can only
   delay the early side within its own domain's latest.
-- Markers: no ECO session fails on the markers that its routing leaves (run full-33: 19
-  after the closing session, 26 after the final session); the reroute stage now routes
-  once more when the final session left any, and fails on what is left, but has not run.
-- Build time: from an empty folder, run full-33 reached the closing session 3 h 53 min
-  after its start, 52 min of them in a first routing attempt that was stopped (routing
-  stage 1 h 20 min, with no antenna round), and the final
-  session took 1 h 12 min; with the reroute stage, finish, views and sign-off a build
-  takes about 6 h on this machine, so it fits a session only when nothing stops.
+- Markers: no ECO session fails on the markers that its routing leaves (runs full-33
+  and full-34: 19 after the closing session; full-34's final session left none); the
+  reroute stage, last, fails on markers left, and in run full-34 its routing left none.
+- Build time: from an empty folder, run full-34 reached the end of its final session
+  4 h 39 min after its start (tree 22 min, routing stage 1 h 18 min, ECO 50 min,
+  balance 15 min, closing 25 min, final 1 h 29 min with two antenna rounds), and its
+  reroute stage had run 1 h 1 min, through two of its antenna rounds, when these figures were
+  written; with finish, views (about 20 min) and sign-off
+  (about 55 min) a build takes more than a session's six hours on this machine.
 - Clock insertion at ss (K1): 5.12 / 5.34 / 5.19 ns and 5.85 ns at clk_ing_o on full-28's
   routed layout against 3.5 and 4.0 ns, within the limits at ff. The root select takes
   about 0.7 ns, ten to twelve trunk inverters about 3 ns, the balance delay up to 0.7 ns,
