@@ -198,9 +198,10 @@ $(BUILD)/touchup/eco_electrical.odb: $(STAMPS)/touchup.md5
 # routed again on their own, globally and in detail; the stage fails on any marker left
 # (run full-27's typical session left 86 markers on two such nets). With no such net, it
 # routes once more when the final session's routing left markers or antenna misses. After
-# its routing, up to four antenna rounds follow while nets break the antenna rule
-# (flow/reroute_route.tcl); its log gives the count left.
-$(eval $(call stamp,reroute,flow/reroute.sh flow/reroute.tcl flow/reroute_route.tcl flow/guides.tcl $(CONFIG),$(BUILD)/eco_final.odb))
+# its routing, up to four antenna rounds follow while nets break the antenna rule, each
+# putting a diode beside every gate of those nets (flow/antenna.tcl); its log names the
+# nets left.
+$(eval $(call stamp,reroute,flow/reroute.sh flow/reroute.tcl flow/reroute_route.tcl flow/antenna.tcl flow/guides.tcl $(CONFIG),$(BUILD)/eco_final.odb))
 $(BUILD)/reroute.odb: $(STAMPS)/reroute.md5
 	REROUTE_INPUT=$(BUILD)/eco_final.odb REROUTE_INPUT_DRC=$(BUILD)/reports/route_drc_eco_final.rpt bash flow/reroute.sh
 
@@ -208,7 +209,7 @@ $(BUILD)/reroute.odb: $(STAMPS)/reroute.md5
 # database, in build/retouch) is no longer in the chain to the finish stage: it cost two
 # more detailed-routing passes for the reroute's few nets.
 # make retouch still builds it from the rerouted database, outside the build.
-$(eval $(call stamp,retouch,$(ECO_FILES) flow/reroute.sh flow/reroute.tcl flow/reroute_route.tcl $(CONFIG) $(SDC),$(BUILD)/reroute.odb))
+$(eval $(call stamp,retouch,$(ECO_FILES) flow/reroute.sh flow/reroute.tcl flow/reroute_route.tcl flow/antenna.tcl $(CONFIG) $(SDC),$(BUILD)/reroute.odb))
 $(BUILD)/retouch/reroute.odb: $(STAMPS)/retouch.md5
 	mkdir -p $(BUILD)/retouch/logs $(BUILD)/retouch/reports
 	ln -sfn ../kit $(BUILD)/retouch/kit
@@ -288,7 +289,7 @@ signoff: $(VIEW_LIBS)
 ci:
 	bash scripts/ci.sh \
 	  "function=signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff_function" \
-	  "rtl_checks=bash scripts/run_alignment.sh && bash tests/alignment/run_bad_cases.sh && bash scripts/run_xcheck.sh && bash tests/xstart/run_xstart.sh && bash tests/lib_ports/run_lib_ports.sh && bash tests/reroute/run_marker_count.sh" \
+	  "rtl_checks=bash scripts/run_alignment.sh && bash tests/alignment/run_bad_cases.sh && bash scripts/run_xcheck.sh && bash tests/xstart/run_xstart.sh && bash tests/lib_ports/run_lib_ports.sh && bash tests/reroute/run_marker_count.sh && bash tests/reroute/run_antenna_nets.sh" \
 	  "ports=bash tests/ports/run_ports.sh && bash tests/ports/run_ports.sh --bad-cases" \
 	  "place=$(MAKE) --no-print-directory place" \
 	  "early=signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.odb -j $(THREADS)" \

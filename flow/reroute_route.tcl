@@ -69,13 +69,13 @@ proc marker_count {report} {
 
 route_or_retry $route_arguments
 
-# Antenna rounds: while nets break the antenna rule, diodes on them and one more detailed-
-# routing pass, up to $reroute_antenna_rounds rounds in all. A pass reroutes the nets
-# round each new diode, and those can break the rule again, so one round is not enough.
-# The count of rounds done is kept in a file, since a stop on pins without an access
-# point starts a new session. This stage is the last to route, so the log gives the count
-# of nets left over the ratio, which sign-off's antenna check then judges.
-set diode sky130_fd_sc_hd__diode_2
+# Antenna rounds: while nets break the antenna rule, a diode beside every gate of each
+# such net (flow/antenna.tcl) and one more detailed-routing pass, up to
+# $reroute_antenna_rounds rounds in all. The count of rounds done is kept in a file, since
+# a stop on pins without an access point starts a new session. This stage is the last to
+# route, so the log names the nets left over the ratio, which sign-off's antenna check
+# then judges.
+source flow/antenna.tcl
 set reroute_antenna_rounds 4
 while {1} {
   set done 0
@@ -84,12 +84,14 @@ while {1} {
     set done [string trim [read $file]]
     close $file
   }
-  set antenna_nets [check_antennas]
-  puts "reroute: $antenna_nets nets over the antenna ratio after $done antenna rounds"
+  set names [antenna_nets $build/reports/antenna_reroute_$done.rpt]
+  set antenna_nets [llength $names]
+  puts "reroute: $antenna_nets nets over the antenna ratio after $done antenna rounds: $names"
   if {$antenna_nets == 0 || $done >= $reroute_antenna_rounds} {
     break
   }
-  repair_antennas $diode -iterations 1 -ratio_margin 30
+  set diodes [protect_nets $names [expr {$done + 1}]]
+  puts "reroute: antenna round [expr {$done + 1}]: $diodes diodes on $antenna_nets nets"
   set file [open $antenna_done w]
   puts $file [expr {$done + 1}]
   close $file

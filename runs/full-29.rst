@@ -2,7 +2,7 @@
 full-29
 =======
 
-Run full-29 lays out the RTL of 5d5ca36, which mends the two defects of issue 29 (a class
+Run full-29 lays out the RTL of 5d5ca36, which mends two defects of gate control (a class
 that never closes gets its close at the walk's horizon, and the gate-pass flag takes gate
 control's next class_open with a registered close_if_open), with the flow of 71b20c2,
 whose ECO begins with a clock skew session and splits long routed nets on drivers at the

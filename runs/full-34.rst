@@ -11,8 +11,8 @@ is in the reroute stage (flow/reroute_route.tcl), driven by a script in the buil
 ``make finish`` at 14 threads, ``make -j3 views THREADS=4``, then ``signoff run
 signoff/muriqui_hfb.toml --record -j 14``).
 
-It was started for issue 45: ``make signoff`` on 78ee31e, from a clean checkout, failed on
-two machines on sign-off's antenna check (6 nets over the ratio on met3, up to 1,311
+It was started because ``make signoff`` on 78ee31e, from a clean checkout, failed on
+two other machines on sign-off's antenna check (6 nets over the ratio on met3, up to 1,311
 against 400) and on three figures of its record check (cell area 1.1425e6 um2 against
 1.1034e6 recorded, excepted endpoints 18,974 against 18,380, power 101.34 mW against
 98.09 mW). runs/signoff.csv holds run full-28's figures, of b6a4288's RTL. The reroute

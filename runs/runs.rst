@@ -470,6 +470,16 @@ macros apart).
      - no marker after routing
      - skew within clk_mem 0.72 ns at ss on the routed database; 37 trunk drivers partially unannotated after the fast session
      - :doc:`full-26`
+   * - antenna-rounds
+     - 5d5ca36, full-34's final-session database, one antenna round and one routing pass in each of two cases, 8 and 6 threads, scratch folders
+     - one detailed-routing pass after each case's diodes
+     - not read
+     -
+     - not read
+     -
+     - 0 markers in both; antenna 19 nets over the ratio before, 5 after the round of b4701e3 (repair_antennas, 85 diodes), 0 after a diode beside every gate of the 19 nets (116 diodes)
+     - 4 of the 5 left were over at gates other than those that got diodes
+     - :doc:`antenna-rounds`
    * - full-34
      - 5d5ca36, flow b4701e3 (up to four antenna rounds in the reroute stage), one build from a clean clone with an empty folder, 14 threads
      - reroute stage's third antenna round when the session had to land

@@ -20,7 +20,7 @@ in those records, in runs/history.rst and in runs/releases.rst.
 ## Status
 
 The design is **not signed off**, and no layout of the current RTL has finished here.
-`make signoff` on 78ee31e from a clean checkout (issue 45) reached sign-off and failed on
+`make signoff` on 78ee31e from a clean checkout reached sign-off and failed on
 two items that `signoff/pending` did not list: 6 nets over the antenna ratio on met3 (up
 to 1,311 against 400), and three record figures, since runs/signoff.csv holds run
 full-28's figures, of b6a4288's RTL (cell area 1.1425e6 against 1.1034e6 um2, excepted
@@ -111,10 +111,10 @@ Each layout item has its row, best figure and cause in `signoff/pending`.
 
 - No layout of 5d5ca36's RTL has finished here, so no layout figure above is of the
   current RTL, no acceptance result is measured on it, and sign-off has not run on it
-  here. A build of 78ee31e from a clean checkout reached sign-off elsewhere (issue 45).
+  here. A build of 78ee31e from a clean checkout reached sign-off elsewhere.
 - Record: runs/signoff.csv holds run full-28's figures, of b6a4288's RTL. Cell area,
   excepted endpoints and power moved past 2% on 5d5ca36's RTL and stand in
-  `signoff/pending` with the figures of issue 45's run until a build of 5d5ca36's RTL
+  `signoff/pending` with the figures of that run until a build of 5d5ca36's RTL
   reaches sign-off here with `--record`.
 - Antenna: the reroute stage's antenna rounds converge slowly. In run full-34 it found 19
   nets over the ratio after its routing, 6 after the first round and 5 after the second
@@ -162,7 +162,7 @@ Each layout item has its row, best figure and cause in `signoff/pending`.
 - Clock reach (E7): 239 clock pins beyond 3.4 mm of clk_line in full-28, because the west
   pins stand 3.6 to 3.8 mm from it. Moving them south met the reach in a trial but cost
   0.5 ns of setup at global route (runs/place-clock-reach.rst).
-- No non-default rule on the trunk, which issue 11 asks for. Set at the routing stage,
+- No non-default routing rule on the clock trunk. Set at the routing stage,
   after the tree's balance, it raised clk_mem's skew at ss from 0.60 to 0.72 ns and left
   37 trunk drivers partially unannotated after the ECO's reroute (run full-26, N9), so
   it was taken out again.
@@ -279,7 +279,7 @@ GNU make, and the sky130A kit with sky130_fd_sc_hd and sky130_sram_macros under
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: sign-off's lock, design, bench, coverage and mutants checks, the clock alignment simulation on the RTL and its failure on three bad copies of clock_reset, the four-state simulations on the RTL (after reset, and from unknown registers), the reroute stage's marker count on its cases (tests/reroute: two markers must count 2; seen to fail once on a copy of the stage that counted shorts only, not committed), the port tests and their bad cases (tests/ports: seven runs, and each tests/cases/ports_*.patch must make its own run fail), the flow through placement, `signoff run --early` on the placed database, the shift-capture proof on the placed database (it must pass, and fail on tests/cases/shift_scan_en_low.sdc), and the floorplan check. |
-| `make place`, `make cts`, `make route`, `make eco`, `make balance`, `make closing`, `make final`, `make reroute`, `make finish` | The flow up to that stage, in this order; each stage saves a database under `build/`. `make route` repairs slew and capacitance on the global route with 30% margins and test_mode's and scan_en's case analysis lifted, then routes in detail with no antenna round. `make eco` (`flow/eco.sh`) runs four sessions on the routed database, each extracting its parasitics, repairing and routing in separate OpenROAD sessions. skew: on the routed tree at ss, every clock leaf whose earliest sink comes 0.60 ns or more before its domain's latest gets a delay cell ahead of its driver, if its own latest sink stays at least 0.02 ns before the domain's latest. shift: hold in mode shift at ss. fast: hold in mode func at ff. typical: hold in mode func at tt. `make balance` (flow/balance.tcl) puts a delay cell ahead of each register clock pin whose partners in another domain lead it by more than 0.5 ns at ss, within the room that its partners' earliest arrival and its own domain's latest register leave, in `build/balance/`. `make closing` repairs setup (0.05 ns margin) and hold in mode func at ss on the balanced database, then slew and capacitance at ss, in `build/closing/`, so that the last such repair is the slow corner's (review N12): on the placement estimate with 30% margins, with test_mode's and scan_en's case analysis lifted; each net over the limits on the session's extracted wires is then repaired again on the estimate scaled by its ratio of extracted to estimated capacitance, every other net held, and the driver of a found net that the scaled repair left whole goes to up to four times its drive, or, at the top of its family, gets a buf_8 halfway to its farthest load. A timing repair that stops on RSZ-0074 has the named net routed again globally and is repeated, then repeated without buffering; a stop that remains is written to the session's report. `make final` repairs hold at ff once more and makes up to two antenna rounds after its routing. `make reroute` finds the nets whose global-route guides reach more than one routing cell into an SRAM macro, routes them again globally on their own and in detail, and fails if a guide still crosses a macro or the router leaves a marker (review N11); with no such net it routes once more when the final session left markers or antenna misses, and fails on markers left. After its routing, up to four antenna rounds (diodes, then one more detailed-routing pass) follow while nets break the antenna rule, and its log gives the count left, which sign-off's antenna check judges. `make finish` adds fill and writes `build/final/muriqui_hfb.gds` and the layout picture. Every stage of the flow runs in every build. Outside the chain, and still built from their databases: `make slow` (the closing session's setup and hold repair alone, on the shift session's database) and `make electrical` (its slew and capacitance repair alone, on the fast session's database), both in the chain up to bd0019d; `make touchup` (the electrical session once more at ss on the final session's database, in `build/touchup/`) and `make retouch` (the electrical session and the reroute once more, on the rerouted database, in `build/retouch/`), which run full-28 ran with the flow of 6303964. |
+| `make place`, `make cts`, `make route`, `make eco`, `make balance`, `make closing`, `make final`, `make reroute`, `make finish` | The flow up to that stage, in this order; each stage saves a database under `build/`. `make route` repairs slew and capacitance on the global route with 30% margins and test_mode's and scan_en's case analysis lifted, then routes in detail with no antenna round. `make eco` (`flow/eco.sh`) runs four sessions on the routed database, each extracting its parasitics, repairing and routing in separate OpenROAD sessions. skew: on the routed tree at ss, every clock leaf whose earliest sink comes 0.60 ns or more before its domain's latest gets a delay cell ahead of its driver, if its own latest sink stays at least 0.02 ns before the domain's latest. shift: hold in mode shift at ss. fast: hold in mode func at ff. typical: hold in mode func at tt. `make balance` (flow/balance.tcl) puts a delay cell ahead of each register clock pin whose partners in another domain lead it by more than 0.5 ns at ss, within the room that its partners' earliest arrival and its own domain's latest register leave, in `build/balance/`. `make closing` repairs setup (0.05 ns margin) and hold in mode func at ss on the balanced database, then slew and capacitance at ss, in `build/closing/`, so that the last such repair is the slow corner's (review N12): on the placement estimate with 30% margins, with test_mode's and scan_en's case analysis lifted; each net over the limits on the session's extracted wires is then repaired again on the estimate scaled by its ratio of extracted to estimated capacitance, every other net held, and the driver of a found net that the scaled repair left whole goes to up to four times its drive, or, at the top of its family, gets a buf_8 halfway to its farthest load. A timing repair that stops on RSZ-0074 has the named net routed again globally and is repeated, then repeated without buffering; a stop that remains is written to the session's report. `make final` repairs hold at ff once more and makes up to two antenna rounds after its routing. `make reroute` finds the nets whose global-route guides reach more than one routing cell into an SRAM macro, routes them again globally on their own and in detail, and fails if a guide still crosses a macro or the router leaves a marker (review N11); with no such net it routes once more when the final session left markers or antenna misses, and fails on markers left. After its routing, up to four antenna rounds follow while nets break the antenna rule (`flow/antenna.tcl`): each net over the ratio gets a diode beside every gate input it drives that has none within 10 um, and is routed again globally and in detail; the log names the nets left, which sign-off's antenna check judges. `make finish` adds fill and writes `build/final/muriqui_hfb.gds` and the layout picture. Every stage of the flow runs in every build. Outside the chain, and still built from their databases: `make slow` (the closing session's setup and hold repair alone, on the shift session's database) and `make electrical` (its slew and capacitance repair alone, on the fast session's database), both in the chain up to bd0019d; `make touchup` (the electrical session once more at ss on the final session's database, in `build/touchup/`) and `make retouch` (the electrical session and the reroute once more, on the rerouted database, in `build/retouch/`), which run full-28 ran with the flow of 6303964. |
 | `make views` | Hand-off views in `build/views/`: netlist, LEF, Liberty and SPEF per corner, SDC per mode, one corner a session. The LEF and the Liberty views of the current layout are committed under `views/`, and sign-off's rebuilt check compares them with the ones just built. |
 | `make check_views` | Reads every view back (LEF against the layout, Liberty against the block's own timing, SDC slack against the constraints) and then checks that ten damaged copies fail. |
 | `make signoff` | Everything to GDS and views, then `signoff run signoff/muriqui_hfb.toml` and, beside it, the project's own checks (clock alignment, four-state, scan shift, clock insertion and skew, clock-tree slew, SRAM input slew, clock reach, the bound runs, shift capture, floorplan, views). `RECORD=1` renews runs/signoff.csv. |
