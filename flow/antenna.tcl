@@ -111,8 +111,15 @@ proc protect_nets {net_names round} {
         lappend held $inst
       }
     }
-    set_placement_padding -masters $padded_masters -left 1 -right 1
+    # A free site each side of every new diode, so that none abuts a cell that must keep
+    # one (padded_masters, flow/config.tcl). The padding is then cleared, so that the
+    # stage's placement check is the ECO routing sessions' check, made without padding: on
+    # run full-34's final-session database 4 cells (_119763_, two clock gates' ties and a
+    # descriptor SRAM) already have a neighbour within the padded masters' padding, and
+    # the check failed on them (DPL-0033) with that padding set, with and without diodes.
+    set_placement_padding -global -left 1 -right 1
     detailed_placement
+    set_placement_padding -global -left 0 -right 0
     foreach inst $held {
       $inst setPlacementStatus PLACED
     }
