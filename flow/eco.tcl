@@ -120,13 +120,17 @@ proc eco_step {report command} {
 }
 # Timing repair. repair_timing buffers a net on its global route, read from the guides
 # that the database holds, and stops with RSZ-0074 when that route does not reach all of
-# the net's pins: in run full-32 the closing session's setup repair stopped at once on
-# egress's slot_req ("found route to 2 pins, expected 8") and the session went on, so no
-# setup was repaired. A stop on RSZ-0074 now has the named net routed again globally (one
-# of its pins is disconnected and connected again, which marks it for the incremental
-# global route) and the repair repeated, up to timing_retries times; a repair that still
-# stops is repeated without buffering (sizing, pin swaps and cloning use no global route).
-# A stop that remains is recorded in the stage's report as "stopped".
+# the net's pins ("Failed to build tree from global routes for pin P and net N ... found
+# route to 1 pins, expected 6"). The error that catch returns is the message ID alone, so
+# the net's name is read from the logged message, which the repair's output is captured
+# for. A stop on RSZ-0074 has the named net routed again globally (one of its pins is
+# disconnected and connected again, which marks it for the incremental global route) and
+# the repair repeated. If the repair stops on that net again, the net is held as it is
+# (dont_touch) while the repair is repeated with buffering everywhere else, up to
+# timing_retries repeats in all: in trial closing-rsz, on run full-34's balanced
+# database, the net's route after the global reroute still reached 1 of its 6 pins. A
+# repair that still stops is repeated without buffering (sizing, pin swaps and cloning use
+# no global route). A stop that remains is recorded in the stage's report as "stopped".
 set timing_retries 3
 proc route_net_globally {net_name} {
   set net [[ord::get_db_block] findNet $net_name]
@@ -149,35 +153,73 @@ proc route_net_globally {net_name} {
   global_route -start_incremental
   return 1
 }
+# The net that an RSZ-0074 message names: "... for pin 'P' and net 'N' at grid ..." (the
+# quotes may be missing); else the net on the named pin. Empty when neither is found.
+proc rsz0074_net {text} {
+  foreach line [split $text "\n"] {
+    if {![string match "*RSZ-0074*" $line] && ![string match "*build tree from global routes*" $line]} {
+      continue
+    }
+    if {[regexp {and net '([^']+)'} $line -> name] || [regexp {and net (\S+)} $line -> name]} {
+      set name [string trimright $name ":,"]
+      if {[[ord::get_db_block] findNet $name] ne "NULL"} {
+        return $name
+      }
+      set plain [string map {\\ {}} $name]
+      if {[[ord::get_db_block] findNet $plain] ne "NULL"} {
+        return $plain
+      }
+    }
+    if {[regexp {for pin '([^']+)'} $line -> pin_name] || [regexp {for pin (\S+)} $line -> pin_name]} {
+      foreach candidate [list $pin_name [string map {\\ {}} $pin_name]] {
+        set nets [get_nets -quiet -of_objects [get_pins -quiet $candidate]]
+        if {[llength $nets] > 0} {
+          return [get_full_name [lindex $nets 0]]
+        }
+      }
+    }
+  }
+  return ""
+}
 proc timing_step {report arguments} {
   global timing_retries
   set command [list repair_timing {*}$arguments]
+  set rerouted {}
+  set held {}
+  set done 0
   for {set attempt 0} {$attempt <= $timing_retries} {incr attempt} {
-    if {![catch {uplevel #0 $command} message]} {
+    utl::teeStringBegin
+    set failed [catch {uplevel #0 $command} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
       puts $report "done: $command"
-      return 1
+      set done 1
+      break
     }
     puts "ECO: '$command' stopped: $message"
     puts $report "stopped: $command: $message"
-    set net_name ""
-    if {![regexp {RSZ-0074|build tree from global routes} $message]} {
+    if {![regexp {RSZ-0074|build tree from global routes} "$message $output"]} {
       break
     }
-    if {![regexp {and net '?([^' :]+)'?:} $message -> net_name]
-        && [regexp {for pin '?([^' ]+)'?} $message -> pin_name]} {
-      set nets [get_nets -quiet -of_objects [get_pins -quiet $pin_name]]
-      if {[llength $nets] > 0} {
-        set net_name [get_full_name [lindex $nets 0]]
-      }
-    }
-    if {$attempt == $timing_retries} {
+    set net_name [rsz0074_net "$message\n$output"]
+    if {$attempt == $timing_retries || $net_name eq "" || $net_name in $held} {
+      puts $report "  no net to route again or to hold found in the message"
       break
     }
-    if {$net_name eq "" || ![route_net_globally $net_name]} {
-      puts $report "  no net to route again found in the message"
-      break
+    if {$net_name ni $rerouted && [route_net_globally $net_name]} {
+      lappend rerouted $net_name
+      puts $report "  $net_name routed again globally; the repair is repeated"
+    } else {
+      set_dont_touch [get_nets $net_name]
+      lappend held $net_name
+      puts $report "  $net_name held as it is (its global route still does not reach its pins); the repair is repeated"
     }
-    puts $report "  $net_name routed again globally; the repair is repeated"
+  }
+  foreach net_name $held {
+    unset_dont_touch [get_nets $net_name]
+  }
+  if {$done} {
+    return 1
   }
   if {[lsearch -exact $arguments -skip_buffering] < 0} {
     puts $report "  the repair is repeated without buffering"

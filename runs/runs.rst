@@ -470,6 +470,16 @@ macros apart).
      - no marker after routing
      - skew within clk_mem 0.72 ns at ss on the routed database; 37 trunk drivers partially unannotated after the fast session
      - :doc:`full-26`
+   * - closing-rsz
+     - 5d5ca36, full-34's balanced database and the closing session's extraction, the closing session's repair only, 6 threads, scratch folder
+     - the closing session's setup and hold repair
+     - -0.68 at ss on the extraction; +0.333 on the repair's estimate after it
+     - not read
+     - not read
+     -
+     -
+     - RSZ-0074 at slot_req twice (before and after its global reroute); with the net held, the repair with buffering completed (1 sizing, 4 pin swaps)
+     - :doc:`closing-rsz`
    * - antenna-rounds
      - 5d5ca36, full-34's final-session database, one antenna round and one routing pass in each of two cases, 8 and 6 threads, scratch folders
      - one detailed-routing pass after each case's diodes

@@ -279,7 +279,7 @@ GNU make, and the sky130A kit with sky130_fd_sc_hd and sky130_sram_macros under
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: sign-off's lock, design, bench, coverage and mutants checks, the clock alignment simulation on the RTL and its failure on three bad copies of clock_reset, the four-state simulations on the RTL (after reset, and from unknown registers), the reroute stage's marker count on its cases (tests/reroute: two markers must count 2; seen to fail once on a copy of the stage that counted shorts only, not committed), the port tests and their bad cases (tests/ports: seven runs, and each tests/cases/ports_*.patch must make its own run fail), the flow through placement, `signoff run --early` on the placed database, the shift-capture proof on the placed database (it must pass, and fail on tests/cases/shift_scan_en_low.sdc), and the floorplan check. |
-| `make place`, `make cts`, `make route`, `make eco`, `make balance`, `make closing`, `make final`, `make reroute`, `make finish` | The flow up to that stage, in this order; each stage saves a database under `build/`. `make route` repairs slew and capacitance on the global route with 30% margins and test_mode's and scan_en's case analysis lifted, then routes in detail with no antenna round. `make eco` (`flow/eco.sh`) runs four sessions on the routed database, each extracting its parasitics, repairing and routing in separate OpenROAD sessions. skew: on the routed tree at ss, every clock leaf whose earliest sink comes 0.60 ns or more before its domain's latest gets a delay cell ahead of its driver, if its own latest sink stays at least 0.02 ns before the domain's latest. shift: hold in mode shift at ss. fast: hold in mode func at ff. typical: hold in mode func at tt. `make balance` (flow/balance.tcl) puts a delay cell ahead of each register clock pin whose partners in another domain lead it by more than 0.5 ns at ss, within the room that its partners' earliest arrival and its own domain's latest register leave, in `build/balance/`. `make closing` repairs setup (0.05 ns margin) and hold in mode func at ss on the balanced database, then slew and capacitance at ss, in `build/closing/`, so that the last such repair is the slow corner's (review N12): on the placement estimate with 30% margins, with test_mode's and scan_en's case analysis lifted; each net over the limits on the session's extracted wires is then repaired again on the estimate scaled by its ratio of extracted to estimated capacitance, every other net held, and the driver of a found net that the scaled repair left whole goes to up to four times its drive, or, at the top of its family, gets a buf_8 halfway to its farthest load. A timing repair that stops on RSZ-0074 has the named net routed again globally and is repeated, then repeated without buffering; a stop that remains is written to the session's report. `make final` repairs hold at ff once more and makes up to two antenna rounds after its routing. `make reroute` finds the nets whose global-route guides reach more than one routing cell into an SRAM macro, routes them again globally on their own and in detail, and fails if a guide still crosses a macro or the router leaves a marker (review N11); with no such net it routes once more when the final session left markers or antenna misses, and fails on markers left. After its routing, up to four antenna rounds follow while nets break the antenna rule (`flow/antenna.tcl`): each net over the ratio gets a diode beside every gate input it drives that has none within 10 um, and is routed again globally and in detail; the log names the nets left, which sign-off's antenna check judges. `make finish` adds fill and writes `build/final/muriqui_hfb.gds` and the layout picture. Every stage of the flow runs in every build. Outside the chain, and still built from their databases: `make slow` (the closing session's setup and hold repair alone, on the shift session's database) and `make electrical` (its slew and capacitance repair alone, on the fast session's database), both in the chain up to bd0019d; `make touchup` (the electrical session once more at ss on the final session's database, in `build/touchup/`) and `make retouch` (the electrical session and the reroute once more, on the rerouted database, in `build/retouch/`), which run full-28 ran with the flow of 6303964. |
+| `make place`, `make cts`, `make route`, `make eco`, `make balance`, `make closing`, `make final`, `make reroute`, `make finish` | The flow up to that stage, in this order; each stage saves a database under `build/`. `make route` repairs slew and capacitance on the global route with 30% margins and test_mode's and scan_en's case analysis lifted, then routes in detail with no antenna round. `make eco` (`flow/eco.sh`) runs four sessions on the routed database, each extracting its parasitics, repairing and routing in separate OpenROAD sessions. skew: on the routed tree at ss, every clock leaf whose earliest sink comes 0.60 ns or more before its domain's latest gets a delay cell ahead of its driver, if its own latest sink stays at least 0.02 ns before the domain's latest. shift: hold in mode shift at ss. fast: hold in mode func at ff. typical: hold in mode func at tt. `make balance` (flow/balance.tcl) puts a delay cell ahead of each register clock pin whose partners in another domain lead it by more than 0.5 ns at ss, within the room that its partners' earliest arrival and its own domain's latest register leave, in `build/balance/`. `make closing` repairs setup (0.05 ns margin) and hold in mode func at ss on the balanced database, then slew and capacitance at ss, in `build/closing/`, so that the last such repair is the slow corner's (review N12): on the placement estimate with 30% margins, with test_mode's and scan_en's case analysis lifted; each net over the limits on the session's extracted wires is then repaired again on the estimate scaled by its ratio of extracted to estimated capacitance, every other net held, and the driver of a found net that the scaled repair left whole goes to up to four times its drive, or, at the top of its family, gets a buf_8 halfway to its farthest load. A timing repair that stops on RSZ-0074 has the net that the logged message names routed again globally and is repeated; if it stops on that net again, the net is held as it is and the repair repeated with buffering elsewhere (runs/closing-rsz.rst); a repair that still stops is repeated without buffering, and a stop that remains is written to the session's report. `make final` repairs hold at ff once more and makes up to two antenna rounds after its routing. `make reroute` finds the nets whose global-route guides reach more than one routing cell into an SRAM macro, routes them again globally on their own and in detail, and fails if a guide still crosses a macro or the router leaves a marker (review N11); with no such net it routes once more when the final session left markers or antenna misses, and fails on markers left. After its routing, up to four antenna rounds follow while nets break the antenna rule (`flow/antenna.tcl`): each net over the ratio gets a diode beside every gate input it drives that has none within 10 um, and is routed again globally and in detail; the log names the nets left, which sign-off's antenna check judges. `make finish` adds fill and writes `build/final/muriqui_hfb.gds` and the layout picture. Every stage of the flow runs in every build. Outside the chain, and still built from their databases: `make slow` (the closing session's setup and hold repair alone, on the shift session's database) and `make electrical` (its slew and capacitance repair alone, on the fast session's database), both in the chain up to bd0019d; `make touchup` (the electrical session once more at ss on the final session's database, in `build/touchup/`) and `make retouch` (the electrical session and the reroute once more, on the rerouted database, in `build/retouch/`), which run full-28 ran with the flow of 6303964. |
 | `make views` | Hand-off views in `build/views/`: netlist, LEF, Liberty and SPEF per corner, SDC per mode, one corner a session. The LEF and the Liberty views of the current layout are committed under `views/`, and sign-off's rebuilt check compares them with the ones just built. |
 | `make check_views` | Reads every view back (LEF against the layout, Liberty against the block's own timing, SDC slack against the constraints) and then checks that ten damaged copies fail. |
 | `make signoff` | Everything to GDS and views, then `signoff run signoff/muriqui_hfb.toml` and, beside it, the project's own checks (clock alignment, four-state, scan shift, clock insertion and skew, clock-tree slew, SRAM input slew, clock reach, the bound runs, shift capture, floorplan, views). `RECORD=1` renews runs/signoff.csv. |
