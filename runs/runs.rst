@@ -470,6 +470,16 @@ macros apart).
      - no marker after routing
      - skew within clk_mem 0.72 ns at ss on the routed database; 37 trunk drivers partially unannotated after the fast session
      - :doc:`full-26`
+   * - full-35
+     - 5d5ca36, full-34's build folder to the end of the final session (flow b4701e3), then the reroute stage on with flow e71286a (a diode beside every gate of each net over the antenna ratio), 14 threads
+     - sign-off (SIGNOFF FAIL only on four pending rows under which nothing failed any more; electrical open)
+     - +0.534 at sign-off, both modes
+     - not read
+     - +0.052 at sign-off, every corner
+     - none on the reroute stage's global route of its 2 nets
+     - 0 markers; antenna 19 nets over the ratio, 0 after one round (116 diodes); drc, lvs and routing pass
+     - 14 slew pins at ss (5.271 ns); clk_line to clk_mem 0.760 ns at ss; dividing gates 0.826 ns apart at ss with layout delays
+     - :doc:`full-35`
    * - closing-rsz
      - 5d5ca36, full-34's balanced database and the closing session's extraction, the closing session's repair only, 6 threads, scratch folder
      - the closing session's setup and hold repair

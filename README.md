@@ -7,9 +7,9 @@ IEEE 802.1Qbv gate is open, and sends it to the 2.5GBASE-T MAC on the east edge 
 32-bit word per 78.125 MHz clk_line cycle. It is one flat sky130hd block, `muriqui_hfb`,
 with ten SRAM macros and 32 streams.
 
-<img src="doc/layout.png" width="480" alt="Routed layout of run full-28 (RTL of b6a4288): met1 to met4 and the outline, SRAMs in two rows with the descriptor pair above, the north-east keep-out empty">
+<img src="doc/layout.png" width="480" alt="Routed layout of run full-35 (RTL of 5d5ca36): met1 to met4 and the outline, SRAMs in two rows with the descriptor pair above, the north-east keep-out empty">
 
-The picture is run full-28's final layout, of b6a4288's RTL, the last layout finished.
+The picture is run full-35's final layout, of 5d5ca36's RTL (flow e71286a), written by the finish stage (`flow/layout.py`).
 
 The specification is [doc/spec.rst](doc/spec.rst), the port and register behaviour
 [doc/interface.rst](doc/interface.rst), the plan review [doc/design_review.rst](doc/design_review.rst)
@@ -19,23 +19,28 @@ in those records, in runs/history.rst and in runs/releases.rst.
 
 ## Status
 
-The design is **not signed off**, and no layout of the current RTL has finished here.
-`make signoff` on 78ee31e from a clean checkout reached sign-off and failed on
-two items that `signoff/pending` did not list: 6 nets over the antenna ratio on met3 (up
-to 1,311 against 400), and three record figures, since runs/signoff.csv holds run
-full-28's figures, of b6a4288's RTL (cell area 1.1425e6 against 1.1034e6 um2, excepted
-endpoints 18,974 against 18,380, power 101.34 against 98.09 mW). The reroute stage, the
-last to route, now makes up to four antenna rounds while nets break the rule. Run full-34
-(runs/full-34.rst) builds 5d5ca36's RTL with that flow from an empty folder; it had not
-reached sign-off when these figures were written, so the record is not renewed and its
-three figures stand in `signoff/pending`; so does the antenna check, since that run's
-reroute stage had 5 nets over the ratio after two of its four rounds. Runs full-33 and full-34 read the same figures
-up to the closing session: setup -0.68 ns at ss on the closing session's extraction, a
-setup repair stopped on RSZ-0074 that fell back to sizing and pin swaps, and pairs
-across clk_line and clk_mem up to 1.110 ns apart at ss after the balance stage. The last
-layout finished here is run full-28's, of b6a4288's RTL (SIGNOFF FAIL,
-runs/full-28.rst), whose RTL has both defects that 5d5ca36 mends; the layout rows below
-are its figures and stand only for that RTL, and the committed views are its views.
+The design is **not signed off**. Run full-35 (runs/full-35.rst) finished the first
+layout of 5d5ca36's RTL, the current RTL: run full-34's build folder (every stage to the
+end of the final session, flow b4701e3) taken on from the reroute stage with the flow of
+e71286a, whose reroute stage put a diode beside every gate of the 19 nets over the
+antenna ratio and left none after one round. `make signoff RECORD=1` on it ended SIGNOFF
+FAIL, with 27 checks passed: it failed only on the antenna check's and the record check's
+pending rows, under which nothing failed any more (those four rows are now removed;
+sign-off's antenna check with the new list passes), and electrical stood open on its
+pending row. Setup and hold are met at every corner in both modes on the extracted layout
+(worst setup slack +0.534 ns, worst hold slack +0.052 ns), no net is over the antenna
+ratio, and drc, lvs, routing, IR drop, equivalence, gate-level simulation, the clocks
+check and the rebuilt check of the committed views pass; runs/signoff.csv holds the run's
+figures and the committed views are its views. What fails: 14 slew pins at ss (worst
+wire10298/A, 5.271 ns against 1.5 ns), 7 at tt and at ff, on the nets of buf_16 repeaters
+in the gap between banks 4 and 5 whose routes run 4.5 to 4.7 mm for about 0.6 mm; 5 SRAM
+inputs over 0.5 ns at ss (worst 0.560 ns); skew across clk_line and clk_mem 0.760 ns at
+ss, from clock_reset's mem_up, for which the balance stage had no room (within every
+domain the skew is within 0.6 ns at ss and ff); clock insertion at ss; clock reach; and,
+with layout delays at ss, the dividing gates rose up to 0.826 ns apart (second acceptance
+result). The flow's later commit dc06d48 (the closing session's repair on RSZ-0074) is in
+no finished layout: run full-35's closing session is run full-34's, whose setup repair
+was done without buffering.
 
 The RTL is that of 5d5ca36. It mends two defects that simulation at the ports found in
 b6a4288's RTL: frames of about 700 bytes or more never passed a list of short entries,
@@ -48,12 +53,14 @@ control's next class_open with a registered close as if the class were open, so 
 changes at the same edge as class_open. Each mend has a bench test, run by
 `tests/ports/run_ports.sh`, that fails on b6a4288's RTL and passes on 5d5ca36's.
 
-CI passed on 78ee31e (4,589 s). It has not run on the later commits, which change the reroute stage, documents, run records and `signoff/pending`.
+CI passed on 13abad2 (4,541 s). It has not run on the later commits, which change the
+reroute stage's antenna rounds, the closing session's timing repair, documents, run
+records, the committed views, runs/signoff.csv and `signoff/pending`.
 
 ## Targets and results
 
-Function rows are of 5d5ca36's RTL. Layout rows are of run full-28's layout, of
-b6a4288's RTL, the last that finished (see Status).
+Every row is of 5d5ca36's RTL. Layout rows are of run full-35's layout (runs/full-35.rst), the
+first finished layout of that RTL, and of its `make signoff RECORD=1` run.
 
 | Target | Specification | Measured | Run | Met |
 |---|---|---|---|---|
@@ -61,29 +68,29 @@ b6a4288's RTL, the last that finished (see Status).
 | Release time to first egress word, no contention | at most 18 clk_line cycles | 11 cycles | bench `+test=latency` on 5d5ca36 (`make ci` on fa17b0c) | yes |
 | Release as the class opens (review N16) | the same bound; intervals of 1,024 ns or more | at most 17 cycles over 84 frames released 0 to 12 ns after an opening in every line phase (16 / 17 / 16 / 17 by phase; b6a4288's RTL: 19) | `tests/ports/run_ports.sh` (opening_release) on 5d5ca36 | yes |
 | Frames and reads under lists of short entries (review N3) | every gate open: first word within 18 cycles of the release | 8 x 400, 600 and 700 ns and 32 x 100 ns: frames within 11 cycles, the read's response in 19; frames of 64, 800, 1,500 and 2,048 bytes under 32 x 100 ns and 32 x 175 ns: within 10 to 11 cycles (b6a4288's RTL: under 32 x 100 ns no frame of 800 bytes or more left) | `tests/ports/run_ports.sh` (short_list, long_short_list) on 5d5ca36 | yes |
-| Setup at ss_100C_1v60, routed and extracted | slack not negative | met in both modes, worst +0.366 ns | full-28 sign-off (b6a4288) | yes |
-| Hold at ss, tt and ff, routed and extracted | slack not negative | met at every corner in both modes, worst +0.063 ns | full-28 sign-off (b6a4288) | yes |
-| Slew and capacitance | Liberty and 1.5 ns | 1 slew pin at ss, wire8486/A with 2.103 ns; no capacitance miss, none at tt or ff | full-28 sign-off (b6a4288) | no |
-| SRAM input transition | 0.5 ns at ss | every one of 586 pins within, worst 0.452 ns | full-28, `scripts/sram_slew.tcl` | yes |
-| Antenna | every net within the kit's ratio | no net over | full-28 sign-off (b6a4288) | yes |
-| Clock insertion delay | 3.5 ns clk_line, 4.0 ns through the dividers, SRAM pins and clk_ing_o included | 5.12 / 5.34 / 5.19 ns at ss (clk_line / clk_mem / clk_ing), clk_ing_o 5.85 ns at ss; within the limits at ff | full-28, `scripts/run_clock_skew.sh` | ff only |
-| Skew within a domain and across exchanging domains | 0.6 ns | clk_mem 0.71 ns at ss; every other figure within 0.6 ns at ss, every figure at ff | full-28, `scripts/run_clock_skew.sh` | no |
-| Clock pins within reach of clk_line | about 3.4 mm, Manhattan | 239 pins over, the farthest 3,737 um (ingress at the west pins) | full-28, `scripts/clock_reach.tcl` | no |
-| Clock-tree slew | 1.5 ns at every clock-tree pin | worst 0.549 ns at ss | full-28, `scripts/run_clock_slew.sh` | yes |
-| Clock-pin slew at tt and port skew | 150 ps; port skew 1.2 ns (sign-off's clocks check) | clocks passes | full-28 sign-off (b6a4288) | yes |
-| Power | for IR drop and the workload | 98.09 mW | full-28 sign-off (b6a4288) | measured |
-| Static IR drop | 3% per rail with 4 mW per SRAM | within the limit (sign-off's ir check passed) | full-28 sign-off (b6a4288) | yes |
-| DRC, LVS and routing | clean | drc, lvs and routing pass | full-28 sign-off (b6a4288) | yes |
-| Outline and starting utilization | landscape 3:2 at 45%, die 8,400,000 to 8,410,000 um2 | 3,552.58 x 2,365.96 um (8,405,262 um2), 45.2% | floorplan check and sign-off goals (full-28) | yes |
-| North-east keep-out | about a tenth, no cells, macros or signal routing | 10.0%, empty, blocked on met1 to met4 | floorplan check (full-28) | yes |
-| Scan | 8 chains, clock gates on every bank and unit | 8 chains, every bit as shifted in | full-28, `scripts/run_scan_shift.sh` | yes |
-| Hand-off views | read back; Liberty with every port's arcs; rebuilt equal to the committed ones | `make check_views` passes on full-28's views; sign-off's rebuilt check was not run on them after they were committed | full-28 | read back only |
+| Setup at ss_100C_1v60, routed and extracted | slack not negative | met in both modes, worst +0.534 ns | full-35 sign-off | yes |
+| Hold at ss, tt and ff, routed and extracted | slack not negative | met at every corner in both modes, worst +0.052 ns | full-35 sign-off | yes |
+| Slew and capacitance | Liberty and 1.5 ns | 14 slew pins at ss, worst wire10298/A 5.271 ns; 7 at tt (3.711 ns) and 7 at ff (2.599 ns); no capacitance miss | full-35 sign-off | no |
+| SRAM input transition | 0.5 ns at ss | 5 of 586 pins over, worst 0.560 ns at bank 0's din0[4] | full-35, `scripts/sram_slew.tcl` | no |
+| Antenna | every net within the kit's ratio | no net over | full-35 sign-off | yes |
+| Clock insertion delay | 3.5 ns clk_line, 4.0 ns through the dividers, SRAM pins and clk_ing_o included | 5.54 / 5.98 / 5.86 ns at ss (clk_line / clk_mem / clk_ing), clk_ing_o 6.68 ns at ss; 2.09 / 2.31 / 2.25 and 2.58 ns at ff | full-35, `scripts/run_clock_skew.sh` | ff only |
+| Skew within a domain and across exchanging domains | 0.6 ns | within: 0.46 / 0.59 / 0.53 ns at ss, 0.17 / 0.31 / 0.26 ns at ff; across: clk_line to clk_mem 0.760 ns at ss (mem_up), every other pair within 0.47 ns at ss; every pair within 0.35 ns at ff | full-35, `scripts/run_clock_skew.sh` | no |
+| Clock pins within reach of clk_line | about 3.4 mm, Manhattan | 304 pins over, the farthest 3,755 um (ingress at the west pins) | full-35, `scripts/clock_reach.tcl` | no |
+| Clock-tree slew | 1.5 ns at every clock-tree pin | worst 0.791 ns at ss, 0.379 ns at ff | full-35, `scripts/run_clock_slew.sh` | yes |
+| Clock-pin slew at tt and port skew | 150 ps; port skew 1.2 ns (sign-off's clocks check) | clocks passes | full-35 sign-off | yes |
+| Power | for IR drop and the workload | 101.34 mW | full-35 sign-off | measured |
+| Static IR drop | 3% per rail with 4 mW per SRAM | within the limit (sign-off's ir check passed) | full-35 sign-off | yes |
+| DRC, LVS and routing | clean | drc, lvs and routing pass | full-35 sign-off | yes |
+| Outline and starting utilization | landscape 3:2 at 45%, die 8,400,000 to 8,410,000 um2 | 3,552.58 x 2,365.96 um (8,405,262 um2), 45.4% | floorplan check (full-35) | yes |
+| North-east keep-out | about a tenth, no cells, macros or signal routing | 10.0%, empty, blocked on met1 to met4 | floorplan check (full-35) | yes |
+| Scan | 8 chains, clock gates on every bank and unit | 8 chains, every bit as shifted in | full-35, `scripts/run_scan_shift.sh` | yes |
+| Hand-off views | read back; Liberty with every port's arcs; rebuilt equal to the committed ones | `make check_views` passes on full-35's views (read back against the final layout, and its damaged copies fail); sign-off's rebuilt check passes, 4 of 4 | full-35 | yes |
 | Line and branch coverage | 90% | lines 99.6%, branches 98.8% | `signoff run --only lock,design,bench,coverage,mutants` on 5d5ca36's RTL (`make ci` on fa17b0c) | yes |
 | Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20, survivors listed below | the same run | yes |
 | Gate-list re-alignment and stale-drop bounds (review C5, C6) | the specification's formula and table; 2^24 ns + 1,019.2 ns | 84 / 138 / 174 / 264 cycles against 87 / 141 / 180 / 275 (with a commit pending 150 / 204 / 240 / 330 against 157 / 211 / 250 / 345); drop at most 2^24 ns + 881 ns | `tests/bounds/run_bounds.sh` on 5d5ca36 | yes |
 | No start during a re-alignment (review C8) | no frame or response starts, held gate state | held state and OVERRUN pass; a head that the load makes due waits for the end of the re-alignment (144 line cycles) and then for its gate (N1) | `tests/bounds/run_bounds.sh` and `tests/ports/run_ports.sh` (load_due) on 5d5ca36 | yes |
-| Cross-domain skew at both corners (first acceptance result) | within 0.6 ns | not measured on a layout of 5d5ca36 (see Acceptance results) | none finished | open |
-| Clock alignment after reset and scan exit (second acceptance result) | same clk_line edge | in zero delay on 5d5ca36's RTL: every reset, domain reset and scan exit aligned, no runt pulse; with layout delays not measured on a layout of 5d5ca36 | `scripts/run_alignment.sh` in `make ci` (`make ci` on fa17b0c) | RTL only |
+| Cross-domain skew at both corners (first acceptance result) | within 0.6 ns | 0.760 ns at ss (clk_line to clk_mem, mem_up), within 0.35 ns at ff | full-35, `scripts/run_clock_skew.sh` | no |
+| Clock alignment after reset and scan exit (second acceptance result) | same clk_line edge | netlist in zero delay: every reset, domain reset and scan exit aligned; layout delays: at ff every dividing gate within 0.343 ns over 907 clk_line edges and 0.398 ns over 189 scan_clk edges, at ss up to 0.826 and 0.949 ns apart (limit 0.6 ns, 1,098 errors) | full-35, `scripts/run_alignment.sh` and `scripts/run_alignment_sdf.sh` | no |
 
 SRAM timing rests on the kit's typical view alone, so every figure that involves an
 SRAM path is an estimate. The block is flat, so sign-off's own timing is flat timing and
@@ -98,70 +105,59 @@ fails on tests/cases/shift_scan_en_low.sdc, where scan_en is held low.
 
 ## Acceptance results
 
-Both results are to be measured on the final layout of 5d5ca36's RTL: cross-domain skew by
-`scripts/run_clock_skew.sh` with the views' SPEF at ss and ff, and the clock alignment
-after reset and scan exit by `scripts/run_alignment.sh` on its netlist and
-`scripts/run_alignment_sdf.sh` with its layout delays at ss and ff. No such layout has
-finished, so neither is given here. The last layout on which both were
-measured is full-25's, of 83e10ad's RTL (runs/full-25.rst).
+Both results are measured on run full-35's final layout, of 5d5ca36's RTL.
+
+Cross-domain skew, `scripts/run_clock_skew.sh` with the views' SPEF: at ss, clk_line to
+clk_mem reads 0.760 ns, from clock_reset's mem_up (clk_line, 5.22 ns, no derates) to
+scheduler registers of clk_mem (up to 5.98 ns); clk_mem to clk_line 0.460, clk_line to
+clk_ing 0.470 and clk_ing to clk_mem 0.400 ns. At ff every pair lies within 0.35 ns.
+Not met at ss.
+
+Clock alignment after reset and scan exit: `scripts/run_alignment.sh` on the layout
+netlist passes (zero delay). `scripts/run_alignment_sdf.sh` with the views' SPEF passes
+at ff (2,797 dividing gates within 0.343 ns over 907 clk_line edges and 0.398 ns over 189
+scan_clk edges) and fails at ss: after one clk_line edge the dividing gates rose up to
+0.826 ns apart (0.949 ns after a scan_clk edge), against 0.6 ns, in 1,098 errors (run
+full-25's layout, of 83e10ad's RTL: 0.356 ns). Each of the check's reset, domain-reset and
+scan-exit cases reads FAIL; every error line in its log is such a spread. Its cause was
+not traced.
 
 ## Open items
 
 Each layout item has its row, best figure and cause in `signoff/pending`.
 
-- No layout of 5d5ca36's RTL has finished here, so no layout figure above is of the
-  current RTL, no acceptance result is measured on it, and sign-off has not run on it
-  here. A build of 78ee31e from a clean checkout reached sign-off elsewhere.
-- Record: runs/signoff.csv holds run full-28's figures, of b6a4288's RTL. Cell area,
-  excepted endpoints and power moved past 2% on 5d5ca36's RTL and stand in
-  `signoff/pending` with the figures of that run until a build of 5d5ca36's RTL
-  reaches sign-off here with `--record`.
-- Antenna: the reroute stage's antenna rounds converge slowly. In run full-34 it found 19
-  nets over the ratio after its routing, 6 after the first round and 5 after the second
-  (a run of 78ee31e, with one round, ended with 6, up to 1,311 against 400 on met3), so
-  the item stands in `signoff/pending`. Why the passes lay such met3 runs was not traced.
-- Setup: the closing session's setup repair stops on RSZ-0074 at egress's slot_req when
-  the balance stage has put a delay cell ahead of that register (runs full-32 and
-  full-33). The Tcl error carries only the code, so the mend of 18bb791 finds no net to
-  route again and repeats the repair without buffering; the net must be read from the
-  log for that mend to work. Why slot_req's global route is incomplete was not traced.
-  Moving the electrical session's repair ahead of detailed routing took setup at the
-  closing session from -5.22 to -0.68 ns at ss; no extraction after the closing
-  session's routing has been read.
-- Skew across domains: in run full-33 the balance stage found clock_reset's mem_up, a
-  clk_line register at 5.480 ns at ss that launches into every clk_mem register, with
-  room for no delay cell while clk_mem's latest register read 6.590 ns (0.29 ns later
-  than the skew session's reading): pairs up to 1.110 ns apart against 0.6 ns. The skew
-  session's delay cells push clk_mem's latest register out; the balance stage can only
-  delay the early side within its own domain's latest.
-- Markers: no ECO session fails on the markers that its routing leaves (runs full-33
-  and full-34: 19 after the closing session; full-34's final session left none); the
-  reroute stage, last, fails on markers left, and in run full-34 its routing left none.
-- Build time: from an empty folder, run full-34 reached the end of its final session
-  4 h 39 min after its start (tree 22 min, routing stage 1 h 18 min, ECO 50 min,
-  balance 15 min, closing 25 min, final 1 h 29 min with two antenna rounds), and its
-  reroute stage had run 1 h 1 min, through two of its antenna rounds, when these figures were
-  written; with finish, views (about 20 min) and sign-off
-  (about 55 min) a build takes more than a session's six hours on this machine.
-- Clock insertion at ss (K1): 5.12 / 5.34 / 5.19 ns and 5.85 ns at clk_ing_o on full-28's
-  routed layout against 3.5 and 4.0 ns, within the limits at ff. The root select takes
-  about 0.7 ns, ten to twelve trunk inverters about 3 ns, the balance delay up to 0.7 ns,
-  and the region inverter, gate and leaf about 0.7 ns (read on full-24's tree). A trunk
-  with fewer stages is the next step.
-- clk_mem's skew at ss, 0.71 ns in full-28 against 0.6 ns: extraction spread the arrivals
-  that the tree stage had balanced on the placement estimate. The ECO's skew session
-  (71b20c2) puts delay cells ahead of the early leaves; on run full-32's balance-stage
-  database it read 0.590 ns at ss, with little margin; no finished layout has measured
-  it. Insertion there read 5.50 / 5.94 / 5.82 ns and 6.64 ns at clk_ing_o, later than
-  full-28's.
-- Slew: 1 slew pin at ss in full-28 (wire8486/A, 2.103 ns), which the retouch stage's
-  electrical session at ss did not find on its own extraction; full-27's worst was
-  1.972 ns. The ECO now splits long nets whose driver is at the top of its family
-  (71b20c2; 21 such splits in full-30's electrical session); no finished run has
-  measured it.
-- Clock reach (E7): 239 clock pins beyond 3.4 mm of clk_line in full-28, because the west
-  pins stand 3.6 to 3.8 mm from it. Moving them south met the reach in a trial but cost
-  0.5 ns of setup at global route (runs/place-clock-reach.rst).
+- Slew: 14 pins at ss over 1.5 ns in run full-35 (worst wire10298/A 5.271 ns, then
+  wire10229/A 4.961 ns), 7 at tt and at ff. wire10298 and wire10229 are buf_16 repeaters
+  in the 60 um gap between banks 4 and 5; the nets into them run 4,707 and 4,489 um for
+  about 600 um between their ends. Full-28's worst was 2.103 ns. The ECO's search on its
+  own extraction did not repair them; why, and why the routes detour so far, was not
+  traced.
+- SRAM input transition: 5 of 586 pins over 0.5 ns at ss in full-35 (worst 0.560 ns at
+  bank 0's din0[4]); none in full-28.
+- Skew across clk_line and clk_mem, 0.760 ns at ss in full-35: clock_reset's mem_up, a
+  clk_line register that launches into every clk_mem register, is clocked 0.76 ns
+  before clk_mem's latest register. The balance stage delays the early side of a pair
+  only within its own domain's latest register, and had no room for the 0.610 ns that
+  mem_up needed. Within every domain the skew is within 0.6 ns at ss and ff.
+- Dividing gates with layout delays at ss: up to 0.826 ns apart against 0.6 ns
+  (second acceptance result); not traced.
+- Clock insertion at ss (K1): 5.54 / 5.98 / 5.86 ns and 6.68 ns at clk_ing_o in full-35
+  (full-28: 5.12 / 5.34 / 5.19 and 5.85 ns) against 3.5 and 4.0 ns, within the limits at
+  ff. The root select takes about 0.7 ns, ten to twelve trunk inverters about 3 ns, the
+  balance delay up to 0.7 ns, and the region inverter, gate and leaf about 0.7 ns (read
+  on full-24's tree); the ECO's skew and balance delay cells add to the latest sinks. A
+  trunk with fewer stages is the next step.
+- Clock reach (E7): 304 clock pins beyond 3.4 mm of clk_line in full-35, the farthest
+  3,755 um, because the west pins stand 3.6 to 3.8 mm from it. Moving them south met the
+  reach in a trial but cost 0.5 ns of setup at global route (runs/place-clock-reach.rst).
+- The closing session's repair on RSZ-0074 (dc06d48: the net read from the logged
+  message, routed again globally, then held while the repair with buffering is
+  repeated) is in no finished layout; trial closing-rsz ran only the session's repair.
+  Why slot_req's route from its guides reaches none of its other pins was not traced.
+- Build time: run full-34 reached the end of its final session 4 h 39 min after its
+  start from an empty folder; run full-35's reroute stage took 23 min, finish 1 min,
+  views 8 min and sign-off 1 h 38 min beside the project's own checks, so a build from
+  an empty folder takes about 6 to 7 h on this machine, more than a session's six hours.
 - No non-default routing rule on the clock trunk. Set at the routing stage,
   after the tree's balance, it raised clk_mem's skew at ss from 0.60 to 0.72 ns and left
   37 trunk drivers partially unannotated after the ECO's reroute (run full-26, N9), so
