@@ -117,7 +117,10 @@ hand on the same build:
 The slew misses are on two buf_16 repeaters in the 60 um gap between banks 4 and 5:
 wire10298 (x 1,002.8, y 1,411.7 um), whose input net from wire10299 (x 1,261.3, y
 1,071.7) is routed 4,707 um long, and wire10229 (x 972.9, y 1,300.2), whose input net from
-wire10230 (x 951.7, y 1,564.0) is routed 4,489 um long.
+wire10230 (x 951.7, y 1,564.0) is routed 4,489 um long. The guides of both nets span x 0 to 1,270 um and y 462
+to 1,828 um: their global routes run round bank 4 (x 280 to 963 um, y 1,088 to 1,505 um)
+by the block's west edge instead of entering the gap from the south. The gap's congestion
+was not read.
 
 What this run shows
 ===================

@@ -129,9 +129,10 @@ Each layout item has its row, best figure and cause in `signoff/pending`.
 - Slew: 14 pins at ss over 1.5 ns in run full-35 (worst wire10298/A 5.271 ns, then
   wire10229/A 4.961 ns), 7 at tt and at ff. wire10298 and wire10229 are buf_16 repeaters
   in the 60 um gap between banks 4 and 5; the nets into them run 4,707 and 4,489 um for
-  about 600 um between their ends. Full-28's worst was 2.103 ns. The ECO's search on its
-  own extraction did not repair them; why, and why the routes detour so far, was not
-  traced.
+  about 600 um between their ends: their global routes run round bank 4 by the block's
+  west edge (guides from x 0 to 1,270 um) rather than into the gap from the south; the
+  gap's congestion was not read. Full-28's worst was 2.103 ns. Why the ECO's search on
+  its own extraction did not repair them was not traced.
 - SRAM input transition: 5 of 586 pins over 0.5 ns at ss in full-35 (worst 0.560 ns at
   bank 0's din0[4]); none in full-28.
 - Skew across clk_line and clk_mem, 0.760 ns at ss in full-35: clock_reset's mem_up, a
