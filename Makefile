@@ -205,15 +205,19 @@ $(eval $(call stamp,reroute,flow/reroute.sh flow/reroute.tcl flow/reroute_route.
 $(BUILD)/reroute.odb: $(STAMPS)/reroute.md5
 	REROUTE_INPUT=$(BUILD)/eco_final.odb REROUTE_INPUT_DRC=$(BUILD)/reports/route_drc_eco_final.rpt bash flow/reroute.sh
 
-# The retouch stage (the electrical session and the reroute once more, on the rerouted
-# database, in build/retouch) is no longer in the chain to the finish stage: it cost two
-# more detailed-routing passes for the reroute's few nets.
-# make retouch still builds it from the rerouted database, outside the build.
-$(eval $(call stamp,retouch,$(ECO_FILES) flow/reroute.sh flow/reroute.tcl flow/reroute_route.tcl flow/antenna.tcl $(CONFIG) $(SDC),$(BUILD)/reroute.odb))
+# The retouch stage, last in the chain ahead of the finish stage, in build/retouch: on the
+# rerouted database, the balance stage once more (flow/balance.tcl), then the electrical
+# session at ss (slew and capacitance on the extracted wires, flow/eco.tcl), then the
+# reroute stage once more. Run full-35 reached sign-off with 14 pins over the slew limit at
+# ss, all on nets of buffers that the closing session put in and routed, which no session
+# after it read at ss, and with clock_reset's mem_up 0.760 ns ahead of clk_mem's latest
+# register. It costs three more detailed-routing passes, each on the few nets it changes.
+$(eval $(call stamp,retouch,$(ECO_FILES) flow/balance.sh flow/balance.tcl flow/reroute.sh flow/reroute.tcl flow/reroute_route.tcl flow/antenna.tcl $(CONFIG) $(SDC),$(BUILD)/reroute.odb))
 $(BUILD)/retouch/reroute.odb: $(STAMPS)/retouch.md5
 	mkdir -p $(BUILD)/retouch/logs $(BUILD)/retouch/reports
 	ln -sfn ../kit $(BUILD)/retouch/kit
-	BUILD=$(BUILD)/retouch bash flow/eco.sh electrical $(BUILD)/reroute.odb
+	BUILD=$(BUILD)/retouch bash flow/balance.sh $(BUILD)/reroute.odb
+	BUILD=$(BUILD)/retouch bash flow/eco.sh electrical $(BUILD)/retouch/eco_skew.odb
 	BUILD=$(BUILD)/retouch REROUTE_INPUT=$(BUILD)/retouch/eco_electrical.odb \
 	  REROUTE_INPUT_DRC=$(BUILD)/retouch/reports/route_drc_eco_electrical.rpt bash flow/reroute.sh
 
@@ -221,7 +225,7 @@ $(BUILD)/retouch/reroute.odb: $(STAMPS)/retouch.md5
 # database without the ECO and the reroutes, as run full-10 did.
 ECO ?= 1
 ifeq ($(ECO),1)
-FINISH_SOURCE = $(BUILD)/reroute.odb
+FINISH_SOURCE = $(BUILD)/retouch/reroute.odb
 else
 FINISH_SOURCE = $(BUILD)/route.odb
 endif

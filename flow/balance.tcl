@@ -15,8 +15,10 @@
 # of its own ahead of that pin, if the pin's new arrival stays within balance_target of
 # its partners' earliest and no later than its own domain's latest sink, so that no pair
 # and no domain gets wider. Registers only; clock gates, SRAM pins and the root select
-# are left as they are, and SRAM pins are no partners here. Arrivals are OpenSTA's late rising arrivals with the SDC's
-# derate, as the skew session reads them.
+# are left as they are, and SRAM pins are no partners here. Arrivals are OpenSTA's late
+# rising arrivals without the SDC's derate (below). A pin that no cell brings within
+# balance_target takes the longest cell within its room. The stage runs twice: ahead of
+# the closing session, and in the retouch stage on the rerouted database (Makefile).
 #
 # The reading, placement and incremental global route follow flow/eco.tcl (a session of
 # the ECO), written out here rather than shared so that adding this stage changed no input
@@ -47,6 +49,10 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 read_spef $build/eco_skew.spef
 set_propagated_clock [all_clocks]
+# Arrivals without the SDC's derate, as scripts/clock_skew.tcl reads skew (a physical
+# figure): with the late derate of 1.05 on clock latencies of 5.5 to 6.6 ns, a pair's
+# derated gap reads about 0.05 ns more than its skew.
+unset_timing_derate
 set_wire_model slow
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock met2-met4
@@ -182,10 +188,27 @@ foreach name [lsort [array names partners]] {
   }
   set line [format "%s %s at %.3f ns, partners %.3f to %.3f ns, needs %.3f, room %.3f" \
     $domain($name) $name $arrival($name) $early $late $need $room]
+  # A pin whose need no cell within its room meets takes the longest cell within the room,
+  # which narrows its worst pair and widens neither pair nor domain: in runs full-33 to
+  # full-35, clock_reset's mem_up needed 0.610 ns with room for 0.330 ns, got no cell, and
+  # its pair into clk_mem read 0.760 ns at sign-off.
+  set partial 0
+  if {$chosen eq ""} {
+    foreach {cell delay} $balance_cells {
+      if {$delay <= $room} {
+        set chosen $cell
+        set partial 1
+      }
+    }
+  }
   if {$chosen eq ""} {
     puts $report "  $line: no delay cell fits"
     set worst_left [expr {max($worst_left, $need + $balance_target)}]
     continue
+  }
+  if {$partial} {
+    set line "$line, part of it"
+    set worst_left [expr {max($worst_left, $need + $balance_target - [dict get $balance_cells $chosen])}]
   }
   lappend chosen_pins [list $name $chosen $line]
 }

@@ -380,6 +380,189 @@ proc upsize_routed_drivers {routed} {
   }
   puts $eco_report "drivers upsized: $upsized"
 }
+# A net whose extracted capacitance exceeds the estimate's by more than the largest of
+# routed_scales runs far round a macro or a full channel, and a repair on a scaled
+# estimate buffers it on the straight line, where no route goes. In run full-35 the
+# closing session's repair put buffers in the channel between banks 4 and 5, which global
+# routing held full on met2 and met4 (12 to 16 nets in a gcell column of 15 met2 tracks),
+# and the nets to them were routed round bank 4 by the block's west edge, 4.5 to 4.7 mm:
+# 7 of the 11 pins over the slew limit at sign-off (up to 5.27 ns at ss). Such a net is
+# split along its own route instead: its global route's guides are walked from the driver
+# to each load, and a buf_16 goes in every split_length of that path, each driving the
+# loads that lie beyond it on the route. The halves are routed again from those points.
+set split_length 1200.0
+set route_split_count 0
+proc nearest_box {count centers x y} {
+  upvar $centers center
+  set best -1
+  set best_distance 0
+  for {set i 0} {$i < $count} {incr i} {
+    lassign $center($i) cx cy
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$best < 0 || $distance < $best_distance} {
+      set best $i
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+proc guide_path_split {name} {
+  global eco_report split_length
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set boxes {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set boxes [lsort -unique $boxes]
+  set count [llength $boxes]
+  if {$count == 0} {
+    puts $eco_report "  $name: no guides, not split"
+    return 0
+  }
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || [llength $loads] == 0} {
+    return 0
+  }
+  # Boxes that overlap or touch are joined (on one layer along a route, across layers by a via)
+  for {set i 0} {$i < $count} {incr i} {
+    lassign [lindex $boxes $i] x0 y0 x1 y1
+    set center($i) [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+    set next($i) {}
+  }
+  for {set i 0} {$i < $count} {incr i} {
+    lassign [lindex $boxes $i] ax0 ay0 ax1 ay1
+    for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+      lassign [lindex $boxes $j] bx0 by0 bx1 by1
+      if {$ax0 <= $bx1 && $bx0 <= $ax1 && $ay0 <= $by1 && $by0 <= $ay1} {
+        lappend next($i) $j
+        lappend next($j) $i
+      }
+    }
+  }
+  lassign [$driver getAvgXY] found dx dy
+  set start [nearest_box $count center $dx $dy]
+  # Shortest distances along the guides from the driver's box (Dijkstra on box centres)
+  for {set i 0} {$i < $count} {incr i} {
+    set distance($i) 1e18
+    set from($i) -1
+  }
+  set distance($start) 0
+  set open [list $start]
+  while {[llength $open] > 0} {
+    set best_index 0
+    set best [lindex $open 0]
+    for {set k 1} {$k < [llength $open]} {incr k} {
+      if {$distance([lindex $open $k]) < $distance($best)} {
+        set best [lindex $open $k]
+        set best_index $k
+      }
+    }
+    set open [lreplace $open $best_index $best_index]
+    lassign $center($best) bx by
+    foreach j $next($best) {
+      lassign $center($j) jx jy
+      set candidate [expr {$distance($best) + abs($jx - $bx) + abs($jy - $by)}]
+      if {$candidate < $distance($j)} {
+        set distance($j) $candidate
+        set from($j) $best
+        lappend open $j
+      }
+    }
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set farthest ""
+  set load_distance [dict create]
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found lx ly
+    set box [nearest_box $count center $lx $ly]
+    if {$distance($box) >= 1e18} {
+      puts $eco_report "  $name: the guides do not join the driver to [[$iterm getInst] getName], not split"
+      return 0
+    }
+    dict set load_distance $iterm $distance($box)
+    if {$farthest eq "" || $distance($box) > $distance($farthest_box)} {
+      set farthest $iterm
+      set farthest_box $box
+    }
+  }
+  set length [expr {double($distance($farthest_box)) / $dbu}]
+  set pieces [expr {int(ceil($length / $split_length))}]
+  if {$pieces < 2} {
+    puts $eco_report [format "  %s: route %.0f um, not split" $name $length]
+    return 0
+  }
+  # The path from the driver to the farthest load, as a list of box centres
+  set path {}
+  for {set i $farthest_box} {$i >= 0} {set i $from($i)} {
+    set path [linsert $path 0 $i]
+  }
+  set points {}
+  for {set k [expr {$pieces - 1}]} {$k >= 1} {incr k -1} {
+    set target [expr {$distance($farthest_box) * double($k) / $pieces}]
+    set point ""
+    foreach i $path {
+      if {$distance($i) >= $target} {
+        set point $center($i)
+        break
+      }
+    }
+    lappend points [list $target $point]
+  }
+  set placed 0
+  set previous ""
+  foreach item $points {
+    lassign $item target point
+    lassign $point px py
+    set behind {}
+    set anchor ""
+    foreach iterm $loads {
+      if {[dict get $load_distance $iterm] >= $target} {
+        lappend behind [get_pins [plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]]
+        set anchor $iterm
+        set loads [lsearch -all -inline -not -exact $loads $iterm]
+      }
+    }
+    if {$previous ne ""} {
+      lappend behind [get_pins [plain_name $previous]/A]
+      set anchor [$previous findITerm A]
+    }
+    if {[llength $behind] == 0} {
+      continue
+    }
+    set buffer_name route_split_$::route_split_count
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_16 -load_pins $behind \
+      -location [list [expr {double($px) / $dbu}] [expr {double($py) / $dbu}]] \
+      -buffer_name $buffer_name -net_name route_split_net_$::route_split_count
+    incr ::route_split_count
+    # insert_buffer may number the name that it is given: the new buffer is the driver
+    # of the net that the loads behind it are on now
+    set previous ""
+    foreach iterm [[$anchor getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set previous [$iterm getInst]
+      }
+    }
+    if {$previous eq "" || [[$previous getMaster] getName] ne "sky130_fd_sc_hd__buf_16"} {
+      error "no buffer drives [[$anchor getInst] getName] after insert_buffer at ($px, $py)"
+    }
+    incr placed
+  }
+  puts $eco_report [format "  %s: route %.0f um, split in %d along it" $name $length [expr {$placed + 1}]]
+  return $placed
+}
 proc electrical_repair {tag} {
   global build mode electrical_margin eco_report routed_scales wire_corner corner
   global block_max_transition corner_slew_factor
@@ -407,9 +590,18 @@ proc electrical_repair {tag} {
         break
       }
     }
-    dict lappend groups $scale $name
     puts $eco_report [format "  extracted over the limits: %s %.1f fF extracted, %.1f fF estimated, scale %s" \
       $name [expr {$routed_cap * 1e15}] [expr {[$net capacitance [sta::cmd_scene] max] * 1e15}] $scale]
+    if {$ratio > [lindex $routed_scales end]} {
+      if {[catch {guide_path_split $name} placed]} {
+        puts $eco_report "stopped: guide_path_split $name: $placed"
+        set placed 0
+      }
+      if {$placed > 0} {
+        continue
+      }
+    }
+    dict lappend groups $scale $name
   }
   unset_case_analysis [get_ports {test_mode scan_en}]
   eco_step $eco_report [list repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin]
