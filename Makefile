@@ -213,12 +213,16 @@ $(BUILD)/reroute.odb: $(STAMPS)/reroute.md5
 # after it read at ss, and with clock_reset's mem_up 0.760 ns ahead of clk_mem's latest
 # register. It costs three more detailed-routing passes, each on the few nets it changes.
 $(eval $(call stamp,retouch,$(ECO_FILES) flow/balance.sh flow/balance.tcl flow/reroute.sh flow/reroute.tcl flow/reroute_route.tcl flow/antenna.tcl $(CONFIG) $(SDC),$(BUILD)/reroute.odb))
-$(BUILD)/retouch/reroute.odb: $(STAMPS)/retouch.md5
+# Each step is a target of its own, as the ECO's sessions are, so that a stopped build
+# starts again at the step that was running.
+$(BUILD)/retouch/eco_skew.odb: $(STAMPS)/retouch.md5
 	mkdir -p $(BUILD)/retouch/logs $(BUILD)/retouch/reports
 	ln -sfn ../kit $(BUILD)/retouch/kit
 	BUILD=$(BUILD)/retouch bash flow/balance.sh $(BUILD)/reroute.odb
-	BUILD=$(BUILD)/retouch bash flow/eco.sh electrical $(BUILD)/retouch/eco_skew.odb
-	BUILD=$(BUILD)/retouch REROUTE_INPUT=$(BUILD)/retouch/eco_electrical.odb \
+$(BUILD)/retouch/eco_electrical.odb: $(BUILD)/retouch/eco_skew.odb
+	BUILD=$(BUILD)/retouch bash flow/eco.sh electrical $<
+$(BUILD)/retouch/reroute.odb: $(BUILD)/retouch/eco_electrical.odb
+	BUILD=$(BUILD)/retouch REROUTE_INPUT=$< \
 	  REROUTE_INPUT_DRC=$(BUILD)/retouch/reports/route_drc_eco_electrical.rpt bash flow/reroute.sh
 
 # Fill, final database, DEF, GDS and the layout picture. ECO=0 takes them from the routed

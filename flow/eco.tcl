@@ -580,6 +580,7 @@ proc electrical_repair {tag} {
   report_check_types -max_slew -max_capacitance -violators > $build/reports/eco_${tag}_electrical_before.rpt
   set block [ord::get_db_block]
   set groups [dict create]
+  set split_nets {}
   dict for {name value} $routed {
     lassign $value net routed_cap
     set ratio [expr {$routed_cap / max([$net capacitance [sta::cmd_scene] max], 1e-15)}]
@@ -598,6 +599,7 @@ proc electrical_repair {tag} {
         set placed 0
       }
       if {$placed > 0} {
+        lappend split_nets $name
         continue
       }
     }
@@ -632,6 +634,11 @@ proc electrical_repair {tag} {
         $net setDoNotTouch 0
       }
     }
+  }
+  # A net split along its route keeps its driver and one load, the first split buffer, so
+  # it would pass the check below for a net that no buffer split
+  foreach name $split_nets {
+    dict unset routed $name
   }
   upsize_routed_drivers $routed
   set_wire_model $wire_corner
