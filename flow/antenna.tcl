@@ -64,6 +64,7 @@ proc protect_nets {net_names round} {
   global_route -start_incremental
   set added {}
   set nets {}
+  set diode_index 0
   foreach name $net_names {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
@@ -93,7 +94,15 @@ proc protect_nets {net_names round} {
       if {$covered} {
         continue
       }
-      set diode [odb::dbInst_create $block $master "ANTENNA_REROUTE_${round}_[llength $added]"]
+      # The first free name: a database that a reroute has made diodes on already holds
+      # its names (the retouch stage's reroute runs on the reroute stage's database)
+      while {[$block findInst "ANTENNA_REROUTE_${round}_$diode_index"] ne "NULL"} {
+        incr diode_index
+      }
+      set diode [odb::dbInst_create $block $master "ANTENNA_REROUTE_${round}_$diode_index"]
+      if {$diode eq "NULL"} {
+        error "antenna: diode ANTENNA_REROUTE_${round}_$diode_index could not be made"
+      }
       $diode setLocation $x $y
       $diode setOrient [$inst getOrient]
       $diode setPlacementStatus PLACED
