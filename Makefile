@@ -49,7 +49,7 @@ slow: $(BUILD)/eco_slow.odb
 electrical: $(BUILD)/eco_electrical.odb
 touchup: $(BUILD)/touchup/eco_electrical.odb
 reroute: $(BUILD)/reroute.odb
-retouch: $(BUILD)/retouch/reroute.odb
+retouch: $(BUILD)/retouch/second/reroute.odb
 balance: $(BUILD)/balance/eco_skew.odb
 closing: $(BUILD)/closing/eco_closing.odb
 final: $(BUILD)/eco_final.odb
@@ -208,10 +208,10 @@ $(BUILD)/reroute.odb: $(STAMPS)/reroute.md5
 # The retouch stage, last in the chain ahead of the finish stage, in build/retouch: on the
 # rerouted database, the balance stage once more (flow/balance.tcl), then the electrical
 # session at ss (slew and capacitance on the extracted wires, flow/eco.tcl), then the
-# reroute stage once more. Run full-35 reached sign-off with 14 pins over the slew limit at
+# reroute stage once more, twice. Run full-35 reached sign-off with 14 pins over the slew limit at
 # ss, all on nets of buffers that the closing session put in and routed, which no session
 # after it read at ss, and with clock_reset's mem_up 0.760 ns ahead of clk_mem's latest
-# register. It costs three more detailed-routing passes, each on the few nets it changes.
+# register. It costs five more detailed-routing passes, each on the few nets it changes.
 $(eval $(call stamp,retouch,$(ECO_FILES) flow/balance.sh flow/balance.tcl flow/reroute.sh flow/reroute.tcl flow/reroute_route.tcl flow/antenna.tcl $(CONFIG) $(SDC),$(BUILD)/reroute.odb))
 # Each step is a target of its own, as the ECO's sessions are, so that a stopped build
 # starts again at the step that was running.
@@ -224,12 +224,23 @@ $(BUILD)/retouch/eco_electrical.odb: $(BUILD)/retouch/eco_skew.odb
 $(BUILD)/retouch/reroute.odb: $(BUILD)/retouch/eco_electrical.odb
 	BUILD=$(BUILD)/retouch REROUTE_INPUT=$< \
 	  REROUTE_INPUT_DRC=$(BUILD)/retouch/reports/route_drc_eco_electrical.rpt bash flow/reroute.sh
+# A second round of the electrical session and the reroute, in build/retouch/second: in
+# run full-36 the first round's 16 nets were mended, but its new buffers' nets and the
+# nets that its reroute moved left 15 pins over the limits at ss (2.04 ns, and 1.87 ns at
+# an SRAM input), which only a later extraction reads.
+$(BUILD)/retouch/second/eco_electrical.odb: $(BUILD)/retouch/reroute.odb
+	mkdir -p $(BUILD)/retouch/second/logs $(BUILD)/retouch/second/reports
+	ln -sfn ../../kit $(BUILD)/retouch/second/kit
+	BUILD=$(BUILD)/retouch/second bash flow/eco.sh electrical $<
+$(BUILD)/retouch/second/reroute.odb: $(BUILD)/retouch/second/eco_electrical.odb
+	BUILD=$(BUILD)/retouch/second REROUTE_INPUT=$< \
+	  REROUTE_INPUT_DRC=$(BUILD)/retouch/second/reports/route_drc_eco_electrical.rpt bash flow/reroute.sh
 
 # Fill, final database, DEF, GDS and the layout picture. ECO=0 takes them from the routed
 # database without the ECO and the reroutes, as run full-10 did.
 ECO ?= 1
 ifeq ($(ECO),1)
-FINISH_SOURCE = $(BUILD)/retouch/reroute.odb
+FINISH_SOURCE = $(BUILD)/retouch/second/reroute.odb
 else
 FINISH_SOURCE = $(BUILD)/route.odb
 endif

@@ -352,7 +352,18 @@ proc upsize_routed_drivers {routed} {
     # A driver at the top of its family gets a buffer halfway to its farthest load. In run
     # full-28 a buf_16 drove 570 fF of routed wire (79 fF on the estimate) to one buf_16
     # 335 um away, 2.1 ns at sign-off, and no repair on the scaled estimate split it.
+    # Halfway along the net's global route, as guide_path_split finds it: in run full-36
+    # the halfway point of the straight line of net10312 lay over bank 4.
     if {$best eq ""} {
+      if {[catch {guide_path_split $name 2} placed]} {
+        puts $eco_report "stopped: guide_path_split $name 2: $placed"
+        set placed 0
+      }
+      if {$placed > 0} {
+        puts $eco_report "  no stronger cell for $name's driver [$inst getName] ($master): split along its route"
+        incr upsized
+        continue
+      }
       lassign [$driver getAvgXY] found x0 y0
       set far_x $x0
       set far_y $y0
@@ -406,7 +417,7 @@ proc nearest_box {count centers x y} {
   }
   return $best
 }
-proc guide_path_split {name} {
+proc guide_path_split {name {minimum 1}} {
   global eco_report split_length
   set block [ord::get_db_block]
   set net [$block findNet $name]
@@ -499,7 +510,7 @@ proc guide_path_split {name} {
     }
   }
   set length [expr {double($distance($farthest_box)) / $dbu}]
-  set pieces [expr {int(ceil($length / $split_length))}]
+  set pieces [expr {max($minimum, int(ceil($length / $split_length)))}]
   if {$pieces < 2} {
     puts $eco_report [format "  %s: route %.0f um, not split" $name $length]
     return 0
@@ -806,10 +817,33 @@ foreach inst [$block getInsts] {
     lappend unchanged $inst
   }
 }
+# The channels between the banks carry soft blockages (flow/macros.tcl), which global
+# placement keeps clear and legalization does not. The slew and capacitance repair puts
+# its buffers on the estimate's straight line, often over a bank, and legalization moved
+# them into the nearest channel: in run full-35 the closing session's buffers stood in a
+# column at x 1,002.8 um in the channel between banks 4 and 5, which global routing held
+# full on met2 and met4, so that the nets to them were routed 2.7 to 4.7 mm round the
+# bank (11 of the 14 slew misses at sign-off), and in run full-36 the retouch stage's
+# electrical session put wire10367 there, whose net to bank 5's din0[31] then ran round
+# bank 5 (1.87 ns against 0.5). In the sessions that make that repair, the new and
+# resized cells are legalized with a hard blockage over each channel, removed afterwards.
+set channel_blockages {}
+if {$session in $eco_electrical_sessions} {
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+      set box [$blockage getBBox]
+      lappend channel_blockages [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  puts "ECO: new cells kept out of [llength $channel_blockages] channels"
+}
 set_placement_padding -masters $padded_masters -left 1 -right 1
 detailed_placement
 foreach inst $unchanged {
   $inst setPlacementStatus PLACED
+}
+foreach blockage $channel_blockages {
+  odb::dbBlockage_destroy $blockage
 }
 
 set touched [dict create]
