@@ -826,25 +826,45 @@ foreach inst [$block getInsts] {
 # bank (11 of the 14 slew misses at sign-off), and in run full-36 the retouch stage's
 # electrical session put wire10367 there, whose net to bank 5's din0[31] then ran round
 # bank 5 (1.87 ns against 0.5). In the sessions that make that repair, the new and
-# resized cells are legalized with a hard blockage over each channel, removed afterwards.
+# resized cells are legalized with a hard blockage over each channel of at most
+# channel_width between two macros, removed afterwards. The wider soft blockages (the
+# middle channel of the north row, 140 um, and the strip of 203 um between that row and
+# the descriptors) stay soft: with them blocked too, legalization found no site within
+# its reach for a buffer that the first attempt of run full-37 split there (DPL-0036). If
+# legalization fails with the channels blocked, it is made again without them.
+set channel_width 100.0
 set channel_blockages {}
+proc destroy_blockages {blockages} {
+  foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+  }
+}
 if {$session in $eco_electrical_sessions} {
   foreach blockage [$block getBlockages] {
-    if {[$blockage isSoft]} {
-      set box [$blockage getBBox]
+    set box [$blockage getBBox]
+    if {[$blockage isSoft] && min([$box getDX], [$box getDY]) <= round($channel_width * $dbu)} {
       lappend channel_blockages [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
   puts "ECO: new cells kept out of [llength $channel_blockages] channels"
 }
 set_placement_padding -masters $padded_masters -left 1 -right 1
-detailed_placement
+if {[catch {detailed_placement} message]} {
+  if {[llength $channel_blockages] == 0} {
+    error $message
+  }
+  puts "ECO: legalization with the channels blocked failed ($message); made again without them"
+  set report [open $build/reports/eco_$session.txt a]
+  puts $report "legalization with the channels blocked failed: $message; made again without them"
+  close $report
+  destroy_blockages $channel_blockages
+  set channel_blockages {}
+  detailed_placement
+}
 foreach inst $unchanged {
   $inst setPlacementStatus PLACED
 }
-foreach blockage $channel_blockages {
-  odb::dbBlockage_destroy $blockage
-}
+destroy_blockages $channel_blockages
 
 set touched [dict create]
 foreach inst [$block getInsts] {
