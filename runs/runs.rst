@@ -480,6 +480,26 @@ macros apart).
      - 0 markers; antenna 19 nets over the ratio, 0 after one round (116 diodes); drc, lvs and routing pass
      - 14 slew pins at ss (5.271 ns); clk_line to clk_mem 0.760 ns at ss; dividing gates 0.826 ns apart at ss with layout delays
      - :doc:`full-35`
+   * - full-36
+     - 5d5ca36, full-35's build folder to the reroute stage, then the retouch stage of 57d61ad to dbec8a2 (balance once more, one electrical session and reroute), 14 threads
+     - views; sign-off stopped in its first minutes
+     - not read
+     - not read
+     - not read
+     - 7 nets with guides over a macro after the electrical session, none after the reroute
+     - 0 markers; 5 nets over the antenna ratio, 0 after one round (6 diodes)
+     - 15 pins over their slew limits at ss on the views' SPEF (bank 5's din0[31] 1.87 ns, wire10364/A 2.04 ns), none of full-35's 14
+     - :doc:`full-36`
+   * - full-37
+     - 5d5ca36, full-35's build folder to the reroute stage and full-36's balance step, then the retouch stage of eb0bdbf (two rounds of the electrical session and reroute, narrow channels blocked in legalization), 14 threads
+     - sign-off (SIGNOFF OPEN, 28 passed, electrical open)
+     - +0.381 at sign-off, both modes
+     - not read
+     - +0.052 at sign-off, every corner
+     - 6 and 1 nets with guides over a macro, none after the reroutes
+     - 0 markers; antenna 10 nets over the ratio, 0 after one round (11 diodes), then none; drc, lvs and routing pass
+     - 1 slew pin at ss (2.044 ns); 1 SRAM input at 1.301 ns; every skew within 0.6 ns at ss and ff (clk_line to clk_mem 0.580 ns)
+     - :doc:`full-37`
    * - closing-rsz
      - 5d5ca36, full-34's balanced database and the closing session's extraction, the closing session's repair only, 6 threads, scratch folder
      - the closing session's setup and hold repair
